@@ -1,0 +1,385 @@
+Sweetgale-WBL interface
+=======================
+
+All ports are active high unless the name ends in ``_n``. Bit 0 of a 64-bit
+line word is sent first.
+
+Block ports (``wbl_top``)
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - main clock, 1.0625 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core domain reset
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - register clock, core_clk / 2
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - register domain reset
+   * - ``rx_clk``
+     - in
+     - 8
+     -
+     - recovered clock of lane i
+   * - ``rx_rst_n``
+     - in
+     - 8
+     - async
+     - receive reset of lane i
+   * - ``rx_valid``
+     - in
+     - 8
+     - rx_clk[i]
+     - new word on lane i
+   * - ``rx_data``
+     - in
+     - 512
+     - rx_clk[i]
+     - lane i in bits 64i+63 to 64i
+   * - ``ptx_clk``
+     - in
+     - 1
+     -
+     - PHY transmit clock
+   * - ``ptx_rst_n``
+     - in
+     - 1
+     - async
+     - transmit reset of all lanes
+   * - ``ptx_valid``
+     - out
+     - 8
+     - ptx_clk
+     - lane i sends a word
+   * - ``ptx_data``
+     - out
+     - 512
+     - ptx_clk
+     - lane i in bits 64i+63 to 64i
+   * - ``tx_flit_valid``, ``tx_flit_ready``, ``tx_flit_data[255:0]``
+     - in, out, in
+     -
+     - core_clk
+     - transmit flit beats, word k in bits 64k+63 to 64k
+   * - ``rx_flit_valid``, ``rx_flit_ready``, ``rx_flit_data[255:0]``
+     - out, in, out
+     -
+     - core_clk
+     - receive flit beats
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``
+     - in, out, in
+     -
+     - cfg_clk
+     - AXI4-Lite write address
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``
+     - in, out, in, in
+     -
+     - cfg_clk
+     - write data
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
+     - out, in, out
+     -
+     - cfg_clk
+     - write response
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[11:0]``
+     - in, out, in
+     -
+     - cfg_clk
+     - read address
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+     - out, in, out, out
+     -
+     - cfg_clk
+     - read data
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - scan shift clock
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - selects scan_clk at every clock root
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - shift enable, test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 28
+     - scan_clk
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 28
+     - scan_clk
+     - chain outputs, 0 unless scan_mode is 1
+
+Scan chains: bits 2:0 are the top's core_clk chains and bit 3 its cfg_clk
+chain. Bits 4+3i, 5+3i and 6+3i are lane i's core, rx and ptx chains.
+
+Lane ports (``wbl_lane``)
+-------------------------
+
+The lane's PHY, clock and reset ports keep the block's names without the lane
+index (``rx_clk``, ``rx_rst_n``, ``rx_valid``, ``rx_data[63:0]``, ``ptx_clk``,
+``ptx_rst_n``, ``ptx_valid``, ``ptx_data[63:0]``, ``core_clk``,
+``core_rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[2:0]``,
+``scan_out[2:0]``), plus ``lane_id[2:0]`` (a strap, tied at the top) and the
+chain buses below. Each bus has an ``_in`` and an ``_out`` copy of every field
+(``txb_in_data``, ``txb_out_data`` and so on). All chain bus ports are on
+core_clk, and every ``_out`` port is driven from a register.
+
+``txb`` (travels west):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Description
+   * - ``txb_*_data``
+     - 256
+     - slot k in bits 64k+63 to 64k
+   * - ``txb_*_valid``
+     - 4
+     - slot k holds a word
+   * - ``txb_*_marker``
+     - 4
+     - slot k holds a marker; its data carries column, epoch, type, countdown and weights in the fields word positions, the rest 0
+   * - ``txb_*_phase``
+     - 1
+     - 0: slot k is lane k; 1: slot k is lane k+4
+   * - ``txb_*_req_valid``
+     - 1
+     - register request
+   * - ``txb_*_req_write``
+     - 1
+     - 1 write, 0 read
+   * - ``txb_*_req_lane``
+     - 3
+     - addressed lane
+   * - ``txb_*_req_addr``
+     - 4
+     - lane register index
+   * - ``txb_*_req_wdata``
+     - 32
+     - write data
+   * - ``txb_*_req_tag``
+     - 4
+     - request tag
+
+``rxb`` (travels east):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Description
+   * - ``rxb_*_data``
+     - 256
+     - slot k in bits 64k+63 to 64k
+   * - ``rxb_*_valid``
+     - 4
+     - slot k holds a word
+   * - ``rxb_*_marker``
+     - 4
+     - slot k holds a marker entry: fields word bits 63:16, bit 0 slip, bits 15:1 zero
+   * - ``rxb_*_phase``
+     - 1
+     - as on ``txb``
+   * - ``rxb_*_credit``
+     - 8
+     - bit i: one credit returned by lane i this cycle
+   * - ``rxb_*_rx_up``
+     - 8
+     - bit i: lane i's receive side is up
+   * - ``rxb_*_tx_up``
+     - 8
+     - bit i: lane i's transmit side is up
+   * - ``rxb_*_grade``
+     - 24
+     - lane i's grade in bits 3i+2 to 3i
+   * - ``rxb_*_rsp_valid``
+     - 1
+     - register response
+   * - ``rxb_*_rsp_err``
+     - 1
+     - the access failed
+   * - ``rxb_*_rsp_tag``
+     - 4
+     - tag of the request answered
+   * - ``rxb_*_rsp_rdata``
+     - 32
+     - read data
+
+Registers
+---------
+
+Byte addresses on ``s_axi``. Writes to read-only registers and to unmapped
+addresses get OKAY and change nothing. Reads of unmapped addresses return 0
+with OKAY. ``wstrb`` is honoured per byte on top registers; lane writes are
+done only when ``wstrb`` is 4'b1111, otherwise they end with SLVERR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5747_0100
+     - identification
+   * - 0x004
+     - ``AM_INTERVAL``
+     - RW
+     - 32768
+     - 19:3 stream words between columns, in flits; bits 2:0 read 0
+   * - 0x008
+     - ``MARKER_TIMER``
+     - RW
+     - 4096
+     - 19:0 core cycles after which an idle link sends a column
+   * - 0x00C
+     - ``MARKER_WAIT``
+     - RW
+     - 256
+     - 11:0 core cycles a head marker waits for its column
+   * - 0x010
+     - ``REQ_CAP``
+     - RW
+     - 0x0092_4924
+     - 3i+2:3i highest weight requested for lane i
+   * - 0x014
+     - ``TX_STATE``
+     - RO
+     - 0
+     - 3:0 transmit epoch, 6:4 countdown being sent (7 none), 8 switch under way
+   * - 0x018
+     - ``TX_TABLE``
+     - RO
+     - 0x0092_4924
+     - transmit weights in force
+   * - 0x01C
+     - ``RX_STATE``
+     - RO
+     - 0x10
+     - 3:0 receive epoch, 4 resynchronizing, 15:8 in-use lanes, 23:16 receive up, 31:24 transmit up
+   * - 0x020
+     - ``RX_TABLE``
+     - RO
+     - 0x0092_4924
+     - receive weights in force
+   * - 0x024
+     - ``GRADES``
+     - RO
+     - 0
+     - lane grades as reported on ``rxb``
+   * - 0x028
+     - ``TX_DROPS``
+     - RO
+     - 0
+     - words discarded for lanes whose transmit side was down
+   * - 0x02C
+     - ``RX_DROPS``
+     - RO
+     - 0
+     - flits dropped by the reassembler
+   * - 0x030
+     - ``OVERFLOWS``
+     - RO
+     - 0
+     - deskew FIFO and marker queue overflows
+   * - 0x034
+     - ``RESYNCS``
+     - RO
+     - 0
+     - resynchronizations, slips included
+   * - 0x038
+     - ``MARKER_DROPS``
+     - RO
+     - 0
+     - head markers dropped after ``MARKER_WAIT``
+   * - 0x400 + 0x40 i + 4 r
+     - lane i register r
+     - see below
+     -
+     -
+
+Counters are 32 bits, wrap, and are cleared only by reset.
+
+Lane registers (index r):
+
+.. list-table::
+   :header-rows: 1
+
+   * - r
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0
+     - ``LANE_STATUS``
+     - RO
+     -
+     - 0 rx up, 1 tx up, 2 locked, 5:3 grade, 11:6 bit offset, 14:12 lane_id, 18:16 transmit weight
+   * - 1
+     - ``MON_WINDOW``
+     - RW
+     - 256
+     - 15:0 control words per monitor window
+   * - 2
+     - ``MON_LIMITS``
+     - RW
+     - 0x8020_0802
+     - 7:0 LIMIT4, 15:8 LIMIT3, 23:16 LIMIT2, 31:24 LIMIT1
+   * - 3
+     - ``ERR_BITS``
+     - RO
+     - 0
+     - bits in error in recognized control words
+   * - 4
+     - ``CRC_ERRORS``
+     - RO
+     - 0
+     - dropped fields words
+   * - 5
+     - ``SLIPS``
+     - RO
+     - 0
+     - markers whose count differed
+   * - 6
+     - ``LOCK_LOSSES``
+     - RO
+     - 0
+     - times lock was lost
+
+Lane counters count in their own clock domain and read as a value they held
+at some time during the access. Lane registers are reset by core reset, the
+counters also by the lane's rx reset.
