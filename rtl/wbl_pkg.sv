@@ -30,7 +30,7 @@ package wbl_pkg;
   // REGISTER DEFAULTS
   localparam logic [19:0] AM_INTERVAL_RESET = 20'd32768;
   localparam logic [19:0] MARKER_TIMER_RESET = 20'd4096;
-  localparam logic [11:0] MARKER_WAIT_RESET = 12'd256;
+  localparam logic [11:0] MARKER_WAIT_RESET = 12'd288;
   localparam logic [23:0] ALL_WEIGHTS_4 = 24'h92_4924;
   localparam logic [15:0] MON_WINDOW_RESET = 16'd256;
   localparam logic [31:0] MON_LIMITS_RESET = 32'h8020_0802;

@@ -1,0 +1,542 @@
+-- Slot pointer, column pop and table swap of the reassembler, one rule firing per core cycle.
+
+const
+  LANES: 3;
+  DEPTH: 2;           -- line plus deskew FIFO, in entries, per lane
+  INDEXES: 4;         -- stream word index modulo 4
+  COLUMNS: 4;         -- column number modulo 4 (16 in the design)
+  EPOCHS: 2;          -- epoch modulo 2 (16 in the design)
+  FLIT: 3;            -- longer than any run of one lane in a table, as 8 words are in the design
+  TABLES: 2;          -- table 0 is (1,1,1), table 1 is (2,1,0)
+  MAX_SLOTS: 3;
+  IDLE: 4;
+  LATE_LANE: 2;       -- this lane's entries arrive after every other lane's
+  FAULTS: 2;          -- CRC errors and rx resets in one run
+  LATE_JOIN: true;    -- a weight-0 lane may pop late with the last popped column
+
+type
+  lane_t: 0..LANES-1;
+  slot_t: 0..MAX_SLOTS-1;
+  index_t: 0..INDEXES-1;
+  column_t: 0..COLUMNS-1;
+  epoch_t: 0..EPOCHS-1;
+  table_t: 0..TABLES-1;
+  countdown_t: 0..4;
+
+  -- a data entry holds its stream index, a marker entry its column number
+  entry_t: record
+    marker: boolean;
+    value: 0..3;
+  end;
+
+  -- fields that every lane's marker of one column carries
+  fields_t: record
+    epoch: epoch_t;
+    countdown: countdown_t;
+    weights: table_t;     -- announce: table carried
+    index: index_t;       -- ghost: index of the word after the column
+    dealt: table_t;       -- ghost: table the far end deals with after the column
+  end;
+
+  queue_t: record
+    count: 0..DEPTH;
+    arrived: 0..DEPTH;
+    entry: array [0..DEPTH-1] of entry_t;
+  end;
+
+var
+  -- far transmitter
+  tx_weights: table_t;
+  tx_pointer: slot_t;
+  tx_index: index_t;
+  tx_column: column_t;
+  tx_epoch: epoch_t;
+  tx_switching: boolean;
+  tx_countdown: 0..3;
+  tx_flit: 0..FLIT-1;
+  fields: array [column_t] of fields_t;
+
+  -- lanes
+  queue: array [lane_t] of queue_t;
+  locked: array [lane_t] of boolean;
+  faults: 0..FAULTS;
+
+  -- reassembler
+  pointer: slot_t;
+  weights: table_t;
+  epoch: epoch_t;
+  resync: boolean;
+  expected: index_t;
+  recorded: boolean;
+  next_countdown: 0..2;
+  next_weights: table_t;
+  next_epoch: epoch_t;
+  in_use: array [lane_t] of boolean;
+  last_column: column_t;
+  late_allowed: array [lane_t] of boolean;
+  flit_words: 0..FLIT-1;
+  flit_invalid: boolean;
+  flit_wrong: boolean;
+
+-- SCHEDULE
+function Weight(t: table_t; l: lane_t): 0..2;
+begin
+  if t = 0 then return 1; end;
+  if l = 0 then return 2; end;
+  if l = 1 then return 1; end;
+  return 0;
+end;
+
+function Slot(t: table_t; p: slot_t): lane_t;
+begin
+  if t = 0 then return p; end;
+  if p = 1 then return 1; end;
+  return 0;
+end;
+
+function Group(t: table_t; p: slot_t): 1..3;
+begin
+  if t = 0 then return 3; end;
+  if p = 2 then return 1; end;
+  return 2;
+end;
+
+-- QUEUES
+function HeadMarker(l: lane_t): boolean;
+begin
+  return queue[l].arrived > 0 & queue[l].entry[0].marker;
+end;
+
+function HeadData(l: lane_t): boolean;
+begin
+  return queue[l].arrived > 0 & !queue[l].entry[0].marker;
+end;
+
+procedure Append(l: lane_t; e: entry_t);
+begin
+  queue[l].entry[queue[l].count] := e;
+  queue[l].count := queue[l].count + 1;
+end;
+
+procedure Remove(l: lane_t; i: 0..DEPTH-1);
+begin
+  for j: 0..DEPTH-2 do
+    if j >= i & j + 1 < queue[l].count then
+      queue[l].entry[j] := queue[l].entry[j+1];
+    end;
+  end;
+  queue[l].count := queue[l].count - 1;
+  if i < queue[l].arrived then
+    queue[l].arrived := queue[l].arrived - 1;
+  end;
+  undefine queue[l].entry[queue[l].count];
+end;
+
+-- Fields of columns that no lane holds any more are forgotten
+procedure Collect();
+var held: boolean;
+begin
+  for c: column_t do
+    held := false;
+    for l: lane_t do
+      for i: 0..DEPTH-1 do
+        if i < queue[l].count & queue[l].entry[i].marker & queue[l].entry[i].value = c then
+          held := true;
+        end;
+      end;
+    end;
+    if !held & !isundefined(last_column) then
+      if c = last_column then
+        held := true;
+      end;
+    end;
+    if !held then
+      undefine fields[c];
+    end;
+  end;
+end;
+
+function Scheduled(l: lane_t): boolean;
+begin
+  return Weight(weights, l) > 0 & in_use[l];
+end;
+
+-- Every locked lane takes part in a pop while resynchronizing, else the scheduled lanes
+function Participant(l: lane_t): boolean;
+begin
+  if resync then
+    return locked[l];
+  end;
+  return Scheduled(l);
+end;
+
+function Agree(a: column_t; b: column_t): boolean;
+begin
+  return a = b & fields[a].epoch = fields[b].epoch;
+end;
+
+procedure DropFlit();
+begin
+  flit_words := 0;
+  flit_invalid := false;
+  flit_wrong := false;
+end;
+
+-- A complete flit without an invalid word is delivered
+procedure FlitWord();
+begin
+  if flit_words = FLIT - 1 then
+    assert (flit_invalid | !flit_wrong) "flit with a lost or reordered word delivered as valid";
+    DropFlit();
+  else
+    flit_words := flit_words + 1;
+  end;
+end;
+
+procedure ForgetRecord();
+begin
+  recorded := false;
+  undefine next_countdown;
+  undefine next_weights;
+  undefine next_epoch;
+end;
+
+procedure StartResync();
+begin
+  resync := true;
+  DropFlit();
+  undefine expected;
+  ForgetRecord();
+end;
+
+procedure Load(f: fields_t);
+begin
+  weights := f.weights;
+  epoch := f.epoch;
+  resync := false;
+  ForgetRecord();
+end;
+
+-- Receive protocol for the fields of a popped column
+procedure TakeColumn(c: column_t);
+var f: fields_t;
+begin
+  f := fields[c];
+  if c % 2 = 1 then
+    return;
+  end;
+  if resync then
+    if f.countdown = IDLE | f.countdown = 0 then
+      Load(f);
+    end;
+  elsif recorded then
+    if f.countdown = next_countdown & f.epoch = next_epoch & f.weights = next_weights then
+      if f.countdown = 0 then
+        Load(f);
+      else
+        next_countdown := next_countdown - 1;
+      end;
+    elsif f.countdown = IDLE | f.countdown = 0 then
+      Load(f);
+    else
+      StartResync();
+    end;
+  elsif f.countdown = IDLE then
+    if f.epoch != epoch | f.weights != weights then
+      Load(f);
+    end;
+  elsif f.countdown = 3 then
+    if f.epoch = (epoch + 1) % EPOCHS then
+      recorded := true;
+      next_countdown := 2;
+      next_epoch := f.epoch;
+      next_weights := f.weights;
+    else
+      StartResync();
+    end;
+  elsif f.countdown = 0 then
+    Load(f);
+  else
+    StartResync();
+  end;
+end;
+
+startstate
+begin
+  tx_weights := 0;
+  tx_pointer := 0;
+  tx_index := 0;
+  tx_column := 0;
+  tx_epoch := 0;
+  tx_switching := false;
+  undefine tx_countdown;
+  tx_flit := 0;
+  faults := 0;
+  for c: column_t do
+    undefine fields[c];
+  end;
+  for l: lane_t do
+    queue[l].count := 0;
+    queue[l].arrived := 0;
+    for i: 0..DEPTH-1 do
+      undefine queue[l].entry[i];
+    end;
+    locked[l] := false;
+    in_use[l] := false;
+    late_allowed[l] := false;
+  end;
+  pointer := 0;
+  weights := 0;
+  epoch := 0;
+  StartResync();
+  undefine last_column;
+end;
+
+-- FAR TRANSMITTER
+rule "deal a word"
+  queue[Slot(tx_weights, tx_pointer)].count < DEPTH
+==>
+var e: entry_t;
+begin
+  e.marker := false;
+  e.value := tx_index;
+  Append(Slot(tx_weights, tx_pointer), e);
+  tx_index := (tx_index + 1) % INDEXES;
+  tx_pointer := (tx_pointer + 1) % 3;
+  tx_flit := (tx_flit + 1) % FLIT;
+end;
+
+rule "write a column"
+  tx_flit = 0
+  & isundefined(fields[tx_column].epoch)
+  & forall l: lane_t do queue[l].count < DEPTH end
+==>
+var
+  e: entry_t;
+  f: fields_t;
+begin
+  f.epoch := tx_epoch;
+  if tx_column % 2 = 0 & tx_switching then
+    f.epoch := (tx_epoch + 1) % EPOCHS;
+    f.countdown := tx_countdown;
+    f.weights := 1 - tx_weights;
+    if tx_countdown = 0 then
+      tx_weights := 1 - tx_weights;
+      tx_epoch := (tx_epoch + 1) % EPOCHS;
+      tx_switching := false;
+      undefine tx_countdown;
+    else
+      tx_countdown := tx_countdown - 1;
+    end;
+  elsif tx_column % 2 = 0 then
+    f.countdown := IDLE;
+    f.weights := tx_weights;
+  else
+    undefine f.countdown;
+    undefine f.weights;
+  end;
+  f.index := tx_index;
+  f.dealt := tx_weights;
+  fields[tx_column] := f;
+  e.marker := true;
+  e.value := tx_column;
+  for l: lane_t do
+    Append(l, e);
+  end;
+  tx_pointer := 0;
+  tx_column := (tx_column + 1) % COLUMNS;
+end;
+
+rule "a request asks for the other table"
+  !tx_switching
+==>
+begin
+  tx_switching := true;
+  tx_countdown := 3;
+end;
+
+-- LANES
+ruleset l: lane_t do
+
+  rule "entry arrives"
+    queue[l].arrived < queue[l].count
+    & (l != LATE_LANE | forall k: lane_t do k = LATE_LANE | queue[k].arrived = queue[k].count end)
+  ==>
+  begin
+    if locked[l] then
+      queue[l].arrived := queue[l].arrived + 1;
+    elsif queue[l].entry[queue[l].arrived].marker then
+      locked[l] := true;
+      queue[l].arrived := queue[l].arrived + 1;
+    else
+      Remove(l, queue[l].arrived);
+    end;
+  end;
+
+  ruleset i: 0..DEPTH-1 do
+    rule "fields word fails its CRC"
+      faults < FAULTS & i >= queue[l].arrived & i < queue[l].count & queue[l].entry[i].marker
+    ==>
+    begin
+      Remove(l, i);
+      faults := faults + 1;
+      Collect();
+    end;
+  end;
+
+  rule "rx reset of one lane"
+    faults < FAULTS & (locked[l] | queue[l].arrived > 0)
+  ==>
+  begin
+    while queue[l].arrived > 0 do
+      Remove(l, 0);
+    end;
+    locked[l] := false;
+    in_use[l] := false;
+    late_allowed[l] := false;
+    faults := faults + 1;
+    Collect();
+  end;
+
+  -- MARKER_WAIT exceeds every skew of a healthy link, so the drop comes only once everything sent has arrived
+  rule "head marker waited too long"
+    HeadMarker(l)
+    & forall k: lane_t do queue[k].arrived = queue[k].count end
+    & !(forall k: lane_t do !Participant(k) | (HeadMarker(k) & Agree(queue[k].entry[0].value, queue[l].entry[0].value)) end)
+  ==>
+  begin
+    if Participant(l) then
+      StartResync();
+    end;
+    in_use[l] := false;
+    late_allowed[l] := false;
+    Remove(l, 0);
+    Collect();
+  end;
+
+end;
+
+-- REASSEMBLER, ONE CORE CYCLE
+rule "reassembler cycle"
+  true
+==>
+var
+  c: column_t;
+  found: boolean;
+  all_markers: boolean;
+  any_data: boolean;
+  any_participant: boolean;
+  stop: boolean;
+  k: 0..3;
+  l: lane_t;
+  p: slot_t;
+  before: table_t;
+  moved: boolean;
+begin
+  moved := false;
+
+  -- a head marker of the last popped column pops late, and the lane joins only if it had weight 0
+  for j: lane_t do
+    if HeadMarker(j) & (late_allowed[j] | !Participant(j)) then
+      if Agree(queue[j].entry[0].value, last_column) then
+        Remove(j, 0);
+        in_use[j] := late_allowed[j];
+        late_allowed[j] := false;
+        moved := true;
+      end;
+    end;
+  end;
+
+  -- column pop or slip
+  found := false;
+  all_markers := true;
+  any_data := false;
+  any_participant := false;
+  undefine c;
+  for j: lane_t do
+    if Participant(j) then
+      any_participant := true;
+      if HeadMarker(j) then
+        if !found then
+          c := queue[j].entry[0].value;
+          found := true;
+        elsif !Agree(c, queue[j].entry[0].value) then
+          all_markers := false;
+        end;
+      else
+        all_markers := false;
+        if HeadData(j) then
+          any_data := true;
+        end;
+      end;
+    end;
+  end;
+
+  if any_participant & all_markers then
+    before := weights;
+    for j: lane_t do
+      if HeadMarker(j) & Agree(c, queue[j].entry[0].value) then
+        Remove(j, 0);
+        in_use[j] := true;
+        late_allowed[j] := false;
+      else
+        in_use[j] := false;
+        late_allowed[j] := LATE_JOIN & locked[j] & Weight(before, j) = 0;
+      end;
+    end;
+    if !resync & c != (last_column + 1) % COLUMNS then
+      StartResync();
+    end;
+    TakeColumn(c);
+    if !resync then
+      assert (weights = fields[c].dealt) "both ends did not switch at the same column";
+      expected := fields[c].index;
+    end;
+    DropFlit();
+    last_column := c;
+    pointer := 0;
+    moved := true;
+  elsif !resync & found & any_data then
+    StartResync();
+  elsif !resync & !any_participant then
+    StartResync();
+  end;
+
+  -- read up to G[p] words at the slot pointer
+  if !resync & !moved then
+    p := pointer;
+    stop := false;
+    k := 0;
+    while !stop & k < Group(weights, p) do
+      l := Slot(weights, (p + k) % 3);
+      if !in_use[l] then
+        expected := (expected + 1) % INDEXES;
+        k := k + 1;
+        flit_invalid := true;
+        FlitWord();
+      elsif HeadData(l) then
+        if queue[l].entry[0].value != expected then
+          flit_wrong := true;
+        end;
+        Remove(l, 0);
+        expected := (expected + 1) % INDEXES;
+        k := k + 1;
+        FlitWord();
+      else
+        stop := true;
+      end;
+    end;
+    pointer := (p + k) % 3;
+  end;
+
+  -- words nobody reads are discarded
+  for j: lane_t do
+    if HeadData(j) & (resync | !Scheduled(j)) then
+      Remove(j, 0);
+    end;
+  end;
+  Collect();
+end;
+
+liveness "the reassembler is in step with every lane"
+  !resync & forall l: lane_t do in_use[l] | !locked[l] end;

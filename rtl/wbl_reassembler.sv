@@ -1,0 +1,414 @@
+// Reassembler of the receive stream from the eight deskew FIFOs into flit beats.
+module wbl_reassembler (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  // deskew FIFOs
+  input  logic [511:0] fifo_read_data,
+  input  logic [7:0]   fifo_data_next,
+  input  logic [7:0]   fifo_marker_next,
+  input  logic [391:0] fifo_marker_fields,  // lane i in bits 49i+48:49i
+  output logic [7:0]   fifo_read_enable,
+  output logic [7:0]   fifo_discard,
+  output logic [7:0]   fifo_marker_pop,
+  // lane state and registers
+  input  logic [7:0]   rx_up,
+  input  logic [11:0]  marker_wait,
+  // reweighting controller
+  input  logic         resync,
+  input  logic         table_wait,
+  input  logic [23:0]  rx_weights,
+  input  logic         table_swap,
+  input  logic [104:0] next_slot_lane,
+  input  logic [95:0]  next_group,
+  input  logic [5:0]   next_length,
+  output logic         resync_request,
+  output logic         column_valid,      // a column popped in the previous cycle
+  output logic [31:0]  column_fields,     // its fields bits 56:25
+  output logic [7:0]   column_lanes,      // lanes that popped with it
+  output logic [7:0]   in_use,
+  // flit receive port
+  output logic         rx_flit_valid,
+  input  logic         rx_flit_ready,
+  output logic [255:0] rx_flit_data,
+  // counters
+  output logic [31:0]  rx_drops,
+  output logic [31:0]  marker_drops
+);
+
+  // RECEIVE TABLE IN FORCE
+  logic [104:0] slot_lane;
+  logic [95:0]  group;
+  logic [5:0]   length;
+  logic         table_clk;
+
+  wbl_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_swap || !rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (table_clk)
+  );
+
+  // Reset loads the table of all weights 4 (S[p] = p mod 8, every G 4).
+  always_ff @(posedge table_clk) begin
+    if (!rst_n) begin
+      for (int j = 0; j < 35; j++) slot_lane[3*j +: 3] <= 3'(j % 8);
+      for (int j = 0; j < 32; j++) group[3*j +: 3] <= 3'd4;
+      length <= 6'd32;
+    end else begin
+      slot_lane <= next_slot_lane;
+      group <= next_group;
+      length <= next_length;
+    end
+  end
+
+  // LANE STATE
+  logic [7:0] weighted;
+  logic [7:0] scheduled;
+  logic [7:0] lane_ready;
+  logic       column_hold;       // the cycle after a pop, while the controller takes the column
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) weighted[i] = rx_weights[3*i +: 3] != 3'd0;
+  end
+
+  assign scheduled = in_use & weighted;
+  assign lane_ready = ~in_use | fifo_data_next;
+
+  // OUTPUT QUEUE STATE
+  logic       beat_valid;
+  logic [1:0] skid_count;
+  logic       beat0_due;         // beat 0 of a good flit leaves this cycle
+  logic       beat1_due;         // beat 1 of that flit completes this cycle
+  logic       beat1_pending;     // beat 1 waits in the assembly register
+  logic [1:0] occupancy;
+  logic       beat1_push;
+  logic       any_push;
+  logic       complete_ok;
+  logic       upper_ok;
+
+  assign occupancy = 2'(beat_valid) + skid_count;
+  assign beat1_push = beat1_pending && occupancy != 2'd3;
+  assign any_push = beat0_due || beat1_push;
+
+  // The reader does not see rx_flit_ready, so it only completes a flit when beat 0 has a place
+  // even if nothing leaves, and it only writes words 4 to 7 when the previous beat 1 is sure
+  // to have left the assembly register by then.
+  assign complete_ok = 3'(occupancy) + 3'(any_push) <= 3'd2;
+  assign upper_ok = !(beat1_due && occupancy >= 2'd2) && !(beat1_pending && occupancy == 2'd3);
+
+  // SLOT POINTER
+  logic [4:0] slot_pointer;
+  logic [2:0] word_count;
+  logic       flit_bad;
+  logic [2:0] slot_entry [35];
+  logic [2:0] lane_at [4];
+  logic [2:0] group_size;
+  logic [3:0] slot_ready;
+  logic [3:0] take;              // thermometer of the slots read this cycle
+  logic       reading;
+  logic [4:0] pointer_plus [5];
+
+  always_comb begin
+    for (int j = 0; j < 35; j++) slot_entry[j] = slot_lane[3*j +: 3];
+    for (int k = 0; k < 4; k++) begin
+      logic [2:0] window [32];
+      for (int j = 0; j < 32; j++) window[j] = slot_entry[j+k];
+      lane_at[k] = window[slot_pointer];
+    end
+    group_size = group[3*slot_pointer +: 3];
+  end
+
+  assign reading = !resync && !table_wait && !column_hold;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic [3:0] position;
+      logic       blocked;
+      position = 4'(word_count) + 4'(k);
+      blocked = (position >= 4'd7 && !complete_ok)
+             || (position >= 4'd4 && position <= 4'd7 && !upper_ok);
+      slot_ready[k] = lane_ready[lane_at[k]] && !blocked && 3'(k) < group_size;
+    end
+  end
+
+  assign take[0] = reading && slot_ready[0];
+  assign take[1] = take[0] && slot_ready[1];
+  assign take[2] = take[1] && slot_ready[2];
+  assign take[3] = take[2] && slot_ready[3];
+
+  always_comb begin
+    pointer_plus[0] = slot_pointer;
+    for (int k = 1; k < 5; k++) begin
+      logic [5:0] sum;
+      sum = 6'(slot_pointer) + 6'(k);
+      pointer_plus[k] = (sum >= length) ? 5'(sum - length) : 5'(sum);
+    end
+  end
+
+  always_comb begin
+    fifo_read_enable = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (take[k] && in_use[lane_at[k]]) fifo_read_enable[lane_at[k]] = 1'b1;
+    end
+  end
+
+  // COLUMN POP
+  logic [7:0] required;
+  logic [8:0] reference;         // column, epoch and type of the first required lane
+  logic [7:0] agree;
+  logic       pop;
+  logic [7:0] popped;
+
+  assign required = resync ? rx_up : scheduled;
+
+  always_comb begin
+    reference = '0;
+    for (int i = 7; i >= 0; i--) begin
+      if (required[i]) reference = fifo_marker_fields[49*i+37 +: 9];
+    end
+    for (int i = 0; i < 8; i++) begin
+      agree[i] = fifo_marker_next[i] && fifo_marker_fields[49*i+37 +: 9] == reference;
+    end
+  end
+
+  assign pop = (|required) && ((required & ~agree) == 8'd0) && !table_wait && !column_hold;
+  assign popped = agree & rx_up;
+
+  // SLIP AND EMPTY SCHEDULE
+  logic slip;
+  logic no_lanes;
+
+  assign slip = reading && !pop && scheduled[lane_at[0]] && fifo_marker_next[lane_at[0]]
+             && (scheduled & fifo_data_next) != 8'd0;
+  assign no_lanes = reading && scheduled == 8'd0;
+  assign resync_request = slip || no_lanes;
+
+  // MARKER WAIT
+  logic [11:0] wait_count [8];
+  logic [7:0]  timed_out;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      timed_out[i] = fifo_marker_next[i] && wait_count[i] >= marker_wait && !(pop && popped[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (!rst_n || !fifo_marker_next[i] || timed_out[i] || (pop && popped[i])) begin
+        wait_count[i] <= '0;
+      end else begin
+        wait_count[i] <= wait_count[i] + 12'd1;
+      end
+    end
+  end
+
+  assign fifo_marker_pop = (pop ? popped : 8'd0) | timed_out;
+
+  // Discarding pauses in the cycle after a pop, so the words behind a column that ends a
+  // resynchronization stay in the FIFOs while the controller decides.
+  assign fifo_discard = (resync && !column_hold) ? 8'hFF : ~in_use;
+
+  // POINTER, FLIT AND LANE STATE
+  logic [3:0] words_read;
+  logic [3:0] word_end;
+  logic       completes;
+  logic       bad_here;
+  logic       bad_next;
+  logic       flit_good;
+
+  always_comb begin
+    words_read = 4'(take[0]) + 4'(take[1]) + 4'(take[2]) + 4'(take[3]);
+    word_end = 4'(word_count) + words_read;
+    completes = word_end >= 4'd8;
+    bad_here = 1'b0;
+    bad_next = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (take[k] && !in_use[lane_at[k]]) begin
+        if (4'(word_count) + 4'(k) >= 4'd8) bad_next = 1'b1;
+        else bad_here = 1'b1;
+      end
+    end
+    flit_good = completes && !flit_bad && !bad_here;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_pointer <= '0;
+      word_count <= '0;
+      flit_bad <= 1'b0;
+      in_use <= '0;
+      column_hold <= 1'b0;
+      column_valid <= 1'b0;
+      beat0_due <= 1'b0;
+      beat1_due <= 1'b0;
+      beat1_pending <= 1'b0;
+      rx_drops <= '0;
+    end else begin
+      column_hold <= pop;
+      column_valid <= pop;
+      beat1_pending <= (beat1_pending && !beat1_push) || beat1_due;
+      if (pop) begin
+        slot_pointer <= '0;
+        word_count <= '0;
+        flit_bad <= 1'b0;
+        beat0_due <= 1'b0;
+        beat1_due <= 1'b0;
+        in_use <= (resync ? popped : (in_use | popped)) & rx_up;
+        if (word_count != 3'd0) rx_drops <= rx_drops + 32'd1;
+      end else begin
+        case (words_read)
+          4'd1: slot_pointer <= pointer_plus[1];
+          4'd2: slot_pointer <= pointer_plus[2];
+          4'd3: slot_pointer <= pointer_plus[3];
+          4'd4: slot_pointer <= pointer_plus[4];
+          default: ;
+        endcase
+        word_count <= word_end[2:0];
+        flit_bad <= completes ? bad_next : (flit_bad || bad_here);
+        beat0_due <= flit_good;
+        beat1_due <= flit_good;
+        in_use <= in_use & rx_up;
+        if (completes && !flit_good) rx_drops <= rx_drops + 32'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      column_fields <= fifo_marker_fields[49*0+10 +: 32];
+      for (int i = 7; i >= 0; i--) begin
+        if (required[i]) column_fields <= fifo_marker_fields[49*i+10 +: 32];
+      end
+      column_lanes <= popped;
+    end
+  end
+
+  logic [3:0] timeouts;
+
+  always_comb begin
+    timeouts = '0;
+    for (int i = 0; i < 8; i++) timeouts = timeouts + 4'(timed_out[i]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      marker_drops <= '0;
+    end else begin
+      marker_drops <= marker_drops + 32'(timeouts);
+    end
+  end
+
+  // WORD PLACEMENT
+  // Slot k of this cycle lands in word (word_count + k) mod 4 of the assembly register, in
+  // the upper half for flit positions 4 to 7. The data arrives from the macros next cycle.
+  logic [3:0] place_write;
+  logic [3:0] place_upper;
+  logic [2:0] place_lane [4];
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      logic [1:0] k;
+      logic [3:0] position;
+      k = 2'(j) - word_count[1:0];
+      position = 4'(word_count) + 4'(k);
+      place_write[j] <= !rst_n ? 1'b0 : take[k] && !pop;
+      place_upper[j] <= position >= 4'd4 && position <= 4'd7;
+      place_lane[j] <= lane_at[k];
+    end
+  end
+
+  // FLIT ASSEMBLY
+  logic [255:0] assembly_lower;
+  logic [255:0] assembly_upper;
+
+  for (genvar j = 0; j < 4; j++) begin : g_word
+    logic [63:0] word;
+    logic [63:0] lower_word;
+    logic [63:0] upper_word;
+    logic        lower_clk;
+    logic        upper_clk;
+
+    assign word = fifo_read_data[64*place_lane[j] +: 64];
+
+    wbl_clock_gate u_lower_gate (
+      .clk         (clk),
+      .enable      (place_write[j] && !place_upper[j]),
+      .test_enable (scan_en),
+      .clk_gated   (lower_clk)
+    );
+
+    wbl_clock_gate u_upper_gate (
+      .clk         (clk),
+      .enable      (place_write[j] && place_upper[j]),
+      .test_enable (scan_en),
+      .clk_gated   (upper_clk)
+    );
+
+    always_ff @(posedge lower_clk) lower_word <= word;
+    always_ff @(posedge upper_clk) upper_word <= word;
+
+    assign assembly_lower[64*j +: 64] = lower_word;
+    assign assembly_upper[64*j +: 64] = upper_word;
+  end
+
+  // BEAT REGISTER AND SKID BUFFER
+  logic [255:0] push_data;
+  logic [255:0] skid_data [2];
+  logic         skid_head;
+  logic         skid_tail;
+  logic         advance;
+  logic         to_skid;
+  logic         from_skid;
+  logic         beat_clk;
+
+  assign push_data = beat0_due ? assembly_lower : assembly_upper;
+  assign advance = !beat_valid || rx_flit_ready;
+  assign from_skid = advance && skid_count != 2'd0;
+  assign to_skid = any_push && !(advance && skid_count == 2'd0);
+
+  for (genvar e = 0; e < 2; e++) begin : g_skid
+    logic [255:0] entry;
+    logic         skid_clk;
+
+    wbl_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (to_skid && skid_tail == 1'(e)),
+      .test_enable (scan_en),
+      .clk_gated   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) entry <= push_data;
+
+    assign skid_data[e] = entry;
+  end
+
+  wbl_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (advance && (skid_count != 2'd0 || any_push)),
+    .test_enable (scan_en),
+    .clk_gated   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    rx_flit_data <= (skid_count != 2'd0) ? skid_data[skid_head] : push_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      skid_count <= '0;
+      skid_head <= 1'b0;
+      skid_tail <= 1'b0;
+    end else begin
+      if (advance) beat_valid <= skid_count != 2'd0 || any_push;
+      skid_count <= skid_count + 2'(to_skid) - 2'(from_skid);
+      if (from_skid) skid_head <= !skid_head;
+      if (to_skid) skid_tail <= !skid_tail;
+    end
+  end
+
+  assign rx_flit_valid = beat_valid;
+
+endmodule

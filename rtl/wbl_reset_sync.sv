@@ -1,0 +1,25 @@
+// Reset synchronizer: asserts at once, releases after two clock edges.
+module wbl_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic scan_mode,
+  output logic rst_out_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Scan shift holds every domain out of reset so that chains shift
+  assign rst_out_n = stage2 | scan_mode;
+
+endmodule

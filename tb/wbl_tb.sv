@@ -1,0 +1,1372 @@
+module wbl_tb;
+  import wbl_model_pkg::*;
+  import wbl_tb_env_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_AM_INTERVAL = 12'h004;
+  localparam logic [11:0] REG_MARKER_TIMER = 12'h008;
+  localparam logic [11:0] REG_MARKER_WAIT = 12'h00C;
+  localparam logic [11:0] REG_REQ_CAP = 12'h010;
+  localparam logic [11:0] REG_TX_STATE = 12'h014;
+  localparam logic [11:0] REG_TX_TABLE = 12'h018;
+  localparam logic [11:0] REG_RX_STATE = 12'h01C;
+  localparam logic [11:0] REG_RX_TABLE = 12'h020;
+  localparam logic [11:0] REG_GRADES = 12'h024;
+  localparam logic [11:0] REG_TX_DROPS = 12'h028;
+  localparam logic [11:0] REG_RX_DROPS = 12'h02C;
+  localparam logic [11:0] REG_OVERFLOWS = 12'h030;
+  localparam logic [11:0] REG_RESYNCS = 12'h034;
+  localparam logic [11:0] REG_MARKER_DROPS = 12'h038;
+  localparam int LANE_STATUS = 0;
+  localparam int LANE_MON_WINDOW = 1;
+  localparam int LANE_MON_LIMITS = 2;
+  localparam int LANE_ERR_BITS = 3;
+  localparam int LANE_CRC_ERRORS = 4;
+  localparam int LANE_SLIPS = 5;
+  localparam int LANE_LOCK_LOSSES = 6;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] ABORTED = 2'b11;   // bench code: the master gave up at a cfg reset
+
+  localparam real LINE_PERIOD = 1.9996;
+  localparam real PTX_PERIOD = 2.000;
+  localparam int SHORT_INTERVAL = 1024;
+  localparam int SHORT_TIMER = 512;
+
+  function automatic logic [11:0] lane_register(input int lane, input int index);
+    return 12'h400 + 12'(64 * lane) + 12'(4 * index);
+  endfunction
+
+  // PORTS OF THE DUT
+  logic         core_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         cfg_clk = 1'b0;
+  logic         cfg_rst_n = 1'b0;
+  wire  [7:0]   rx_clk;
+  logic [7:0]   rx_rst_n = '0;
+  wire  [7:0]   rx_valid;
+  wire  [511:0] rx_data;
+  logic         ptx_clk = 1'b0;
+  logic         ptx_rst_n = 1'b0;
+  wire  [7:0]   ptx_valid;
+  wire  [511:0] ptx_data;
+  wire          tx_flit_valid;
+  wire          tx_flit_ready;
+  wire  [255:0] tx_flit_data;
+  wire          rx_flit_valid;
+  wire          rx_flit_ready;
+  wire  [255:0] rx_flit_data;
+  logic         s_axi_awvalid = 1'b0;
+  wire          s_axi_awready;
+  logic [11:0]  s_axi_awaddr = '0;
+  logic         s_axi_wvalid = 1'b0;
+  wire          s_axi_wready;
+  logic [31:0]  s_axi_wdata = '0;
+  logic [3:0]   s_axi_wstrb = '0;
+  wire          s_axi_bvalid;
+  logic         s_axi_bready = 1'b0;
+  wire  [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid = 1'b0;
+  wire          s_axi_arready;
+  logic [11:0]  s_axi_araddr = '0;
+  wire          s_axi_rvalid;
+  logic         s_axi_rready = 1'b0;
+  wire  [31:0]  s_axi_rdata;
+  wire  [1:0]   s_axi_rresp;
+  logic         scan_clk = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [27:0]  scan_in = '0;
+  wire  [27:0]  scan_out;
+
+  wbl_top dut (.*);
+
+  wbl_tb_far_tx far_tx (
+    .rx_clk   (rx_clk),
+    .rx_valid (rx_valid),
+    .rx_data  (rx_data)
+  );
+
+  wbl_tb_far_rx far_rx (
+    .ptx_clk   (ptx_clk),
+    .ptx_valid (ptx_valid),
+    .ptx_data  (ptx_data)
+  );
+
+  wbl_tb_flit_source source (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .ptx_rst_n     (ptx_rst_n),
+    .tx_flit_ready (tx_flit_ready),
+    .tx_flit_valid (tx_flit_valid),
+    .tx_flit_data  (tx_flit_data)
+  );
+
+  wbl_tb_flit_sink sink (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .rx_flit_valid (rx_flit_valid),
+    .rx_flit_data  (rx_flit_data),
+    .rx_flit_ready (rx_flit_ready)
+  );
+
+  // CLOCKS
+  real    period_ns = 0.941176;
+  real    rx_ppm [LANES] = '{default: 0.0};
+  real    rx_phase [LANES] = '{default: 0.0};
+  bit     clocks_on = 0;
+  longint core_cycles = 0;
+
+  // cfg_clk is made in the same step as core_clk so that both edges fall in one time slot
+  initial begin : core_clock
+    longint edge_count;
+    real start;
+    edge_count = 0;
+    wait (clocks_on);
+    start = $realtime;
+    forever begin
+      edge_count++;
+      #(start + edge_count * period_ns / 2.0 - $realtime);
+      if (edge_count % 2 == 1) begin
+        core_clk = 1'b1;
+        cfg_clk = ((edge_count / 2) % 2 == 0);
+        core_cycles++;
+      end else begin
+        core_clk = 1'b0;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < LANES; i++) begin : g_rx_clock
+    logic clock = 1'b0;
+    assign rx_clk[i] = clock;
+    initial begin
+      longint edge_count;
+      real start;
+      real half;
+      edge_count = 0;
+      wait (clocks_on);
+      start = $realtime + rx_phase[i];
+      half = LINE_PERIOD * (1.0 + rx_ppm[i] * 1.0e-6) / 2.0;
+      forever begin
+        edge_count++;
+        #(start + edge_count * half - $realtime);
+        clock = ~clock;
+      end
+    end
+  end
+
+  initial begin : ptx_clock
+    longint edge_count;
+    edge_count = 0;
+    wait (clocks_on);
+    #0.37;
+    forever begin
+      edge_count++;
+      #(0.37 + edge_count * PTX_PERIOD / 2.0 - $realtime);
+      ptx_clk = ~ptx_clk;
+    end
+  end
+
+  initial begin : scan_clock
+    wait (clocks_on);
+    forever #5.0 scan_clk = ~scan_clk;
+  end
+
+  // AXI4-LITE MASTER
+  // The master drives and samples at the falling edge of cfg_clk, because the dut's clock passes
+  // through a mux and would take a change made at the rising edge in the same cycle.
+  int cfg_reset_edges = 0;
+  bit axi_handshakes = 0;
+
+  // No channel may complete a handshake while the slave is held in reset
+  always @(negedge cfg_clk) begin
+    if (cfg_reset_edges >= 2 && fr_started) begin
+      if (axi_handshakes) bench_error("AXI handshake during cfg reset");
+      if (s_axi_bvalid || s_axi_rvalid) bench_error("AXI response valid during cfg reset");
+    end
+    cfg_reset_edges = cfg_rst_n ? 0 : cfg_reset_edges + 1;
+    axi_handshakes = (s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready);
+  end
+
+  // order 0 sends address and data together, 1 address first, 2 data first
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           input int order, output logic [1:0] response);
+    bit address_done;
+    bit data_done;
+    bit address_taken;
+    bit data_taken;
+    bit response_taken;
+    logic [1:0] bresp;
+    int cycles;
+    address_done = 0;
+    data_done = 0;
+    cycles = 0;
+    response = ABORTED;
+    @(negedge cfg_clk);
+    if (order != 2) begin
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr = address;
+    end
+    if (order != 1) begin
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata = data;
+      s_axi_wstrb = strobe;
+    end
+    s_axi_bready = 1'b1;
+    address_taken = s_axi_awvalid && s_axi_awready;
+    data_taken = s_axi_wvalid && s_axi_wready;
+    response_taken = s_axi_bvalid && s_axi_bready;
+    bresp = s_axi_bresp;
+    forever begin
+      @(negedge cfg_clk);
+      cycles++;
+      if (!cfg_rst_n) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_bready = 1'b0;
+        response = ABORTED;
+        return;
+      end
+      if (response_taken) begin
+        if (!(address_done && data_done)) bench_error($sformatf("AXI write response to %h before address and data", address));
+        response = bresp;
+        s_axi_bready = 1'b0;
+        return;
+      end
+      if (address_taken) begin
+        address_done = 1;
+        s_axi_awvalid = 1'b0;
+      end
+      if (data_taken) begin
+        data_done = 1;
+        s_axi_wvalid = 1'b0;
+      end
+      if (order == 1 && address_done && !data_done && !s_axi_wvalid) begin
+        s_axi_wvalid = 1'b1;
+        s_axi_wdata = data;
+        s_axi_wstrb = strobe;
+      end
+      if (order == 2 && data_done && !address_done && !s_axi_awvalid) begin
+        s_axi_awvalid = 1'b1;
+        s_axi_awaddr = address;
+      end
+      if (cycles > 1000) begin
+        bench_error($sformatf("AXI write to %h got no response", address));
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_bready = 1'b0;
+        return;
+      end
+      address_taken = s_axi_awvalid && s_axi_awready;
+      data_taken = s_axi_wvalid && s_axi_wready;
+      response_taken = s_axi_bvalid && s_axi_bready;
+      bresp = s_axi_bresp;
+    end
+  endtask
+
+  // Call at a falling edge of cfg_clk: the address is on the bus for the next rising edge
+  task automatic axi_read_now(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    int cycles;
+    bit address_done;
+    bit address_taken;
+    bit data_taken;
+    logic [31:0] rdata;
+    logic [1:0] rresp;
+    cycles = 0;
+    address_done = 0;
+    data = '0;
+    response = ABORTED;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = address;
+    s_axi_rready = 1'b1;
+    address_taken = s_axi_arvalid && s_axi_arready;
+    data_taken = 0;
+    forever begin
+      @(negedge cfg_clk);
+      cycles++;
+      if (!cfg_rst_n) begin
+        s_axi_arvalid = 1'b0;
+        s_axi_rready = 1'b0;
+        return;
+      end
+      if (data_taken) begin
+        if (!address_done) bench_error($sformatf("AXI read data from %h before its address was taken", address));
+        data = rdata;
+        response = rresp;
+        s_axi_rready = 1'b0;
+        return;
+      end
+      if (address_taken) begin
+        address_done = 1;
+        s_axi_arvalid = 1'b0;
+      end
+      if (cycles > 1000) begin
+        bench_error($sformatf("AXI read from %h got no response", address));
+        s_axi_arvalid = 1'b0;
+        s_axi_rready = 1'b0;
+        return;
+      end
+      address_taken = s_axi_arvalid && s_axi_arready;
+      data_taken = s_axi_rvalid && s_axi_rready;
+      rdata = s_axi_rdata;
+      rresp = s_axi_rresp;
+    end
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    @(negedge cfg_clk);
+    axi_read_now(address, data, response);
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response != OKAY) bench_error($sformatf("read of %h ended with response %0d", address, response));
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    axi_write(address, data, 4'hF, 0, response);
+    if (response != OKAY) bench_error($sformatf("write of %h ended with response %0d", address, response));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value, input string phase);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) != (value & mask))
+      bench_error($sformatf("%s: register %h reads %h, expected %h under mask %h", phase, address, data, value, mask));
+  endtask
+
+  // COUNTERS
+  typedef logic [31:0] counters_t [5];
+  localparam logic [11:0] COUNTER_ADDRESS [5] = '{REG_TX_DROPS, REG_RX_DROPS, REG_OVERFLOWS, REG_RESYNCS, REG_MARKER_DROPS};
+  localparam string COUNTER_NAME [5] = '{"TX_DROPS", "RX_DROPS", "OVERFLOWS", "RESYNCS", "MARKER_DROPS"};
+  localparam int TX_DROPS = 0;
+  localparam int RX_DROPS = 1;
+  localparam int OVERFLOWS = 2;
+  localparam int RESYNCS = 3;
+  localparam int MARKER_DROPS = 4;
+
+  task automatic read_counters(output counters_t counters);
+    for (int k = 0; k < 5; k++) read_register(COUNTER_ADDRESS[k], counters[k]);
+  endtask
+
+  // Counters outside the mask must not have moved
+  task automatic expect_counters(input counters_t baseline, input logic [4:0] may_change, input string phase);
+    counters_t latest;
+    read_counters(latest);
+    for (int k = 0; k < 5; k++)
+      if (!may_change[k] && latest[k] != baseline[k])
+        bench_error($sformatf("%s: %s went from %0d to %0d", phase, COUNTER_NAME[k], baseline[k], latest[k]));
+  endtask
+
+  task automatic read_lane(input int lane, input int index, output logic [31:0] data);
+    read_register(lane_register(lane, index), data);
+  endtask
+
+  // WAITS
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  logic [23:0] want_rx_weights = WEIGHTS_ALL_4;
+
+  // The far end follows requests only once every lane is in use, so that the link does not switch
+  // through the partial tables that the first request columns carry.
+  bit follow_requests = 1;
+
+  function automatic bit tables_settled();
+    return !fr.resync && !fe_switching() && fe_weights == want_rx_weights && fr.schedule.weights == fe_request_weights && fr.expect_countdown == 7;
+  endfunction
+
+  task automatic wait_link(input string phase, input real timeout_ns = 10000.0);
+    real start;
+    logic [31:0] state;
+    start = $realtime;
+    forever begin
+      read_register(REG_RX_STATE, state);
+      if (state[4] == 1'b0 && state[31:8] == 24'hFF_FFFF && tables_settled()) break;
+      if ($realtime - start > timeout_ns) begin
+        bench_error($sformatf("%s: link not up after %0.0f ns: RX_STATE %h, far end sends %s epoch %0d%s, receives %s epoch %0d%s", phase, timeout_ns, state,
+                              weights_text(fe_weights), fe_epoch, fe_switching() ? " (switching)" : "", weights_text(fr.schedule.weights), fr.epoch,
+                              fr.resync ? " (resynchronizing)" : ""));
+        show_state(phase, 1);
+        break;
+      end
+      #100;
+    end
+  endtask
+
+  bit debug = 0;
+
+  task automatic show_state(input string phase, input bit always_show = 0);
+    logic [31:0] state;
+    counters_t counters;
+    if (!debug && !always_show) return;
+    read_register(REG_RX_STATE, state);
+    read_counters(counters);
+    $display("%0.3f ns: %s: RX_STATE %h TX_DROPS %0d RX_DROPS %0d OVERFLOWS %0d RESYNCS %0d MARKER_DROPS %0d", $realtime, phase, state,
+             counters[0], counters[1], counters[2], counters[3], counters[4]);
+    for (int i = 0; i < LANES; i++) begin
+      logic [31:0] value [7];
+      for (int r = 0; r < 7; r++) if (r != 1 && r != 2) read_lane(i, r, value[r]);
+      $display("  lane %0d: status %h err_bits %0d crc %0d slips %0d lock losses %0d", i, value[0], value[3], value[4], value[5], value[6]);
+    end
+  endtask
+
+  task automatic check_tables(input string phase);
+    expect_register(REG_RX_TABLE, 32'h00FF_FFFF, {8'h0, fe_weights}, {phase, " RX_TABLE"});
+    expect_register(REG_TX_TABLE, 32'h00FF_FFFF, {8'h0, fr.schedule.weights}, {phase, " TX_TABLE"});
+    expect_register(REG_RX_STATE, 32'h0000_001F, {27'h0, 1'b0, fe_epoch}, {phase, " RX_STATE"});
+    expect_register(REG_TX_STATE, 32'h0000_017F, {23'h0, 1'b0, 1'b0, 3'd7, fr.epoch}, {phase, " TX_STATE"});
+  endtask
+
+  task automatic check_lanes(input string phase);
+    for (int i = 0; i < LANES; i++) begin
+      logic [31:0] status;
+      read_lane(i, LANE_STATUS, status);
+      if (status[2:0] != 3'b111 || status[5:3] != 3'd4 || int'(status[11:6]) != fe_offset[i] || int'(status[14:12]) != i
+          || int'(status[18:16]) != weight_of(fr.schedule.weights, i))
+        bench_error($sformatf("%s: LANE_STATUS of lane %0d is %h (offset %0d, transmit weight %0d expected)", phase, i, status,
+                              fe_offset[i], weight_of(fr.schedule.weights, i)));
+    end
+  endtask
+
+  // TRAFFIC
+  task automatic start_traffic(input bit rx, input bit tx);
+    fe_budget = rx ? -1 : 0;
+    source_mode = tx ? 1 : 0;
+  endtask
+
+  // The far end stops following requests until the link is whole again, see recover
+  task automatic open_loss(input bit rx, input bit tx);
+    fe_follow = 0;
+    if (rx) begin
+      rx_loss_open = 1;
+      mark_in_flight(DIRECTION_RX, 8'hFF);
+    end
+    if (tx) begin
+      tx_loss_open = 1;
+      mark_in_flight(DIRECTION_TX, 8'hFF);
+    end
+  endtask
+
+  task automatic open_lane_loss(input int lane);
+    rx_lane_loss_open[lane] = 1'b1;
+    mark_in_flight(DIRECTION_RX, 8'(1 << lane));
+  endtask
+
+  task automatic close_loss();
+    fe_follow = follow_requests;
+    rx_loss_open = 0;
+    tx_loss_open = 0;
+    rx_lane_loss_open = '0;
+    rx_corrupt_open = 0;
+  endtask
+
+  // Waits until both flit streams are drained; what never arrives must have been allowed to drop
+  task automatic drain(input string phase);
+    real last_change;
+    longint last_total;
+    fe_budget = 0;
+    source_mode = 0;
+    last_change = $realtime;
+    last_total = 0;
+    while (rx_expected.size() + tx_expected.size() != 0 && $realtime - last_change < 3000.0) begin
+      #100;
+      if (rx_delivered + tx_delivered != last_total) begin
+        last_total = rx_delivered + tx_delivered;
+        last_change = $realtime;
+      end
+    end
+    begin
+      longint missing [2];
+      missing = '{0, 0};
+      while (rx_expected.size() != 0) begin
+        flit_record_t record;
+        record = rx_expected.pop_front();
+        if (!loss_allowed(DIRECTION_RX, record)) missing[0]++;
+        rx_lost++;
+      end
+      while (tx_expected.size() != 0) begin
+        flit_record_t record;
+        record = tx_expected.pop_front();
+        if (!loss_allowed(DIRECTION_TX, record)) missing[1]++;
+        tx_lost++;
+      end
+      if (missing[0] != 0) bench_error($sformatf("%s: %0d rx flits never arrived", phase, missing[0]));
+      if (missing[1] != 0) bench_error($sformatf("%s: %0d tx flits never arrived", phase, missing[1]));
+    end
+  endtask
+
+  task automatic measure(input int cycles, output real rx_rate, output real tx_rate);
+    longint rx_start;
+    longint tx_start;
+    rx_start = rx_words_delivered;
+    tx_start = tx_words_accepted;
+    wait_cycles(cycles);
+    rx_rate = real'(rx_words_delivered - rx_start) / real'(cycles);
+    tx_rate = real'(tx_words_accepted - tx_start) / real'(cycles);
+  endtask
+
+  // Words per core cycle that a table carries at AM_INTERVAL, with two marker words per lane and column
+  function automatic real table_rate(input logic [23:0] weights, input real line_period, input int interval);
+    real cycles;
+    cycles = real'(interval) * 4.0 / real'(weight_sum(weights));
+    return schedule_rate(weights, period_ns, line_period) * cycles / (cycles + 2.0);
+  endfunction
+
+  // CONFIGURATION
+  task automatic set_intervals(input int interval, input int timer);
+    if (interval > fr_am_interval) fr_am_interval = interval;
+    write_register(REG_AM_INTERVAL, interval);
+    write_register(REG_MARKER_TIMER, timer);
+    fe_am_interval = interval;
+    fe_timer_ns = timer * period_ns;
+    // columns already under way keep the old spacing
+    if (interval < fr_am_interval) begin
+      longint columns;
+      real start;
+      columns = fr_columns;
+      start = $realtime;
+      while (fr_columns < columns + 3 && $realtime - start < 3.0 * fr_am_interval * period_ns) #20;
+      fr_am_interval = interval;
+    end
+  endtask
+
+  task automatic set_request_cap(input logic [23:0] weights);
+    write_register(REG_REQ_CAP, {8'h0, weights});
+    want_rx_weights = weights;
+  endtask
+
+  task automatic wait_tables(input string phase, input real timeout_ns = 30000.0);
+    real start;
+    start = $realtime;
+    while (!tables_settled() && $realtime - start < timeout_ns) #50;
+    if (!tables_settled())
+      bench_error($sformatf("%s: tables did not settle: far end sends %s (wanted %s)%s, receives %s (wanted %s)", phase,
+                            weights_text(fe_weights), weights_text(want_rx_weights), fe_switching() ? " switching" : "",
+                            weights_text(fr.schedule.weights), weights_text(fe_request_weights)));
+  endtask
+
+  // RESETS
+  task automatic assert_resets(input bit core, input bit cfg, input bit ptx, input logic [7:0] rx);
+    if (core) core_rst_n = 1'b0;
+    if (cfg) cfg_rst_n = 1'b0;
+    if (ptx) ptx_rst_n = 1'b0;
+    rx_rst_n = rx_rst_n & ~rx;
+  endtask
+
+  task automatic release_all_random();
+    int order [11];
+    for (int k = 0; k < 11; k++) order[k] = k;
+    order.shuffle();
+    for (int k = 0; k < 11; k++) begin
+      #($urandom_range(0, 3000) / 1000.0);
+      case (order[k])
+        0: core_rst_n = 1'b1;
+        1: cfg_rst_n = 1'b1;
+        2: ptx_rst_n = 1'b1;
+        default: rx_rst_n[order[k] - 3] = 1'b1;
+      endcase
+    end
+  endtask
+
+  task automatic program_registers(input int interval, input int timer);
+    set_intervals(interval, timer);
+    write_register(REG_REQ_CAP, {8'h0, want_rx_weights});
+  endtask
+
+  task automatic bring_up(input string phase);
+    rx_loss_open = 1;
+    tx_loss_open = 1;
+    fe_follow = 0;
+    fe_timer_ns = 150.0;
+    for (int i = 0; i < LANES; i++)
+      if (4.0 * fe_skew_words[i] + 100.0 > fe_timer_ns) fe_timer_ns = 4.0 * fe_skew_words[i] + 100.0;
+    fe_am_interval = SHORT_INTERVAL;
+    assert_resets(1, 1, 1, 8'hFF);
+    #80;
+    fr_started = 1;
+    release_all_random();
+    #20;
+    expect_register(REG_ID, 32'hFFFF_FFFF, 32'h5747_0100, phase);
+    program_registers(SHORT_INTERVAL, 160);
+    wait_link(phase);
+    write_register(REG_MARKER_TIMER, SHORT_TIMER);
+    if (SHORT_TIMER * period_ns > fe_timer_ns) fe_timer_ns = SHORT_TIMER * period_ns;
+    fe_follow = follow_requests;
+
+    // Data words seen before reset acted left the descramblers in an unknown state; the dut has sent none since.
+    for (int i = 0; i < LANES; i++) fr_descrambler[i] = '1;
+    close_loss();
+    fr_valid_required = 1;
+    show_state(phase);
+  endtask
+
+  task automatic recover(input string phase);
+    fe_follow = 0;
+    #300;
+    wait_link(phase);
+    fe_follow = follow_requests;
+  endtask
+
+  task automatic phase_start(input string phase);
+    $display("%0.3f ns: %s", $realtime, phase);
+  endtask
+
+  // Core reset of the given length, with the loss windows it needs
+  task automatic pulse_core_reset(input real length_ns, input string phase);
+    phase_start(phase);
+    fr_valid_required = 0;
+    open_loss(1, 1);
+    core_rst_n = 1'b0;
+    #(length_ns);
+    core_rst_n = 1'b1;
+    recover(phase);
+    close_loss();
+    fr_valid_required = 1;
+  endtask
+
+  task automatic pulse_ptx_reset(input real length_ns, input string phase);
+    phase_start(phase);
+    fr_valid_required = 0;
+    open_loss(0, 1);
+    ptx_rst_n = 1'b0;
+    #(length_ns);
+    ptx_rst_n = 1'b1;
+    recover(phase);
+    close_loss();
+    fr_valid_required = 1;
+  endtask
+
+  task automatic wait_tx_handshake();
+    do @(negedge core_clk); while (!(tx_flit_valid && tx_flit_ready));
+  endtask
+
+  // TESTS
+  string test_name = "workload";
+  int    seed = 1;
+  real   watchdog_ns = 200000.0;
+
+  int skew_percent = 100;
+
+  task automatic configure_lanes();
+    for (int i = 0; i < LANES; i++) begin
+      rx_ppm[i] = real'($urandom_range(0, 200)) - 100.0;
+      rx_phase[i] = real'($urandom_range(0, 1999)) / 1000.0;
+      fe_skew_words[i] = $urandom_range(0, 8);
+      fe_offset[i] = $urandom_range(0, 63);
+    end
+    case (test_name)
+      "workload": begin
+        for (int i = 0; i < LANES; i++) begin
+          rx_ppm[i] = real'($urandom_range(0, 400)) - 200.0;
+          fe_skew_words[i] = $urandom_range(0, 4);
+        end
+        rx_ppm[$urandom_range(0, 7)] = -200.0;
+      end
+      "skew": begin
+        fe_skew_words = '{0, 100, 37, 63, 12, 88, 50, 99};
+        fe_offset = '{0, 63, 1, 32, 17, 48, 5, 62};
+      end
+      "ppm": for (int i = 0; i < LANES; i++) rx_ppm[i] = (i % 2 == 0) ? 200.0 : -200.0;
+      // lanes that return from weight 0 are the latest to see each column
+      "reweight": fe_skew_words = '{9, 10, 11, 12, 0, 1, 2, 12};
+      "rx_reset": for (int i = 0; i < LANES; i++) fe_skew_words[i] = (i * 37) % 41;
+      default: ;
+    endcase
+    if ($value$plusargs("skew_percent=%d", skew_percent))
+      for (int i = 0; i < LANES; i++) fe_skew_words[i] = fe_skew_words[i] * skew_percent / 100;
+  endtask
+
+  task automatic test_workload();
+    longint columns_tx;
+    longint columns_rx;
+    real rx_rate;
+    real tx_rate;
+    counters_t baseline;
+    bring_up("workload bring-up");
+    set_intervals(32768, 4096);
+    fe_am_interval = 32768;
+    start_traffic(1, 1);
+    wait_cycles(3000);
+    read_counters(baseline);
+    latency_enable = 1;
+    columns_tx = fr_columns;
+    columns_rx = fe_columns_sent;
+    measure(17500, rx_rate, tx_rate);
+    latency_enable = 0;
+    $display("workload: %0d columns from the dut and %0d from the far end in 17500 cycles", fr_columns - columns_tx, fe_columns_sent - columns_rx);
+    $display("FIGURE rx_words_per_cycle %0.4f", rx_rate);
+    $display("FIGURE tx_words_per_cycle %0.4f", tx_rate);
+    $display("FIGURE rx_latency_cycles %0.2f", latency_max);
+    $display("workload: mean rx latency %0.2f cycles over %0d flits", latency_sum / (latency_count > 0 ? latency_count : 1), latency_count);
+    if (rx_rate < 3.76) bench_error($sformatf("rx_words_per_cycle %0.4f misses the goal of 3.76", rx_rate));
+    if (tx_rate < 3.76) bench_error($sformatf("tx_words_per_cycle %0.4f misses the goal of 3.76", tx_rate));
+    if (latency_count == 0) bench_error("no rx latency was measured");
+    if (latency_max > 22.0) bench_error($sformatf("rx_latency_cycles %0.2f misses the goal of 22", latency_max));
+    drain("workload");
+    expect_counters(baseline, 5'b0, "workload");
+    check_tables("workload");
+  endtask
+
+  task automatic test_reweight();
+    logic [23:0] sequence_rx [6];
+    logic [23:0] sequence_tx [6];
+    counters_t baseline;
+    sequence_rx[0] = weights_make(4,4,4,4,4,4,4,0);
+    sequence_rx[1] = WEIGHTS_ALL_4;
+    sequence_rx[2] = weights_make(4,4,4,3,3,3,3,3);
+    sequence_rx[3] = WEIGHTS_ALL_4;
+    sequence_tx[0] = weights_make(4,4,4,3,3,3,3,3);
+    sequence_tx[1] = weights_make(4,4,4,4,4,4,4,0);
+    sequence_tx[2] = WEIGHTS_ALL_4;
+    sequence_tx[3] = WEIGHTS_ALL_4;
+    sequence_rx[4] = weights_make(0,0,0,0,4,4,4,4);
+    sequence_rx[5] = WEIGHTS_ALL_4;
+    sequence_tx[4] = WEIGHTS_ALL_4;
+    sequence_tx[5] = WEIGHTS_ALL_4;
+    bring_up("reweight bring-up");
+    read_counters(baseline);
+    start_traffic(1, 1);
+    wait_cycles(1000);
+    show_state("reweight traffic");
+    for (int k = 0; k < 6; k++) begin
+      string phase;
+      phase = $sformatf("reweight step %0d to %s", k, weights_text(sequence_rx[k]));
+      phase_start(phase);
+      set_request_cap(sequence_rx[k]);
+      fe_request_weights = sequence_tx[k];
+      wait_tables(phase);
+      wait_cycles(600);
+      check_tables(phase);
+    end
+    drain("reweight");
+    expect_counters(baseline, 5'b0, "reweight");
+  endtask
+
+  task automatic test_skew();
+    counters_t baseline;
+    bring_up("skew bring-up");
+    read_counters(baseline);
+    check_lanes("skew");
+    sink_mode = 1;
+    sink_stall_cycles = 20;
+    sink_stall_period = 500;
+    start_traffic(1, 1);
+    wait_cycles(5000);
+    set_request_cap(weights_make(4,4,4,3,3,3,3,3));
+    fe_request_weights = weights_make(4,4,4,3,3,3,3,3);
+    wait_tables("skew reweight");
+    wait_cycles(2000);
+
+    // mixed weights at saturation with full skew
+    phase_start("skew at 4,4,4,4,4,4,3,1");
+    sink_mode = 0;
+    set_request_cap(weights_make(4,4,4,4,4,4,3,1));
+    fe_request_weights = weights_make(4,4,4,4,4,4,3,1);
+    wait_tables("skew at 4,4,4,4,4,4,3,1");
+    wait_cycles(3000);
+    drain("skew");
+    expect_counters(baseline, 5'b0, "skew");
+    check_tables("skew");
+  endtask
+
+  task automatic test_ppm();
+    counters_t baseline;
+    real rx_rate;
+    real tx_rate;
+    real rx_goal;
+    bring_up("ppm bring-up");
+    read_counters(baseline);
+    start_traffic(1, 1);
+    wait_cycles(1000);
+    measure(12000, rx_rate, tx_rate);
+    rx_goal = 0.995 * table_rate(WEIGHTS_ALL_4, LINE_PERIOD * (1.0 + 200.0e-6), SHORT_INTERVAL);
+    $display("ppm: rx %0.4f tx %0.4f words per cycle, rx floor %0.4f", rx_rate, tx_rate, rx_goal);
+    if (rx_rate < rx_goal) bench_error($sformatf("ppm: rx %0.4f words per cycle, below %0.4f", rx_rate, rx_goal));
+    drain("ppm");
+    expect_counters(baseline, 5'b0, "ppm");
+    check_lanes("ppm");
+  endtask
+
+  // Arms a fields error on a lane and waits until the marker has left
+  task automatic corrupt_fields(input int lane, input logic [63:0] mask);
+    fe_inject_fields[lane] = mask;
+    while (fe_inject_fields[lane] != 0) @(posedge core_clk);
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] value [8];
+    logic [31:0] later;
+    counters_t baseline;
+    real rx_rate;
+    real tx_rate;
+
+    // payload patterns at weight 2
+    bring_up("errors bring-up");
+    fe_patterns = 1;
+    source_patterns = 1;
+    set_request_cap(weights_make(4,4,4,4,4,4,4,2));
+    fe_request_weights = weights_make(4,4,4,4,4,4,4,2);
+    wait_tables("patterns");
+    read_counters(baseline);
+    start_traffic(1, 1);
+    wait_cycles(3000);
+    expect_counters(baseline, 5'b0, "patterns");
+
+    // one bit in an idle word
+    phase_start("one bit error in an idle word on lane 7");
+    read_lane(7, LANE_ERR_BITS, value[0]);
+    read_lane(7, LANE_SLIPS, value[1]);
+    fe_inject_idle[7] = 64'h0000_0000_0000_2000;
+    wait_cycles(300);
+    if (fe_inject_idle[7] != 0) bench_error("errors: no idle word was sent on lane 7");
+    read_lane(7, LANE_ERR_BITS, later);
+    if (later != value[0] + 1) bench_error($sformatf("errors: ERR_BITS of lane 7 went from %0d to %0d after one bit error in an idle", value[0], later));
+    expect_register(lane_register(7, LANE_SLIPS), 32'hFFFF_FFFF, value[1], "errors: SLIPS after an idle bit error");
+    expect_counters(baseline, 5'b0, "idle bit error");
+
+    // two bits in a header are still a header
+    phase_start("two bit errors in a header on lane 2");
+    read_lane(2, LANE_ERR_BITS, value[0]);
+    fe_inject_header[2] = 64'h0100_0000_0000_0010;
+    while (!(fe_inject_header[2] == 0)) @(posedge core_clk);
+    wait_cycles(300);
+    read_lane(2, LANE_ERR_BITS, later);
+    if (later != value[0] + 2) bench_error($sformatf("errors: ERR_BITS of lane 2 went from %0d to %0d after two bit errors in a header", value[0], later));
+    expect_counters(baseline, 5'b0, "header bit errors");
+
+    // fields error on a scheduled lane
+    phase_start("fields error on lane 3");
+    read_lane(3, LANE_CRC_ERRORS, value[0]);
+    open_loss(1, 0);
+    corrupt_fields(3, 64'h0000_0100_0000_0000);
+    wait_link("fields error");
+    close_loss();
+    read_lane(3, LANE_CRC_ERRORS, later);
+    if (later != value[0] + 1) bench_error($sformatf("errors: CRC_ERRORS of lane 3 went from %0d to %0d", value[0], later));
+
+    // three bits in a header make it data
+    phase_start("three bit errors in a header on lane 4");
+    read_lane(4, LANE_SLIPS, value[0]);
+    open_loss(1, 0);
+    fe_inject_header[4] = 64'h0000_1000_0100_0001;
+    while (!(fe_inject_header[4] == 0)) @(posedge core_clk);
+    wait_cycles(600);
+    wait_link("header error");
+    close_loss();
+    read_lane(4, LANE_SLIPS, later);
+    if (later == value[0]) bench_error("errors: a lost header on lane 4 was not counted as a slip");
+
+    // four bad fields words in a row lose lock
+    phase_start("four bad fields words on lane 5");
+    read_lane(5, LANE_LOCK_LOSSES, value[0]);
+    open_loss(1, 0);
+    for (int k = 0; k < 4; k++) corrupt_fields(5, 64'h0000_0000_0001_0000 << k);
+    wait_link("lock loss");
+    close_loss();
+    read_lane(5, LANE_LOCK_LOSSES, later);
+    if (later != value[0] + 1) bench_error($sformatf("errors: LOCK_LOSSES of lane 5 went from %0d to %0d", value[0], later));
+
+    // bad markers on a lane of weight 0 stop nothing
+    phase_start("lane 7 at weight 0");
+    set_request_cap(weights_make(4,4,4,4,4,4,4,0));
+    wait_tables("weight 0 lane");
+    wait_cycles(500);
+    read_counters(baseline);
+    phase_start("fields error on lane 7 of weight 0");
+    corrupt_fields(7, 64'h0000_0000_8000_0000);
+    measure(1500, rx_rate, tx_rate);
+    if (rx_rate < 0.97 * table_rate(weights_make(4,4,4,4,4,4,4,0), LINE_PERIOD, SHORT_INTERVAL))
+      bench_error($sformatf("errors: rx carries %0.4f words per cycle after a bad fields word on lane 7 of weight 0", rx_rate));
+    expect_counters(baseline, 5'b10000, "fields error on lane 7 of weight 0");
+    read_counters(baseline);
+    phase_start("header error on lane 7 of weight 0");
+    fe_inject_header[7] = 64'h8000_0000_0001_0001;
+    measure(3000, rx_rate, tx_rate);
+    if (rx_rate < 0.97 * table_rate(weights_make(4,4,4,4,4,4,4,0), LINE_PERIOD, SHORT_INTERVAL))
+      bench_error($sformatf("errors: rx carries %0.4f words per cycle after a lost header on lane 7 of weight 0", rx_rate));
+    expect_counters(baseline, 5'b10000, "header error on lane 7 of weight 0");
+    set_request_cap(WEIGHTS_ALL_4);
+    wait_tables("errors end");
+    drain("errors");
+  endtask
+
+  task automatic test_tables();
+    logic [23:0] tables [3];
+    counters_t baseline;
+    tables[0] = weights_make(4,4,4,3,3,3,3,3);
+    tables[1] = weights_make(4,0,0,0,0,0,0,0);
+    tables[2] = weights_make(4,4,4,4,4,4,3,1);
+    bring_up("tables bring-up");
+    start_traffic(1, 1);
+    for (int k = 0; k < 3; k++) begin
+      real rx_rate;
+      real tx_rate;
+      real rx_goal;
+      real tx_goal;
+      string phase;
+      phase = $sformatf("table %s", weights_text(tables[k]));
+      set_request_cap(tables[k]);
+      fe_request_weights = tables[k];
+      wait_tables(phase);
+      sink_mode = (k == 2) ? 1 : 0;
+      sink_stall_cycles = 12;
+      sink_stall_period = 300;
+      wait_cycles(600);
+      read_counters(baseline);
+      measure(3000, rx_rate, tx_rate);
+      rx_goal = 0.99 * table_rate(tables[k], LINE_PERIOD, SHORT_INTERVAL);
+      tx_goal = 0.99 * table_rate(tables[k], PTX_PERIOD, SHORT_INTERVAL);
+      $display("%s: rx %0.4f tx %0.4f words per cycle, floors %0.4f and %0.4f", phase, rx_rate, tx_rate, rx_goal, tx_goal);
+      if (rx_rate < rx_goal) bench_error($sformatf("%s: rx carries %0.4f words per cycle, below %0.4f", phase, rx_rate, rx_goal));
+      if (tx_rate < tx_goal) bench_error($sformatf("%s: tx carries %0.4f words per cycle, below %0.4f", phase, tx_rate, tx_goal));
+      expect_counters(baseline, 5'b0, phase);
+      check_tables(phase);
+    end
+    sink_mode = 0;
+    drain("tables");
+  endtask
+
+  task automatic test_countdown();
+    counters_t baseline;
+    logic [31:0] value;
+    logic [31:0] later;
+    bring_up("countdown bring-up");
+    follow_requests = 0;
+    fe_follow = 0;
+    start_traffic(1, 1);
+    wait_cycles(500);
+
+    // resynchronization by a slip during the countdown
+    phase_start("slip during a countdown");
+    read_counters(baseline);
+    read_lane(1, LANE_CRC_ERRORS, value);
+    fe_start_switch(weights_make(4,4,4,3,3,3,3,3));
+    want_rx_weights = weights_make(4,4,4,3,3,3,3,3);
+    while (!(fe_switch_next == 2)) @(posedge core_clk);
+    open_loss(1, 0);
+    corrupt_fields(1, 64'h0000_0040_0000_0000);
+    while (!(fe_switch_next < 0)) @(posedge core_clk);
+    close_loss();
+    wait_cycles(1500);
+    check_tables("slip in countdown");
+    read_lane(1, LANE_CRC_ERRORS, later);
+    if (later == value) bench_error("countdown: the bad fields word on lane 1 was not counted");
+    expect_counters(baseline, 5'b11110, "slip in countdown");
+
+    // core reset during the countdown
+    phase_start("core reset during a countdown");
+    fe_start_switch(WEIGHTS_ALL_4);
+    want_rx_weights = WEIGHTS_ALL_4;
+    while (!(fe_switch_next == 2)) @(posedge core_clk);
+    open_loss(1, 1);
+    fr_valid_required = 0;
+    core_rst_n = 1'b0;
+    #64;
+    core_rst_n = 1'b1;
+    while (!(fe_switch_next < 0)) @(posedge core_clk);
+    rx_loss_open = 0;
+    wait_link("core reset in countdown");
+    close_loss();
+    fr_valid_required = 1;
+    wait_cycles(1500);
+    check_tables("core reset in countdown");
+
+    // countdown out of sequence
+    phase_start("countdown out of sequence");
+    read_counters(baseline);
+    fe_countdown_skip = 1;
+    fe_start_switch(weights_make(4,4,4,4,4,4,4,2));
+    want_rx_weights = weights_make(4,4,4,4,4,4,4,2);
+    while (!(fe_switch_next == 1)) @(posedge core_clk);
+    open_loss(1, 0);
+    while (!(fe_switch_next < 0)) @(posedge core_clk);
+    close_loss();
+    wait_cycles(1500);
+    check_tables("countdown skip");
+    expect_counters(baseline, 5'b11110, "countdown skip");
+    drain("countdown");
+  endtask
+
+  task automatic test_ptx_reset();
+    counters_t baseline;
+    counters_t latest;
+    real rx_rate;
+    real tx_rate;
+    real goal;
+    bring_up("ptx bring-up");
+    start_traffic(1, 1);
+    wait_cycles(500);
+    read_counters(baseline);
+    for (int k = 0; k < 8; k++) begin
+      wait_tx_handshake();
+      repeat (k) @(posedge ptx_clk);
+      pulse_ptx_reset(64.0, $sformatf("ptx reset %0d", k));
+      wait_cycles(200);
+    end
+    read_counters(latest);
+    $display("ptx: TX_DROPS went from %0d to %0d over 8 resets", baseline[TX_DROPS], latest[TX_DROPS]);
+    expect_counters(baseline, 5'b00001, "ptx resets");
+    wait_cycles(300);
+    measure(4000, rx_rate, tx_rate);
+    goal = 0.995 * table_rate(WEIGHTS_ALL_4, PTX_PERIOD, SHORT_INTERVAL);
+    $display("ptx: tx %0.4f words per cycle after the resets, floor %0.4f", tx_rate, goal);
+    if (tx_rate < goal) bench_error($sformatf("ptx: tx carries %0.4f words per cycle after the resets, below %0.4f", tx_rate, goal));
+    drain("ptx");
+  endtask
+
+  task automatic test_core_reset();
+    bring_up("core bring-up");
+    set_request_cap(weights_make(4,4,4,3,3,3,3,3));
+    fe_request_weights = weights_make(4,4,4,4,4,4,3,1);
+    wait_tables("core tables");
+    start_traffic(1, 1);
+    wait_cycles(500);
+    pulse_core_reset(64.0, "core reset with a non-default schedule");
+    wait_cycles(1500);
+    check_tables("after core reset");
+    expect_register(REG_AM_INTERVAL, 32'hFFFF_FFFF, SHORT_INTERVAL, "core reset keeps AM_INTERVAL");
+
+    for (int k = 0; k < 6; k++) begin
+      wait_tx_handshake();
+      repeat (k) @(posedge core_clk);
+      pulse_core_reset(64.0, $sformatf("core reset %0d", k));
+      wait_cycles(300);
+    end
+
+    // the far end restarts
+    phase_start("far end restart");
+    open_loss(1, 1);
+    rx_corrupt_open = 1;
+    fr_valid_required = 0;
+    fe_silent = 1;
+    #100;
+    fe_restart();
+    fr.restart();
+    fe_silent = 0;
+    fe_follow = follow_requests;
+    #300;
+    wait_link("far end restart");
+    wait_cycles(500);
+    close_loss();
+    fr_valid_required = 1;
+    wait_cycles(1500);
+    check_tables("after the far end restart");
+    drain("core");
+  endtask
+
+  task automatic test_rx_reset();
+    logic [31:0] value;
+    int earliest;
+    int spread;
+    earliest = 0;
+    spread = 0;
+    for (int i = 0; i < LANES; i++) begin
+      if (fe_skew_words[i] < fe_skew_words[earliest]) earliest = i;
+      if (fe_skew_words[i] > spread) spread = fe_skew_words[i];
+    end
+    spread = 2 * spread;
+    bring_up("rx bring-up");
+    follow_requests = 0;
+    fe_follow = 0;
+    fe_request_weights = WEIGHTS_ALL_4;
+    fe_start_switch(weights_make(4,4,4,4,4,4,4,1));
+    want_rx_weights = weights_make(4,4,4,4,4,4,4,1);
+    wait_tables("rx table");
+    start_traffic(1, 1);
+    wait_cycles(500);
+    for (int n = 0; n < LANES + 1; n++) begin
+      counters_t baseline;
+      counters_t latest;
+      longint lost;
+      longint headers;
+      int lane;
+      string phase;
+      lane = (n < LANES) ? 7 - n : 3;
+      phase = $sformatf("rx reset of lane %0d", lane);
+      phase_start(phase);
+      if (n == LANES) begin
+        follow_requests = 1;
+        fe_follow = 1;
+        set_request_cap(WEIGHTS_ALL_4);
+        want_rx_weights = WEIGHTS_ALL_4;
+        wait_tables("rx follow");
+      end
+
+      // a counted error that the rx reset clears
+      fe_inject_header[lane] = 64'h0000_0000_0000_0400;
+      while (!(fe_inject_header[lane] == 0)) @(posedge core_clk);
+      wait_cycles(200);
+      read_lane(lane, LANE_ERR_BITS, value);
+      if (value == 0) bench_error($sformatf("%s: a header bit error was not counted", phase));
+
+      read_counters(baseline);
+      lost = rx_lost;
+      headers = fe_header_count[earliest];
+      while (!(fe_header_count[earliest] > headers)) @(posedge core_clk);
+      open_lane_loss(lane);
+      rx_rst_n[lane] = 1'b0;
+      fork
+        begin
+          #40;
+          read_register(REG_GRADES, value);
+          if (value[3*lane +: 3] != 0) bench_error($sformatf("%s: grade %0d during the reset", phase, value[3*lane +: 3]));
+          read_register(REG_RX_STATE, value);
+          if (value[16 + lane] || value[8 + lane]) bench_error($sformatf("%s: RX_STATE %h during the reset", phase, value));
+        end
+      join_none
+      #(64.0 + real'($urandom_range(0, (spread > 64) ? spread - 64 : 0)));
+      rx_rst_n[lane] = 1'b1;
+      #300;
+      wait_link(phase);
+      wait_cycles(300);
+      rx_lane_loss_open = '0;
+      wait_cycles(600);
+      read_counters(latest);
+      lost = rx_lost - lost;
+      if (latest[RX_DROPS] - baseline[RX_DROPS] > lost + 1 || (lost > 1 && latest[RX_DROPS] == baseline[RX_DROPS]))
+        bench_error($sformatf("%s: %0d flits lost and RX_DROPS went up by %0d", phase, lost, latest[RX_DROPS] - baseline[RX_DROPS]));
+      else if (latest[RX_DROPS] - baseline[RX_DROPS] != lost)
+        bench_note($sformatf("%s: %0d flits lost and RX_DROPS went up by %0d", phase, lost, latest[RX_DROPS] - baseline[RX_DROPS]));
+      expect_counters(baseline, 5'b10010, phase);
+      read_lane(lane, LANE_ERR_BITS, value);
+      if (value != 0) bench_error($sformatf("%s: ERR_BITS reads %0d after the rx reset", phase, value));
+    end
+    drain("rx");
+  endtask
+
+  task automatic test_axi();
+    logic [31:0] data;
+    logic [1:0] response;
+    bring_up("axi bring-up");
+    fr_am_interval = 32768;
+    start_traffic(1, 1);
+
+    // register file basics
+    expect_register(REG_ID, 32'hFFFF_FFFF, 32'h5747_0100, "ID");
+    expect_register(REG_MARKER_WAIT, 32'hFFFF_FFFF, wbl_pkg::MARKER_WAIT_RESET, "MARKER_WAIT reset value");
+    axi_write(REG_AM_INTERVAL, 32'hFFFF_FFFF, 4'b0001, 0, response);
+    if (response != OKAY) bench_error("axi: byte write of AM_INTERVAL failed");
+    expect_register(REG_AM_INTERVAL, 32'hFFFF_FFFF, (SHORT_INTERVAL & 32'hFFFF_FF00) | 32'h0000_00F8, "AM_INTERVAL byte write");
+    write_register(REG_AM_INTERVAL, SHORT_INTERVAL + 7);
+    expect_register(REG_AM_INTERVAL, 32'hFFFF_FFFF, SHORT_INTERVAL, "AM_INTERVAL low bits");
+    axi_write(REG_MARKER_WAIT, 200, 4'hF, 1, response);
+    expect_register(REG_MARKER_WAIT, 32'hFFFF_FFFF, 200, "write with address first");
+    axi_write(REG_MARKER_WAIT, 300, 4'hF, 2, response);
+    expect_register(REG_MARKER_WAIT, 32'hFFFF_FFFF, 300, "write with data first");
+    axi_write(REG_TX_TABLE, 32'h0, 4'hF, 0, response);
+    if (response != OKAY) bench_error("axi: write to a read-only register was not OKAY");
+    expect_register(REG_TX_TABLE, 32'h00FF_FFFF, WEIGHTS_ALL_4, "read-only TX_TABLE");
+    axi_write(12'h3F0, 32'h1234_5678, 4'hF, 0, response);
+    if (response != OKAY) bench_error("axi: write to an unmapped address was not OKAY");
+    expect_register(12'h03C, 32'hFFFF_FFFF, 0, "unmapped 03C");
+    expect_register(12'h3F0, 32'hFFFF_FFFF, 0, "unmapped 3F0");
+
+    // a write and a read in the same cycle
+    fork
+      axi_write(REG_MARKER_WAIT, wbl_pkg::MARKER_WAIT_RESET, 4'hF, 0, response);
+      begin
+        logic [1:0] read_response;
+        axi_read(REG_MARKER_WAIT, data, read_response);
+        if (data != wbl_pkg::MARKER_WAIT_RESET) bench_error($sformatf("axi: read issued with a write returned %0d, the write comes first", data));
+      end
+    join
+
+    // lane registers
+    write_register(lane_register(3, LANE_MON_WINDOW), 32'h0000_0123);
+    expect_register(lane_register(3, LANE_MON_WINDOW), 32'h0000_FFFF, 32'h0000_0123, "lane write");
+    axi_write(lane_register(3, LANE_MON_WINDOW), 32'h0000_0456, 4'b0011, 0, response);
+    if (response != SLVERR) bench_error($sformatf("axi: lane write with wstrb 0011 ended with %0d", response));
+    expect_register(lane_register(3, LANE_MON_WINDOW), 32'h0000_FFFF, 32'h0000_0123, "partial lane write");
+    write_register(lane_register(3, LANE_MON_WINDOW), 256);
+    for (int i = 0; i < LANES; i++) expect_register(lane_register(i, LANE_MON_LIMITS), 32'hFFFF_FFFF, 32'h8020_0802, "MON_LIMITS");
+    check_lanes("axi");
+
+    // lane read with core reset asserted in mid-access
+    phase_start("lane reads cut by core reset");
+    for (int k = 0; k < 6; k++) begin
+      int lane;
+      lane = 7 - k;
+      fork
+        begin
+          axi_read(lane_register(lane, LANE_STATUS), data, response);
+          if (!(response == SLVERR || (response == OKAY && int'(data[14:12]) == lane)))
+            bench_error($sformatf("axi: lane %0d read cut by core reset %0d ended with %0d, data %h", lane, k, response, data));
+        end
+        begin
+          @(negedge cfg_clk);
+          while (!(s_axi_arvalid && s_axi_arready)) @(negedge cfg_clk);
+          repeat (k) @(posedge cfg_clk);
+          pulse_core_reset(64.0, $sformatf("axi core reset %0d", k));
+        end
+      join
+      expect_register(lane_register(lane, LANE_STATUS), 32'h0000_7000, lane << 12, "lane read after core reset");
+    end
+
+    // lane access while core reset is held
+    phase_start("lane access during core reset");
+    fr_valid_required = 0;
+    open_loss(1, 1);
+    core_rst_n = 1'b0;
+    #20;
+    axi_read(lane_register(2, LANE_STATUS), data, response);
+    if (response != SLVERR) bench_error($sformatf("axi: lane read during core reset ended with %0d", response));
+    axi_write(lane_register(2, LANE_MON_WINDOW), 256, 4'hF, 0, response);
+    if (response != SLVERR) bench_error($sformatf("axi: lane write during core reset ended with %0d", response));
+    #44;
+    core_rst_n = 1'b1;
+    recover("axi core reset held");
+    close_loss();
+    fr_valid_required = 1;
+
+    // cfg reset during a lane access, then a read in the first cycle after it
+    phase_start("cfg resets during lane reads");
+    for (int k = 0; k < 6; k++) begin
+      int lane;
+      lane = k;
+      fork
+        axi_read(lane_register(lane, LANE_STATUS), data, response);
+        begin
+          @(negedge cfg_clk);
+          while (!(s_axi_arvalid && s_axi_arready)) @(negedge cfg_clk);
+          repeat (k) @(posedge cfg_clk);
+          #0.3;
+          cfg_rst_n = 1'b0;
+        end
+      join
+      fr_am_interval = 32768;
+      #64;
+      @(negedge cfg_clk);
+      cfg_rst_n = 1'b1;
+      axi_read_now(REG_ID, data, response);
+      if (response != OKAY || data != 32'h5747_0100) bench_error($sformatf("axi: read in the first cycle after cfg reset %0d gave %h (%0d)", k, data, response));
+      expect_register(lane_register(5 - lane % 6, LANE_STATUS), 32'h0000_7000, (5 - lane % 6) << 12, "lane read after cfg reset");
+      expect_register(REG_AM_INTERVAL, 32'hFFFF_FFFF, 32768, "AM_INTERVAL after cfg reset");
+      program_registers(SHORT_INTERVAL, SHORT_TIMER);
+    end
+    drain("axi");
+  endtask
+
+  task automatic test_resets();
+    bring_up("resets bring-up");
+    start_traffic(1, 1);
+    wait_cycles(500);
+
+    // each reset alone
+    pulse_core_reset(64.0, "core reset alone");
+    expect_register(REG_AM_INTERVAL, 32'hFFFF_FFFF, SHORT_INTERVAL, "core reset keeps AM_INTERVAL");
+    wait_cycles(500);
+
+    begin
+      logic [31:0] data;
+      logic [1:0] response;
+      phase_start("cfg reset alone");
+      #0.2;
+      fr_am_interval = 32768;
+      cfg_rst_n = 1'b0;
+      #64;
+      @(negedge cfg_clk);
+      cfg_rst_n = 1'b1;
+      axi_read_now(REG_AM_INTERVAL, data, response);
+      if (response != OKAY || data != 32768) bench_error($sformatf("resets: AM_INTERVAL read in the first cycle after cfg reset gave %h (%0d)", data, response));
+      expect_register(REG_REQ_CAP, 32'hFFFF_FFFF, WEIGHTS_ALL_4, "REQ_CAP after cfg reset");
+      program_registers(SHORT_INTERVAL, SHORT_TIMER);
+      wait_cycles(1000);
+    end
+
+    pulse_ptx_reset(64.0, "ptx reset alone");
+    wait_cycles(500);
+
+    for (int i = 0; i < LANES; i++) begin
+      phase_start($sformatf("rx reset %0d alone", i));
+      fe_follow = 0;
+      open_lane_loss(i);
+      rx_rst_n[i] = 1'b0;
+      #64;
+      rx_rst_n[i] = 1'b1;
+      recover($sformatf("rx reset %0d alone", i));
+      wait_cycles(300);
+      close_loss();
+    end
+
+    // all resets together, released at once and then in random order
+    for (int n = 0; n < 2; n++) begin
+      phase_start($sformatf("all resets %0d", n));
+      fr_valid_required = 0;
+      fr_am_interval = 32768;
+      open_loss(1, 1);
+      assert_resets(1, 1, 1, 8'hFF);
+      #64;
+      if (n == 0) begin
+        core_rst_n = 1'b1;
+        cfg_rst_n = 1'b1;
+        ptx_rst_n = 1'b1;
+        rx_rst_n = '1;
+      end else begin
+        release_all_random();
+      end
+      #20;
+      program_registers(SHORT_INTERVAL, SHORT_TIMER);
+      recover($sformatf("all resets %0d", n));
+      close_loss();
+      fr_valid_required = 1;
+      wait_cycles(500);
+    end
+    check_tables("resets");
+    drain("resets");
+  endtask
+
+  // MAIN
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    debug = $test$plusargs("debug");
+    void'($urandom(seed));
+    core_period = period_ns;
+    configure_lanes();
+    for (int i = 0; i < LANES; i++) fe_half_period[i] = LINE_PERIOD * (1.0 + rx_ppm[i] * 1.0e-6) / 2.0;
+    clocks_on = 1;
+    $display("test %s seed %0d core period %0.6f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "reweight": test_reweight();
+      "skew": test_skew();
+      "ppm": test_ppm();
+      "resets": test_resets();
+      "ptx_reset": test_ptx_reset();
+      "core_reset": test_core_reset();
+      "rx_reset": test_rx_reset();
+      "axi": test_axi();
+      "errors": test_errors();
+      "tables": test_tables();
+      "countdown": test_countdown();
+      default: bench_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+  task automatic finish_test();
+    $display("rx flits: %0d delivered, %0d lost, %0d corrupt; tx flits: %0d delivered, %0d lost, %0d corrupt; %0d notes",
+             rx_delivered, rx_lost, rx_corrupted, tx_delivered, tx_lost, tx_corrupted, note_count);
+    if (rx_delivered == 0 || tx_delivered == 0) bench_error("no traffic was checked");
+    $display("FIGURE cycles %0d", core_cycles);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL with %0d errors", error_count);
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    #1000;
+    while ($realtime < watchdog_ns) #1000;
+    bench_error("watchdog: the run did not finish in time");
+    $display("BENCH FAIL with %0d errors", error_count);
+    $finish;
+  end
+
+endmodule

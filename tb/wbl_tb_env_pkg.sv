@@ -1,0 +1,321 @@
+package wbl_tb_env_pkg;
+  import wbl_model_pkg::*;
+
+  // REPORTING
+  int error_count = 0;
+  int note_count = 0;
+
+  int flit_error_count = 0;
+
+  function automatic void bench_error(input string text);
+    error_count++;
+    if (error_count - flit_error_count <= 60) $display("%0.3f ns: ERROR %s", $realtime, text);
+  endfunction
+
+  // Flit errors come in bursts, so only the first ones are printed
+  function automatic void flit_error(input string text);
+    flit_error_count++;
+    if (flit_error_count <= 20) bench_error(text);
+    else error_count++;
+  endfunction
+
+  function automatic void bench_note(input string text);
+    note_count++;
+    if (note_count <= 60) $display("%0.3f ns: note %s", $realtime, text);
+  endfunction
+
+  // FLITS
+  localparam int DIRECTION_RX = 1;   // far end to rx_flit
+  localparam int DIRECTION_TX = 2;   // tx_flit to far end
+
+  typedef struct {
+    longint     seq;
+    flit_t      data;
+    logic [7:0] lanes;
+    bit         may_drop;
+  } flit_record_t;
+
+  // Two of every three flits carry only idle and header patterns in pattern mode
+  function automatic flit_t flit_make(input int direction, input longint seq, input bit patterns);
+    flit_t flit;
+    logic [63:0] hash;
+    if (patterns && seq % 3 != 0) begin
+      for (int k = 0; k < FLIT_WORDS; k++) flit[64*k +: 64] = ((k + seq) % 2 == 1) ? IDLE_PATTERN : HEADER_PATTERN;
+      return flit;
+    end
+    hash = {8'(direction), 8'hF1, 48'(seq)};
+    flit[63:0] = hash;
+    for (int k = 1; k < FLIT_WORDS; k++) begin
+      hash = hash * 64'h9E37_79B9_7F4A_7C15 + 64'(k);
+      flit[64*k +: 64] = hash ^ (hash >> 29);
+    end
+    return flit;
+  endfunction
+
+  flit_record_t rx_expected[$];
+  flit_record_t tx_expected[$];
+  bit          rx_loss_open = 0;
+  logic [7:0]  rx_lane_loss_open = '0;
+  bit          rx_corrupt_open = 0;
+  bit          tx_loss_open = 0;
+  bit          fe_flit_may_drop = 0;       // the flit being dealt may be lost
+  longint      rx_delivered = 0;
+  longint      rx_lost = 0;
+  longint      rx_corrupted = 0;
+  longint      tx_delivered = 0;
+  longint      tx_lost = 0;
+  longint      tx_corrupted = 0;
+
+  function automatic bit loss_allowed(input int direction, input flit_record_t record);
+    if (record.may_drop) return 1;
+    if (direction == DIRECTION_RX) return rx_loss_open || ((record.lanes & rx_lane_loss_open) != 0);
+    return tx_loss_open;
+  endfunction
+
+  // Marks the flits in flight that use the given lanes as lost if they do not arrive
+  function automatic void mark_in_flight(input int direction, input logic [7:0] lanes);
+    if (direction == DIRECTION_RX) begin
+      foreach (rx_expected[j])
+        if ((rx_expected[j].lanes & lanes) != 0) rx_expected[j].may_drop = 1;
+      fe_flit_may_drop = 1;
+    end else begin
+      foreach (tx_expected[j]) tx_expected[j].may_drop = 1;
+    end
+  endfunction
+
+  function automatic void flit_arrived(input int direction, input flit_t data, input bit suspect);
+    int found;
+    int limit;
+    string name;
+    name = (direction == DIRECTION_RX) ? "rx" : "tx";
+    found = -1;
+    if (direction == DIRECTION_RX) begin
+      limit = (rx_expected.size() < 4096) ? rx_expected.size() : 4096;
+      for (int j = 0; j < limit; j++)
+        if (rx_expected[j].data == data) begin
+          found = j;
+          break;
+        end
+    end else begin
+      limit = (tx_expected.size() < 4096) ? tx_expected.size() : 4096;
+      for (int j = 0; j < limit; j++)
+        if (tx_expected[j].data == data) begin
+          found = j;
+          break;
+        end
+    end
+
+    if (found < 0) begin
+      if (suspect || (direction == DIRECTION_RX && rx_corrupt_open)) begin
+        if (direction == DIRECTION_RX) rx_corrupted++;
+        else tx_corrupted++;
+        return;
+      end
+      flit_error($sformatf("%s flit %h... matches no flit sent", name, data[63:0]));
+      if (flit_error_count <= 20 && direction == DIRECTION_RX && rx_expected.size() != 0) begin
+        for (int j = 0; j < rx_expected.size() && j < 4096; j++)
+          if (rx_expected[j].data[63:0] == data[63:0]) begin
+            for (int k = 0; k < FLIT_WORDS; k++)
+              if (rx_expected[j].data[64*k +: 64] != data[64*k +: 64])
+                $display("  word %0d of flit %0d: sent %h, received %h", k, rx_expected[j].seq, rx_expected[j].data[64*k +: 64], data[64*k +: 64]);
+            break;
+          end
+      end
+      return;
+    end
+
+    // flits skipped on the way to the match
+    begin
+      longint first_bad;
+      longint bad;
+      first_bad = -1;
+      bad = 0;
+      for (int j = 0; j < found; j++) begin
+        flit_record_t record;
+        record = (direction == DIRECTION_RX) ? rx_expected.pop_front() : tx_expected.pop_front();
+        if (!loss_allowed(direction, record)) begin
+          if (first_bad < 0) first_bad = record.seq;
+          bad++;
+        end
+        if (direction == DIRECTION_RX) rx_lost++;
+        else tx_lost++;
+      end
+      if (bad != 0) flit_error($sformatf("%0d %s flits lost from flit %0d on, before a later flit arrived", bad, name, first_bad));
+    end
+    if (direction == DIRECTION_RX) begin
+      void'(rx_expected.pop_front());
+      rx_delivered++;
+    end else begin
+      void'(tx_expected.pop_front());
+      tx_delivered++;
+    end
+  endfunction
+
+  // FAR-END TRANSMITTER
+  stream_striper fe_striper = new(WEIGHTS_ALL_4);
+  longint      fe_tag[LANES][$];          // flit of each queued entry, -1 for markers
+  logic [23:0] fe_weights = WEIGHTS_ALL_4;
+  logic [3:0]  fe_epoch = 0;
+  int          fe_switch_next = -1;       // countdown of the next announce, -1 with no switch
+  logic [23:0] fe_switch_weights = WEIGHTS_ALL_4;
+  bit          fe_countdown_skip = 0;
+  logic [23:0] fe_request_weights = WEIGHTS_ALL_4;
+  bit          fe_follow = 1;
+  longint      fe_am_interval = 1024;
+  real         fe_timer_ns = 250.0;
+  real         fe_last_column_time = 0.0;
+  bit          fe_column_due = 1;
+  logic [3:0]  fe_column = 0;
+  longint      fe_columns_sent = 0;
+  longint      fe_budget = 0;             // flits the far-end source can still send, -1 without limit
+  bit          fe_patterns = 0;
+  longint      fe_seq = 0;
+  flit_t       fe_flit;
+  int          fe_flit_fill = FLIT_WORDS;
+  logic [7:0]  fe_flit_lanes = '0;
+  int          fe_queue_limit = 10;
+  bit          fe_silent = 0;
+  int          fe_generation = 0;
+  int          fe_skew_words[LANES] = '{default: 0};
+  int          fe_offset[LANES] = '{default: 0};
+  logic [63:0] fe_inject_idle[LANES] = '{default: '0};
+  logic [63:0] fe_inject_header[LANES] = '{default: '0};
+  logic [63:0] fe_inject_fields[LANES] = '{default: '0};
+  real         fe_capture_time[longint];  // latest capture of a word of each flit
+  int          fe_capture_word[longint];  // which word of the flit that was
+  real         fe_half_period[LANES] = '{default: 1.0};
+  longint      fe_header_count[LANES] = '{default: 0};
+  logic [3:0]  fe_rx_epoch = 0;
+
+  function automatic bit fe_column_wanted();
+    if (fe_column_due) return 1;
+    if (fe_striper.words_since_column >= fe_am_interval) return 1;
+    return fe_budget == 0 && ($realtime - fe_last_column_time) >= fe_timer_ns;
+  endfunction
+
+  function automatic void fe_send_column();
+    marker_t m;
+    logic [23:0] next_weights;
+    m = '0;
+    m.column = fe_column;
+    m.request = fe_column[0];
+    m.countdown = COUNTDOWN_NONE;
+    next_weights = fe_weights;
+    if (m.request) begin
+      m.epoch = fe_rx_epoch;
+      m.weights = fe_request_weights;
+    end else if (fe_switch_next >= 0) begin
+      m.epoch = 4'(fe_epoch + 1);
+      m.weights = fe_switch_weights;
+      m.countdown = 3'(fe_switch_next);
+      if (fe_switch_next == 0) begin
+        fe_weights = fe_switch_weights;
+        fe_epoch = 4'(fe_epoch + 1);
+        next_weights = fe_weights;
+        fe_switch_next = -1;
+      end else if (fe_countdown_skip && fe_switch_next == 3) begin
+        fe_switch_next = 1;
+        fe_countdown_skip = 0;
+      end else begin
+        fe_switch_next--;
+      end
+    end else begin
+      m.epoch = fe_epoch;
+      m.weights = fe_weights;
+    end
+    fe_striper.column(m, next_weights);
+    for (int i = 0; i < LANES; i++) fe_tag[i].push_back(-1);
+    fe_column = 4'(fe_column + 1);
+    fe_columns_sent++;
+    fe_last_column_time = $realtime;
+    fe_column_due = 0;
+  endfunction
+
+  function automatic void fe_flit_done();
+    flit_record_t record;
+    record.seq = fe_seq;
+    record.data = fe_flit;
+    record.lanes = fe_flit_lanes;
+    record.may_drop = fe_flit_may_drop || rx_loss_open || ((fe_flit_lanes & rx_lane_loss_open) != 0);
+    rx_expected.push_back(record);
+    fe_seq++;
+  endfunction
+
+  // Deals stream words until the lane has an entry, the source runs dry or a lane queue is full
+  function automatic void fe_fill(input int lane);
+    for (int guard = 0; guard < 64; guard++) begin
+      int target;
+      if (fe_striper.lane_queue[lane].size() != 0) return;
+      if (fe_flit_fill == FLIT_WORDS) begin
+        if (fe_column_wanted()) begin
+          fe_send_column();
+          continue;
+        end
+        if (fe_budget == 0) return;
+        if (fe_budget > 0) fe_budget--;
+        fe_flit = flit_make(DIRECTION_RX, fe_seq, fe_patterns);
+        fe_flit_fill = 0;
+        fe_flit_lanes = '0;
+        fe_flit_may_drop = 0;
+      end
+      target = fe_striper.next_lane();
+      if (fe_striper.lane_queue[target].size() >= fe_queue_limit) return;
+      fe_striper.deal(fe_flit[64*fe_flit_fill +: 64]);
+      fe_tag[target].push_back(fe_seq * FLIT_WORDS + fe_flit_fill);
+      fe_flit_lanes[target] = 1'b1;
+      fe_flit_fill++;
+      if (fe_flit_fill == FLIT_WORDS) fe_flit_done();
+    end
+  endfunction
+
+  function automatic void fe_start_switch(input logic [23:0] weights);
+    fe_switch_weights = weights;
+    fe_switch_next = 3;
+  endfunction
+
+  function automatic void fe_request_seen(input marker_t m);
+    if (fe_follow && fe_switch_next < 0 && m.weights != fe_weights && weight_sum(m.weights) >= 1)
+      fe_start_switch(m.weights);
+  endfunction
+
+  // The far end restarts from its reset state: every queued word is lost
+  function automatic void fe_restart();
+    fe_striper.restart(WEIGHTS_ALL_4);
+    for (int i = 0; i < LANES; i++) fe_tag[i].delete();
+    fe_weights = WEIGHTS_ALL_4;
+    fe_epoch = 0;
+    fe_switch_next = -1;
+    fe_column = 0;
+    fe_column_due = 1;
+    fe_flit_fill = FLIT_WORDS;
+    fe_generation++;
+  endfunction
+
+  function automatic bit fe_switching();
+    return fe_switch_next >= 0;
+  endfunction
+
+  // FAR-END RECEIVER
+  stream_reassembler fr = new();
+  longint fr_columns = 0;
+  longint fr_am_interval = 32768;      // AM_INTERVAL of the dut, for the column spacing check
+  bit     fr_valid_required = 0;
+  bit     fr_started = 0;
+  logic [57:0] fr_descrambler [LANES] = '{default: '1};
+
+  // FLIT SOURCE AND SINK
+  int     source_mode = 0;               // 0 off, 1 every cycle, 2 random
+  bit     source_patterns = 0;
+  longint source_seq = 0;
+  longint tx_words_accepted = 0;
+  int     sink_mode = 0;                 // 0 always ready, 1 stall bursts, 2 random
+  int     sink_stall_cycles = 20;
+  int     sink_stall_period = 400;
+  longint rx_words_delivered = 0;
+  bit     latency_enable = 0;
+  longint latency_count = 0;
+  real    latency_max = 0.0;
+  real    latency_sum = 0.0;
+  real    core_period = 0.941176;
+
+endpackage
