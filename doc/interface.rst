@@ -238,10 +238,13 @@ core_clk, and every ``_out`` port is driven from a register.
 Registers
 ---------
 
-Byte addresses on ``s_axi``. Writes to read-only registers and to unmapped
-addresses get OKAY and change nothing. Reads of unmapped addresses return 0
-with OKAY. ``wstrb`` is honoured per byte on top registers; lane writes are
-done only when ``wstrb`` is 4'b1111, otherwise they end with SLVERR.
+Byte addresses on ``s_axi``. Address bits 1:0 are ignored. The top registers
+lie at 0x000 to 0x038 and the lane registers at 0x400 to 0x5FC. Addresses
+0x03C to 0x3FC and 0x600 to 0xFFC are unmapped. Writes to read-only registers
+and to unmapped addresses get OKAY and change nothing. Reads of unmapped
+addresses return 0 with OKAY. ``wstrb`` is honoured per byte on top
+registers. Lane writes are done only when ``wstrb`` is 4'b1111, otherwise they
+end with SLVERR.
 
 .. list-table::
    :header-rows: 1
@@ -260,16 +263,16 @@ done only when ``wstrb`` is 4'b1111, otherwise they end with SLVERR.
      - ``AM_INTERVAL``
      - RW
      - 32768
-     - 19:3 stream words between columns, in flits; bits 2:0 read 0
+     - 19:3 stream words between columns, in flits (0 acts as one flit), bits 2:0 read 0
    * - 0x008
      - ``MARKER_TIMER``
      - RW
      - 4096
-     - 19:0 core cycles after which an idle link sends a column
+     - 19:0 idle core cycles after which a column is sent (0 acts as 1)
    * - 0x00C
      - ``MARKER_WAIT``
      - RW
-     - 256
+     - 288
      - 11:0 core cycles a head marker waits for its column
    * - 0x010
      - ``REQ_CAP``
@@ -279,8 +282,8 @@ done only when ``wstrb`` is 4'b1111, otherwise they end with SLVERR.
    * - 0x014
      - ``TX_STATE``
      - RO
-     - 0
-     - 3:0 transmit epoch, 6:4 countdown being sent (7 none), 8 switch under way
+     - 0x70
+     - 3:0 transmit epoch in force, 6:4 countdown of the next announce (7 none), 8 switch under way
    * - 0x018
      - ``TX_TABLE``
      - RO
@@ -327,12 +330,13 @@ done only when ``wstrb`` is 4'b1111, otherwise they end with SLVERR.
      - 0
      - head markers dropped after ``MARKER_WAIT``
    * - 0x400 + 0x40 i + 4 r
-     - lane i register r
+     - lane i register r (r from 0 to 15)
      - see below
      -
      -
 
-Counters are 32 bits, wrap, and are cleared only by reset.
+Counters are 32 bits, wrap from 0xFFFF_FFFF to 0 without a flag, and are
+cleared only by core reset. The read-write registers are reset by cfg reset.
 
 Lane registers (index r):
 
@@ -380,6 +384,83 @@ Lane registers (index r):
      - 0
      - times lock was lost
 
+Lane register indices 7 to 15 are sent to the lane like the others. Reads
+return 0, and writes change nothing. Both end with OKAY.
+
 Lane counters count in their own clock domain and read as a value they held
-at some time during the access. Lane registers are reset by core reset, the
-counters also by the lane's rx reset.
+at some time during the access. Every lane register, ``MON_WINDOW`` and
+``MON_LIMITS`` included, is reset by core reset. The counters are also
+cleared by the lane's rx reset.
+
+Simultaneous requests
+---------------------
+
+Where two requests can meet on one address or resource, the outcome is as
+below. Where the table says the order is free, the bench must accept either
+outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - AXI read and write both ready in one cycle
+     - The write is done first, then the read. A read of the register being
+       written returns the new value.
+   * - Two writes to one register
+     - Done in the order of their address handshakes, since the slave takes
+       one transaction at a time. The last write stays.
+   * - Write address and write data in different cycles
+     - Either may come first. The write is done when both have arrived, and
+       ``bvalid`` follows.
+   * - Read of a counter in the cycle it counts
+     - Returns the value before or after the count. The order is free.
+   * - Lane access while ``core_rst_n`` is asserted
+     - No request is sent and the access ends with SLVERR.
+   * - ``core_rst_n`` asserted during a lane access
+     - The access ends with SLVERR once the reset reaches the register file.
+       A response that arrives later is dropped by its tag.
+   * - ``cfg_rst_n`` asserted during a lane access
+     - The access is abandoned without a response. Its late response is
+       dropped, because the tag counter is not cleared by cfg reset.
+   * - Lane access while the lane's ``rx_rst_n`` is asserted
+     - Done normally. The lane counters read 0.
+   * - Lane access with no answer
+     - Ends with SLVERR 64 core cycles after the request is sent. A later
+       answer is dropped by its tag.
+   * - AXI request during or at the end of ``cfg_rst_n``
+     - The ready outputs are 0 during cfg reset. A request made in the first
+       cycle after the release is taken and answered normally.
+   * - Lane write with ``wstrb`` other than 4'b1111
+     - Not sent. The access ends with SLVERR.
+   * - Write to ``AM_INTERVAL`` or ``MARKER_TIMER`` while counting
+     - The new value is compared with the running count from the next cycle.
+       A value at or below the count gives a column at the next flit
+       boundary.
+   * - Write to ``REQ_CAP`` during a request column
+     - The column being written keeps the old caps. The next request uses the
+       new ones.
+   * - Beat on ``tx_flit`` in the cycle a reset asserts
+     - ``tx_flit_ready`` is a register, so a beat accepted in that cycle is
+       taken by the ingress buffer and then lost with the reset. No beat is
+       accepted while core or ptx reset is asserted.
+   * - Beat on ``rx_flit`` while core reset asserts
+     - ``rx_flit_valid`` falls with the reset even if ``rx_flit_ready`` was 0.
+       The beat is lost.
+   * - ptx reset during traffic
+     - ``tx_flit_ready`` falls within two cycles of the first lane reporting
+       down. Beats accepted before that are dealt, and words for lanes that
+       are down are discarded and counted in ``TX_DROPS``.
+   * - Column due in the cycle a request pops
+     - The column is written first. A switch that the request starts begins
+       at the following announce column.
+   * - ``AM_INTERVAL`` and ``MARKER_TIMER`` due in one cycle
+     - One column is written and both counts restart.
+   * - Marker and data word on one ``rxb`` slot
+     - Cannot happen. A slot carries one entry, and the marker flag tells
+       which.
+   * - Credits of several lanes in one cycle
+     - Each lane has its own ``rxb_credit`` bit, so all are counted.
+   * - Column number, epoch and marker count wrap
+     - Column numbers and epochs count modulo 16 (15 is followed by 0), and
+       the marker count modulo 512. A wrap is not an error.

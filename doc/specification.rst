@@ -111,7 +111,7 @@ Marker fields word:
      - 0 announce, 1 request
    * - 51:49
      - countdown
-     - 7 idle, 3 to 0 during a switch; 4 to 6 are never sent and are treated as a CRC error
+     - 7 idle, 3 to 0 during a switch, always 7 in a request; 4 to 6 are never sent and are treated as a CRC error
    * - 48:25
      - weights
      - weight of lane i in bits 25+3i+2 to 25+3i (0 to 4; 5 to 7 are treated as a CRC error)
@@ -126,7 +126,13 @@ Data words are scrambled by the self-synchronous scrambler of x^58 + x^39 + 1
 (the 64b/66b scrambler), bit 0 first: ``s[n] = d[n] ^ s[n-39] ^ s[n-58]``,
 where ``s`` is the sequence of scrambled data bits. Idle and marker words are
 sent unscrambled and do not advance the scrambler or descrambler. The
-transmitter's scrambler state is all ones after reset.
+scrambler and descrambler states are set to all ones after reset and after
+every marker. The transmitter restarts its scrambler after it sends a
+marker's fields word, and the receiver restarts its descrambler after the
+word that follows every recognized marker header, whether that fields word
+passes its checks or not. The data between two markers is therefore
+descrambled on its own, and a receiver delivers correct data from its first
+marker on.
 
 Receive lane
 ------------
@@ -142,7 +148,8 @@ all 64 offsets for an exact marker header. When it finds one at offset ``o``
 and the next valid word at the same offset is a fields word with a good CRC,
 its lane field equal to ``lane_id``, and legal countdown and weights, the lane
 locks to ``o``. The first data word is written to the receive buffer only after
-that first marker.
+that first marker. An exact header whose next word fails these checks while
+the lane hunts counts as a CRC error.
 
 Classification. While locked, the line word at the locked offset is an idle
 if it differs from the idle pattern in at most 2 bits, a marker header if it
@@ -157,16 +164,22 @@ with a bad CRC, a foreign lane number or an illegal code is dropped and counted
 entry. The receiver counts the data words it wrote since the previous marker,
 modulo 512. If that count differs from the count field, the marker is still
 delivered, with bit 0 of the entry set (slip) in place of the CRC, and the slip
-is counted. Bits 15:1 of a delivered marker entry are 0.
+is counted. The marker of a first lock is delivered with slip 0, because there
+is no earlier count, and the marker of a relock at a new offset is checked as
+usual. Bits 15:1 of a delivered marker entry are 0.
 
 Loss of lock. The lane loses lock after 4 markers in a row with bad fields
 words, or when a header with a good fields word is seen at a different offset
-(then it relocks at once to the new offset and counts a lock loss). A lane
-that loses lock stops writing and reports its receive side down until it is
-locked again.
+(then it relocks at once to the new offset and counts a lock loss). A header
+at another offset whose next word fails the checks causes no relock and is not
+counted, and the word at the locked offset is handled as usual. A lane that
+loses lock stops writing, reports its receive side down until it is locked
+again, and empties its receive buffer through the handshake of a one-side
+reset (see "Elastic buffers").
 
 Descrambler. Data words are descrambled in the same rx_clk stage as the
 alignment, so a word is in the receive buffer one rx_clk cycle after capture.
+The descrambler advances only on data words at the locked offset.
 
 Margin monitor. Over a window of ``MON_WINDOW`` recognized control words
 (idles and headers, default 256) the monitor adds up the differing bits. At the
@@ -175,7 +188,9 @@ most ``LIMIT4``, else 3 if at most ``LIMIT3``, else 2 if at most ``LIMIT2``,
 else 1 if at most ``LIMIT1``, else 0 (defaults 2, 8, 32 and 128). A lower
 candidate takes effect at once. A higher one takes effect only after two
 windows in a row give it, and then rises by one step per window. An unlocked
-lane has grade 0. After lock the grade starts at 4.
+lane has grade 0. After lock the grade starts at 4. The error sum of a window
+saturates at 511, and a ``MON_WINDOW`` of 0 closes a window at every control
+word.
 
 Weight and grade are the same scale: weight ``w`` carries ``w`` x 8 Gb/s.
 
@@ -205,7 +220,11 @@ marker and the CRC. The pacer sends at most ``w`` data words in any 4
 consecutive ptx_clk cycles for the lane's weight ``w``. Markers are not paced.
 It sends an idle in every cycle with nothing to send. The weight is taken from
 the weights field of the last announce marker that it sent with countdown 0 or
-idle, and is 4 after reset.
+idle, at the moment its fields word is sent, and is 4 after reset.
+
+``ptx_valid`` rises at the first completed buffer handshake after a ptx reset
+and stays 1 until the next ptx reset. While core reset is asserted and the
+transmit side is up, the lane sends idles.
 
 The lane returns one credit for each entry that the transmit side reads.
 
@@ -224,8 +243,9 @@ toggles every cycle. The top starts the ``txb`` phase and lane 0 starts the
 the 32 Gb/s line.
 
 * ``txb``: a lane takes the word in its slot into its transmit buffer when the
-  slot is valid, and clears the slot's valid bit on its output. The top sends
-  a word to a lane only against a credit.
+  slot is valid and its transmit buffer is up and not full, and then clears
+  the slot's valid bit on its output. A word that is not taken passes on with
+  its valid bit set. The top sends a word to a lane only against a credit.
 * ``rxb``: a lane puts the head of its receive buffer into its slot. It sets
   its bit of ``rxb_credit`` for one cycle per credit returned, its bits of
   ``rxb_rx_up`` and ``rxb_tx_up``, and its three bits of ``rxb_grade``. Other
@@ -262,33 +282,62 @@ the 128-beat ingress buffer (four macros side by side). ``tx_flit_ready`` is a
 register and is 1 only while the buffer has room for the beats that can still
 arrive, and while every lane reports its transmit side up.
 
-Striper. Each cycle the striper deals ``G[p]`` words (fewer if the ingress
-buffer holds fewer) from the ingress buffer into the per-lane staging queues,
-in schedule order, and advances ``p``. It stalls only when a staging queue that
-it would write is full. Words of a lane whose transmit side is down are
-discarded and counted. A lane's words leave its staging queue on ``txb`` in
-its slot, against a credit.
+Striper. Each cycle the striper deals ``G[p]`` words from the ingress buffer
+into the per-lane staging queues, in schedule order, and advances ``p``. When
+the ingress buffer holds fewer words, it deals exactly those, the first slots
+of the group. Each staging queue holds two entries. The striper stalls, for
+the whole group, only when a lane that it would write has a full staging
+queue or no credit. It does not deal in the cycle after a column. Words of a
+lane whose transmit side is down are discarded and counted (``TX_DROPS``). A
+lane's entries leave its staging queue on ``txb`` in its slot.
 
-Credits. The top holds one credit counter per lane. The counter starts at the
-lane's credit limit, falls by one for each word sent and rises by one for each
-returned credit. The credit limit is ``min(EB_DEPTH, 4w + 4)`` for the lane's
-weight ``w`` in force, so that a slow lane cannot build a backlog that adds
-skew beyond the deskew budget. When a lane reports its transmit side up, its
-counter is reloaded.
+Credits. The top counts the outstanding entries of each lane, which are the
+words and markers written into its staging queue and not yet returned as
+credits by the lane. An entry may be written only while the count is below the lane's credit
+limit ``min(EB_DEPTH, 4w + 1)``, where ``w`` is the lane's weight in the
+transmit table in force. The count rises when the striper writes an entry and
+falls by one for each returned credit. A weight change at a switch changes
+only the limit, so a lane whose limit falls simply waits until enough credits
+have returned. When a lane reports its transmit side up, its count is cleared.
+
+The limit keeps every lane's transmit backlog near 16 line cycles whatever its
+weight, because four data words for each unit of weight drain in 16 ptx_clk
+cycles. The one extra entry is room for a marker. A weight-1 lane with a full
+backlog holds 4 data words and a marker, 18 ptx_clk cycles of line time. This
+bounds the skew that a slow lane adds (see the deskew budget below). A
+weight-0 lane can still take its markers.
 
 Marker columns. The striper writes a column, one marker to every lane whatever
 its weight, at a flit boundary of the stream:
 
 * after ``AM_INTERVAL`` stream words since the last column (register, default
   32,768), or
-* when ``MARKER_TIMER`` core cycles have passed since the last column
-  (register, default 4,096), which keeps markers flowing on an idle link, or
-* first after the striper leaves reset, and after every lane reports its
-  transmit side up again following a transmit reset; in the latter case the
-  staging queues are flushed first.
+* when ``MARKER_TIMER`` idle cycles have passed since the last column
+  (register, default 4,096), which keeps markers flowing on an idle or lightly
+  loaded link, or
+* first after the striper leaves reset, and after a transmit reset (below).
 
-The slot pointer restarts at 0 after every column. Columns are numbered modulo
-16 and alternate types: even columns announce, odd columns request.
+An idle cycle is a core cycle in which the next stream word is not waiting at
+the ingress buffer's output. The cycles in which an arriving word is on its
+way to the output count as idle. Idle cycles are counted in every state of the
+striper, need not be consecutive, saturate at 2^20 - 1 and restart at every
+column. A saturated link has no idle cycles, so its columns come only from
+``AM_INTERVAL`` and the throughput figures below hold. An ``AM_INTERVAL`` of 0
+acts as one flit, and a ``MARKER_TIMER`` of 0 acts as 1.
+
+When two of these conditions meet in one cycle, one column is written and both
+counts restart. The slot pointer restarts at 0 after every column. Columns are
+numbered modulo 16 and alternate types: even columns announce, odd columns
+request. A column written after core reset is number 0.
+
+Restart after a transmit reset. From the first lane that reports its transmit
+side down until the restart column, no lane takes a word. The striper deals,
+and discards, only up to the next flit boundary and then holds. Once every
+lane reports its transmit side up and the stream is at a flit boundary, it
+flushes the staging queues and writes the column. Words still in the ingress
+buffer are kept and sent after the column, so no stale state precedes a
+marker. The first column after core reset follows the same rule.
+``TX_DROPS`` counts data words only, including the flushed staging entries.
 
 Receive path (top)
 ------------------
@@ -296,40 +345,119 @@ Receive path (top)
 Deskew FIFOs. Each lane has a 128-word FIFO on a ``fakeregfile_128x64``
 macro, written with the data words from its ``rxb`` slot. Markers are not
 stored in the macro. Each FIFO keeps the write positions and fields of its
-unread markers in a two-entry queue of flops. A marker that arrives with the
-queue full, or a word that arrives with the FIFO full, is dropped and counted
-as an overflow, and the reassembler resynchronizes. A lane that is not in use
-has its FIFO flushed.
+unread markers in a two-entry queue of flops. A FIFO is nearly full when it
+holds 125 words or more, a flag that is registered for one cycle. A marker
+that arrives with the queue full, or a word that arrives with the FIFO full,
+is dropped and counted as an overflow (``OVERFLOWS``). The lane's FIFO is then
+flushed completely, markers included, because the lost word can lie behind a
+marker that is still queued. A lane whose receive side is down has its FIFO
+flushed in the same way.
+
+Lane sets. A table lane has a non-zero weight in the receive table in force. A
+lane is in use when its receive side is up and it popped with the last column
+or joined after it (below). A scheduled lane is a table lane that is in use.
+The lanes that take part in pops are the scheduled lanes, or every lane whose
+receive side is up while the reassembler resynchronizes. Data words that reach
+the head of a lane that is not scheduled are discarded, and so is every data
+word while the reassembler resynchronizes. A lane that is up but not scheduled
+therefore keeps its markers.
 
 Reassembler. Each cycle the reassembler reads up to ``G[p]`` words at slot
-pointer ``p``. It stops early at the first slot whose lane has no data word
-ready or has a marker next, and advances ``p`` by the number of words read. The
-pointer update, including the occupancy and marker compare, is one cycle.
-Words are assembled into flits. A complete flit leaves as two beats on
-``rx_flit_*``, behind a beat register with a two-entry skid buffer. While
-``rx_flit_ready`` is 0 the reassembler stops reading.
+pointer ``p``. The slot of a table lane that is not in use is read as a word
+that is always ready and invalid, except that the reader waits at the slots of
+an awaited lane (below), and that at the first word of a flit such a slot is
+not read while a scheduled lane has its marker next. The read stops early at
+the first slot of a scheduled lane that has no data word ready or has a marker
+next, and advances ``p`` by the number of words read. Words of a group that
+pass the end of a flit belong to the next flit. The pointer update, including
+the occupancy and marker compare, is one cycle. A complete flit leaves as two
+beats on ``rx_flit_*``, behind a beat register with a two-entry skid buffer. A
+flit that holds an invalid word is dropped and counted (``RX_DROPS``) when it
+completes.
 
-In-use lanes. A lane is in use when its receive side is up and it has been
-popped in step at a column. A lane that reports down leaves the in-use set at
-once. The slots of a scheduled lane that is not in use are read as words that
-are always ready and invalid. A flit that holds such a word is dropped and
-counted.
+The reader does not look at ``rx_flit_ready``. It completes a flit only when
+the first beat is sure of a place in the beat register or the skid buffer one
+cycle later, and it writes words 4 to 7 of a flit only when the previous
+second beat is sure to have left the assembly register. Reading therefore
+stops once the beat register and the skid buffer are full.
 
-Column pop. The scheduled lanes are those with a non-zero weight in the table
-in force that are in use. A column pops when every scheduled lane has a marker
-next, and those markers agree on column, type and epoch. Other locked lanes
-whose head marker agrees pop with it and join the in-use set; they never hold
-a column back. A partly assembled flit at a pop is dropped and counted. If a
-scheduled lane has a marker next while another scheduled lane has a data word
-next, the streams have slipped: the reassembler discards words on every
-scheduled lane up to its next marker, pops, and counts a slip. A head marker
-that has waited ``MARKER_WAIT`` core cycles (default 256, about 120 words of
-line time) without a pop is dropped and counted.
+Column pop. A column pops when every lane that takes part, and every joining
+lane (below), has a marker next and those markers agree on column, type and
+epoch. The countdown and weights are taken from the lowest-numbered of these
+lanes. Every lane whose receive side is up and whose head marker agrees pops
+with the column. After every pop the in-use set is exactly the lanes that
+popped. A partly assembled flit at a pop is dropped and counted. Reading,
+discarding and pops pause for the cycle after every pop, so the words behind a
+column stay in the FIFOs until the weights taken from it are in force. When a
+column loads or records a table (see "Reweighting"), reading and pops also
+wait until the receive tables are built, about 36 cycles.
 
-Resynchronization. After reset, an overflow, a slip, or an announce that
-contradicts the epoch or table in force, the reassembler discards words until
-an announce column with countdown idle or 0 pops, and loads the epoch and
-table from that column.
+Late pop. Because of wavelength skew a lane can see its marker after the
+column has popped. A head marker that agrees with the last popped column, on a
+lane whose receive side is up, pops on its own at once. It does not do so in
+the cycle of a pop, in the cycle after it, or while the tables are built. If
+the lane had weight 0 in the table in force before that column, it joins the
+in-use set at once. Otherwise it becomes joining. After a pop made while
+resynchronizing, every lane counts as having non-zero weight for this rule,
+and while the reassembler is still resynchronizing a late pop only removes the
+marker.
+
+Joining lanes. A joining lane takes part in the next pop, and it is in use
+after that pop if its marker agrees. The pop stops waiting for joining lanes
+once the head marker of a lane that takes part has waited ``MARKER_WAIT``
+cycles, or once the FIFO of a lane that takes part is nearly full. The column
+then pops without them. A lane that is left out can pop late and join at a
+later column. Until it joins, its slots are read as invalid, so a lane never
+joins in the middle of the words that it carries for an interval.
+
+Awaited lanes. At a pop made in step, every lane whose receive side is up, that
+did not pop and that had weight 0 in the table in force before the column
+becomes awaited. The reader waits at the slots of an awaited lane instead of
+reading them as invalid. The wait ends when the lane pops late and joins, when
+its marker is dropped, when its receive side goes down, or ``MARKER_WAIT``
+cycles after the pop. A lane that is added at a switch column and is the
+latest to see that column therefore holds no column back, and no flit is lost
+while its late marker and its words arrive.
+
+Slips. If the lane at the slot pointer is scheduled and has a marker next while
+another scheduled lane has a data word next, the streams have slipped. A popped
+column in which a scheduled lane's marker has the slip bit set is also a slip,
+and so is a column popped in step whose number does not follow the last popped
+column (modulo 16). The reassembler resynchronizes, and the popped column is
+then handled as one popped during resynchronization.
+
+Marker wait. A head marker that has been next in its FIFO for ``MARKER_WAIT``
+core cycles (default 288, about 135 words of line time) without popping is
+dropped and counted (``MARKER_DROPS``). While the reassembler resynchronizes, a
+head marker whose FIFO is nearly full is dropped at once and counted in the
+same way. Several lanes can drop a marker in one cycle, and each drop is
+counted. A lane whose marker is dropped leaves the in-use set, and the
+reassembler resynchronizes if the lane takes part in pops. ``MARKER_WAIT``
+must exceed the largest skew of a healthy link (265 cycles, below), or the
+marker of an early lane would be dropped.
+
+Overflow. An overflow resynchronizes the reassembler only if the lane takes
+part in pops. Any other lane only loses the contents of its FIFO and can join
+again at a later column.
+
+Resynchronization. After reset, a slip, an overflow or a dropped marker of a
+lane that takes part, a reassembler with no scheduled lane left, or an
+announce that contradicts the receive state (below), the reassembler discards
+words on every lane up to its next marker. Columns pop as above, with every
+lane whose receive side is up taking part. The first announce column that pops
+with countdown idle or 0, and in which at least one popped lane has a non-zero
+weight, loads the epoch and table and ends the resynchronization. The announce
+that caused it counts as that column when its countdown is idle or 0.
+``RESYNCS`` counts entries into resynchronization. It does not count the state
+after reset or a cause met while already resynchronizing.
+
+A single scheduled lane has no other lane to compare with, so a lost fields
+word on it is found only at its next column, by the column number or the
+count. When the table has exactly one lane (weights such as
+4,0,0,0,0,0,0,0) and the lost fields word is the one with countdown 0, the
+flits of that one marker interval are read with the old table and can be
+delivered wrong. With two or more scheduled lanes, every lost fields word is a
+slip at the column where it was lost.
 
 Reweighting
 -----------
@@ -339,65 +467,211 @@ and both ends switch at the same marker column.
 
 * Request columns carry this end's receive grades (each capped by
   ``REQ_CAP``, and 0 for a lane that is down or not in use) and this end's
-  receive epoch.
+  receive epoch, with countdown 7.
 * Announce columns carry the sender's epoch and the table in force, with
   countdown idle (7), except during a switch.
 * When a request column pops whose weights differ from the transmit table in
   force and sum to at least 1, and no switch is under way, the transmitter
-  builds the new schedule and sends it with epoch e+1 in its next four announce
-  columns with countdown 3, 2, 1 and 0. It deals with the new table from the
-  column with countdown 0 on.
-* The receiver records a countdown 3 with its epoch and table. Countdowns 2, 1
-  and 0 must follow in sequence with the same epoch and table. At the column
-  with countdown 0 the receiver swaps tables, so that both ends change at one
-  stream position and no word is lost or reordered. A countdown out of
-  sequence causes a resynchronization.
+  builds the new schedule. A request column that pops while the receive side
+  resynchronizes counts as well. Once the new tables are built, the
+  transmitter sends the new table with epoch e+1 in its next four announce
+  columns with countdown 3, 2, 1 and 0. Announces written before that carry
+  countdown idle. It deals with the new table from the column with countdown 0
+  on. A request that pops while the striper is already writing an announce
+  column starts the countdown at the following announce column. Requests that
+  pop during a switch are ignored. Later request columns repeat them.
+* The receiver records a countdown 3 whose weights sum to at least 1 with its
+  epoch and table, whatever the epoch. Countdowns 2, 1 and 0 must follow in
+  sequence with the same epoch and table. At the column with countdown 0 the
+  receiver swaps tables, so that both ends change at one stream position and
+  no word is lost or reordered.
 
-Only one switch is outstanding at a time.
+Only one switch is outstanding at a time. The receive side handles each
+popped announce column as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Receive state
+     - Announce popped
+     - Action
+   * - resynchronizing
+     - countdown 7 or 0
+     - load epoch and table, end resynchronization
+   * - resynchronizing
+     - countdown 3, 2 or 1
+     - none
+   * - in step, nothing recorded
+     - countdown 7, same epoch and table
+     - none
+   * - in step, nothing recorded
+     - countdown 7, other epoch or table
+     - resynchronize, loading this column
+   * - in step, nothing recorded
+     - countdown 3, weights summing to at least 1
+     - record epoch, table and countdown
+   * - in step, nothing recorded
+     - countdown 3 with weights summing to 0, or countdown 2 or 1
+     - resynchronize
+   * - in step, nothing recorded
+     - countdown 0
+     - resynchronize, loading this column
+   * - countdown c recorded
+     - countdown c-1, same epoch and table
+     - at 0 swap tables and epoch, else record c-1
+   * - countdown c recorded
+     - countdown 7 or 0 otherwise
+     - resynchronize, loading this column
+   * - countdown c recorded
+     - anything else
+     - resynchronize
+
+Loading an announce with countdown 0 takes the table that it announces, which
+is the one its sender deals with from that column on. Request columns do not
+change the receive state.
+
+``TX_STATE`` shows the transmit epoch in force. During a countdown its switch
+bit is 1 and its countdown field shows the countdown of the next announce,
+which stays 7 until the new tables are built, while the announce fields carry
+epoch e+1.
+
+Model checking
+--------------
+
+Two Murphi models in ``model/murphi`` are run by ``make model`` with rumur,
+each within five minutes on two threads. Each is also run once with one rule
+weakened, and must then fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - What it holds
+     - What it checks
+     - Result
+   * - ``reweight_link.m``
+     - Both ends of a link, each with a transmitter and a receive state, one
+       column in flight each way, two tables, epoch modulo 4. Columns can be
+       lost to a CRC error, either end can be reset, and grades change at
+       any time.
+     - Words are never read with a table other than the one they were dealt
+       with. From every state both receivers can get back in step and a
+       requested table can be put in force.
+     - 7,232,408 states, 94 s, pass
+   * - ``reassembler.m``
+     - Three lanes, tables (1,1,1) and (2,1,0), three-word flits, lane
+       queues of two entries, column number modulo 4. Lane 2 is always the
+       latest lane. One fault in a run, either a lost fields word or an rx
+       reset of one lane. One rule firing is one core cycle of the column
+       pop, late pop, slip check and group read, with the pause after a pop,
+       joining and awaited lanes.
+     - No flit with a lost or reordered word is delivered as valid, both ends
+       swap tables at the same column, and no state is stuck.
+     - 12,325,368 states, 140 s, pass
+
+The models leave out the data path widths, the skid buffer, overflow (the far
+transmitter waits for room instead), the count field and slip bit, the wait
+for the table build, more than one column in flight on the link, tables of
+more than three lanes, more than one fault in a reassembler run, and epochs in
+the reassembler model (the link model covers them). In the reassembler model
+a nearly full FIFO is a full two-entry queue, and the ends of the waits that
+``MARKER_WAIT`` bounds may come at any cycle once every entry sent has
+arrived. A late pop takes the whole cycle, with no group read. The
+reassembler model checks safety and deadlock only. A liveness property (every
+locked lane is in use again) did not finish within five minutes at this size,
+so it is left out.
+
+The weakened rules are a resynchronizing receiver that loads any announce,
+which fails the data check in the link model (719 states), and a reassembler
+that does not treat a gap in column numbers as a slip, which fails the swap
+check (7,368,537 states).
+
+The models settled these rules:
+
+* While resynchronizing, every lane whose receive side is up takes part in a
+  pop. Otherwise no lane could pop the first column after reset.
+* A reassembler with no scheduled lane left resynchronizes, so that it cannot
+  wait for good when every scheduled lane goes down.
+* A marker of the last popped column pops late at once. Without this, a lane
+  that locked one column late drops its stale marker at every pop and finds
+  the current column's marker at its head just after the pop, so it never
+  joins.
+* A late lane with weight joins only through the next pop, as a joining lane.
+  If it joined at once, its slots would be read from the middle of its words
+  for the interval.
+* A lane that had weight 0 before a switch column and pops it late is waited
+  for (awaited). If its slots were read as invalid, its late join would
+  misplace every later word of the interval.
+* A column popped in step must follow the last popped column. A lost fields
+  word on the only scheduled lane at the countdown-0 column otherwise leaves
+  the receiver on the old table after other lanes join.
+* A group read can run past the end of an interval through the invalid slots
+  of lanes out of use. This is harmless, because those flits are dropped and
+  the pointer restarts at the pop.
 
 Register file
 -------------
 
-The AXI4-Lite slave runs on cfg_clk. It handles one transaction at a time.
+The AXI4-Lite slave runs on cfg_clk. It handles one transaction at a time,
+and its ready and response outputs are registers, which are 0 during cfg reset.
 When a read and a write are both ready in the same cycle, the write is done
 first. The address and data channels of a write may arrive in either order.
-Lane registers are reached over the chain bus register channels. A lane access
-while core reset is asserted, or one that gets no answer within 64 core
-cycles, ends with SLVERR. A response whose tag does not match the request in
-flight is dropped.
+Address bits 1:0 are ignored. Lane registers are reached over the chain bus
+register channels. A lane access while core reset is asserted, or one that
+gets no answer within 64 core cycles of being sent, ends with SLVERR. A
+response whose tag does not match the request in flight is dropped. The tag
+counter steps for every lane request and is cleared by core reset only, so a
+request sent after a cfg reset never reuses the tag of a request still in
+flight. A lane answers a counter read with a value taken after the request
+arrived, 10 to 17 core cycles later, or with 0 at once while its receive side
+is in reset.
+
+Because cfg_clk is core_clk divided by 2 and timed both ways, register values
+are used by the core logic without synchronizers.
 
 Resets
 ------
 
 Each clock domain has its own active-low reset pin, asserted asynchronously
 and released through a two-flop synchronizer. Flops use synchronous resets.
-Every reset must be held for at least 64 ns, which covers 32 cycles of the
-slowest clock and the elastic buffer handshakes. No port accepts a transfer
+Each reset must be held for at least 64 ns. That is 32 cycles of the slowest
+functional clock, and it covers the elastic buffer handshakes, which take
+about 12 cycles of the slower side. A reset may be asserted again at any time,
+and a handshake in progress then starts over. No port accepts a transfer
 while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
+     - Minimum
      - What a reset of this domain alone does
    * - ``core_rst_n``
-     - Resets the top and the core side of every lane. Both elastic buffers of
-       every lane restart empty. ``tx_flit_ready`` and ``rx_flit_valid`` are 0.
-       The striper starts with a marker column and the reassembler
-       resynchronizes. Register values in core and cfg domain lane copies are
-       not affected; lane accesses end with SLVERR.
+     - 64 ns (68 core cycles)
+     - Resets the top and the core side of every lane, including the lane
+       registers, the top counters and the tag counter. Both elastic buffers
+       of every lane restart empty. ``tx_flit_ready`` and ``rx_flit_valid``
+       are 0, and a beat on either flit port in that time is not transferred.
+       The striper starts with column 0 and the reassembler resynchronizes.
+       The top registers on cfg_clk keep their values. Lane accesses end with
+       SLVERR.
    * - ``cfg_rst_n``
-     - Resets the AXI slave and the register values. A lane access in flight
-       is abandoned and its response dropped by tag.
+     - 64 ns (34 cfg cycles)
+     - Resets the AXI slave and the top read-write registers. A lane access in
+       flight is abandoned and its response dropped by tag. Traffic goes on
+       with the register defaults.
    * - ``rx_rst_n[i]``
-     - Resets lane i's capture, aligner, descrambler and monitor. Its receive
-       buffer restarts empty, the lane reports its receive side down and
-       leaves the in-use set, and its grade is 0. Other lanes carry on.
+     - 64 ns (32 rx cycles)
+     - Resets lane i's capture, aligner, descrambler, monitor and lane
+       counters. Its receive buffer restarts empty, the lane reports its
+       receive side down and leaves the in-use set, and its grade is 0. Other
+       lanes carry on, and only flits that need lane i's words are lost.
    * - ``ptx_rst_n``
+     - 64 ns (32 ptx cycles)
      - Resets every lane's transmit side. The transmit buffers restart empty.
        The lanes report their transmit sides down, ``tx_flit_ready`` falls,
-       staged words are discarded and counted, and when all lanes are up again
-       the striper sends a marker column first.
+       and the striper restarts with a column as described under "Transmit
+       path (top)".
 
 Latency and throughput
 ----------------------
@@ -412,11 +686,37 @@ read 1, flit assembly and beat register 2. About 19, or 21 when a word spans
 two captures, against the bound of 22, counted from the capture of the latest
 word of a flit.
 
-The transmit credit round trip for lane 0 is about 30 core cycles (eight
-stops, buffer write, pointer to ptx_clk and paced read, pointer back, credit
-onto ``rxb``, eight stops back, slot wait), or 14.1 words at 0.47 words a
-cycle, so ``EB_DEPTH`` is at least 16.
+The transmit credit round trip for lane 0 is about 31 core cycles, counted
+from the staging write: slot wait 1, eight stops 8, buffer write 1, write
+pointer to ptx_clk and paced read about 7, read pointer back about 3, credit
+onto ``rxb`` 1, eight stops back 8, and the count update 2. A lane of weight
+``w`` needs 31 x 0.1176 x ``w`` = 3.65 ``w`` entries to run at full rate, so
+``EB_DEPTH`` is at least 16, and the limit ``4w + 1`` covers every weight
+(5, 9, 13 and 16 entries against 3.7, 7.3, 11.0 and 14.6).
 
-Deskew. A FIFO holds 128 words against 100 words of wavelength skew (200 ns)
-and about 4 words of chain skew, so ``rx_flit_ready`` may stay low for about
-50 cycles at full rate before a FIFO overflows.
+Deskew. The words of one column can arrive spread over:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Spread
+     - Words of a weight-4 lane
+   * - wavelength skew
+     - 200 ns
+     - 100
+   * - chain buses, seven stops at each end
+     - 14 core cycles, 13 ns
+     - 7
+   * - transmit backlog of a slow lane
+     - 18 ptx_clk cycles, 36 ns
+     - 18
+   * - total
+     - 249 ns, 265 core cycles
+     - 125
+
+A deskew FIFO holds 128 words, so ``rx_flit_ready`` may stay low for about 45
+cycles at full rate with equal weights, and for about 6 cycles in the worst
+case of mixed weights and full wavelength skew. Beyond that a FIFO overflows,
+which is counted and resynchronizes the reassembler. ``MARKER_WAIT`` (288
+cycles) is above the 265-cycle spread.

@@ -22,7 +22,6 @@ package wbl_model_pkg;
   // A lane stream entry is a data word or the fields word of a marker
   typedef struct packed {
     logic        marker;
-    logic        suspect;
     logic [63:0] word;
   } entry_t;
 
@@ -100,6 +99,8 @@ package wbl_model_pkg;
   // SCRAMBLER
   // state[k] holds the line bit sent k+1 bits ago. A word is longer than the register, so the state
   // after a word depends on that word alone.
+  localparam logic [57:0] SCRAMBLER_START = '1;
+
   function automatic logic [57:0] scrambler_state(input logic [63:0] line);
     logic [57:0] state;
     for (int k = 0; k < 58; k++) state[k] = line[63 - k];
@@ -127,6 +128,35 @@ package wbl_model_pkg;
     end
     return data;
   endfunction
+
+  // One end of a lane's scrambled data stream. Only data words advance the state. The transmitter
+  // restarts after it sends a fields word, the receiver after the word that follows a recognized
+  // header, whether that word passes its CRC or not.
+  class lane_scrambler;
+    logic [57:0] state;
+
+    function new();
+      restart();
+    endfunction
+
+    function void restart();
+      state = SCRAMBLER_START;
+    endfunction
+
+    function logic [63:0] send(input logic [63:0] data);
+      logic [63:0] line;
+      line = scramble(state, data);
+      state = scrambler_state(line);
+      return line;
+    endfunction
+
+    function logic [63:0] receive(input logic [63:0] line);
+      logic [63:0] data;
+      data = descramble(state, line);
+      state = scrambler_state(line);
+      return data;
+    endfunction
+  endclass
 
   // SCHEDULE AND GROUP TABLES
   function automatic schedule_t schedule_build(input logic [23:0] weights);
@@ -190,7 +220,7 @@ package wbl_model_pkg;
     function void deal(input logic [63:0] word);
       int lane;
       lane = schedule.lane[slot];
-      lane_queue[lane].push_back({1'b0, 1'b0, word});
+      lane_queue[lane].push_back({1'b0, word});
       data_since_marker[lane]++;
       slot = (slot + 1) % schedule.length;
       words_since_column++;
@@ -203,7 +233,7 @@ package wbl_model_pkg;
         m = fields;
         m.lane = 3'(i);
         m.count = 9'(data_since_marker[i]);
-        lane_queue[i].push_back({1'b1, 1'b0, fields_encode(m)});
+        lane_queue[i].push_back({1'b1, fields_encode(m)});
         data_since_marker[i] = 0;
       end
       schedule = schedule_build(next_weights);
@@ -221,7 +251,6 @@ package wbl_model_pkg;
     bit          resync;
     int          slot;
     int          fill;
-    bit          fill_suspect;
     flit_t       flit;
     int          expect_countdown;
     logic [3:0]  pending_epoch;
@@ -229,7 +258,6 @@ package wbl_model_pkg;
     logic [3:0]  last_column;
     bit          have_column;
     flit_t       flits_out[$];
-    bit          suspects_out[$];
     marker_t     requests_out[$];
     marker_t     columns_out[$];
     longint      spacing_out[$];
@@ -247,7 +275,6 @@ package wbl_model_pkg;
       resync = 1;
       slot = 0;
       fill = 0;
-      fill_suspect = 0;
       expect_countdown = 7;
       have_column = 0;
       words_since_column = 0;
@@ -315,7 +342,6 @@ package wbl_model_pkg;
       error(why);
       resync = 1;
       fill = 0;
-      fill_suspect = 0;
       expect_countdown = 7;
     endfunction
 
@@ -423,16 +449,13 @@ package wbl_model_pkg;
           end else begin
             void'(lane_queue[lane].pop_front());
             flit[64*fill +: 64] = head.word;
-            fill_suspect |= head.suspect;
             fill++;
             slot = (slot + 1) % schedule.length;
             words_since_column++;
             if (fill == FLIT_WORDS) begin
               flits_out.push_back(flit);
-              suspects_out.push_back(fill_suspect);
               fill = 0;
-              fill_suspect = 0;
-            end
+                    end
           end
         end
       end

@@ -14,6 +14,7 @@ module wbl_deskew_fifo (
   output logic        data_next,
   output logic        marker_next,
   output logic [48:0] marker_fields,  // fields bits 63:16 in 48:1, slip in 0
+  output logic        nearly_full,    // three words or fewer free in the previous cycle
   output logic        overflow
 );
 
@@ -114,6 +115,16 @@ module wbl_deskew_fifo (
       end else if (read_enable) begin
         read_pointer <= read_pointer + 8'd1;
       end
+    end
+  end
+
+  // The flag is registered and leaves three words of room, enough for the writes until the
+  // reassembler has dropped or popped the head marker and discards or reads this lane again.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      nearly_full <= 1'b0;
+    end else begin
+      nearly_full <= (write_pointer - read_pointer) >= 8'd125;
     end
   end
 

@@ -128,10 +128,12 @@ module wbl_lane_aligner
 
   // DESCRAMBLER
   logic data_seen;
+  logic fields_taken;   // word after a header, good or bad
 
   wbl_lane_descrambler u_descrambler (
     .clk       (clk),
     .reset_n   (reset_n),
+    .restart   (fields_taken),
     .advance   (data_seen),
     .line_word (aligned_word),
     .data_word (plain_word)
@@ -166,6 +168,7 @@ module wbl_lane_aligner
     write_wanted = 1'b0;
     buffer_entry = {1'b0, plain_word};
     data_seen = 1'b0;
+    fields_taken = 1'b0;
     control_next = 1'b0;
     errors_next = 2'd0;
     crc_error_next = 1'b0;
@@ -176,6 +179,7 @@ module wbl_lane_aligner
     if (capture_valid) begin
       if (!locked) begin
         relock_pending_next = 1'b0;
+        fields_taken = candidate;
         if (candidate && aligned_good && buffer_up) begin
           // First marker: no count to compare
           locked_next = 1'b1;
@@ -191,6 +195,7 @@ module wbl_lane_aligner
           if (header_found) offset_next = header_offset;
         end
       end else if (relock_pending && relock_good) begin
+        fields_taken = 1'b1;
         offset_next = relock_offset;
         expect_next = 1'b0;
         relock_pending_next = 1'b0;
@@ -204,6 +209,7 @@ module wbl_lane_aligner
         relock_pending_next = header_found;
         relock_offset_next = header_offset;
         if (expect_fields) begin
+          fields_taken = 1'b1;
           expect_next = 1'b0;
           if (aligned_good) begin
             bad_next = 2'd0;

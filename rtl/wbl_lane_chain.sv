@@ -94,6 +94,30 @@ module wbl_lane_chain #(
     if (receive_own) receive_valid_next[slot] = receive_read;
   end
 
+  // Own fields are placed through constant part-selects. A variable multi-bit part-select on the left
+  // becomes a shift by a negative amount in Yosys output, which Verilator evaluates wrongly.
+  logic [255:0] receive_data_next;
+  logic [3:0]   receive_marker_next;
+  logic [23:0]  grade_next;
+
+  always_comb begin
+    receive_data_next = rxb_in_data;
+    receive_marker_next = rxb_in_marker;
+    for (int i = 0; i < 4; i++) begin
+      if (receive_read && slot == 2'(i)) begin
+        receive_data_next[64 * i +: 64] = receive_entry[63:0];
+        receive_marker_next[i] = receive_entry[64];
+      end
+    end
+  end
+
+  always_comb begin
+    grade_next = rxb_in_grade;
+    for (int i = 0; i < 8; i++) begin
+      if (lane_id == 3'(i)) grade_next[3 * i +: 3] = rx_up ? grade : 3'd0;
+    end
+  end
+
   // CREDITS
   logic [5:0] credit_pending;
   logic       credit_out;
@@ -133,8 +157,7 @@ module wbl_lane_chain #(
       rxb_out_rx_up[lane_id] <= rx_up;
       rxb_out_tx_up <= rxb_in_tx_up;
       rxb_out_tx_up[lane_id] <= tx_up;
-      rxb_out_grade <= rxb_in_grade;
-      rxb_out_grade[3 * lane_id +: 3] <= rx_up ? grade : 3'd0;
+      rxb_out_grade <= grade_next;
       rxb_out_rsp_valid <= rxb_in_rsp_valid || response_valid;
     end
   end
@@ -147,12 +170,8 @@ module wbl_lane_chain #(
     txb_out_req_addr <= txb_in_req_addr;
     txb_out_req_wdata <= txb_in_req_wdata;
     txb_out_req_tag <= txb_in_req_tag;
-    rxb_out_data <= rxb_in_data;
-    rxb_out_marker <= rxb_in_marker;
-    if (receive_read) begin
-      rxb_out_data[64 * slot +: 64] <= receive_entry[63:0];
-      rxb_out_marker[slot] <= receive_entry[64];
-    end
+    rxb_out_data <= receive_data_next;
+    rxb_out_marker <= receive_marker_next;
     if (response_valid) begin
       rxb_out_rsp_err <= 1'b0;
       rxb_out_rsp_tag <= response_tag;

@@ -52,11 +52,14 @@ module wbl_lane_pacer
                          && (marker_countdown == 3'd0 || marker_countdown == COUNTDOWN_IDLE);
 
   // SCRAMBLER
+  // The state returns to all ones as the fields word goes out, so that every segment between markers
+  // descrambles on its own and a receiver that has just locked needs no earlier data.
   logic [63:0] scrambled_word;
 
   wbl_lane_scrambler u_scrambler (
     .clk       (clk),
     .reset_n   (reset_n),
+    .restart   (send_fields),
     .advance   (take_data),
     .data_word (buffer_entry[63:0]),
     .line_word (scrambled_word)

@@ -2,6 +2,7 @@
 module wbl_lane_scrambler (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        restart,
   input  logic        advance,
   input  logic [63:0] data_word,
   output logic [63:0] line_word
@@ -20,7 +21,7 @@ module wbl_lane_scrambler (
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n || restart) begin
       history <= '1;
     end else if (advance) begin
       history <= line_word[63:6];

@@ -23,7 +23,7 @@ package wbl_pkg;
   localparam int SLOTS = 4;
   localparam int MAX_WEIGHT = 4;
   localparam int TABLE_SLOTS = 32;
-  localparam int EB_DEPTH = 16;
+  localparam int EB_DEPTH = 24;
   localparam int DESKEW_DEPTH = 128;
   localparam int INGRESS_DEPTH = 128;
 

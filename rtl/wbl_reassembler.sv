@@ -8,9 +8,12 @@ module wbl_reassembler (
   input  logic [7:0]   fifo_data_next,
   input  logic [7:0]   fifo_marker_next,
   input  logic [391:0] fifo_marker_fields,  // lane i in bits 49i+48:49i
+  input  logic [7:0]   fifo_nearly_full,
+  input  logic [7:0]   fifo_overflow,
   output logic [7:0]   fifo_read_enable,
   output logic [7:0]   fifo_discard,
   output logic [7:0]   fifo_marker_pop,
+  output logic [7:0]   fifo_flush,
   // lane state and registers
   input  logic [7:0]   rx_up,
   input  logic [11:0]  marker_wait,
@@ -66,6 +69,9 @@ module wbl_reassembler (
   logic [7:0] weighted;
   logic [7:0] scheduled;
   logic [7:0] lane_ready;
+  logic [7:0] joining;           // popped the last column late, takes part in the next pop
+  logic [7:0] awaited;           // weight 0 before the last column, which it may still pop late
+  logic [7:0] lane_flush;        // the lane overflowed in the previous cycle
   logic       column_hold;       // the cycle after a pop, while the controller takes the column
 
   always_comb begin
@@ -73,7 +79,10 @@ module wbl_reassembler (
   end
 
   assign scheduled = in_use & weighted;
-  assign lane_ready = ~in_use | fifo_data_next;
+
+  // The slots of an awaited lane hold the reader back instead of being read as invalid, because
+  // its words of this interval are still on their way behind its late marker.
+  assign lane_ready = ~(in_use | awaited) | fifo_data_next;
 
   // OUTPUT QUEUE STATE
   logic       beat_valid;
@@ -121,13 +130,20 @@ module wbl_reassembler (
 
   assign reading = !resync && !table_wait && !column_hold;
 
+  // Columns lie on flit boundaries, so the slot of a lane out of use is not read at the start of
+  // a flit while a scheduled lane has its marker next. Else it would be read past the column.
+  logic marker_ahead;
+
+  assign marker_ahead = (scheduled & fifo_marker_next) != 8'd0;
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       logic [3:0] position;
       logic       blocked;
       position = 4'(word_count) + 4'(k);
       blocked = (position >= 4'd7 && !complete_ok)
-             || (position >= 4'd4 && position <= 4'd7 && !upper_ok);
+             || (position >= 4'd4 && position <= 4'd7 && !upper_ok)
+             || ((position == 4'd0 || position == 4'd8) && marker_ahead && !in_use[lane_at[k]]);
       slot_ready[k] = lane_ready[lane_at[k]] && !blocked && 3'(k) < group_size;
     end
   end
@@ -154,13 +170,27 @@ module wbl_reassembler (
   end
 
   // COLUMN POP
-  logic [7:0] required;
-  logic [8:0] reference;         // column, epoch and type of the first required lane
-  logic [7:0] agree;
-  logic       pop;
-  logic [7:0] popped;
+  logic [7:0]  taking_part;
+  logic [7:0]  required;
+  logic [8:0]  reference;        // column, epoch and type of the first required lane
+  logic [7:0]  agree;
+  logic        pop;
+  logic [7:0]  popped;
+  logic [11:0] wait_count [8];
+  logic [7:0]  waited;
+  logic        give_up;
 
-  assign required = resync ? rx_up : scheduled;
+  assign taking_part = resync ? rx_up : scheduled;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) waited[i] = wait_count[i] >= marker_wait;
+  end
+
+  // A joining lane holds the column back only until a scheduled lane's marker has waited
+  // MARKER_WAIT cycles or a scheduled lane's FIFO is nearly full. The column then pops without it.
+  assign give_up = ((taking_part & fifo_marker_next & waited) != 8'd0)
+                || ((taking_part & fifo_nearly_full) != 8'd0);
+  assign required = taking_part | (resync || give_up ? 8'd0 : joining & rx_up);
 
   always_comb begin
     reference = '0;
@@ -172,8 +202,21 @@ module wbl_reassembler (
     end
   end
 
-  assign pop = (|required) && ((required & ~agree) == 8'd0) && !table_wait && !column_hold;
+  assign pop = (|taking_part) && ((required & ~agree) == 8'd0) && !table_wait && !column_hold;
   assign popped = agree & rx_up;
+
+  // LATE POP
+  logic [8:0] last_column;       // column, epoch and type of the last pop
+  logic       last_valid;
+  logic [7:0] last_zero;         // lanes of weight 0 before the last column
+  logic [7:0] late;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      late[i] = last_valid && rx_up[i] && fifo_marker_next[i] && fifo_marker_fields[49*i+37 +: 9] == last_column
+             && !pop && !column_hold && !table_wait;
+    end
+  end
 
   // SLIP AND EMPTY SCHEDULE
   logic slip;
@@ -182,21 +225,37 @@ module wbl_reassembler (
   assign slip = reading && !pop && scheduled[lane_at[0]] && fifo_marker_next[lane_at[0]]
              && (scheduled & fifo_data_next) != 8'd0;
   assign no_lanes = reading && scheduled == 8'd0;
-  assign resync_request = slip || no_lanes;
 
   // MARKER WAIT
-  logic [11:0] wait_count [8];
-  logic [7:0]  timed_out;
+  // While resynchronizing, a head marker whose FIFO is nearly full is dropped at once. Else the
+  // FIFO would overflow and lose words behind the marker that comes next.
+  logic [7:0] timed_out;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      timed_out[i] = fifo_marker_next[i] && wait_count[i] >= marker_wait && !(pop && popped[i]);
+      timed_out[i] = fifo_marker_next[i] && (waited[i] || (resync && fifo_nearly_full[i]))
+                  && !(pop && popped[i]) && !late[i];
     end
   end
 
+  // Only a lane that takes part in pops resynchronizes the reassembler with a dropped marker or
+  // an overflow. An overflowed lane is flushed, because the words it lost may lie behind a marker
+  // that is still queued, and it joins again at a later column.
+  assign resync_request = slip || no_lanes || ((taking_part & (timed_out | fifo_overflow)) != 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_flush <= '0;
+    end else begin
+      lane_flush <= fifo_overflow;
+    end
+  end
+
+  assign fifo_flush = ~rx_up | lane_flush;
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      if (!rst_n || !fifo_marker_next[i] || timed_out[i] || (pop && popped[i])) begin
+      if (!rst_n || !fifo_marker_next[i] || timed_out[i] || (pop && popped[i]) || late[i]) begin
         wait_count[i] <= '0;
       end else begin
         wait_count[i] <= wait_count[i] + 12'd1;
@@ -204,11 +263,22 @@ module wbl_reassembler (
     end
   end
 
-  assign fifo_marker_pop = (pop ? popped : 8'd0) | timed_out;
+  assign fifo_marker_pop = (pop ? popped : 8'd0) | late | timed_out;
 
-  // Discarding pauses in the cycle after a pop, so the words behind a column that ends a
-  // resynchronization stay in the FIFOs while the controller decides.
-  assign fifo_discard = (resync && !column_hold) ? 8'hFF : ~in_use;
+  // Discarding pauses in the cycle after a pop, so the words behind a column stay in the FIFOs
+  // until the weights that the controller takes from it are in force.
+  assign fifo_discard = column_hold ? 8'h00 : resync ? 8'hFF : ~scheduled;
+
+  // The wait for an awaited lane ends after MARKER_WAIT cycles, and the lane then joins later.
+  logic [11:0] column_age;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pop) begin
+      column_age <= '0;
+    end else if (column_age != 12'hFFF) begin
+      column_age <= column_age + 12'd1;
+    end
+  end
 
   // POINTER, FLIT AND LANE STATE
   logic [3:0] words_read;
@@ -239,6 +309,9 @@ module wbl_reassembler (
       word_count <= '0;
       flit_bad <= 1'b0;
       in_use <= '0;
+      joining <= '0;
+      awaited <= '0;
+      last_valid <= 1'b0;
       column_hold <= 1'b0;
       column_valid <= 1'b0;
       beat0_due <= 1'b0;
@@ -255,7 +328,10 @@ module wbl_reassembler (
         flit_bad <= 1'b0;
         beat0_due <= 1'b0;
         beat1_due <= 1'b0;
-        in_use <= (resync ? popped : (in_use | popped)) & rx_up;
+        in_use <= popped & rx_up & ~lane_flush;
+        joining <= '0;
+        awaited <= resync ? 8'd0 : rx_up & ~popped & ~weighted & ~lane_flush;
+        last_valid <= 1'b1;
         if (word_count != 3'd0) rx_drops <= rx_drops + 32'd1;
       end else begin
         case (words_read)
@@ -269,7 +345,16 @@ module wbl_reassembler (
         flit_bad <= completes ? bad_next : (flit_bad || bad_here);
         beat0_due <= flit_good;
         beat1_due <= flit_good;
-        in_use <= in_use & rx_up;
+        // A late lane joins at once if it had weight 0, else at the next column.
+        if (resync) begin
+          in_use <= in_use & rx_up & ~timed_out & ~lane_flush;
+          joining <= '0;
+          awaited <= '0;
+        end else begin
+          in_use <= (in_use | (late & last_zero)) & rx_up & ~timed_out & ~lane_flush;
+          joining <= (joining | (late & ~last_zero)) & rx_up & ~timed_out & ~lane_flush;
+          awaited <= (column_age >= marker_wait) ? 8'd0 : awaited & rx_up & ~late & ~timed_out & ~lane_flush;
+        end
         if (completes && !flit_good) rx_drops <= rx_drops + 32'd1;
       end
     end
@@ -282,6 +367,8 @@ module wbl_reassembler (
         if (required[i]) column_fields <= fifo_marker_fields[49*i+10 +: 32];
       end
       column_lanes <= popped;
+      last_column <= reference;
+      last_zero <= resync ? 8'd0 : ~weighted;
     end
   end
 

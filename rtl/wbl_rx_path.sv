@@ -47,6 +47,8 @@ module wbl_rx_path (
   logic [7:0]   fifo_read_enable;
   logic [7:0]   fifo_discard;
   logic [7:0]   fifo_marker_pop;
+  logic [7:0]   fifo_flush;
+  logic [7:0]   fifo_nearly_full;
   logic [7:0]   fifo_overflow;
 
   // DESKEW FIFOS
@@ -62,12 +64,13 @@ module wbl_rx_path (
       .write_data    (rxb_data[64*SLOT +: 64]),
       .read_enable   (fifo_read_enable[i]),
       .discard       (fifo_discard[i]),
-      .flush         (!rxb_rx_up[i]),
+      .flush         (fifo_flush[i]),
       .marker_pop    (fifo_marker_pop[i]),
       .read_data     (fifo_read_data[64*i +: 64]),
       .data_next     (fifo_data_next[i]),
       .marker_next   (fifo_marker_next[i]),
       .marker_fields (fifo_marker_fields[49*i +: 49]),
+      .nearly_full   (fifo_nearly_full[i]),
       .overflow      (fifo_overflow[i])
     );
   end
@@ -108,9 +111,12 @@ module wbl_rx_path (
     .fifo_data_next     (fifo_data_next),
     .fifo_marker_next   (fifo_marker_next),
     .fifo_marker_fields (fifo_marker_fields),
+    .fifo_nearly_full   (fifo_nearly_full),
+    .fifo_overflow      (fifo_overflow),
     .fifo_read_enable   (fifo_read_enable),
     .fifo_discard       (fifo_discard),
     .fifo_marker_pop    (fifo_marker_pop),
+    .fifo_flush         (fifo_flush),
     .rx_up              (rxb_rx_up),
     .marker_wait        (marker_wait),
     .resync             (resync),
@@ -140,7 +146,7 @@ module wbl_rx_path (
     .column_valid       (column_valid),
     .column_fields      (column_fields),
     .column_lanes       (column_lanes),
-    .resync_request     (stream_error || fifo_overflow != 8'd0),
+    .resync_request     (stream_error),
     .resync             (resync),
     .table_wait         (table_wait),
     .table_swap         (table_swap),

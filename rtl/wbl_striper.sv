@@ -82,6 +82,7 @@ module wbl_striper
   logic        column_go;
   logic        deal_allowed;
   logic [7:0]  lane_open;
+  logic [7:0]  lane_blocked;    // staging queue full or no credit
 
   // QUEUES AND DEALT WORDS
   logic [7:0]  queue_write;
@@ -92,7 +93,7 @@ module wbl_striper
   logic [7:0]  head_marker;
   logic [7:0]  queue_not_empty;
   logic [7:0]  queue_full;
-  logic [2:0]  queue_data_count [LANES];
+  logic [1:0]  queue_data_count [LANES];
   logic [7:0]  queue_claim;
   logic [7:0]  claimed;
   logic [3:0]  dealt_slots;
@@ -113,7 +114,7 @@ module wbl_striper
   logic [1:0] rotation;
   logic [3:0] word_ready;
   logic [3:0] offer;
-  logic [3:0] lane_full;
+  logic [3:0] slot_blocked;
   logic       stall;
   logic [3:0] deal;
   logic [2:0] deal_count;
@@ -148,10 +149,10 @@ module wbl_striper
     end
 
     assign offer[k] = group_size > 3'(k) && &word_ready[k:0] && boundary_ok && deal_allowed;
-    assign lane_full[k] = queue_full[slot_lane[k]];
+    assign slot_blocked[k] = lane_blocked[slot_lane[k]];
   end
 
-  assign stall = |(offer & lane_full);
+  assign stall = |(offer & slot_blocked);
   assign deal = stall ? 4'b0000 : offer;
   assign deal_count = 3'(deal[0]) + 3'(deal[1]) + 3'(deal[2]) + 3'(deal[3]);
 
@@ -208,7 +209,7 @@ module wbl_striper
     else if (position_sum[3] && flits_since != '1) flits_since <= flits_since + 17'd1;
   end
 
-  // The timer counts only cycles with no word buffered, so that a busy link is paced by AM_INTERVAL alone.
+  // Only idle cycles, with no next stream word in the ingress buffer, add to the timer.
   always_ff @(posedge clk) begin
     if (!rst_n || column_go) begin
       timer <= '0;
@@ -238,7 +239,7 @@ module wbl_striper
   assign closing = column_due || restart_pending || flits_since >= am_close;
   assign deal_allowed = !settle && !restart_flush;
   assign column_go = column_due && position == 3'd0 && !settle && !restart_pending && !restart_flush
-                     && dealt_slots == '0 && !(|(queue_full & lane_open));
+                     && dealt_slots == '0 && !(|(lane_blocked & lane_open));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -322,20 +323,22 @@ module wbl_striper
   end
 
   // CREDITS
+  // An entry takes its credit when it is claimed in the staging queue, so the queue counts as backlog.
   logic [4:0] outstanding [LANES];
-  logic [7:0] credit_ok;
 
   for (genvar q = 0; q < LANES; q++) begin : g_credit
     logic [2:0] weight;
+    logic [5:0] weight_limit;
     logic [4:0] limit;
 
     assign weight = weights[3*q +: 3];
-    assign limit = weight >= 3'd3 ? 5'(EB_DEPTH) : {weight[1:0], 2'b00} + 5'd4;
-    assign credit_ok[q] = outstanding[q] < limit;
+    assign weight_limit = {1'b0, weight, 2'b00} + 6'd1;
+    assign limit = weight_limit < 6'(EB_DEPTH) ? weight_limit[4:0] : 5'(EB_DEPTH);
+    assign lane_blocked[q] = queue_full[q] || outstanding[q] >= limit;
 
     always_ff @(posedge clk) begin
       if (!rst_n || !tx_up[q]) outstanding[q] <= '0;
-      else outstanding[q] <= outstanding[q] + 5'(queue_pop[q]) - 5'(credit_return[q] && outstanding[q] != '0);
+      else outstanding[q] <= outstanding[q] + 5'(queue_claim[q]) - 5'(credit_return[q] && outstanding[q] != '0);
     end
   end
 
@@ -345,7 +348,7 @@ module wbl_striper
   assign next_phase = !txb_phase;
 
   for (genvar q = 0; q < LANES; q++) begin : g_pop
-    assign queue_pop[q] = (q >= SLOTS) == next_phase && queue_not_empty[q] && lane_open[q] && credit_ok[q];
+    assign queue_pop[q] = (q >= SLOTS) == next_phase && queue_not_empty[q] && lane_open[q];
   end
 
   always_ff @(posedge clk) begin
@@ -371,7 +374,7 @@ module wbl_striper
 
   // DROPPED WORDS
   logic [7:0] discarded;
-  logic [2:0] flushed [LANES];
+  logic [1:0] flushed [LANES];
   logic [5:0] drop_sum;
 
   always_ff @(posedge clk) begin
@@ -382,7 +385,7 @@ module wbl_striper
       tx_drops <= '0;
     end else begin
       discarded <= deal_write & ~lane_open;
-      for (int q = 0; q < LANES; q++) flushed[q] <= queue_flush[q] ? queue_data_count[q] : 3'd0;
+      for (int q = 0; q < LANES; q++) flushed[q] <= queue_flush[q] ? queue_data_count[q] : 2'd0;
       drop_sum <= 6'(discarded[0]) + 6'(discarded[1]) + 6'(discarded[2]) + 6'(discarded[3])
                   + 6'(discarded[4]) + 6'(discarded[5]) + 6'(discarded[6]) + 6'(discarded[7])
                   + 6'(flushed[0]) + 6'(flushed[1]) + 6'(flushed[2]) + 6'(flushed[3])

@@ -1,4 +1,4 @@
-// Four-entry staging queue of one lane, entries clock gated.
+// Two-entry staging queue of one lane, entries clock gated.
 module wbl_tx_queue (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,16 +13,16 @@ module wbl_tx_queue (
   output logic        head_marker,
   output logic        not_empty,
   output logic        full,
-  output logic [2:0]  data_count      // data words held or claimed, markers aside
+  output logic [1:0]  data_count      // data words held or claimed, markers aside
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 2;
 
-  logic [1:0]  write_pointer;
-  logic [1:0]  read_pointer;
-  logic [2:0]  count;             // claimed entries
+  logic        write_pointer;
+  logic        read_pointer;
+  logic [1:0]  count;             // claimed entries
   logic        unwritten;         // claimed entry still waiting for its data
-  logic [2:0]  written;
+  logic [1:0]  written;
   logic [64:0] entry [DEPTH];     // marker flag and word
 
   // POINTERS
@@ -33,16 +33,16 @@ module wbl_tx_queue (
       count <= '0;
       unwritten <= 1'b0;
     end else begin
-      if (write) write_pointer <= write_pointer + 2'd1;
-      if (pop) read_pointer <= read_pointer + 2'd1;
-      count <= count + {2'b00, claim} - {2'b00, pop};
+      if (write) write_pointer <= !write_pointer;
+      if (pop) read_pointer <= !read_pointer;
+      count <= count + {1'b0, claim} - {1'b0, pop};
       unwritten <= unwritten ^ claim ^ write;
     end
   end
 
-  assign written = count - {2'b00, unwritten};
-  assign full = count[2];
-  assign not_empty = written != 3'd0;
+  assign written = count - {1'b0, unwritten};
+  assign full = count[1];
+  assign not_empty = written != 2'd0;
 
   // STORAGE
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
@@ -51,7 +51,7 @@ module wbl_tx_queue (
 
     wbl_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write && write_pointer == 2'(e)),
+      .enable      (write && write_pointer == 1'(e)),
       .test_enable (scan_en),
       .clk_gated   (entry_clk)
     );
@@ -69,9 +69,9 @@ module wbl_tx_queue (
   // HELD DATA WORDS
   // A claimed entry that is not written yet is always a data word.
   always_comb begin
-    data_count = {2'b00, unwritten};
+    data_count = {1'b0, unwritten};
     for (int e = 0; e < DEPTH; e++) begin
-      if (3'(2'(e - int'(read_pointer))) < written && !entry[e][64]) data_count = data_count + 3'd1;
+      if (2'(1'(e - int'(read_pointer))) < written && !entry[e][64]) data_count = data_count + 2'd1;
     end
   end
 

@@ -33,6 +33,10 @@ module wbl_tb;
   localparam real PTX_PERIOD = 2.000;
   localparam int SHORT_INTERVAL = 1024;
   localparam int SHORT_TIMER = 512;
+  localparam int MARKER_WAIT_DEFAULT = 288;
+  localparam int SATURATION_CYCLES = 36000;
+  localparam real GRADE_SLACK = 60.0;    // change of the line to grade in GRADES, and one register read
+  localparam real GRADE_JITTER = 20.0;   // GRADES is polled, so a change is seen up to one read late
 
   function automatic logic [11:0] lane_register(input int lane, input int index);
     return 12'h400 + 12'(64 * lane) + 12'(4 * index);
@@ -138,6 +142,8 @@ module wbl_tb;
     end
   end
 
+  bit     rx_clock_hold [LANES] = '{default: 1'b0};   // holds a stopped rx_clk low
+
   for (genvar i = 0; i < LANES; i++) begin : g_rx_clock
     logic clock = 1'b0;
     assign rx_clk[i] = clock;
@@ -152,7 +158,7 @@ module wbl_tb;
       forever begin
         edge_count++;
         #(start + edge_count * half - $realtime);
-        clock = ~clock;
+        clock = rx_clock_hold[i] ? 1'b0 : ~clock;
       end
     end
   end
@@ -463,7 +469,6 @@ module wbl_tb;
     rx_loss_open = 0;
     tx_loss_open = 0;
     rx_lane_loss_open = '0;
-    rx_corrupt_open = 0;
   endtask
 
   // Waits until both flit streams are drained; what never arrives must have been allowed to drop
@@ -511,28 +516,37 @@ module wbl_tb;
     tx_rate = real'(tx_words_accepted - tx_start) / real'(cycles);
   endtask
 
-  // Words per core cycle that a table carries at AM_INTERVAL, with two marker words per lane and column
-  function automatic real table_rate(input logic [23:0] weights, input real line_period, input int interval);
+  // Words per core cycle that a table carries, with two marker words per lane and column. A column
+  // comes after AM_INTERVAL stream words or after the timer, whichever is first.
+  function automatic real table_rate(input logic [23:0] weights, input real line_period, input int interval, input real timer_ns);
     real cycles;
     cycles = real'(interval) * 4.0 / real'(weight_sum(weights));
+    if (timer_ns / line_period < cycles) cycles = timer_ns / line_period;
     return schedule_rate(weights, period_ns, line_period) * cycles / (cycles + 2.0);
+  endfunction
+
+  function automatic real dut_timer_ns();
+    return real'(fr_timer_cycles) * period_ns;
   endfunction
 
   // CONFIGURATION
   task automatic set_intervals(input int interval, input int timer);
     if (interval > fr_am_interval) fr_am_interval = interval;
+    if (timer > fr_timer_cycles) fr_timer_cycles = timer;
     write_register(REG_AM_INTERVAL, interval);
     write_register(REG_MARKER_TIMER, timer);
     fe_am_interval = interval;
     fe_timer_ns = timer * period_ns;
+
     // columns already under way keep the old spacing
-    if (interval < fr_am_interval) begin
+    if (interval < fr_am_interval || timer < fr_timer_cycles) begin
       longint columns;
       real start;
       columns = fr_columns;
       start = $realtime;
       while (fr_columns < columns + 3 && $realtime - start < 3.0 * fr_am_interval * period_ns) #20;
       fr_am_interval = interval;
+      fr_timer_cycles = timer;
     end
   endtask
 
@@ -596,11 +610,9 @@ module wbl_tb;
     program_registers(SHORT_INTERVAL, 160);
     wait_link(phase);
     write_register(REG_MARKER_TIMER, SHORT_TIMER);
+    fr_timer_cycles = SHORT_TIMER;
     if (SHORT_TIMER * period_ns > fe_timer_ns) fe_timer_ns = SHORT_TIMER * period_ns;
     fe_follow = follow_requests;
-
-    // Data words seen before reset acted left the descramblers in an unknown state; the dut has sent none since.
-    for (int i = 0; i < LANES; i++) fr_descrambler[i] = '1;
     close_loss();
     fr_valid_required = 1;
     show_state(phase);
@@ -769,7 +781,30 @@ module wbl_tb;
     set_request_cap(weights_make(4,4,4,4,4,4,3,1));
     fe_request_weights = weights_make(4,4,4,4,4,4,3,1);
     wait_tables("skew at 4,4,4,4,4,4,3,1");
-    wait_cycles(3000);
+    wait_cycles(300);
+    begin
+      counters_t mixed;
+      longint columns_tx;
+      longint columns_rx;
+      real rx_rate;
+      real tx_rate;
+      real rx_goal;
+      real tx_goal;
+      logic [23:0] weights;
+      weights = weights_make(4,4,4,4,4,4,3,1);
+      read_counters(mixed);
+      columns_tx = fr_columns;
+      columns_rx = fe_columns_sent;
+      measure(SATURATION_CYCLES, rx_rate, tx_rate);
+      rx_goal = 0.99 * table_rate(weights, LINE_PERIOD, SHORT_INTERVAL, fe_timer_ns);
+      tx_goal = 0.99 * table_rate(weights, PTX_PERIOD, SHORT_INTERVAL, dut_timer_ns());
+      $display("skew: %0d columns from the dut and %0d from the far end at 4,4,4,4,4,4,3,1, rx %0.4f tx %0.4f words per cycle, floors %0.4f and %0.4f",
+               fr_columns - columns_tx, fe_columns_sent - columns_rx, rx_rate, tx_rate, rx_goal, tx_goal);
+      if (rx_rate < rx_goal) bench_error($sformatf("skew: rx carries %0.4f words per cycle at 4,4,4,4,4,4,3,1, below %0.4f", rx_rate, rx_goal));
+      if (tx_rate < tx_goal) bench_error($sformatf("skew: tx carries %0.4f words per cycle at 4,4,4,4,4,4,3,1, below %0.4f", tx_rate, tx_goal));
+      expect_register(REG_OVERFLOWS, 32'hFFFF_FFFF, mixed[OVERFLOWS], "skew: OVERFLOWS at saturation with mixed weights");
+      expect_counters(mixed, 5'b0, "skew at 4,4,4,4,4,4,3,1");
+    end
     drain("skew");
     expect_counters(baseline, 5'b0, "skew");
     check_tables("skew");
@@ -785,7 +820,7 @@ module wbl_tb;
     start_traffic(1, 1);
     wait_cycles(1000);
     measure(12000, rx_rate, tx_rate);
-    rx_goal = 0.995 * table_rate(WEIGHTS_ALL_4, LINE_PERIOD * (1.0 + 200.0e-6), SHORT_INTERVAL);
+    rx_goal = 0.995 * table_rate(WEIGHTS_ALL_4, LINE_PERIOD * (1.0 + 200.0e-6), SHORT_INTERVAL, fe_timer_ns);
     $display("ppm: rx %0.4f tx %0.4f words per cycle, rx floor %0.4f", rx_rate, tx_rate, rx_goal);
     if (rx_rate < rx_goal) bench_error($sformatf("ppm: rx %0.4f words per cycle, below %0.4f", rx_rate, rx_goal));
     drain("ppm");
@@ -881,19 +916,168 @@ module wbl_tb;
     phase_start("fields error on lane 7 of weight 0");
     corrupt_fields(7, 64'h0000_0000_8000_0000);
     measure(1500, rx_rate, tx_rate);
-    if (rx_rate < 0.97 * table_rate(weights_make(4,4,4,4,4,4,4,0), LINE_PERIOD, SHORT_INTERVAL))
+    if (rx_rate < 0.97 * table_rate(weights_make(4,4,4,4,4,4,4,0), LINE_PERIOD, SHORT_INTERVAL, fe_timer_ns))
       bench_error($sformatf("errors: rx carries %0.4f words per cycle after a bad fields word on lane 7 of weight 0", rx_rate));
     expect_counters(baseline, 5'b10000, "fields error on lane 7 of weight 0");
     read_counters(baseline);
     phase_start("header error on lane 7 of weight 0");
     fe_inject_header[7] = 64'h8000_0000_0001_0001;
     measure(3000, rx_rate, tx_rate);
-    if (rx_rate < 0.97 * table_rate(weights_make(4,4,4,4,4,4,4,0), LINE_PERIOD, SHORT_INTERVAL))
+    if (rx_rate < 0.97 * table_rate(weights_make(4,4,4,4,4,4,4,0), LINE_PERIOD, SHORT_INTERVAL, fe_timer_ns))
       bench_error($sformatf("errors: rx carries %0.4f words per cycle after a lost header on lane 7 of weight 0", rx_rate));
     expect_counters(baseline, 5'b10000, "header error on lane 7 of weight 0");
     set_request_cap(WEIGHTS_ALL_4);
     wait_tables("errors end");
     drain("errors");
+    check_monitor();
+  endtask
+
+  // GRADE MONITOR
+  real grade_time [$];
+  int  grade_value [$];
+
+  // Reads GRADES for the given time and records every change of one lane's grade, the first read included
+  task automatic watch_grade(input int lane, input real duration_ns);
+    real stop;
+    logic [31:0] value;
+    stop = $realtime + duration_ns;
+    grade_time.delete();
+    grade_value.delete();
+    while ($realtime < stop) begin
+      read_register(REG_GRADES, value);
+      if (grade_value.size() == 0 || grade_value[$] != int'(value[3*lane +: 3])) begin
+        grade_time.push_back($realtime);
+        grade_value.push_back(int'(value[3*lane +: 3]));
+      end
+    end
+  endtask
+
+  function automatic string grade_history(input real start);
+    string text;
+    text = "";
+    foreach (grade_value[k]) text = {text, $sformatf(" %0d at +%0.0f ns", grade_value[k], grade_time[k] - start)};
+    return text;
+  endfunction
+
+  // A lower candidate must be in force within two windows of the change, one of them cut
+  task automatic expect_fall(input int lane, input int target, input real start, input real window_ns, input string phase);
+    bit reached;
+    reached = 0;
+    for (int k = 1; k < grade_value.size(); k++) begin
+      if (grade_value[k] > grade_value[k - 1]) bench_error($sformatf("%s: grade of lane %0d rose:%s", phase, lane, grade_history(start)));
+      if (grade_value[k] < target) bench_error($sformatf("%s: grade of lane %0d fell below %0d:%s", phase, lane, target, grade_history(start)));
+      if (grade_value[k] == target) begin
+        reached = 1;
+        if (grade_time[k] - start > 2.0 * window_ns + GRADE_SLACK)
+          bench_error($sformatf("%s: grade of lane %0d reached %0d only after %0.0f ns, windows of %0.0f ns:%s", phase, lane, target,
+                                grade_time[k] - start, window_ns, grade_history(start)));
+      end
+    end
+    if (!reached || grade_value[$] != target) bench_error($sformatf("%s: grade of lane %0d did not fall to %0d:%s", phase, lane, target, grade_history(start)));
+  endtask
+
+  // A higher candidate takes effect after two windows in a row give it, then one step per window
+  task automatic expect_rise(input int lane, input int from, input int target, input real start, input real window_ns, input string phase);
+    real previous;
+    previous = start;
+    if (grade_value[0] != from) bench_error($sformatf("%s: grade of lane %0d was %0d at the start, not %0d", phase, lane, grade_value[0], from));
+    for (int k = 1; k < grade_value.size(); k++) begin
+      if (grade_value[k] != grade_value[k - 1] + 1)
+        bench_error($sformatf("%s: grade of lane %0d went from %0d to %0d:%s", phase, lane, grade_value[k - 1], grade_value[k], grade_history(start)));
+      if (grade_time[k] - previous < window_ns - GRADE_JITTER)
+        bench_error($sformatf("%s: grade of lane %0d rose to %0d %0.0f ns after the last change, windows of %0.0f ns:%s", phase, lane, grade_value[k],
+                              grade_time[k] - previous, window_ns, grade_history(start)));
+
+      // the window cut by the change, two in a row, then one per step
+      if ((k == 1 && grade_time[k] - previous > 3.0 * window_ns + GRADE_SLACK) || (k > 1 && grade_time[k] - previous > window_ns + GRADE_JITTER))
+        bench_error($sformatf("%s: grade of lane %0d rose to %0d only %0.0f ns after the last change, windows of %0.0f ns:%s", phase, lane, grade_value[k],
+                              grade_time[k] - previous, window_ns, grade_history(start)));
+      previous = grade_time[k];
+    end
+    if (grade_value[$] != target) bench_error($sformatf("%s: grade of lane %0d did not rise to %0d:%s", phase, lane, target, grade_history(start)));
+  endtask
+
+  task automatic expect_grades(input logic [23:0] grades, input string phase);
+    logic [31:0] value;
+    expect_register(REG_GRADES, 32'h00FF_FFFF, {8'h0, grades}, {phase, " GRADES"});
+    for (int i = 0; i < LANES; i++) begin
+      read_lane(i, LANE_STATUS, value);
+      if (value[5:3] != grades[3*i +: 3])
+        bench_error($sformatf("%s: LANE_STATUS of lane %0d shows grade %0d, %0d expected", phase, i, value[5:3], grades[3*i +: 3]));
+    end
+  endtask
+
+  // Idle link, so every line word but a fields word is a control word. Every idle and header on a lane
+  // carries the same number of bit errors, which gives an exact error count per window:
+  // 0 bits gives grade 4, 1 bit (32 per window) grade 3, 2 bits (64) grade 1.
+  task automatic check_monitor();
+    localparam int WINDOW = 32;
+    localparam logic [31:0] LIMITS = {8'd72, 8'd48, 8'd40, 8'd4};
+    real window_ns;
+    real start;
+    logic [31:0] value;
+    logic [31:0] bits_before;
+    longint requests;
+    window_ns = WINDOW * LINE_PERIOD;
+    phase_start("margin monitor");
+    follow_requests = 0;
+    fe_follow = 0;
+    for (int lane = 2; lane < LANES; lane += 4) begin
+      write_register(lane_register(lane, LANE_MON_WINDOW), WINDOW);
+      write_register(lane_register(lane, LANE_MON_LIMITS), LIMITS);
+      expect_register(lane_register(lane, LANE_MON_WINDOW), 32'h0000_FFFF, WINDOW, "MON_WINDOW");
+      expect_register(lane_register(lane, LANE_MON_LIMITS), 32'hFFFF_FFFF, LIMITS, "MON_LIMITS");
+    end
+    #(4.0 * window_ns);
+    expect_grades(WEIGHTS_ALL_4, "monitor without errors");
+    read_lane(6, LANE_ERR_BITS, bits_before);
+
+    phase_start("one bit in every control word of lane 6");
+    fe_control_error_bits[6] = 1;
+    start = $realtime;
+    watch_grade(6, 3.0 * window_ns + GRADE_SLACK);
+    $display("monitor: lane 6 at one bit per word, grade of lane 6%s", grade_history(start));
+    expect_fall(6, 3, start, window_ns, "lane 6 at one bit per word");
+
+    phase_start("two bits in every control word of lane 2");
+    fe_control_error_bits[2] = 2;
+    start = $realtime;
+    watch_grade(2, 3.0 * window_ns + GRADE_SLACK);
+    $display("monitor: lane 2 at two bits per word, grade of lane 2%s", grade_history(start));
+    expect_fall(2, 1, start, window_ns, "lane 2 at two bits per word");
+    expect_grades(weights_make(4,4,1,4,4,4,3,4), "monitor with lane 2 at 1 and lane 6 at 3");
+
+    // request columns carry the grades, capped by REQ_CAP
+    requests = fr_requests;
+    start = $realtime;
+    while (fr_requests < requests + 2 && $realtime - start < 6.0 * dut_timer_ns()) #20;
+    if (fr_requests < requests + 2) bench_error("monitor: no request column came from the dut");
+    else if (fr_last_request.weights != weights_make(4,4,1,4,4,4,3,4))
+      bench_error($sformatf("monitor: request column carries %s with grades 4,4,1,4,4,4,3,4", weights_text(fr_last_request.weights)));
+
+    phase_start("one bit in every control word of lane 2");
+    fe_control_error_bits[2] = 1;
+    start = $realtime;
+    watch_grade(2, 6.0 * window_ns + GRADE_SLACK);
+    $display("monitor: lane 2 from two bits to one bit per word, grade of lane 2%s", grade_history(start));
+    expect_rise(2, 1, 3, start, window_ns, "lane 2 from two bits to one bit per word");
+
+    phase_start("no bit errors on lanes 2 and 6");
+    fe_control_error_bits[2] = 0;
+    fe_control_error_bits[6] = 0;
+    start = $realtime;
+    watch_grade(2, 4.0 * window_ns + GRADE_SLACK);
+    $display("monitor: lane 2 without errors, grade of lane 2%s", grade_history(start));
+    expect_rise(2, 3, 4, start, window_ns, "lane 2 without errors");
+    expect_grades(WEIGHTS_ALL_4, "monitor after the errors");
+    read_lane(6, LANE_ERR_BITS, value);
+    if (value - bits_before < WINDOW * 4)
+      bench_error($sformatf("monitor: ERR_BITS of lane 6 went from %0d to %0d over many windows at one bit per word", bits_before, value));
+
+    for (int lane = 2; lane < LANES; lane += 4) begin
+      write_register(lane_register(lane, LANE_MON_WINDOW), 256);
+      write_register(lane_register(lane, LANE_MON_LIMITS), 32'h8020_0802);
+    end
   endtask
 
   task automatic test_tables();
@@ -920,8 +1104,8 @@ module wbl_tb;
       wait_cycles(600);
       read_counters(baseline);
       measure(3000, rx_rate, tx_rate);
-      rx_goal = 0.99 * table_rate(tables[k], LINE_PERIOD, SHORT_INTERVAL);
-      tx_goal = 0.99 * table_rate(tables[k], PTX_PERIOD, SHORT_INTERVAL);
+      rx_goal = 0.99 * table_rate(tables[k], LINE_PERIOD, SHORT_INTERVAL, fe_timer_ns);
+      tx_goal = 0.99 * table_rate(tables[k], PTX_PERIOD, SHORT_INTERVAL, dut_timer_ns());
       $display("%s: rx %0.4f tx %0.4f words per cycle, floors %0.4f and %0.4f", phase, rx_rate, tx_rate, rx_goal, tx_goal);
       if (rx_rate < rx_goal) bench_error($sformatf("%s: rx carries %0.4f words per cycle, below %0.4f", phase, rx_rate, rx_goal));
       if (tx_rate < tx_goal) bench_error($sformatf("%s: tx carries %0.4f words per cycle, below %0.4f", phase, tx_rate, tx_goal));
@@ -1014,7 +1198,7 @@ module wbl_tb;
     expect_counters(baseline, 5'b00001, "ptx resets");
     wait_cycles(300);
     measure(4000, rx_rate, tx_rate);
-    goal = 0.995 * table_rate(WEIGHTS_ALL_4, PTX_PERIOD, SHORT_INTERVAL);
+    goal = 0.995 * table_rate(WEIGHTS_ALL_4, PTX_PERIOD, SHORT_INTERVAL, dut_timer_ns());
     $display("ptx: tx %0.4f words per cycle after the resets, floor %0.4f", tx_rate, goal);
     if (tx_rate < goal) bench_error($sformatf("ptx: tx carries %0.4f words per cycle after the resets, below %0.4f", tx_rate, goal));
     drain("ptx");
@@ -1042,7 +1226,6 @@ module wbl_tb;
     // the far end restarts
     phase_start("far end restart");
     open_loss(1, 1);
-    rx_corrupt_open = 1;
     fr_valid_required = 0;
     fe_silent = 1;
     #100;
@@ -1057,6 +1240,36 @@ module wbl_tb;
     fr_valid_required = 1;
     wait_cycles(1500);
     check_tables("after the far end restart");
+
+    // The bit offsets of lanes 1 and 6 move on an idle link, so the words read at the old offsets
+    // cannot complete a flit. The far end sends a column at once, and every flit after it must be whole.
+    phase_start("relock of lanes 1 and 6");
+    begin
+      logic [31:0] losses [LANES];
+      logic [31:0] value;
+      real start;
+      fe_budget = 0;
+      start = $realtime;
+      while (rx_expected.size() != 0 && $realtime - start < 3000.0) #50;
+      for (int i = 1; i < LANES; i += 5) read_lane(i, LANE_LOCK_LOSSES, losses[i]);
+      open_loss(1, 0);
+      fe_offset[1] = (fe_offset[1] + 21) % 64;
+      fe_offset[6] = (fe_offset[6] + 40) % 64;
+      fe_column_due = 1;
+      recover("relock");
+      fe_budget = -1;
+      wait_cycles(300);
+      close_loss();
+      wait_cycles(1500);
+      for (int i = 1; i < LANES; i += 5) begin
+        read_lane(i, LANE_LOCK_LOSSES, value);
+        if (value != losses[i] + 1)
+          bench_error($sformatf("relock: LOCK_LOSSES of lane %0d went from %0d to %0d at a new bit offset", i, losses[i], value));
+        read_lane(i, LANE_STATUS, value);
+        if (int'(value[11:6]) != fe_offset[i] || value[2:0] != 3'b111)
+          bench_error($sformatf("relock: LANE_STATUS of lane %0d is %h, offset %0d expected", i, value, fe_offset[i]));
+      end
+    end
     drain("core");
   endtask
 
@@ -1145,11 +1358,12 @@ module wbl_tb;
     logic [1:0] response;
     bring_up("axi bring-up");
     fr_am_interval = 32768;
+    fr_timer_cycles = 4096;
     start_traffic(1, 1);
 
     // register file basics
     expect_register(REG_ID, 32'hFFFF_FFFF, 32'h5747_0100, "ID");
-    expect_register(REG_MARKER_WAIT, 32'hFFFF_FFFF, wbl_pkg::MARKER_WAIT_RESET, "MARKER_WAIT reset value");
+    expect_register(REG_MARKER_WAIT, 32'hFFFF_FFFF, MARKER_WAIT_DEFAULT, "MARKER_WAIT reset value");
     axi_write(REG_AM_INTERVAL, 32'hFFFF_FFFF, 4'b0001, 0, response);
     if (response != OKAY) bench_error("axi: byte write of AM_INTERVAL failed");
     expect_register(REG_AM_INTERVAL, 32'hFFFF_FFFF, (SHORT_INTERVAL & 32'hFFFF_FF00) | 32'h0000_00F8, "AM_INTERVAL byte write");
@@ -1169,11 +1383,11 @@ module wbl_tb;
 
     // a write and a read in the same cycle
     fork
-      axi_write(REG_MARKER_WAIT, wbl_pkg::MARKER_WAIT_RESET, 4'hF, 0, response);
+      axi_write(REG_MARKER_WAIT, MARKER_WAIT_DEFAULT, 4'hF, 0, response);
       begin
         logic [1:0] read_response;
         axi_read(REG_MARKER_WAIT, data, read_response);
-        if (data != wbl_pkg::MARKER_WAIT_RESET) bench_error($sformatf("axi: read issued with a write returned %0d, the write comes first", data));
+        if (data != MARKER_WAIT_DEFAULT) bench_error($sformatf("axi: read issued with a write returned %0d, the write comes first", data));
       end
     join
 
@@ -1218,11 +1432,52 @@ module wbl_tb;
     if (response != SLVERR) bench_error($sformatf("axi: lane read during core reset ended with %0d", response));
     axi_write(lane_register(2, LANE_MON_WINDOW), 256, 4'hF, 0, response);
     if (response != SLVERR) bench_error($sformatf("axi: lane write during core reset ended with %0d", response));
-    #44;
+    #250;
+    for (int lane = 0; lane < LANES; lane += 5) begin
+      axi_read(lane_register(lane, LANE_CRC_ERRORS), data, response);
+      if (response != SLVERR) bench_error($sformatf("axi: lane %0d read late in a long core reset ended with %0d", lane, response));
+    end
+    #100;
     core_rst_n = 1'b1;
     recover("axi core reset held");
     close_loss();
     fr_valid_required = 1;
+
+    // lane access with no answer
+    phase_start("lane counter read with rx_clk of lane 4 stopped");
+    begin
+      logic [31:0] held;
+      real start;
+      real elapsed;
+      open_loss(1, 0);
+      read_lane(4, LANE_ERR_BITS, held);
+      rx_clock_hold[4] = 1'b1;
+      #20;
+      @(negedge cfg_clk);
+      start = $realtime;
+      axi_read_now(lane_register(4, LANE_ERR_BITS), data, response);
+      elapsed = ($realtime - start) / period_ns;
+      $display("axi: lane 4 counter read without rx_clk ended with %0d after %0.1f core cycles", response, elapsed);
+      if (response == SLVERR) begin
+        if (elapsed < 64.0 || elapsed > 128.0)
+          bench_error($sformatf("axi: lane read without an answer ended with SLVERR after %0.1f core cycles, not 64 and a few", elapsed));
+      end else if (response == OKAY) begin
+        // The counter held its value for the whole access, so an answer in time is legal.
+        if (data != held || elapsed > 80.0)
+          bench_error($sformatf("axi: lane 4 ERR_BITS read without rx_clk gave %0d after %0.1f core cycles, %0d held", data, elapsed, held));
+        bench_note("lane 4 answered a counter read while its rx_clk was stopped");
+      end else begin
+        bench_error($sformatf("axi: lane read without an answer ended with %0d", response));
+      end
+      #200;
+      rx_clock_hold[4] = 1'b0;
+
+      // a late answer to the abandoned request must be dropped by its tag
+      for (int k = 0; k < 4; k++) expect_register(lane_register(4 - k, LANE_STATUS), 32'h0000_7000, (4 - k) << 12, "lane read after a timeout");
+      recover("rx_clk of lane 4 restarted");
+      close_loss();
+      read_lane(4, LANE_ERR_BITS, data);
+    end
 
     // cfg reset during a lane access, then a read in the first cycle after it
     phase_start("cfg resets during lane reads");
@@ -1240,6 +1495,7 @@ module wbl_tb;
         end
       join
       fr_am_interval = 32768;
+      fr_timer_cycles = 4096;
       #64;
       @(negedge cfg_clk);
       cfg_rst_n = 1'b1;
@@ -1261,15 +1517,19 @@ module wbl_tb;
     pulse_core_reset(64.0, "core reset alone");
     expect_register(REG_AM_INTERVAL, 32'hFFFF_FFFF, SHORT_INTERVAL, "core reset keeps AM_INTERVAL");
     wait_cycles(500);
+    pulse_core_reset(700.0, "long core reset");
+    expect_register(REG_MARKER_TIMER, 32'hFFFF_FFFF, SHORT_TIMER, "long core reset keeps MARKER_TIMER");
+    wait_cycles(500);
 
     begin
       logic [31:0] data;
       logic [1:0] response;
-      phase_start("cfg reset alone");
+      phase_start("long cfg reset alone");
       #0.2;
       fr_am_interval = 32768;
+      fr_timer_cycles = 4096;
       cfg_rst_n = 1'b0;
-      #64;
+      #240;
       @(negedge cfg_clk);
       cfg_rst_n = 1'b1;
       axi_read_now(REG_AM_INTERVAL, data, response);
@@ -1281,13 +1541,15 @@ module wbl_tb;
 
     pulse_ptx_reset(64.0, "ptx reset alone");
     wait_cycles(500);
+    pulse_ptx_reset(300.0, "long ptx reset");
+    wait_cycles(500);
 
     for (int i = 0; i < LANES; i++) begin
       phase_start($sformatf("rx reset %0d alone", i));
       fe_follow = 0;
       open_lane_loss(i);
       rx_rst_n[i] = 1'b0;
-      #64;
+      #(64.0 + 40.0 * i);
       rx_rst_n[i] = 1'b1;
       recover($sformatf("rx reset %0d alone", i));
       wait_cycles(300);
@@ -1299,6 +1561,7 @@ module wbl_tb;
       phase_start($sformatf("all resets %0d", n));
       fr_valid_required = 0;
       fr_am_interval = 32768;
+      fr_timer_cycles = 4096;
       open_loss(1, 1);
       assert_resets(1, 1, 1, 8'hFF);
       #64;
@@ -1352,8 +1615,8 @@ module wbl_tb;
   end
 
   task automatic finish_test();
-    $display("rx flits: %0d delivered, %0d lost, %0d corrupt; tx flits: %0d delivered, %0d lost, %0d corrupt; %0d notes",
-             rx_delivered, rx_lost, rx_corrupted, tx_delivered, tx_lost, tx_corrupted, note_count);
+    $display("rx flits: %0d delivered, %0d lost; tx flits: %0d delivered, %0d lost; %0d notes",
+             rx_delivered, rx_lost, tx_delivered, tx_lost, note_count);
     if (rx_delivered == 0 || tx_delivered == 0) bench_error("no traffic was checked");
     $display("FIGURE cycles %0d", core_cycles);
     if (error_count == 0) $display("BENCH PASS");

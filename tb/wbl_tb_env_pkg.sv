@@ -56,15 +56,12 @@ package wbl_tb_env_pkg;
   flit_record_t tx_expected[$];
   bit          rx_loss_open = 0;
   logic [7:0]  rx_lane_loss_open = '0;
-  bit          rx_corrupt_open = 0;
   bit          tx_loss_open = 0;
   bit          fe_flit_may_drop = 0;       // the flit being dealt may be lost
   longint      rx_delivered = 0;
   longint      rx_lost = 0;
-  longint      rx_corrupted = 0;
   longint      tx_delivered = 0;
   longint      tx_lost = 0;
-  longint      tx_corrupted = 0;
 
   function automatic bit loss_allowed(input int direction, input flit_record_t record);
     if (record.may_drop) return 1;
@@ -83,7 +80,7 @@ package wbl_tb_env_pkg;
     end
   endfunction
 
-  function automatic void flit_arrived(input int direction, input flit_t data, input bit suspect);
+  function automatic void flit_arrived(input int direction, input flit_t data);
     int found;
     int limit;
     string name;
@@ -106,11 +103,6 @@ package wbl_tb_env_pkg;
     end
 
     if (found < 0) begin
-      if (suspect || (direction == DIRECTION_RX && rx_corrupt_open)) begin
-        if (direction == DIRECTION_RX) rx_corrupted++;
-        else tx_corrupted++;
-        return;
-      end
       flit_error($sformatf("%s flit %h... matches no flit sent", name, data[63:0]));
       if (flit_error_count <= 20 && direction == DIRECTION_RX && rx_expected.size() != 0) begin
         for (int j = 0; j < rx_expected.size() && j < 4096; j++)
@@ -181,16 +173,19 @@ package wbl_tb_env_pkg;
   logic [63:0] fe_inject_idle[LANES] = '{default: '0};
   logic [63:0] fe_inject_header[LANES] = '{default: '0};
   logic [63:0] fe_inject_fields[LANES] = '{default: '0};
+  int          fe_control_error_bits[LANES] = '{default: 0};   // bits in error in every idle and header
   real         fe_capture_time[longint];  // latest capture of a word of each flit
   int          fe_capture_word[longint];  // which word of the flit that was
   real         fe_half_period[LANES] = '{default: 1.0};
   longint      fe_header_count[LANES] = '{default: 0};
   logic [3:0]  fe_rx_epoch = 0;
+  marker_t     fr_last_request;           // newest request column from the dut
+  longint      fr_requests = 0;
 
   function automatic bit fe_column_wanted();
     if (fe_column_due) return 1;
     if (fe_striper.words_since_column >= fe_am_interval) return 1;
-    return fe_budget == 0 && ($realtime - fe_last_column_time) >= fe_timer_ns;
+    return ($realtime - fe_last_column_time) >= fe_timer_ns;
   endfunction
 
   function automatic void fe_send_column();
@@ -274,6 +269,8 @@ package wbl_tb_env_pkg;
   endfunction
 
   function automatic void fe_request_seen(input marker_t m);
+    fr_last_request = m;
+    fr_requests++;
     if (fe_follow && fe_switch_next < 0 && m.weights != fe_weights && weight_sum(m.weights) >= 1)
       fe_start_switch(m.weights);
   endfunction
@@ -299,9 +296,10 @@ package wbl_tb_env_pkg;
   stream_reassembler fr = new();
   longint fr_columns = 0;
   longint fr_am_interval = 32768;      // AM_INTERVAL of the dut, for the column spacing check
+  longint fr_timer_cycles = 4096;      // MARKER_TIMER of the dut, for the column gap check
   bit     fr_valid_required = 0;
   bit     fr_started = 0;
-  logic [57:0] fr_descrambler [LANES] = '{default: '1};
+  lane_scrambler fr_descrambler [LANES];
 
   // FLIT SOURCE AND SINK
   int     source_mode = 0;               // 0 off, 1 every cycle, 2 random

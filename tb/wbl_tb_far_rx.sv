@@ -8,21 +8,21 @@ module wbl_tb_far_rx (
 
   int          count [LANES];
   bit          fields_next [LANES];
-  bit          suspect_next [LANES];
   bit          count_unknown [LANES];
   bit          restarted [LANES];
   logic [2:0]  paced [LANES];
   int          pace_weight [LANES];
+  real         last_header_time = -1.0;   // lane 0, for the MARKER_TIMER check
 
   initial begin
     for (int i = 0; i < LANES; i++) begin
       count[i] = 0;
       fields_next[i] = 0;
-      suspect_next[i] = 0;
       count_unknown[i] = 1;
       restarted[i] = 0;
       paced[i] = '0;
       pace_weight[i] = 4;
+      fr_descrambler[i] = new();
     end
   end
 
@@ -34,6 +34,7 @@ module wbl_tb_far_rx (
   // LINE DECODE
   // Sampled at the falling edge, where the lane outputs are stable
   always @(negedge ptx_clk) begin
+    if (!fr_valid_required) last_header_time = -1.0;
     for (int i = 0; i < LANES; i++) begin
       logic [63:0] word;
       bit data_sent;
@@ -48,8 +49,7 @@ module wbl_tb_far_rx (
           fr.expect_countdown = 7;
         end
         fields_next[i] = 0;
-        fr_descrambler[i] = '1;
-        suspect_next[i] = 1;
+        fr_descrambler[i].restart();
         count_unknown[i] = 1;
         restarted[i] = 1;
         paced[i] = '0;
@@ -57,6 +57,7 @@ module wbl_tb_far_rx (
       end
       if (fields_next[i]) begin
         fields_next[i] = 0;
+        fr_descrambler[i].restart();
         if (!fields_good(word, i)) begin
           report($sformatf("lane %0d sent a bad fields word %h", i, word));
         end else begin
@@ -70,20 +71,26 @@ module wbl_tb_far_rx (
             pace_weight[i] = weight_of(m.weights, i);
             paced[i] = '0;
           end
-          fr.lane_queue[i].push_back({1'b1, 1'b0, word});
+          fr.lane_queue[i].push_back({1'b1, word});
         end
       end else if (word == HEADER_PATTERN) begin
         fields_next[i] = 1;
         restarted[i] = 0;
+
+        // The timer restarts at every column, so no two columns are further apart than MARKER_TIMER.
+        // The slack covers a full transmit backlog and a flit boundary at either column.
+        if (i == 0) begin
+          if (fr_valid_required && last_header_time >= 0.0 && $realtime - last_header_time > real'(fr_timer_cycles) * core_period + 120.0)
+            report($sformatf("lane 0 headers %0.1f ns apart, MARKER_TIMER %0d cycles", $realtime - last_header_time, fr_timer_cycles));
+          last_header_time = $realtime;
+        end
       end else if (word != IDLE_PATTERN) begin
         if (restarted[i] && fr_started)
           bench_error($sformatf("tx: lane %0d sent data before the first marker after its restart", i));
         restarted[i] = 0;
         if ($countones(paced[i]) >= pace_weight[i])
           report($sformatf("lane %0d sent more than %0d data words in 4 cycles", i, pace_weight[i]));
-        fr.lane_queue[i].push_back({1'b0, suspect_next[i], descramble(fr_descrambler[i], word)});
-        fr_descrambler[i] = scrambler_state(word);
-        suspect_next[i] = 0;
+        fr.lane_queue[i].push_back({1'b0, fr_descrambler[i].receive(word)});
         count[i]++;
         data_sent = 1;
       end
@@ -107,10 +114,8 @@ module wbl_tb_far_rx (
     fe_rx_epoch = fr.epoch;
     while (fr.flits_out.size() != 0) begin
       flit_t flit;
-      bit suspect;
       flit = fr.flits_out.pop_front();
-      suspect = fr.suspects_out.pop_front();
-      flit_arrived(DIRECTION_TX, flit, suspect);
+      flit_arrived(DIRECTION_TX, flit);
     end
     while (fr.errors_out.size() != 0) report(fr.errors_out.pop_front());
   end

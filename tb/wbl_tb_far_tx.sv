@@ -11,7 +11,7 @@ module wbl_tb_far_tx (
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic [63:0] lane_data = '0;
     logic        lane_valid = 1'b0;
-    logic [57:0] scrambler = '1;
+    lane_scrambler scrambler = new();
     logic [2:0]  paced = '0;
     int          pace_weight = 4;
     bit          fields_next = 0;
@@ -25,6 +25,7 @@ module wbl_tb_far_tx (
     longint      previous_tag = -1;
     longint      capture_tag = -1;  // word whose last bits go out in this rx word
     int          cycles = 0;
+    int          error_position = 0;
 
     assign rx_data[64*i +: 64] = lane_data;
     assign rx_valid[i] = lane_valid;
@@ -36,6 +37,14 @@ module wbl_tb_far_tx (
         delay_header[k] = 0;
       end
     end
+
+    function automatic logic [63:0] control_errors();
+      logic [63:0] mask;
+      mask = '0;
+      for (int b = 0; b < fe_control_error_bits[i]; b++) mask[(error_position + 29 * b) % 64] = 1'b1;
+      error_position = (error_position + 7) % 64;
+      return mask;
+    endfunction
 
     // Driven at the falling edge, because the dut's clock passes through a mux and would take
     // a change made at the rising edge in the same cycle
@@ -52,83 +61,86 @@ module wbl_tb_far_tx (
 
       if (generation != fe_generation) begin
         generation = fe_generation;
-        scrambler = '1;
+        scrambler.restart();
         paced = '0;
         pace_weight = 4;
         fields_next = 0;
       end
 
-      // next line word
-      tag = -1;
-      header = 0;
-      data_sent = 0;
+      // a far end in reset sends no words
       if (fe_silent) begin
-        line = {$urandom, $urandom};
-      end else if (fields_next) begin
-        line = fields_word ^ fe_inject_fields[i];
-        fe_inject_fields[i] = '0;
-        fields_next = 0;
+        lane_valid = 1'b0;
       end else begin
-        if (fe_striper.lane_queue[i].size() == 0) fe_fill(i);
-        if (fe_striper.lane_queue[i].size() != 0 && fe_striper.lane_queue[i][0].marker) begin
-          marker_t m;
-          entry = fe_striper.lane_queue[i].pop_front();
-          void'(fe_tag[i].pop_front());
-          m = fields_decode(entry.word);
-          if (!m.request && (m.countdown == COUNTDOWN_NONE || m.countdown == 0)) pace_weight = weight_of(m.weights, i);
-          fields_word = entry.word;
-          fields_next = 1;
-          line = HEADER_PATTERN ^ fe_inject_header[i];
-          fe_inject_header[i] = '0;
-          header = 1;
-        end else if (fe_striper.lane_queue[i].size() != 0 && $countones(paced) < pace_weight) begin
-          entry = fe_striper.lane_queue[i].pop_front();
-          tag = fe_tag[i].pop_front();
-          line = scramble(scrambler, entry.word);
-          scrambler = scrambler_state(line);
-          data_sent = 1;
+        // next line word
+        tag = -1;
+        header = 0;
+        data_sent = 0;
+        if (fields_next) begin
+          line = fields_word ^ fe_inject_fields[i];
+          fe_inject_fields[i] = '0;
+          fields_next = 0;
+          scrambler.restart();
         end else begin
-          line = IDLE_PATTERN ^ fe_inject_idle[i];
-          fe_inject_idle[i] = '0;
+          if (fe_striper.lane_queue[i].size() == 0) fe_fill(i);
+          if (fe_striper.lane_queue[i].size() != 0 && fe_striper.lane_queue[i][0].marker) begin
+            marker_t m;
+            entry = fe_striper.lane_queue[i].pop_front();
+            void'(fe_tag[i].pop_front());
+            m = fields_decode(entry.word);
+            if (!m.request && (m.countdown == COUNTDOWN_NONE || m.countdown == 0)) pace_weight = weight_of(m.weights, i);
+            fields_word = entry.word;
+            fields_next = 1;
+            line = HEADER_PATTERN ^ fe_inject_header[i] ^ control_errors();
+            fe_inject_header[i] = '0;
+            header = 1;
+          end else if (fe_striper.lane_queue[i].size() != 0 && $countones(paced) < pace_weight) begin
+            entry = fe_striper.lane_queue[i].pop_front();
+            tag = fe_tag[i].pop_front();
+            line = scrambler.send(entry.word);
+            data_sent = 1;
+          end else begin
+            line = IDLE_PATTERN ^ fe_inject_idle[i] ^ control_errors();
+            fe_inject_idle[i] = '0;
+          end
         end
-      end
-      paced = {paced[1:0], data_sent};
+        paced = {paced[1:0], data_sent};
 
-      // skew
-      delay_word[write_index] = line;
-      delay_tag[write_index] = tag;
-      delay_header[write_index] = header;
-      read_index = (write_index + DELAY_SIZE - fe_skew_words[i]) % DELAY_SIZE;
-      out_word = delay_word[read_index];
-      out_tag = delay_tag[read_index];
-      if (delay_header[read_index]) fe_header_count[i]++;
-      write_index = (write_index + 1) % DELAY_SIZE;
+        // skew
+        delay_word[write_index] = line;
+        delay_tag[write_index] = tag;
+        delay_header[write_index] = header;
+        read_index = (write_index + DELAY_SIZE - fe_skew_words[i]) % DELAY_SIZE;
+        out_word = delay_word[read_index];
+        out_tag = delay_tag[read_index];
+        if (delay_header[read_index]) fe_header_count[i]++;
+        write_index = (write_index + 1) % DELAY_SIZE;
 
-      // bit offset
-      offset = fe_offset[i];
-      if (offset == 0) begin
-        lane_data = out_word;
-        capture_tag = out_tag;
-      end else begin
-        lane_data = (out_word << offset) | (previous_word >> (64 - offset));
-        capture_tag = previous_tag;
-      end
-      previous_word = out_word;
-      previous_tag = out_tag;
-
-      // captured at the next rising edge
-      if (capture_tag >= 0) begin
-        longint seq;
-        real capture;
-        seq = capture_tag / FLIT_WORDS;
-        capture = $realtime + fe_half_period[i];
-        if (!fe_capture_time.exists(seq) || fe_capture_time[seq] <= capture) begin
-          fe_capture_time[seq] = capture;
-          fe_capture_word[seq] = int'(capture_tag % FLIT_WORDS);
+        // bit offset
+        offset = fe_offset[i];
+        if (offset == 0) begin
+          lane_data = out_word;
+          capture_tag = out_tag;
+        end else begin
+          lane_data = (out_word << offset) | (previous_word >> (64 - offset));
+          capture_tag = previous_tag;
         end
+        previous_word = out_word;
+        previous_tag = out_tag;
+
+        // captured at the next rising edge
+        if (capture_tag >= 0) begin
+          longint seq;
+          real capture;
+          seq = capture_tag / FLIT_WORDS;
+          capture = $realtime + fe_half_period[i];
+          if (!fe_capture_time.exists(seq) || fe_capture_time[seq] <= capture) begin
+            fe_capture_time[seq] = capture;
+            fe_capture_word[seq] = int'(capture_tag % FLIT_WORDS);
+          end
+        end
+        cycles++;
+        lane_valid = 1'b1;
       end
-      cycles++;
-      lane_valid = 1'b1;
     end
   end
 

@@ -54,7 +54,7 @@ module wbl_tb_flit_sink (
         flit[511:256] = beat_data;
         beat = 0;
         measure(flit, edge_time);
-        flit_arrived(DIRECTION_RX, flit, 1'b0);
+        flit_arrived(DIRECTION_RX, flit);
       end
     end
     if (rx_flit_valid && core_reset_edges >= 2) bench_error("rx_flit_valid high during core reset");

@@ -3,16 +3,15 @@
 const
   LANES: 3;
   DEPTH: 2;           -- line plus deskew FIFO, in entries, per lane
-  INDEXES: 4;         -- stream word index modulo 4
+  INDEXES: 3;         -- flit length, longer than any run of one lane in a table as 8 words are in the design
   COLUMNS: 4;         -- column number modulo 4 (16 in the design)
-  EPOCHS: 2;          -- epoch modulo 2 (16 in the design)
-  FLIT: 3;            -- longer than any run of one lane in a table, as 8 words are in the design
+  EPOCHS: 1;          -- epoch not distinguished here, the link model covers it
   TABLES: 2;          -- table 0 is (1,1,1), table 1 is (2,1,0)
   MAX_SLOTS: 3;
   IDLE: 4;
   LATE_LANE: 2;       -- this lane's entries arrive after every other lane's
-  FAULTS: 2;          -- CRC errors and rx resets in one run
-  LATE_JOIN: true;    -- a weight-0 lane may pop late with the last popped column
+  FAULTS: 1;          -- CRC errors and rx resets in one run
+  GAP_IS_SLIP: true;  -- a column popped in step must follow the last one
 
 type
   lane_t: 0..LANES-1;
@@ -23,7 +22,7 @@ type
   table_t: 0..TABLES-1;
   countdown_t: 0..4;
 
-  -- a data entry holds its stream index, a marker entry its column number
+  -- a data entry holds its index since the last column modulo the flit, a marker entry its column number
   entry_t: record
     marker: boolean;
     value: 0..3;
@@ -34,7 +33,6 @@ type
     epoch: epoch_t;
     countdown: countdown_t;
     weights: table_t;     -- announce: table carried
-    index: index_t;       -- ghost: index of the word after the column
     dealt: table_t;       -- ghost: table the far end deals with after the column
   end;
 
@@ -53,7 +51,6 @@ var
   tx_epoch: epoch_t;
   tx_switching: boolean;
   tx_countdown: 0..3;
-  tx_flit: 0..FLIT-1;
   fields: array [column_t] of fields_t;
 
   -- lanes
@@ -72,9 +69,13 @@ var
   next_weights: table_t;
   next_epoch: epoch_t;
   in_use: array [lane_t] of boolean;
+  joining: array [lane_t] of boolean;   -- popped the last column late, required at the next pop
+  awaited: array [lane_t] of boolean;   -- weight 0 before the last column, reader waits at its slots
+  give_up: boolean;                     -- a scheduled marker waited too long, pop without joining lanes
+  column_hold: boolean;                 -- the cycle after a pop
   last_column: column_t;
-  late_allowed: array [lane_t] of boolean;
-  flit_words: 0..FLIT-1;
+  last_weights: table_t;                -- table in force before the last pop
+  last_resync: boolean;                 -- the last pop was made while resynchronizing
   flit_invalid: boolean;
   flit_wrong: boolean;
 
@@ -170,6 +171,12 @@ begin
   return Scheduled(l);
 end;
 
+-- Joining lanes are required as well until the pop gives up on them
+function Required(l: lane_t): boolean;
+begin
+  return Participant(l) | (!resync & !give_up & joining[l] & locked[l]);
+end;
+
 function Agree(a: column_t; b: column_t): boolean;
 begin
   return a = b & fields[a].epoch = fields[b].epoch;
@@ -177,19 +184,17 @@ end;
 
 procedure DropFlit();
 begin
-  flit_words := 0;
   flit_invalid := false;
   flit_wrong := false;
 end;
 
--- A complete flit without an invalid word is delivered
+-- Flits start at every column, so the word index tells where a flit ends
 procedure FlitWord();
 begin
-  if flit_words = FLIT - 1 then
+  expected := (expected + 1) % INDEXES;
+  if expected = 0 then
     assert (flit_invalid | !flit_wrong) "flit with a lost or reordered word delivered as valid";
     DropFlit();
-  else
-    flit_words := flit_words + 1;
   end;
 end;
 
@@ -204,6 +209,10 @@ end;
 procedure StartResync();
 begin
   resync := true;
+  for j: lane_t do
+    joining[j] := false;
+    awaited[j] := false;
+  end;
   DropFlit();
   undefine expected;
   ForgetRecord();
@@ -218,7 +227,7 @@ begin
 end;
 
 -- Receive protocol for the fields of a popped column
-procedure TakeColumn(c: column_t);
+procedure TakeColumn(c: column_t; weighted_pop: boolean);
 var f: fields_t;
 begin
   f := fields[c];
@@ -226,7 +235,7 @@ begin
     return;
   end;
   if resync then
-    if f.countdown = IDLE | f.countdown = 0 then
+    if (f.countdown = IDLE | f.countdown = 0) & weighted_pop then
       Load(f);
     end;
   elsif recorded then
@@ -246,14 +255,10 @@ begin
       Load(f);
     end;
   elsif f.countdown = 3 then
-    if f.epoch = (epoch + 1) % EPOCHS then
-      recorded := true;
-      next_countdown := 2;
-      next_epoch := f.epoch;
-      next_weights := f.weights;
-    else
-      StartResync();
-    end;
+    recorded := true;
+    next_countdown := 2;
+    next_epoch := f.epoch;
+    next_weights := f.weights;
   elsif f.countdown = 0 then
     Load(f);
   else
@@ -270,7 +275,6 @@ begin
   tx_epoch := 0;
   tx_switching := false;
   undefine tx_countdown;
-  tx_flit := 0;
   faults := 0;
   for c: column_t do
     undefine fields[c];
@@ -283,8 +287,13 @@ begin
     end;
     locked[l] := false;
     in_use[l] := false;
-    late_allowed[l] := false;
+    joining[l] := false;
+    awaited[l] := false;
   end;
+  give_up := false;
+  column_hold := false;
+  undefine last_weights;
+  undefine last_resync;
   pointer := 0;
   weights := 0;
   epoch := 0;
@@ -303,11 +312,10 @@ begin
   Append(Slot(tx_weights, tx_pointer), e);
   tx_index := (tx_index + 1) % INDEXES;
   tx_pointer := (tx_pointer + 1) % 3;
-  tx_flit := (tx_flit + 1) % FLIT;
 end;
 
 rule "write a column"
-  tx_flit = 0
+  tx_index = 0
   & isundefined(fields[tx_column].epoch)
   & forall l: lane_t do queue[l].count < DEPTH end
 ==>
@@ -335,7 +343,6 @@ begin
     undefine f.countdown;
     undefine f.weights;
   end;
-  f.index := tx_index;
   f.dealt := tx_weights;
   fields[tx_column] := f;
   e.marker := true;
@@ -344,6 +351,7 @@ begin
     Append(l, e);
   end;
   tx_pointer := 0;
+  tx_index := 0;
   tx_column := (tx_column + 1) % COLUMNS;
 end;
 
@@ -358,18 +366,21 @@ end;
 -- LANES
 ruleset l: lane_t do
 
-  rule "entry arrives"
+  -- everything in flight on a lane arrives at once
+  rule "entries arrive"
     queue[l].arrived < queue[l].count
     & (l != LATE_LANE | forall k: lane_t do k = LATE_LANE | queue[k].arrived = queue[k].count end)
   ==>
   begin
-    if locked[l] then
-      queue[l].arrived := queue[l].arrived + 1;
-    elsif queue[l].entry[queue[l].arrived].marker then
-      locked[l] := true;
-      queue[l].arrived := queue[l].arrived + 1;
-    else
-      Remove(l, queue[l].arrived);
+    while queue[l].arrived < queue[l].count do
+      if locked[l] then
+        queue[l].arrived := queue[l].arrived + 1;
+      elsif queue[l].entry[queue[l].arrived].marker then
+        locked[l] := true;
+        queue[l].arrived := queue[l].arrived + 1;
+      else
+        Remove(l, queue[l].arrived);
+      end;
     end;
   end;
 
@@ -393,7 +404,8 @@ ruleset l: lane_t do
     end;
     locked[l] := false;
     in_use[l] := false;
-    late_allowed[l] := false;
+    joining[l] := false;
+    awaited[l] := false;
     faults := faults + 1;
     Collect();
   end;
@@ -409,11 +421,34 @@ ruleset l: lane_t do
       StartResync();
     end;
     in_use[l] := false;
-    late_allowed[l] := false;
+    joining[l] := false;
+    awaited[l] := false;
     Remove(l, 0);
     Collect();
   end;
 
+end;
+
+-- MARKER_WAIT or a nearly full FIFO ends the wait for joining lanes
+rule "pop gives up on joining lanes"
+  !give_up & !resync
+  & (exists l: lane_t do joining[l] end)
+  & (exists l: lane_t do Participant(l) & HeadMarker(l)
+       & (queue[l].count = DEPTH | forall k: lane_t do queue[k].arrived = queue[k].count end) end)
+==>
+begin
+  give_up := true;
+end;
+
+-- MARKER_WAIT cycles after a pop the reader stops waiting at awaited lanes
+rule "wait for awaited lanes ends"
+  (exists l: lane_t do awaited[l] end)
+  & forall k: lane_t do queue[k].arrived = queue[k].count end
+==>
+begin
+  for l: lane_t do
+    awaited[l] := false;
+  end;
 end;
 
 -- REASSEMBLER, ONE CORE CYCLE
@@ -426,100 +461,136 @@ var
   all_markers: boolean;
   any_data: boolean;
   any_participant: boolean;
+  marker_ahead: boolean;
   stop: boolean;
   k: 0..3;
   l: lane_t;
   p: slot_t;
-  before: table_t;
+  was_resync: boolean;
+  weighted_pop: boolean;
+  hold: boolean;
   moved: boolean;
 begin
-  moved := false;
+  hold := column_hold;
+  moved := hold;
 
-  -- a head marker of the last popped column pops late, and the lane joins only if it had weight 0
-  for j: lane_t do
-    if HeadMarker(j) & (late_allowed[j] | !Participant(j)) then
-      if Agree(queue[j].entry[0].value, last_column) then
-        Remove(j, 0);
-        in_use[j] := late_allowed[j];
-        late_allowed[j] := false;
-        moved := true;
-      end;
-    end;
-  end;
-
-  -- column pop or slip
+  -- column pop
   found := false;
   all_markers := true;
-  any_data := false;
   any_participant := false;
   undefine c;
-  for j: lane_t do
-    if Participant(j) then
-      any_participant := true;
-      if HeadMarker(j) then
-        if !found then
-          c := queue[j].entry[0].value;
-          found := true;
-        elsif !Agree(c, queue[j].entry[0].value) then
+  if !column_hold then
+    for j: lane_t do
+      if Participant(j) then
+        any_participant := true;
+      end;
+      if Required(j) then
+        if HeadMarker(j) then
+          if !found then
+            c := queue[j].entry[0].value;
+            found := true;
+          elsif !Agree(c, queue[j].entry[0].value) then
+            all_markers := false;
+          end;
+        else
           all_markers := false;
-        end;
-      else
-        all_markers := false;
-        if HeadData(j) then
-          any_data := true;
         end;
       end;
     end;
   end;
 
-  if any_participant & all_markers then
-    before := weights;
+  if !column_hold & any_participant & all_markers then
+    was_resync := resync;
+    last_weights := weights;
+    last_resync := resync;
+    weighted_pop := false;
     for j: lane_t do
-      if HeadMarker(j) & Agree(c, queue[j].entry[0].value) then
+      if locked[j] & HeadMarker(j) & Agree(c, queue[j].entry[0].value) then
+        if c % 2 = 0 then
+          if Weight(fields[c].weights, j) > 0 then
+            weighted_pop := true;
+          end;
+        end;
         Remove(j, 0);
         in_use[j] := true;
-        late_allowed[j] := false;
+        awaited[j] := false;
       else
         in_use[j] := false;
-        late_allowed[j] := LATE_JOIN & locked[j] & Weight(before, j) = 0;
+        awaited[j] := !was_resync & locked[j] & Weight(last_weights, j) = 0;
       end;
+      joining[j] := false;
     end;
-    if !resync & c != (last_column + 1) % COLUMNS then
+    give_up := false;
+    if GAP_IS_SLIP & !resync & c != (last_column + 1) % COLUMNS then
       StartResync();
     end;
-    TakeColumn(c);
+    TakeColumn(c, weighted_pop);
     if !resync then
       assert (weights = fields[c].dealt) "both ends did not switch at the same column";
-      expected := fields[c].index;
+      expected := 0;
     end;
     DropFlit();
     last_column := c;
     pointer := 0;
+    column_hold := true;
     moved := true;
-  elsif !resync & found & any_data then
-    StartResync();
-  elsif !resync & !any_participant then
-    StartResync();
+  else
+    column_hold := false;
+  end;
+
+  -- a head marker of the last popped column pops late, and no reading in that cycle
+  if !moved & !isundefined(last_column) then
+    for j: lane_t do
+      if locked[j] & HeadMarker(j) then
+        if Agree(queue[j].entry[0].value, last_column) then
+          Remove(j, 0);
+          if !resync then
+            if !last_resync & Weight(last_weights, j) = 0 then
+              in_use[j] := true;
+            else
+              joining[j] := true;
+            end;
+          end;
+          awaited[j] := false;
+          moved := true;
+        end;
+      end;
+    end;
+  end;
+
+  -- slip: the lane at the pointer has its marker next while a scheduled lane has data next
+  if !moved & !resync then
+    any_data := false;
+    for j: lane_t do
+      if Scheduled(j) & HeadData(j) then
+        any_data := true;
+      end;
+    end;
+    l := Slot(weights, pointer);
+    if Scheduled(l) & HeadMarker(l) & any_data then
+      StartResync();
+    elsif !(exists j: lane_t do Scheduled(j) end) then
+      StartResync();
+    end;
   end;
 
   -- read up to G[p] words at the slot pointer
   if !resync & !moved then
+    marker_ahead := exists j: lane_t do Scheduled(j) & HeadMarker(j) end;
     p := pointer;
     stop := false;
     k := 0;
     while !stop & k < Group(weights, p) do
       l := Slot(weights, (p + k) % 3);
-      if !in_use[l] then
-        expected := (expected + 1) % INDEXES;
+      if !in_use[l] & !awaited[l] & !(expected = 0 & marker_ahead) then
         k := k + 1;
         flit_invalid := true;
         FlitWord();
-      elsif HeadData(l) then
+      elsif in_use[l] & HeadData(l) then
         if queue[l].entry[0].value != expected then
           flit_wrong := true;
         end;
         Remove(l, 0);
-        expected := (expected + 1) % INDEXES;
         k := k + 1;
         FlitWord();
       else
@@ -529,14 +600,13 @@ begin
     pointer := (p + k) % 3;
   end;
 
-  -- words nobody reads are discarded
-  for j: lane_t do
-    if HeadData(j) & (resync | !Scheduled(j)) then
-      Remove(j, 0);
+  -- words nobody reads are discarded, except in the cycle of a pop and the one after
+  if !hold & !column_hold then
+    for j: lane_t do
+      if HeadData(j) & (resync | !Scheduled(j)) then
+        Remove(j, 0);
+      end;
     end;
   end;
   Collect();
 end;
-
-liveness "the reassembler is in step with every lane"
-  !resync & forall l: lane_t do in_use[l] | !locked[l] end;

@@ -1,0 +1,135 @@
+Placement runs
+==============
+
+Every run below used the slow corner (SS Liberty of LVT, RVT and SLVT, and the
+macro's typical view with a 10% derate at the top), the SDCs in
+``constraints/`` in func mode, and ideal clocks. Slack is the worst and total
+over all endpoints of a capture clock, ``path delay`` bounds included. Hold is
+read before any clock tree, so its misses are not judged yet. Overflow is the
+final density overflow of global placement. No run was routed, so there is no
+DRC count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS / TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - stub
+     - wbl_lane
+     - place
+     - core_clk +204
+     - -10.6
+     - 0.10
+     - n/a
+     - 2,468 (ports and a sketch of the logic, flow debug only)
+   * - lane-16a
+     - wbl_lane
+     - place
+     - core_clk +126.8, rx_clk +539.1, ptx_clk +791.9 (path groups), TNS 0
+     - -7.2
+     - 0.10
+     - n/a
+     - 2,822
+   * - lane-24
+     - wbl_lane, EB_DEPTH 24
+     - place
+     - core_clk +100.1, rx_clk +517.9, ptx_clk +722.2 (path groups), TNS 0
+     - -7.4
+     - 0.10
+     - n/a
+     - 3,386
+   * - top-a
+     - wbl_top
+     - place
+     - core_clk -139.7 / -31,837, resets -155.9
+     - -7.3
+     - 0.10
+     - n/a
+     - 5,655
+   * - top-b
+     - wbl_top
+     - place
+     - core_clk -638.1 / -424,991
+     - -7.3
+     - 0.10
+     - n/a
+     - 5,783
+   * - top-c
+     - wbl_top
+     - place
+     - core_clk -180.9 / -49,553, resets met
+     - -7.1
+     - 0.10
+     - n/a
+     - 5,646
+   * - lane-16b
+     - wbl_lane
+     - place, abstract
+     - core_clk +98.6, rx_clk +206.2, ptx_clk +389.3, TNS 0
+     - -7.4
+     - 0.099
+     - n/a
+     - 2,819
+   * - top-d
+     - wbl_top
+     - place
+     - core_clk -268.3 / -63,721, cfg_clk +369.3, ptx_clk +896.4, rx_clk_0..7 +1,112.7
+     - -7.2
+     - 0.10
+     - n/a
+     - 5,056 (east region at 54.1% with the macros)
+   * - lane-16c
+     - wbl_lane
+     - place, abstract
+     - core_clk +99.0, rx_clk +206.1, ptx_clk +389.4, TNS 0
+     - -7.4
+     - 0.099
+     - n/a
+     - 2,908 (scan_en buffered)
+   * - top-e
+     - wbl_top
+     - place
+     - core_clk -512.7 / -287,934, cfg_clk +347.7, ptx_clk +896.4, rx_clk_0..7 +1,112.7
+     - -7.3
+     - 0.10
+     - n/a
+     - 5,249 (east region at 54.5% with the macros)
+   * - lane-16d
+     - wbl_lane
+     - place, abstract
+     - core_clk +104.1, rx_clk +169.7, ptx_clk +357.3, TNS 0
+     - -7.3
+     - 0.10
+     - n/a
+     - 2,923 (scan_en buffered)
+   * - top-f
+     - wbl_top
+     - place
+     - core_clk -503.1 / -302,649, cfg_clk +291.5, ptx_clk +925.2, rx_clk_0..7 +1,135.3
+     - -7.2
+     - 0.10
+     - n/a
+     - 5,394 (east region at 55.5% with the macros)
+
+The first three lane rows report the worst path of each path group, and the
+later ones the worst endpoint of each capture clock, which also counts the
+``set_max_delay`` bounds from ``lane_id`` and the resets. Runs top-a to top-c
+used the RTL of 23:50 (34,633 cells), and lane-16b and top-d the RTL of 00:27
+(19,986 and 30,311 cells), top-e the top RTL of 00:50 (31,408 cells), and
+lane-16d and top-f the RTL of 00:57 (19,967 and 31,293 cells). Each run has its own record where it decided
+something:
+
+* ``scan_swap.rst``: scan flops rebuilt under their own names.
+* ``eb_depth.rst``: lane cell counts against ``EB_DEPTH``.
+* ``lane_abstract.rst``: clock latency of the lane views.
+* ``top_lane_repeaters.rst``: top-a to top-c.
+* ``gpl_checks.rst``: the CI target and its failing cases.
+* ``placement.rst``: the final lane and top placements and their long paths.
+
+Layout pictures: ``wbl_lane_place.png`` and ``wbl_top_place.png``.

@@ -1,0 +1,56 @@
+include = "signoff/wbl_top.limits.toml"
+design = "designs/wbl_top.json"
+
+# cfg_clk is core_clk divided by two outside, rising on core_clk's even edges
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/wbl_top/1_synth.v"
+odb = "build/wbl_top/6_final.odb"
+gds = "build/wbl_top/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/wbl_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wbl_top.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+# The lane's views are written one corner a session, from its merged mode, so that they carry the arcs of
+# the functional clocks and of scan_clk, and both modes of the top can time the lanes.
+[[macro]]
+name = "wbl_lane"
+lef = "build/wbl_lane/wbl_lane.lef"
+gds = "build/wbl_lane/6_final.gds"
+lib = { slow = "build/wbl_lane/wbl_lane_SS.lib", typical = "build/wbl_lane/wbl_lane_TT.lib", fast = "build/wbl_lane/wbl_lane_FF.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n", "ptx_rst_n"]
+to = ["g_lane[*].u_lane.*"]
+reason = "the lanes' reset pins, which lead to each lane's own two-flop synchronizers, checked in the lane's sign-off"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each domain's reset pin is asserted asynchronously and released through its own two-flop synchronizer"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after floorplan, so the chains exist only in the final netlist"
+
+# POWER
+[power]
+workload = "test=workload"
