@@ -31,6 +31,11 @@ if {$scanning} {
 }
 set_clock_uncertainty -hold 8.0 [all_clocks]
 
+# CLOCK PATH SLEW
+# Sign-off holds clock pins to 60 ps at the typical corner. The SDC is read at every corner, and slews at the slow
+# corner are about 1.5 times the typical ones, so the limit here is 90 ps.
+set_max_transition -clock_path 90.0 [all_clocks]
+
 # MODE PINS
 if {$sdc_mode eq "func"} {
     # Functional mode: every root mux passes its functional clock, and clock gates follow their enables
@@ -116,7 +121,11 @@ if {$sdc_mode eq "shift"} {
 # Each reset is asserted asynchronously and released through a two-flop synchronizer. The bound keeps the pin
 # to first stage path within a lane's reach, and the release is never timed for hold.
 set_max_delay -ignore_clock_latency 500.0 -from $resets
-set_false_path -hold -from $resets
+
+# A view keeps the removal check of each reset pin, so that the top sees a hold check there and cuts it itself.
+if {![info exists ::env(WBL_SDC_VIEW)]} {
+    set_false_path -hold -from $resets
+}
 
 # lane_id is a strap that the top ties off, and it reaches all three domains, so it is bounded instead of clocked
 set_max_delay -ignore_clock_latency 941.176 -from [get_ports lane_id*]

@@ -36,6 +36,11 @@ if {$scanning} {
 }
 set_clock_uncertainty -hold 8.0 [all_clocks]
 
+# CLOCK PATH SLEW
+# Sign-off holds clock pins to 60 ps at the typical corner. The SDC is read at every corner, and slews at the slow
+# corner are about 1.5 times the typical ones, so the limit here is 90 ps.
+set_max_transition -clock_path 90.0 [all_clocks]
+
 # MODE PINS
 if {$sdc_mode eq "func"} {
     # Functional mode: every root mux passes its functional clock, and clock gates follow their enables
@@ -148,21 +153,16 @@ if {$sdc_mode eq "shift"} {
     set_output_delay {*}$scan_outside -min 0.0 $shift_outputs
 }
 
-# Scan outputs are 0 while scan_mode is 0. The lanes gate theirs inside, and their views do not show the gate,
-# so the outputs that the timer does not see as constant are cut.
+# Each lane drives its scan outputs low while scan_mode is 0, which its Liberty view cannot show, so the lane
+# pins are held at 0 here. The lane's func mode sets no output delay on them, so its check_setup fails unless
+# they are constant.
 if {$sdc_mode eq "func"} {
-    set live_scan_outputs [lmap port [get_ports scan_out*] {
-        if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}} continue
-        set port
-    }]
-    if {[llength $live_scan_outputs]} {
-        set_false_path -to $live_scan_outputs
-    }
+    set_case_analysis 0 [get_pins {g_lane[*].u_lane/scan_out[*]}]
 }
 
 # ASYNCHRONOUS INPUTS
 # Each reset is asserted asynchronously and released through a two-flop synchronizer in the top or in a lane.
 # The bound covers the north strip from the pin to the farthest lane's synchronizer, and the release is never
-# timed for hold.
+# timed for hold. The lane views keep the removal check of their reset pins, which is cut here with the top's own.
 set_max_delay -ignore_clock_latency 1200.0 -from $resets
 set_false_path -hold -from $resets

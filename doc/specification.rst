@@ -480,8 +480,8 @@ and both ends switch at the same marker column.
   on. A request that pops while the striper is already writing an announce
   column starts the countdown at the following announce column. Requests that
   pop during a switch are ignored. Later request columns repeat them.
-* The receiver records a countdown 3 whose weights sum to at least 1 with its
-  epoch and table, whatever the epoch. Countdowns 2, 1 and 0 must follow in
+* The receiver records a countdown 3 with epoch e+1, whose weights sum to at
+  least 1, with its epoch and table. Countdowns 2, 1 and 0 must follow in
   sequence with the same epoch and table. At the column with countdown 0 the
   receiver swaps tables, so that both ends change at one stream position and
   no word is lost or reordered.
@@ -496,10 +496,10 @@ popped announce column as follows.
      - Announce popped
      - Action
    * - resynchronizing
-     - countdown 7 or 0
+     - countdown 7 or 0, a popped lane with non-zero weight in it
      - load epoch and table, end resynchronization
    * - resynchronizing
-     - countdown 3, 2 or 1
+     - any other
      - none
    * - in step, nothing recorded
      - countdown 7, same epoch and table
@@ -508,10 +508,11 @@ popped announce column as follows.
      - countdown 7, other epoch or table
      - resynchronize, loading this column
    * - in step, nothing recorded
-     - countdown 3, weights summing to at least 1
+     - countdown 3, epoch e+1, weights summing to at least 1
      - record epoch, table and countdown
    * - in step, nothing recorded
-     - countdown 3 with weights summing to 0, or countdown 2 or 1
+     - countdown 3 with another epoch or with weights summing to 0, or
+       countdown 2 or 1
      - resynchronize
    * - in step, nothing recorded
      - countdown 0
@@ -530,10 +531,10 @@ Loading an announce with countdown 0 takes the table that it announces, which
 is the one its sender deals with from that column on. Request columns do not
 change the receive state.
 
-``TX_STATE`` shows the transmit epoch in force. During a countdown its switch
-bit is 1 and its countdown field shows the countdown of the next announce,
-which stays 7 until the new tables are built, while the announce fields carry
-epoch e+1.
+``TX_STATE`` shows the transmit epoch in force, also while the announces of a
+countdown carry e+1. Its switch bit is 1 from the request to the column with
+countdown 0, and its countdown field shows the countdown of the next announce,
+which stays 7 until the new tables are built.
 
 Model checking
 --------------
@@ -557,7 +558,7 @@ weakened, and must then fail.
      - Words are never read with a table other than the one they were dealt
        with. From every state both receivers can get back in step and a
        requested table can be put in force.
-     - 7,232,408 states, 94 s, pass
+     - 7,232,408 states, 93 s, pass
    * - ``reassembler.m``
      - Three lanes, tables (1,1,1) and (2,1,0), three-word flits, lane
        queues of two entries, column number modulo 4. Lane 2 is always the
@@ -567,7 +568,7 @@ weakened, and must then fail.
        joining and awaited lanes.
      - No flit with a lost or reordered word is delivered as valid, both ends
        swap tables at the same column, and no state is stuck.
-     - 12,325,368 states, 140 s, pass
+     - 12,325,368 states, 137 s, pass
 
 The models leave out the data path widths, the skid buffer, overflow (the far
 transmitter waits for room instead), the count field and slip bit, the wait
@@ -582,9 +583,10 @@ locked lane is in use again) did not finish within five minutes at this size,
 so it is left out.
 
 The weakened rules are a resynchronizing receiver that loads any announce,
-which fails the data check in the link model (719 states), and a reassembler
+which fails the data check in the link model (343 states), and a reassembler
 that does not treat a gap in column numbers as a slip, which fails the swap
-check (7,368,537 states).
+check (3,807,645 states). With two threads the state count at which an error
+is found varies from run to run.
 
 The models settled these rules:
 
@@ -602,6 +604,11 @@ The models settled these rules:
 * A lane that had weight 0 before a switch column and pops it late is waited
   for (awaited). If its slots were read as invalid, its late join would
   misplace every later word of the interval.
+* A countdown 3 is recorded only with epoch e+1. Without this check the link
+  model fails in 43,711 states: after a core reset at the far end, its
+  transmitter starts a switch from its reset epoch and table, a near receiver
+  in step at epoch 1 records the countdown 3 of epoch 1, and it reads the
+  words that the far end deals with its reset table with the table in force.
 * A column popped in step must follow the last popped column. A lost fields
   word on the only scheduled lane at the countdown-0 column otherwise leaves
   the receiver on the old table after other lanes join.

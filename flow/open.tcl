@@ -3,6 +3,9 @@ set level $::env(LEVEL)
 set result_dir $::env(RESULT_DIR)
 source $flow_dir/platform.tcl
 source $flow_dir/$level.cfg
+if {[file exists $flow_dir/${level}_layout.cfg]} {
+  source $flow_dir/${level}_layout.cfg
+}
 source $platform_dir/liberty_suppressions.tcl
 set_thread_count $::env(THREADS)
 
@@ -11,7 +14,8 @@ set block_lefs {}
 set block_libs {}
 if {[info exists ::env(LANE_DIR)] && $::env(LANE_DIR) ne ""} {
   set block_lefs [list $::env(LANE_DIR)/wbl_lane.lef]
-  set block_libs [dict create SS $::env(LANE_DIR)/wbl_lane_SS.lib FF $::env(LANE_DIR)/wbl_lane_FF.lib]
+  set block_libs [dict create SS $::env(LANE_DIR)/wbl_lane_SS.lib TT $::env(LANE_DIR)/wbl_lane_TT.lib \
+    FF $::env(LANE_DIR)/wbl_lane_FF.lib]
 }
 
 proc read_physical {} {
@@ -32,14 +36,28 @@ proc read_timing {corner} {
   }
 }
 
+# Slow and fast corners in one session, for the tree and the repairs
+proc read_corners {corners} {
+  global macro_libs block_libs
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [corner_libs $corner] $macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+    if {[dict exists $block_libs $corner]} {
+      read_liberty -corner $corner [dict get $block_libs $corner]
+    }
+  }
+}
+
 # The SDC reads its mode from the environment. A command in it that matches
 # nothing is only a warning in OpenSTA, so it is counted here and stops the run.
-proc read_constraints {} {
+proc read_constraints {{tree_built 0}} {
   global level
   if {![info exists ::env(SIGNOFF_MODE)]} {
     set ::env(SIGNOFF_MODE) func
   }
-  set ::clock_tree_built 0
+  set ::clock_tree_built $tree_built
   set sdc $::env(SDC_FILE)
   sta::redirect_string_begin
   set failed [catch {read_sdc $sdc} message]

@@ -64,3 +64,10 @@ set scan_twins {
   DFFLQNx2 SDFLx2
   DFFLQNx3 SDFLx3
 }
+
+# FILL
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+set gds_files {}
+foreach vt $vt_flavours {
+  lappend gds_files $platform_dir/gds/asap7sc7p5t_28_[dict get $vt_tag $vt]_220121a.gds
+}

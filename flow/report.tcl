@@ -82,3 +82,48 @@ proc report_stage {stage} {
   close $handle
   puts [exec cat $result_dir/${stage}_summary.txt]
 }
+
+# Insertion delay and skew of each clock at its registers, per corner, in ps,
+# and the clock arrival at the clock pins of hardened blocks and macros
+proc report_clock_trees {stage} {
+  global result_dir
+  set handle [open $result_dir/${stage}_clocks.txt w]
+  puts $handle [format "%-12s %-6s %6s %8s %8s %8s %8s" clock corner sinks min_ps mean_ps max_ps skew_ps]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set times [dict create]
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict lappend times $corner [expr {$time * 1e12}]
+      }
+    }
+    dict for {corner values} $times {
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      puts $handle [format "%-12s %-6s %6d %8.1f %8.1f %8.1f %8.1f" $clock $corner [llength $values] \
+        $low $mean $high [expr {$high - $low}]]
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {![string match *clk* $name] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [sta::find_pin "[$inst getName]/$name"]
+      if {$pin eq "NULL" || $pin eq ""} {
+        continue
+      }
+      dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+        dict for {corner time} $corners {
+          puts $handle [format "%-12s %-6s %s/%s arrival %.1f" $clock $corner [$inst getName] $name [expr {$time * 1e12}]]
+        }
+      }
+    }
+  }
+  close $handle
+  puts [exec cat $result_dir/${stage}_clocks.txt]
+}

@@ -36,3 +36,134 @@ early-lane:
 
 early-top:
 	signoff run signoff/wbl_top.toml --early $(BUILD)/wbl_top/1_synth.v -j $(THREADS)
+
+# SIGNOFF
+# Both levels' sign-off runs, then the checks that sign-off does not make. Every step runs, and the target fails
+# if any of them failed.
+SIGNOFF_OUT ?= $(BUILD)/signoff
+CHECKS_OUT ?= $(BUILD)/checks
+LANE_OUT := $(SIGNOFF_OUT)/wbl_lane
+TOP_OUT := $(SIGNOFF_OUT)/wbl_top
+LANE_FINAL := $(BUILD)/wbl_lane/6_final
+TOP_FINAL := $(BUILD)/wbl_top/6_final
+TIMED_CORNERS := SS FF
+SLEW_CORNERS := SS TT FF
+MODES := func shift
+OWN_CHECKS := check-gray-bus check-clock-tree check-cells check-clock-slew check-reset-x check-scan-shift
+OPENROAD_CHECK := openroad -no_init -exit
+QUIET := grep -v -e STA-1212 -e STA-1010 -e ODB-0227 -e ODB-0394 -e '^OpenROAD' -e '^Features' -e '^This program' -e '^Components' -e '^\[INFO'
+
+.PHONY: signoff signoff-runs $(OWN_CHECKS) check-cases check-case-gray-bus check-case-clock-tree \
+	check-case-cells check-case-clock-slew check-case-reset-x check-case-scan-shift
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-runs || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	if [ $$status -ne 0 ]; then echo "SIGNOFF TARGET FAILED"; else echo "SIGNOFF TARGET PASSED"; fi; \
+	exit $$status
+
+signoff-runs:
+	@status=0; \
+	signoff run signoff/wbl_lane.toml -D build=$(BUILD) -j $(THREADS) --out $(LANE_OUT) || status=1; \
+	signoff run signoff/wbl_top.toml -D build=$(BUILD) -j $(THREADS) --out $(TOP_OUT) || status=1; \
+	exit $$status
+
+# GRAY POINTER BUSES
+check-gray-bus:
+	@mkdir -p $(CHECKS_OUT)
+	@for corner in $(TIMED_CORNERS); do \
+	  CORNER=$$corner LANE_DATABASE=$(LANE_FINAL).odb LANE_SPEF=$(LANE_OUT)/parasitics/$$corner.spef \
+	    TOP_NETLIST=$(TOP_FINAL).v $(OPENROAD_CHECK) scripts/gray_bus.tcl > $(CHECKS_OUT)/gray_bus_$$corner.log 2>&1; \
+	  $(QUIET) $(CHECKS_OUT)/gray_bus_$$corner.log; \
+	  grep -q "^GRAY BUS CHECK PASSED" $(CHECKS_OUT)/gray_bus_$$corner.log || exit 1; \
+	done
+
+# CLOCK TREES AND FLAT TIMING
+check-clock-tree:
+	@mkdir -p $(CHECKS_OUT)
+	@status=0; \
+	for mode in $(MODES); do for corner in $(TIMED_CORNERS); do \
+	  MODE=$$mode CORNER=$$corner LANE_NETLIST=$(LANE_FINAL).v TOP_NETLIST=$(TOP_FINAL).v \
+	    LANE_SPEF=$(LANE_OUT)/parasitics/$$corner.spef TOP_SPEF=$(TOP_OUT)/parasitics/$$corner.spef \
+	    sta -no_init -exit scripts/clock_tree.tcl > $(CHECKS_OUT)/clock_tree_$${mode}_$$corner.log 2>&1; \
+	  grep -e "^[a-z].* \(PASS\|FAIL\|INFO\)$$" -e "CLOCK TREE CHECK" $(CHECKS_OUT)/clock_tree_$${mode}_$$corner.log; \
+	  grep -q "^CLOCK TREE CHECK PASSED" $(CHECKS_OUT)/clock_tree_$${mode}_$$corner.log || status=1; \
+	done; done; \
+	exit $$status
+
+# SLVT SHARE AND STARTING UTILIZATION
+check-cells:
+	@mkdir -p $(CHECKS_OUT)
+	@LANE_FLOORPLAN=$(BUILD)/wbl_lane/2_floorplan.odb TOP_FLOORPLAN=$(BUILD)/wbl_top/2_floorplan.odb \
+	  LANE_FINAL=$(LANE_FINAL).odb TOP_FINAL=$(TOP_FINAL).odb \
+	  $(OPENROAD_CHECK) scripts/cells.tcl > $(CHECKS_OUT)/cells.log 2>&1; \
+	$(QUIET) $(CHECKS_OUT)/cells.log; \
+	grep -q "^CELL CHECK PASSED" $(CHECKS_OUT)/cells.log
+
+# CLOCK PATH SLEW
+check-clock-slew:
+	@mkdir -p $(CHECKS_OUT)
+	@status=0; \
+	for level in wbl_lane wbl_top; do for mode in $(MODES); do for corner in $(SLEW_CORNERS); do \
+	  out=$(SIGNOFF_OUT)/$$level; log=$(CHECKS_OUT)/clock_slew_$${level}_$${mode}_$$corner.log; \
+	  LEVEL=$$level MODE=$$mode CORNER=$$corner DATABASE=$(BUILD)/$$level/6_final.odb SPEF=$$out/parasitics/$$corner.spef \
+	    LANE_LEF=$(BUILD)/wbl_lane/wbl_lane.lef LANE_LIB=$(BUILD)/wbl_lane/wbl_lane_$$corner.lib \
+	    $(OPENROAD_CHECK) scripts/clock_slew.tcl > $$log 2>&1; \
+	  grep -e "clock pins" -e "CLOCK SLEW CHECK" $$log; \
+	  grep -q "^CLOCK SLEW CHECK PASSED" $$log || status=1; \
+	done; done; done; \
+	exit $$status
+
+# RESET IN FOUR STATES
+RESET_X_NETLISTS ?= $(TOP_FINAL).v $(LANE_FINAL).v
+
+check-reset-x:
+	@scripts/gate_sim.sh $(CHECKS_OUT)/reset_x scripts/reset_x_tb.sv "RESET X CHECK PASSED" $(RESET_X_NETLISTS)
+
+# SCAN SHIFT
+# No chain can be longer than its level's scan flops, so the larger count bounds the shift.
+check-scan-shift:
+	@for netlist in $(TOP_FINAL).v $(LANE_FINAL).v; do \
+	  [ -s $$netlist ] || { echo "FAIL: no stitched netlist $$netlist"; exit 1; }; \
+	done
+	@longest=$$(for netlist in $(TOP_FINAL).v $(LANE_FINAL).v; do grep -c "^ *SDF[HL]x" $$netlist; done | sort -n | tail -1); \
+	scripts/gate_sim.sh $(CHECKS_OUT)/scan_shift scripts/scan_shift_tb.sv "SCAN SHIFT CHECK PASSED" \
+	  $(TOP_FINAL).v $(LANE_FINAL).v -- +longest=$$longest
+
+# BAD INPUTS
+# Each own check must fail on its case in tests/cases, with the failure it is meant to catch.
+check-cases: check-case-gray-bus check-case-clock-tree check-case-cells check-case-clock-slew check-case-reset-x \
+	check-case-scan-shift
+
+define expect_failure
+	@mkdir -p $(CHECKS_OUT)/cases
+	@if $(2) > $(CHECKS_OUT)/cases/$(1).log 2>&1; then echo "$(1): the check passed its bad input"; exit 1; fi
+	@grep -q -e "$(3)" $(CHECKS_OUT)/cases/$(1).log || { tail -5 $(CHECKS_OUT)/cases/$(1).log; echo "$(1): failed without '$(3)'"; exit 1; }
+	@echo "$(1): caught ($$(grep -m1 -e "$(3)" $(CHECKS_OUT)/cases/$(1).log))"
+endef
+
+check-case-gray-bus:
+	$(call expect_failure,gray_bus,CORNER=SS NETLIST=tests/cases/gray_bus_late_bit.v SDC=tests/cases/gray_bus_late_bit.sdc \
+	  $(OPENROAD_CHECK) scripts/gray_bus.tcl,u_receive_buffer.u_write_pointer_sync .* FAIL)
+
+check-case-clock-tree:
+	$(call expect_failure,clock_tree,MODE=func CORNER=SS NETLIST=tests/cases/clock_tree_late_branch.v \
+	  SDC=tests/cases/clock_tree_late_branch.sdc sta -no_init -exit scripts/clock_tree.tcl,^core_clk .* FAIL)
+
+check-case-cells:
+	$(call expect_failure,cells,LANE_FLOORPLAN=tests/cases/cells_slvt_heavy.def TOP_FLOORPLAN=tests/cases/cells_slvt_heavy.def \
+	  LANE_FINAL=tests/cases/cells_slvt_heavy.def TOP_FINAL=tests/cases/cells_slvt_heavy.def \
+	  $(OPENROAD_CHECK) scripts/cells.tcl,^SLVT share wbl_lane .* FAIL)
+
+check-case-clock-slew:
+	$(call expect_failure,clock_slew,LEVEL=wbl_lane MODE=func CORNER=SS NETLIST=tests/cases/clock_slew_no_tree.v \
+	  SDC=tests/cases/clock_slew_no_tree.sdc $(OPENROAD_CHECK) scripts/clock_slew.tcl,clock pin(s) over 90.0 ps)
+
+check-case-reset-x:
+	$(call expect_failure,reset_x,scripts/gate_sim.sh $(CHECKS_OUT)/cases/reset_x scripts/reset_x_tb.sv \
+	  "RESET X CHECK PASSED" tests/cases/reset_x_unreset_bvalid.v,UNKNOWN s_axi_bvalid)
+
+check-case-scan-shift:
+	$(call expect_failure,scan_shift,scripts/gate_sim.sh $(CHECKS_OUT)/cases/scan_shift scripts/scan_shift_tb.sv \
+	  "SCAN SHIFT CHECK PASSED" tests/cases/scan_chain_broken.v -- +longest=10,CHAIN 5: a single 1 never reached)

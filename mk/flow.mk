@@ -2,6 +2,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_MODE ?= func
 WBL_RTL ?= rtl/wbl_pkg.sv $(filter-out rtl/wbl_pkg.sv,$(sort $(wildcard rtl/*.sv))) macros/fakeregfile_128x64.sv
+LANE_RTL ?= rtl/wbl_pkg.sv $(sort $(wildcard rtl/wbl_sync.sv rtl/wbl_reset_sync.sv rtl/wbl_clock_mux.sv \
+	rtl/wbl_clock_gate.sv rtl/wbl_elastic_buffer.sv rtl/wbl_lane*.sv))
 LANE_SDC ?= constraints/wbl_lane.sdc
 TOP_SDC ?= constraints/wbl_top.sdc
 EB_DEPTH ?=
@@ -15,12 +17,14 @@ FLOW_COMMON := flow/platform.tcl flow/open.tcl flow/pins.tcl flow/supply.tcl
 
 .PHONY: flow lane top synth floorplan pdn place force \
 	lane-synth lane-floorplan lane-pdn lane-place lane-gpl lane-abstract lane-eb-sweep top-gpl \
-	top-synth top-floorplan top-pdn top-place
+	top-synth top-floorplan top-pdn top-place \
+	lane-scan lane-cts lane-groute lane-route lane-final lane-gds lane-image \
+	top-scan top-cts top-groute top-route top-final top-gds
 .DELETE_ON_ERROR:
 
 flow: lane top
-lane: lane-place lane-abstract
-top: top-place
+lane: lane-gds lane-abstract lane-image
+top: top-groute
 synth: lane-synth top-synth
 floorplan: lane-floorplan top-floorplan
 pdn: lane-pdn top-pdn
@@ -41,13 +45,15 @@ define run_stage
 endef
 
 # LEVEL RULES
-# $(1) level, $(2) its folder, $(3) its SDC, $(4) extra inputs of the floorplan
+# $(1) level, $(2) its folder, $(3) its SDC, $(4) extra inputs of the floorplan,
+# $(5) its RTL. The lane reads only its own files, so that work on the top's
+# RTL leaves the lane's layout standing.
 define level_rules
 $(2)/1_synth.key: force
-	$$(call write_key,flow/synth.tcl flow/clock_gate_map.v flow/platform.tcl flow/$(1).cfg $$(WBL_RTL),$$(WBL_RTL) EB_DEPTH=$$(EB_DEPTH))
+	$$(call write_key,flow/synth.tcl flow/clock_gate_map.v flow/platform.tcl flow/$(1).cfg $(5),$(5) EB_DEPTH=$$(EB_DEPTH))
 
 $(2)/1_synth.v: $(2)/1_synth.key
-	$$(call run_stage,$(1) synth,yosys -c flow/synth.tcl,LEVEL=$(1) RESULT_DIR=$(2) RTL_FILES="$$(WBL_RTL)" EB_DEPTH=$$(EB_DEPTH) TMPDIR=/tmp,$(2)/1_synth.log)
+	$$(call run_stage,$(1) synth,yosys -c flow/synth.tcl,LEVEL=$(1) RESULT_DIR=$(2) RTL_FILES="$(5)" EB_DEPTH=$$(EB_DEPTH) TMPDIR=/tmp,$(2)/1_synth.log)
 
 $(2)/2_floorplan.key: $(2)/1_synth.v $(4) force
 	$$(call write_key,$(2)/1_synth.v $(3) $(4) $$(FLOW_COMMON) flow/$(1).cfg flow/floorplan.tcl flow/floorplan_$(1).tcl flow/pins_$(1).tcl,$(3))
@@ -66,7 +72,7 @@ $(2)/4_place.key: $(2)/3_pdn.odb force
 
 $(2)/4_place.odb: $(2)/4_place.key
 	$$(call run_stage,$(1) place,$$(OPENROAD) flow/place.tcl,$$(call stage_env,$(1),$(2),$(3)),$(2)/4_place.log)
-	$$(call run_stage,$(1) image,$$(OPENROAD) flow/image.tcl,$$(call stage_env,$(1),$(2),$(3)) QT_QPA_PLATFORM=offscreen,$(2)/4_image.log)
+	$$(call run_stage,$(1) image,$$(OPENROAD) flow/image.tcl,$$(call stage_env,$(1),$(2),$(3)) IMAGE_STAGE=4_place QT_QPA_PLATFORM=offscreen,$(2)/4_image.log)
 
 $(2)/4_gpl.key: $(2)/3_pdn.odb force
 	$$(call write_key,$(2)/3_pdn.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/place.tcl flow/gpl_checks.tcl $$(wildcard flow/place_$(1).tcl),$$(THREADS) $(3))
@@ -78,20 +84,84 @@ endef
 
 stage_env = LEVEL=$(1) RESULT_DIR=$(2) SDC_FILE=$(3) THREADS=$(THREADS) LANE_DIR=$(if $(filter wbl_top,$(1)),$(LANE))
 
-LANE_VIEWS := $(LANE)/wbl_lane.lef $(LANE)/wbl_lane_SS.lib $(LANE)/wbl_lane_FF.lib
+# LAYOUT RULES
+# $(1) level, $(2) its folder, $(3) its SDC, $(4) its extra LEFs and GDS files
+# for the stream. Scan chains are stitched on the legal placement, and every
+# later stage reads the database that the one before wrote.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+STREAM_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(eval $(call level_rules,wbl_lane,$(LANE),$(LANE_SDC),))
-$(eval $(call level_rules,wbl_top,$(TOP),$(TOP_SDC),$(LANE_VIEWS)))
+define layout_rules
+$(2)/4_scan.key: $(2)/4_place.odb force
+	$$(call write_key,$(2)/4_place.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/scan.tcl flow/report.tcl,$$(THREADS) $(3))
+
+$(2)/4_scan.odb: $(2)/4_scan.key
+	$$(call run_stage,$(1) scan,$$(OPENROAD) flow/scan.tcl,$$(call stage_env,$(1),$(2),$(3)),$(2)/4_scan.log)
+
+$(2)/5_cts.key: $(2)/4_scan.odb force
+	$$(call write_key,$(2)/4_scan.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/cts.tcl flow/cts_repair.tcl flow/report.tcl,$$(THREADS) $(3))
+
+$(2)/5_cts.odb: $(2)/5_cts.key
+	$$(call run_stage,$(1) clock tree,$$(OPENROAD) flow/cts.tcl,$$(call stage_env,$(1),$(2),$(3)),$(2)/5_1_cts_tree.log)
+	$$(call run_stage,$(1) clock tree repair,$$(OPENROAD) flow/cts_repair.tcl,$$(call stage_env,$(1),$(2),$(3)),$(2)/5_cts.log)
+
+$(2)/5_1_groute.key: $(2)/5_cts.odb force
+	$$(call write_key,$(2)/5_cts.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/groute.tcl flow/report.tcl,$$(THREADS) $(3))
+
+$(2)/5_1_groute.odb: $(2)/5_1_groute.key
+	$$(call run_stage,$(1) global route,$$(OPENROAD) flow/groute.tcl,$$(call stage_env,$(1),$(2),$(3)),$(2)/5_1_groute.log)
+	@grep -h "Total" $(2)/5_1_groute.log | tail -2
+
+$(2)/5_2_route.key: $(2)/5_1_groute.odb force
+	$$(call write_key,$(2)/5_1_groute.odb $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/route.tcl,$$(THREADS))
+
+$(2)/5_2_route.odb: $(2)/5_2_route.key
+	$$(call run_stage,$(1) detailed route,$$(OPENROAD) flow/route.tcl,$$(call stage_env,$(1),$(2),$(3)),$(2)/5_2_route.log)
+
+$(2)/6_final.key: $(2)/5_2_route.odb force
+	$$(call write_key,$(2)/5_2_route.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/final.tcl flow/report.tcl,$$(THREADS) $(3))
+
+$(2)/6_final.odb: $(2)/6_final.key
+	$$(call run_stage,$(1) final,$$(OPENROAD) flow/final.tcl,$$(call stage_env,$(1),$(2),$(3)),$(2)/6_final.log)
+
+# The .lyt names its LEFs relative to the DEF's folder, as KLayout reads them
+# from there. The register files have no GDS and stay empty.
+$(2)/6_final.gds: $(2)/6_final.odb $(4)
+	@echo "$(1) stream"
+	@python3 $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(2)/6_final.lyt --reference-dir $(2) --lef-files $$(STREAM_LEFS) $$(filter %.lef,$(4))
+	@cd $$(CURDIR) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$(2)/6_final.def \
+	  -rd in_files="$$(STREAM_GDS) $$(filter %.gds,$(4))" -rd seal_file="" -rd out_file=$(2)/6_final.gds \
+	  -rd tech_file=$(2)/6_final.lyt -rd layer_map="" -r $$(FLOW_HOME)/util/def2stream.py > $(2)/6_gds.log 2>&1 \
+	  || { tail -20 $(2)/6_gds.log; rm -f $(2)/6_final.gds; exit 1; }
+	@grep -h "ERROR\|WARNING" $(2)/6_gds.log | sort | uniq -c | head -20 || true
+endef
+
+LANE_VIEWS := $(LANE)/wbl_lane.lef $(LANE)/wbl_lane_SS.lib $(LANE)/wbl_lane_TT.lib $(LANE)/wbl_lane_FF.lib
+
+$(eval $(call level_rules,wbl_lane,$(LANE),$(LANE_SDC),,$(LANE_RTL)))
+$(eval $(call level_rules,wbl_top,$(TOP),$(TOP_SDC),$(LANE_VIEWS),$(WBL_RTL)))
+$(eval $(call layout_rules,wbl_lane,$(LANE),$(LANE_SDC),))
+$(eval $(call layout_rules,wbl_top,$(TOP),$(TOP_SDC),$(LANE)/wbl_lane.lef $(LANE)/6_final.gds))
 
 # LANE ABSTRACT
-# Each corner's timing view is written in a session of its own, so that the
-# fast view never takes the slow clock-to-output.
-$(LANE)/5_abstract.key: $(LANE)/4_place.odb force
-	$(call write_key,$(LANE)/4_place.odb $(LANE_SDC) $(FLOW_COMMON) flow/abstract.tcl,$(THREADS) $(LANE_SDC))
+# The top reads the routed lane. Each corner's timing view is written in a
+# session of its own, so that the fast view never takes the slow
+# clock-to-output.
+$(LANE)/6_abstract.key: $(LANE)/6_final.odb force
+	$(call write_key,$(LANE)/6_final.odb $(LANE)/6_final.spef $(LANE_SDC) $(FLOW_COMMON) flow/abstract.tcl,$(THREADS) $(LANE_SDC))
 
-$(LANE_VIEWS) &: $(LANE)/5_abstract.key
-	$(call run_stage,wbl_lane abstract SS,$(OPENROAD) flow/abstract.tcl,$(call stage_env,wbl_lane,$(LANE),$(LANE_SDC)) CORNER=SS,$(LANE)/5_abstract_SS.log)
-	$(call run_stage,wbl_lane abstract FF,$(OPENROAD) flow/abstract.tcl,$(call stage_env,wbl_lane,$(LANE),$(LANE_SDC)) CORNER=FF,$(LANE)/5_abstract_FF.log)
+$(LANE_VIEWS) &: $(LANE)/6_abstract.key
+	$(call run_stage,wbl_lane abstract SS,$(OPENROAD) flow/abstract.tcl,$(call stage_env,wbl_lane,$(LANE),$(LANE_SDC)) CORNER=SS,$(LANE)/6_abstract_SS.log)
+	$(call run_stage,wbl_lane abstract TT,$(OPENROAD) flow/abstract.tcl,$(call stage_env,wbl_lane,$(LANE),$(LANE_SDC)) CORNER=TT,$(LANE)/6_abstract_TT.log)
+	$(call run_stage,wbl_lane abstract FF,$(OPENROAD) flow/abstract.tcl,$(call stage_env,wbl_lane,$(LANE),$(LANE_SDC)) CORNER=FF,$(LANE)/6_abstract_FF.log)
+
+# ROUTED LANE PICTURE
+$(LANE)/6_image.log: $(LANE)/6_final.odb
+	$(call run_stage,wbl_lane image,$(OPENROAD) flow/image.tcl,$(call stage_env,wbl_lane,$(LANE),$(LANE_SDC)) IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen,$(LANE)/6_image.log)
 
 # STAGE TARGETS
 lane-synth: $(LANE)/1_synth.v
@@ -105,6 +175,19 @@ top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
 top-place: $(TOP)/4_place.odb
+lane-scan: $(LANE)/4_scan.odb
+lane-cts: $(LANE)/5_cts.odb
+lane-groute: $(LANE)/5_1_groute.odb
+lane-route: $(LANE)/5_2_route.odb
+lane-final: $(LANE)/6_final.odb
+lane-gds: $(LANE)/6_final.gds
+lane-image: $(LANE)/6_image.log
+top-scan: $(TOP)/4_scan.odb
+top-cts: $(TOP)/5_cts.odb
+top-groute: $(TOP)/5_1_groute.odb
+top-route: $(TOP)/5_2_route.odb
+top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds
 
 # Synthesizes the lane at each elastic buffer depth and lists the cell counts
 lane-eb-sweep:

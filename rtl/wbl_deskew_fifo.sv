@@ -59,9 +59,11 @@ module wbl_deskew_fifo (
   assign marker_drop = marker_arrival && marker_count == 2'd2 && !marker_pop;
   assign marker_push = marker_arrival && !marker_drop;
 
-  assign head_load = (marker_pop && marker_count == 2'd2)
-                   || (marker_push && (marker_count == 2'd0 || (marker_count == 2'd1 && marker_pop)));
-  assign tail_load = marker_push && ((marker_count == 2'd1 && !marker_pop) || marker_count == 2'd2);
+  // The tail takes every arrival behind a queued marker, and the head loads at every pop, so the
+  // late pop decision only reaches one gate enable. A marker that is dropped can only land in the
+  // tail, and the flush in the next cycle clears the queue before the tail is seen.
+  assign head_load = marker_pop || (marker_arrival && marker_count == 2'd0);
+  assign tail_load = marker_arrival && marker_count != 2'd0;
 
   wbl_clock_gate u_head_gate (
     .clk         (clk),

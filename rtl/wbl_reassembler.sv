@@ -111,22 +111,15 @@ module wbl_reassembler (
   logic [2:0] word_count;
   logic       flit_bad;
   logic [2:0] slot_entry [35];
-  logic [2:0] lane_at [4];
+  logic [2:0] lane_at [4];       // lanes of the four slots at the pointer
   logic [2:0] group_size;
+  logic [2:0] lane_after [1:4][4];
+  logic [2:0] group_after [1:4];
   logic [3:0] slot_ready;
   logic [3:0] take;              // thermometer of the slots read this cycle
   logic       reading;
   logic [4:0] pointer_plus [5];
-
-  always_comb begin
-    for (int j = 0; j < 35; j++) slot_entry[j] = slot_lane[3*j +: 3];
-    for (int k = 0; k < 4; k++) begin
-      logic [2:0] window [32];
-      for (int j = 0; j < 32; j++) window[j] = slot_entry[j+k];
-      lane_at[k] = window[slot_pointer];
-    end
-    group_size = group[3*slot_pointer +: 3];
-  end
+  logic [3:0] words_read;
 
   assign reading = !resync && !table_wait && !column_hold;
 
@@ -182,23 +175,33 @@ module wbl_reassembler (
 
   assign taking_part = resync ? rx_up : scheduled;
 
-  always_comb begin
-    for (int i = 0; i < 8; i++) waited[i] = wait_count[i] >= marker_wait;
-  end
-
   // A joining lane holds the column back only until a scheduled lane's marker has waited
   // MARKER_WAIT cycles or a scheduled lane's FIFO is nearly full. The column then pops without it.
   assign give_up = ((taking_part & fifo_marker_next & waited) != 8'd0)
                 || ((taking_part & fifo_nearly_full) != 8'd0);
   assign required = taking_part | (resync || give_up ? 8'd0 : joining & rx_up);
 
+  // The head markers are compared pairwise ahead of the lane sets, which then only pick the row
+  // of the first required lane.
+  logic [8:0] head_column [8];
+  logic [7:0] same_column [8];   // same column, epoch and type at the heads of lanes i and j
+  logic [7:0] first_required;
+
   always_comb begin
+    for (int i = 0; i < 8; i++) head_column[i] = fifo_marker_fields[49*i+37 +: 9];
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 8; j++) same_column[i][j] = head_column[i] == head_column[j];
+    end
     reference = '0;
+    first_required = '0;
     for (int i = 7; i >= 0; i--) begin
-      if (required[i]) reference = fifo_marker_fields[49*i+37 +: 9];
+      if (required[i]) begin
+        reference = head_column[i];
+        first_required = 8'd1 << i;
+      end
     end
     for (int i = 0; i < 8; i++) begin
-      agree[i] = fifo_marker_next[i] && fifo_marker_fields[49*i+37 +: 9] == reference;
+      agree[i] = fifo_marker_next[i] && (same_column[i] & first_required) != 8'd0;
     end
   end
 
@@ -253,12 +256,18 @@ module wbl_reassembler (
 
   assign fifo_flush = ~rx_up | lane_flush;
 
+  // The compare with MARKER_WAIT is made on the count of the next cycle and registered, which keeps
+  // it out of the pop decision. A new MARKER_WAIT therefore takes effect one cycle later.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
+      logic [11:0] wait_next;
+      wait_next = wait_count[i] + 12'd1;
       if (!rst_n || !fifo_marker_next[i] || timed_out[i] || (pop && popped[i]) || late[i]) begin
         wait_count[i] <= '0;
+        waited[i] <= marker_wait == 12'd0;
       end else begin
-        wait_count[i] <= wait_count[i] + 12'd1;
+        wait_count[i] <= wait_next;
+        waited[i] <= wait_next >= marker_wait;
       end
     end
   end
@@ -271,22 +280,76 @@ module wbl_reassembler (
 
   // The wait for an awaited lane ends after MARKER_WAIT cycles, and the lane then joins later.
   logic [11:0] column_age;
+  logic        age_expired;      // column_age has reached MARKER_WAIT
 
   always_ff @(posedge clk) begin
     if (!rst_n || pop) begin
       column_age <= '0;
+      age_expired <= marker_wait == 12'd0;
     end else if (column_age != 12'hFFF) begin
       column_age <= column_age + 12'd1;
+      age_expired <= column_age + 12'd1 >= marker_wait;
+    end else begin
+      age_expired <= column_age >= marker_wait;
+    end
+  end
+
+  // TABLE LOOKAHEAD
+  // The lanes and the group size at the slot pointer are registered. They are looked up for every
+  // possible advance in parallel with the read decision, which then only selects one of them.
+  always_comb begin
+    for (int j = 0; j < 35; j++) slot_entry[j] = slot_lane[3*j +: 3];
+    for (int n = 1; n < 5; n++) begin
+      for (int k = 0; k < 4; k++) begin
+        logic [2:0] window [32];
+        for (int j = 0; j < 32; j++) window[j] = slot_entry[j+k];
+        lane_after[n][k] = window[pointer_plus[n]];
+      end
+      group_after[n] = group[3*pointer_plus[n] +: 3];
+    end
+  end
+
+  // A new table is only put in force after a pop, which leaves the pointer at slot 0.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) lane_at[k] <= 3'(k);
+      group_size <= 3'd4;
+    end else if (table_swap) begin
+      for (int k = 0; k < 4; k++) lane_at[k] <= next_slot_lane[3*k +: 3];
+      group_size <= next_group[2:0];
+    end else if (pop) begin
+      for (int k = 0; k < 4; k++) lane_at[k] <= slot_entry[k];
+      group_size <= group[2:0];
+    end else begin
+      case (words_read)
+        4'd1: begin
+          lane_at <= lane_after[1];
+          group_size <= group_after[1];
+        end
+        4'd2: begin
+          lane_at <= lane_after[2];
+          group_size <= group_after[2];
+        end
+        4'd3: begin
+          lane_at <= lane_after[3];
+          group_size <= group_after[3];
+        end
+        4'd4: begin
+          lane_at <= lane_after[4];
+          group_size <= group_after[4];
+        end
+        default: ;
+      endcase
     end
   end
 
   // POINTER, FLIT AND LANE STATE
-  logic [3:0] words_read;
   logic [3:0] word_end;
   logic       completes;
   logic       bad_here;
   logic       bad_next;
   logic       flit_good;
+  logic       flit_drop;         // a flit was dropped in the previous cycle
 
   always_comb begin
     words_read = 4'(take[0]) + 4'(take[1]) + 4'(take[2]) + 4'(take[3]);
@@ -317,7 +380,7 @@ module wbl_reassembler (
       beat0_due <= 1'b0;
       beat1_due <= 1'b0;
       beat1_pending <= 1'b0;
-      rx_drops <= '0;
+      flit_drop <= 1'b0;
     end else begin
       column_hold <= pop;
       column_valid <= pop;
@@ -332,7 +395,7 @@ module wbl_reassembler (
         joining <= '0;
         awaited <= resync ? 8'd0 : rx_up & ~popped & ~weighted & ~lane_flush;
         last_valid <= 1'b1;
-        if (word_count != 3'd0) rx_drops <= rx_drops + 32'd1;
+        flit_drop <= word_count != 3'd0;
       end else begin
         case (words_read)
           4'd1: slot_pointer <= pointer_plus[1];
@@ -353,9 +416,9 @@ module wbl_reassembler (
         end else begin
           in_use <= (in_use | (late & last_zero)) & rx_up & ~timed_out & ~lane_flush;
           joining <= (joining | (late & ~last_zero)) & rx_up & ~timed_out & ~lane_flush;
-          awaited <= (column_age >= marker_wait) ? 8'd0 : awaited & rx_up & ~late & ~timed_out & ~lane_flush;
+          awaited <= age_expired ? 8'd0 : awaited & rx_up & ~late & ~timed_out & ~lane_flush;
         end
-        if (completes && !flit_good) rx_drops <= rx_drops + 32'd1;
+        flit_drop <= completes && !flit_good;
       end
     end
   end
@@ -372,18 +435,43 @@ module wbl_reassembler (
     end
   end
 
-  logic [3:0] timeouts;
+  // EVENT COUNTS
+  // The events are registered before they are added, and each count keeps its upper 24 bits with
+  // their successor precomputed, so no carry runs through all 32 bits in one cycle.
+  logic [7:0]  timeouts;
+  logic [3:0]  timeout_count;
+  logic [8:0]  marker_drops_low;
+  logic [8:0]  rx_drops_low;
+  logic [23:0] marker_drops_high_next;
+  logic [23:0] rx_drops_high_next;
 
   always_comb begin
-    timeouts = '0;
-    for (int i = 0; i < 8; i++) timeouts = timeouts + 4'(timed_out[i]);
+    timeout_count = '0;
+    for (int i = 0; i < 8; i++) timeout_count = timeout_count + 4'(timeouts[i]);
   end
+
+  assign marker_drops_low = {1'b0, marker_drops[7:0]} + 9'(timeout_count);
+  assign rx_drops_low = {1'b0, rx_drops[7:0]} + 9'(flit_drop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      timeouts <= '0;
       marker_drops <= '0;
+      marker_drops_high_next <= 24'd1;
+      rx_drops <= '0;
+      rx_drops_high_next <= 24'd1;
     end else begin
-      marker_drops <= marker_drops + 32'(timeouts);
+      timeouts <= timed_out;
+      marker_drops[7:0] <= marker_drops_low[7:0];
+      if (marker_drops_low[8]) begin
+        marker_drops[31:8] <= marker_drops_high_next;
+        marker_drops_high_next <= marker_drops_high_next + 24'd1;
+      end
+      rx_drops[7:0] <= rx_drops_low[7:0];
+      if (rx_drops_low[8]) begin
+        rx_drops[31:8] <= rx_drops_high_next;
+        rx_drops_high_next <= rx_drops_high_next + 24'd1;
+      end
     end
   end
 

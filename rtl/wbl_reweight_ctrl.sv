@@ -130,7 +130,6 @@ module wbl_reweight_ctrl (
       swap_pending <= 1'b0;
       rx_epoch <= '0;
       rx_weights <= ALL_WEIGHTS_4;
-      resyncs <= '0;
     end else begin
       if (table_swap) swap_pending <= 1'b0;
       if (resync_end || switch_now) begin
@@ -150,10 +149,33 @@ module wbl_reweight_ctrl (
       if (resync_request || countdown_error) begin
         resync <= 1'b1;
         tracking <= 1'b0;
-        if (!resync) resyncs <= resyncs + 32'd1;
       end else if (resync_end) begin
         resync <= 1'b0;
         tracking <= 1'b0;
+      end
+    end
+  end
+
+  // RESYNCHRONIZATION COUNT
+  // An entry into resynchronization is registered before it is added, and the upper 24 bits of the
+  // count keep their successor precomputed, so no carry runs through all 32 bits in one cycle.
+  logic        resync_entry;
+  logic [8:0]  resyncs_low;
+  logic [23:0] resyncs_high_next;
+
+  assign resyncs_low = {1'b0, resyncs[7:0]} + 9'(resync_entry);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resync_entry <= 1'b0;
+      resyncs <= '0;
+      resyncs_high_next <= 24'd1;
+    end else begin
+      resync_entry <= (resync_request || countdown_error) && !resync;
+      resyncs[7:0] <= resyncs_low[7:0];
+      if (resyncs_low[8]) begin
+        resyncs[31:8] <= resyncs_high_next;
+        resyncs_high_next <= resyncs_high_next + 24'd1;
       end
     end
   end

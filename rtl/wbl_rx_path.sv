@@ -76,18 +76,32 @@ module wbl_rx_path (
   end
 
   // OVERFLOW COUNT
-  logic [3:0] overflow_events;
+  // The overflows are registered before they are added, and the upper 24 bits of the count keep
+  // their successor precomputed, so no carry runs through all 32 bits in one cycle.
+  logic [7:0]  overflow_events;
+  logic [3:0]  overflow_count;
+  logic [8:0]  overflows_low;
+  logic [23:0] overflows_high_next;
 
   always_comb begin
-    overflow_events = '0;
-    for (int i = 0; i < 8; i++) overflow_events = overflow_events + 4'(fifo_overflow[i]);
+    overflow_count = '0;
+    for (int i = 0; i < 8; i++) overflow_count = overflow_count + 4'(overflow_events[i]);
   end
+
+  assign overflows_low = {1'b0, overflows[7:0]} + 9'(overflow_count);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      overflow_events <= '0;
       overflows <= '0;
+      overflows_high_next <= 24'd1;
     end else begin
-      overflows <= overflows + 32'(overflow_events);
+      overflow_events <= fifo_overflow;
+      overflows[7:0] <= overflows_low[7:0];
+      if (overflows_low[8]) begin
+        overflows[31:8] <= overflows_high_next;
+        overflows_high_next <= overflows_high_next + 24'd1;
+      end
     end
   end
 

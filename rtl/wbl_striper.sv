@@ -161,13 +161,15 @@ module wbl_striper
   end
 
   // SLOT POINTER
-  logic [4:0] pointer_candidate [1:SLOTS];
+  logic [4:0]  pointer_candidate [1:SLOTS];
+  logic [31:0] select_candidate [1:SLOTS];
 
   for (genvar j = 1; j <= SLOTS; j++) begin : g_candidate
     logic [5:0] sum;
 
     assign sum = {1'b0, slot_pointer} + 6'(j);
     assign pointer_candidate[j] = sum >= length ? 5'(sum - length) : sum[4:0];
+    assign select_candidate[j] = 32'd1 << pointer_candidate[j];
   end
 
   always_ff @(posedge clk) begin
@@ -176,16 +178,16 @@ module wbl_striper
       slot_select <= 32'd1;
     end else if (deal[3]) begin
       slot_pointer <= pointer_candidate[4];
-      slot_select <= 32'd1 << pointer_candidate[4];
+      slot_select <= select_candidate[4];
     end else if (deal[2]) begin
       slot_pointer <= pointer_candidate[3];
-      slot_select <= 32'd1 << pointer_candidate[3];
+      slot_select <= select_candidate[3];
     end else if (deal[1]) begin
       slot_pointer <= pointer_candidate[2];
-      slot_select <= 32'd1 << pointer_candidate[2];
+      slot_select <= select_candidate[2];
     end else if (deal[0]) begin
       slot_pointer <= pointer_candidate[1];
-      slot_select <= 32'd1 << pointer_candidate[1];
+      slot_select <= select_candidate[1];
     end
   end
 
@@ -376,6 +378,10 @@ module wbl_striper
   logic [7:0] discarded;
   logic [1:0] flushed [LANES];
   logic [5:0] drop_sum;
+  logic [8:0] tx_drops_low;
+  logic [23:0] tx_drops_high_next;   // upper count plus one, so no carry runs through all 32 bits
+
+  assign tx_drops_low = {1'b0, tx_drops[7:0]} + 9'(drop_sum);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -383,6 +389,7 @@ module wbl_striper
       for (int q = 0; q < LANES; q++) flushed[q] <= '0;
       drop_sum <= '0;
       tx_drops <= '0;
+      tx_drops_high_next <= 24'd1;
     end else begin
       discarded <= deal_write & ~lane_open;
       for (int q = 0; q < LANES; q++) flushed[q] <= queue_flush[q] ? queue_data_count[q] : 2'd0;
@@ -390,7 +397,11 @@ module wbl_striper
                   + 6'(discarded[4]) + 6'(discarded[5]) + 6'(discarded[6]) + 6'(discarded[7])
                   + 6'(flushed[0]) + 6'(flushed[1]) + 6'(flushed[2]) + 6'(flushed[3])
                   + 6'(flushed[4]) + 6'(flushed[5]) + 6'(flushed[6]) + 6'(flushed[7]);
-      tx_drops <= tx_drops + 32'(drop_sum);
+      tx_drops[7:0] <= tx_drops_low[7:0];
+      if (tx_drops_low[8]) begin
+        tx_drops[31:8] <= tx_drops_high_next;
+        tx_drops_high_next <= tx_drops_high_next + 24'd1;
+      end
     end
   end
 

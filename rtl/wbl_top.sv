@@ -196,6 +196,51 @@ module wbl_top
                               txb_req_tag[0], scan_in[3:0]};
   assign scan_out[3:0] = '0;
 
+  // RXB ENTRY REGISTER
+  // Every rxb field is registered where it enters the top, because the bus arrives late from lane 7
+  // across the channel and would otherwise start the pop, queue and credit logic.
+  logic [255:0] entry_data;
+  logic [3:0]   entry_valid;
+  logic [3:0]   entry_marker;
+  logic         entry_phase;
+  logic [7:0]   entry_credit;
+  logic [7:0]   entry_rx_up;
+  logic [7:0]   entry_tx_up;
+  logic [23:0]  entry_grade;
+  logic         entry_rsp_valid;
+  logic         entry_rsp_err;
+  logic [3:0]   entry_rsp_tag;
+  logic [31:0]  entry_rsp_rdata;
+
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      entry_valid <= '0;
+      entry_marker <= '0;
+      entry_phase <= 1'b0;
+      entry_credit <= '0;
+      entry_rx_up <= '0;
+      entry_tx_up <= '0;
+      entry_grade <= '0;
+      entry_rsp_valid <= 1'b0;
+    end else begin
+      entry_valid <= rxb_valid[LANES];
+      entry_marker <= rxb_marker[LANES];
+      entry_phase <= rxb_phase[LANES];
+      entry_credit <= rxb_credit[LANES];
+      entry_rx_up <= rxb_rx_up[LANES];
+      entry_tx_up <= rxb_tx_up[LANES];
+      entry_grade <= rxb_grade[LANES];
+      entry_rsp_valid <= rxb_rsp_valid[LANES];
+    end
+  end
+
+  always_ff @(posedge core_clock) begin
+    entry_data <= rxb_data[LANES];
+    entry_rsp_err <= rxb_rsp_err[LANES];
+    entry_rsp_tag <= rxb_rsp_tag[LANES];
+    entry_rsp_rdata <= rxb_rsp_rdata[LANES];
+  end
+
   // RECEIVE PATH
   logic [95:0] tx_slot_lane;
   logic [95:0] tx_group;
@@ -223,12 +268,12 @@ module wbl_top
     .clk                (core_clock),
     .rst_n              (core_reset_n),
     .scan_en            (scan_en),
-    .rxb_data           (rxb_data[LANES]),
-    .rxb_valid          (rxb_valid[LANES]),
-    .rxb_marker         (rxb_marker[LANES]),
-    .rxb_phase          (rxb_phase[LANES]),
-    .rxb_rx_up          (rxb_rx_up[LANES]),
-    .rxb_grade          (rxb_grade[LANES]),
+    .rxb_data           (entry_data),
+    .rxb_valid          (entry_valid),
+    .rxb_marker         (entry_marker),
+    .rxb_phase          (entry_phase),
+    .rxb_rx_up          (entry_rx_up),
+    .rxb_grade          (entry_grade),
     .rx_flit_valid      (rx_flit_valid),
     .rx_flit_ready      (rx_flit_ready),
     .rx_flit_data       (rx_flit_data),
@@ -277,8 +322,8 @@ module wbl_top
     .tx_request_fields  (tx_request_fields),
     .column_sent        (column_sent),
     .column_type        (column_type),
-    .rxb_credit         (rxb_credit[LANES]),
-    .rxb_tx_up          (rxb_tx_up[LANES]),
+    .rxb_credit         (entry_credit),
+    .rxb_tx_up          (entry_tx_up),
     .txb_data           (txb_data[LANES]),
     .txb_valid          (txb_valid[LANES]),
     .txb_marker         (txb_marker[LANES]),
@@ -321,9 +366,9 @@ module wbl_top
     .rx_resync     (rx_resync),
     .rx_in_use     (rx_in_use),
     .rx_weights    (rx_weights),
-    .rx_up         (rxb_rx_up[LANES]),
-    .tx_up         (rxb_tx_up[LANES]),
-    .grades        (rxb_grade[LANES]),
+    .rx_up         (entry_rx_up),
+    .tx_up         (entry_tx_up),
+    .grades        (entry_grade),
     .tx_drops      (tx_drops),
     .rx_drops      (rx_drops),
     .overflows     (overflows),
@@ -335,10 +380,10 @@ module wbl_top
     .req_addr      (txb_req_addr[LANES]),
     .req_wdata     (txb_req_wdata[LANES]),
     .req_tag       (txb_req_tag[LANES]),
-    .rsp_valid     (rxb_rsp_valid[LANES]),
-    .rsp_err       (rxb_rsp_err[LANES]),
-    .rsp_tag       (rxb_rsp_tag[LANES]),
-    .rsp_rdata     (rxb_rsp_rdata[LANES])
+    .rsp_valid     (entry_rsp_valid),
+    .rsp_err       (entry_rsp_err),
+    .rsp_tag       (entry_rsp_tag),
+    .rsp_rdata     (entry_rsp_rdata)
   );
 
 endmodule

@@ -1,10 +1,14 @@
 include = "signoff/wbl_lane.limits.toml"
 design = "designs/wbl_lane.json"
 
+# A run of your own points build at its folder (-D build=...)
+[vars]
+build = "build"
+
 [files]
-synth = "build/wbl_lane/1_synth.v"
-odb = "build/wbl_lane/6_final.odb"
-gds = "build/wbl_lane/6_final.gds"
+synth = "$build/wbl_lane/1_synth.v"
+odb = "$build/wbl_lane/6_final.odb"
+gds = "$build/wbl_lane/6_final.gds"
 
 # MACROS
 # The top's bench holds the register file macros, which the lane's own runs simulate by this model.

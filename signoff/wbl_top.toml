@@ -4,10 +4,14 @@ design = "designs/wbl_top.json"
 # cfg_clk is core_clk divided by two outside, rising on core_clk's even edges
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# A run of your own points build at its folder (-D build=...)
+[vars]
+build = "build"
+
 [files]
-synth = "build/wbl_top/1_synth.v"
-odb = "build/wbl_top/6_final.odb"
-gds = "build/wbl_top/6_final.gds"
+synth = "$build/wbl_top/1_synth.v"
+odb = "$build/wbl_top/6_final.odb"
+gds = "$build/wbl_top/6_final.gds"
 
 # MODES
 [[mode]]
@@ -23,13 +27,13 @@ sdc = ["constraints/wbl_top.sdc"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
-# The lane's views are written one corner a session, from its merged mode, so that they carry the arcs of
-# the functional clocks and of scan_clk, and both modes of the top can time the lanes.
+# The lane's views are written from its routed layout and extracted parasitics, one corner a session, so that
+# each view keeps its own clock-to-output.
 [[macro]]
 name = "wbl_lane"
-lef = "build/wbl_lane/wbl_lane.lef"
-gds = "build/wbl_lane/6_final.gds"
-lib = { slow = "build/wbl_lane/wbl_lane_SS.lib", typical = "build/wbl_lane/wbl_lane_TT.lib", fast = "build/wbl_lane/wbl_lane_FF.lib" }
+lef = "$build/wbl_lane/wbl_lane.lef"
+gds = "$build/wbl_lane/6_final.gds"
+lib = { SS = "$build/wbl_lane/wbl_lane_SS.lib", TT = "$build/wbl_lane/wbl_lane_TT.lib", FF = "$build/wbl_lane/wbl_lane_FF.lib" }
 
 # CROSSINGS
 [[crossing]]

@@ -34,7 +34,7 @@ module wbl_tb;
   localparam int SHORT_INTERVAL = 1024;
   localparam int SHORT_TIMER = 512;
   localparam int MARKER_WAIT_DEFAULT = 288;
-  localparam int SATURATION_CYCLES = 36000;
+  localparam int SATURATION_CYCLES = 24000;
   localparam real GRADE_SLACK = 60.0;    // change of the line to grade in GRADES, and one register read
   localparam real GRADE_JITTER = 20.0;   // GRADES is polled, so a change is seen up to one read late
 

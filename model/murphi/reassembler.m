@@ -255,10 +255,14 @@ begin
       Load(f);
     end;
   elsif f.countdown = 3 then
-    recorded := true;
-    next_countdown := 2;
-    next_epoch := f.epoch;
-    next_weights := f.weights;
+    if f.epoch = (epoch + 1) % EPOCHS then
+      recorded := true;
+      next_countdown := 2;
+      next_epoch := f.epoch;
+      next_weights := f.weights;
+    else
+      StartResync();
+    end;
   elsif f.countdown = 0 then
     Load(f);
   else

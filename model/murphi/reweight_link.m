@@ -139,11 +139,14 @@ begin
       Load(e, c);
     end;
   elsif c.countdown = 3 then
-    -- every table here sums to at least 1, and the epoch is not checked
-    rx[e].recorded := true;
-    rx[e].next_countdown := 2;
-    rx[e].next_epoch := c.epoch;
-    rx[e].next_weights := c.weights;
+    if c.epoch = (rx[e].epoch + 1) % EPOCHS then
+      rx[e].recorded := true;
+      rx[e].next_countdown := 2;
+      rx[e].next_epoch := c.epoch;
+      rx[e].next_weights := c.weights;
+    else
+      StartResync(e);
+    end;
   elsif c.countdown = 0 then
     Load(e, c);
   else

@@ -1,0 +1,95 @@
+source [file join [file dirname [info script]] open.tcl]
+source $flow_dir/report.tcl
+
+# The tree is built in functional mode, where each root mux passes its
+# functional clock. Timing repair follows in cts_repair.tcl, in a session of
+# its own with the port budgets measured on the tree.
+read_physical
+read_corners {SS FF}
+read_db $result_dir/4_scan.odb
+read_constraints
+set_layers
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# The platform estimates clock wires at 51 ohm/um, nearly three times M5
+set_wire_rc -clock -layer M5
+
+# CLOCK ROOT MUXES
+# Synthesis maps each root mux to AO21x1, which drove the lane's core tree with
+# a 180 ps slew and 104 ps of delay. It is upsized before the tree is built.
+set mux_master [[ord::get_db] findMaster $clock_mux_cell]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^AO21x1_} [[$inst getMaster] getName]]} {
+        $inst swapMaster $mux_master
+        puts "clock root mux [$inst getName] of [get_name $clock] is now $clock_mux_cell"
+      }
+    }
+  }
+}
+
+# REGISTER FILE CLOCKS
+# The tree builder would put the register files on a macro tree of their own,
+# clocked well ahead of the flops. Their clock pins come off the tree and are
+# hung on the nearest leaf net of the flops that shared their clock net.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    set flops {}
+    foreach sink [$net getITerms] {
+      if {[[$sink getMTerm] getName] eq "CLK" && [[$sink getInst] findITerm SI] ne "NULL"} {
+        lappend flops [$sink getInst]
+      }
+    }
+    lappend macro_clocks [list $iterm $net $flops]
+    $iterm disconnect
+  }
+}
+
+# TREES
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -repair_clock_nets
+
+proc distance {first second} {
+  set a [$first getBBox]
+  set b [$second getBBox]
+  return [expr {abs([$a xCenter] - [$b xCenter]) + abs([$a yCenter] - [$b yCenter])}]
+}
+
+foreach entry $macro_clocks {
+  lassign $entry iterm net flops
+  set target $net
+  set nearest {}
+  foreach flop $flops {
+    if {$nearest eq {} || [distance $flop [$iterm getInst]] < [distance $nearest [$iterm getInst]]} {
+      set nearest $flop
+    }
+  }
+  if {$nearest ne {}} {
+    set target [[$nearest findITerm CLK] getNet]
+  }
+  $iterm connect $target
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$target getName]"
+}
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_connect
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_trees 5_1_cts_tree
+write_db $result_dir/5_1_cts_tree.odb

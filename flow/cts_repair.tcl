@@ -1,0 +1,34 @@
+source [file join [file dirname [info script]] open.tcl]
+source $flow_dir/report.tcl
+
+# Merged mode keeps scan_en and scan_mode free, so that hold repair sees the
+# shift paths beside the functional ones. The SDC is read once the tree is
+# built, so that its port budgets count from the mean arrival on the tree.
+set ::env(SIGNOFF_MODE) merged
+read_physical
+read_corners {SS FF}
+read_db $result_dir/5_1_cts_tree.odb
+set_layers
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+read_constraints 1
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+report_stage 5_cts_before_repair
+
+# TIMING REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_stage 5_cts
+report_clock_trees 5_cts
+report_design_area
+write_db $result_dir/5_cts.odb
