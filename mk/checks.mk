@@ -72,12 +72,14 @@ signoff-runs:
 # GRAY POINTER BUSES
 check-gray-bus:
 	@mkdir -p $(CHECKS_OUT)
-	@for corner in $(TIMED_CORNERS); do \
+	@status=0; \
+	for corner in $(TIMED_CORNERS); do \
 	  CORNER=$$corner LANE_DATABASE=$(LANE_FINAL).odb LANE_SPEF=$(LANE_OUT)/parasitics/$$corner.spef \
 	    TOP_NETLIST=$(TOP_FINAL).v $(OPENROAD_CHECK) scripts/gray_bus.tcl > $(CHECKS_OUT)/gray_bus_$$corner.log 2>&1; \
 	  $(QUIET) $(CHECKS_OUT)/gray_bus_$$corner.log; \
-	  grep -q "^GRAY BUS CHECK PASSED" $(CHECKS_OUT)/gray_bus_$$corner.log || exit 1; \
-	done
+	  grep -q "^GRAY BUS CHECK PASSED" $(CHECKS_OUT)/gray_bus_$$corner.log || status=1; \
+	done; \
+	exit $$status
 
 # CLOCK TREES AND FLAT TIMING
 check-clock-tree:

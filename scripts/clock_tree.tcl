@@ -36,7 +36,9 @@ read_liberty $lib_dir/fakeregfile_128x64.lib
 # FLAT DESIGN
 # Both levels' final netlists, linked at the top, with each lane's parasitics read under its own instance
 if {[env_or_empty NETLIST] ne ""} {
-  read_verilog $::env(NETLIST)
+  foreach netlist $::env(NETLIST) {
+    read_verilog $netlist
+  }
   link_design wbl_top
   read_sdc $::env(SDC)
 } else {
