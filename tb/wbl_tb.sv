@@ -34,7 +34,7 @@ module wbl_tb;
   localparam int SHORT_INTERVAL = 1024;
   localparam int SHORT_TIMER = 512;
   localparam int MARKER_WAIT_DEFAULT = 288;
-  localparam int SATURATION_CYCLES = 24000;
+  localparam int SATURATION_CYCLES = 16000;
   localparam real GRADE_SLACK = 60.0;    // change of the line to grade in GRADES, and one register read
   localparam real GRADE_JITTER = 20.0;   // GRADES is polled, so a change is seen up to one read late
 
@@ -141,6 +141,8 @@ module wbl_tb;
       end
     end
   end
+
+  always @(posedge core_clk) if (fe_idle()) fe_idle_cycles++;
 
   bit     rx_clock_hold [LANES] = '{default: 1'b0};   // holds a stopped rx_clk low
 
@@ -516,12 +518,11 @@ module wbl_tb;
     tx_rate = real'(tx_words_accepted - tx_start) / real'(cycles);
   endtask
 
-  // Words per core cycle that a table carries, with two marker words per lane and column. A column
-  // comes after AM_INTERVAL stream words or after the timer, whichever is first.
-  function automatic real table_rate(input logic [23:0] weights, input real line_period, input int interval, input real timer_ns);
+  // Words per core cycle that a table carries, with two marker words per lane and column. A saturated
+  // link has no idle cycles, so its columns come after AM_INTERVAL stream words only.
+  function automatic real table_rate(input logic [23:0] weights, input real line_period, input int interval);
     real cycles;
     cycles = real'(interval) * 4.0 / real'(weight_sum(weights));
-    if (timer_ns / line_period < cycles) cycles = timer_ns / line_period;
     return schedule_rate(weights, period_ns, line_period) * cycles / (cycles + 2.0);
   endfunction
 
@@ -654,6 +655,20 @@ module wbl_tb;
     fr_valid_required = 1;
   endtask
 
+  function automatic bit fe_queues_empty();
+    for (int i = 0; i < LANES; i++)
+      if (fe_striper.lane_queue[i].size() != 0) return 0;
+    return 1;
+  endfunction
+
+  // Waits until the loss window armed by fe_loss_countdown has opened and closed again
+  task automatic wait_loss_window(input string phase);
+    real start;
+    start = $realtime;
+    while (!(fe_loss_countdown < 0 && fe_loss_left == 0) && $realtime - start < 20000.0) #20;
+    if (fe_loss_countdown >= 0 || fe_loss_left != 0) bench_error($sformatf("%s: the far end sent no announce with countdown %0d", phase, fe_loss_countdown));
+  endtask
+
   task automatic wait_tx_handshake();
     do @(negedge core_clk); while (!(tx_flit_valid && tx_flit_ready));
   endtask
@@ -686,7 +701,7 @@ module wbl_tb;
       end
       "ppm": for (int i = 0; i < LANES; i++) rx_ppm[i] = (i % 2 == 0) ? 200.0 : -200.0;
       // lanes that return from weight 0 are the latest to see each column
-      "reweight": fe_skew_words = '{9, 10, 11, 12, 0, 1, 2, 12};
+      "reweight": fe_skew_words = '{9, 10, 11, 12, 0, 1, 2, 24};
       "rx_reset": for (int i = 0; i < LANES; i++) fe_skew_words[i] = (i * 37) % 41;
       default: ;
     endcase
@@ -796,8 +811,8 @@ module wbl_tb;
       columns_tx = fr_columns;
       columns_rx = fe_columns_sent;
       measure(SATURATION_CYCLES, rx_rate, tx_rate);
-      rx_goal = 0.99 * table_rate(weights, LINE_PERIOD, SHORT_INTERVAL, fe_timer_ns);
-      tx_goal = 0.99 * table_rate(weights, PTX_PERIOD, SHORT_INTERVAL, dut_timer_ns());
+      rx_goal = 0.99 * table_rate(weights, LINE_PERIOD, SHORT_INTERVAL);
+      tx_goal = 0.99 * table_rate(weights, PTX_PERIOD, SHORT_INTERVAL);
       $display("skew: %0d columns from the dut and %0d from the far end at 4,4,4,4,4,4,3,1, rx %0.4f tx %0.4f words per cycle, floors %0.4f and %0.4f",
                fr_columns - columns_tx, fe_columns_sent - columns_rx, rx_rate, tx_rate, rx_goal, tx_goal);
       if (rx_rate < rx_goal) bench_error($sformatf("skew: rx carries %0.4f words per cycle at 4,4,4,4,4,4,3,1, below %0.4f", rx_rate, rx_goal));
@@ -820,7 +835,7 @@ module wbl_tb;
     start_traffic(1, 1);
     wait_cycles(1000);
     measure(12000, rx_rate, tx_rate);
-    rx_goal = 0.995 * table_rate(WEIGHTS_ALL_4, LINE_PERIOD * (1.0 + 200.0e-6), SHORT_INTERVAL, fe_timer_ns);
+    rx_goal = 0.995 * table_rate(WEIGHTS_ALL_4, LINE_PERIOD * (1.0 + 200.0e-6), SHORT_INTERVAL);
     $display("ppm: rx %0.4f tx %0.4f words per cycle, rx floor %0.4f", rx_rate, tx_rate, rx_goal);
     if (rx_rate < rx_goal) bench_error($sformatf("ppm: rx %0.4f words per cycle, below %0.4f", rx_rate, rx_goal));
     drain("ppm");
@@ -916,14 +931,14 @@ module wbl_tb;
     phase_start("fields error on lane 7 of weight 0");
     corrupt_fields(7, 64'h0000_0000_8000_0000);
     measure(1500, rx_rate, tx_rate);
-    if (rx_rate < 0.97 * table_rate(weights_make(4,4,4,4,4,4,4,0), LINE_PERIOD, SHORT_INTERVAL, fe_timer_ns))
+    if (rx_rate < 0.97 * table_rate(weights_make(4,4,4,4,4,4,4,0), LINE_PERIOD, SHORT_INTERVAL))
       bench_error($sformatf("errors: rx carries %0.4f words per cycle after a bad fields word on lane 7 of weight 0", rx_rate));
     expect_counters(baseline, 5'b10000, "fields error on lane 7 of weight 0");
     read_counters(baseline);
     phase_start("header error on lane 7 of weight 0");
     fe_inject_header[7] = 64'h8000_0000_0001_0001;
     measure(3000, rx_rate, tx_rate);
-    if (rx_rate < 0.97 * table_rate(weights_make(4,4,4,4,4,4,4,0), LINE_PERIOD, SHORT_INTERVAL, fe_timer_ns))
+    if (rx_rate < 0.97 * table_rate(weights_make(4,4,4,4,4,4,4,0), LINE_PERIOD, SHORT_INTERVAL))
       bench_error($sformatf("errors: rx carries %0.4f words per cycle after a lost header on lane 7 of weight 0", rx_rate));
     expect_counters(baseline, 5'b10000, "header error on lane 7 of weight 0");
     set_request_cap(WEIGHTS_ALL_4);
@@ -1080,6 +1095,63 @@ module wbl_tb;
     end
   endtask
 
+  // Runs with 4,0,0,0,0,0,0,0 in force
+  task automatic single_lane_cases();
+    counters_t baseline;
+    counters_t latest;
+    logic [31:0] errors_before;
+    logic [31:0] value;
+    longint wrong_limit;
+
+    // A single lane carries a quarter of the full rate, so the far end writes its columns more often
+    // here to keep the switch short.
+    fe_am_interval = SHORT_INTERVAL / 4;
+
+    // every scheduled lane goes down
+    phase_start("rx reset of lane 0, the only table lane");
+    read_counters(baseline);
+    open_lane_loss(0);
+    rx_rst_n[0] = 1'b0;
+    #64;
+    rx_rst_n[0] = 1'b1;
+    recover("rx reset of the only table lane");
+    wait_cycles(300);
+    close_loss();
+    read_counters(latest);
+    if (latest[RESYNCS] == baseline[RESYNCS]) bench_error("tables: losing the only table lane caused no resynchronization");
+    expect_counters(baseline, 5'b11010, "rx reset of the only table lane");
+
+    // With one table lane, the interval behind a lost countdown-0 fields word may be read with the
+    // old table. That gives at most the flits of lane 0's words in that interval. The other lanes
+    // hold that column's marker and take no part in pops, so their FIFOs may overflow.
+    phase_start("switch to all 4s with the countdown-0 fields word of lane 0 lost");
+    read_counters(baseline);
+    read_lane(0, LANE_CRC_ERRORS, errors_before);
+    rx_wrong = 0;
+    wrong_limit = fe_am_interval / LANES / FLIT_WORDS;
+    fe_corrupt_countdown[0] = 0;
+    fe_loss_countdown = 0;
+    fe_loss_columns = 2;
+    fe_loss_wrong = 1;
+    set_request_cap(WEIGHTS_ALL_4);
+    wait_loss_window("single lane countdown 0");
+    #400;
+    rx_wrong_allowed = 0;
+    fe_loss_wrong = 0;
+    $display("tables: %0d wrong flits from the interval of the lost countdown-0 fields word, at most %0d allowed", rx_wrong, wrong_limit);
+    if (rx_wrong > wrong_limit)
+      bench_error($sformatf("tables: %0d wrong flits after the lost countdown-0 fields word, more than the %0d of one interval", rx_wrong, wrong_limit));
+    wait_tables("all 4s after the lost countdown-0 fields word");
+    wait_cycles(600);
+    read_counters(latest);
+    if (latest[RESYNCS] == baseline[RESYNCS]) bench_error("tables: the lost countdown-0 fields word on the only table lane caused no resynchronization");
+    expect_counters(baseline, 5'b11110, "lost countdown-0 fields word on the only table lane");
+    read_lane(0, LANE_CRC_ERRORS, value);
+    if (value != errors_before + 1) bench_error($sformatf("tables: CRC_ERRORS of lane 0 went from %0d to %0d", errors_before, value));
+    check_tables("all 4s after the lost countdown-0 fields word");
+    fe_am_interval = SHORT_INTERVAL;
+  endtask
+
   task automatic test_tables();
     logic [23:0] tables [3];
     counters_t baseline;
@@ -1104,13 +1176,14 @@ module wbl_tb;
       wait_cycles(600);
       read_counters(baseline);
       measure(3000, rx_rate, tx_rate);
-      rx_goal = 0.99 * table_rate(tables[k], LINE_PERIOD, SHORT_INTERVAL, fe_timer_ns);
-      tx_goal = 0.99 * table_rate(tables[k], PTX_PERIOD, SHORT_INTERVAL, dut_timer_ns());
+      rx_goal = 0.99 * table_rate(tables[k], LINE_PERIOD, SHORT_INTERVAL);
+      tx_goal = 0.99 * table_rate(tables[k], PTX_PERIOD, SHORT_INTERVAL);
       $display("%s: rx %0.4f tx %0.4f words per cycle, floors %0.4f and %0.4f", phase, rx_rate, tx_rate, rx_goal, tx_goal);
       if (rx_rate < rx_goal) bench_error($sformatf("%s: rx carries %0.4f words per cycle, below %0.4f", phase, rx_rate, rx_goal));
       if (tx_rate < tx_goal) bench_error($sformatf("%s: tx carries %0.4f words per cycle, below %0.4f", phase, tx_rate, tx_goal));
       expect_counters(baseline, 5'b0, phase);
       check_tables(phase);
+      if (k == 1) single_lane_cases();
     end
     sink_mode = 0;
     drain("tables");
@@ -1174,6 +1247,44 @@ module wbl_tb;
     wait_cycles(1500);
     check_tables("countdown skip");
     expect_counters(baseline, 5'b11110, "countdown skip");
+
+    // lost fields word at the countdown-0 column of one of several lanes
+    phase_start("fields error on lane 2 at the countdown-0 column");
+    begin
+      counters_t latest;
+      read_counters(baseline);
+      read_lane(2, LANE_CRC_ERRORS, value);
+      fe_corrupt_countdown[2] = 0;
+      fe_loss_countdown = 0;
+      fe_loss_columns = 2;
+      fe_start_switch(weights_make(4,4,4,4,3,3,3,3));
+      want_rx_weights = weights_make(4,4,4,4,3,3,3,3);
+      wait_loss_window("lane 2 countdown 0");
+      wait_cycles(1500);
+      check_tables("fields error at countdown 0");
+      read_lane(2, LANE_CRC_ERRORS, later);
+      if (later != value + 1) bench_error($sformatf("countdown: CRC_ERRORS of lane 2 went from %0d to %0d", value, later));
+      read_counters(latest);
+      if (latest[RESYNCS] == baseline[RESYNCS]) bench_error("countdown: the lost countdown-0 fields word of lane 2 caused no slip");
+      expect_counters(baseline, 5'b11010, "fields error at countdown 0");
+    end
+
+    // An announce with countdown 7 that contradicts the receive state is loaded at once, so no flit
+    // dealt after it may be lost.
+    for (int n = 0; n < 2; n++) begin
+      string phase;
+      phase = (n == 0) ? "announce with another epoch and table" : "announce with another table";
+      phase_start(phase);
+      read_counters(baseline);
+      fe_force_weights = (n == 0) ? weights_make(4,4,4,4,4,4,2,2) : WEIGHTS_ALL_4;
+      fe_force_epoch = (n == 0) ? 4'(fe_epoch + 3) : fe_epoch;
+      fe_force_pending = 1;
+      want_rx_weights = fe_force_weights;
+      while (fe_force_pending) @(posedge core_clk);
+      wait_cycles(1000);
+      check_tables(phase);
+      expect_counters(baseline, 5'b01000, phase);
+    end
     drain("countdown");
   endtask
 
@@ -1198,7 +1309,7 @@ module wbl_tb;
     expect_counters(baseline, 5'b00001, "ptx resets");
     wait_cycles(300);
     measure(4000, rx_rate, tx_rate);
-    goal = 0.995 * table_rate(WEIGHTS_ALL_4, PTX_PERIOD, SHORT_INTERVAL, dut_timer_ns());
+    goal = 0.995 * table_rate(WEIGHTS_ALL_4, PTX_PERIOD, SHORT_INTERVAL);
     $display("ptx: tx %0.4f words per cycle after the resets, floor %0.4f", tx_rate, goal);
     if (tx_rate < goal) bench_error($sformatf("ptx: tx carries %0.4f words per cycle after the resets, below %0.4f", tx_rate, goal));
     drain("ptx");
@@ -1240,6 +1351,47 @@ module wbl_tb;
     fr_valid_required = 1;
     wait_cycles(1500);
     check_tables("after the far end restart");
+
+    // The far end resets with column 15 its last column, so only the epoch tells that its first
+    // announce, a countdown 3 of epoch 1, does not belong to epoch 1 in force here.
+    phase_start("far end reset with a countdown 3 first");
+    begin
+      counters_t baseline;
+      counters_t latest;
+      logic [23:0] table_in_force;
+      real saved_timer;
+      real start;
+      table_in_force = fe_weights;
+      if (fe_epoch != 1 || table_in_force == WEIGHTS_ALL_4)
+        bench_error($sformatf("far end reset: epoch %0d table %s in force, epoch 1 and a table other than all 4s needed", fe_epoch, weights_text(table_in_force)));
+      fe_budget = 0;
+      start = $realtime;
+      while (rx_expected.size() != 0 && $realtime - start < 3000.0) #50;
+
+      // idle columns until column 15 has gone out
+      saved_timer = fe_timer_ns;
+      fe_timer_ns = 60.0;
+      start = $realtime;
+      while (!(fe_column == 0 && fe_queues_empty()) && $realtime - start < 20000.0) #5;
+      fe_timer_ns = 1.0e6;
+      #200;
+
+      read_counters(baseline);
+      open_loss(1, 0);
+      fe_restart();
+      fe_start_switch(table_in_force);
+      fe_timer_ns = saved_timer;
+      fe_budget = -1;
+      start = $realtime;
+      while (fe_switching() && $realtime - start < 10000.0) @(posedge core_clk);
+      close_loss();
+      wait_link("far end reset with a countdown 3 first");
+      wait_cycles(1000);
+      read_counters(latest);
+      if (latest[RESYNCS] == baseline[RESYNCS]) bench_error("far end reset: a countdown 3 of the epoch in force caused no resynchronization");
+      expect_counters(baseline, 5'b11010, "far end reset with a countdown 3 first");
+      check_tables("after the far end reset with a countdown 3 first");
+    end
 
     // The bit offsets of lanes 1 and 6 move on an idle link, so the words read at the old offsets
     // cannot complete a flit. The far end sends a column at once, and every flit after it must be whole.

@@ -55,6 +55,8 @@ package wbl_tb_env_pkg;
   flit_record_t rx_expected[$];
   flit_record_t tx_expected[$];
   bit          rx_loss_open = 0;
+  bit          rx_wrong_allowed = 0;         // a wrong rx flit is only counted
+  longint      rx_wrong = 0;
   logic [7:0]  rx_lane_loss_open = '0;
   bit          tx_loss_open = 0;
   bit          fe_flit_may_drop = 0;       // the flit being dealt may be lost
@@ -102,6 +104,11 @@ package wbl_tb_env_pkg;
         end
     end
 
+    if (found < 0 && direction == DIRECTION_RX && rx_wrong_allowed) begin
+      rx_wrong++;
+      if (rx_wrong <= 4) bench_note($sformatf("rx flit %h... matches no flit sent, inside the interval allowed to be wrong", data[63:0]));
+      return;
+    end
     if (found < 0) begin
       flit_error($sformatf("%s flit %h... matches no flit sent", name, data[63:0]));
       if (flit_error_count <= 20 && direction == DIRECTION_RX && rx_expected.size() != 0) begin
@@ -143,6 +150,8 @@ package wbl_tb_env_pkg;
     end
   endfunction
 
+  real         core_period = 0.941176;
+
   // FAR-END TRANSMITTER
   stream_striper fe_striper = new(WEIGHTS_ALL_4);
   longint      fe_tag[LANES][$];          // flit of each queued entry, -1 for markers
@@ -155,7 +164,7 @@ package wbl_tb_env_pkg;
   bit          fe_follow = 1;
   longint      fe_am_interval = 1024;
   real         fe_timer_ns = 250.0;
-  real         fe_last_column_time = 0.0;
+  longint      fe_idle_cycles = 0;        // core cycles without a flit to deal, since the last column
   bit          fe_column_due = 1;
   logic [3:0]  fe_column = 0;
   longint      fe_columns_sent = 0;
@@ -173,6 +182,14 @@ package wbl_tb_env_pkg;
   logic [63:0] fe_inject_idle[LANES] = '{default: '0};
   logic [63:0] fe_inject_header[LANES] = '{default: '0};
   logic [63:0] fe_inject_fields[LANES] = '{default: '0};
+  int          fe_corrupt_countdown[LANES] = '{default: -1};   // CRC error in the next announce with this countdown
+  int          fe_loss_countdown = -1;    // an announce with this countdown opens the rx loss window
+  int          fe_loss_columns = 0;       // columns after it that close the window again
+  bit          fe_loss_wrong = 0;         // the window also allows wrong flits
+  int          fe_loss_left = 0;
+  bit          fe_force_pending = 0;      // next announce carries this epoch and table without a countdown
+  logic [3:0]  fe_force_epoch = 0;
+  logic [23:0] fe_force_weights = WEIGHTS_ALL_4;
   int          fe_control_error_bits[LANES] = '{default: 0};   // bits in error in every idle and header
   real         fe_capture_time[longint];  // latest capture of a word of each flit
   int          fe_capture_word[longint];  // which word of the flit that was
@@ -185,7 +202,12 @@ package wbl_tb_env_pkg;
   function automatic bit fe_column_wanted();
     if (fe_column_due) return 1;
     if (fe_striper.words_since_column >= fe_am_interval) return 1;
-    return ($realtime - fe_last_column_time) >= fe_timer_ns;
+    return real'(fe_idle_cycles) * core_period >= fe_timer_ns;
+  endfunction
+
+  // The far end is idle while its source has no flit for it
+  function automatic bit fe_idle();
+    return fe_budget == 0 && fe_flit_fill == FLIT_WORDS;
   endfunction
 
   function automatic void fe_send_column();
@@ -195,6 +217,11 @@ package wbl_tb_env_pkg;
     m.column = fe_column;
     m.request = fe_column[0];
     m.countdown = COUNTDOWN_NONE;
+    if (!m.column[0] && fe_force_pending && fe_switch_next < 0) begin
+      fe_weights = fe_force_weights;
+      fe_epoch = fe_force_epoch;
+      fe_force_pending = 0;
+    end
     next_weights = fe_weights;
     if (m.request) begin
       m.epoch = fe_rx_epoch;
@@ -218,11 +245,24 @@ package wbl_tb_env_pkg;
       m.epoch = fe_epoch;
       m.weights = fe_weights;
     end
+
+    // loss window counted in columns
+    if (fe_loss_left > 0) begin
+      fe_loss_left--;
+      if (fe_loss_left == 0) rx_loss_open = 0;
+    end
+    if (!m.request && fe_loss_countdown >= 0 && int'(m.countdown) == fe_loss_countdown) begin
+      rx_loss_open = 1;
+      if (fe_loss_wrong) rx_wrong_allowed = 1;
+      fe_loss_left = fe_loss_columns;
+      fe_loss_countdown = -1;
+    end
+
     fe_striper.column(m, next_weights);
     for (int i = 0; i < LANES; i++) fe_tag[i].push_back(-1);
     fe_column = 4'(fe_column + 1);
     fe_columns_sent++;
-    fe_last_column_time = $realtime;
+    fe_idle_cycles = 0;
     fe_column_due = 0;
   endfunction
 
@@ -297,6 +337,7 @@ package wbl_tb_env_pkg;
   longint fr_columns = 0;
   longint fr_am_interval = 32768;      // AM_INTERVAL of the dut, for the column spacing check
   longint fr_timer_cycles = 4096;      // MARKER_TIMER of the dut, for the column gap check
+  longint fr_idle_cycles = 0;          // cycles since the last lane 0 header in which the dut surely had no word to deal
   bit     fr_valid_required = 0;
   bit     fr_started = 0;
   lane_scrambler fr_descrambler [LANES];
@@ -314,6 +355,14 @@ package wbl_tb_env_pkg;
   longint latency_count = 0;
   real    latency_max = 0.0;
   real    latency_sum = 0.0;
-  real    core_period = 0.941176;
+  // Core cycles in which the dut's ingress buffer surely drains once the source stops: 512 words at
+  // the slower of the two tables that the far end may be receiving with
+  function automatic longint ingress_drain_cycles();
+    int sum;
+    sum = weight_sum(fr.schedule.weights);
+    if (weight_sum(fe_request_weights) < sum) sum = weight_sum(fe_request_weights);
+    if (sum == 0) sum = 1;
+    return longint'(512.0 * 4.0 * 2.0 / (real'(sum) * core_period)) + 64;
+  endfunction
 
 endpackage

@@ -12,7 +12,12 @@ module wbl_tb_far_rx (
   bit          restarted [LANES];
   logic [2:0]  paced [LANES];
   int          pace_weight [LANES];
-  real         last_header_time = -1.0;   // lane 0, for the MARKER_TIMER check
+  bit          timer_reported = 0;
+  bit          interval_reported = 0;
+
+  // A column leaves the dut up to a full transmit backlog after it is written, and it may wait for a
+  // flit boundary, so the idle count seen between two headers can exceed MARKER_TIMER by that much.
+  localparam longint TIMER_SLACK = 128;
 
   initial begin
     for (int i = 0; i < LANES; i++) begin
@@ -34,7 +39,11 @@ module wbl_tb_far_rx (
   // LINE DECODE
   // Sampled at the falling edge, where the lane outputs are stable
   always @(negedge ptx_clk) begin
-    if (!fr_valid_required) last_header_time = -1.0;
+    if (!fr_valid_required) begin
+      fr_idle_cycles = 0;
+      timer_reported = 0;
+      interval_reported = 0;
+    end
     for (int i = 0; i < LANES; i++) begin
       logic [63:0] word;
       bit data_sent;
@@ -77,12 +86,9 @@ module wbl_tb_far_rx (
         fields_next[i] = 1;
         restarted[i] = 0;
 
-        // The timer restarts at every column, so no two columns are further apart than MARKER_TIMER.
-        // The slack covers a full transmit backlog and a flit boundary at either column.
         if (i == 0) begin
-          if (fr_valid_required && last_header_time >= 0.0 && $realtime - last_header_time > real'(fr_timer_cycles) * core_period + 120.0)
-            report($sformatf("lane 0 headers %0.1f ns apart, MARKER_TIMER %0d cycles", $realtime - last_header_time, fr_timer_cycles));
-          last_header_time = $realtime;
+          fr_idle_cycles = 0;
+          timer_reported = 0;
         end
       end else if (word != IDLE_PATTERN) begin
         if (restarted[i] && fr_started)
@@ -97,14 +103,27 @@ module wbl_tb_far_rx (
       paced[i] = {paced[i][1:0], data_sent};
     end
 
+    // MARKER_TIMER: idle cycles that the bench knows of
+    if (fr_valid_required && !timer_reported && fr_idle_cycles > fr_timer_cycles + TIMER_SLACK) begin
+      report($sformatf("no lane 0 header after %0d idle cycles of the dut, MARKER_TIMER %0d", fr_idle_cycles, fr_timer_cycles));
+      timer_reported = 1;
+    end
+
     // reassembly
     fr.step();
+
+    // AM_INTERVAL: stream words read since the last column
+    if (fr_valid_required && !fr.resync && !interval_reported && fr.words_since_column > fr_am_interval + FLIT_WORDS) begin
+      report($sformatf("no column after %0d stream words, AM_INTERVAL %0d", fr.words_since_column, fr_am_interval));
+      interval_reported = 1;
+    end
     while (fr.columns_out.size() != 0) begin
       marker_t m;
       longint spacing;
       m = fr.columns_out.pop_front();
       spacing = fr.spacing_out.pop_front();
       fr_columns++;
+      interval_reported = 0;
       if (spacing > fr_am_interval)
         report($sformatf("column %0d after %0d stream words, AM_INTERVAL %0d", m.column, spacing, fr_am_interval));
       if (m.request) begin

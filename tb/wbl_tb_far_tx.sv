@@ -89,6 +89,10 @@ module wbl_tb_far_tx (
             m = fields_decode(entry.word);
             if (!m.request && (m.countdown == COUNTDOWN_NONE || m.countdown == 0)) pace_weight = weight_of(m.weights, i);
             fields_word = entry.word;
+            if (!m.request && int'(m.countdown) == fe_corrupt_countdown[i]) begin
+              fields_word[8] = ~fields_word[8];
+              fe_corrupt_countdown[i] = -1;
+            end
             fields_next = 1;
             line = HEADER_PATTERN ^ fe_inject_header[i] ^ control_errors();
             fe_inject_header[i] = '0;

@@ -15,6 +15,7 @@ module wbl_tb_flit_source (
   bit    handshake = 0;   // a beat is taken at the coming rising edge
   int    core_reset_edges = 0;
   int    ptx_reset_edges = 0;
+  longint quiet_cycles = 0;
 
   initial begin
     tx_flit_valid = 1'b0;
@@ -63,6 +64,11 @@ module wbl_tb_flit_source (
     tx_flit_valid = valid;
     tx_flit_data = flit[256*beat +: 256];
     handshake = valid && tx_flit_ready;
+
+    // The dut surely has no word to deal once every accepted flit has reached the far end, or once
+    // the source has been quiet for long enough to drain the ingress buffer.
+    quiet_cycles = valid ? 0 : quiet_cycles + 1;
+    if (quiet_cycles >= ingress_drain_cycles() || (quiet_cycles >= 4 && beat == 0 && tx_expected.size() == 0)) fr_idle_cycles++;
   end
 
 endmodule
