@@ -15,6 +15,7 @@ module wbl_deskew_fifo (
   output logic        marker_next,
   output logic [48:0] marker_fields,  // fields bits 63:16 in 48:1, slip in 0
   output logic        nearly_full,    // three words or fewer free in the previous cycle
+  output logic        queue_full,     // two markers queued
   output logic        overflow
 );
 
@@ -131,6 +132,7 @@ module wbl_deskew_fifo (
   end
 
   assign marker_next = marker_count != 2'd0 && read_pointer == head_position;
+  assign queue_full = marker_count == 2'd2;
   assign data_next = (marker_count != 2'd0) ? read_pointer != head_position : read_pointer != write_pointer;
   assign overflow = data_drop || marker_drop;
 

@@ -9,6 +9,7 @@ module wbl_reassembler (
   input  logic [7:0]   fifo_marker_next,
   input  logic [391:0] fifo_marker_fields,  // lane i in bits 49i+48:49i
   input  logic [7:0]   fifo_nearly_full,
+  input  logic [7:0]   fifo_queue_full,
   input  logic [7:0]   fifo_overflow,
   output logic [7:0]   fifo_read_enable,
   output logic [7:0]   fifo_discard,
@@ -29,6 +30,8 @@ module wbl_reassembler (
   output logic         column_valid,      // a column popped in the previous cycle
   output logic [31:0]  column_fields,     // its fields bits 56:25
   output logic [7:0]   column_lanes,      // lanes that popped with it
+  output logic         column_slip,       // a slip bit or a gap in column numbers at that column
+  input  logic         column_resync,     // handled as one popped while resynchronizing
   output logic [7:0]   in_use,
   // flit receive port
   output logic         rx_flit_valid,
@@ -229,14 +232,30 @@ module wbl_reassembler (
              && (scheduled & fifo_data_next) != 8'd0;
   assign no_lanes = reading && scheduled == 8'd0;
 
+  // The slip bits of the scheduled lanes and the number that follows the last popped column are
+  // registered in every cycle. The popped column is checked against them in the cycle after the pop,
+  // which keeps the check out of the pop decision.
+  logic [7:0] slip_heads;
+  logic [3:0] following_column;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) slip_heads[i] <= scheduled[i] && fifo_marker_fields[49*i];
+    following_column <= last_column[8:5] + 4'd1;
+  end
+
+  assign column_slip = column_valid
+                    && ((slip_heads & column_lanes) != 8'd0 || last_column[8:5] != following_column);
+
   // MARKER WAIT
-  // While resynchronizing, a head marker whose FIFO is nearly full is dropped at once. Else the
-  // FIFO would overflow and lose words behind the marker that comes next.
+  // While resynchronizing, a head marker whose FIFO is nearly full, or that has a second marker
+  // queued behind it, is dropped at once. Else the FIFO would overflow and lose the words or the
+  // marker that come next, and lanes that overflow in turn could miss every common column.
   logic [7:0] timed_out;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      timed_out[i] = fifo_marker_next[i] && (waited[i] || (resync && fifo_nearly_full[i]))
+      timed_out[i] = fifo_marker_next[i]
+                  && (waited[i] || (resync && (fifo_nearly_full[i] || fifo_queue_full[i])))
                   && !(pop && popped[i]) && !late[i];
     end
   end
@@ -416,7 +435,7 @@ module wbl_reassembler (
         end else begin
           in_use <= (in_use | (late & last_zero)) & rx_up & ~timed_out & ~lane_flush;
           joining <= (joining | (late & ~last_zero)) & rx_up & ~timed_out & ~lane_flush;
-          awaited <= age_expired ? 8'd0 : awaited & rx_up & ~late & ~timed_out & ~lane_flush;
+          awaited <= (age_expired || column_resync) ? 8'd0 : awaited & rx_up & ~late & ~timed_out & ~lane_flush;
         end
         flit_drop <= completes && !flit_good;
       end
@@ -432,6 +451,8 @@ module wbl_reassembler (
       column_lanes <= popped;
       last_column <= reference;
       last_zero <= resync ? 8'd0 : ~weighted;
+    end else if (column_resync) begin
+      last_zero <= '0;
     end
   end
 

@@ -7,9 +7,11 @@ module wbl_reweight_ctrl (
   input  logic         column_valid,
   input  logic [31:0]  column_fields,      // fields bits 56:25
   input  logic [7:0]   column_lanes,
+  input  logic         column_slip,        // a slip bit or a gap in column numbers at that column
   input  logic         resync_request,
   // receive state
   output logic         resync,
+  output logic         column_resync,      // the column is handled as one popped while resynchronizing
   output logic         table_wait,
   output logic         table_swap,
   output logic [3:0]   rx_epoch,
@@ -63,12 +65,15 @@ module wbl_reweight_ctrl (
 
   // RECEIVE COUNTDOWN
   logic        announce;
+  logic        in_step;            // an announce popped in step without a slip
   logic        tracking;           // a countdown 3 was recorded
   logic [1:0]  expected;           // next countdown while tracking
   logic [3:0]  recorded_epoch;
   logic [23:0] recorded_weights;
+  logic [3:0]  successor_epoch;    // rx_epoch + 1
+  logic        contradiction;
+  logic        column_error;
   logic        resync_end;
-  logic        countdown_error;
   logic        record;
   logic        advance;
   logic        switch_now;
@@ -77,34 +82,39 @@ module wbl_reweight_ctrl (
   logic        rx_build_busy;
 
   assign announce = column_valid && !column_request;
+  assign in_step = announce && !resync && !column_slip;
 
   always_comb begin
-    resync_end = 1'b0;
-    countdown_error = 1'b0;
+    contradiction = 1'b0;
     record = 1'b0;
     advance = 1'b0;
     switch_now = 1'b0;
-    if (announce && resync) begin
-      resync_end = (column_countdown == COUNTDOWN_IDLE || column_countdown == 3'd0)
-                && (column_lanes & column_weighted) != 8'd0;
-    end else if (announce && !tracking) begin
+    if (in_step && !tracking) begin
       if (column_countdown == COUNTDOWN_IDLE) begin
-        countdown_error = column_epoch != rx_epoch || column_weights != rx_weights;
-      end else if (column_countdown == 3'd3 && column_loadable) begin
+        contradiction = column_epoch != rx_epoch || column_weights != rx_weights;
+      end else if (column_countdown == 3'd3 && column_epoch == successor_epoch && column_loadable) begin
         record = 1'b1;
       end else begin
-        countdown_error = 1'b1;
+        contradiction = 1'b1;
       end
-    end else if (announce) begin
+    end else if (in_step) begin
       if (column_countdown == 3'(expected) && column_epoch == recorded_epoch
           && column_weights == recorded_weights) begin
         advance = 1'b1;
         switch_now = expected == 2'd0;
       end else begin
-        countdown_error = 1'b1;
+        contradiction = 1'b1;
       end
     end
   end
+
+  // A slip or a contradiction resynchronizes, and the same column is then handled as one popped
+  // while resynchronizing, so an announce with countdown idle or 0 can end it at once.
+  assign column_error = column_slip || contradiction;
+  assign column_resync = column_valid && (resync || column_error);
+  assign resync_end = column_resync && announce
+                   && (column_countdown == COUNTDOWN_IDLE || column_countdown == 3'd0)
+                   && (column_lanes & column_weighted) != 8'd0;
 
   assign rx_build_start = resync_end || record;
   assign table_swap = swap_pending && !rx_build_busy;
@@ -129,12 +139,14 @@ module wbl_reweight_ctrl (
       expected <= '0;
       swap_pending <= 1'b0;
       rx_epoch <= '0;
+      successor_epoch <= 4'd1;
       rx_weights <= ALL_WEIGHTS_4;
     end else begin
       if (table_swap) swap_pending <= 1'b0;
       if (resync_end || switch_now) begin
         swap_pending <= 1'b1;
         rx_epoch <= column_epoch;
+        successor_epoch <= column_epoch + 4'd1;
         rx_weights <= column_weights;
       end
       if (record) begin
@@ -146,7 +158,7 @@ module wbl_reweight_ctrl (
         tracking <= !switch_now;
         expected <= expected - 2'd1;
       end
-      if (resync_request || countdown_error) begin
+      if (resync_request || (column_resync && !resync_end)) begin
         resync <= 1'b1;
         tracking <= 1'b0;
       end else if (resync_end) begin
@@ -171,7 +183,7 @@ module wbl_reweight_ctrl (
       resyncs <= '0;
       resyncs_high_next <= 24'd1;
     end else begin
-      resync_entry <= (resync_request || countdown_error) && !resync;
+      resync_entry <= (resync_request || column_error) && !resync;
       resyncs[7:0] <= resyncs_low[7:0];
       if (resyncs_low[8]) begin
         resyncs[31:8] <= resyncs_high_next;

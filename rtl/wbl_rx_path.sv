@@ -49,6 +49,7 @@ module wbl_rx_path (
   logic [7:0]   fifo_marker_pop;
   logic [7:0]   fifo_flush;
   logic [7:0]   fifo_nearly_full;
+  logic [7:0]   fifo_queue_full;
   logic [7:0]   fifo_overflow;
 
   // DESKEW FIFOS
@@ -71,6 +72,7 @@ module wbl_rx_path (
       .marker_next   (fifo_marker_next[i]),
       .marker_fields (fifo_marker_fields[49*i +: 49]),
       .nearly_full   (fifo_nearly_full[i]),
+      .queue_full    (fifo_queue_full[i]),
       .overflow      (fifo_overflow[i])
     );
   end
@@ -116,6 +118,8 @@ module wbl_rx_path (
   logic         column_valid;
   logic [31:0]  column_fields;
   logic [7:0]   column_lanes;
+  logic         column_slip;
+  logic         column_resync;
 
   wbl_reassembler u_reassembler (
     .clk                (clk),
@@ -126,6 +130,7 @@ module wbl_rx_path (
     .fifo_marker_next   (fifo_marker_next),
     .fifo_marker_fields (fifo_marker_fields),
     .fifo_nearly_full   (fifo_nearly_full),
+    .fifo_queue_full    (fifo_queue_full),
     .fifo_overflow      (fifo_overflow),
     .fifo_read_enable   (fifo_read_enable),
     .fifo_discard       (fifo_discard),
@@ -144,6 +149,8 @@ module wbl_rx_path (
     .column_valid       (column_valid),
     .column_fields      (column_fields),
     .column_lanes       (column_lanes),
+    .column_slip        (column_slip),
+    .column_resync      (column_resync),
     .in_use             (rx_in_use),
     .rx_flit_valid      (rx_flit_valid),
     .rx_flit_ready      (rx_flit_ready),
@@ -160,8 +167,10 @@ module wbl_rx_path (
     .column_valid       (column_valid),
     .column_fields      (column_fields),
     .column_lanes       (column_lanes),
+    .column_slip        (column_slip),
     .resync_request     (stream_error),
     .resync             (resync),
+    .column_resync      (column_resync),
     .table_wait         (table_wait),
     .table_swap         (table_swap),
     .rx_epoch           (rx_epoch),
