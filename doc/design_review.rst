@@ -226,3 +226,33 @@ Second review
        500 ps at every other core_clk leaf, divided between trunk and lane
        tree before the lane is hardened.
      - ``signoff run`` timing at the top, flit output ports in ``func``.
+
+Known limits
+------------
+
+These cases stay open by design. The specification states each of them, and
+the bench checks that the loss stays within the stated bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 34 28
+
+   * - #
+     - Case
+     - Reason
+     - Test or run
+   * - 1
+     - With a receive table of exactly one lane (weights such as
+       4,0,0,0,0,0,0,0), a lost fields word at the column with countdown 0
+       leaves the receiver on the old table for one marker interval. The
+       flits of that interval can be delivered wrong, at most the flits of
+       lane 0's words in it.
+     - The only scheduled lane has no other lane to compare with, so no slip
+       shows at the lost column. The loss is found at the next column, by
+       the gap in column numbers or by the slip bit of the count check, and
+       the reassembler then resynchronizes. Detecting it earlier would need
+       a second copy of the switch on another lane, which a one-lane table
+       does not have.
+     - ``test=tables``: a switch from 4,0,0,0,0,0,0,0 to all 4s with lane
+       0's countdown-0 fields word lost, with at most one interval of wrong
+       flits allowed.

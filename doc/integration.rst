@@ -39,7 +39,7 @@ includes it.
 Placement and pins
 ------------------
 
-The block is about 676 x 114 um (see the floorplan plan). Its south edge must
+The block is about 683 x 112 um with lanes of ``EB_DEPTH`` 24 (see the floorplan plan). Its south edge must
 face the PHY and the adapter. The PHY lanes sit under lanes 0 to 7 from west to
 east, and the adapter's flit pins at the east end.
 

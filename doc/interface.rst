@@ -328,7 +328,8 @@ end with SLVERR.
      - ``MARKER_DROPS``
      - RO
      - 0
-     - head markers dropped after ``MARKER_WAIT``
+     - head markers dropped after ``MARKER_WAIT``, or while resynchronizing
+       with a nearly full FIFO or a second marker queued
    * - 0x400 + 0x40 i + 4 r
      - lane i register r (r from 0 to 15)
      - see below

@@ -21,48 +21,44 @@ Outline
    +----------------------------------------------------------------------------------+
     south: PHY lane 0 ... PHY lane 7 (ptx_clk in the L3/L4 channel), tx_flit and rx_flit at the east end
 
+The sizes below are measured. Lane figures come from the depth sweep in
+"Elastic buffer depth" and from run lane-24 of "Placement runs". Top figures
+come from run top-f of "Placement runs" and "Lane and top placement".
+
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Size
-     - Derivation
-   * - lane cell area
-     - 3,640 um2
-     - 24,000 cells at about 0.15 um2 each, estimated before synthesis
-   * - lane core
-     - 6,270 um2, about 56 x 112 um at 1:2
-     - cell area / 0.58
-   * - lane as drawn
-     - 59 x 106 um
-     - the same area at 1:1.8, which brings the outline near 6:1
+     - Source
+   * - lane cells
+     - 22,948 synthesized at ``EB_DEPTH`` 24
+     - depth sweep (19,986 at 16, 20,036 at 18, 21,539 at 20, 21,818 at 22,
+       22,948 at 24)
+   * - lane outline
+     - 56.6 x 111.2 um at 58%
+     - run lane-24, core sized from the cell area at 58% and a height of
+       twice the width
    * - channels
      - 8 x 12 um
      - seven between lanes and one between lane 7 and the east region
-   * - east region cells
-     - 2,550 um2
-     - 17,000 cells at about 0.15 um2 each
+   * - top cells
+     - 31,293 synthesized in run top-f, about 35,800 on the current RTL
+     - the current RTL adds the registered ``rxb`` entry and the receive
+       protocol fixes, and is not placed yet
    * - macros
      - 12 x 8.36 x 33.6 um = 3,371 um2
      - eight deskew FIFOs and four ingress buffer macros
    * - east region
-     - 11,390 um2, 108 x 106 um
-     - (2,550 + 3,371) / 0.52, at the lane height
-   * - row
-     - 676 x 106 um
-     - 8 x 59 + 8 x 12 + 108
+     - 140.0 um wide at 55.5%, macros included
+     - run top-f (54.1% in run top-d)
    * - outline
-     - 676 x 114 um, 5.9:1
-     - row plus the 8 um north strip
+     - 647.0 x 112.3 um, 5.8:1
+     - run top-f, with the 52.1 um lanes of ``EB_DEPTH`` 16
 
-At 56 x 112 um lanes the same figures give 646 x 120 um (5.4:1). The lane
-shape is fixed at 1:1.8 when the lane is hardened. Once synthesis gives the
-real cell areas, the widths are derived again from the same utilizations
-(58% in the lane core, 52% in the east region), measured by our own script
-over the lane core and over the east region. The outline joins the limits at
-RTL freeze.
-
-Lane partition
+The depth-24 lane is 4.5 um wider than the lane of run top-f, so the row
+grows by 8 x 4.5 = 36 um to about 683 x 112 um (6.1:1) once the top is placed
+with it. Lane partition
 --------------
 
 * The PHY pins (``rx_clk``, ``rx_rst_n``, ``rx_valid``, ``rx_data``,
@@ -82,7 +78,8 @@ East region
 
 The macro pins are on M4, which is horizontal, so a macro's pin edge can face
 only east or west. The twelve macros stand in four columns of three, long
-edge vertical, 100.8 um of the 106 um height. From west to east:
+edge vertical. The band widths below are those of run top-f, 140.0 um in all.
+From west to east:
 
 .. list-table::
    :header-rows: 1
@@ -91,38 +88,37 @@ edge vertical, 100.8 um of the 106 um height. From west to east:
      - Width (um)
      - Contents
    * - entry band
-     - 14
-     - chain bus entry from lane 7, register channel, credit counters. No macro
-       stands here.
+     - 21.3
+     - where lane 7's buses enter. No macro stands here.
    * - column 1
      - 8.36
      - deskew FIFOs 0 to 2, pins east
-   * - reassembler band
-     - 18
-     - FIFO control, marker queues, slot pointer and group read
+   * - deskew band
+     - 21.3
+     - faces the pins of deskew FIFOs 0 to 2
    * - column 2
      - 8.36
-     - deskew FIFOs 3 to 5, pins west
-   * - middle band
-     - 12
-     - schedule builder, reweighting controller, register file
+     - deskew FIFOs 3 to 5, pins east
+   * - reassembler band
+     - 25.6
+     - faces the pins of deskew FIFOs 3 to 7
    * - column 3
      - 8.36
-     - deskew FIFOs 6 and 7 and ingress macro 0, pins east
+     - deskew FIFOs 6 and 7, pins west, and ingress macro 0, pins east
    * - striper band
-     - 16
-     - striper and staging queues
+     - 25.6
+     - faces the pins of the four ingress macros
    * - column 4
      - 8.36
      - ingress macros 1 to 3, pins west
-   * - flit band
-     - 14
-     - flit ingress and the receive beat register, next to the ``tx_flit``
-       and ``rx_flit`` pins
+   * - edge band
+     - 12.8
+     - above the ``tx_flit`` and ``rx_flit`` pins
 
-Every pin edge faces a logic band at least 10 um wide. The read data of deskew
-FIFOs 6 and 7 crosses the middle band to the reassembler, about 30 um, which
-the 450 ps macro read path (with the 10% derate) absorbs.
+The bands are not fenced, and global placement puts the logic in them. Every
+pin edge faces a band at least 10 um wide. The read data of deskew FIFOs 0 to
+2 crosses column 2 to reach the reassembler band, about 30 um, which the
+450 ps macro read path (with the 10% derate) absorbs.
 
 Clocks
 ------

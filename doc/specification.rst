@@ -420,19 +420,23 @@ latest to see that column therefore holds no column back, and no flit is lost
 while its late marker and its words arrive.
 
 Slips. If the lane at the slot pointer is scheduled and has a marker next while
-another scheduled lane has a data word next, the streams have slipped. A popped
-column in which a scheduled lane's marker has the slip bit set is also a slip,
-and so is a column popped in step whose number does not follow the last popped
-column (modulo 16). The reassembler resynchronizes, and the popped column is
-then handled as one popped during resynchronization.
+another scheduled lane has a data word next, the streams have slipped. A column
+is also a slip when the marker of a lane that popped with it, and that was
+scheduled in the cycle of the pop, has the slip bit set, or when it pops in
+step and its number does not follow the last popped column (modulo 16). The
+number check covers announce and request columns alike. A late pop does not
+change the last popped column. The reassembler resynchronizes, and the popped
+column is then handled as one popped during resynchronization.
 
 Marker wait. A head marker that has been next in its FIFO for ``MARKER_WAIT``
 core cycles (default 288, about 135 words of line time) without popping is
 dropped and counted (``MARKER_DROPS``). While the reassembler resynchronizes, a
 head marker whose FIFO is nearly full is dropped at once and counted in the
-same way. Several lanes can drop a marker in one cycle, and each drop is
-counted. A lane whose marker is dropped leaves the in-use set, and the
-reassembler resynchronizes if the lane takes part in pops. ``MARKER_WAIT``
+same way, and so is a head marker with a second marker queued behind it,
+because a third marker would overflow the queue. Several lanes can drop a
+marker in one cycle, and each drop is counted. A lane whose marker is dropped
+leaves the in-use set, and the reassembler resynchronizes if the lane takes
+part in pops. ``MARKER_WAIT``
 must exceed the largest skew of a healthy link (265 cycles, below), or the
 marker of an early lane would be dropped.
 
@@ -446,10 +450,13 @@ announce that contradicts the receive state (below), the reassembler discards
 words on every lane up to its next marker. Columns pop as above, with every
 lane whose receive side is up taking part. The first announce column that pops
 with countdown idle or 0, and in which at least one popped lane has a non-zero
-weight, loads the epoch and table and ends the resynchronization. The announce
-that caused it counts as that column when its countdown is idle or 0.
-``RESYNCS`` counts entries into resynchronization. It does not count the state
-after reset or a cause met while already resynchronizing.
+weight, loads the epoch and table and ends the resynchronization. A column that
+causes the resynchronization (a slip or a contradicting announce) is handled in
+the same way, so it can end the resynchronization at once. An overflow or a
+dropped marker in the cycle after a pop keeps the reassembler resynchronizing
+even if that column loads. ``RESYNCS`` counts entries into resynchronization,
+also one that the same column ends. It does not count the state after reset or
+a cause met while already resynchronizing.
 
 A single scheduled lane has no other lane to compare with, so a lost fields
 word on it is found only at its next column, by the column number or the
@@ -473,7 +480,8 @@ and both ends switch at the same marker column.
 * When a request column pops whose weights differ from the transmit table in
   force and sum to at least 1, and no switch is under way, the transmitter
   builds the new schedule. A request column that pops while the receive side
-  resynchronizes counts as well. Once the new tables are built, the
+  resynchronizes counts as well, and so does a request column that is a
+  slip. Once the new tables are built, the
   transmitter sends the new table with epoch e+1 in its next four announce
   columns with countdown 3, 2, 1 and 0. Announces written before that carry
   countdown idle. It deals with the new table from the column with countdown 0
@@ -527,9 +535,14 @@ popped announce column as follows.
      - anything else
      - resynchronize
 
-Loading an announce with countdown 0 takes the table that it announces, which
-is the one its sender deals with from that column on. Request columns do not
-change the receive state.
+"Resynchronize, loading this column" means that the column is then handled as
+one popped while resynchronizing (first row). It loads and ends the
+resynchronization only if a lane that popped with it has a non-zero weight in
+the table it announces. Otherwise the reassembler stays resynchronizing. A
+contradicting countdown 3, 2 or 1 resynchronizes without loading. Loading an
+announce with countdown 0 takes the table that it announces, which is the one
+its sender deals with from that column on. Request columns do not change the
+receive state.
 
 ``TX_STATE`` shows the transmit epoch in force, also while the announces of a
 countdown carry e+1. Its switch bit is 1 from the request to the column with
@@ -564,28 +577,33 @@ weakened, and must then fail.
        queues of two entries, column number modulo 4. Lane 2 is always the
        latest lane. One fault in a run, either a lost fields word or an rx
        reset of one lane. One rule firing is one core cycle of the column
-       pop, late pop, slip check and group read, with the pause after a pop,
-       joining and awaited lanes.
+       pop, late pop, slip check, slip bit and column number check, the drop
+       of a head marker with a full queue while resynchronizing, and the
+       group read, with the pause after a pop, joining and awaited lanes.
      - No flit with a lost or reordered word is delivered as valid, both ends
        swap tables at the same column, and no state is stuck.
-     - 12,325,368 states, 137 s, pass
+     - 17,729,065 states, 211 s, pass
 
 The models leave out the data path widths, the skid buffer, overflow (the far
-transmitter waits for room instead), the count field and slip bit, the wait
-for the table build, more than one column in flight on the link, tables of
+transmitter waits for room instead), the count field itself, the wait for the
+table build, more than one column in flight on the link, tables of
 more than three lanes, more than one fault in a reassembler run, and epochs in
 the reassembler model (the link model covers them). In the reassembler model
-a nearly full FIFO is a full two-entry queue, and the ends of the waits that
+a nearly full FIFO is a full two-entry queue, the slip bit is set on the
+marker after a lost fields word only when a data word queued ahead of the lost
+marker shows that the count check fails, and the ends of the waits that
 ``MARKER_WAIT`` bounds may come at any cycle once every entry sent has
-arrived. A late pop takes the whole cycle, with no group read. The
+arrived. A late pop takes the whole cycle, with no group read. A slip or a
+contradicting announce is followed, in the same cycle, by the handling of a
+column popped while resynchronizing, as in the receive-state table. The
 reassembler model checks safety and deadlock only. A liveness property (every
 locked lane is in use again) did not finish within five minutes at this size,
 so it is left out.
 
 The weakened rules are a resynchronizing receiver that loads any announce,
-which fails the data check in the link model (343 states), and a reassembler
+which fails the data check in the link model (598 states), and a reassembler
 that does not treat a gap in column numbers as a slip, which fails the swap
-check (3,807,645 states). With two threads the state count at which an error
+check (10,322,714 states). With two threads the state count at which an error
 is found varies from run to run.
 
 The models settled these rules:
@@ -688,18 +706,21 @@ Eight lanes at 500 MHz carry 3.7647 words per core cycle. Markers take
 200 ppm slow, against the goal of 3.76 words per cycle each way.
 
 Receive latency, lane 0, worst case, in core cycles: capture to buffer 2.1,
-pointer synchronizer and slot wait 5.0, eight chain stops 8.0, FIFO write 1,
-read 1, flit assembly and beat register 2. About 19, or 21 when a word spans
-two captures, against the bound of 22, counted from the capture of the latest
-word of a flit.
+pointer synchronizer and slot wait 5.0, eight chain stops 8.0, the entry
+register where ``rxb`` enters the top 1, FIFO write 1, read 1, flit assembly
+and beat register 2. That is about 20, or 22 when a word spans two captures,
+against the bound of 22, counted from the capture of the latest word of a
+flit. The workload bench (``test=workload``) measures at most 14.72 cycles and
+13.25 on average at 3.7637 words per cycle.
 
-The transmit credit round trip for lane 0 is about 31 core cycles, counted
+The transmit credit round trip for lane 0 is about 32 core cycles, counted
 from the staging write: slot wait 1, eight stops 8, buffer write 1, write
 pointer to ptx_clk and paced read about 7, read pointer back about 3, credit
-onto ``rxb`` 1, eight stops back 8, and the count update 2. A lane of weight
-``w`` needs 31 x 0.1176 x ``w`` = 3.65 ``w`` entries to run at full rate, so
-``EB_DEPTH`` is at least 16, and the limit ``4w + 1`` covers every weight
-(5, 9, 13 and 16 entries against 3.7, 7.3, 11.0 and 14.6).
+onto ``rxb`` 1, eight stops back 8, the entry register 1, and the count update
+2. A lane of weight ``w`` needs 32 x 0.1176 x ``w`` = 3.76 ``w`` entries to
+run at full rate, so ``EB_DEPTH`` is at least 16, and the limit
+``min(EB_DEPTH, 4w + 1)`` covers every weight once ``EB_DEPTH`` is 16 or more
+(5, 9, 13 and at least 16 entries against 3.8, 7.5, 11.3 and 15.1).
 
 Deskew. The words of one column can arrive spread over:
 

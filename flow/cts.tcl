@@ -65,7 +65,7 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 proc distance {first second} {
   set a [$first getBBox]
   set b [$second getBBox]
-  return [expr {abs([$a xCenter] - [$b xCenter]) + abs([$a yCenter] - [$b yCenter])}]
+  return [expr {abs([$a xMin] + [$a xMax] - [$b xMin] - [$b xMax]) + abs([$a yMin] + [$a yMax] - [$b yMin] - [$b yMax])}]
 }
 
 foreach entry $macro_clocks {
@@ -84,12 +84,57 @@ foreach entry $macro_clocks {
   puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$target getName]"
 }
 
+# CLOCKS BALANCED TO ANOTHER
+# A clock divided outside and timed both ways against its source clock gets a
+# chain of buffers at its root, one at a time, until its mean insertion at the
+# slow corner comes within the tolerance of the source clock's.
+set_propagated_clock [all_clocks]
+proc mean_latency {clock} {
+  estimate_parasitics -placement
+  set values {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    lappend values [dict get $corners SS]
+  }
+  return [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+dict for {clock reference} $balanced_clocks {
+  set port_net [[$block findBTerm [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]] getNet]
+  set mux {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set mux [$iterm getInst]
+    }
+  }
+  set root_net [[$mux findITerm Y] getNet]
+  set delay_master [[ord::get_db] findMaster $clock_delay_cell]
+  set target [expr {[mean_latency $reference] - $balance_tolerance}]
+  set count 0
+  while {[mean_latency $clock] < $target && $count < 40} {
+    set net [odb::dbNet_create $block ${clock}_delay_$count]
+    $net setSigType CLOCK
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    set buffer [odb::dbInst_create $block $delay_master ${clock}_delay_buffer_$count]
+    $buffer setLocation {*}[$mux getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $net
+    incr count
+  }
+  puts [format "%s: %d delay buffers at the root, mean insertion %.1f ps against %.1f ps of %s" \
+    $clock $count [mean_latency $clock] [expr {$target + $balance_tolerance}] $reference]
+}
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose
 global_connect
 
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_trees 5_1_cts_tree
 write_db $result_dir/5_1_cts_tree.odb

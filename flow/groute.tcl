@@ -13,7 +13,9 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
 # GLOBAL ROUTE
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+dict for {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_macro_extension 2
 global_route -congestion_iterations 30 -congestion_report_file $result_dir/5_1_groute_congestion.rpt -verbose
 estimate_parasitics -global_routing

@@ -1,6 +1,6 @@
 # CHECK SETTINGS
-LANE_PLACED ?= $(BUILD)/wbl_lane/4_gpl.odb
-TOP_PLACED ?= $(BUILD)/wbl_top/4_place.odb
+LANE_PLACED ?= $(BUILD)/wbl_lane/4_scan.odb
+TOP_PLACED ?= $(BUILD)/wbl_top/4_scan.odb
 FLOORPLAN_CHECK := openroad -no_init -exit scripts/check_floorplan.tcl
 FLOORPLAN_CASE := tests/cases/floorplan_lane_swapped_pins.def
 
@@ -124,13 +124,14 @@ check-reset-x:
 	@scripts/gate_sim.sh $(CHECKS_OUT)/reset_x scripts/reset_x_tb.sv "RESET X CHECK PASSED" $(RESET_X_NETLISTS)
 
 # SCAN SHIFT
-# No chain can be longer than its level's scan flops, so the larger count bounds the shift.
+# No chain can be longer than its level's scan flops, so the larger count bounds the shift. Icarus shifts the
+# whole top at about seven cycles a second, so the simulation is given two hours.
 check-scan-shift:
 	@for netlist in $(TOP_FINAL).v $(LANE_FINAL).v; do \
 	  [ -s $$netlist ] || { echo "FAIL: no stitched netlist $$netlist"; exit 1; }; \
 	done
 	@longest=$$(for netlist in $(TOP_FINAL).v $(LANE_FINAL).v; do grep -c "^ *SDF[HL]x" $$netlist; done | sort -n | tail -1); \
-	scripts/gate_sim.sh $(CHECKS_OUT)/scan_shift scripts/scan_shift_tb.sv "SCAN SHIFT CHECK PASSED" \
+	SIM_SECONDS=7200 scripts/gate_sim.sh $(CHECKS_OUT)/scan_shift scripts/scan_shift_tb.sv "SCAN SHIFT CHECK PASSED" \
 	  $(TOP_FINAL).v $(LANE_FINAL).v -- +longest=$$longest
 
 # BAD INPUTS

@@ -84,6 +84,11 @@ endef
 
 stage_env = LEVEL=$(1) RESULT_DIR=$(2) SDC_FILE=$(3) THREADS=$(THREADS) LANE_DIR=$(if $(filter wbl_top,$(1)),$(LANE))
 
+# The thread count of the stages after placement, which it does not key, so
+# that both levels can run at once within one budget
+LAYOUT_THREADS ?= $(THREADS)
+layout_env = $(call stage_env,$(1),$(2),$(3)) THREADS=$(LAYOUT_THREADS)
+
 # LAYOUT RULES
 # $(1) level, $(2) its folder, $(3) its SDC, $(4) its extra LEFs and GDS files
 # for the stream. Scan chains are stitched on the legal placement, and every
@@ -99,33 +104,33 @@ $(2)/4_scan.key: $(2)/4_place.odb force
 	$$(call write_key,$(2)/4_place.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/scan.tcl flow/report.tcl,$$(THREADS) $(3))
 
 $(2)/4_scan.odb: $(2)/4_scan.key
-	$$(call run_stage,$(1) scan,$$(OPENROAD) flow/scan.tcl,$$(call stage_env,$(1),$(2),$(3)),$(2)/4_scan.log)
+	$$(call run_stage,$(1) scan,$$(OPENROAD) flow/scan.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/4_scan.log)
 
 $(2)/5_cts.key: $(2)/4_scan.odb force
 	$$(call write_key,$(2)/4_scan.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/cts.tcl flow/cts_repair.tcl flow/report.tcl,$$(THREADS) $(3))
 
 $(2)/5_cts.odb: $(2)/5_cts.key
-	$$(call run_stage,$(1) clock tree,$$(OPENROAD) flow/cts.tcl,$$(call stage_env,$(1),$(2),$(3)),$(2)/5_1_cts_tree.log)
-	$$(call run_stage,$(1) clock tree repair,$$(OPENROAD) flow/cts_repair.tcl,$$(call stage_env,$(1),$(2),$(3)),$(2)/5_cts.log)
+	$$(call run_stage,$(1) clock tree,$$(OPENROAD) flow/cts.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_1_cts_tree.log)
+	$$(call run_stage,$(1) clock tree repair,$$(OPENROAD) flow/cts_repair.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_cts.log)
 
 $(2)/5_1_groute.key: $(2)/5_cts.odb force
 	$$(call write_key,$(2)/5_cts.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/groute.tcl flow/report.tcl,$$(THREADS) $(3))
 
 $(2)/5_1_groute.odb: $(2)/5_1_groute.key
-	$$(call run_stage,$(1) global route,$$(OPENROAD) flow/groute.tcl,$$(call stage_env,$(1),$(2),$(3)),$(2)/5_1_groute.log)
+	$$(call run_stage,$(1) global route,$$(OPENROAD) flow/groute.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_1_groute.log)
 	@grep -h "Total" $(2)/5_1_groute.log | tail -2
 
 $(2)/5_2_route.key: $(2)/5_1_groute.odb force
 	$$(call write_key,$(2)/5_1_groute.odb $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/route.tcl,$$(THREADS))
 
 $(2)/5_2_route.odb: $(2)/5_2_route.key
-	$$(call run_stage,$(1) detailed route,$$(OPENROAD) flow/route.tcl,$$(call stage_env,$(1),$(2),$(3)),$(2)/5_2_route.log)
+	$$(call run_stage,$(1) detailed route,$$(OPENROAD) flow/route.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_2_route.log)
 
 $(2)/6_final.key: $(2)/5_2_route.odb force
 	$$(call write_key,$(2)/5_2_route.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/final.tcl flow/report.tcl,$$(THREADS) $(3))
 
 $(2)/6_final.odb: $(2)/6_final.key
-	$$(call run_stage,$(1) final,$$(OPENROAD) flow/final.tcl,$$(call stage_env,$(1),$(2),$(3)),$(2)/6_final.log)
+	$$(call run_stage,$(1) final,$$(OPENROAD) flow/final.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/6_final.log)
 
 # The .lyt names its LEFs relative to the DEF's folder, as KLayout reads them
 # from there. The register files have no GDS and stay empty.

@@ -1,5 +1,8 @@
-Placement runs
-==============
+Runs
+====
+
+Placement
+---------
 
 Every run below used the slow corner (SS Liberty of LVT, RVT and SLVT, and the
 macro's typical view with a 10% derate at the top), the SDCs in

@@ -31,13 +31,14 @@ for netlist in "${netlists[@]}"; do
 done
 mkdir -p "$work"
 
-# FLAVOURS
+# FLAVOURS AND PHYSICAL CELLS
 # The kit ships Verilog for the RVT cells only. The L and SL cells have the same functions, so they are
-# simulated by the RVT models under their own names.
+# simulated by the RVT models under their names. Taps, fillers and decaps have no model and no pins, and are dropped.
 flavoured=()
 for netlist in "${netlists[@]}"; do
     copy=$work/$(basename "$(dirname "$netlist")")_$(basename "$netlist")
-    sed -E 's/\b([A-Za-z0-9]+)_ASAP7_75t_(L|SL)\b/\1_ASAP7_75t_R/g' "$netlist" > "$copy"
+    sed -E -e '/^\s*(TAPCELL|FILLER|DECAP)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+\s.*\(\);\s*$/d' \
+        -e 's/\b([A-Za-z0-9]+)_ASAP7_75t_(L|SL)\b/\1_ASAP7_75t_R/g' "$netlist" > "$copy"
     flavoured+=("$copy")
 done
 
@@ -49,8 +50,12 @@ if ! iverilog -g2012 -o "$work/sim.vvp" -s "$(basename "$testbench" .sv)" \
     echo "FAIL: Icarus could not compile $testbench with ${netlists[*]}"
     exit 1
 fi
-timeout 1200 vvp -n "$work/sim.vvp" "${plusargs[@]}" > "$work/sim.log" 2>&1
+timeout "${SIM_SECONDS:-1200}" vvp -n "$work/sim.vvp" "${plusargs[@]}" > "$work/sim.log" 2>&1
 status=$?
+if [ $status -eq 124 ]; then
+    echo "FAIL: the simulation ran out of its ${SIM_SECONDS:-1200} s"
+    exit 1
+fi
 grep -E "UNKNOWN|CHAIN|PASSED|FAILED" "$work/sim.log" | head -40
 if [ $status -ne 0 ] || ! grep -q "^$pass_line" "$work/sim.log"; then
     tail -2 "$work/sim.log"

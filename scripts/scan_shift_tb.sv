@@ -58,6 +58,7 @@ module scan_shift_tb;
   endtask
 
   int longest;
+  int chain_limit;
   int length [CHAINS];
   logic flushed [CHAINS];
   logic [PATTERN-1:0] pattern [CHAINS];
@@ -78,14 +79,22 @@ module scan_shift_tb;
       end
     end
 
+    $display("CHAIN flush of %0d shifts done at %0t ps", longest + 8, $time);
+
     // LENGTH
+    // The shift stops once every chain that flushed has shown its length.
     shift('1);
     for (int cycle = 1; cycle <= longest + 8; cycle++) begin
+      int waiting;
+      waiting = 0;
       for (int chain = 0; chain < CHAINS; chain++) begin
-        if (length[chain] < 0 && scan_out[chain] !== flushed[chain]) length[chain] = cycle;
+        if (length[chain] < 0 && !$isunknown(flushed[chain]) && scan_out[chain] !== flushed[chain]) length[chain] = cycle;
+        if (length[chain] < 0 && !$isunknown(flushed[chain])) waiting++;
       end
+      if (waiting == 0) break;
       shift('0);
     end
+    repeat (8) shift('0);
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (length[chain] < 0) begin
         $display("CHAIN %0d: a single 1 never reached scan_out[%0d]", chain, chain);
@@ -94,11 +103,13 @@ module scan_shift_tb;
     end
 
     // PATTERN
+    chain_limit = 0;
+    for (int chain = 0; chain < CHAINS; chain++) chain_limit = length[chain] > chain_limit ? length[chain] : chain_limit;
     for (int chain = 0; chain < CHAINS; chain++) begin
       for (int bit_index = 0; bit_index < PATTERN; bit_index++) pattern[chain][bit_index] = $urandom_range(1);
       seen[chain] = 'x;
     end
-    for (int cycle = 0; cycle < longest + PATTERN + 8; cycle++) begin
+    for (int cycle = 0; cycle < chain_limit + PATTERN + 1; cycle++) begin
       logic [CHAINS-1:0] value;
       for (int chain = 0; chain < CHAINS; chain++) begin
         int offset;

@@ -849,6 +849,25 @@ module wbl_tb;
     while (fe_inject_fields[lane] != 0) @(posedge core_clk);
   endtask
 
+  // Resets the rx side of a lane, lets it lock at the next marker, and then spoils fields words
+  task automatic bad_fields_after_lock(input int lane);
+    longint headers;
+    longint fields;
+    rx_rst_n[lane] = 1'b0;
+    #64;
+    headers = fe_header_count[lane];
+    while (fe_header_count[lane] == headers) @(posedge core_clk);
+    #10;
+    rx_rst_n[lane] = 1'b1;
+    fields = fe_fields_sent[lane];
+    while (fe_fields_sent[lane] == fields) @(posedge core_clk);
+    for (int k = 0; k < 3; k++) corrupt_fields(lane, 64'h0000_0000_0000_0001 << k);
+    fields = fe_fields_sent[lane];
+    while (fe_fields_sent[lane] < fields + 2) @(posedge core_clk);
+    for (int k = 0; k < 3; k++) corrupt_fields(lane, 64'h0000_0000_0000_0100 << k);
+    wait_cycles(100);
+  endtask
+
   task automatic test_errors();
     logic [31:0] value [8];
     logic [31:0] later;
@@ -921,6 +940,106 @@ module wbl_tb;
     close_loss();
     read_lane(5, LANE_LOCK_LOSSES, later);
     if (later != value[0] + 1) bench_error($sformatf("errors: LOCK_LOSSES of lane 5 went from %0d to %0d", value[0], later));
+
+    // Bad fields words in a row after a first lock: three, two good ones, three more, and later four.
+    // The bad-marker count starts at 0 at the lock and restarts at every good fields word, so only
+    // the four in a row lose lock.
+    phase_start("bad fields words after the first lock of lanes 0, 3, 4 and 6");
+    begin
+      int first_lock_lanes [4];
+      int finished;
+      first_lock_lanes = '{0, 3, 4, 6};
+      open_loss(1, 0);
+      finished = 0;
+      for (int j = 0; j < 4; j++) begin
+        automatic int lane = first_lock_lanes[j];
+        fork
+          begin
+            bad_fields_after_lock(lane);
+            finished++;
+          end
+        join_none
+      end
+      while (finished != 4) @(posedge core_clk);
+      foreach (first_lock_lanes[j]) begin
+        read_lane(first_lock_lanes[j], LANE_LOCK_LOSSES, later);
+        if (later != 0) bench_error($sformatf("errors: LOCK_LOSSES of lane %0d reads %0d after three bad fields words in a row at most", first_lock_lanes[j], later));
+        read_lane(first_lock_lanes[j], LANE_CRC_ERRORS, later);
+        if (later != 6) bench_error($sformatf("errors: CRC_ERRORS of lane %0d reads %0d after six bad fields words", first_lock_lanes[j], later));
+      end
+      finished = 0;
+      for (int j = 0; j < 4; j++) begin
+        automatic int lane = first_lock_lanes[j];
+        fork
+          begin
+            for (int k = 0; k < 4; k++) corrupt_fields(lane, 64'h0000_0000_0000_1000 << k);
+            finished++;
+          end
+        join_none
+      end
+      while (finished != 4) @(posedge core_clk);
+      recover("four bad fields words after the first lock");
+      close_loss();
+      foreach (first_lock_lanes[j]) begin
+        read_lane(first_lock_lanes[j], LANE_LOCK_LOSSES, later);
+        if (later != 1) bench_error($sformatf("errors: LOCK_LOSSES of lane %0d reads %0d after four bad fields words in a row", first_lock_lanes[j], later));
+        read_lane(first_lock_lanes[j], LANE_CRC_ERRORS, later);
+        if (later != 10) bench_error($sformatf("errors: CRC_ERRORS of lane %0d reads %0d after ten bad fields words", first_lock_lanes[j], later));
+      end
+    end
+
+    // A header at another bit offset whose fields word carries an illegal weight or countdown causes
+    // no relock and is not counted. The words around it read as data at the lock offset, so the rx
+    // stream stops until the column after them has passed.
+    phase_start("illegal fields words at other bit offsets on lanes 0 and 2");
+    fe_budget = 0;
+    begin
+      real start;
+      longint columns;
+      logic [31:0] losses [2];
+      logic [31:0] slips [2];
+      start = $realtime;
+      while (rx_expected.size() != 0 && $realtime - start < 3000.0) #50;
+      for (int n = 0; n < 2; n++) begin
+        read_lane(2 * n, LANE_LOCK_LOSSES, losses[n]);
+        read_lane(2 * n, LANE_SLIPS, slips[n]);
+      end
+      open_loss(1, 0);
+      for (int k = 0; k < 3; k++) begin
+        for (int n = 0; n < 2; n++) begin
+          marker_t m;
+          m = '0;
+          m.lane = 3'(2 * n);
+          m.countdown = COUNTDOWN_NONE;
+          m.weights = WEIGHTS_ALL_4;
+          case (k)
+            0: m.weights[3*3 +: 3] = 3'd5;
+            1: m.weights[3*5 +: 3] = 3'd6;
+            default: m.countdown = 3'd5;
+          endcase
+          fe_foreign_fields[2 * n] = fields_encode(m);
+          fe_foreign_shift[2 * n] = 11 + 17 * k + 5 * n;
+        end
+        while (fe_foreign_shift[0] != 0 || fe_foreign_shift[2] != 0) @(posedge core_clk);
+        wait_cycles(100);
+      end
+      columns = fe_columns_sent;
+      while (fe_columns_sent < columns + 2) @(posedge core_clk);
+      recover("illegal fields words at other bit offsets");
+      close_loss();
+      fe_budget = -1;
+      for (int n = 0; n < 2; n++) begin
+        read_lane(2 * n, LANE_LOCK_LOSSES, later);
+        if (later != losses[n])
+          bench_error($sformatf("errors: LOCK_LOSSES of lane %0d went from %0d to %0d after illegal fields words at other offsets", 2 * n, losses[n], later));
+        read_lane(2 * n, LANE_SLIPS, later);
+        if (later == slips[n]) bench_error($sformatf("errors: three data words too many on lane %0d were not counted as a slip", 2 * n));
+        read_lane(2 * n, LANE_STATUS, later);
+        if (int'(later[11:6]) != fe_offset[2 * n] || later[2:0] != 3'b111)
+          bench_error($sformatf("errors: LANE_STATUS of lane %0d is %h after illegal fields words at other offsets, offset %0d expected", 2 * n, later,
+                                fe_offset[2 * n]));
+      end
+    end
 
     // bad markers on a lane of weight 0 stop nothing
     phase_start("lane 7 at weight 0");
@@ -1043,12 +1162,18 @@ module wbl_tb;
       expect_register(lane_register(lane, LANE_MON_WINDOW), 32'h0000_FFFF, WINDOW, "MON_WINDOW");
       expect_register(lane_register(lane, LANE_MON_LIMITS), 32'hFFFF_FFFF, LIMITS, "MON_LIMITS");
     end
+
+    // Lane 4 gets the same errors as lane 6 but a window of 32,800 words, which closes long after this test
+    write_register(lane_register(4, LANE_MON_WINDOW), 32'h8000 + WINDOW);
+    write_register(lane_register(4, LANE_MON_LIMITS), LIMITS);
+    expect_register(lane_register(4, LANE_MON_WINDOW), 32'h0000_FFFF, 32'h8000 + WINDOW, "MON_WINDOW of lane 4");
     #(4.0 * window_ns);
     expect_grades(WEIGHTS_ALL_4, "monitor without errors");
     read_lane(6, LANE_ERR_BITS, bits_before);
 
     phase_start("one bit in every control word of lane 6");
     fe_control_error_bits[6] = 1;
+    fe_control_error_bits[4] = 1;
     start = $realtime;
     watch_grade(6, 3.0 * window_ns + GRADE_SLACK);
     $display("monitor: lane 6 at one bit per word, grade of lane 6%s", grade_history(start));
@@ -1079,6 +1204,7 @@ module wbl_tb;
 
     phase_start("no bit errors on lanes 2 and 6");
     fe_control_error_bits[2] = 0;
+    fe_control_error_bits[4] = 0;
     fe_control_error_bits[6] = 0;
     start = $realtime;
     watch_grade(2, 4.0 * window_ns + GRADE_SLACK);
@@ -1089,7 +1215,7 @@ module wbl_tb;
     if (value - bits_before < WINDOW * 4)
       bench_error($sformatf("monitor: ERR_BITS of lane 6 went from %0d to %0d over many windows at one bit per word", bits_before, value));
 
-    for (int lane = 2; lane < LANES; lane += 4) begin
+    for (int lane = 2; lane < LANES; lane += 2) begin
       write_register(lane_register(lane, LANE_MON_WINDOW), 256);
       write_register(lane_register(lane, LANE_MON_LIMITS), 32'h8020_0802);
     end
@@ -1154,10 +1280,16 @@ module wbl_tb;
 
   task automatic test_tables();
     logic [23:0] tables [3];
+    logic [23:0] tx_tables [3];
     counters_t baseline;
     tables[0] = weights_make(4,4,4,3,3,3,3,3);
     tables[1] = weights_make(4,0,0,0,0,0,0,0);
     tables[2] = weights_make(4,4,4,4,4,4,3,1);
+
+    // transmit tables with a repeated lane across the wrap, and a single lane other than lane 0
+    tx_tables[0] = weights_make(4,3,3,3,3,3,3,3);
+    tx_tables[1] = weights_make(0,0,0,0,0,0,4,0);
+    tx_tables[2] = tables[2];
     bring_up("tables bring-up");
     start_traffic(1, 1);
     for (int k = 0; k < 3; k++) begin
@@ -1166,9 +1298,9 @@ module wbl_tb;
       real rx_goal;
       real tx_goal;
       string phase;
-      phase = $sformatf("table %s", weights_text(tables[k]));
+      phase = $sformatf("table %s, transmit table %s", weights_text(tables[k]), weights_text(tx_tables[k]));
       set_request_cap(tables[k]);
-      fe_request_weights = tables[k];
+      fe_request_weights = tx_tables[k];
       wait_tables(phase);
       sink_mode = (k == 2) ? 1 : 0;
       sink_stall_cycles = 12;
@@ -1177,12 +1309,13 @@ module wbl_tb;
       read_counters(baseline);
       measure(3000, rx_rate, tx_rate);
       rx_goal = 0.99 * table_rate(tables[k], LINE_PERIOD, SHORT_INTERVAL);
-      tx_goal = 0.99 * table_rate(tables[k], PTX_PERIOD, SHORT_INTERVAL);
+      tx_goal = 0.99 * table_rate(tx_tables[k], PTX_PERIOD, SHORT_INTERVAL);
       $display("%s: rx %0.4f tx %0.4f words per cycle, floors %0.4f and %0.4f", phase, rx_rate, tx_rate, rx_goal, tx_goal);
       if (rx_rate < rx_goal) bench_error($sformatf("%s: rx carries %0.4f words per cycle, below %0.4f", phase, rx_rate, rx_goal));
       if (tx_rate < tx_goal) bench_error($sformatf("%s: tx carries %0.4f words per cycle, below %0.4f", phase, tx_rate, tx_goal));
       expect_counters(baseline, 5'b0, phase);
       check_tables(phase);
+      check_lanes(phase);
       if (k == 1) single_lane_cases();
     end
     sink_mode = 0;
@@ -1501,6 +1634,8 @@ module wbl_tb;
       expect_counters(baseline, 5'b10010, phase);
       read_lane(lane, LANE_ERR_BITS, value);
       if (value != 0) bench_error($sformatf("%s: ERR_BITS reads %0d after the rx reset", phase, value));
+      read_lane(lane, LANE_SLIPS, value);
+      if (value != 0) bench_error($sformatf("%s: SLIPS reads %0d after the rx reset", phase, value));
     end
     drain("rx");
   endtask
@@ -1550,6 +1685,10 @@ module wbl_tb;
     if (response != SLVERR) bench_error($sformatf("axi: lane write with wstrb 0011 ended with %0d", response));
     expect_register(lane_register(3, LANE_MON_WINDOW), 32'h0000_FFFF, 32'h0000_0123, "partial lane write");
     write_register(lane_register(3, LANE_MON_WINDOW), 256);
+    write_register(lane_register(5, LANE_MON_LIMITS), 32'h8020_0802);
+    write_register(lane_register(5, LANE_MON_WINDOW), 32'h0000_0321);
+    expect_register(lane_register(5, LANE_MON_WINDOW), 32'h0000_FFFF, 32'h0000_0321, "lane 5 write");
+    write_register(lane_register(5, LANE_MON_WINDOW), 256);
     for (int i = 0; i < LANES; i++) expect_register(lane_register(i, LANE_MON_LIMITS), 32'hFFFF_FFFF, 32'h8020_0802, "MON_LIMITS");
     check_lanes("axi");
 

@@ -191,6 +191,9 @@ package wbl_tb_env_pkg;
   logic [3:0]  fe_force_epoch = 0;
   logic [23:0] fe_force_weights = WEIGHTS_ALL_4;
   int          fe_control_error_bits[LANES] = '{default: 0};   // bits in error in every idle and header
+  longint      fe_fields_sent[LANES] = '{default: 0};
+  int          fe_foreign_shift[LANES] = '{default: 0};        // bits from the lane framing of a header sent once, 0 for none
+  logic [63:0] fe_foreign_fields[LANES] = '{default: '0};      // fields word that follows it at the same bits
   real         fe_capture_time[longint];  // latest capture of a word of each flit
   int          fe_capture_word[longint];  // which word of the flit that was
   real         fe_half_period[LANES] = '{default: 1.0};

@@ -26,6 +26,8 @@ module wbl_tb_far_tx (
     longint      capture_tag = -1;  // word whose last bits go out in this rx word
     int          cycles = 0;
     int          error_position = 0;
+    logic [63:0] foreign_word [3];
+    int          foreign_left = 0;
 
     assign rx_data[64*i +: 64] = lane_data;
     assign rx_valid[i] = lane_valid;
@@ -75,11 +77,25 @@ module wbl_tb_far_tx (
         tag = -1;
         header = 0;
         data_sent = 0;
-        if (fields_next) begin
+        if (foreign_left > 0) begin
+          line = foreign_word[3 - foreign_left];
+          foreign_left--;
+        end else if (fields_next) begin
           line = fields_word ^ fe_inject_fields[i];
           fe_inject_fields[i] = '0;
           fields_next = 0;
+          fe_fields_sent[i]++;
           scrambler.restart();
+        end else if (fe_foreign_shift[i] != 0) begin
+          // Three words that carry a header and a fields word at another bit offset. At the lane
+          // framing they read as data, and the queued words wait behind them.
+          logic [191:0] stream;
+          stream = {IDLE_PATTERN, IDLE_PATTERN, IDLE_PATTERN};
+          stream[fe_foreign_shift[i] +: 128] = {fe_foreign_fields[i], HEADER_PATTERN};
+          for (int k = 0; k < 3; k++) foreign_word[k] = stream[64*k +: 64];
+          line = foreign_word[0];
+          foreign_left = 2;
+          fe_foreign_shift[i] = 0;
         end else begin
           if (fe_striper.lane_queue[i].size() == 0) fe_fill(i);
           if (fe_striper.lane_queue[i].size() != 0 && fe_striper.lane_queue[i][0].marker) begin

@@ -26,6 +26,7 @@ type
   entry_t: record
     marker: boolean;
     value: 0..3;
+    slip: boolean;        -- marker: the count check failed, as it does after a lost fields word
   end;
 
   -- fields that every lane's marker of one column carries
@@ -56,6 +57,7 @@ var
   -- lanes
   queue: array [lane_t] of queue_t;
   locked: array [lane_t] of boolean;
+  count_lost: array [lane_t] of boolean;  -- a fields word was lost since the lane's last delivered marker
   faults: 0..FAULTS;
 
   -- reassembler
@@ -227,6 +229,8 @@ begin
 end;
 
 -- Receive protocol for the fields of a popped column
+-- A contradicting announce resynchronizes, and the same column is then handled as one popped while
+-- resynchronizing, so it loads only with countdown idle or 0 and a popped lane of non-zero weight in it.
 procedure TakeColumn(c: column_t; weighted_pop: boolean);
 var f: fields_t;
 begin
@@ -234,28 +238,22 @@ begin
   if c % 2 = 1 then
     return;
   end;
-  if resync then
-    if (f.countdown = IDLE | f.countdown = 0) & weighted_pop then
-      Load(f);
-    end;
-  elsif recorded then
-    if f.countdown = next_countdown & f.epoch = next_epoch & f.weights = next_weights then
-      if f.countdown = 0 then
-        Load(f);
+  if !resync then
+    if recorded then
+      if f.countdown = next_countdown & f.epoch = next_epoch & f.weights = next_weights then
+        if f.countdown = 0 then
+          Load(f);
+        else
+          next_countdown := next_countdown - 1;
+        end;
       else
-        next_countdown := next_countdown - 1;
+        StartResync();
       end;
-    elsif f.countdown = IDLE | f.countdown = 0 then
-      Load(f);
-    else
-      StartResync();
-    end;
-  elsif f.countdown = IDLE then
-    if f.epoch != epoch | f.weights != weights then
-      Load(f);
-    end;
-  elsif f.countdown = 3 then
-    if f.epoch = (epoch + 1) % EPOCHS then
+    elsif f.countdown = IDLE then
+      if f.epoch != epoch | f.weights != weights then
+        StartResync();
+      end;
+    elsif f.countdown = 3 & f.epoch = (epoch + 1) % EPOCHS then
       recorded := true;
       next_countdown := 2;
       next_epoch := f.epoch;
@@ -263,10 +261,9 @@ begin
     else
       StartResync();
     end;
-  elsif f.countdown = 0 then
+  end;
+  if resync & (f.countdown = IDLE | f.countdown = 0) & weighted_pop then
     Load(f);
-  else
-    StartResync();
   end;
 end;
 
@@ -290,6 +287,7 @@ begin
       undefine queue[l].entry[i];
     end;
     locked[l] := false;
+    count_lost[l] := false;
     in_use[l] := false;
     joining[l] := false;
     awaited[l] := false;
@@ -313,6 +311,7 @@ var e: entry_t;
 begin
   e.marker := false;
   e.value := tx_index;
+  e.slip := false;
   Append(Slot(tx_weights, tx_pointer), e);
   tx_index := (tx_index + 1) % INDEXES;
   tx_pointer := (tx_pointer + 1) % 3;
@@ -351,6 +350,7 @@ begin
   fields[tx_column] := f;
   e.marker := true;
   e.value := tx_column;
+  e.slip := false;
   for l: lane_t do
     Append(l, e);
   end;
@@ -378,9 +378,15 @@ ruleset l: lane_t do
   begin
     while queue[l].arrived < queue[l].count do
       if locked[l] then
+        if queue[l].entry[queue[l].arrived].marker & count_lost[l] then
+          queue[l].entry[queue[l].arrived].slip := true;
+          count_lost[l] := false;
+        end;
         queue[l].arrived := queue[l].arrived + 1;
       elsif queue[l].entry[queue[l].arrived].marker then
         locked[l] := true;
+        count_lost[l] := false;
+        queue[l].entry[queue[l].arrived].slip := false;
         queue[l].arrived := queue[l].arrived + 1;
       else
         Remove(l, queue[l].arrived);
@@ -388,12 +394,30 @@ ruleset l: lane_t do
     end;
   end;
 
+  -- The next marker fails the count check if the lane counted data words before the lost one. The
+  -- slip bit is set only where a queued word shows this, which never credits the check with more.
   ruleset i: 0..DEPTH-1 do
     rule "fields word fails its CRC"
       faults < FAULTS & i >= queue[l].arrived & i < queue[l].count & queue[l].entry[i].marker
     ==>
+    var
+      slip: boolean;
+      marked: boolean;
     begin
+      slip := locked[l] & i = 1 & !queue[l].entry[0].marker;
       Remove(l, i);
+      marked := false;
+      for j: 0..DEPTH-1 do
+        if !marked & j >= i & j < queue[l].count then
+          if queue[l].entry[j].marker then
+            queue[l].entry[j].slip := slip;
+            marked := true;
+          end;
+        end;
+      end;
+      if !marked then
+        count_lost[l] := slip;
+      end;
       faults := faults + 1;
       Collect();
     end;
@@ -407,6 +431,7 @@ ruleset l: lane_t do
       Remove(l, 0);
     end;
     locked[l] := false;
+    count_lost[l] := false;
     in_use[l] := false;
     joining[l] := false;
     awaited[l] := false;
@@ -472,11 +497,18 @@ var
   p: slot_t;
   was_resync: boolean;
   weighted_pop: boolean;
+  slip_pop: boolean;
+  popped: array [lane_t] of boolean;
+  resynchronizing: boolean;
   hold: boolean;
   moved: boolean;
 begin
   hold := column_hold;
   moved := hold;
+  resynchronizing := resync;
+  for j: lane_t do
+    popped[j] := false;
+  end;
 
   -- column pop
   found := false;
@@ -508,14 +540,19 @@ begin
     last_weights := weights;
     last_resync := resync;
     weighted_pop := false;
+    slip_pop := false;
     for j: lane_t do
       if locked[j] & HeadMarker(j) & Agree(c, queue[j].entry[0].value) then
+        if Scheduled(j) & queue[j].entry[0].slip then
+          slip_pop := true;
+        end;
         if c % 2 = 0 then
           if Weight(fields[c].weights, j) > 0 then
             weighted_pop := true;
           end;
         end;
         Remove(j, 0);
+        popped[j] := true;
         in_use[j] := true;
         awaited[j] := false;
       else
@@ -525,7 +562,7 @@ begin
       joining[j] := false;
     end;
     give_up := false;
-    if GAP_IS_SLIP & !resync & c != (last_column + 1) % COLUMNS then
+    if !resync & (slip_pop | (GAP_IS_SLIP & c != (last_column + 1) % COLUMNS)) then
       StartResync();
     end;
     TakeColumn(c, weighted_pop);
@@ -548,6 +585,7 @@ begin
       if locked[j] & HeadMarker(j) then
         if Agree(queue[j].entry[0].value, last_column) then
           Remove(j, 0);
+          popped[j] := true;
           if !resync then
             if !last_resync & Weight(last_weights, j) = 0 then
               in_use[j] := true;
@@ -558,6 +596,16 @@ begin
           awaited[j] := false;
           moved := true;
         end;
+      end;
+    end;
+  end;
+
+  -- while resynchronizing, a head marker with a full queue behind it is dropped at once
+  if resynchronizing then
+    for j: lane_t do
+      if !popped[j] & HeadMarker(j) & queue[j].arrived = DEPTH then
+        Remove(j, 0);
+        in_use[j] := false;
       end;
     end;
   end;
