@@ -42,3 +42,12 @@ does not count them into every arc.
 
 The views are still estimates: the lane's own tree will differ once it is built
 and routed, and the top must be balanced again to the routed lane's views.
+
+Routed views
+------------
+
+``flow/abstract.tcl`` now writes the views from the routed lane
+(``6_final.odb`` with ``6_final.spef``) with the SDC read after the tree, and
+adds a TT view, so that the top is balanced to the lane as built. SS, TT and FF
+are each written in a session of their own. No routed lane exists yet, so
+these views have not been written.

@@ -136,3 +136,74 @@ something:
 * ``placement.rst``: the final lane and top placements and their long paths.
 
 Layout pictures: ``wbl_lane_place.png`` and ``wbl_top_place.png``.
+
+Layout
+------
+
+These runs take the placement through scan stitching, the clock trees, global
+and detailed routing to the final database, with ``make lane`` and its stage
+targets (``lane-scan``, ``lane-cts``, ``lane-groute``, ``lane-route``,
+``lane-final``, ``lane-gds``, ``lane-abstract``, ``lane-image``) and the same
+for the top. From the clock tree on, clocks are propagated, the SDC is read
+after the tree with ``::clock_tree_built`` set, and the SS and FF corners are
+loaded together. Setup is the worst and total slack at SS, hold the worst at
+either corner (FF for every lane entry). Overflow is global routing's total,
+and DRC the detailed router's marker count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS / TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - lane-r1
+     - wbl_lane
+     - cts, repair stopped
+     - core_clk -75.0 / -1,238 before repair
+     - -89.6 before repair
+     - n/a
+     - n/a
+     - 3,711 before repair, stopped at 4,946 hold buffers (RSZ-0060)
+   * - lane-r2, groute
+     - wbl_lane
+     - groute
+     - core_clk -4.8 / -13.6, rx_clk +32.8, ptx_clk +325.6
+     - -2.5 (rx_clk, scan_clk)
+     - 0
+     - n/a
+     - 3,993 (67.2% of the core)
+   * - lane-r2, route
+     - wbl_lane
+     - route, stopped
+     - as at groute
+     - as at groute
+     - 0
+     - 13,372, 2,787, 1,975 after iterations 0 to 2 (58 min)
+     - 3,993
+   * - lane-r3
+     - wbl_lane
+     - route, stopped
+     - core_clk -6.0 / -13.8, rx_clk +44.6, ptx_clk +340.7 at groute
+     - +0.3 at groute
+     - 0
+     - 10,285, 1,764, 1,215 after iterations 0 to 2 (73 min at 6 threads)
+     - 3,988 (67.2%)
+   * - top-t1
+     - wbl_top, placed-lane views
+     - cts tree, groute stopped
+     - core_clk -37.5 / -222 at placement (ideal clocks)
+     - -363 before repair (cfg_clk to core_clk), then balanced
+     - not settled after 30 extra iterations
+     - n/a
+     - 5,827 placed (54.1% of the east region)
+
+Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``
+and top-t1 in ``top_clock_tree.rst``. The chains are described in
+``scan_chains.rst``. No run has reached the final database yet, so there is no
+GDS, no routed lane view and no picture of the routed lane. The picture
+``wbl_top_place.png`` is now that of run top-t1.

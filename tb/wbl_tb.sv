@@ -973,6 +973,13 @@ module wbl_tb;
         fork
           begin
             for (int k = 0; k < 4; k++) corrupt_fields(lane, 64'h0000_0000_0000_1000 << k);
+
+            // Lanes 0 and 6 also move their bit offset once the last bad fields word has arrived.
+            // A hunting lane then locks afresh, and only a lane still locked would count a relock.
+            if (lane == 0 || lane == 6) begin
+              #60;
+              fe_offset[lane] = (fe_offset[lane] + 23) % 64;
+            end
             finished++;
           end
         join_none
@@ -1286,8 +1293,8 @@ module wbl_tb;
     tables[1] = weights_make(4,0,0,0,0,0,0,0);
     tables[2] = weights_make(4,4,4,4,4,4,3,1);
 
-    // transmit tables with a repeated lane across the wrap, and a single lane other than lane 0
-    tx_tables[0] = weights_make(4,3,3,3,3,3,3,3);
+    // transmit tables with lane 1 repeated across the wrap, and with a single lane other than lane 0
+    tx_tables[0] = weights_make(0,4,3,3,3,3,3,3);
     tx_tables[1] = weights_make(0,0,0,0,0,0,4,0);
     tx_tables[2] = tables[2];
     bring_up("tables bring-up");
