@@ -1,11 +1,11 @@
 Sweetgale-WBL design review
 ===========================
 
-We reviewed the architecture twice before the RTL. The first review had three
-readers, each looking for one kind of fault (normal operation, limits and mode
-changes, budgets). The second was a reading of the first fixed version. Every
-case below is closed in the specification or the plan, and every serious case
-has a bench run or a sign-off run that shows it. Bench runs are named by their
+The architecture was reviewed twice before the RTL. The first review looked
+for faults in normal operation, in limits and mode changes, and in the
+budgets. The second read the first fixed version. Every case below is closed
+in the specification or the plan, and every serious case has a bench run or a
+sign-off run that shows it. Bench runs are named by their
 ``test=`` plusarg. A run marked planned is not written yet.
 
 First review
@@ -215,7 +215,7 @@ Second review
        staging write, so every lane's backlog is at most about 18 line cycles
        whatever its weight. The deskew budget and ``MARKER_WAIT`` include it.
      - ``test=skew`` at 4,4,4,4,4,4,3,1 with up to 200 ns of wavelength
-       skew, saturated for 36,000 cycles (about 130 marker intervals of 1,024
+       skew, saturated for 16,000 cycles (about 50 marker intervals of 1,024
        words), with no overflow.
    * - 6
      - The core_clk tree could meet 595 ps insertion and 100 ps skew and
