@@ -77,3 +77,47 @@ route of lane-r3 (``make lane``).
 
 Note that the machine was shared during both runs, so elapsed times are not
 comparable, and lane-r3 ran at 6 threads so that the top could run beside it.
+
+Run lane-r4
+-----------
+
+Run lane-r4 repeated the detailed route of lane-r3 from the same global route
+at 8 threads. It gave the same markers after iterations 0 to 2 (10,285, 1,764,
+1,215) and then converged::
+
+  Completing 100% with 0 violations.
+  [INFO DRT-0199]   Number of violations = 0.
+
+The final stage first stopped in filler placement::
+
+  [ERROR DPL-0050] No fillers found for LVTN.
+
+The placer fills next to each cell with a filler of the same implant, and the
+platform settings named only the RVT fillers. ``flow/platform.tcl`` now names
+the fillers of every flavour in use, and the final stage then passed. With
+OpenROAD's extraction at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Setup WNS / TNS at SS (ps)
+     - Hold WNS (ps)
+     - Insertion mean / skew at SS (ps)
+   * - core_clk
+     - -13.6 / -15.7
+     - +0.5
+     - 233 / 21
+   * - rx_clk
+     - +51.0 / 0
+     - -0.9
+     - 239 / 16
+   * - ptx_clk
+     - +324.8 / 0
+     - +8.5
+     - 156 / 30
+
+The final stage was run by hand on the routed database of lane-r4 after the
+filler fix, since the fix changes a file that keys every stage, so ``make
+lane`` rebuilds the lane from synthesis. The GDS was streamed by the flow's
+rule. The remaining setup and hold misses are for the ECO stage.

@@ -193,6 +193,14 @@ and DRC the detailed router's marker count.
      - 0
      - 10,285, 1,764, 1,215 after iterations 0 to 2 (73 min at 6 threads)
      - 3,988 (67.2%)
+   * - lane-r4
+     - wbl_lane
+     - final, GDS
+     - core_clk -13.6 / -15.7, rx_clk +51.0, ptx_clk +324.8 after extraction
+     - -0.9 (rx_clk)
+     - 0
+     - 10,285, 1,764, 1,215, then 0 after the later iterations (2 h 17 min at 8 threads)
+     - 3,988 (67.2%)
    * - top-t1
      - wbl_top, placed-lane views
      - cts tree, groute stopped
@@ -204,6 +212,6 @@ and DRC the detailed router's marker count.
 
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``
 and top-t1 in ``top_clock_tree.rst``. The chains are described in
-``scan_chains.rst``. No run has reached the final database yet, so there is no
-GDS, no routed lane view and no picture of the routed lane. The picture
+``scan_chains.rst``. Run lane-r4 reached the final database and the GDS (``wbl_lane_routed.png``);
+its views and a whole sign-off run are not made yet. The picture
 ``wbl_top_place.png`` is now that of run top-t1.

@@ -19,10 +19,10 @@ ports and registers (`interface.rst`), the floorplan and clocking plan
 ## Status
 
 The design is **not signed off**. The RTL and the bench are complete and pass
-at both levels. The lane has been taken through scan, clock trees and global
-routing, and its detailed routing is not finished; the top has been placed
-and its clock trees built in a trial. No level has a GDS or a whole
-`signoff run` yet, so every layout and sign-off check stands open in
+at both levels. The lane has been routed without router violations and streamed to GDS
+(run lane-r4), with 13.6 ps of setup and 0.9 ps of hold still to recover.
+The top has been placed and its clock trees built in a trial. No level has
+its views from the routed lane or a whole `signoff run` yet, so every layout and sign-off check stands open in
 `signoff/pending`. The figures below come from commit FIGURE_COMMIT and the
 runs named in `runs/runs.rst`.
 
@@ -34,20 +34,21 @@ runs named in `runs/runs.rst`.
 | Bench | all runs pass | 12 of 12 at each level | `signoff run --only lock,design,bench` |
 | Coverage | 90% of lines and branches | lane 99.8% / 98.8%, top 98.6% / 97.6% | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | lane 27 / 16 (met), top 24 / 18 (open) | `signoff run --only mutants` |
-| core_clk setup at SS, lane | slack at least 0 | -6.0 ps at global route | run lane-r3 |
+| core_clk setup at SS, lane | slack at least 0 | -13.6 ps routed, OpenROAD extraction | run lane-r4 |
 | core_clk setup at SS, top | slack at least 0 | -37.5 ps at placement, ideal clocks | run top-t1 |
-| Hold, lane | slack at least 0 at SS and FF | +0.3 ps at global route | run lane-r3 |
-| core_clk insertion and skew | at most 595 ps, 100 ps | lane 245 / 21 ps; top flops 465 to 537 ps, 72 ps | runs lane-r3, top-t1 |
+| Hold, lane | slack at least 0 at SS and FF | -0.9 ps routed (rx_clk) | run lane-r4 |
+| core_clk insertion and skew | at most 595 ps, 100 ps | lane 233 / 21 ps; top flops 465 to 537 ps, 72 ps | runs lane-r4, top-t1 |
 | Flit output registers | about 400 ps insertion | at the top's mean, about 495 ps (open) | run top-t1 |
 | cfg_clk against core_clk | within 100 ps | 477 against 495 ps | run top-t1 |
-| rx_clk insertion and skew | 350 ps, 80 ps in each lane | 265 / 15 ps | run lane-r3 |
+| rx_clk insertion and skew | 350 ps, 80 ps in each lane | 239 / 16 ps | run lane-r4 |
 | ptx_clk insertion and skew | 595 ps, 100 ps | 232 to 385 ps at the lane pins, 153 ps (open) | run top-t1 |
 | Gray pointer buses | skew under 150 ps, delay under 700 ps | 4.4 ps, 513.7 ps on the synthesized lane with ideal wires only | `scripts/gray_bus.tcl` |
 | SLVT share | at most 28% of cells | lane 11.0%, top 4.7% at placement | `scripts/cells.tcl` |
 | Starting utilization | 58% lanes, 52% top | 57.8%, 52.0% | `scripts/cells.tcl` |
 | Lane size | 24,000 cells planned | 22,948 synthesized at `EB_DEPTH` 24 | run lane-24 |
 | Static IR drop | 1% lane, 2% top | not measured yet | |
-| DRC, LVS, antennas | clean | not run yet: no GDS | |
+| Router markers, lane | 0 | 0 | run lane-r4 |
+| DRC, LVS, antennas | clean | not run yet | |
 
 Closed: the specification and interface, the design review, the Murphi models
 (`make model`, both pass), the RTL, the bench with its throughput and latency
@@ -55,8 +56,8 @@ goals, coverage, the lane's mutant bars, the constraints for both levels and
 modes (early sign-off passes sdc, constrained and exceptions), the floorplans
 and pin plans, and the lane's clock trees against their targets.
 
-Open: the lane's detailed routing and everything after it (GDS, views, a whole
-sign-off run, IR drop, DRC and LVS), the top's routing with the routed lane's
+Open: the lane's last setup and hold misses (an ECO), its views and a whole
+sign-off run (IR drop, DRC and LVS among it), the top's routing with the routed lane's
 views, the top's core_clk insertion at the flit outputs and the ptx_clk
 spread across lanes, the top's mutant bar, and RTL freeze. `signoff/pending`
 lists each open item with its figure.
