@@ -23,7 +23,7 @@ at both levels. The lane has been routed without router violations and streamed 
 (run lane-r4), with 13.6 ps of setup and 0.9 ps of hold still to recover.
 The top has been placed and its clock trees built in a trial. No level has
 its views from the routed lane or a whole `signoff run` yet, so every layout and sign-off check stands open in
-`signoff/pending`. The figures below come from commit FIGURE_COMMIT and the
+`signoff/pending`. The figures below come from commit 0b73d06 and the
 runs named in `runs/runs.rst`.
 
 | Target | Specification | Measured | Source |
