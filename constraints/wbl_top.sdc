@@ -25,6 +25,14 @@ if {$functional} {
     for {set lane 0} {$lane < 8} {incr lane} {
         create_clock -name rx_clk_$lane -period 1999.6 [get_ports "rx_clk\[$lane\]"]
     }
+
+    # Where the lanes are timed by their views, the receive inputs count from these, as under RX_CLK below
+    set lane_views [expr {[llength [get_libs -quiet wbl_lane_*]] > 0}]
+    if {$lane_views} {
+        for {set lane 0} {$lane < 8} {incr lane} {
+            create_clock -name rx_clk_${lane}_phy -period 1999.6
+        }
+    }
     create_clock -name ptx_clk -period 2000.0 [get_ports ptx_clk]
     set_clock_uncertainty -setup 28.24 [get_clocks core_clk]
     set_clock_uncertainty -setup 56.47 [get_clocks cfg_clk]
@@ -109,14 +117,66 @@ if {$functional} {
 }
 
 # RX_CLK: PHY RECEIVE
+# The receive registers are all inside the lanes. Where the lanes are timed by their views, rx_clk_N reaches no
+# register at the top, so at_mean_arrival would count from the ideal edge while each view's hold arcs carry the
+# lane's own insertion, and every input would miss hold by about that much. The inputs then count from a virtual
+# clock whose source latency is the mean arrival at the lane's registers: the tree's arrival at the lane pin plus
+# the middle of the insertion range that the view gives. With several corners loaded, as in the flow, the largest
+# is taken.
+proc lane_view_insertion {pin} {
+    set largest {}
+    foreach lib [get_libs -quiet wbl_lane_*] {
+        set path [get_property $lib filename]
+        set handle [open $path]
+        set text [read $handle]
+        close $handle
+        set start [string first "pin(\"$pin\")" $text]
+        set times {}
+        foreach type {min_clock_tree_path max_clock_tree_path} {
+            if {$start < 0 || ![regexp -start $start "timing_type : $type;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" \
+                    $text -> time]} {
+                error "wbl_top.sdc: $path has no $type on pin $pin"
+            }
+            lappend times $time
+        }
+        set mean [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+        set largest [expr {$largest eq {} ? $mean : max($largest, $mean)}]
+    }
+    return $largest
+}
+
+proc lane_pin_arrival {clock pin} {
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        return 0.0
+    }
+    ::clock_arrival::measure $clock
+    set arrival 0.0
+    set vertex [lindex [$pin vertices] 0]
+    set corners [::clock_arrival::at_vertex $vertex rise 1]
+    if {![dict exists $corners $clock]} {
+        error "wbl_top.sdc: $clock does not reach [get_full_name $pin]"
+    }
+    dict for {corner time} [dict get $corners $clock] {
+        set arrival [expr {max($arrival, [sta::time_sta_ui $time])}]
+    }
+    return $arrival
+}
+
 if {$functional} {
     for {set lane 0} {$lane < 8} {incr lane} {
-        set rx_outside [at_mean_arrival rx_clk_$lane]
         set lane_inputs [list "rx_valid\[$lane\]"]
         for {set bit [expr {64 * $lane}]} {$bit < 64 * $lane + 64} {incr bit} {
             lappend lane_inputs "rx_data\[$bit\]"
         }
         set lane_inputs [get_ports $lane_inputs]
+        if {$lane_views} {
+            set lane_clock_pin [get_pins "g_lane\[$lane\].u_lane/rx_clk"]
+            set latency [expr {[lane_pin_arrival rx_clk_$lane $lane_clock_pin] + [lane_view_insertion rx_clk]}]
+            set_clock_latency -source $latency [get_clocks rx_clk_${lane}_phy]
+            set rx_outside [list -clock rx_clk_${lane}_phy]
+        } else {
+            set rx_outside [at_mean_arrival rx_clk_$lane]
+        }
         set_input_delay {*}$rx_outside -max 750.0 $lane_inputs
         set_input_delay {*}$rx_outside -min 0.0 $lane_inputs
     }

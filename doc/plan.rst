@@ -124,13 +124,13 @@ Clocks
 ------
 
 core_clk enters at the middle of the north edge, runs in the north strip and
-drops into each lane and into the east region. The flit ports set its
-budget. A flit output must be valid 941 - 28 - 420 = 493 ps after the edge at
-the core_clk port (period, setup uncertainty, output delay). Clock to output
-of the register and the output buffer take about 90 ps, so the flit output
-registers must be clocked about 400 ps after the port edge. With a skew limit
-of 100 ps, every other core_clk leaf then lies between 400 and 500 ps, well
-inside the specification's 595 ps.
+drops into each lane and into the east region. Port budgets count from the
+mean clock arrival at the registers, so a flit output gets 941 - 28 - 420 =
+493 ps from the clock at its register, whatever the insertion, as long as the
+port registers sit near the mean. Sign-off holds the registers on port paths
+within 5% of the period (47 ps) of the mean, so the flit registers are not
+pulled early. Every core_clk leaf, top flops and lane flops alike, lies within
+the specification's 595 ps, and all of them within 100 ps of each other.
 
 .. list-table::
    :header-rows: 1
@@ -139,14 +139,10 @@ inside the specification's 595 ps.
      - Insertion
      - Skew
      - Split
-   * - core_clk, flit registers
-     - about 400 ps
-     - 100 ps over all core_clk leaves
-     - trunk 200 ps, east region branch 200 ps
-   * - core_clk, every other leaf
-     - at most 500 ps
-     - as above
-     - trunk 250 ps, lane mux and tree 250 ps
+   * - core_clk, every leaf
+     - at most 595 ps through the hierarchy
+     - 100 ps over all core_clk leaves, flit registers within 47 ps of the mean
+     - lane pins reached about 250 ps after the port, lane tree about 240 ps
    * - cfg_clk
      - within 100 ps of core_clk's
      - 100 ps
@@ -164,11 +160,17 @@ inside the specification's 595 ps.
      - hold only
      - shares every clock root through the mux
 
-The lane's 250 ps share of core_clk is fixed before the lane is hardened,
-because the top's tree cannot shorten it afterwards. The flit input registers
-sit on the same 400 ps branch as the outputs. Their minimum input delay is 0,
-so about 400 ps of hold delay goes in front of them, and likewise about 350 ps
-in front of the rx capture registers. The flow inserts these buffers.
+The lane's share of core_clk is fixed before the lane is hardened, because
+the top's tree cannot shorten it afterwards. The top's flops are balanced to
+the lanes' flops through the hierarchy, not to the lane pins. The flit input
+registers have a minimum input delay of 0 at the mean arrival, so they need
+hold delay only for the spread of the tree.
+
+The receive registers are all inside the lanes. Where the top times a lane by
+its view, no rx_clk register is left at the top, so the top's SDC counts the
+receive inputs from a virtual clock whose latency is the tree's arrival at the
+lane pin plus the middle of the view's insertion range, which is the lanes'
+own reference.
 
 Hops between neighbouring lanes are flop to flop across a channel and see up
 to 100 ps of skew between two lane trees. Their hold buffers go in the

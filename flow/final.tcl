@@ -3,10 +3,16 @@ source $flow_dir/report.tcl
 
 read_physical
 read_corners {SS FF}
-read_db $result_dir/5_2_route.odb
+read_db $result_dir/5_3_eco.odb
 set_layers
 
 # FILL
+# The placer fills next to each cell with a filler of the same implant, so
+# every flavour in use needs its own.
+set fill_cells {}
+foreach vt $vt_flavours {
+  lappend fill_cells FILLERxp5_ASAP7_75t_[dict get $vt_tag $vt] FILLER_ASAP7_75t_[dict get $vt_tag $vt]
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

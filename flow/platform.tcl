@@ -66,12 +66,7 @@ set scan_twins {
 }
 
 # FILL
-# The placer fills next to each cell with a filler of the same implant, so
-# every flavour in use needs its own.
-set fill_cells {}
-foreach vt $vt_flavours {
-  lappend fill_cells FILLERxp5_ASAP7_75t_[dict get $vt_tag $vt] FILLER_ASAP7_75t_[dict get $vt_tag $vt]
-}
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
 set gds_files {}
 foreach vt $vt_flavours {
   lappend gds_files $platform_dir/gds/asap7sc7p5t_28_[dict get $vt_tag $vt]_220121a.gds

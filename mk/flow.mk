@@ -18,8 +18,8 @@ FLOW_COMMON := flow/platform.tcl flow/open.tcl flow/pins.tcl flow/supply.tcl
 .PHONY: flow lane top synth floorplan pdn place force \
 	lane-synth lane-floorplan lane-pdn lane-place lane-gpl lane-abstract lane-eb-sweep top-gpl \
 	top-synth top-floorplan top-pdn top-place \
-	lane-scan lane-cts lane-groute lane-route lane-final lane-gds lane-image \
-	top-scan top-cts top-groute top-route top-final top-gds
+	lane-scan lane-cts lane-groute lane-route lane-eco lane-final lane-gds lane-image \
+	top-scan top-cts top-groute top-route top-eco top-final top-gds
 .DELETE_ON_ERROR:
 
 flow: lane top
@@ -107,10 +107,13 @@ $(2)/4_scan.odb: $(2)/4_scan.key
 	$$(call run_stage,$(1) scan,$$(OPENROAD) flow/scan.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/4_scan.log)
 
 $(2)/5_cts.key: $(2)/4_scan.odb force
-	$$(call write_key,$(2)/4_scan.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/cts.tcl flow/cts_repair.tcl flow/report.tcl,$$(THREADS) $(3))
+	$$(call write_key,$(2)/4_scan.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/cts.tcl $$(wildcard flow/cts_balance_$(1).tcl) flow/cts_repair.tcl flow/report.tcl,$$(THREADS) $(3))
 
+# A level may balance its tree further in a session of its own, on the same
+# database.
 $(2)/5_cts.odb: $(2)/5_cts.key
 	$$(call run_stage,$(1) clock tree,$$(OPENROAD) flow/cts.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_1_cts_tree.log)
+	$$(if $$(wildcard flow/cts_balance_$(1).tcl),$$(call run_stage,$(1) clock balance,$$(OPENROAD) flow/cts_balance_$(1).tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_1_cts_balance.log))
 	$$(call run_stage,$(1) clock tree repair,$$(OPENROAD) flow/cts_repair.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_cts.log)
 
 $(2)/5_1_groute.key: $(2)/5_cts.odb force
@@ -126,8 +129,16 @@ $(2)/5_2_route.key: $(2)/5_1_groute.odb force
 $(2)/5_2_route.odb: $(2)/5_2_route.key
 	$$(call run_stage,$(1) detailed route,$$(OPENROAD) flow/route.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_2_route.log)
 
-$(2)/6_final.key: $(2)/5_2_route.odb force
-	$$(call write_key,$(2)/5_2_route.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/final.tcl flow/report.tcl,$$(THREADS) $(3))
+# The ECO repairs the last misses on the extracted routes, and routes only
+# the nets whose cells it added, resized or moved.
+$(2)/5_3_eco.key: $(2)/5_2_route.odb force
+	$$(call write_key,$(2)/5_2_route.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/eco.tcl flow/report.tcl,$$(THREADS) $(3))
+
+$(2)/5_3_eco.odb: $(2)/5_3_eco.key
+	$$(call run_stage,$(1) eco,$$(OPENROAD) flow/eco.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_3_eco.log)
+
+$(2)/6_final.key: $(2)/5_3_eco.odb force
+	$$(call write_key,$(2)/5_3_eco.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/final.tcl flow/report.tcl,$$(THREADS) $(3))
 
 $(2)/6_final.odb: $(2)/6_final.key
 	$$(call run_stage,$(1) final,$$(OPENROAD) flow/final.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/6_final.log)
@@ -157,12 +168,15 @@ $(eval $(call layout_rules,wbl_top,$(TOP),$(TOP_SDC),$(LANE)/wbl_lane.lef $(LANE
 # session of its own, so that the fast view never takes the slow
 # clock-to-output.
 $(LANE)/6_abstract.key: $(LANE)/6_final.odb force
-	$(call write_key,$(LANE)/6_final.odb $(LANE)/6_final.spef $(LANE_SDC) $(FLOW_COMMON) flow/abstract.tcl,$(THREADS) $(LANE_SDC))
+	$(call write_key,$(LANE)/6_final.odb $(LANE)/6_final.spef $(LANE_SDC) $(FLOW_COMMON) flow/abstract.tcl scripts/lane_view_resets.py,$(THREADS) $(LANE_SDC))
 
+# The reset pins' checks are retyped as recovery and removal in each view.
+LANE_RESETS := core_rst_n rx_rst_n ptx_rst_n
 $(LANE_VIEWS) &: $(LANE)/6_abstract.key
 	$(call run_stage,wbl_lane abstract SS,$(OPENROAD) flow/abstract.tcl,$(call stage_env,wbl_lane,$(LANE),$(LANE_SDC)) CORNER=SS,$(LANE)/6_abstract_SS.log)
 	$(call run_stage,wbl_lane abstract TT,$(OPENROAD) flow/abstract.tcl,$(call stage_env,wbl_lane,$(LANE),$(LANE_SDC)) CORNER=TT,$(LANE)/6_abstract_TT.log)
 	$(call run_stage,wbl_lane abstract FF,$(OPENROAD) flow/abstract.tcl,$(call stage_env,wbl_lane,$(LANE),$(LANE_SDC)) CORNER=FF,$(LANE)/6_abstract_FF.log)
+	@for corner in SS TT FF; do python3 scripts/lane_view_resets.py $(LANE)/wbl_lane_$$corner.lib $(LANE_RESETS) || exit 1; done
 
 # ROUTED LANE PICTURE
 $(LANE)/6_image.log: $(LANE)/6_final.odb
@@ -184,6 +198,7 @@ lane-scan: $(LANE)/4_scan.odb
 lane-cts: $(LANE)/5_cts.odb
 lane-groute: $(LANE)/5_1_groute.odb
 lane-route: $(LANE)/5_2_route.odb
+lane-eco: $(LANE)/5_3_eco.odb
 lane-final: $(LANE)/6_final.odb
 lane-gds: $(LANE)/6_final.gds
 lane-image: $(LANE)/6_image.log
@@ -191,6 +206,7 @@ top-scan: $(TOP)/4_scan.odb
 top-cts: $(TOP)/5_cts.odb
 top-groute: $(TOP)/5_1_groute.odb
 top-route: $(TOP)/5_2_route.odb
+top-eco: $(TOP)/5_3_eco.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds
 
