@@ -69,6 +69,23 @@ proc clock_arrival_at {pin clock} {
   return [expr {1e12 * [dict get $corners $clock SS]}]
 }
 
+# The cell that starts a clock net's branch above its buffers: a root mux or a
+# clock gate. A register moves only to a leaf of its own branch.
+proc branch_source {net} {
+  while 1 {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 foreach {register clock} $early_registers {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -80,10 +97,14 @@ foreach {register clock} $early_registers {
   set reach [expr {40 * [$block getDbUnitsPerMicron]}]
   set best {}
   set best_arrival $arrival
+  set source [branch_source [[$inst findITerm CLK] getNet]]
   foreach other [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "name == CLK"] {
     set other_inst [[sta::sta_to_db_pin $other] getInst]
     set there [$other_inst getBBox]
     if {abs([$here xMin] - [$there xMin]) + abs([$here yMin] - [$there yMin]) > $reach} {
+      continue
+    }
+    if {[branch_source [[sta::sta_to_db_pin $other] getNet]] ne $source} {
       continue
     }
     set other_arrival [clock_arrival_at $other $clock]
