@@ -145,23 +145,38 @@ proc lane_view_insertion {pin} {
     return $largest
 }
 
+# Arrival of a clock at a lane pin, the largest over the loaded corners; 0 before the tree
 proc lane_pin_arrival {clock pin} {
     if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
         return 0.0
     }
-    ::clock_arrival::measure $clock
-    set arrival 0.0
-    set vertex [lindex [$pin vertices] 0]
-    set corners [::clock_arrival::at_vertex $vertex rise 1]
+    set clock_object [get_clocks $clock]
+    if {![get_property $clock_object is_propagated]} {
+        set_propagated_clock $clock_object
+    }
+    sta::worst_slack_cmd max
+    set corners [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
     if {![dict exists $corners $clock]} {
         error "wbl_top.sdc: $clock does not reach [get_full_name $pin]"
     }
+    set arrival 0.0
     dict for {corner time} [dict get $corners $clock] {
         set arrival [expr {max($arrival, [sta::time_sta_ui $time])}]
     }
     return $arrival
 }
 
+# Every latency is measured before any input delay is set, so that the timer updates once.
+if {$functional && $lane_views} {
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [get_clocks {rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 rx_clk_4 rx_clk_5 rx_clk_6 rx_clk_7}]
+    }
+    set lane_latency {}
+    for {set lane 0} {$lane < 8} {incr lane} {
+        set lane_clock_pin [get_pins "g_lane\[$lane\].u_lane/rx_clk"]
+        lappend lane_latency [expr {[lane_pin_arrival rx_clk_$lane $lane_clock_pin] + [lane_view_insertion rx_clk]}]
+    }
+}
 if {$functional} {
     for {set lane 0} {$lane < 8} {incr lane} {
         set lane_inputs [list "rx_valid\[$lane\]"]
@@ -170,9 +185,7 @@ if {$functional} {
         }
         set lane_inputs [get_ports $lane_inputs]
         if {$lane_views} {
-            set lane_clock_pin [get_pins "g_lane\[$lane\].u_lane/rx_clk"]
-            set latency [expr {[lane_pin_arrival rx_clk_$lane $lane_clock_pin] + [lane_view_insertion rx_clk]}]
-            set_clock_latency -source $latency [get_clocks rx_clk_${lane}_phy]
+            set_clock_latency -source [lindex $lane_latency $lane] [get_clocks rx_clk_${lane}_phy]
             set rx_outside [list -clock rx_clk_${lane}_phy]
         } else {
             set rx_outside [at_mean_arrival rx_clk_$lane]
