@@ -123,6 +123,23 @@ foreach {register clock} $early_registers {
     $register $arrival [expr {$best eq {} ? "its own net" : [[[sta::sta_to_db_pin $best] getNet] getName]}] $best_arrival $input_slack]
 }
 
+# SETUP BY FLAVOUR
+# The stock setup repair took about 25 s a move at the top, so the paths under
+# the margin first take faster flavours here, where a swap costs milliseconds.
+source $flow_dir/swaps.tcl
+set_dont_use $dont_use_cells
+for {set round 0} {$round < 8} {incr round} {
+  # A swap drops the estimates of the nets around the cell.
+  estimate_parasitics -placement
+  lassign [swap_round max $swap_setup_margin {R L L SL} $swap_hold_floor min 1] endpoint_count swapped
+  puts "setup round $round: $endpoint_count endpoints under $swap_setup_margin ps, $swapped cells swapped"
+  if {$swapped == 0} {
+    break
+  }
+}
+estimate_parasitics -placement
+report_worst_slack -max
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose

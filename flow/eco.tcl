@@ -4,12 +4,22 @@ source $flow_dir/report.tcl
 # The ECO changes only threshold-voltage flavours. ASAP7's flavours of a cell
 # share its footprint and pins, so every wire stays as routed. A first try with
 # hold buffers and incremental routing left the router with 900,000 markers in
-# its first pass.
+# its first pass. This session chooses the swaps on extracted routes and writes
+# them as a script, and eco_apply.tcl makes them on the routed database, since
+# extraction drops the detailed router's patches from the database in memory.
 set ::env(SIGNOFF_MODE) merged
 read_physical
 read_corners {SS FF}
 read_db $result_dir/5_2_route.odb
-set_layers
+set routed [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set routed [$inst getName] [[$inst getMaster] getName]
+}
+
+# Only the layers' resistance and capacitance are set. set_routing_layers
+# opens the global router's callbacks, which crash on a cell swap in a session
+# that has not routed.
+source $platform_dir/setRC.tcl
 
 # PARASITICS
 # The SPEF is read again after the SDC, whose set_load is otherwise timed
@@ -30,61 +40,12 @@ report_stage 5_3_eco_before
 
 # SETUP
 # The swaps are made here rather than by repair_timing, whose own flavour swap
-# left the wires of the swapped cell's nets open in the GDS. The global router
-# must be open for a swap, whose callback marks the nets for it. Nothing is
+# left the wires of the swapped cell's nets open in the GDS. Nothing is
 # rerouted.
-global_route -start_incremental
 set eco_setup_margin 5
 set hold_floor 10
 set faster_flavour {R L L SL}
-proc swap_round {delay margin flavours floor floor_delay} {
-  set paths [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
-
-  # The paths are read into names first, since a slack query can free the
-  # path objects, and candidates are swapped after the round.
-  set path_cells {}
-  foreach path $paths {
-    set capture [lmap cell [get_cells -quiet -of_objects [get_property $path endpoint]] {get_full_name $cell}]
-    set cells {}
-    foreach point [get_property $path points] {
-      set inst [get_cells -quiet -of_objects [get_property $point pin]]
-      if {[llength $inst] == 1 && [get_full_name $inst] ni $capture && [get_full_name $inst] ni $cells} {
-        lappend cells [get_full_name $inst]
-      }
-    }
-    lappend path_cells $cells
-  }
-  set candidates [dict create]
-  foreach cells $path_cells {
-    foreach name $cells {
-      set inst [get_cells $name]
-      if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [get_property $inst ref_name] -> stem flavour]} {
-        continue
-      }
-      if {![dict exists $flavours $flavour]} {
-        continue
-      }
-      set target [get_lib_cells -quiet */$stem[dict get $flavours $flavour]]
-      if {[llength $target] == 0} {
-        continue
-      }
-      set outputs [get_pins -of_objects $inst -filter "direction == output"]
-      set other_slack [tcl::mathfunc::min {*}[lmap output $outputs {get_property $output slack_$floor_delay}]]
-      if {$other_slack < $floor} {
-        continue
-      }
-      dict set candidates $name [get_name [lindex $target 0]]
-      break
-    }
-  }
-  set endpoint_count [llength $paths]
-  unset paths
-  dict for {name cell} $candidates {
-    puts "ECO: $name to $cell"
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
-  }
-  return [list $endpoint_count [dict size $candidates]]
-}
+source $flow_dir/swaps.tcl
 
 # Cells on a long path take the next faster flavour, as long as their own hold
 # slack stays above the floor.
@@ -114,6 +75,16 @@ for {set round 0} {$round < 6} {incr round} {
 }
 puts "ECO: $swaps cells swapped to a slower flavour for hold"
 
-check_placement -verbose
 report_stage 5_3_eco
-write_db $result_dir/5_3_eco.odb
+
+# SWAP SCRIPT
+set block [ord::get_db_block]
+set handle [open $result_dir/5_3_eco_swaps.tcl w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $routed $name] && [dict get $routed $name] ne $master} {
+    puts $handle [list $name $master]
+  }
+}
+close $handle

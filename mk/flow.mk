@@ -107,7 +107,7 @@ $(2)/4_scan.odb: $(2)/4_scan.key
 	$$(call run_stage,$(1) scan,$$(OPENROAD) flow/scan.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/4_scan.log)
 
 $(2)/5_cts.key: $(2)/4_scan.odb force
-	$$(call write_key,$(2)/4_scan.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/cts.tcl $$(wildcard flow/cts_balance_$(1).tcl) flow/cts_repair.tcl flow/report.tcl,$$(THREADS) $(3))
+	$$(call write_key,$(2)/4_scan.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/cts.tcl $$(wildcard flow/cts_balance_$(1).tcl) $$(if $$(wildcard flow/cts_balance_$(1).tcl),flow/swaps.tcl) flow/cts_repair.tcl flow/report.tcl,$$(THREADS) $(3))
 
 # A level may balance its tree further in a session of its own, on the same
 # database.
@@ -132,10 +132,11 @@ $(2)/5_2_route.odb: $(2)/5_2_route.key
 # The ECO repairs the last misses on the extracted routes, and routes only
 # the nets whose cells it added, resized or moved.
 $(2)/5_3_eco.key: $(2)/5_2_route.odb force
-	$$(call write_key,$(2)/5_2_route.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/eco.tcl flow/report.tcl,$$(THREADS) $(3))
+	$$(call write_key,$(2)/5_2_route.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/eco.tcl flow/eco_apply.tcl flow/swaps.tcl flow/report.tcl,$$(THREADS) $(3))
 
 $(2)/5_3_eco.odb: $(2)/5_3_eco.key
 	$$(call run_stage,$(1) eco,$$(OPENROAD) flow/eco.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_3_eco.log)
+	$$(call run_stage,$(1) eco swaps,$$(OPENROAD) flow/eco_apply.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_3_eco_apply.log)
 
 $(2)/6_final.key: $(2)/5_3_eco.odb force
 	$$(call write_key,$(2)/5_3_eco.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/final.tcl flow/report.tcl,$$(THREADS) $(3))

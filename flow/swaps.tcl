@@ -1,0 +1,54 @@
+# FLAVOUR SWAPS
+# One round over the paths under the margin: the first cell of each path (or
+# every cell, with every set) that has a flavour named in the map and keeps the
+# floor of slack on the other side takes the flavour that the map gives.
+# ASAP7's flavours of a cell share footprint and pins.
+proc swap_round {delay margin flavours floor floor_delay {every 0}} {
+  set paths [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
+
+  # The paths are read into names first, since a slack query can free the
+  # path objects, and candidates are swapped after the round.
+  set path_cells {}
+  foreach path $paths {
+    set capture [lmap cell [get_cells -quiet -of_objects [get_property $path endpoint]] {get_full_name $cell}]
+    set cells {}
+    foreach point [get_property $path points] {
+      set inst [get_cells -quiet -of_objects [get_property $point pin]]
+      if {[llength $inst] == 1 && [get_full_name $inst] ni $capture && [get_full_name $inst] ni $cells} {
+        lappend cells [get_full_name $inst]
+      }
+    }
+    lappend path_cells $cells
+  }
+  set candidates [dict create]
+  foreach cells $path_cells {
+    foreach name $cells {
+      set inst [get_cells $name]
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [get_property $inst ref_name] -> stem flavour]} {
+        continue
+      }
+      if {![dict exists $flavours $flavour]} {
+        continue
+      }
+      set target [get_lib_cells -quiet */$stem[dict get $flavours $flavour]]
+      if {[llength $target] == 0} {
+        continue
+      }
+      set outputs [get_pins -of_objects $inst -filter "direction == output"]
+      set other_slack [tcl::mathfunc::min {*}[lmap output $outputs {get_property $output slack_$floor_delay}]]
+      if {$other_slack < $floor} {
+        continue
+      }
+      dict set candidates $name [get_name [lindex $target 0]]
+      if {!$every} {
+        break
+      }
+    }
+  }
+  set endpoint_count [llength $paths]
+  unset paths
+  dict for {name cell} $candidates {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
+  }
+  return [list $endpoint_count [dict size $candidates]]
+}
