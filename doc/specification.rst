@@ -58,6 +58,9 @@ Modes
 * ``shift``: ``scan_mode`` = 1 and ``scan_en`` = 1. Every flop is clocked by
   ``scan_clk``, reset synchronizers are held released, and ``scan_out`` is
   driven by the last flop of each chain. In ``func``, ``scan_out`` is 0.
+* Capture, with ``scan_mode`` = 1 and ``scan_en`` = 0, is not signed off as a
+  mode but must work: every flop takes its functional input on ``scan_clk``,
+  reset synchronizers stay released, and the register channel answers.
 
 Each lane has three chains (core, rx and ptx flops) and the top has four of
 its own (three on core_clk, one on cfg_clk), 28 in all. A chain stays on one
@@ -139,7 +142,8 @@ Receive lane
 
 The receive lane runs on its own rx_clk. ``rx_valid`` marks the cycles in
 which ``rx_data`` holds a new 64-bit word at any bit alignment. Words are
-captured at the pins.
+captured at the pins. A word with ``rx_valid`` low is never used, also right
+after an rx reset.
 
 Alignment. The aligner forms a 128-bit window from the newest valid word (bits
 127:64) and the previous valid word (bits 63:0). The line word at bit offset
@@ -348,7 +352,8 @@ stored in the macro. Each FIFO keeps the write positions and fields of its
 unread markers in a two-entry queue of flops. A FIFO is nearly full when it
 holds 125 words or more, a flag that is registered for one cycle. A marker
 that arrives with the queue full, or a word that arrives with the FIFO full,
-is dropped and counted as an overflow (``OVERFLOWS``). The lane's FIFO is then
+is dropped and counted as an overflow (``OVERFLOWS``), and overflows of
+several lanes in one cycle are each counted. The lane's FIFO is then
 flushed completely, markers included, because the lost word can lie behind a
 marker that is still queued. A lane whose receive side is down has its FIFO
 flushed in the same way.

@@ -210,8 +210,33 @@ and DRC the detailed router's marker count.
      - n/a
      - 5,827 placed (54.1% of the east region)
 
-Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``
-and top-t1 in ``top_clock_tree.rst``. The chains are described in
-``scan_chains.rst``. Run lane-r4 reached the final database and the GDS (``wbl_lane_routed.png``);
-its views and a whole sign-off run are not made yet. The picture
-``wbl_top_place.png`` is now that of run top-t1.
+   * - lane-r5
+     - wbl_lane
+     - ECO on lane-r4's routes, final, GDS, views
+     - core_clk +17.6 / 0, rx_clk +37.7, ptx_clk +324.8 after extraction
+     - +2.7 (core_clk), +5.0 (rx_clk)
+     - 0
+     - no new routes (flavour swaps only: 2 for setup, 191 for hold)
+     - 3,988 (67.2%)
+   * - top-r1
+     - wbl_top, routed-lane views
+     - cts repair, stopped
+     - core_clk +24.8 / 0 at placement (ideal clocks), -119.3 after the tree
+     - n/a
+     - n/a
+     - n/a
+     - 5,839 placed (54.1% of the east region)
+   * - top-r3
+     - wbl_top, routed-lane views
+     - cts repair
+     - core_clk -91.0 / -332 after the tree and 1,530 flavour swaps, -5.0 after the stock repair
+     - -119.7 (flit inputs), -271.6 (scan_clk) before hold repair
+     - n/a
+     - n/a
+     - 6,165 after the tree (56.0% of the east region)
+
+Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,
+top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst`` and top-r1 to top-r3
+in ``top_layout.rst``. The chains are described in ``scan_chains.rst``.
+Pictures: ``wbl_lane_routed.png`` (lane-r5) and ``wbl_top_place.png``
+(top-r3's placement).

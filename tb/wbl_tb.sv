@@ -323,6 +323,35 @@ module wbl_tb;
     end
   endtask
 
+  // Read driven and sampled at the falling edge of scan_clk, which clocks the slave while scan_mode is 1
+  task automatic scan_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    bit address_taken;
+    bit data_taken;
+    data = '0;
+    response = ABORTED;
+    @(negedge scan_clk);
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = address;
+    s_axi_rready = 1'b1;
+    for (int cycles = 0; cycles < 200; cycles++) begin
+      address_taken = s_axi_arvalid && s_axi_arready;
+      data_taken = s_axi_rvalid && s_axi_rready;
+      data = s_axi_rdata;
+      response = s_axi_rresp;
+      @(negedge scan_clk);
+      if (address_taken) s_axi_arvalid = 1'b0;
+      if (data_taken) begin
+        s_axi_rready = 1'b0;
+        return;
+      end
+    end
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    data = '0;
+    response = ABORTED;
+    bench_error($sformatf("AXI read from %h with scan_mode 1 got no response", address));
+  endtask
+
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
     @(negedge cfg_clk);
     axi_read_now(address, data, response);
@@ -703,6 +732,15 @@ module wbl_tb;
       // lanes that return from weight 0 are the latest to see each column
       "reweight": fe_skew_words = '{9, 10, 11, 12, 0, 1, 2, 24};
       "rx_reset": for (int i = 0; i < LANES; i++) fe_skew_words[i] = (i * 37) % 41;
+
+      // Lane clocks at 2 ns, one core cycle apart, so that the entries of lanes 0 to 3 travel in one rxb
+      // cycle. The rx edges then stay 58 ps from every core edge. Three core cycles are more than one rx
+      // cycle, so the far end sends the words of lane 3 one rx cycle early, and one word of skew makes up for it.
+      "tables": for (int i = 0; i < LANES; i++) begin
+        rx_ppm[i] = 200.0;
+        rx_phase[i] = real'(i) * period_ns;
+        fe_skew_words[i] = fe_skew_words[0] + ((i == 3) ? 1 : 0);
+      end
       default: ;
     endcase
     if ($value$plusargs("skew_percent=%d", skew_percent))
@@ -1326,7 +1364,49 @@ module wbl_tb;
       if (k == 1) single_lane_cases();
     end
     sink_mode = 0;
+    overflow_in_one_cycle();
     drain("tables");
+  endtask
+
+  // Lanes 4 to 7 are held down, so only the FIFOs of lanes 0 to 3 fill while rx_flit_ready is low.
+  // They fill in step and overflow in the same cycle, and every overflow must be counted.
+  task automatic overflow_in_one_cycle();
+    localparam int STALL_CYCLES = 700;
+    counters_t baseline;
+    counters_t latest;
+    phase_start("overflow of lanes 0 to 3 in one cycle");
+    set_request_cap(weights_make(4,4,4,4,0,0,0,0));
+    wait_tables("table 4,4,4,4,0,0,0,0");
+
+    // The far end drains its lane queues and restarts just ahead of a lane 0 edge. It then fills every
+    // lane queue at once, and each lane sends its next word at its first edge after that.
+    begin
+      real start;
+      fe_budget = 0;
+      start = $realtime;
+      while (!(fe_queues_empty() && rx_expected.size() == 0) && $realtime - start < 3000.0) #20;
+      @(posedge rx_clk[0]);
+      #(LINE_PERIOD / 2.0 - 0.05);
+      fe_budget = -1;
+    end
+    wait_cycles(300);
+    read_counters(baseline);
+    open_loss(1, 0);
+    rx_rst_n[7:4] = 4'h0;
+    sink_mode = 3;
+    wait_cycles(STALL_CYCLES);
+    sink_mode = 0;
+    rx_rst_n[7:4] = 4'hF;
+    recover("overflow of lanes 0 to 3");
+    close_loss();
+    read_counters(latest);
+    $display("tables: OVERFLOWS went from %0d to %0d and RESYNCS from %0d to %0d over a stall of %0d cycles", baseline[OVERFLOWS],
+             latest[OVERFLOWS], baseline[RESYNCS], latest[RESYNCS], STALL_CYCLES);
+    if (latest[OVERFLOWS] == baseline[OVERFLOWS]) bench_error($sformatf("tables: no overflow was counted over a stall of %0d cycles", STALL_CYCLES));
+    if (latest[RESYNCS] == baseline[RESYNCS]) bench_error("tables: the overflows of scheduled lanes caused no resynchronization");
+    expect_counters(baseline, 5'b11110, "overflow of lanes 0 to 3");
+    set_request_cap(WEIGHTS_ALL_4);
+    wait_tables("all 4s after the overflows");
   endtask
 
   task automatic test_countdown();
@@ -1614,8 +1694,10 @@ module wbl_tb;
       lost = rx_lost;
       headers = fe_header_count[earliest];
       while (!(fe_header_count[earliest] > headers)) @(posedge core_clk);
+      // rx_valid stays low across the release, so the header pattern on rx_data is never a word
       open_lane_loss(lane);
       rx_rst_n[lane] = 1'b0;
+      fe_valid_low[lane] = 1'b1;
       fork
         begin
           #40;
@@ -1627,7 +1709,9 @@ module wbl_tb;
       join_none
       #(64.0 + real'($urandom_range(0, (spread > 64) ? spread - 64 : 0)));
       rx_rst_n[lane] = 1'b1;
-      #300;
+      #20;
+      fe_valid_low[lane] = 1'b0;
+      #280;
       wait_link(phase);
       wait_cycles(300);
       rx_lane_loss_open = '0;
@@ -1643,6 +1727,10 @@ module wbl_tb;
       if (value != 0) bench_error($sformatf("%s: ERR_BITS reads %0d after the rx reset", phase, value));
       read_lane(lane, LANE_SLIPS, value);
       if (value != 0) bench_error($sformatf("%s: SLIPS reads %0d after the rx reset", phase, value));
+      read_lane(lane, LANE_CRC_ERRORS, value);
+      if (value != 0) bench_error($sformatf("%s: CRC_ERRORS reads %0d after the rx reset", phase, value));
+      read_lane(lane, LANE_LOCK_LOSSES, value);
+      if (value != 0) bench_error($sformatf("%s: LOCK_LOSSES reads %0d after the rx reset", phase, value));
     end
     drain("rx");
   endtask
@@ -1804,6 +1892,37 @@ module wbl_tb;
       program_registers(SHORT_INTERVAL, SHORT_TIMER);
     end
     drain("axi");
+    scan_capture();
+  endtask
+
+  // With scan_mode 1 and scan_en 0 every flop takes its functional input on scan_clk. The chain buses
+  // still carry the register channel, so a read of lane 0 passes the core flops of every lane. No
+  // reset reaches the logic while scan_mode is 1, so the run ends with every reset asserted.
+  task automatic scan_capture();
+    logic [31:0] data;
+    logic [1:0] response;
+    int lanes [3];
+    lanes = '{0, 4, 7};
+    phase_start("lane reads with scan_mode 1 and scan_en 0");
+    fr_valid_required = 0;
+    fr_line_ignored = 1;
+    open_loss(1, 1);
+    sink_mode = 3;
+
+    // the mux changes over while scan_clk is low, so no clock gets an extra rising edge
+    @(negedge scan_clk);
+    scan_mode = 1'b1;
+    scan_read(REG_ID, data, response);
+    if (response != OKAY || data != 32'h5747_0100) bench_error($sformatf("scan: ID read gave %h (%0d)", data, response));
+    foreach (lanes[k]) begin
+      scan_read(lane_register(lanes[k], LANE_STATUS), data, response);
+      if (response != OKAY || int'(data[14:12]) != lanes[k])
+        bench_error($sformatf("scan: LANE_STATUS read of lane %0d gave %h (%0d)", lanes[k], data, response));
+    end
+    @(negedge scan_clk);
+    scan_mode = 1'b0;
+    assert_resets(1, 1, 1, 8'hFF);
+    #100;
   endtask
 
   task automatic test_resets();

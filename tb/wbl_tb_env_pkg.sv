@@ -176,6 +176,7 @@ package wbl_tb_env_pkg;
   logic [7:0]  fe_flit_lanes = '0;
   int          fe_queue_limit = 10;
   bit          fe_silent = 0;
+  bit          fe_valid_low[LANES] = '{default: 1'b0};   // rx_valid low with a header pattern on rx_data, the words are lost
   int          fe_generation = 0;
   int          fe_skew_words[LANES] = '{default: 0};
   int          fe_offset[LANES] = '{default: 0};
@@ -342,6 +343,7 @@ package wbl_tb_env_pkg;
   longint fr_timer_cycles = 4096;      // MARKER_TIMER of the dut, for the column gap check
   longint fr_idle_cycles = 0;          // cycles since the last lane 0 header in which the dut surely had no word to deal
   bit     fr_valid_required = 0;
+  bit     fr_line_ignored = 0;         // the lanes are not on their functional clocks, so every lane counts as restarting
   bit     fr_started = 0;
   lane_scrambler fr_descrambler [LANES];
 
@@ -350,7 +352,7 @@ package wbl_tb_env_pkg;
   bit     source_patterns = 0;
   longint source_seq = 0;
   longint tx_words_accepted = 0;
-  int     sink_mode = 0;                 // 0 always ready, 1 stall bursts, 2 random
+  int     sink_mode = 0;                 // 0 always ready, 1 stall bursts, 2 random, 3 never ready
   int     sink_stall_cycles = 20;
   int     sink_stall_period = 400;
   longint rx_words_delivered = 0;

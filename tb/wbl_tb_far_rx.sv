@@ -49,7 +49,7 @@ module wbl_tb_far_rx (
       bit data_sent;
       word = ptx_data[64*i +: 64];
       data_sent = 0;
-      if (!ptx_valid[i]) begin
+      if (!ptx_valid[i] || fr_line_ignored) begin
         if (fr_valid_required) report($sformatf("ptx_valid[%0d] low", i));
         // the lane restarted, so the reassembly starts again at the next column
         if (!restarted[i]) begin

@@ -160,6 +160,10 @@ module wbl_tb_far_tx (
         end
         cycles++;
         lane_valid = 1'b1;
+        if (fe_valid_low[i]) begin
+          lane_valid = 1'b0;
+          lane_data = HEADER_PATTERN;
+        end
       end
     end
   end

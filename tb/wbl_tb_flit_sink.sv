@@ -66,6 +66,7 @@ module wbl_tb_flit_sink (
     case (sink_mode)
       1: ready = (cycle % sink_stall_period) >= sink_stall_cycles;
       2: ready = $urandom_range(9) != 0;
+      3: ready = 1'b0;
       default: ready = 1'b1;
     endcase
     rx_flit_ready = ready;

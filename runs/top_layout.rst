@@ -1,0 +1,92 @@
+Top layout (runs top-r1 to top-r3)
+==================================
+
+These runs take the top from synthesis with ``make top-gds`` and the views of
+the routed lane (run lane-r5), at 8 threads. Synthesis gave 35,792 cells
+(6,925 flops, 12 macros, 14.5% SLVT), and the floorplan an outline of 682.344
+x 121.500 um with the east region 139.104 um wide.
+
+Receive inputs against the lane views
+-------------------------------------
+
+With the lanes as views, the top's trial missed hold by 342 ps on every
+``rx_data`` and ``rx_valid`` input, since ``at_mean_arrival rx_clk_N`` finds
+no register at the top and counts from the ideal edge, while each view's hold
+arcs carry the lane's own insertion. ``constraints/wbl_top.sdc`` now times
+those inputs from a virtual clock ``rx_clk_N_phy`` whose source latency is the
+tree's arrival at the lane pin plus the middle of the view's insertion range,
+which is the lanes' own reference. On the trial database the worst rx input
+hold went from -342 ps to -18 ps with the placed-lane views, and on run top-r3
+it is +64 ps with the routed-lane views.
+
+Reading the SDC cost 232 s on the trial database, since every measurement of
+a clock reran the timer. The SDC now measures the eight lane clock pins before
+it sets any input delay: 92 s, with the same constraints.
+
+Placement
+---------
+
+Run top-r1 placed with core_clk at +24.8 ps (ideal clocks), against -37.5 ps in
+the trial with the placed-lane views. The east region is at 54.1% with the
+macros.
+
+Clock trees
+-----------
+
+``flow/cts_balance_wbl_top.tcl`` runs after the tree builder, on the same
+database, and does three things.
+
+* ptx_clk reaches only the lanes. Each lane pin that the tree reaches early
+  gets a chain of BUFx2 in front of it. On the trial, 15 buffers took the
+  lane pins from 232 to 385 ps to 300 to 325 ps. On run top-r3, 10 buffers
+  gave 273 to 292 ps.
+* ``rx_resync_reg`` starts most of the reassembler's long paths and was
+  clocked near the late end of the tree. It moves to the earliest leaf of its
+  own branch within 40 um, as far as its own input slack allows: 518 to 497 ps
+  on run top-r3. The first version took a gated leaf of a deskew FIFO, so the
+  candidates are now limited to leaves below the same root mux or clock gate.
+* Setup by flavour swaps, below.
+
+Setup repair
+------------
+
+The stock setup repair after the tree ran at about 25 s a move at the top
+(run top-r1: 10 moves in 4 minutes, the first pass of 335 endpoints not done
+after 25 minutes), while a single cell swap with a timing update took 2 to 5 ms
+in a session of our own. The balance step therefore swaps every cell on each
+path under 30 ps to the next faster flavour, in rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Endpoints under 30 ps
+     - Cells swapped
+   * - 0
+     - 813
+     - 1,043
+   * - 1
+     - 423
+     - 400
+   * - 2
+     - 318
+     - 64
+   * - 3 to 6
+     - 256 to 255
+     - 23 in all
+
+The first version (run top-r2) estimated the wires once before the rounds. A
+swap drops the estimates of the nets around the cell, so the later rounds saw
+those nets without wires and reported every endpoint met, while a fresh
+session read -53 ps. Each round now estimates again.
+
+After the swaps, 8 endpoints missed setup, worst -91.0 ps (TNS -332 ps), all
+on the clock-gate enables of the deskew FIFOs' marker heads
+(``u_rx_path.g_lane[N].u_fifo.u_head_gate``): the gates are clocked about
+190 ps ahead of the flops that launch their enables, and the enable path is
+680 ps. The stock repair then took them to -5.0 ps with 82 buffers and 55
+resized cells.
+
+Run top-r1's clock tree repair kept running after its make was stopped, and
+wrote into the same log as run top-r3's until it was found and stopped, so
+``5_cts.log`` of run top-r3 has a stretch of mixed lines.
