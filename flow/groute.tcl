@@ -13,11 +13,17 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
 # GLOBAL ROUTE
+# A level may change the settings in a file of its own.
+set global_route_args {}
+if {[file exists $flow_dir/groute_$level.tcl]} {
+  source $flow_dir/groute_$level.tcl
+}
 dict for {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_macro_extension 2
-global_route -congestion_iterations 30 -congestion_report_file $result_dir/5_1_groute_congestion.rpt -verbose
+global_route -congestion_iterations 30 -congestion_report_file $result_dir/5_1_groute_congestion.rpt -verbose \
+  {*}$global_route_args
 estimate_parasitics -global_routing
 report_stage 5_1_groute_before_repair
 

@@ -117,7 +117,7 @@ $(2)/5_cts.odb: $(2)/5_cts.key
 	$$(call run_stage,$(1) clock tree repair,$$(OPENROAD) flow/cts_repair.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_cts.log)
 
 $(2)/5_1_groute.key: $(2)/5_cts.odb force
-	$$(call write_key,$(2)/5_cts.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/groute.tcl flow/report.tcl,$$(THREADS) $(3))
+	$$(call write_key,$(2)/5_cts.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/groute.tcl $$(wildcard flow/groute_$(1).tcl) flow/report.tcl,$$(THREADS) $(3))
 
 $(2)/5_1_groute.odb: $(2)/5_1_groute.key
 	$$(call run_stage,$(1) global route,$$(OPENROAD) flow/groute.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_1_groute.log)
