@@ -24,7 +24,7 @@ FLOW_COMMON := flow/platform.tcl flow/open.tcl flow/pins.tcl flow/supply.tcl
 
 flow: lane top
 lane: lane-gds lane-abstract lane-image
-top: top-groute
+top: top-gds
 synth: lane-synth top-synth
 floorplan: lane-floorplan top-floorplan
 pdn: lane-pdn top-pdn

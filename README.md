@@ -18,49 +18,62 @@ ports and registers (`interface.rst`), the floorplan and clocking plan
 
 ## Status
 
-The design is **not signed off**. The RTL and the bench are complete and pass
-at both levels. The lane has been routed without router violations and streamed to GDS
-(run lane-r4), with 13.6 ps of setup and 0.9 ps of hold still to recover.
-The top has been placed and its clock trees built in a trial. No level has
-its views from the routed lane or a whole `signoff run` yet, so every layout and sign-off check stands open in
-`signoff/pending`. The figures below come from commit 0b73d06 and the
-runs named in `runs/runs.rst`.
+The design is **not signed off**. RTL freeze is declared at commit 2747629,
+the last change to `rtl/`. Any later RTL change needs a reason from a report,
+a review or a failing test. The die outlines that the floorplans give at the
+planned utilizations are:
+
+| Level | Width (um) | Height (um) | Area (um2) |
+|---|---|---|---|
+| `wbl_lane` | 56.592 | 111.240 | 6,295.3 |
+| `wbl_top` | 682.344 | 121.500 | 82,904.8 |
+
+The lane is routed and streamed, with an ECO of flavour swaps, and its whole
+`signoff run` (run lane-r5) says OPEN: 24 checks pass, and shift-mode hold and
+the electrical checks stand open. The top has been placed and its clock trees
+built and repaired on the routed lane's views (run top-r3), and is in global
+routing. It has no routed database and no whole sign-off run yet. The figures
+below come from commit dade377 (flow) with the runs named in
+`runs/runs.rst`; the lane's sign-off figures are in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Receive throughput | at least 3.76 words per cycle | 3.7637 | bench `test=workload` on RTL |
-| Transmit throughput | at least 3.76 words per cycle | 3.7630 | bench `test=workload` on RTL |
-| Receive latency | at most 22 core cycles | 14.72 worst, 13.25 mean | bench `test=workload` on RTL |
-| Bench | all runs pass | 12 of 12 at each level | `signoff run --only lock,design,bench` |
-| Coverage | 90% of lines and branches | lane 99.8% / 98.8%, top 98.6% / 97.6% | `signoff run --only coverage` |
-| Mutants | 26 of 30, 14 of 20 | lane 27 / 16 (met), top 24 / 18 (open) | `signoff run --only mutants` |
-| core_clk setup at SS, lane | slack at least 0 | -13.6 ps routed, OpenROAD extraction | run lane-r4 |
-| core_clk setup at SS, top | slack at least 0 | -37.5 ps at placement, ideal clocks | run top-t1 |
-| Hold, lane | slack at least 0 at SS and FF | -0.9 ps routed (rx_clk) | run lane-r4 |
-| core_clk insertion and skew | at most 595 ps, 100 ps | lane 233 / 21 ps; top flops 465 to 537 ps, 72 ps | runs lane-r4, top-t1 |
-| Flit output registers | about 400 ps insertion | at the top's mean, about 495 ps (open) | run top-t1 |
-| cfg_clk against core_clk | within 100 ps | 477 against 495 ps | run top-t1 |
-| rx_clk insertion and skew | 350 ps, 80 ps in each lane | 239 / 16 ps | run lane-r4 |
-| ptx_clk insertion and skew | 595 ps, 100 ps | 232 to 385 ps at the lane pins, 153 ps (open) | run top-t1 |
+| Receive throughput | at least 3.76 words per cycle | 3.7637 | bench `test=workload`, sign-off run lane-r5 |
+| Transmit throughput | at least 3.76 words per cycle | 3.7630 | as above |
+| Receive latency | at most 22 core cycles | 14.72 worst | as above |
+| Bench | all runs pass | 12 of 12 at each level | sign-off bench check |
+| Coverage | 90% of lines and branches | lane 99.8% / 99.4% (lane-r5), top 98.6% / 97.6% | sign-off coverage check |
+| Mutants | 26 of 30, 14 of 20 | lane 27 / 16 (lane-r5), top 27 / 18 | sign-off mutant check |
+| Setup, lane, every corner | slack at least 0 | +17.6 ps at SS | sign-off run lane-r5 |
+| Hold, lane, func | slack at least 0 | +2.7 ps at FF | sign-off run lane-r5 |
+| Hold, lane, shift | slack at least 0 | -46.4 ps at SS (open) | sign-off run lane-r5 |
+| Setup, top | slack at least 0 | -66.7 ps after the tree, -109.7 ps at global route before repair (open) | run top-r3 |
+| core_clk insertion and skew | at most 595 ps, 100 ps through the hierarchy | lane 233 / 21 ps; top flops 437 to 532 ps, lane pins 296 ps plus 233 ps inside | runs lane-r5, top-r3 |
+| cfg_clk against core_clk | within 100 ps | 470 against 494 ps mean | run top-r3 |
+| rx_clk insertion and skew | 350 ps, 80 ps in each lane | 239 / 16 ps inside the lane, lane pin at 44 ps | runs lane-r5, top-r3 |
+| ptx_clk insertion and skew | 595 ps, 100 ps | lane pins 273 to 292 ps, 156 / 30 ps inside the lane | runs lane-r5, top-r3 |
+| Static IR drop | 1% lane, 2% top | lane 0.54% on VDD, 0.32% on VSS; top not routed | sign-off run lane-r5 |
+| DRC, LVS | clean | lane clean; top not routed | sign-off run lane-r5 |
+| Router markers | 0 | lane 0 | run lane-r4 |
+| Power | no target | lane 7.38 mW at SS on the workload | sign-off run lane-r5 |
 | Gray pointer buses | skew under 150 ps, delay under 700 ps | 4.4 ps, 513.7 ps on the synthesized lane with ideal wires only | `scripts/gray_bus.tcl` |
 | SLVT share | at most 28% of cells | lane 11.0%, top 4.7% at placement | `scripts/cells.tcl` |
 | Starting utilization | 58% lanes, 52% top | 57.8%, 52.0% | `scripts/cells.tcl` |
-| Lane size | 24,000 cells planned | 22,948 synthesized at `EB_DEPTH` 24 | run lane-24 |
-| Static IR drop | 1% lane, 2% top | not measured yet | |
-| Router markers, lane | 0 | 0 | run lane-r4 |
-| DRC, LVS, antennas | clean | not run yet | |
+| Clock path slew (own check) | 90 ps at every corner | lane 108.2 ps at SS on the root mux inputs (open) | `scripts/clock_slew.tcl` |
 
 Closed: the specification and interface, the design review, the Murphi models
-(`make model`, both pass), the RTL, the bench with its throughput and latency
-goals, coverage, the lane's mutant bars, the constraints for both levels and
-modes (early sign-off passes sdc, constrained and exceptions), the floorplans
-and pin plans, and the lane's clock trees against their targets.
+(`make model`, both pass), the RTL (frozen), the bench with its throughput and
+latency goals, coverage at both levels (now in CI), the mutant bars at both
+levels, the constraints for both levels and modes, the floorplans and pin
+plans, and the lane's layout checks: DRC, LVS, IR drop, equivalence, crossings,
+placement, routing, the grid, corners, clocks and setup.
 
-Open: the lane's last setup and hold misses (an ECO), its views and a whole
-sign-off run (IR drop, DRC and LVS among it), the top's routing with the routed lane's
-views, the top's core_clk insertion at the flit outputs and the ptx_clk
-spread across lanes, the top's mutant bar, and RTL freeze. `signoff/pending`
-lists each open item with its figure.
+Open: the lane's shift-mode hold misses, its 275 unbuffered ports and 5 pins
+over the slew limit (a next pass of the lane from the floorplan); the top's
+routing, its setup misses on the deskew FIFOs' clock-gate enables, and its
+whole sign-off run; the own checks that need the routed top (Gray buses on the
+final netlists, flat clock trees, cell mix, four-state reset, scan shift).
+`signoff/pending` lists each open item with its figure and cause.
 
 ## Using the repository
 
@@ -71,8 +84,8 @@ Icarus Verilog, the `signoff` command installed on the machine, and rumur for
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: configurations, benches and mutants at both levels, the lane flow through global placement, early sign-off at both levels, floorplan and reset checks |
-| `make lane`, `make top` | the flow of one level, stage by stage, each stage rerun only when its inputs change |
+| `bash .ci/run` | the test command: configurations, benches, coverage and mutants at both levels, the lane flow through scan stitching, early sign-off at both levels, floorplan and reset checks, and the own checks' bad inputs |
+| `make lane`, `make top-gds` | the flow of one level, stage by stage to the GDS, each stage rerun only when the content of its inputs changes |
 | `make signoff` | both levels' sign-off runs and our own checks (Gray buses, clock trees, cell mix, clock slew, four-state reset, scan shift) |
 | `make model` | the Murphi models of the reweighting protocol and the reassembler (outside CI) |
 
