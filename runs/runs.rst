@@ -228,12 +228,12 @@ and DRC the detailed router's marker count.
      - 5,839 placed (54.1% of the east region)
    * - top-r3
      - wbl_top, routed-lane views
-     - cts repair
-     - core_clk -91.0 / -332 after the tree and 1,530 flavour swaps, -5.0 after the stock repair
-     - -119.7 (flit inputs), -271.6 (scan_clk) before hold repair
+     - global route with its repairs, not finished
+     - core_clk -91.0 / -332 after the tree and 1,530 flavour swaps, -66.7 / -166 after the tree's repairs; -109.7 / -12,896 on global routes, -13.8 after repair
+     - -119.7 (flit inputs), -271.6 (scan_clk) before the tree's hold repair (8,093 buffers), +0.6 after; -28.8 on global routes (1,008 buffers)
+     - 3,581 with the stock settings (probe), 0 with the top's own
      - n/a
-     - n/a
-     - 6,165 after the tree (56.0% of the east region)
+     - 6,761 after the tree's repairs (59.6% of the east region)
 
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,
 top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst`` and top-r1 to top-r3

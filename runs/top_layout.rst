@@ -90,3 +90,36 @@ resized cells.
 Run top-r1's clock tree repair kept running after its make was stopped, and
 wrote into the same log as run top-r3's until it was found and stopped, so
 ``5_cts.log`` of run top-r3 has a stretch of mixed lines.
+
+Global route
+------------
+
+Run top-r3's global route with the stock settings (``M2 0.50 M3 0.40 M4 0.25
+M5 0.10 M6 0.10 M7 0.10``) ran 90 extra iterations without settling and was
+stopped. A probe of our own on the same database, three iterations with
+overflow allowed, wrote the congestion report::
+
+  M2   505407  111633  22.09%  2 / 0 / 168
+  M4   704209  190374  27.03%  2 / 0 / 460
+  M6   644426  209504  32.51%  3 / 0 / 2948
+  Total                         8 / 0 / 3581
+
+Nearly all of the overflow lies in the band x 580 to 600 um, over the second
+macro column, where the register files block M1 to M4 but for four 4.7 um gaps
+between them, and only M6 crosses them horizontally. ``flow/groute_wbl_top.tcl``
+now keeps more of the horizontal tracks (``M2 0.30 M4 0.10 M6 0.00``) and lets
+global routing end with overflow. The first global route then ended with no
+overflow.
+
+On the global routes, before repair, core_clk missed setup by 109.7 ps (TNS
+-12,896 ps over 432 endpoints) and hold by 28.8 ps. The stock setup repair
+took 644 moves to reach -13.8 ps on one endpoint (the clock-gate enable of
+deskew FIFO 2), and the hold repair inserted 1,008 buffers. The incremental
+global route that follows the repair runs without the level's overflow
+allowance and was still disabling non-default rules on clock nets to relieve
+congestion when this record was written, so the top has no routed database yet.
+
+The floorplan is the cause: three register files stacked in a 121.5 um column
+leave too little horizontal room for the traffic between the deskew band and
+the reassembler. The next pass needs wider gaps between the macros of a column,
+or columns that leave a horizontal channel, before the top can route cleanly.

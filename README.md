@@ -31,8 +31,10 @@ planned utilizations are:
 The lane is routed and streamed, with an ECO of flavour swaps, and its whole
 `signoff run` (run lane-r5) says OPEN: 24 checks pass, and shift-mode hold and
 the electrical checks stand open. The top has been placed and its clock trees
-built and repaired on the routed lane's views (run top-r3), and is in global
-routing. It has no routed database and no whole sign-off run yet. The figures
+built and repaired on the routed lane's views (run top-r3). Its global route
+reached no overflow with settings of its own, but the incremental route after
+the repairs had not ended, so the top has no routed database and no whole
+sign-off run yet. The figures
 below come from commit dade377 (flow) with the runs named in
 `runs/runs.rst`; the lane's sign-off figures are in `runs/signoff.csv`.
 
@@ -42,12 +44,12 @@ below come from commit dade377 (flow) with the runs named in
 | Transmit throughput | at least 3.76 words per cycle | 3.7630 | as above |
 | Receive latency | at most 22 core cycles | 14.72 worst | as above |
 | Bench | all runs pass | 12 of 12 at each level | sign-off bench check |
-| Coverage | 90% of lines and branches | lane 99.8% / 99.4% (lane-r5), top 98.6% / 97.6% | sign-off coverage check |
+| Coverage | 90% of lines and branches | lane 99.8% / 99.4% (lane-r5), top 98.8% / 98.0% (local CI on commit e953751) | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 | lane 27 / 16 (lane-r5), top 27 / 18 | sign-off mutant check |
 | Setup, lane, every corner | slack at least 0 | +17.6 ps at SS | sign-off run lane-r5 |
 | Hold, lane, func | slack at least 0 | +2.7 ps at FF | sign-off run lane-r5 |
 | Hold, lane, shift | slack at least 0 | -46.4 ps at SS (open) | sign-off run lane-r5 |
-| Setup, top | slack at least 0 | -66.7 ps after the tree, -109.7 ps at global route before repair (open) | run top-r3 |
+| Setup, top | slack at least 0 | -66.7 ps after the tree, -13.8 ps on global routes after repair (open) | run top-r3 |
 | core_clk insertion and skew | at most 595 ps, 100 ps through the hierarchy | lane 233 / 21 ps; top flops 437 to 532 ps, lane pins 296 ps plus 233 ps inside | runs lane-r5, top-r3 |
 | cfg_clk against core_clk | within 100 ps | 470 against 494 ps mean | run top-r3 |
 | rx_clk insertion and skew | 350 ps, 80 ps in each lane | 239 / 16 ps inside the lane, lane pin at 44 ps | runs lane-r5, top-r3 |
