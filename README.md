@@ -62,6 +62,7 @@ below come from commit dade377 (flow) with the runs named in
 | SLVT share | at most 28% of cells | lane 11.0%, top 4.7% at placement | `scripts/cells.tcl` |
 | Starting utilization | 58% lanes, 52% top | 57.8%, 52.0% | `scripts/cells.tcl` |
 | Clock path slew (own check) | 90 ps at every corner | lane 108.2 ps at SS on the root mux inputs (open) | `scripts/clock_slew.tcl` |
+| No unknown control output after reset (own check) | none | none in 200 samples, top synthesized with the lane's final netlist | `make check-reset-x`, run lane-r5 |
 
 Closed: the specification and interface, the design review, the Murphi models
 (`make model`, both pass), the RTL (frozen), the bench with its throughput and
