@@ -58,7 +58,7 @@ below come from commit dade377 (flow) with the runs named in
 | DRC, LVS | clean | lane clean; top not routed | sign-off run lane-r5 |
 | Router markers | 0 | lane 0 | run lane-r4 |
 | Power | no target | lane 7.38 mW at SS on the workload | sign-off run lane-r5 |
-| Gray pointer buses | skew under 150 ps, delay under 700 ps | 4.4 ps, 513.7 ps on the synthesized lane with ideal wires only | `scripts/gray_bus.tcl` |
+| Gray pointer buses | skew under 150 ps, delay under 700 ps | 25.7 ps, 115.9 ps at SS (FF: 11.4 ps, 57.5 ps) on the routed lane with sign-off parasitics | `scripts/gray_bus.tcl`, run lane-r5 |
 | SLVT share | at most 28% of cells | lane 11.0%, top 4.7% at placement | `scripts/cells.tcl` |
 | Starting utilization | 58% lanes, 52% top | 57.8%, 52.0% | `scripts/cells.tcl` |
 | Clock path slew (own check) | 90 ps at every corner | lane 108.2 ps at SS on the root mux inputs (open) | `scripts/clock_slew.tcl` |
