@@ -12,6 +12,11 @@ read_constraints 1
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
+# Each step's wall time goes to the log.
+proc stamp {step} {
+  puts "STAMP $step [clock format [clock seconds] -format %H:%M:%S]"
+}
+
 # GLOBAL ROUTE
 # A level may change the settings in a file of its own.
 set global_route_args {}
@@ -22,26 +27,51 @@ dict for {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_macro_extension 2
+stamp global_route
 global_route -congestion_iterations 30 -congestion_report_file $result_dir/5_1_groute_congestion.rpt -verbose \
   {*}$global_route_args
 estimate_parasitics -global_routing
 report_stage 5_1_groute_before_repair
+stamp repair_design
 
 # REPAIR ON ROUTED ESTIMATES
 global_route -start_incremental
 repair_design
+stamp repair_setup
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+stamp repair_hold
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -global -left 1 -right 1
 detailed_placement
-global_route -end_incremental -congestion_report_file $result_dir/5_1_groute_congestion_final.rpt
+write_db $result_dir/5_1_groute_repaired.odb
+stamp incremental_route
+# The same settings as the first route: without them the incremental route
+# iterates 50 times and may stop on overflow that the detailed router resolves.
+global_route -end_incremental -congestion_iterations 30 \
+  -congestion_report_file $result_dir/5_1_groute_congestion_final.rpt {*}$global_route_args
+# Where no routes are left the repaired placement is routed again from the
+# start, with the same settings. That route is not timing-driven: in run top-r4
+# its slack updates kept one core busy for more than 25 minutes.
+proc ensure_routes {step} {
+  global result_dir global_route_args
+  if {![grt::have_routes]} {
+    stamp "full_route_after_$step"
+    global_route -congestion_iterations 30 -congestion_report_file $result_dir/5_1_groute_congestion_final.rpt \
+      -critical_nets_percentage 0 {*}$global_route_args
+  }
+}
+ensure_routes repair
 check_placement -verbose
 global_connect
 
 # ANTENNAS
-repair_antennas -iterations 3
+# The kit has no diode cell, so the nets are only checked here. In run top-r4
+# repair_antennas found nothing to repair and still left the global router
+# without routes (EST-0005 at the next parasitic estimate).
+stamp antennas
 check_antennas
 
+ensure_routes antennas
 estimate_parasitics -global_routing
 report_stage 5_1_groute
 report_clock_trees 5_1_groute
