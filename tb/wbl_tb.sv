@@ -1192,6 +1192,7 @@ module wbl_tb;
   task automatic check_monitor();
     localparam int WINDOW = 32;
     localparam logic [31:0] LIMITS = {8'd72, 8'd48, 8'd40, 8'd4};
+    localparam int FIELDS_WINDOW = 128;
     real window_ns;
     real start;
     logic [31:0] value;
@@ -1260,7 +1261,30 @@ module wbl_tb;
     if (value - bits_before < WINDOW * 4)
       bench_error($sformatf("monitor: ERR_BITS of lane 6 went from %0d to %0d over many windows at one bit per word", bits_before, value));
 
-    for (int lane = 2; lane < LANES; lane += 2) begin
+    // Fields words are not control words. The far end sends a column every 50 line words or so, and lane 0
+    // gets a window of 128 words with LIMIT4 one below it. At one bit per control word every window then
+    // sums to 128 and gives grade 3, while a window that took in a fields word would stay at 4.
+    phase_start("one bit in every control word of lane 0 with dense markers");
+    begin
+      real saved_timer;
+      real fields_window_ns;
+      fields_window_ns = FIELDS_WINDOW * LINE_PERIOD * 1.05;
+      saved_timer = fe_timer_ns;
+      fe_timer_ns = 100.0;
+      write_register(lane_register(0, LANE_MON_WINDOW), FIELDS_WINDOW);
+      write_register(lane_register(0, LANE_MON_LIMITS), {8'd255, 8'd255, 8'd255, 8'(FIELDS_WINDOW - 1)});
+      #(2.0 * fields_window_ns);
+      expect_grades(WEIGHTS_ALL_4, "monitor of lane 0 without errors");
+      fe_control_error_bits[0] = 1;
+      start = $realtime;
+      watch_grade(0, 3.0 * fields_window_ns + GRADE_SLACK);
+      $display("monitor: lane 0 at one bit per word with dense markers, grade of lane 0%s", grade_history(start));
+      expect_fall(0, 3, start, fields_window_ns, "lane 0 at one bit per word with dense markers");
+      fe_control_error_bits[0] = 0;
+      fe_timer_ns = saved_timer;
+    end
+
+    for (int lane = 0; lane < LANES; lane += 2) begin
       write_register(lane_register(lane, LANE_MON_WINDOW), 256);
       write_register(lane_register(lane, LANE_MON_LIMITS), 32'h8020_0802);
     end
