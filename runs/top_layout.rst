@@ -123,3 +123,51 @@ The floorplan is the cause: three register files stacked in a 121.5 um column
 leave too little horizontal room for the traffic between the deskew band and
 the reassembler. The next pass needs wider gaps between the macros of a column,
 or columns that leave a horizontal channel, before the top can route cleanly.
+
+Run top-r4: global route to the detailed router
+-----------------------------------------------
+
+Run top-r4 starts from run top-r3's clock tree (``5_cts.odb`` unchanged). The
+first global route and the repairs on it repeat run top-r3's figures exactly:
+setup -109.7 ps before and -13.8 ps after 644 moves, 1,008 hold buffers. The
+steps took 6 minutes (route), 17 (setup repair), 8 (hold repair) and 8 (the
+incremental route), at 8 threads.
+
+The incremental route now gets the same overflow allowance and iteration
+count as the first, and it ended with congestion (GRT-0115): single gcells
+with one track over, all at x 594 to 601 um, the east edge of the second
+register-file column. The antenna repair after it found no net to repair (the
+kit has no diode cell) and left the global router without routes, so the next
+parasitic estimate stopped the session::
+
+  [WARNING GRT-0246] No diode with LEF class CORE ANTENNACELL found.
+  [INFO ANT-0002] Found 0 net violations.
+  [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+A first fix routed the repaired placement again from the start when no routes
+were left. That route was timing-driven, and its slack updates
+(``FastRouteCore::CalculatePartialSlack`` in a stack sample) kept one core busy
+for more than 25 minutes, so it was stopped. ``flow/groute.tcl`` now only
+checks antennas, keeps a database of the repaired placement
+(``5_1_groute_repaired.odb``), and routes from the start without timing only
+where the routes are gone. With these the stage ended in 40 minutes and the
+routes survived.
+
+On the final global routes core_clk misses setup by 114.8 ps (TNS -4,815 ps)
+and hold by 39.1 ps (FF), scan_clk hold by 24.1 ps. The setup misses are
+flit inputs and the deskew FIFO clock-gate enables; the hold misses are flit
+inputs, whose hold buffers the setup repair had made faster.
+
+The flit inputs are the cause of both. Their budget counts from a register
+at the mean core_clk arrival (``at_mean_arrival``), which lies behind a deskew
+FIFO clock gate, while the flit registers hang on the register tree behind
+seven delay buffers that the balance step added at SS. On placement
+parasitics the reference is clocked 44 ps after the flit registers at SS and
+82 ps before them at FF, so the corners eat 126 ps of the window, and the
+hold repairs after the tree and after global route stacked up to ten BUFx2
+on a flit input (about 480 ps at SS). Those chains then give the flit inputs
+118 ps of spare hold at FF and a setup miss of 64 ps at SS on the same
+parasitics. The ECO's flavour swaps can turn part of that spare hold into
+setup. The next tree needs branches that scale alike across corners (buffers
+against buffers rather than against long wires), and the flit budget a
+reference on the flit registers' own branch.
