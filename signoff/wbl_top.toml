@@ -48,6 +48,17 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "each domain's reset pin is asserted asynchronously and released through its own two-flop synchronizer"
 
+# PORTS
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register port answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is a 32-bit word, so address bits 1:0 are ignored"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
