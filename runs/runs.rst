@@ -234,9 +234,17 @@ and DRC the detailed router's marker count.
      - 3,581 with the stock settings (probe), 0 with the top's own
      - n/a
      - 6,761 after the tree's repairs (59.6% of the east region)
+   * - top-r4
+     - wbl_top, routed-lane views
+     - detailed route stopped after 5 iterations, ECO, final, GDS
+     - core_clk -114.8 / -4,815 on the final global routes; -182.8 / -9,995 after extraction of the detailed routes, -101.6 / -1,776 after the ECO's 251 setup swaps
+     - -39.1 (flit inputs) on global routes (1,008 more hold buffers); -40.5 core_clk and -31.1 scan_clk after extraction, -30.2 and -23.5 after the ECO's 317 hold swaps
+     - 0 on the first route, single-track overflow at x 594 to 601 um on the incremental one
+     - 1,482 router markers, all at x 560 to 620 um (second register-file column)
+     - 6,847 (60.1% of the east region)
 
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,
-top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst`` and top-r1 to top-r3
+top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst`` and top-r1 to top-r4
 in ``top_layout.rst``. The chains are described in ``scan_chains.rst``.
 Pictures: ``wbl_lane_routed.png`` (lane-r5) and ``wbl_top_place.png``
 (top-r3's placement).

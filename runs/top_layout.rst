@@ -171,3 +171,63 @@ parasitics. The ECO's flavour swaps can turn part of that spare hold into
 setup. The next tree needs branches that scale alike across corners (buffers
 against buffers rather than against long wires), and the flit budget a
 reference on the flit registers' own branch.
+
+Run top-r4: detailed route
+--------------------------
+
+The first detailed route of run top-r4 (10 threads) fell from 17,669 markers
+after the first iteration to 3,493 after the third, and then stalled: 1,635,
+1,534, 1,482, 1,424, 1,391, 1,351 and 1,298 after iterations 3 to 9, at 3 to
+6 minutes each. It was stopped during the 10th iteration, and
+``flow/route.tcl`` now ends the top's route after the 5th. The second route
+(12 threads, so its iterations differ a little from the first) ended with
+1,482 markers in 40 minutes::
+
+  Short                    692   (663 on M6)
+  Lef58EolKeepOut          372   (285 on M6, 63 on M5)
+  Lef58CutSpacingTable     173   (125 on V5, 45 on V6)
+  Metal Spacing            159   (76 on M6, 60 on M4)
+  Lef58SpacingEndOfLine     78
+  Cut Short                  8
+
+Every marker lies between x 560 and 620 um, 1,115 of them between 580 and
+600 um: the east edge of the second register-file column, the same band that
+overflowed in global routing with the stock settings. The register files
+block M1 to M4, so the horizontal traffic from the deskew band to the
+reassembler crosses the column on M6 or through the four 4.7 um gaps on M2
+and M4, and it turns down to the cells at the column's east edge, where M6
+and the V5 and V6 cuts run out of room. The global router's allowance hid
+this as single-track overflows; the detailed router cannot resolve it. The
+fix is the floorplan: a horizontal channel through the column, or columns of
+two register files with wider gaps, so that M2 and M4 carry the traffic.
+
+Run top-r4: ECO, final and sign-off checks
+------------------------------------------
+
+On the extracted detailed routes core_clk missed setup by 182.8 ps (TNS
+-9,995 ps) and hold by 40.5 ps, scan_clk hold by 31.1 ps. The ECO made 251
+flavour swaps for setup in six rounds and 317 for hold, which left setup at
+-101.6 ps (TNS -1,776 ps) and hold at -30.2 ps (core_clk) and -23.5 ps
+(scan_clk) on the flow's extraction. The worst setup path is again a deskew
+FIFO clock-gate enable, then the flit inputs.
+
+The top's sign-off checks were run on the final layout in one run without
+bench, coverage and mutants (about 25 minutes at 12 cores); those three ran
+on the same RTL and bench in a run of their own and passed (lines 98.80%,
+branches 97.98%, mutants 27 of 30 and 18 of 20). Passed: design, size,
+equivalence, RTL, gate-level simulation (24 runs), crossings, placement,
+macros, grid, IR drop (1.99% on VDD, 2.00% on VSS, at the limit), power
+(171.6 mW for the top with its eight lanes), corners, parasitics, SDC and
+exceptions. Open, with their figures in ``signoff/pending``: routing (1,482
+markers), DRC (119 markers in the sampled windows), LVS (73 shorts, one of
+them between VDD and VSS), setup (-101.6 ps), hold (func -28.4 ps, shift
+-169.3 ps), clock slew and port skew, electrical slew (576 pins at SS) and
+port buffers, two shift-mode constraint gaps, and the lane's own OPEN verdict.
+
+The own checks on the final netlists: scan shift passes (28 chains, 96-bit
+pattern), the four-state reset check passes, Gray buses pass in all 8 lanes,
+cell mix passes (SLVT 12.5% over the top with its lanes). The flat clock-tree
+check fails: core_clk spans 488 to 650 ps through the hierarchy, and flat
+timing reads -1,068.7 ps setup and -360.6 ps hold at SS, whose paths the check
+does not print and which were not analysed in this pass. Clock slew fails at
+the top (144 pins at SS, worst 166.5 ps at the lanes' core_clk pins).

@@ -9,7 +9,7 @@ eight 64-bit PHY lanes of 32 Gb/s, one per wavelength. Eight lane partitions
 `fakeregfile_128x64` macros, the reweighting controller and an AXI4-Lite
 register port. The kit is ASAP7 and the core clock is 1.0625 GHz.
 
-![Top placement](runs/wbl_top_place.png)
+![Top, routed (run top-r4)](runs/wbl_top_routed.png)
 
 The design is described in `doc/`: the specification (`specification.rst`),
 ports and registers (`interface.rst`), the floorplan and clocking plan
@@ -30,13 +30,15 @@ planned utilizations are:
 
 The lane is routed and streamed, with an ECO of flavour swaps, and its whole
 `signoff run` (run lane-r5) says OPEN: 24 checks pass, and shift-mode hold and
-the electrical checks stand open. The top has been placed and its clock trees
-built and repaired on the routed lane's views (run top-r3). Its global route
-reached no overflow with settings of its own, but the incremental route after
-the repairs had not ended, so the top has no routed database and no whole
-sign-off run yet. The figures
-below come from commit dade377 (flow) with the runs named in
-`runs/runs.rst`; the lane's sign-off figures are in `runs/signoff.csv`.
+the electrical checks stand open. The top is routed and streamed on the routed
+lane's views (run top-r4), but dirty: the detailed route was stopped after five
+iterations with 1,482 markers, all in the band of the second register-file
+column (x 560 to 620 um), and its timing misses setup by 101.6 ps. The top's
+sign-off checks were run on that layout (run top-r4), apart from bench,
+coverage and mutants, which were run on the same commit in a run of their own;
+a whole `signoff run` of the top in one go has not been made yet. The figures
+below come from commit 8b2fd7c (flow) with the runs named in `runs/runs.rst`; the lane's
+sign-off figures are in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -49,33 +51,45 @@ below come from commit dade377 (flow) with the runs named in
 | Setup, lane, every corner | slack at least 0 | +17.6 ps at SS | sign-off run lane-r5 |
 | Hold, lane, func | slack at least 0 | +2.7 ps at FF | sign-off run lane-r5 |
 | Hold, lane, shift | slack at least 0 | -46.4 ps at SS (open) | sign-off run lane-r5 |
-| Setup, top | slack at least 0 | -66.7 ps after the tree, -13.8 ps on global routes after repair (open) | run top-r3 |
-| core_clk insertion and skew | at most 595 ps, 100 ps through the hierarchy | lane 233 / 21 ps; top flops 437 to 532 ps, lane pins 296 ps plus 233 ps inside | runs lane-r5, top-r3 |
-| cfg_clk against core_clk | within 100 ps | 470 against 494 ps mean | run top-r3 |
-| rx_clk insertion and skew | 350 ps, 80 ps in each lane | 239 / 16 ps inside the lane, lane pin at 44 ps | runs lane-r5, top-r3 |
-| ptx_clk insertion and skew | 595 ps, 100 ps | lane pins 273 to 292 ps, 156 / 30 ps inside the lane | runs lane-r5, top-r3 |
-| Static IR drop | 1% lane, 2% top | lane 0.54% on VDD, 0.32% on VSS; top not routed | sign-off run lane-r5 |
-| DRC, LVS | clean | lane clean; top not routed | sign-off run lane-r5 |
-| Router markers | 0 | lane 0 | run lane-r4 |
-| Power | no target | lane 7.38 mW at SS on the workload | sign-off run lane-r5 |
-| Gray pointer buses | skew under 150 ps, delay under 700 ps | 25.7 ps, 115.9 ps at SS (FF: 11.4 ps, 57.5 ps) on the routed lane with sign-off parasitics | `scripts/gray_bus.tcl`, run lane-r5 |
-| SLVT share | at most 28% of cells | lane 11.0%, top 4.7% at placement | `scripts/cells.tcl` |
+| Setup, top | slack at least 0 | -101.6 ps at SS, 150 of 20,306 endpoints (open) | sign-off checks of run top-r4 |
+| Hold, top | slack at least 0 | func -28.4 ps at FF (flit inputs), shift -169.3 ps at SS (AXI inputs) (open) | sign-off checks of run top-r4 |
+| core_clk insertion and skew | at most 595 ps, 100 ps through the hierarchy | 488.4 to 650.0 ps, 161.6 ps skew through the hierarchy at SS (open) | `scripts/clock_tree.tcl`, runs lane-r5, top-r4 |
+| cfg_clk against core_clk | within 100 ps | 517.7 against 574.8 ps mean, 57.1 ps apart | `scripts/clock_tree.tcl`, run top-r4 |
+| rx_clk insertion and skew | 350 ps, 80 ps in each lane | 245.4 to 265.2 ps, 19.8 ps skew through the hierarchy at SS | `scripts/clock_tree.tcl`, runs lane-r5, top-r4 |
+| ptx_clk insertion and skew | 595 ps, 100 ps | 328.3 to 389.3 ps, 60.9 ps skew through the hierarchy at SS | `scripts/clock_tree.tcl`, runs lane-r5, top-r4 |
+| Static IR drop | 1% lane, 2% top | lane 0.54% on VDD, 0.32% on VSS; top 1.99% on VDD, 2.00% on VSS | sign-off run lane-r5, sign-off checks of run top-r4 |
+| DRC, LVS | clean | lane clean; top LVS 73 shorts (open), DRC 119 markers in the sampled windows (open) | sign-off run lane-r5, sign-off checks of run top-r4 |
+| Router markers | 0 | lane 0; top 1,482 after 5 iterations (open) | runs lane-r4, top-r4 |
+| Power | no target | lane 7.38 mW; top with eight lanes 171.6 mW, on the workload | sign-off run lane-r5, sign-off checks of run top-r4 |
+| Gray pointer buses | skew under 150 ps, delay under 700 ps | 25.7 ps, 115.9 ps at SS (FF: 4.0 ps, 49.9 ps) on the routed lane with sign-off parasitics, all 8 lanes in the top's final netlist | `scripts/gray_bus.tcl`, runs lane-r5, top-r4 |
+| SLVT share | at most 28% of cells | lane 12.7%, top 11.3%, top with 8 lanes 12.5% on the final databases | `scripts/cells.tcl`, runs lane-r5, top-r4 |
 | Starting utilization | 58% lanes, 52% top | 57.8%, 52.0% | `scripts/cells.tcl` |
-| Clock path slew (own check) | 90 ps at every corner | lane 108.2 ps at SS on the root mux inputs (open) | `scripts/clock_slew.tcl` |
-| No unknown control output after reset (own check) | none | none in 200 samples, top synthesized with the lane's final netlist | `make check-reset-x`, run lane-r5 |
+| Clock path slew (own check) | 90 ps at every corner | lane 108.2 ps at SS on the root mux inputs, top 166.5 ps at SS at the lanes' core_clk pins (open) | `scripts/clock_slew.tcl`, runs lane-r5, top-r4 |
+| Scan shift (own check) | every chain shifts a pattern | 28 chains, 96-bit pattern, on both final netlists | `make check-scan-shift`, runs lane-r5, top-r4 |
+| No unknown control output after reset (own check) | none | none in 200 samples, both final netlists | `make check-reset-x`, runs lane-r5, top-r4 |
 
 Closed: the specification and interface, the design review, the Murphi models
 (`make model`, both pass), the RTL (frozen), the bench with its throughput and
-latency goals, coverage at both levels (now in CI), the mutant bars at both
+latency goals, coverage at both levels (in CI), the mutant bars at both
 levels, the constraints for both levels and modes, the floorplans and pin
-plans, and the lane's layout checks: DRC, LVS, IR drop, equivalence, crossings,
-placement, routing, the grid, corners, clocks and setup.
+plans, the lane's layout checks (DRC, LVS, IR drop, equivalence, crossings,
+placement, routing, the grid, corners, clocks and setup), and at the top the
+checks that passed on run top-r4's layout: equivalence, gate-level
+simulation, crossings, placement, macros, the grid, IR drop (at the 2% limit),
+power, corners, parasitics and SDC. Own checks that pass: scan shift at both
+levels, four-state reset, Gray buses in all eight lanes, cell mix.
 
-Open: the lane's shift-mode hold misses, its 275 unbuffered ports and 5 pins
-over the slew limit (a next pass of the lane from the floorplan); the top's
-routing, its setup misses on the deskew FIFOs' clock-gate enables, and its
-whole sign-off run; the own checks that need the routed top (Gray buses on the
-final netlists, flat clock trees, cell mix, four-state reset, scan shift).
+Open: the top's routing in the band of the second register-file column
+(1,482 router markers, 119 DRC markers, 73 LVS shorts), which needs a new
+floorplan for that column; the top's setup (-101.6 ps) and hold misses; slew
+and port buffers at both levels; the lane's shift-mode hold; clock slew at
+both levels; the flat clock-tree check (core_clk skew 161.6 ps through the
+hierarchy, and flat timing not yet analysed); a whole top `signoff run` with
+`--record`. A lane defect also stands open: after a counter read times out
+with the lane's rx_clk stopped, the next counter read of another register
+returns the old register's value, against the rule in the specification's
+register file section. It was found by a scratch simulation; the fix needs an
+RTL change after freeze and a lane rerun, and the bench does not test it yet.
 `signoff/pending` lists each open item with its figure and cause.
 
 ## Using the repository
