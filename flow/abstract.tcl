@@ -4,22 +4,43 @@ source [file join [file dirname [info script]] open.tcl]
 set corner $::env(CORNER)
 read_physical
 read_timing $corner
-read_db $result_dir/6_final.odb
-set_layers
+
+# EARLY VIEWS
+# ABSTRACT_STAGE names an earlier database, timed on placement estimates, so
+# that the top can start before the lane's detailed route ends. Its views go to
+# VIEW_DIR and never stand in for the routed ones at sign-off.
+set stage final
+set view_dir $result_dir
+if {[info exists ::env(ABSTRACT_STAGE)] && $::env(ABSTRACT_STAGE) ne ""} {
+  set stage $::env(ABSTRACT_STAGE)
+  set view_dir $::env(VIEW_DIR)
+  file mkdir $view_dir
+}
 
 # The SDC leaves out the port drivers for a view, since write_timing_model would
 # count them into every arc. The SPEF is read again after the SDC, whose
 # set_load is otherwise timed wrongly.
 set ::env(WBL_SDC_VIEW) 1
-read_spef $result_dir/6_final.spef
-read_constraints 1
-set_propagated_clock [all_clocks]
-read_spef $result_dir/6_final.spef
+if {$stage eq "final"} {
+  read_db $result_dir/6_final.odb
+  set_layers
+  read_spef $result_dir/6_final.spef
+  read_constraints 1
+  set_propagated_clock [all_clocks]
+  read_spef $result_dir/6_final.spef
+} else {
+  read_db $result_dir/$stage.odb
+  set_layers
+  set_wire_rc -clock -layer M5
+  read_constraints 1
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 
 # TIMING VIEW
-write_timing_model -library_name wbl_lane_$corner $result_dir/wbl_lane_$corner.lib
+write_timing_model -library_name wbl_lane_$corner $view_dir/wbl_lane_$corner.lib
 
 # PHYSICAL VIEW
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $result_dir/wbl_lane.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/wbl_lane.lef
 }

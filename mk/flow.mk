@@ -18,7 +18,7 @@ FLOW_COMMON := flow/platform.tcl flow/open.tcl flow/pins.tcl flow/supply.tcl
 .PHONY: flow lane top synth floorplan pdn place force \
 	lane-synth lane-floorplan lane-pdn lane-place lane-gpl lane-abstract lane-eb-sweep top-gpl \
 	top-synth top-floorplan top-pdn top-place \
-	lane-scan lane-cts lane-groute lane-route lane-eco lane-final lane-gds lane-image \
+	lane-abstract-early lane-scan lane-cts lane-groute lane-route lane-eco lane-final lane-gds lane-image \
 	top-scan top-cts top-groute top-route top-eco top-final top-gds
 .DELETE_ON_ERROR:
 
@@ -82,7 +82,7 @@ $(2)/4_gpl.odb: $(2)/4_gpl.key
 	@grep "GPL CHECKS" $(2)/4_gpl.log
 endef
 
-stage_env = LEVEL=$(1) RESULT_DIR=$(2) SDC_FILE=$(3) THREADS=$(THREADS) LANE_DIR=$(if $(filter wbl_top,$(1)),$(LANE))
+stage_env = LEVEL=$(1) RESULT_DIR=$(2) SDC_FILE=$(3) THREADS=$(THREADS) LANE_DIR=$(if $(filter wbl_top,$(1)),$(LANE_VIEW_DIR))
 
 # The thread count of the stages after placement, which it does not key, so
 # that both levels can run at once within one budget
@@ -159,8 +159,15 @@ endef
 
 LANE_VIEWS := $(LANE)/wbl_lane.lef $(LANE)/wbl_lane_SS.lib $(LANE)/wbl_lane_TT.lib $(LANE)/wbl_lane_FF.lib
 
+# The top reads the routed lane's views. LANE_VIEW_DIR=$(LANE_EARLY) gives it
+# the early views of lane-abstract-early instead, for a top started before the
+# lane's detailed route ends.
+LANE_EARLY := $(BUILD)/wbl_lane_early
+LANE_VIEW_DIR ?= $(LANE)
+TOP_LANE_VIEWS := $(patsubst $(LANE)/%,$(LANE_VIEW_DIR)/%,$(LANE_VIEWS))
+
 $(eval $(call level_rules,wbl_lane,$(LANE),$(LANE_SDC),,$(LANE_RTL)))
-$(eval $(call level_rules,wbl_top,$(TOP),$(TOP_SDC),$(LANE_VIEWS),$(WBL_RTL)))
+$(eval $(call level_rules,wbl_top,$(TOP),$(TOP_SDC),$(TOP_LANE_VIEWS),$(WBL_RTL)))
 $(eval $(call layout_rules,wbl_lane,$(LANE),$(LANE_SDC),))
 $(eval $(call layout_rules,wbl_top,$(TOP),$(TOP_SDC),$(LANE)/wbl_lane.lef $(LANE)/6_final.gds))
 
@@ -178,6 +185,17 @@ $(LANE_VIEWS) &: $(LANE)/6_abstract.key
 	$(call run_stage,wbl_lane abstract TT,$(OPENROAD) flow/abstract.tcl,$(call stage_env,wbl_lane,$(LANE),$(LANE_SDC)) CORNER=TT,$(LANE)/6_abstract_TT.log)
 	$(call run_stage,wbl_lane abstract FF,$(OPENROAD) flow/abstract.tcl,$(call stage_env,wbl_lane,$(LANE),$(LANE_SDC)) CORNER=FF,$(LANE)/6_abstract_FF.log)
 	@for corner in SS TT FF; do python3 scripts/lane_view_resets.py $(LANE)/wbl_lane_$$corner.lib $(LANE_RESETS) || exit 1; done
+
+# EARLY LANE VIEWS
+# From the lane's global route on placement estimates, one corner a session
+lane-abstract-early: $(LANE)/5_1_groute.odb
+	@for corner in SS TT FF; do \
+	  echo "wbl_lane early abstract $$corner"; \
+	  env $(call stage_env,wbl_lane,$(LANE),$(LANE_SDC)) CORNER=$$corner ABSTRACT_STAGE=5_1_groute VIEW_DIR=$(LANE_EARLY) \
+	    $(OPENROAD) flow/abstract.tcl > $(LANE)/6_abstract_early_$$corner.log 2>&1 \
+	    || { tail -20 $(LANE)/6_abstract_early_$$corner.log; exit 1; }; \
+	  python3 scripts/lane_view_resets.py $(LANE_EARLY)/wbl_lane_$$corner.lib $(LANE_RESETS) || exit 1; \
+	done
 
 # ROUTED LANE PICTURE
 $(LANE)/6_image.log: $(LANE)/6_final.odb
