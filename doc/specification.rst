@@ -656,7 +656,8 @@ flight. A lane answers a counter read with a value taken after the request
 arrived, 10 to 17 core cycles later, or with 0 at once while its receive side
 is in reset. A new request to a lane abandons any counter value still in
 flight from an earlier request, so a counter read always returns the counter
-that it addresses, even after an earlier read timed out.
+that it addresses, even after an earlier read timed out. Such a read is
+answered once the abandoned handshake has ended, later than 17 cycles.
 
 Because cfg_clk is core_clk divided by 2 and timed both ways, register values
 are used by the core logic without synchronizers.

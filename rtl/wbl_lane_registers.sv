@@ -60,16 +60,22 @@ module wbl_lane_registers
   // ACCESS SEQUENCE
   // Counter reads wait for a snapshot taken after the request, so the value was held
   // during the access. While the rx side is in reset its counters read 0 at once.
+  // A new request while a snapshot request is still raised marks it stale: the
+  // handshake then completes, its value is dropped, and the counter that the new
+  // request addresses is requested afresh (specification, register file section).
   logic answer_now;
   logic counter_done;
+  logic counter_stale;
 
   assign answer_now = pending && (!pending_counter || pending_write || !rx_running);
-  assign counter_done = pending && counter_request && counter_acknowledge;
+  assign counter_done = pending && counter_request && counter_acknowledge && !counter_stale
+                        && !request_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pending <= 1'b0;
       counter_request <= 1'b0;
+      counter_stale <= 1'b0;
       response_valid <= 1'b0;
       monitor_window <= MON_WINDOW_RESET;
       monitor_limits <= MON_LIMITS_RESET;
@@ -80,8 +86,11 @@ module wbl_lane_registers
       end else if (answer_now || counter_done) begin
         pending <= 1'b0;
       end
-      if (answer_now || counter_done) begin
+      if (answer_now || counter_done || (counter_stale && counter_acknowledge)) begin
         counter_request <= 1'b0;
+        counter_stale <= 1'b0;
+      end else if (request_valid && counter_request) begin
+        counter_stale <= 1'b1;
       end else if (pending && !counter_request && !counter_acknowledge) begin
         counter_request <= 1'b1;
       end

@@ -1759,6 +1759,62 @@ module wbl_tb;
     drain("rx");
   endtask
 
+  // A counter read that times out leaves its value in flight until the lane's rx_clk runs again. The
+  // clock restarts as the next read is sent, and in a second round 12 core cycles after it, so that the
+  // old value comes back both around and after the arrival of the new request.
+  task automatic counter_read_after_timeout(input int lane);
+    int restart_delays [2];
+    logic [31:0] errors;
+    logic [31:0] slips;
+    logic [31:0] data;
+    logic [1:0] response;
+    real start;
+    real elapsed;
+    restart_delays = '{0, 12};
+    phase_start($sformatf("counter reads after a timed-out read of lane %0d", lane));
+
+    // counters that differ, from two bit errors in a header
+    fe_inject_header[lane] = 64'h0000_0400_0000_0002;
+    start = $realtime;
+    while (fe_inject_header[lane] != 0 && $realtime - start < 3000.0) @(posedge core_clk);
+    if (fe_inject_header[lane] != 0) bench_error($sformatf("axi: no header was sent on lane %0d", lane));
+    wait_cycles(100);
+    read_lane(lane, LANE_ERR_BITS, errors);
+    read_lane(lane, LANE_SLIPS, slips);
+    if (errors == slips) bench_error($sformatf("axi: ERR_BITS and SLIPS of lane %0d both read %0d after header bit errors", lane, errors));
+
+    open_loss(1, 0);
+    foreach (restart_delays[k]) begin
+      // read that times out
+      rx_clock_hold[lane] = 1'b1;
+      #20;
+      @(negedge cfg_clk);
+      start = $realtime;
+      axi_read_now(lane_register(lane, LANE_ERR_BITS), data, response);
+      elapsed = ($realtime - start) / period_ns;
+      if (response != SLVERR || elapsed < 64.0 || elapsed > 128.0)
+        bench_error($sformatf("axi: lane %0d ERR_BITS read without rx_clk ended with %0d after %0.1f core cycles, SLVERR after 64 and a few expected",
+                              lane, response, elapsed));
+
+      // read of another counter
+      @(negedge cfg_clk);
+      fork
+        axi_read_now(lane_register(lane, LANE_SLIPS), data, response);
+        begin
+          wait_cycles(restart_delays[k]);
+          rx_clock_hold[lane] = 1'b0;
+        end
+      join
+      if (response != OKAY || data != slips)
+        bench_error($sformatf("axi: lane %0d SLIPS read after a timed-out read, rx_clk back after %0d core cycles, gave %0d (%0d): SLIPS %0d, ERR_BITS %0d",
+                              lane, restart_delays[k], data, response, slips, errors));
+      wait_cycles(100);
+    end
+    expect_register(lane_register(lane, LANE_ERR_BITS), 32'hFFFF_FFFF, errors, "ERR_BITS after timed-out reads");
+    recover($sformatf("rx_clk of lane %0d restarted", lane));
+    close_loss();
+  endtask
+
   task automatic test_axi();
     logic [31:0] data;
     logic [1:0] response;
@@ -1888,6 +1944,8 @@ module wbl_tb;
       close_loss();
       read_lane(4, LANE_ERR_BITS, data);
     end
+
+    counter_read_after_timeout(6);
 
     // cfg reset during a lane access, then a read in the first cycle after it
     phase_start("cfg resets during lane reads");
