@@ -224,6 +224,11 @@ if {$sdc_mode eq "shift"} {
     set_input_delay {*}$scan_outside -min 0.0 $shift_inputs
     set_output_delay {*}$scan_outside -max 4000.0 $shift_outputs
     set_output_delay {*}$scan_outside -min 0.0 $shift_outputs
+
+    # The lanes' resets reach no register at the top, so they take the scan budget by name
+    set lane_resets [get_ports {rx_rst_n[*] ptx_rst_n}]
+    set_input_delay {*}$scan_outside -max 4000.0 $lane_resets
+    set_input_delay {*}$scan_outside -min 0.0 $lane_resets
 }
 
 # Each lane drives its scan outputs low while scan_mode is 0, which its Liberty view cannot show, so the lane

@@ -63,7 +63,7 @@ signoff:
 	if [ $$status -ne 0 ]; then echo "SIGNOFF TARGET FAILED"; else echo "SIGNOFF TARGET PASSED"; fi; \
 	exit $$status
 
-signoff-runs:
+signoff-runs: flow
 	@status=0; \
 	signoff run signoff/wbl_lane.toml -D build=$(BUILD) -j $(THREADS) --out $(LANE_OUT) || status=1; \
 	signoff run signoff/wbl_top.toml -D build=$(BUILD) -j $(THREADS) --out $(TOP_OUT) || status=1; \

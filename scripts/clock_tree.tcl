@@ -61,6 +61,35 @@ if {[env_or_empty NETLIST] ne ""} {
 }
 set_propagated_clock [all_clocks]
 
+# LANE CROSSINGS
+# The top's SDC times the lanes by their views and so carries none of the
+# lanes' own crossing exceptions. The lane's bounds are set again on each lane's
+# flat copy, or its Gray pointers and held words would be timed as synchronous
+# paths between unrelated periods.
+if {$mode ne "shift" && [env_or_empty NETLIST] eq ""} {
+  set first_stages {}
+  foreach pin [all_registers -data_pins] {
+    set name [get_full_name $pin]
+    if {[string match g_lane*sync.stage1*/D $name] && ![string match *reset_sync* $name]} {
+      lappend first_stages $pin
+    }
+  }
+  if {![llength $first_stages]} {
+    fail "no synchronizer first stage found in the lanes"
+  }
+  set_max_delay -ignore_clock_latency 700.0 -to $first_stages
+  set_false_path -hold -to $first_stages
+  for {set lane 0} {$lane < 8} {incr lane} {
+    foreach {launch capture period} [list rx_clk_$lane core_clk 941.176 ptx_clk core_clk 941.176 \
+                                       core_clk rx_clk_$lane 1999.6 core_clk ptx_clk 2000.0] {
+      set_max_delay -ignore_clock_latency $period -from [get_clocks $launch] -to [get_clocks $capture]
+      set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+  }
+  puts [format "lane crossings: %d first stages bounded at 700 ps, clock pairs bounded at the capture period" \
+    [llength $first_stages]]
+}
+
 # SINK LATENCIES
 # Each register clock pin's latest arrival, from the clock's edge at its port
 proc latencies {pins} {
@@ -150,6 +179,12 @@ foreach {side name} {max setup min hold} {
     incr failures
   }
   puts [format "%-22s %5s %4s worst %s slack %8.1f ps  %s" "flat timing" $mode $corner $name $slack_ps $verdict]
+}
+
+# WORST FLAT PATHS
+foreach side {max min} {
+  report_checks -path_delay $side -group_path_count 10 -format end
+  report_checks -path_delay $side -digits 1
 }
 
 if {$failures} {
