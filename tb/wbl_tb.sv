@@ -1815,6 +1815,59 @@ module wbl_tb;
     close_loss();
   endtask
 
+  // A request to another lane passes a lane on the chain bus but is not its own. A lane whose
+  // counter read timed out keeps that handshake, so its next counter read waits for it just as long
+  // whether or not another lane was read in between.
+  task automatic counter_read_past_other_lane(input int lane, input int other);
+    int restart_delay;
+    logic [31:0] slips;
+    logic [31:0] data;
+    logic [1:0] response;
+    real start;
+    real elapsed [2];
+    restart_delay = 20;
+    phase_start($sformatf("counter read of lane %0d after a timed-out read and a read of lane %0d", lane, other));
+    read_lane(lane, LANE_SLIPS, slips);
+    open_loss(1, 0);
+    for (int k = 0; k < 2; k++) begin
+      // read that times out
+      rx_clock_hold[lane] = 1'b1;
+      #20;
+      @(negedge cfg_clk);
+      axi_read_now(lane_register(lane, LANE_ERR_BITS), data, response);
+      if (response != SLVERR) bench_error($sformatf("axi: lane %0d ERR_BITS read without rx_clk ended with %0d", lane, response));
+
+      // read of another lane, only on the second pass
+      if (k == 1) begin
+        axi_read_now(lane_register(other, LANE_STATUS), data, response);
+        if (response != OKAY || int'(data[14:12]) != other)
+          bench_error($sformatf("axi: lane %0d LANE_STATUS read while lane %0d waits gave %h (%0d)", other, lane, data, response));
+      end
+
+      // counter read with rx_clk back after the request has reached the lane
+      @(negedge cfg_clk);
+      start = $realtime;
+      fork
+        axi_read_now(lane_register(lane, LANE_SLIPS), data, response);
+        begin
+          wait_cycles(restart_delay);
+          rx_clock_hold[lane] = 1'b0;
+        end
+      join
+      elapsed[k] = ($realtime - start) / period_ns;
+      if (response != OKAY || data != slips)
+        bench_error($sformatf("axi: lane %0d SLIPS read after a timed-out read gave %0d (%0d), %0d expected", lane, data, response, slips));
+      wait_cycles(100);
+    end
+    $display("axi: lane %0d SLIPS read after a timed-out read took %0.1f core cycles, %0.1f with a read of lane %0d between",
+             lane, elapsed[0], elapsed[1], other);
+    if (elapsed[1] < elapsed[0] - 4.0)
+      bench_error($sformatf("axi: lane %0d SLIPS read took %0.1f core cycles after a read of lane %0d, %0.1f without it: that read ended lane %0d's own handshake",
+                            lane, elapsed[1], other, elapsed[0], lane));
+    recover($sformatf("rx_clk of lane %0d restarted", lane));
+    close_loss();
+  endtask
+
   task automatic test_axi();
     logic [31:0] data;
     logic [1:0] response;
@@ -1946,6 +1999,7 @@ module wbl_tb;
     end
 
     counter_read_after_timeout(6);
+    counter_read_past_other_lane(0, 3);
 
     // cfg reset during a lane access, then a read in the first cycle after it
     phase_start("cfg resets during lane reads");
