@@ -16,7 +16,7 @@ Outline
 
     north: scan pins over each lane, core_clk at the middle, AXI, cfg_clk and resets over the east region
    +----------------------------------------------------------------------------------+
-   | north strip (8 um): core_clk and ptx_clk trunks, resets, scan enable              |
+   | north strip (26 um): core_clk and ptx_clk trunks, resets, scan enable             |
    | L0 |12| L1 |12| L2 |12| L3 |12| L4 |12| L5 |12| L6 |12| L7 |12| east region       |
    +----------------------------------------------------------------------------------+
     south: PHY lane 0 ... PHY lane 7 (ptx_clk in the L3/L4 channel), tx_flit and rx_flit at the east end
@@ -58,7 +58,15 @@ come from run top-f of "Placement runs" and "Lane and top placement".
 
 The depth-24 lane is 4.5 um wider than the lane of run top-f, so the row
 grows by 8 x 4.5 = 36 um to about 683 x 112 um (6.1:1) once the top is placed
-with it. Lane partition
+with it.
+
+The north strip was first 8 um, which the trunks need. Run top-r4 then left
+1,482 router markers at the second macro column, whose three register files
+passed the east region's horizontal traffic through four gaps of 4.6 um. From
+run top-r5 the strip is 26 um, so the core is about 18 um taller, the gaps
+are about 9 um, and the east region is narrower at the same 52%.
+
+Lane partition
 --------------
 
 * The PHY pins (``rx_clk``, ``rx_rst_n``, ``rx_valid``, ``rx_data``,

@@ -242,9 +242,25 @@ and DRC the detailed router's marker count.
      - 0 on the first route, single-track overflow at x 594 to 601 um on the incremental one
      - 1,482 router markers, all at x 560 to 620 um (second register-file column)
      - 6,847 (60.1% of the east region)
+   * - lane-r6
+     - wbl_lane
+     - final, GDS, views (rebuilt from synthesis on a new machine, with the counter-read fix)
+     - core_clk +5.8 / 0 at groute; -24.2 / -841 after extraction (67 endpoints), +7.1 / 0 after the ECO's 3 setup swaps
+     - +1.9 at groute; +0.5 (rx_clk, scan_clk) after extraction, +2.7 after the ECO's 179 hold swaps
+     - 0
+     - 9,915, 1,820, 1,174, 15, then 0 after iteration 4 (1 h 16 min at 8 threads)
+     - 4,052 (66.8%)
+   * - top-r5
+     - wbl_top, early lane views to global route, routed views after; core 19.5 um taller
+     - detailed route stopped after 5 iterations, ECO, final, GDS
+     - core_clk -100.0 / -927 on global routes before repair, +0.025 after; -170.0 / -796 after extraction of the detailed routes, -64.7 / -65 after the ECO's 247 swaps
+     - +0.1 after the tree (6,757 buffers), +5.0 on global routes (434 buffers); -17.6 core_clk and -12.6 scan_clk after extraction, -17.6 and -4.9 after the ECO
+     - 0
+     - 148 router markers (56 at the lanes' edges, 15 in the register-file band)
+     - 6,698 (59.0% of the east region)
 
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,
-top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst`` and top-r1 to top-r4
-in ``top_layout.rst``. The chains are described in ``scan_chains.rst``.
-Pictures: ``wbl_lane_routed.png`` (lane-r5) and ``wbl_top_place.png``
-(top-r3's placement).
+top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst`` and top-r1 to top-r5
+and lane-r6 in ``top_layout.rst``. The chains are described in ``scan_chains.rst``.
+Pictures: ``wbl_lane_routed.png`` (lane-r6), ``wbl_top_place.png``
+(top-r5's placement) and ``wbl_top_routed.png`` (top-r5).

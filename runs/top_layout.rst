@@ -1,4 +1,4 @@
-Top layout (runs top-r1 to top-r3)
+Top layout (runs top-r1 to top-r5)
 ==================================
 
 These runs take the top from synthesis with ``make top-gds`` and the views of
@@ -231,3 +231,61 @@ check fails: core_clk spans 488 to 650 ps through the hierarchy, and flat
 timing reads -1,068.7 ps setup and -360.6 ps hold at SS, whose paths the check
 does not print and which were not analysed in this pass. Clock slew fails at
 the top (144 pins at SS, worst 166.5 ps at the lanes' core_clk pins).
+
+Runs lane-r6 and top-r5: rebuild with a taller core
+---------------------------------------------------
+
+Both levels were rebuilt from synthesis on a new machine, whose cache held no
+earlier result. The lane took the counter-read fix in
+``rtl/wbl_lane_registers.sv``, so its cell area grew a little and its outline
+became 57.240 x 112.320 um. The lane ran at 8 threads and routed clean: 9,915,
+1,820, 1,174 and 15 markers after iterations 0 to 3, and none after the 4th
+(1 h 16 min). Its whole sign-off run is in ``runs/signoff.csv``.
+
+The top started while the lane was in detailed routing. ``make
+lane-abstract-early`` wrote views from the lane's global route on placement
+estimates, and the top ran with ``LANE_VIEW_DIR`` pointing at them up to its
+global route, at 6 threads. Its detailed route, ECO and final stages read
+the routed lane's views, at 12 threads. The two sets of views have the same
+LEF. Sign-off reads only the routed views.
+
+The floorplan change is the taller north strip (26 um, was 8), which takes
+the core from 119.3 to 138.8 um. The register-file gaps went from 4.6 to
+9.5 um, and the east region from 139.1 to 119.7 um wide at the same 52%. The
+outline is 668.160 x 140.940 um (94,172 um2, 14% more than run top-r4's
+82,905 um2).
+
+* Placement: core_clk -14.6 ps with ideal clocks.
+* Clock tree: core_clk leaves at 431.7 to 509.1 ps at SS, scan_clk at 890 to
+  1,109 ps. The hold repair inserted 6,757 buffers, nearly all on scan paths,
+  and the repair step took 85 minutes at 6 threads, most of it in hold
+  repair. Setup +2.7 ps and hold +0.1 ps after it, on placement estimates.
+* Global route: no overflow. On the routes core_clk missed setup by 100.0 ps
+  (TNS -927 ps) before repair and met it after (+0.025 ps), and 434 hold
+  buffers cleared hold. Run top-r4 stood at -114.8 ps after the same repair.
+* Detailed route (12 threads, 5 iterations, 34 min): 16,790, 3,671, 2,476,
+  329, 171 and 148 markers, against 1,482 left by run top-r4.
+
+Of the 148 markers, only 15 lie in the register-file band (x 580 to 600 um).
+56 sit on the lanes' east and west edges (x 140 to 160, 280 to 300 and 460 to
+480 um), where a top wire on M4 meets a lane pin beside the lane's
+obstruction::
+
+  violation type: Metal Spacing
+    srcs: inst:g_lane\[2\].u_lane net:rxb_data\[1681\]
+    bbox = (143.9390, 88.6080) - (144.0000, 88.6320) on Layer M4
+
+  Metal Spacing  M4  53      Short        M6  37
+  Metal Spacing  M6  29      EolKeepOut   M6  11
+
+The markers still fell by about 20 an iteration, so the next route should run
+more iterations. A second route of the same global route with 20 iterations
+was started at 6 threads beside the sign-off run, and stopped during its
+first iteration for lack of time. The lane-edge markers need the lane's
+abstract looked at: it is written with ``-bloat_occupied_layers``, which
+leaves no room beside an edge pin.
+
+On the extracted routes core_clk missed setup by 170.0 ps (TNS -796 ps) and
+hold by 17.6 ps, scan_clk hold by 12.6 ps. The ECO's 247 flavour swaps (207
+for hold) left setup at -64.7 ps (TNS -65 ps), core_clk hold at -17.6 ps and
+scan_clk hold at -4.9 ps on the flow's extraction.
