@@ -256,7 +256,7 @@ and DRC the detailed router's marker count.
      - core_clk -100.0 / -927 on global routes before repair, +0.025 after; -170.0 / -796 after extraction of the detailed routes, -64.7 / -65 after the ECO's 247 swaps
      - +0.1 after the tree (6,757 buffers), +5.0 on global routes (434 buffers); -17.6 core_clk and -12.6 scan_clk after extraction, -17.6 and -4.9 after the ECO
      - 0
-     - 148 router markers (56 at the lanes' edges, 15 in the register-file band)
+     - 148 router markers (133 at three lanes' edges, 14 in the register-file band)
      - 6,698 (59.0% of the east region)
 
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,

@@ -16,3 +16,20 @@ wbl_lane,setup_slack_ns,0.007582
 wbl_lane,synth_cells,23798
 wbl_lane,timed_endpoints,20737
 wbl_lane,wire_length_um,189563
+wbl_top,bench_cycles,21378
+wbl_top,bench_rx_latency_cycles,14.72
+wbl_top,bench_rx_words_per_cycle,3.7637
+wbl_top,bench_tx_words_per_cycle,3.763
+wbl_top,cell_area_um2,6325.96
+wbl_top,core_area_um2,92425
+wbl_top,die_area_um2,94170.5
+wbl_top,excepted_endpoints,64
+wbl_top,exceptions,10
+wbl_top,hold_slack_ns,-0.176973
+wbl_top,max_delays_ns,1.2
+wbl_top,period_ns,0.941176
+wbl_top,power_mw,171.887
+wbl_top,setup_slack_ns,-0.062088
+wbl_top,synth_cells,35792
+wbl_top,timed_endpoints,35955
+wbl_top,wire_length_um,488142
