@@ -86,3 +86,7 @@ min = 3.76
 [[goal]]
 figure = "bench_rx_latency_cycles"
 max = 22
+
+[[goal]]
+figure = "die_area_um2"
+max = 85000
