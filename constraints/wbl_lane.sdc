@@ -108,23 +108,32 @@ if {$sdc_mode eq "merged"} {
     # scan_mode is static while any clock runs, and the signed-off modes hold it by case analysis
     set_false_path -from [get_ports scan_mode]
 }
-if {$sdc_mode eq "shift"} {
-    set_input_delay {*}$scan_outside -max 4000.0 $phy_inputs
-    set_input_delay {*}$scan_outside -min 0.0 $phy_inputs
-    set_input_delay {*}$scan_outside -max 4000.0 $bus_inputs
-    set_input_delay {*}$scan_outside -min -20.0 $bus_inputs
-    set_output_delay {*}$scan_outside -max 4000.0 [concat $phy_outputs $bus_outputs]
-    set_output_delay {*}$scan_outside -min 0.0 [concat $phy_outputs $bus_outputs]
+
+# The merged mode adds these to the functional budgets, so that repair sees the shift paths through the PHY and
+# bus ports as well
+if {$scanning} {
+    set_input_delay {*}$scan_outside -add_delay -max 4000.0 $phy_inputs
+    set_input_delay {*}$scan_outside -add_delay -min 0.0 $phy_inputs
+    set_input_delay {*}$scan_outside -add_delay -max 4000.0 $bus_inputs
+    set_input_delay {*}$scan_outside -add_delay -min -20.0 $bus_inputs
+    set_output_delay {*}$scan_outside -add_delay -max 4000.0 [concat $phy_outputs $bus_outputs]
+    set_output_delay {*}$scan_outside -add_delay -min 0.0 [concat $phy_outputs $bus_outputs]
 }
 
 # ASYNCHRONOUS INPUTS
 # Each reset is asserted asynchronously and released through a two-flop synchronizer. The bound keeps the pin
 # to first stage path within a lane's reach, and the release is never timed for hold.
-set_max_delay -ignore_clock_latency 500.0 -from $resets
+# Every reset is held released through a scan load, since the tester asserts one only between loads, so shift
+# mode holds them by case analysis and times no path from them.
+if {$sdc_mode eq "shift"} {
+    set_case_analysis 1 $resets
+} else {
+    set_max_delay -ignore_clock_latency 500.0 -from $resets
 
-# A view keeps the removal check of each reset pin, so that the top sees a hold check there and cuts it itself.
-if {![info exists ::env(WBL_SDC_VIEW)]} {
-    set_false_path -hold -from $resets
+    # A view keeps the removal check of each reset pin, so that the top sees a hold check there and cuts it itself
+    if {![info exists ::env(WBL_SDC_VIEW)]} {
+        set_false_path -hold -from $resets
+    }
 }
 
 # lane_id is a strap that the top ties off, and it reaches all three domains, so it is bounded instead of clocked
@@ -150,7 +159,7 @@ if {$functional} {
     # 700 ps from its launch flop with the clock latencies left out, which keeps a pointer bus within one
     # capture cycle of its neighbours, and no hold check applies across the crossing.
     set_max_delay -ignore_clock_latency 700.0 -to $first_stages
-    set_false_path -hold -to $first_stages
+    set_false_path -hold -from [get_clocks {core_clk rx_clk ptx_clk}] -to $first_stages
 
     # Held words (buffer entries, status values, counter snapshots and the counter select) are read only after
     # a synchronized qualifier, two or more capture cycles after they settle, so every other path between two

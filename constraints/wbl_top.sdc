@@ -217,18 +217,16 @@ if {$sdc_mode eq "merged"} {
     # scan_mode is static while any clock runs, and the signed-off modes hold it by case analysis
     set_false_path -from [get_ports scan_mode]
 }
-if {$sdc_mode eq "shift"} {
+
+# The merged mode adds these to the functional budgets, so that repair sees the shift paths through the
+# functional ports as well
+if {$scanning} {
     set shift_inputs [concat $flit_inputs $axi_inputs [get_ports {rx_valid[*] rx_data[*]}]]
     set shift_outputs [concat $flit_outputs $axi_outputs $phy_outputs]
-    set_input_delay {*}$scan_outside -max 4000.0 $shift_inputs
-    set_input_delay {*}$scan_outside -min 0.0 $shift_inputs
-    set_output_delay {*}$scan_outside -max 4000.0 $shift_outputs
-    set_output_delay {*}$scan_outside -min 0.0 $shift_outputs
-
-    # The lanes' resets reach no register at the top, so they take the scan budget by name
-    set lane_resets [get_ports {rx_rst_n[*] ptx_rst_n}]
-    set_input_delay {*}$scan_outside -max 4000.0 $lane_resets
-    set_input_delay {*}$scan_outside -min 0.0 $lane_resets
+    set_input_delay {*}$scan_outside -add_delay -max 4000.0 $shift_inputs
+    set_input_delay {*}$scan_outside -add_delay -min 0.0 $shift_inputs
+    set_output_delay {*}$scan_outside -add_delay -max 4000.0 $shift_outputs
+    set_output_delay {*}$scan_outside -add_delay -min 0.0 $shift_outputs
 }
 
 # Each lane drives its scan outputs low while scan_mode is 0, which its Liberty view cannot show, so the lane
@@ -242,5 +240,11 @@ if {$sdc_mode eq "func"} {
 # Each reset is asserted asynchronously and released through a two-flop synchronizer in the top or in a lane.
 # The bound covers the north strip from the pin to the farthest lane's synchronizer, and the release is never
 # timed for hold. The lane views keep the removal check of their reset pins, which is cut here with the top's own.
-set_max_delay -ignore_clock_latency 1200.0 -from $resets
-set_false_path -hold -from $resets
+# Every reset is held released through a scan load, since the tester asserts one only between loads, so shift
+# mode holds them by case analysis and times no path from them.
+if {$sdc_mode eq "shift"} {
+    set_case_analysis 1 $resets
+} else {
+    set_max_delay -ignore_clock_latency 1200.0 -from $resets
+    set_false_path -hold -from $resets
+}

@@ -227,6 +227,75 @@ Second review
        tree before the lane is hardened.
      - ``signoff run`` timing at the top, flit output ports in ``func``.
 
+East region review
+------------------
+
+The east region was planned again for run top-s1, with the macros two to a
+column and the north strip back to 8 um. Before the run, the new plan was
+read by a reviewer who had the specification, the plan and the change asked
+for, and nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 1
+     - ``txb`` runs from the striper band to lane 7 through the channel, at
+       least 112 um, about 206 ps of wire. A lane takes its chain inputs 300 ps
+       after the mean clock, so with a late launch and clock-to-output the
+       path fails by 6 to 24 ps before the slot mux.
+     - serious
+     - No RTL change before the run: the striper band sat at the same
+       distance from lane 7 in runs top-r4 and top-r5, whose ``txb`` paths
+       met setup on global routes. The run is judged on these paths at
+       placement and global route, and a registered exit stage in the entry
+       band (one more chain stop in the credit round trip, 15.5 of 17
+       entries at weight 4) is the fix if they fail.
+     - runs top-s1 (place, groute)
+   * - 2
+     - The reassembler's 14,621 cells need about 5,200 um2 at the region's
+       density, far more than the 1,119 um2 of channel between the two
+       deskew bands, so the farthest FIFO's read data runs 56 to 90 um, not
+       the plan's 20 um.
+     - moderate
+     - The plan now says that the reassembler spreads along the channel and
+       gives the read distance as 56 to 90 um. The read path starts at the
+       derated macro output and is judged at global route.
+     - runs top-s1 (groute)
+   * - 3
+     - The heights in the plan did not close: the lane was given as 111.2 um
+       tall, while the outline was 123.66 um.
+     - minor
+     - The plan's table had the lane of run lane-24. The lane of run lane-r6
+       is 57.240 x 112.320 um, so the column is 1.92 + 112.32 + 8 um, and the
+       core rounds up to 121.5 um (an even number of rows). The table now
+       gives the routed lane.
+     - run top-s1 floorplan
+   * - 4
+     - The lane was sized for 22,948 cells and synthesizes to 23,798, so at
+       58% it would be 57.6 um wide and the block over 85,000 um2.
+     - minor
+     - The lane's outline was fixed at 57.24 x 112.32 um (6,429 um2) and
+       stands within its 6,500 um2 goal. The plan now gives that outline.
+     - run lane-r7
+   * - 5
+     - The band table summed to 136.86 um against the stated 136.7 um.
+     - minor
+     - The table now gives the floorplan's printed widths.
+     - run top-s1 floorplan
+   * - 6
+     - The lane section put the chain pins in the lane's north half, while the
+       east region section put ``txb`` at 35 to 71 um.
+     - minor
+     - Lane 7's abstract has ``txb`` at 34.9 to 70.7 um and ``rxb`` at 70.8
+       to 111.4 um in the top's coordinates. The lane section now says so.
+     - lane abstract
+
 Known limits
 ------------
 

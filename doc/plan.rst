@@ -16,8 +16,9 @@ Outline
 
     north: scan pins over each lane, core_clk at the middle, AXI, cfg_clk and resets over the east region
    +----------------------------------------------------------------------------------+
-   | north strip (26 um): core_clk and ptx_clk trunks, resets, scan enable             |
+   | north strip (8 um): core_clk, ptx_clk and scan_clk trunks, resets, scan enable     |
    | L0 |12| L1 |12| L2 |12| L3 |12| L4 |12| L5 |12| L6 |12| L7 |12| east region       |
+   | south rows (0.8 um): the PHY outputs' port buffers under each lane                |
    +----------------------------------------------------------------------------------+
     south: PHY lane 0 ... PHY lane 7 (ptx_clk in the L3/L4 channel), tx_flit and rx_flit at the east end
 
@@ -36,16 +37,16 @@ come from run top-f of "Placement runs" and "Lane and top placement".
      - depth sweep (19,986 at 16, 20,036 at 18, 21,539 at 20, 21,818 at 22,
        22,948 at 24)
    * - lane outline
-     - 56.6 x 111.2 um at 58%
-     - run lane-24, core sized from the cell area at 58% and a height of
-       twice the width
+     - 57.240 x 112.320 um (6,429 um2), 59.5% placed
+     - runs lane-r6 and lane-r7, core sized from the cell area at 58% and a
+       height of twice the width (56.6 x 111.2 um in run lane-24)
    * - channels
      - 8 x 12 um
      - seven between lanes and one between lane 7 and the east region
    * - top cells
-     - 31,293 synthesized in run top-f, about 35,800 on the current RTL
+     - 31,293 synthesized in run top-f, 35,792 on the current RTL
      - the current RTL adds the registered ``rxb`` entry and the receive
-       protocol fixes, and is not placed yet
+       protocol fixes (see "Cell counts")
    * - macros
      - 12 x 8.36 x 33.6 um = 3,371 um2
      - eight deskew FIFOs and four ingress buffer macros
@@ -62,9 +63,151 @@ with it.
 
 The north strip was first 8 um, which the trunks need. Run top-r4 then left
 1,482 router markers at the second macro column, whose three register files
-passed the east region's horizontal traffic through four gaps of 4.6 um. From
-run top-r5 the strip is 26 um, so the core is about 18 um taller, the gaps
-are about 9 um, and the east region is narrower at the same 52%.
+passed the east region's horizontal traffic through four gaps of 4.6 um. Run
+top-r5 made the strip 26 um to widen those gaps, which cost 14% of the block's
+area over eight lanes that did not need it. From run top-s1 the strip is 8 um
+again and the macros stand two to a column (see "East region"), which leaves
+a 54 um channel across the east region. Three rows of 0.27 um under the
+lanes hold the port buffers of the PHY outputs, since the top can reach a
+lane's south pins only from below. Run top-s1's floorplan gives 685.224 x
+123.660 um (84,735 um2, 5.5:1) with an east region 136.7 um wide, against the
+85,000 um2 of the limits.
+
+Cell counts
+-----------
+
+The top synthesizes to 35,792 standard cells, 6,925 of them flops. That does
+not count the twelve ``fakeregfile_128x64`` macros or the eight lanes. The
+figure is 2.1 times the 17,000 cells that we estimated for the east region
+before synthesis. The reassembler holds 41% of the cells, and the striper
+with its staging queues holds another 26%.
+
+Synthesis flattens the top, so only the flops and clock gates keep their
+hierarchy in their names. Each of the other cells is counted with the unit
+that most of its loads belong to. As a result, logic between two units counts
+with the unit that registers its result. For example, the read path from the
+deskew FIFOs counts with the reassembler. About 1,200 cells (3.4%) drive more
+than one unit. If cells are counted by their drivers instead, about 3,600
+cells move from the reassembler to the deskew FIFOs, and no other unit changes
+by more than 450. The deskew FIFOs include the overflow count. The last row
+holds the two clock root muxes, the two reset synchronizers and the top's
+four unused scan outputs. ``scripts/cells_by_unit.py`` prints the table from
+the top's synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - Unit
+     - Cells
+     - Flops
+     - Share
+   * - rxb entry register
+     - 664
+     - 347
+     - 1.9%
+   * - Deskew FIFOs
+     - 4,173
+     - 940
+     - 11.7%
+   * - Reassembler
+     - 14,621
+     - 1,870
+     - 40.8%
+   * - Schedule builders
+     - 308
+     - 79
+     - 0.9%
+   * - Reweighting controller
+     - 3,564
+     - 826
+     - 10.0%
+   * - Flit ingress
+     - 1,259
+     - 311
+     - 3.5%
+   * - Striper staging queues
+     - 3,642
+     - 1,080
+     - 10.2%
+   * - Striper
+     - 5,553
+     - 1,023
+     - 15.5%
+   * - Register file
+     - 1,987
+     - 445
+     - 5.6%
+   * - Clocks, resets and scan
+     - 21
+     - 4
+     - 0.1%
+   * - Total
+     - 35,792
+     - 6,925
+     - 100.0%
+
+After routing, the top of run top-r5 contains 45,888 placed standard cells,
+and the lane of run lane-r6 contains 27,694. These counts leave out taps,
+fillers, the macros and the lanes. The kit places no decaps. A clock buffer
+is a buffer or inverter whose input net CTS has marked as a clock, and the
+tree's dummy loads are included. In the top, the logic count includes 1,151
+tie cells, because a tie cell is placed for each tied pin. These pins are the
+macro write masks (768) and the lane inputs (375, which are lane 0's ``rxb``
+inputs and the lane numbers), plus six reset synchronizer pins and two scan
+outputs. ``scripts/placed_cells.tcl``
+gives the counts for each class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - ``wbl_top`` (top-r5)
+     - ``wbl_lane`` (lane-r6)
+     - Block, top + 8 lanes
+   * - logic
+     - 23,082
+     - 14,140
+     - 136,202
+   * - flops
+     - 6,925
+     - 4,799
+     - 45,317
+   * - clock gates
+     - 49
+     - 48
+     - 433
+   * - clock buffers
+     - 1,765
+     - 1,150
+     - 10,965
+   * - other buffers and inverters
+     - 14,067
+     - 7,557
+     - 74,523
+   * - placed, total
+     - 45,888
+     - 27,694
+     - 267,440
+   * - synthesized
+     - 35,792
+     - 23,798
+     - 226,176
+   * - estimated before synthesis
+     - 17,000
+     - 24,000
+     - 209,000
+   * - taps (not counted)
+     - 12,740
+     - 1,226
+     - 22,548
+
+The block holds 45,888 + 8 x 27,694 = 267,440 placed cells. That is 28% more
+than the 209,000 we estimated before synthesis. Of the 58,440 extra cells,
+the layout flow adds 41,264 as buffers, clock tree cells and tie cells
+(10,096 in the top and 3,896 in each lane). The top's synthesis adds another
+18,792. The lanes synthesize 1,616 cells under their estimate, which reduces
+the total.
 
 Lane partition
 --------------
@@ -74,7 +217,8 @@ Lane partition
   descrambler, pacer and the elastic buffers sit next to them, so the four
   Gray pointer buses of a lane stay within a few microns of the south edge.
 * The chain bus pins are on the west and east edges, at the height of the
-  lane's core-side logic in its north half. A bus field has its west and east
+  lane's core-side logic: ``txb`` from 33.7 to 69.6 um and ``rxb`` from 69.7
+  to 110.3 um above the lane's south edge. A bus field has its west and east
   pins at the same height, so every hop across a channel is straight.
 * ``core_clk``, ``core_rst_n``, ``ptx_clk``, ``ptx_rst_n``, the scan pins and
   ``lane_id`` are on the north edge, where the trunks of the north strip drop
@@ -85,9 +229,15 @@ East region
 -----------
 
 The macro pins are on M4, which is horizontal, so a macro's pin edge can face
-only east or west. The twelve macros stand in four columns of three, long
-edge vertical. The band widths below are those of run top-f, 140.0 um in all.
-From west to east:
+only east or west. The macros block M1 to M4, so traffic can cross a column
+only on M6 or through the gaps between its macros. The twelve macros stand in
+six columns of two, one macro on the core's north edge and one on its south
+edge, and the 54 um between them is a channel across the whole east region.
+The ``txb`` bus from the striper to lane 7 and the deskew FIFOs' read data
+into the reassembler run in it. Columns whose backs face each other stand
+4 um apart, which holds wires only. The band widths below are those of run
+top-s1, 136.728 um in all (the columns stand on a 0.216 um grid, so the
+bands below are rounded). From west to east:
 
 .. list-table::
    :header-rows: 1
@@ -96,37 +246,53 @@ From west to east:
      - Width (um)
      - Contents
    * - entry band
-     - 21.3
-     - where lane 7's buses enter. No macro stands here.
+     - 12.6
+     - where lane 7's buses enter (``txb`` at 35 to 71 um, ``rxb`` at 71 to
+       111 um). No macro stands here.
    * - column 1
      - 8.36
-     - deskew FIFOs 0 to 2, pins east
-   * - deskew band
-     - 21.3
-     - faces the pins of deskew FIFOs 0 to 2
+     - deskew FIFOs 0 (north) and 1 (south), pins east
+   * - first deskew band
+     - 18.9
+     - faces the pins of deskew FIFOs 0 to 3
    * - column 2
      - 8.36
-     - deskew FIFOs 3 to 5, pins east
-   * - reassembler band
-     - 25.6
-     - faces the pins of deskew FIFOs 3 to 7
+     - deskew FIFOs 2 and 3, pins west
+   * - back gap
+     - 4.0
+     - wires only
    * - column 3
      - 8.36
-     - deskew FIFOs 6 and 7, pins west, and ingress macro 0, pins east
-   * - striper band
-     - 25.6
-     - faces the pins of the four ingress macros
+     - deskew FIFOs 4 and 5, pins east
+   * - second deskew band
+     - 18.9
+     - faces the pins of deskew FIFOs 4 to 7
    * - column 4
      - 8.36
-     - ingress macros 1 to 3, pins west
+     - deskew FIFOs 6 and 7, pins west
+   * - back gap
+     - 4.0
+     - wires only
+   * - column 5
+     - 8.36
+     - ingress macros 0 and 1, pins east
+   * - striper band
+     - 20.4
+     - faces the pins of the four ingress macros
+   * - column 6
+     - 8.36
+     - ingress macros 2 and 3, pins west
    * - edge band
-     - 12.8
-     - above the ``tx_flit`` and ``rx_flit`` pins
+     - 7.9
+     - behind column 6
 
 The bands are not fenced, and global placement puts the logic in them. Every
-pin edge faces a band at least 10 um wide. The read data of deskew FIFOs 0 to
-2 crosses column 2 to reach the reassembler band, about 30 um, which the
-450 ps macro read path (with the 10% derate) absorbs.
+pin edge faces a band at least 14 um wide, halos included, which two facing
+pin edges share. The reassembler (about 5,200 um2 at the region's density)
+spreads along the channel from the deskew bands, so the farthest FIFO's read
+data runs 56 to 90 um to it. The ``rx_flit`` pins leave the south edge under the
+deskew bands, and the ``tx_flit`` pins enter under the ingress columns and
+the striper band, both on M5 and M7 over the south macros.
 
 Clocks
 ------

@@ -13,14 +13,19 @@ set stage final
 set view_dir $result_dir
 if {[info exists ::env(ABSTRACT_STAGE)] && $::env(ABSTRACT_STAGE) ne ""} {
   set stage $::env(ABSTRACT_STAGE)
+}
+if {[info exists ::env(VIEW_DIR)] && $::env(VIEW_DIR) ne ""} {
   set view_dir $::env(VIEW_DIR)
   file mkdir $view_dir
 }
 
 # The SDC leaves out the port drivers for a view, since write_timing_model would
 # count them into every arc. The SPEF is read again after the SDC, whose
-# set_load is otherwise timed wrongly.
+# set_load is otherwise timed wrongly. The merged mode gives the view its
+# scan_clk arcs beside the functional ones, so that the top's shift mode times
+# the lanes' scan outputs.
 set ::env(WBL_SDC_VIEW) 1
+set ::env(SIGNOFF_MODE) merged
 if {$stage eq "final"} {
   read_db $result_dir/6_final.odb
   set_layers

@@ -19,6 +19,7 @@ set_wire_rc -clock -layer M5
 # Synthesis maps each root mux to AO21x1, which drove the lane's core tree with
 # a 180 ps slew and 104 ps of delay. It is upsized before the tree is built.
 set mux_master [[ord::get_db] findMaster $clock_mux_cell]
+set root_muxes {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set bterm [$block findBTerm [get_full_name $source]]
@@ -30,9 +31,55 @@ foreach clock [all_clocks] {
       if {[regexp {^AO21x1_} [[$inst getMaster] getName]]} {
         $inst swapMaster $mux_master
         puts "clock root mux [$inst getName] of [get_name $clock] is now $clock_mux_cell"
+        lappend root_muxes [list $inst $bterm]
       }
     }
   }
+}
+
+# Each root mux stands beside its clock pin, and the placer had left some far
+# from it: the port net then reached the mux with a 107 ps slew. Every mux
+# also gets a scan_clk gate of its own beside it, in place of one gate shared
+# over the level, so that scan_clk reaches each mux on a short net from the
+# tree built for it after this one.
+proc beside_pin {bterm} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - 2000, ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 2000, ([$box yMin] + [$box yMax]) / 2))}]
+  return [list $x $y]
+}
+set scan_gates [dict create]
+foreach entry $root_muxes {
+  lassign $entry mux bterm
+  $mux setLocation {*}[beside_pin $bterm]
+  $mux setPlacementStatus PLACED
+  set scan_input [$mux findITerm B]
+  set scan_net [$scan_input getNet]
+  set gate {}
+  foreach iterm [$scan_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq {} || ![regexp {^AND2} [[$gate getMaster] getName]]} {
+    error "root mux [$mux getName] has no scan_clk gate on its B pin"
+  }
+  if {[dict exists $scan_gates [$gate getName]]} {
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_[$mux getName]]
+    foreach pin {A B} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$scan_net getName]_[$mux getName]]
+    [$copy findITerm Y] connect $net
+    $scan_input disconnect
+    $scan_input connect $net
+    set gate $copy
+  }
+  dict set scan_gates [$gate getName] 1
+  $gate setLocation {*}[$mux getLocation]
+  $gate setPlacementStatus PLACED
+  puts "root mux [$mux getName] and scan gate [$gate getName] beside [$bterm getName]"
 }
 
 # REGISTER FILE CLOCKS

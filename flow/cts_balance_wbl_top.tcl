@@ -3,7 +3,7 @@ source $flow_dir/report.tcl
 
 read_physical
 read_corners {SS FF}
-read_db $result_dir/5_1_cts_tree.odb
+read_db $result_dir/5_1_cts_scan.odb
 read_constraints 1
 set_layers
 set_wire_rc -clock -layer M5
@@ -39,6 +39,12 @@ foreach clock $lane_balanced_clocks {
       break
     }
     dict for {iterm arrival} $early {
+      # The chain goes in front of the pin's own driver, which stays beside the pin
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal] && [string match lane_clock_driver* [[$other getInst] getName]]} {
+          set iterm [[$other getInst] findITerm A]
+        }
+      }
       set upstream [$iterm getNet]
       set net [odb::dbNet_create $block ${clock}_lane_delay_$count]
       $net setSigType CLOCK
@@ -147,4 +153,4 @@ global_connect
 
 estimate_parasitics -placement
 report_clock_trees 5_1_cts_tree
-write_db $result_dir/5_1_cts_tree.odb
+write_db $result_dir/5_1_cts_balance.odb

@@ -7,7 +7,12 @@ source $flow_dir/report.tcl
 set ::env(SIGNOFF_MODE) merged
 read_physical
 read_corners {SS FF}
-read_db $result_dir/5_1_cts_tree.odb
+# The last database of the tree's sessions
+if {[file exists $flow_dir/cts_balance_$level.tcl]} {
+  read_db $result_dir/5_1_cts_balance.odb
+} else {
+  read_db $result_dir/5_1_cts_scan.odb
+}
 set_layers
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement

@@ -64,7 +64,10 @@ source $flow_dir/pins_$level.tcl
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x 2.0 -halo_width_y 2.0
+  -halo_width_x 2.0 -halo_width_y $tap_halo_y
+if {[info procs keep_macro_halos] ne ""} {
+  keep_macro_halos
+}
 
 write_db $result_dir/2_floorplan.odb
 write_verilog $result_dir/2_floorplan.v

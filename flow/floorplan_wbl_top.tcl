@@ -56,7 +56,7 @@ set macro_height [expr {[$macro_master getHeight] / 1000.0}]
 # the top's tracks. The east region holds the top's cells and macros at its
 # planned utilization, and is widened where a logic band would be under 10 um.
 set pin_grid 0.192
-set lane_y [snap_up $core_margin $pin_grid]
+set lane_y [snap_up [expr {$core_margin + $south_strip}] $pin_grid]
 set core_height [snap_up [expr {$lane_y + $lane_height + $north_strip - $core_margin}] [expr {2 * $row_height}]]
 set lane_x {}
 for {set index 0} {$index < 8} {incr index} {
@@ -66,18 +66,17 @@ set east_x [expr {[lindex $lane_x 7] + $lane_width}]
 set macro_area [expr {12 * $macro_width * $macro_height}]
 set east_area [expr {([cell_area] + $macro_area) / $east_utilization}]
 set east_width [expr {$east_area / $core_height}]
-set band_share [dict create bus 0.20 deskew 0.20 reassembly 0.24 striper 0.24 edge 0.12]
-set band_minimum 10.0
-set free_width [expr {$east_width - 4 * $macro_width}]
-foreach band {bus deskew reassembly striper} {
-  set free_width [expr {max($free_width, $band_minimum / [dict get $band_share $band])}]
+set backs [expr {2 * $back_gap}]
+set free_width [expr {$east_width - 6 * $macro_width - $backs}]
+dict for {band share} $band_share {
+  set free_width [expr {max($free_width, [dict get $band_minimum $band] / $share)}]
 }
-set east_width [snap_up [expr {$free_width + 4 * $macro_width}] [expr {4 * $site_width}]]
-set free_width [expr {$east_width - 4 * $macro_width}]
+set east_width [snap_up [expr {$free_width + 6 * $macro_width + $backs}] [expr {4 * $site_width}]]
+set free_width [expr {$east_width - 6 * $macro_width - $backs}]
 set die_width [expr {$east_x + $east_width + $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "top outline %.3f x %.3f um, east region %.3f um wide, lanes %.3f x %.3f um" \
-  $die_width $die_height $east_width $lane_width $lane_height]
+puts [format "top outline %.3f x %.3f um (%.1f um2), east region %.3f um wide, lanes %.3f x %.3f um" \
+  $die_width $die_height [expr {$die_width * $die_height}] $east_width $lane_width $lane_height]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -88,32 +87,94 @@ for {set index 0} {$index < 8} {incr index} {
 }
 
 # MACRO COLUMNS
-# From west to east: the bus band where lane 7's buses enter, deskew FIFOs 0-2
-# facing east, deskew FIFOs 3-5 facing east onto the reassembler band, deskew
-# FIFOs 6-7 facing west onto the same band with ingress macro 0 below them
-# facing east, the striper band, and ingress macros 1-3 facing west onto it.
-# The macros' pins are on their west edge in R0 and on their east edge in MY.
-set gap [expr {($core_height - 3 * $macro_height) / 4}]
-set slot_y {}
-for {set slot 0} {$slot < 3} {incr slot} {
-  lappend slot_y [snap_up [expr {$core_margin + $gap + $slot * ($macro_height + $gap)}] 0.048]
+# Six columns of two, one macro on the core's north edge and one on its south
+# edge, leave a channel of about 50 um across the middle of the east region for
+# the horizontal traffic: the txb bus from the striper to lane 7 and the deskew
+# FIFOs' read data into the reassembler. From west to east: the bus band where
+# lane 7's buses enter, deskew FIFOs 0-1 facing east and 2-3 facing west onto
+# the first deskew band, FIFOs 4-5 facing east and 6-7 facing west onto the
+# second, ingress macros 0-1 facing east and 2-3 facing west onto the striper
+# band, and a narrow edge band. Columns with their backs together stand a gap
+# apart that holds only wires. The macros' pins are on their west edge in R0
+# and on their east edge in MY.
+set north_y [expr {floor(($core_margin + $core_height - $macro_height) / 0.048) * 0.048}]
+set south_y [snap_up $core_margin 0.048]
+set layout {
+  bus         band
+  deskew      column
+  deskew_low  band
+  deskew      column
+  back        gap
+  deskew      column
+  deskew_high band
+  deskew      column
+  back        gap
+  ingress     column
+  striper     band
+  ingress     column
+  edge        band
 }
 set x $east_x
 set columns {}
-foreach band {bus deskew reassembly striper} {
-  set x [expr {$x + [dict get $band_share $band] * $free_width}]
-  lappend columns [snap_up $x [expr {4 * $site_width}]]
-  set x [expr {$x + $macro_width}]
+foreach {name kind} $layout {
+  if {$kind eq "band"} {
+    set x [expr {$x + [dict get $band_share $name] * $free_width}]
+  } elseif {$kind eq "gap"} {
+    set x [expr {$x + $back_gap}]
+  } elseif {$kind eq "column"} {
+    set x [snap_up $x [expr {4 * $site_width}]]
+    lappend columns $x
+    set x [expr {$x + $macro_width}]
+  }
 }
 set placement [list \
-  [lindex $deskew 0] 0 0 MY [lindex $deskew 1] 0 1 MY [lindex $deskew 2] 0 2 MY \
-  [lindex $deskew 3] 1 0 MY [lindex $deskew 4] 1 1 MY [lindex $deskew 5] 1 2 MY \
-  [lindex $ingress 0] 2 0 MY [lindex $deskew 6] 2 1 R0 [lindex $deskew 7] 2 2 R0 \
-  [lindex $ingress 1] 3 0 R0 [lindex $ingress 2] 3 1 R0 [lindex $ingress 3] 3 2 R0]
-foreach {inst column slot orientation} $placement {
-  place_macro -macro_name [$inst getName] -location [list [lindex $columns $column] [lindex $slot_y $slot]] \
-    -orientation $orientation
+  [lindex $deskew 0] 0 $north_y MY [lindex $deskew 1] 0 $south_y MY \
+  [lindex $deskew 2] 1 $north_y R0 [lindex $deskew 3] 1 $south_y R0 \
+  [lindex $deskew 4] 2 $north_y MY [lindex $deskew 5] 2 $south_y MY \
+  [lindex $deskew 6] 3 $north_y R0 [lindex $deskew 7] 3 $south_y R0 \
+  [lindex $ingress 0] 4 $north_y MY [lindex $ingress 1] 4 $south_y MY \
+  [lindex $ingress 2] 5 $north_y R0 [lindex $ingress 3] 5 $south_y R0]
+foreach {inst column y orientation} $placement {
+  place_macro -macro_name [$inst getName] -location [list [lindex $columns $column] $y] -orientation $orientation
 }
-foreach band {bus deskew reassembly striper edge} {
-  puts [format "band %-10s %.2f um" $band [expr {[dict get $band_share $band] * $free_width}]]
+dict for {band share} $band_share {
+  puts [format "band %-12s %.2f um" $band [expr {$share * $free_width}]]
+}
+puts "macro columns at $columns, middle channel [format %.2f [expr {$north_y - $south_y - $macro_height}]] um high"
+
+# MACRO HALOS
+# The taps leave rows on right above and below every block, so each register
+# file's halo becomes a placement blockage, and the taps that fell inside it go.
+proc keep_macro_halos {} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set halo [ord::microns_to_dbu $macro_halo]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set area [list [expr {max([$core xMin], [$box xMin] - $halo)}] [expr {max([$core yMin], [$box yMin] - $halo)}] \
+      [expr {min([$core xMax], [$box xMax] + $halo)}] [expr {min([$core yMax], [$box yMax] + $halo)}]]
+    odb::dbBlockage_create $block {*}$area
+    lappend boxes $area
+  }
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::tap_cell} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  puts "register file halos: [llength $boxes] blockages, $removed taps removed"
 }

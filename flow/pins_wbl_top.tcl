@@ -31,12 +31,20 @@ place_pin_row {ptx_clk ptx_rst_n} south [expr {$channel_x - 1.0}] [expr {$channe
 lappend placed ptx_clk ptx_rst_n
 
 # FLIT PORTS AT THE EAST END OF THE SOUTH EDGE
-set flit {}
-foreach pattern {tx_flit_valid tx_flit_ready tx_flit_data* rx_flit_valid rx_flit_ready rx_flit_data*} {
-  lappend flit {*}[port_names $pattern]
+# The receive flits leave under the deskew bands, where the reassembler sits,
+# and the transmit flits enter under the ingress columns and the striper band.
+set split_x [expr {[lindex $columns 4] - 2.0}]
+set rx_flit {}
+foreach pattern {rx_flit_valid rx_flit_ready rx_flit_data*} {
+  lappend rx_flit {*}[port_names $pattern]
 }
-place_pin_row $flit south [expr {$east_x + 2.0}] [expr {$die_width - 2.0}] {M5 M7}
-lappend placed {*}$flit
+set tx_flit {}
+foreach pattern {tx_flit_valid tx_flit_ready tx_flit_data*} {
+  lappend tx_flit {*}[port_names $pattern]
+}
+place_pin_row $rx_flit south [expr {$east_x + 2.0}] $split_x {M5 M7}
+place_pin_row $tx_flit south $split_x [expr {$die_width - 2.0}] {M5 M7}
+lappend placed {*}$rx_flit {*}$tx_flit
 
 # NORTH EDGE
 # Each lane's scan bits stand over the lane, the clocks and scan controls over

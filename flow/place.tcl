@@ -19,6 +19,10 @@ if {[info commands release_place_blockages] ne {}} {
   release_place_blockages
 }
 
+# PORT BUFFERS
+source $flow_dir/port_buffers.tcl
+buffer_ports_beside_pins
+
 # REPAIR AND LEGALIZATION
 # repair_design skips a net held by case analysis, which left scan_en driving
 # every scan flop from the port. It is freed for the repair and held again.

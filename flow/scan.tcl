@@ -188,6 +188,12 @@ while {$removed} {
   }
 }
 
+# PORT BUFFERS
+# The scan ports are joined only now, and each scan_out buffer of the placement
+# went with the old driver.
+source $flow_dir/port_buffers.tcl
+buffer_ports_beside_pins
+
 # REPAIR AND LEGALIZATION
 global_connect
 estimate_parasitics -placement

@@ -68,7 +68,7 @@ $(2)/3_pdn.odb: $(2)/3_pdn.key
 	$$(call run_stage,$(1) pdn,$$(OPENROAD) flow/pdn_$(1).tcl,$$(call stage_env,$(1),$(2),$(3)),$(2)/3_pdn.log)
 
 $(2)/4_place.key: $(2)/3_pdn.odb force
-	$$(call write_key,$(2)/3_pdn.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/place.tcl flow/report.tcl $$(wildcard flow/place_$(1).tcl) flow/image.tcl,$$(THREADS) $(3))
+	$$(call write_key,$(2)/3_pdn.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/place.tcl flow/port_buffers.tcl flow/report.tcl $$(wildcard flow/place_$(1).tcl) flow/image.tcl,$$(THREADS) $(3))
 
 $(2)/4_place.odb: $(2)/4_place.key
 	$$(call run_stage,$(1) place,$$(OPENROAD) flow/place.tcl,$$(call stage_env,$(1),$(2),$(3)),$(2)/4_place.log)
@@ -101,18 +101,19 @@ STREAM_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22012
 
 define layout_rules
 $(2)/4_scan.key: $(2)/4_place.odb force
-	$$(call write_key,$(2)/4_place.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/scan.tcl flow/report.tcl,$$(THREADS) $(3))
+	$$(call write_key,$(2)/4_place.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/scan.tcl flow/port_buffers.tcl flow/report.tcl,$$(THREADS) $(3))
 
 $(2)/4_scan.odb: $(2)/4_scan.key
 	$$(call run_stage,$(1) scan,$$(OPENROAD) flow/scan.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/4_scan.log)
 
 $(2)/5_cts.key: $(2)/4_scan.odb force
-	$$(call write_key,$(2)/4_scan.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/cts.tcl $$(wildcard flow/cts_balance_$(1).tcl) $$(if $$(wildcard flow/cts_balance_$(1).tcl),flow/swaps.tcl) flow/cts_repair.tcl flow/report.tcl,$$(THREADS) $(3))
+	$$(call write_key,$(2)/4_scan.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/cts.tcl flow/cts_scan.tcl $$(wildcard flow/cts_balance_$(1).tcl) $$(if $$(wildcard flow/cts_balance_$(1).tcl),flow/swaps.tcl) flow/cts_repair.tcl flow/report.tcl,$$(THREADS) $(3))
 
 # A level may balance its tree further in a session of its own, on the same
 # database.
 $(2)/5_cts.odb: $(2)/5_cts.key
 	$$(call run_stage,$(1) clock tree,$$(OPENROAD) flow/cts.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_1_cts_tree.log)
+	$$(call run_stage,$(1) scan clock tree,$$(OPENROAD) flow/cts_scan.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_1_cts_scan.log)
 	$$(if $$(wildcard flow/cts_balance_$(1).tcl),$$(call run_stage,$(1) clock balance,$$(OPENROAD) flow/cts_balance_$(1).tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_1_cts_balance.log))
 	$$(call run_stage,$(1) clock tree repair,$$(OPENROAD) flow/cts_repair.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_cts.log)
 
