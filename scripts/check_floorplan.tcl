@@ -206,7 +206,8 @@ if {$level eq "wbl_top"} {
     }
     judge [expr {![llength $inside]}] macros/halo "[llength $inside] cells within the halo of a macro [lrange $inside 0 3]"
 
-    # Lanes stand west to east in index order, unmirrored, on one row with 12 um channels between them.
+    # Lanes stand west to east in index order, unmirrored, on one row with 12 um channels between them. Their
+    # origins snap to the 0.192 um pin grid, so a channel may be off by that much.
     set ordered [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} $lanes]
     set faults {}
     set previous {}
@@ -214,7 +215,7 @@ if {$level eq "wbl_top"} {
         if {[$lane getOrient] ne "R0"} { lappend faults "[$lane getName] is [$lane getOrient]" }
         if {$previous ne ""} {
             set gap [um [expr {[[$lane getBBox] xMin] - [[$previous getBBox] xMax]}]]
-            if {abs($gap - 12) > 0.1} { lappend faults "[format %.2f $gap] um between [$previous getName] and [$lane getName]" }
+            if {abs($gap - 12) > 0.2} { lappend faults "[format %.2f $gap] um between [$previous getName] and [$lane getName]" }
             if {[[$lane getBBox] yMin] != [[$previous getBBox] yMin]} { lappend faults "[$lane getName] is off the row" }
         }
         set previous $lane
@@ -293,7 +294,7 @@ proc onward {net} {
 }
 
 proc feeding {net depth} {
-    if {$net eq "NULL" || $depth > 4} { return {} }
+    if {$net eq "NULL" || $depth > 8} { return {} }
     set found {}
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
