@@ -14,68 +14,8 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# LANE TRUNKS
-# The functional tree hung the lane pins on its macro branch, and reached them
-# 80 to 120 ps after the top's registers once the lanes' own insertion was
-# counted. Each such clock's lane pins come off that branch onto a net of their
-# own at the root mux, which gets its own tree below.
-proc root_mux_output {clock} {
-  set bterm [[ord::get_db_block] findBTerm $clock]
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[regexp {^AO21} [[[$iterm getInst] getMaster] getName]]} {
-      return [[$iterm getInst] findITerm Y]
-    }
-  }
-  error "no root mux on $clock"
-}
-
-proc unloaded_clock_buffers {} {
-  set removed 1
-  set count 0
-  while {$removed} {
-    set removed 0
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {![regexp {^(BUF|INV|CLKBUF)} [[$inst getMaster] getName]]} {
-        continue
-      }
-      set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
-        odb::dbInst_destroy $inst
-        if {$output ne "NULL"} {
-          odb::dbNet_destroy $output
-        }
-        set removed 1
-        incr count
-      }
-    }
-  }
-  return $count
-}
-
-set trunk_nets {}
-foreach clock $lane_trunk_clocks {
-  set mux_output [root_mux_output $clock]
-  set trunk [odb::dbNet_create $block ${clock}_lanes]
-  $trunk setSigType CLOCK
-  set root [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] ${clock}_lane_root]
-  $root setLocation {*}[[$mux_output getInst] getLocation]
-  $root setPlacementStatus PLACED
-  [$root findITerm A] connect [$mux_output getNet]
-  [$root findITerm Y] connect $trunk
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "wbl_lane"} {
-      set iterm [$inst findITerm $clock]
-      $iterm disconnect
-      $iterm connect $trunk
-    }
-  }
-  lappend trunk_nets ${clock}_lanes
-  puts "$clock: lane pins moved to ${clock}_lanes, [unloaded_clock_buffers] buffers of the old branch removed"
-}
-
 # SCAN_CLK TREE
-clock_tree_synthesis -clk_nets [concat scan_clk $trunk_nets] -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -dont_use_dummy_load
+clock_tree_synthesis -clk_nets scan_clk -root_buf $cts_root_buffer -buf_list $cts_buffers -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
 # LANE PIN DRIVERS
@@ -96,18 +36,18 @@ foreach inst [$block getInsts] {
     lappend lane_pins [$iterm getName]
   }
 }
-if {$lane_pins ne {}} {
-  foreach net [get_nets -of_objects [get_pins $lane_pins]] {
-    [sta::sta_to_db_net $net] setSigType CLOCK
-  }
-  puts "lane clock pin drivers: [llength $lane_pins]"
+foreach name $lane_pins {
+  [[$block findITerm $name] getNet] setSigType CLOCK
 }
+puts "lane clock pin drivers: [llength $lane_pins]"
 
 # LANE BALANCE
-# A lane's registers see a clock at its pin's arrival plus the view's own
-# insertion. Each clock's lane pins are brought to the top registers' mean by
-# delay buffers in front of the pins, or, where the lanes are late, in front
-# of the top's scan gates (scan_clk only).
+# The lanes hang on the tree of the clock's port net beside the top's root mux
+# (or, for scan_clk, the muxes' scan gates), and a lane's registers see the
+# clock at its pin's arrival plus the view's own insertion. First the early
+# lane pins get delay buffers in front of their drivers until they come within
+# the tolerance of the latest. Then whichever side is early, the lanes'
+# registers or the top's, gets delay buffers in front of its entry pins.
 proc lane_insertion {pin} {
   set lib [get_property [lindex [get_libs wbl_lane_SS] 0] filename]
   set handle [open $lib]
@@ -165,24 +105,41 @@ proc driver_input {iterm} {
   error "no driver on [$iterm getName]"
 }
 
-# The scan_clk pins of the top's root mux gates
-proc scan_gate_inputs {} {
+# The root muxes that a clock port reaches through the buffers of its tree
+proc port_muxes {port} {
   set found {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      set bterm [[ord::get_db_block] findBTerm [get_full_name $source]]
-      if {$bterm eq "NULL" || [$bterm getName] eq "scan_clk"} {
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {$nets ne {}} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
         continue
       }
-      foreach iterm [[$bterm getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] ne "A2" || ![regexp {^AO21} [[[$iterm getInst] getMaster] getName]]} {
-          continue
-        }
-        set gate_output [[[$iterm getInst] findITerm B] getNet]
-        foreach other [$gate_output getITerms] {
-          if {[$other isOutputSignal]} {
-            lappend found [[$other getInst] findITerm B]
-          }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^AO21} $master]} {
+        lappend found $iterm
+      } elseif {[regexp {^BUF} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# The pins where a clock enters the top's own tree: the root mux's clock pin,
+# or for scan_clk each root mux's scan gate
+proc top_entries {clock} {
+  if {$clock ne "scan_clk"} {
+    # cfg_clk follows core_clk's insertion, so its mux moves with core_clk's
+    return [concat [port_muxes $clock] [port_muxes cfg_clk]]
+  }
+  set found {}
+  foreach port {core_clk cfg_clk} {
+    foreach iterm [port_muxes $port] {
+      foreach other [[[[$iterm getInst] findITerm B] getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend found [[$other getInst] findITerm B]
         }
       }
     }
@@ -197,40 +154,48 @@ foreach clock $lane_balanced_to_registers {
       lappend pins [$block findITerm $name]
     }
   }
+  set entries [top_entries $clock]
+  if {$entries eq {}} {
+    error "$clock: no entry into the top's tree found"
+  }
   set insertion [lane_insertion $clock]
   set count 0
-  for {set round 0} {$round < 30} {incr round} {
+  set half [expr {$balance_tolerance / 2.0}]
+  for {set round 0} {$round < 40} {incr round} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
+    set arrivals [lmap iterm $pins {arrival_ps $iterm $clock}]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set target [expr {[register_mean_ps $clock] - $insertion}]
     set early {}
-    set late 0
-    foreach iterm $pins {
-      set arrival [arrival_ps $iterm $clock]
-      if {$arrival < $target - $balance_tolerance / 2.0} {
+    foreach iterm $pins arrival $arrivals {
+      if {$arrival < $latest - $half} {
         lappend early $iterm
-      } elseif {$arrival > $target + $balance_tolerance / 2.0} {
-        incr late
       }
     }
     if {$early ne {}} {
-      foreach iterm $early {
-        delay_in_front [driver_input $iterm] ${clock}_lane_delay_[incr count]
-      }
-    } elseif {$late > [llength $pins] / 2 && $clock eq "scan_clk"} {
-      foreach iterm [scan_gate_inputs] {
-        delay_in_front $iterm ${clock}_gate_delay_[incr count]
-      }
+      set moved $early
+    } elseif {$mean > $target + $half} {
+      set moved $entries
+    } elseif {$mean < $target - $half} {
+      set moved $pins
     } else {
       break
+    }
+    foreach iterm $moved {
+      if {[lsearch -exact $pins $iterm] >= 0} {
+        set iterm [driver_input $iterm]
+      }
+      delay_in_front $iterm ${clock}_balance_delay_[incr count]
     }
   }
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set arrivals [lmap iterm $pins {arrival_ps $iterm $clock}]
-  puts [format "%s: %d delay buffers, lane pins %.1f to %.1f ps against %.1f ps (registers' mean %.1f ps, lane insertion %.1f ps)" \
+  puts [format "%s: %d delay buffers, lane pins %.1f to %.1f ps, lane registers about %.1f ps, top registers' mean %.1f ps" \
     $clock $count [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-    [expr {[register_mean_ps $clock] - $insertion}] [register_mean_ps $clock] $insertion]
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $insertion}] [register_mean_ps $clock]]
 }
 
 set_placement_padding -global -left 1 -right 1

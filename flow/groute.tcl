@@ -17,6 +17,20 @@ proc stamp {step} {
   puts "STAMP $step [clock format [clock seconds] -format %H:%M:%S]"
 }
 
+# TREE'S HOLD BUFFERS
+# The tree's hold repair works on placement estimates and had padded some lane
+# inputs by more than 100 ps that the global routes do not need (txb_in_data[89]
+# held +117 ps in func and +111 ps in shift at FF behind three hold buffers),
+# which cost the setup repair 68 ps. Where the level asks for it, those buffers
+# go before the route, and hold is repaired again on the routes after setup.
+if {[dict get {wbl_lane 1 wbl_top 0} $level]} {
+  set hold_buffers [get_cells -quiet hold*]
+  if {[llength $hold_buffers] > 0} {
+    puts "removing [llength $hold_buffers] hold buffers of the tree's repair"
+    remove_buffers {*}$hold_buffers
+  }
+}
+
 # GLOBAL ROUTE
 # A level may change the settings in a file of its own.
 set global_route_args {}
