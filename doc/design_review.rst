@@ -256,7 +256,7 @@ for, and nothing else.
        placement and global route, and a registered exit stage in the entry
        band (one more chain stop in the credit round trip, 15.5 of 17
        entries at weight 4) is the fix if they fail.
-     - runs top-s1 (place, groute)
+     - runs top-s1 (place), top-s2 (place, groute)
    * - 2
      - The reassembler's 14,621 cells need about 5,200 um2 at the region's
        density, far more than the 1,119 um2 of channel between the two
@@ -266,7 +266,7 @@ for, and nothing else.
      - The plan now says that the reassembler spreads along the channel and
        gives the read distance as 56 to 90 um. The read path starts at the
        derated macro output and is judged at global route.
-     - runs top-s1 (groute)
+     - run top-s2 (groute)
    * - 3
      - The heights in the plan did not close: the lane was given as 111.2 um
        tall, while the outline was 123.66 um.

@@ -67,9 +67,9 @@ passed the east region's horizontal traffic through four gaps of 4.6 um. Run
 top-r5 made the strip 26 um to widen those gaps, which cost 14% of the block's
 area over eight lanes that did not need it. From run top-s1 the strip is 8 um
 again and the macros stand two to a column (see "East region"), which leaves
-a 54 um channel across the east region. Three rows of 0.27 um under the
+a 44 um channel across the east region. Three rows of 0.27 um under the
 lanes hold the port buffers of the PHY outputs, since the top can reach a
-lane's south pins only from below. Run top-s1's floorplan gives 685.224 x
+lane's south pins only from below. Runs top-s1 and top-s2 give 685.224 x
 123.660 um (84,735 um2, 5.5:1) with an east region 136.7 um wide, against the
 85,000 um2 of the limits.
 
@@ -231,12 +231,14 @@ East region
 The macro pins are on M4, which is horizontal, so a macro's pin edge can face
 only east or west. The macros block M1 to M4, so traffic can cross a column
 only on M6 or through the gaps between its macros. The twelve macros stand in
-six columns of two, one macro on the core's north edge and one on its south
-edge, and the 54 um between them is a channel across the whole east region.
+six columns of two, one macro 4 um below the core's north edge and one 6 um
+above its south edge, and the 44 um between them is a channel across the
+whole east region. The rows outside the macros hold the port and hold
+buffers of the flit and AXI pins, which have no other room near their pins.
 The ``txb`` bus from the striper to lane 7 and the deskew FIFOs' read data
 into the reassembler run in it. Columns whose backs face each other stand
 4 um apart, which holds wires only. The band widths below are those of run
-top-s1, 136.728 um in all (the columns stand on a 0.216 um grid, so the
+top-s2, 136.728 um in all (the columns stand on a 0.216 um grid, so the
 bands below are rounded). From west to east:
 
 .. list-table::

@@ -25,7 +25,10 @@ report_stage 5_cts_before_repair
 # TIMING REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+# A trial judged at placement or global route may leave hold to a later run
+if {![info exists ::env(WBL_TRIAL_NO_HOLD)]} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring

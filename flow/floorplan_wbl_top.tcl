@@ -87,8 +87,8 @@ for {set index 0} {$index < 8} {incr index} {
 }
 
 # MACRO COLUMNS
-# Six columns of two, one macro on the core's north edge and one on its south
-# edge, leave a channel of about 50 um across the middle of the east region for
+# Six columns of two, one macro near the core's north edge and one near its
+# south edge, leave a channel of about 44 um across the middle of the east region for
 # the horizontal traffic: the txb bus from the striper to lane 7 and the deskew
 # FIFOs' read data into the reassembler. From west to east: the bus band where
 # lane 7's buses enter, deskew FIFOs 0-1 facing east and 2-3 facing west onto
@@ -97,8 +97,11 @@ for {set index 0} {$index < 8} {incr index} {
 # band, and a narrow edge band. Columns with their backs together stand a gap
 # apart that holds only wires. The macros' pins are on their west edge in R0
 # and on their east edge in MY.
-set north_y [expr {floor(($core_margin + $core_height - $macro_height) / 0.048) * 0.048}]
-set south_y [snap_up $core_margin 0.048]
+# Rows stay free under the south macros and over the north ones for the flit
+# and AXI pins' port and hold buffers: with the macros flush with the core's
+# edges, 968 cells found no place in the south-east corner (run top-s1).
+set north_y [expr {floor(($core_margin + $core_height - $macro_height - $north_rows) / 0.048) * 0.048}]
+set south_y [snap_up [expr {$core_margin + $south_rows}] 0.048]
 set layout {
   bus         band
   deskew      column

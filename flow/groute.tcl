@@ -54,7 +54,10 @@ repair_design
 stamp repair_setup
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 stamp repair_hold
-repair_timing -hold -hold_margin $hold_margin
+# A trial judged at placement or global route may leave hold to a later run
+if {![info exists ::env(WBL_TRIAL_NO_HOLD)]} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 write_db $result_dir/5_1_groute_repaired.odb

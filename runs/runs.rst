@@ -258,9 +258,34 @@ and DRC the detailed router's marker count.
      - 0
      - 148 router markers (133 at three lanes' edges, 14 in the register-file band)
      - 6,698 (59.0% of the east region)
+   * - lane-r7
+     - wbl_lane, port buffers, scan_clk tree, merged-mode shift paths (6 threads)
+     - final, GDS, views, two whole sign-off runs
+     - core_clk -68.7 / -4,064 on global routes with the tree's hold buffers; -4.8 / -4.8 with them removed and hold repaired on the routes; +7.5 after the ECO; +7.9 at sign-off
+     - -0.3 on global routes; +5.0 func and -0.3 scan_clk after the ECO's 388 hold swaps; +0.5 at sign-off, every mode and corner
+     - 0
+     - 10,355, 1,728, 1,290, 18, 11, 11, then 0 after iteration 6 (1 h 21 min at 6 threads)
+     - 4,051 (66.8%)
+   * - top-s1
+     - wbl_top, new east region (macros on the core's edges), lane-r6 views in merged mode (8 threads)
+     - tree; the hold repair after it stopped in legalization (968 cells)
+     - core_clk -35.7 / -36.2 placed
+     - 4,721 endpoints before the hold repair, worst -205.3; -47.2 after it
+     - n/a
+     - n/a
+     - 5,736 placed (53.2% of the east region)
+   * - top-s2
+     - wbl_top, macros 6 um and 4 um off the core's edges, lane-r7 views (8 threads)
+     - global route, as a trial without hold repair
+     - core_clk +1.4 / 0 placed; +4.2 / 0 after the tree
+     - core_clk -117.7, scan_clk -228.3 after the tree (not repaired)
+     - GROUTE_OVERFLOW
+     - n/a
+     - 6,069 after the tree (55.0% of the east region)
 
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,
-top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst`` and top-r1 to top-r5
-and lane-r6 in ``top_layout.rst``. The chains are described in ``scan_chains.rst``.
-Pictures: ``wbl_lane_routed.png`` (lane-r6), ``wbl_top_place.png``
-(top-r5's placement) and ``wbl_top_routed.png`` (top-r5).
+top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst``, top-r1 to top-r5
+and lane-r6 in ``top_layout.rst``, and lane-r7, top-s1 and top-s2 in ``closure.rst``. The chains are described in ``scan_chains.rst``.
+Pictures: ``wbl_lane_routed.png`` (lane-r7), ``wbl_lane_place.png``
+(lane-r6), ``wbl_top_place.png`` (top-s2's placement) and
+``wbl_top_routed.png`` (top-r5).
