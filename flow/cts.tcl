@@ -109,6 +109,36 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -repair_clock_nets
 
+# CLOCK PIN BUFFERS
+# The tree builder moves each root mux to the middle of its tree, which left
+# the port net 40 to 75 um long and the mux's clock pin at up to 125 ps of
+# slew (run lane-r7), and the scan gate's net to it as long. A root buffer
+# beside the pin drives the port net instead, and the scan gate moves to the
+# mux.
+foreach entry $root_muxes {
+  lassign $entry mux bterm
+  set pin_net [$bterm getNet]
+  set loads {}
+  foreach iterm [$pin_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [$iterm getName]]
+    }
+  }
+  lassign [beside_pin $bterm] x y
+  insert_buffer -buffer_cell $cts_root_buffer -net [get_nets [$pin_net getName]] -load_pins $loads \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name [$bterm getName]_pin_buffer
+  foreach iterm [$pin_net getITerms] {
+    [[[$iterm getInst] findITerm Y] getNet] setSigType CLOCK
+  }
+
+  # The scan gate follows its mux, since the scan_clk tree is built to it later
+  foreach iterm [[[$mux findITerm B] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setLocation {*}[$mux getLocation]
+    }
+  }
+}
+
 proc distance {first second} {
   set a [$first getBBox]
   set b [$second getBBox]
