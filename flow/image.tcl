@@ -10,5 +10,11 @@ read_db $result_dir/$stage.odb
 # LAYOUT PICTURE
 set image_dir [file normalize $flow_dir/../runs]
 file mkdir $image_dir
-set names [dict create 4_place place 6_final routed]
-save_image -resolution 0.05 $image_dir/${level}_[dict get $names $stage].png
+set names [dict create 4_place place 5_1_groute congestion 6_final routed]
+set options {}
+if {$stage eq "5_1_groute"} {
+  # The router's own map is not kept in the database, so the picture shows the
+  # estimated congestion (RUDY) of the globally routed placement
+  set options [list -display_option [list "Heat Maps/Estimated Congestion (RUDY)" true]]
+}
+save_image -resolution 0.05 {*}$options $image_dir/${level}_[dict get $names $stage].png

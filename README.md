@@ -97,7 +97,14 @@ Open, each with its figure and cause in `signoff/pending`:
 - the top's outline goal, met by the new floorplan but not by a routed
   layout yet;
 - the own checks on the lane of run lane-r7 and on a new top;
-- surviving mutants above the bars at the top (not analysed in this pass).
+- the top's five surviving mutants, analysed by reading the RTL against the
+  specification (`runs/top_mutants.rst`, no simulation): four change nothing
+  that the ports can show, and one (survivor 2) points at a lane register
+  defect, where a counter read that reaches the lane in the very cycle in
+  which the lane raises the previous read's request is answered with the
+  previous read's counter. No bench phase for that case is written yet, so
+  the defect is found by reasoning only and stays open, with the RTL
+  unchanged.
 
 ## Using the repository
 
