@@ -232,8 +232,9 @@ East region review
 
 The east region was planned again for run top-s1, with the macros two to a
 column and the north strip back to 8 um. Before the run, the new plan was
-read by a reviewer who had the specification, the plan and the change asked
-for, and nothing else.
+reviewed with only the specification, the plan and the change asked for as
+inputs. The dispositions below were written after run top-s2, whose macros
+stand 6 um and 4 um off the core's edges.
 
 .. list-table::
    :header-rows: 1

@@ -144,3 +144,60 @@ router (``grt::GlobalRouter::removeNet``); they now go before the first route.
    * - tree's hold buffers removed, hold repaired on the routes
      - -4.8 / -4.8
      - -0.3 (scan_clk), -0.2 (rx_clk)
+
+Top global route (run top-s2, trial)
+------------------------------------
+
+Run top-s2 placed the top with the macros off the core's edges and the views
+of run lane-r7, built the trees, and was taken to global route with
+``WBL_TRIAL_NO_HOLD=1``, which leaves out both hold repairs. It judges the
+floorplan's congestion and setup, and is not a layout to route. Its stage
+keys were deleted afterwards, so that make builds those stages again in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - core_clk setup WNS / TNS (ps)
+     - Hold WNS (ps), not repaired
+     - Overflow
+   * - placed
+     - +1.4 / 0
+     - n/a
+     - n/a
+   * - after the tree
+     - +4.2 / 0
+     - core_clk -117.7, scan_clk -228.3, cfg_clk -48.3
+     - n/a
+   * - global route, before repair
+     - -26.0 / -86.0
+     - core_clk -151.7
+     - 0 (16% of the tracks used)
+   * - global route, after repair
+     - -5.8 / -5.8
+     - core_clk -145.1, scan_clk -153.1
+     - 1 gcell on the incremental route
+
+The worst setup path runs from ``u_rx_path.g_lane[4].u_fifo.read_pointer[6]_reg``
+to the enable of that FIFO's head clock gate. The gate is clocked well ahead
+of the flops that launch its enable, so this path needs useful skew or the
+gate lower in the tree. The only overflow after the
+incremental route is one gcell with no horizontal capacity in the north strip
+over lane 4, on a scan_clk balance delay net::
+
+  violation type: Horizontal congestion
+    srcs: net:scan_clk_balance_delay_54_net
+    comment: capacity:0 usage:1 overflow:1
+    bbox = (308.9400, 114.5700) - (309.5100, 115.1400) on Layer -
+
+Run top-r4, with the same north strip and three macros to a column, had left
+1,482 router markers in the second column, and run top-r5 needed a 26 um
+strip to route. The picture ``wbl_top_congestion.png`` shows the estimated
+congestion (RUDY) of the routed placement; the lanes and macros read hot
+because their obstructions count as use.
+
+Hold stands open at the top. Before its repair the tree leaves 4,721
+endpoints under 0 ps (run top-s1), and a repair of that size took 75 minutes.
+The next run should bring the top's own core_clk spread (70.7 ps at SS in run
+top-s2 after the tree, 123.0 ps in run top-s1) and cfg_clk against core_clk
+closer before repairing, then route.

@@ -277,15 +277,16 @@ and DRC the detailed router's marker count.
    * - top-s2
      - wbl_top, macros 6 um and 4 um off the core's edges, lane-r7 views (8 threads)
      - global route, as a trial without hold repair
-     - core_clk +1.4 / 0 placed; +4.2 / 0 after the tree
-     - core_clk -117.7, scan_clk -228.3 after the tree (not repaired)
-     - GROUTE_OVERFLOW
-     - n/a
-     - 6,069 after the tree (55.0% of the east region)
+     - core_clk +1.4 / 0 placed; +4.2 / 0 after the tree; -26.0 / -86 on global routes before repair, -5.8 / -5.8 after (1 endpoint, a deskew FIFO's head clock gate)
+     - core_clk -117.7 and scan_clk -228.3 after the tree; -145.1 and -153.1 on global routes (not repaired)
+     - 0 on the first route; 1 gcell on the incremental one (a scan_clk balance net in the north strip at x 309 um)
+     - n/a (not routed)
+     - 6,075 on global routes (55.0% of the east region)
 
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,
 top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst``, top-r1 to top-r5
 and lane-r6 in ``top_layout.rst``, and lane-r7, top-s1 and top-s2 in ``closure.rst``. The chains are described in ``scan_chains.rst``.
 Pictures: ``wbl_lane_routed.png`` (lane-r7), ``wbl_lane_place.png``
-(lane-r6), ``wbl_top_place.png`` (top-s2's placement) and
-``wbl_top_routed.png`` (top-r5).
+(lane-r6), ``wbl_top_place.png`` (top-s2's placement),
+``wbl_top_congestion.png`` (top-s2's global route) and ``wbl_top_routed.png``
+(top-r5).

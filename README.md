@@ -13,6 +13,8 @@ register port. The kit is ASAP7 and the core clock is 1.0625 GHz.
 
 ![Top, placed on the new floorplan (run top-s2)](runs/wbl_top_place.png)
 
+![Top, estimated congestion after global route (run top-s2)](runs/wbl_top_congestion.png)
+
 The design is described in `doc/`: the specification (`specification.rst`),
 ports and registers (`interface.rst`), the floorplan and clocking plan
 (`plan.rst`), integration notes (`integration.rst`) and the design review
@@ -46,8 +48,10 @@ run top-r5 was 94,171 um2). Run top-s1 placed it and built the new clock
 trees, and its hold repair after the tree stopped in legalization, since the
 flit pins' buffers had no rows under the south macros. Run top-s2, with the
 macros off the core's edges, was taken to global route as a trial without
-hold repair, to judge congestion and setup (see `runs/closure.rst`). It is
-not routed. Figures: `runs/signoff.csv`, `runs/runs.rst` and
+hold repair, to judge congestion and setup: its first global route has no
+overflow (one gcell after the incremental route), and core_clk setup is
+-5.8 ps on one endpoint after repair, with hold not repaired (see
+`runs/closure.rst` and the pictures there). It is not routed. Figures: `runs/signoff.csv`, `runs/runs.rst` and
 `runs/closure.rst`.
 
 | Level | Width (um) | Height (um) | Area (um2) | Goal (um2) |
