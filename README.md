@@ -51,8 +51,8 @@ macros off the core's edges, was taken to global route as a trial without
 hold repair, to judge congestion and setup: its first global route has no
 overflow (one gcell after the incremental route), and core_clk setup is
 -5.8 ps on one endpoint after repair, with hold not repaired (see
-`runs/closure.rst` and the pictures there). It is not routed. Figures: `runs/signoff.csv`, `runs/runs.rst` and
-`runs/closure.rst`.
+`runs/closure.rst` and the pictures above). It is not routed. Figures:
+`runs/signoff.csv`, `runs/runs.rst` and `runs/closure.rst`.
 
 | Level | Width (um) | Height (um) | Area (um2) | Goal (um2) |
 |---|---|---|---|---|
