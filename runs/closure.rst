@@ -201,3 +201,10 @@ endpoints under 0 ps (run top-s1), and a repair of that size took 75 minutes.
 The next run should bring the top's own core_clk spread (70.7 ps at SS in run
 top-s2 after the tree, 123.0 ps in run top-s1) and cfg_clk against core_clk
 closer before repairing, then route.
+
+A full hold repair of run top-s2's tree database (the same input as the trial,
+with hold repair on) was started in a scratch folder at 04:09 and stopped at
+05:01 before its first progress line. Its setup repair met setup (+1.6 ps,
+22 buffers), and its hold repair found 4,593 endpoints, worst -230.4 ps
+(``req_cap[3]_reg/D``, TNS -111,171 ps). Whether the lifted macros leave
+room to legalize that repair is therefore not known yet.
