@@ -29,6 +29,9 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 if {![info exists ::env(WBL_TRIAL_NO_HOLD)]} {
   repair_timing -hold -hold_margin $hold_margin
 }
+# The repaired netlist before legalization, so that a failed legalization can
+# be studied and restarted without another repair
+write_db $result_dir/5_cts_repaired.odb
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring

@@ -10,6 +10,13 @@ EB_DEPTH ?=
 EB_DEPTHS ?= 16 18 20 22 24
 export FLOW_HOME SIGNOFF_MODE
 
+# Each level's thread count is fixed here and keys its stages, since placement
+# and the repairs give a different result at another count. A make call with
+# another THREADS then reruns nothing; the two levels together take 14 of the
+# machine's 15 cores.
+wbl_lane_THREADS := 6
+wbl_top_THREADS := 8
+
 LANE := $(BUILD)/wbl_lane
 TOP := $(BUILD)/wbl_top
 OPENROAD := openroad -no_init -exit
@@ -68,26 +75,22 @@ $(2)/3_pdn.odb: $(2)/3_pdn.key
 	$$(call run_stage,$(1) pdn,$$(OPENROAD) flow/pdn_$(1).tcl,$$(call stage_env,$(1),$(2),$(3)),$(2)/3_pdn.log)
 
 $(2)/4_place.key: $(2)/3_pdn.odb force
-	$$(call write_key,$(2)/3_pdn.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/place.tcl flow/port_buffers.tcl flow/report.tcl $$(wildcard flow/place_$(1).tcl) flow/image.tcl,$$(THREADS) $(3))
+	$$(call write_key,$(2)/3_pdn.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/place.tcl flow/port_buffers.tcl flow/report.tcl $$(wildcard flow/place_$(1).tcl) flow/image.tcl,$$($(1)_THREADS) $(3))
 
 $(2)/4_place.odb: $(2)/4_place.key
 	$$(call run_stage,$(1) place,$$(OPENROAD) flow/place.tcl,$$(call stage_env,$(1),$(2),$(3)),$(2)/4_place.log)
 	$$(call run_stage,$(1) image,$$(OPENROAD) flow/image.tcl,$$(call stage_env,$(1),$(2),$(3)) IMAGE_STAGE=4_place QT_QPA_PLATFORM=offscreen,$(2)/4_image.log)
 
 $(2)/4_gpl.key: $(2)/3_pdn.odb force
-	$$(call write_key,$(2)/3_pdn.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/place.tcl flow/gpl_checks.tcl $$(wildcard flow/place_$(1).tcl),$$(THREADS) $(3))
+	$$(call write_key,$(2)/3_pdn.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/place.tcl flow/gpl_checks.tcl $$(wildcard flow/place_$(1).tcl),$$($(1)_THREADS) $(3))
 
 $(2)/4_gpl.odb: $(2)/4_gpl.key
 	$$(call run_stage,$(1) global placement and checks,$$(OPENROAD) flow/place.tcl,$$(call stage_env,$(1),$(2),$(3)) STOP_AFTER=gpl,$(2)/4_gpl.log)
 	@grep "GPL CHECKS" $(2)/4_gpl.log
 endef
 
-stage_env = LEVEL=$(1) RESULT_DIR=$(2) SDC_FILE=$(3) THREADS=$(THREADS) LANE_DIR=$(if $(filter wbl_top,$(1)),$(LANE_VIEW_DIR))
-
-# The thread count of the stages after placement, which it does not key, so
-# that both levels can run at once within one budget
-LAYOUT_THREADS ?= $(THREADS)
-layout_env = $(call stage_env,$(1),$(2),$(3)) THREADS=$(LAYOUT_THREADS)
+stage_env = LEVEL=$(1) RESULT_DIR=$(2) SDC_FILE=$(3) THREADS=$($(1)_THREADS) LANE_DIR=$(if $(filter wbl_top,$(1)),$(LANE_VIEW_DIR))
+layout_env = $(call stage_env,$(1),$(2),$(3))
 
 # LAYOUT RULES
 # $(1) level, $(2) its folder, $(3) its SDC, $(4) its extra LEFs and GDS files
@@ -101,13 +104,13 @@ STREAM_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22012
 
 define layout_rules
 $(2)/4_scan.key: $(2)/4_place.odb force
-	$$(call write_key,$(2)/4_place.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/scan.tcl flow/port_buffers.tcl flow/report.tcl,$$(THREADS) $(3))
+	$$(call write_key,$(2)/4_place.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/scan.tcl flow/port_buffers.tcl flow/report.tcl,$$($(1)_THREADS) $(3))
 
 $(2)/4_scan.odb: $(2)/4_scan.key
 	$$(call run_stage,$(1) scan,$$(OPENROAD) flow/scan.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/4_scan.log)
 
 $(2)/5_cts.key: $(2)/4_scan.odb force
-	$$(call write_key,$(2)/4_scan.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/cts.tcl flow/cts_scan.tcl $$(wildcard flow/cts_balance_$(1).tcl) $$(if $$(wildcard flow/cts_balance_$(1).tcl),flow/swaps.tcl) flow/cts_repair.tcl flow/report.tcl,$$(THREADS) $(3))
+	$$(call write_key,$(2)/4_scan.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/cts.tcl flow/cts_scan.tcl $$(wildcard flow/cts_balance_$(1).tcl) $$(if $$(wildcard flow/cts_balance_$(1).tcl),flow/swaps.tcl) flow/cts_repair.tcl flow/report.tcl,$$($(1)_THREADS) $(3))
 
 # A level may balance its tree further in a session of its own, on the same
 # database.
@@ -118,14 +121,14 @@ $(2)/5_cts.odb: $(2)/5_cts.key
 	$$(call run_stage,$(1) clock tree repair,$$(OPENROAD) flow/cts_repair.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_cts.log)
 
 $(2)/5_1_groute.key: $(2)/5_cts.odb force
-	$$(call write_key,$(2)/5_cts.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/groute.tcl $$(wildcard flow/groute_$(1).tcl) flow/report.tcl,$$(THREADS) $(3))
+	$$(call write_key,$(2)/5_cts.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/groute.tcl $$(wildcard flow/groute_$(1).tcl) flow/report.tcl,$$($(1)_THREADS) $(3))
 
 $(2)/5_1_groute.odb: $(2)/5_1_groute.key
 	$$(call run_stage,$(1) global route,$$(OPENROAD) flow/groute.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_1_groute.log)
 	@grep -h "Total" $(2)/5_1_groute.log | tail -2
 
 $(2)/5_2_route.key: $(2)/5_1_groute.odb force
-	$$(call write_key,$(2)/5_1_groute.odb $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/route.tcl,$$(THREADS))
+	$$(call write_key,$(2)/5_1_groute.odb $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/route.tcl,$$($(1)_THREADS))
 
 $(2)/5_2_route.odb: $(2)/5_2_route.key
 	$$(call run_stage,$(1) detailed route,$$(OPENROAD) flow/route.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_2_route.log)
@@ -133,14 +136,14 @@ $(2)/5_2_route.odb: $(2)/5_2_route.key
 # The ECO repairs the last misses on the extracted routes, and routes only
 # the nets whose cells it added, resized or moved.
 $(2)/5_3_eco.key: $(2)/5_2_route.odb force
-	$$(call write_key,$(2)/5_2_route.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/eco.tcl flow/eco_apply.tcl flow/swaps.tcl flow/report.tcl,$$(THREADS) $(3))
+	$$(call write_key,$(2)/5_2_route.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/eco.tcl flow/eco_apply.tcl flow/swaps.tcl flow/report.tcl,$$($(1)_THREADS) $(3))
 
 $(2)/5_3_eco.odb: $(2)/5_3_eco.key
 	$$(call run_stage,$(1) eco,$$(OPENROAD) flow/eco.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_3_eco.log)
 	$$(call run_stage,$(1) eco swaps,$$(OPENROAD) flow/eco_apply.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_3_eco_apply.log)
 
 $(2)/6_final.key: $(2)/5_3_eco.odb force
-	$$(call write_key,$(2)/5_3_eco.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/final.tcl flow/report.tcl,$$(THREADS) $(3))
+	$$(call write_key,$(2)/5_3_eco.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/final.tcl flow/report.tcl,$$($(1)_THREADS) $(3))
 
 $(2)/6_final.odb: $(2)/6_final.key
 	$$(call run_stage,$(1) final,$$(OPENROAD) flow/final.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/6_final.log)
@@ -177,7 +180,7 @@ $(eval $(call layout_rules,wbl_top,$(TOP),$(TOP_SDC),$(LANE)/wbl_lane.lef $(LANE
 # session of its own, so that the fast view never takes the slow
 # clock-to-output.
 $(LANE)/6_abstract.key: $(LANE)/6_final.odb force
-	$(call write_key,$(LANE)/6_final.odb $(LANE)/6_final.spef $(LANE_SDC) $(FLOW_COMMON) flow/abstract.tcl scripts/lane_view_resets.py,$(THREADS) $(LANE_SDC))
+	$(call write_key,$(LANE)/6_final.odb $(LANE)/6_final.spef $(LANE_SDC) $(FLOW_COMMON) flow/abstract.tcl scripts/lane_view_resets.py,$(wbl_lane_THREADS) $(LANE_SDC))
 
 # The reset pins' checks are retyped as recovery and removal in each view.
 LANE_RESETS := core_rst_n rx_rst_n ptx_rst_n
