@@ -11,6 +11,7 @@ all: flow
 include mk/model.mk
 include mk/flow.mk
 include mk/checks.mk
+include mk/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -43,9 +43,9 @@ if {$stage eq "final"} {
 }
 
 # TIMING VIEW
-write_timing_model -library_name wbl_lane_$corner $view_dir/wbl_lane_$corner.lib
+write_timing_model -library_name ${level}_$corner $view_dir/${level}_$corner.lib
 
 # PHYSICAL VIEW
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/wbl_lane.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
 }

@@ -124,5 +124,8 @@ Icarus Verilog, the `signoff` command installed on the machine, and rumur for
 | `make signoff` | the flow of both levels, their sign-off runs and our own checks (Gray buses, clock trees with flat timing, cell mix, clock slew, four-state reset, scan shift) |
 | `make lane-abstract-early`, then `make top-final LANE_VIEW_DIR=build/wbl_lane_early` | lane views from the lane's global route, so that the top can start while the lane routes (run top-r5); sign-off reads only the routed views |
 | `make model` | the Murphi models of the reweighting protocol and the reassembler (outside CI) |
+| `make handoff TOP_RUN=... LANE_RUN=...` | the integration views of both levels (GDS, LEF, Liberty, netlists, SPEF and each mode's SDC) in `build/handoff`, listed with their runs and checksums in `MANIFEST.txt`; `make signoff` builds them last |
+| `make pin-orders TOP_RUN=... LANE_RUN=...` | each level's pins, checked against its pin plan and listed in `doc/pins` |
+| `make gray-bus-report TOP_RUN=... LANE_RUN=...` | every Gray pointer bus of the eight lanes, timed flat in the block at SS and FF, in `runs/gray_bus_report.txt` |
 
 `build/` holds every result and may be a link to a cache folder.
