@@ -147,6 +147,75 @@ proc top_entries {clock} {
   return $found
 }
 
+# SCAN ROOT BALANCE
+# Behind their scan gates the root muxes lead to trees of different depth, and
+# cfg_clk's registers took scan_clk about 150 ps before core_clk's, so that
+# every cfg-to-core path missed hold in capture. Each early scan gate gets delay
+# buffers in front of it until its registers' mean arrival comes within the
+# tolerance of the latest root's.
+proc root_registers {mux} {
+  set found {}
+  set nets [list [[$mux findITerm Y] getNet]]
+  while {$nets ne {}} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found $iterm
+      } elseif {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set scan_roots {}
+foreach port {core_clk cfg_clk} {
+  if {[$block findBTerm $port] eq "NULL"} {
+    continue
+  }
+  foreach iterm [port_muxes $port] {
+    set mux [$iterm getInst]
+    foreach other [[[$mux findITerm B] getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend scan_roots [list [[$other getInst] findITerm B] [root_registers $mux]]
+      }
+    }
+  }
+}
+set count 0
+set half [expr {$balance_tolerance / 2.0}]
+for {set round 0} {$round < 30 && [llength $scan_roots] > 1} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set means {}
+  foreach root $scan_roots {
+    set values [lmap iterm [lindex $root 1] {arrival_ps $iterm scan_clk}]
+    lappend means [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  set latest [tcl::mathfunc::max {*}$means]
+  puts "scan root means, round $round: [lmap mean $means {format %.1f $mean}] ps"
+  set moved 0
+  foreach root $scan_roots mean $means {
+    if {$mean < $latest - $half} {
+      delay_in_front [lindex $root 0] scan_clk_root_delay_[incr count]
+      incr moved
+    }
+  }
+  if {$moved == 0} {
+    break
+  }
+}
+puts "scan roots: $count delay buffers in front of the scan gates"
+
 foreach clock $lane_balanced_to_registers {
   set pins {}
   foreach name $lane_pins {
