@@ -12,6 +12,7 @@ include mk/model.mk
 include mk/flow.mk
 include mk/checks.mk
 include mk/handoff.mk
+include mk/bench.mk
 
 clean:
 	rm -rf $(BUILD)/*

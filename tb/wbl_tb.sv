@@ -724,9 +724,10 @@ module wbl_tb;
         end
         rx_ppm[$urandom_range(0, 7)] = -200.0;
       end
+      // lane 0, the farthest from the top, is the latest and its words span two captures
       "skew": begin
-        fe_skew_words = '{0, 100, 37, 63, 12, 88, 50, 99};
-        fe_offset = '{0, 63, 1, 32, 17, 48, 5, 62};
+        fe_skew_words = '{100, 0, 37, 63, 12, 88, 50, 99};
+        fe_offset = '{63, 0, 1, 32, 17, 48, 5, 62};
       end
       "ppm": for (int i = 0; i < LANES; i++) rx_ppm[i] = (i % 2 == 0) ? 200.0 : -200.0;
       // lanes that return from weight 0 are the latest to see each column
@@ -858,9 +859,72 @@ module wbl_tb;
       expect_register(REG_OVERFLOWS, 32'hFFFF_FFFF, mixed[OVERFLOWS], "skew: OVERFLOWS at saturation with mixed weights");
       expect_counters(mixed, 5'b0, "skew at 4,4,4,4,4,4,3,1");
     end
+    latency_at_full_skew();
     drain("skew");
     expect_counters(baseline, 5'b0, "skew");
     check_tables("skew");
+  endtask
+
+  // Latency counts from the first capture that holds bits of the latest word of a flit, since that is
+  // where the bound of 22 cycles starts for a word that spans two captures. The far end offers about half
+  // of what the table carries, with uneven gaps, so that no flit waits behind another and the arrivals
+  // sweep the phases of the rx and core clocks.
+  task automatic latency_at_full_skew();
+    localparam int FLITS = 48;
+    logic [23:0] mixes [7];
+    real worst;
+    int worst_mix;
+    worst = 0.0;
+    worst_mix = 0;
+    mixes[0] = WEIGHTS_ALL_4;
+    mixes[1] = weights_make(4,4,4,3,3,3,3,3);
+    mixes[2] = weights_make(4,4,4,4,4,4,3,1);
+    mixes[3] = weights_make(4,0,0,0,0,0,0,0);
+    mixes[4] = weights_make(3,4,4,4,4,4,4,4);
+    mixes[5] = weights_make(2,4,4,4,4,4,4,4);
+    mixes[6] = weights_make(1,4,4,4,4,4,4,4);
+    source_mode = 0;
+    foreach (mixes[m]) begin
+      string phase;
+      int gap;
+      phase = $sformatf("rx latency at full skew with %s", weights_text(mixes[m]));
+      phase_start(phase);
+      fe_budget = 0;
+      set_request_cap(mixes[m]);
+      wait_tables(phase);
+      wait_cycles(300);
+
+      // paced flits
+      gap = int'(2.0 * FLIT_WORDS / schedule_rate(mixes[m], period_ns, LINE_PERIOD));
+      latency_max = 0.0;
+      latency_count = 0;
+      start_latency_max = 0.0;
+      start_latency_count = 0;
+      start_latency_worst_lane = -1;
+      start_latency_lanes = '{default: 0};
+      latency_enable = 1;
+      repeat (FLITS) begin
+        fe_budget++;
+        wait_cycles(gap + $urandom_range(0, 3));
+      end
+      wait_cycles(400);
+      latency_enable = 0;
+
+      $display("skew: rx latency with %s over %0d flits: worst %0.2f cycles from the first capture of the latest word (lane %0d),",
+               weights_text(mixes[m]), start_latency_count, start_latency_max, start_latency_worst_lane);
+      $display("  %0.2f from the capture that completes it; latest word on lane 0 in %0d flits", latency_max, start_latency_lanes[0]);
+      if (start_latency_count < FLITS / 2) bench_error($sformatf("%s: only %0d of %0d flits were measured", phase, start_latency_count, FLITS));
+      if (start_latency_lanes[0] == 0) bench_error($sformatf("%s: no flit had its latest word on lane 0", phase));
+      if (start_latency_max > worst) begin
+        worst = start_latency_max;
+        worst_mix = m;
+      end
+    end
+    $display("FIGURE rx_latency_worst_cycles %0.2f", worst);
+    $display("skew: worst rx latency %0.2f cycles with %s, lane 0 at %0d words of skew and offset %0d", worst, weights_text(mixes[worst_mix]),
+             fe_skew_words[0], fe_offset[0]);
+    if (worst > 22.0)
+      bench_error($sformatf("rx_latency_worst_cycles %0.2f with %s exceeds the bound of 22", worst, weights_text(mixes[worst_mix])));
   endtask
 
   task automatic test_ppm();
@@ -1868,6 +1932,107 @@ module wbl_tb;
     close_loss();
   endtask
 
+  // Two reads of a lane with its rx_clk stopped time out, the second while the first one's snapshot
+  // request is still raised. The clock then restarts in half core cycle steps around the arrival of a
+  // third read, so that some step meets the cycle in which the lane raises the snapshot request for the
+  // second read. Every answer must carry the counter that the third read addresses.
+  task automatic counter_read_race(input int lane);
+    localparam int LEAD = 20;          // cfg cycles from the reference edge to the third read
+    localparam int FIRST_DELAY = 40;   // half core cycles from the reference edge to the first restart
+    localparam int STEPS = 49;
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic [1:0] response;
+    real start;
+    real elapsed;
+    real usual;
+    real slowest;
+    int wrong;
+    int previous;
+    phase_start($sformatf("counter read race on lane %0d", lane));
+
+    // counters that differ, from header bit errors and one bad fields word
+    open_loss(1, 0);
+    fe_inject_header[lane] = 64'h0000_0400_0000_0002;
+    start = $realtime;
+    while (fe_inject_header[lane] != 0 && $realtime - start < 3000.0) @(posedge core_clk);
+    if (fe_inject_header[lane] != 0) bench_error($sformatf("counter race: no header was sent on lane %0d", lane));
+    corrupt_fields(lane, 64'h0000_0100_0000_0000);
+    wait_link("counter race fields error");
+    read_lane(lane, LANE_LOCK_LOSSES, first_value);
+    read_lane(lane, LANE_ERR_BITS, second_value);
+    @(negedge cfg_clk);
+    start = $realtime;
+    axi_read_now(lane_register(lane, LANE_CRC_ERRORS), expected, response);
+    usual = ($realtime - start) / period_ns;
+    if (response != OKAY) bench_error($sformatf("counter race: CRC_ERRORS read of lane %0d ended with %0d", lane, response));
+    if (first_value == expected || second_value == expected || first_value == second_value)
+      bench_error($sformatf("counter race: LOCK_LOSSES %0d, ERR_BITS %0d and CRC_ERRORS %0d of lane %0d do not all differ", first_value,
+                            second_value, expected, lane));
+
+    wrong = 0;
+    previous = 0;
+    slowest = 0.0;
+    for (int step = 0; step < STEPS; step++) begin
+      real restart;
+      restart = (FIRST_DELAY + step) / 2.0 - 2.0 * LEAD;
+      rx_clock_hold[lane] = 1'b1;
+      #20;
+
+      // two reads that time out
+      @(negedge cfg_clk);
+      axi_read_now(lane_register(lane, LANE_LOCK_LOSSES), data, response);
+      if (response != SLVERR) bench_error($sformatf("counter race: LOCK_LOSSES read of lane %0d without rx_clk ended with %0d", lane, response));
+      @(negedge cfg_clk);
+      axi_read_now(lane_register(lane, LANE_ERR_BITS), data, response);
+      if (response != SLVERR) bench_error($sformatf("counter race: ERR_BITS read of lane %0d without rx_clk ended with %0d", lane, response));
+
+      // third read, with the clock back half a core cycle later each step
+      @(negedge cfg_clk);
+      fork
+        begin
+          #((FIRST_DELAY + step) * period_ns / 2.0);
+          rx_clock_hold[lane] = 1'b0;
+        end
+        begin
+          repeat (LEAD) @(negedge cfg_clk);
+          start = $realtime;
+          axi_read_now(lane_register(lane, LANE_CRC_ERRORS), data, response);
+          elapsed = ($realtime - start) / period_ns;
+        end
+      join
+      if (elapsed > slowest) slowest = elapsed;
+      if (response != OKAY || data != expected) begin
+        wrong++;
+        if (response == OKAY && data == second_value) previous++;
+        bench_error($sformatf("counter race: CRC_ERRORS read of lane %0d with rx_clk back %0.1f core cycles from its start gave %0d (%0d) after %0.1f cycles, %0d expected%s",
+                              lane, restart, data, response, elapsed, expected,
+                              (response == OKAY && data == second_value) ? ", the value of the ERR_BITS read before it" : ""));
+      end
+      wait_cycles(60);
+    end
+    $display("counter race: %0d of %0d CRC_ERRORS reads of lane %0d wrong, %0d of them with the ERR_BITS value %0d of the read before in place of %0d",
+             wrong, STEPS, lane, previous, second_value, expected);
+
+    // The last restarts come after the third read has reached the lane, which must then wait for the
+    // abandoned handshake. A sweep that never got there proves nothing.
+    $display("counter race: answers after %0.1f core cycles at most, %0.1f with the clock running", slowest, usual);
+    if (slowest < usual + 6.0)
+      bench_error($sformatf("counter race: no read waited for an abandoned handshake (%0.1f core cycles at most, %0.1f usual)", slowest, usual));
+    expect_register(lane_register(lane, LANE_CRC_ERRORS), 32'hFFFF_FFFF, expected, "counter race: CRC_ERRORS after the sweep");
+    recover($sformatf("rx_clk of lane %0d restarted", lane));
+    close_loss();
+  endtask
+
+  task automatic test_counter_race();
+    bring_up("counter race bring-up");
+    start_traffic(1, 1);
+    counter_read_race(3);
+    drain("counter race");
+  endtask
+
   task automatic test_axi();
     logic [31:0] data;
     logic [1:0] response;
@@ -2162,6 +2327,7 @@ module wbl_tb;
       "errors": test_errors();
       "tables": test_tables();
       "countdown": test_countdown();
+      "counter_race": test_counter_race();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

@@ -197,6 +197,9 @@ package wbl_tb_env_pkg;
   logic [63:0] fe_foreign_fields[LANES] = '{default: '0};      // fields word that follows it at the same bits
   real         fe_capture_time[longint];  // latest capture of a word of each flit
   int          fe_capture_word[longint];  // which word of the flit that was
+  real         fe_start_time[longint];    // the same from the first capture that holds bits of a word
+  int          fe_start_word[longint];
+  int          fe_start_lane[longint];
   real         fe_half_period[LANES] = '{default: 1.0};
   longint      fe_header_count[LANES] = '{default: 0};
   logic [3:0]  fe_rx_epoch = 0;
@@ -360,6 +363,10 @@ package wbl_tb_env_pkg;
   longint latency_count = 0;
   real    latency_max = 0.0;
   real    latency_sum = 0.0;
+  longint start_latency_count = 0;       // from the first capture of the latest word
+  real    start_latency_max = 0.0;
+  int     start_latency_worst_lane = -1;
+  longint start_latency_lanes[LANES] = '{default: 0};   // flits whose latest word came on each lane
   // Core cycles in which the dut's ingress buffer surely drains once the source stops: 512 words at
   // the slower of the two tables that the far end may be receiving with
   function automatic longint ingress_drain_cycles();

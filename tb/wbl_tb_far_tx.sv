@@ -158,6 +158,19 @@ module wbl_tb_far_tx (
             fe_capture_word[seq] = int'(capture_tag % FLIT_WORDS);
           end
         end
+
+        // A word at a non-zero offset starts one capture before the one that completes it
+        if (out_tag >= 0) begin
+          longint seq;
+          real capture;
+          seq = out_tag / FLIT_WORDS;
+          capture = $realtime + fe_half_period[i];
+          if (!fe_start_time.exists(seq) || fe_start_time[seq] <= capture) begin
+            fe_start_time[seq] = capture;
+            fe_start_word[seq] = int'(out_tag % FLIT_WORDS);
+            fe_start_lane[seq] = i;
+          end
+        end
         cycles++;
         lane_valid = 1'b1;
         if (fe_valid_low[i]) begin

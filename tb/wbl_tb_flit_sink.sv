@@ -31,9 +31,22 @@ module wbl_tb_flit_sink (
       latency_count++;
       latency_sum += latency;
       if (latency > latency_max) latency_max = latency;
+      if (fe_start_time.exists(seq)) begin
+        latency = ((fe_start_word[seq] < 4) ? first_beat_time : second_beat_time) - fe_start_time[seq];
+        latency = latency / core_period;
+        start_latency_count++;
+        start_latency_lanes[fe_start_lane[seq]]++;
+        if (latency > start_latency_max) begin
+          start_latency_max = latency;
+          start_latency_worst_lane = fe_start_lane[seq];
+        end
+      end
     end
     fe_capture_time.delete(seq);
     fe_capture_word.delete(seq);
+    fe_start_time.delete(seq);
+    fe_start_word.delete(seq);
+    fe_start_lane.delete(seq);
   endfunction
 
   // Driven and sampled at the falling edge, half a cycle away from the dut's edge
