@@ -1,13 +1,14 @@
 # BENCH MISSES
 # Runs of the top's bench that fail on the RTL as it stands. They stay out of the sign-off plusargs. Each must
 # fail with its own error and nothing else, and one that passes has been fixed and comes off the list.
-BENCH_MISSES := counter_race
+BENCH_MISSES :=
 BENCH_MISSES_OUT ?= $(BUILD)/bench_misses
 BENCH_MISS_TIMEOUT ?= 600
 
-MISS_ERROR_counter_race := counter race: CRC_ERRORS read of lane 3 .*, the value of the ERR_BITS read before it$$
-MISS_REASON_counter_race := a counter read that reaches the lane in the cycle it raises the previous read's snapshot request gets the previous read's counter
-MISS_SUMMARY_counter_race := ^counter race: [0-9]+ of
+# Each listed run names its error, reason and summary line, for example
+#   MISS_ERROR_name := the text of its ERROR line, as an extended regular expression
+#   MISS_REASON_name := what is wrong
+#   MISS_SUMMARY_name := the line that counts the misses
 
 BENCH_DESIGN := designs/wbl_top.json
 BENCH_FILES := $(shell python3 -c "import glob, json; d = json.load(open('$(BENCH_DESIGN)')); \
@@ -21,6 +22,7 @@ BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
 .PHONY: bench-misses
 
 bench-misses: $(BENCH_MISSES:%=bench-miss-%)
+	@$(if $(BENCH_MISSES),true,echo "bench-misses: no bench run is listed as a miss")
 
 $(BENCH_MISSES_OUT)/obj/bench: $(BENCH_MODELS) $(BENCH_FILES) mk/bench.mk
 	@mkdir -p $(BENCH_MISSES_OUT)

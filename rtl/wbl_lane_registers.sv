@@ -63,6 +63,8 @@ module wbl_lane_registers
   // A new request while a snapshot request is still raised marks it stale: the
   // handshake then completes, its value is dropped, and the counter that the new
   // request addresses is requested afresh (specification, register file section).
+  // A request that arrives as the snapshot request would rise holds it back a
+  // cycle, since counter_select still names the previous request's counter.
   logic answer_now;
   logic counter_done;
   logic counter_stale;
@@ -91,7 +93,7 @@ module wbl_lane_registers
         counter_stale <= 1'b0;
       end else if (request_valid && counter_request) begin
         counter_stale <= 1'b1;
-      end else if (pending && !counter_request && !counter_acknowledge) begin
+      end else if (pending && !counter_request && !counter_acknowledge && !request_valid) begin
         counter_request <= 1'b1;
       end
       if (answer_now && pending_write && pending_address == MON_WINDOW) begin

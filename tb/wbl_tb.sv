@@ -2026,13 +2026,6 @@ module wbl_tb;
     close_loss();
   endtask
 
-  task automatic test_counter_race();
-    bring_up("counter race bring-up");
-    start_traffic(1, 1);
-    counter_read_race(3);
-    drain("counter race");
-  endtask
-
   task automatic test_axi();
     logic [31:0] data;
     logic [1:0] response;
@@ -2192,6 +2185,7 @@ module wbl_tb;
       expect_register(REG_AM_INTERVAL, 32'hFFFF_FFFF, 32768, "AM_INTERVAL after cfg reset");
       program_registers(SHORT_INTERVAL, SHORT_TIMER);
     end
+    counter_read_race(3);
     drain("axi");
     scan_capture();
   endtask
@@ -2327,7 +2321,6 @@ module wbl_tb;
       "errors": test_errors();
       "tables": test_tables();
       "countdown": test_countdown();
-      "counter_race": test_counter_race();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
