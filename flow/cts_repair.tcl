@@ -32,8 +32,23 @@ if {![info exists ::env(WBL_TRIAL_NO_HOLD)]} {
 # The repaired netlist before legalization, so that a failed legalization can
 # be studied and restarted without another repair
 write_db $result_dir/5_cts_repaired.odb
+# At the top the hold and port buffers of the flit inputs pile up beside their
+# pins, under the south macros, and padded they did not fit (DPL-0036 on 1,096
+# cells in run top-r6). There they go without padding and may move up to
+# 300 um along the rows and 60 um across.
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+if {$level eq "wbl_top"} {
+  set unpadded {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(hold|port_buffer)} [$inst getName]]} {
+      lappend unpadded [$inst getName]
+    }
+  }
+  set_placement_padding -instances $unpadded -left 0 -right 0
+  detailed_placement -max_displacement {300 60}
+} else {
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 global_connect
