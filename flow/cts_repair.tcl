@@ -26,8 +26,16 @@ report_stage 5_cts_before_repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # A trial judged at placement or global route may leave hold to a later run
+# At the top each flit input needs about 100 ps of hold delay, and chains of
+# eight BUFx2 did not fit beside the pins (run top-r6). HB4xp67 gives 2.5 times
+# their delay for 1.4 times the area, so the top's hold repair may use the HB
+# cells, which the platform's dont-use list bars elsewhere.
 if {![info exists ::env(WBL_TRIAL_NO_HOLD)]} {
+  if {$level eq "wbl_top"} {
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  }
   repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $dont_use_cells
 }
 # The repaired netlist before legalization, so that a failed legalization can
 # be studied and restarted without another repair

@@ -55,11 +55,27 @@ stamp repair_setup
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 stamp repair_hold
 # A trial judged at placement or global route may leave hold to a later run
+# The top's hold repair and legalization follow the tree repair's (cts_repair.tcl)
 if {![info exists ::env(WBL_TRIAL_NO_HOLD)]} {
+  if {$level eq "wbl_top"} {
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  }
   repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $dont_use_cells
 }
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+if {$level eq "wbl_top"} {
+  set unpadded {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(hold|port_buffer)} [$inst getName]]} {
+      lappend unpadded [$inst getName]
+    }
+  }
+  set_placement_padding -instances $unpadded -left 0 -right 0
+  detailed_placement -max_displacement {300 60}
+} else {
+  detailed_placement
+}
 write_db $result_dir/5_1_groute_repaired.odb
 stamp incremental_route
 # The same settings as the first route: without them the incremental route
