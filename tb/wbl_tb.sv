@@ -863,6 +863,7 @@ module wbl_tb;
     drain("skew");
     expect_counters(baseline, 5'b0, "skew");
     check_tables("skew");
+    first_column_after_core_reset();
   endtask
 
   // Latency counts from the first capture that holds bits of the latest word of a flit, since that is
@@ -925,6 +926,76 @@ module wbl_tb;
              fe_skew_words[0], fe_offset[0]);
     if (worst > 22.0)
       bench_error($sformatf("rx_latency_worst_cycles %0.2f with %s exceeds the bound of 22", worst, weights_text(mixes[worst_mix])));
+  endtask
+
+  // The core is held in reset while the far end sends fifteen columns, so that the first column after
+  // the reset carries the column, epoch and type that the core popped last. No column has popped since
+  // the reset, so that marker is not late: lane 1, the earliest, keeps it for about 210 cycles until
+  // lane 0, the latest, has its own, and the column then pops with every lane.
+  task automatic first_column_after_core_reset();
+    localparam string PHASE = "first column after a core reset repeats the last column popped";
+    counters_t baseline;
+    logic [31:0] state;
+    logic [3:0] last;
+    real saved_timer;
+    real start;
+    phase_start(PHASE);
+    fe_budget = 0;
+    source_mode = 0;
+    start = $realtime;
+    while (rx_expected.size() != 0 && $realtime - start < 3000.0) #50;
+    open_loss(1, 1);
+    fr_valid_required = 0;
+    saved_timer = fe_timer_ns;
+    fe_timer_ns = 1.0e6;
+    #100;
+    if (fe_switching()) bench_error($sformatf("%s: the far end is switching tables", PHASE));
+
+    // The last column before the reset is an announce, since a request carries the core's transmit epoch,
+    // which the reset restarts. Column 0 is left out, as its column and type bits are 0 like an empty head's.
+    while (!(fe_column[0] && fe_column != 4'd1)) begin
+      fe_column_due = 1;
+      while (fe_column_due) #5;
+    end
+    last = fe_column - 4'd1;
+    #600;
+
+    // fifteen columns in core reset
+    core_rst_n = 1'b0;
+    fe_timer_ns = 60.0;
+    start = $realtime;
+    while (fe_column != last && $realtime - start < 5000.0) #5;
+    fe_timer_ns = 1.0e6;
+    if (fe_column != last) bench_error($sformatf("%s: the far end sent columns up to %0d, not up to %0d", PHASE, fe_column - 4'd1, last - 4'd1));
+    #400;
+    core_rst_n = 1'b1;
+    start = $realtime;
+    do begin
+      #50;
+      read_register(REG_RX_STATE, state);
+    end while (state[23:16] != 8'hFF && $realtime - start < 2000.0);
+    if (state[23:16] != 8'hFF) bench_error($sformatf("%s: RX_STATE %h, not every lane up after the core reset", PHASE, state));
+    read_counters(baseline);
+
+    // first column after the reset
+    fe_column_due = 1;
+    start = $realtime;
+    do begin
+      #50;
+      read_register(REG_RX_STATE, state);
+    end while (!(state[4] == 1'b0 && state[15:8] == 8'hFF) && $realtime - start < 1500.0);
+    if (state[4:0] != {1'b0, fe_epoch} || state[15:8] != 8'hFF)
+      bench_error($sformatf("%s: RX_STATE %h %0.0f ns after the far end sent column %0d again, epoch %0d with every lane in use expected", PHASE,
+                            state, $realtime - start, last, fe_epoch));
+    if (fe_column != 4'(last + 1)) bench_error($sformatf("%s: the far end sent column %0d before the check", PHASE, fe_column - 4'd1));
+    expect_counters(baseline, 5'b0, PHASE);
+
+    // link restored
+    fe_timer_ns = saved_timer;
+    recover(PHASE);
+    close_loss();
+    fr_valid_required = 1;
+    check_tables(PHASE);
   endtask
 
   task automatic test_ppm();
