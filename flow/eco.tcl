@@ -75,6 +75,20 @@ for {set round 0} {$round < 6} {incr round} {
 }
 puts "ECO: $swaps cells swapped to a slower flavour for hold"
 
+# SLEW
+# A driver whose net reaches a pin above 300 ps takes the next faster flavour,
+# as long as its own hold slack stays above the floor. The ECO works 20 ps inside
+# sign-off's 320 ps, since its extraction and sign-off's differ a little; run
+# lane-r9 signed off one pin at 325.2 ps, a scan output gate behind a long net.
+set slew_limit 300.0
+for {set round 0} {$round < 3} {incr round} {
+  lassign [slew_round $slew_limit $faster_flavour $hold_floor min] driver_count swapped
+  puts "ECO slew round $round: $driver_count drivers of nets above $slew_limit ps, $swapped cells swapped"
+  if {$swapped == 0} {
+    break
+  }
+}
+
 report_stage 5_3_eco
 
 # SWAP SCRIPT

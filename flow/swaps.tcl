@@ -52,3 +52,51 @@ proc swap_round {delay margin flavours floor floor_delay {every 0}} {
   }
   return [list $endpoint_count [dict size $candidates]]
 }
+
+# One round over the pins above a slew limit: the driver of each such net
+# takes the flavour that the map gives, as long as the slack on the other side
+# of its outputs keeps the floor. A faster flavour drives harder with the same
+# footprint, so no wire moves.
+proc slew_round {limit flavours floor floor_delay} {
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] $slew
+    }
+  }
+  set candidates [dict create]
+  dict for {name slew} $drivers {
+    set inst [get_cells $name]
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [get_property $inst ref_name] -> stem flavour]} {
+      continue
+    }
+    if {![dict exists $flavours $flavour]} {
+      continue
+    }
+    set target [get_lib_cells -quiet */$stem[dict get $flavours $flavour]]
+    if {[llength $target] == 0} {
+      continue
+    }
+    set outputs [get_pins -of_objects $inst -filter "direction == output"]
+    set other_slack [tcl::mathfunc::min {*}[lmap output $outputs {get_property $output slack_$floor_delay}]]
+    if {$other_slack < $floor} {
+      continue
+    }
+    dict set candidates $name [get_name [lindex $target 0]]
+  }
+  dict for {name cell} $candidates {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
+  }
+  return [list [dict size $drivers] [dict size $candidates]]
+}
