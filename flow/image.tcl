@@ -8,8 +8,9 @@ read_physical
 read_db $result_dir/$stage.odb
 
 # LAYOUT PICTURE
-set image_dir [file normalize $flow_dir/../runs]
-file mkdir $image_dir
+# The picture stays in the build folder; make pictures copies a run's pictures
+# into runs/ when they are to be committed.
+set image_dir $result_dir
 set names [dict create 4_place place 5_1_groute congestion 6_final routed]
 set options {}
 if {$stage eq "5_1_groute"} {

@@ -75,7 +75,7 @@ $(2)/3_pdn.odb: $(2)/3_pdn.key
 	$$(call run_stage,$(1) pdn,$$(OPENROAD) flow/pdn_$(1).tcl,$$(call stage_env,$(1),$(2),$(3)),$(2)/3_pdn.log)
 
 $(2)/4_place.key: $(2)/3_pdn.odb force
-	$$(call write_key,$(2)/3_pdn.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/place.tcl flow/port_buffers.tcl flow/report.tcl $$(wildcard flow/place_$(1).tcl) flow/image.tcl,$$($(1)_THREADS) $(3))
+	$$(call write_key,$(2)/3_pdn.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/place.tcl flow/port_buffers.tcl flow/report.tcl $$(wildcard flow/place_$(1).tcl),$$($(1)_THREADS) $(3))
 
 $(2)/4_place.odb: $(2)/4_place.key
 	$$(call run_stage,$(1) place,$$(OPENROAD) flow/place.tcl,$$(call stage_env,$(1),$(2),$(3)),$(2)/4_place.log)
@@ -225,6 +225,12 @@ lane-eco: $(LANE)/5_3_eco.odb
 lane-final: $(LANE)/6_final.odb
 lane-gds: $(LANE)/6_final.gds
 lane-image: $(LANE)/6_image.log
+
+# PICTURES
+# The layout pictures of both levels that the build holds, copied into runs/ to be committed
+.PHONY: pictures
+pictures:
+	@for picture in $(wildcard $(LANE)/wbl_lane_*.png $(TOP)/wbl_top_*.png); do cp -v $$picture runs/; done
 top-scan: $(TOP)/4_scan.odb
 top-cts: $(TOP)/5_cts.odb
 top-groute: $(TOP)/5_1_groute.odb

@@ -3,6 +3,8 @@ Top mutant survivors
 
 We read the RTL around each of the five surviving faults against the specification and the top's bench. One of them points at a defect in the RTL. Of the other four, one is timing only and three are crossing or reset structure that no check at the ports can see.
 
+The defect behind survivor 2 was then shown by a bench phase and fixed (``runs/top_r6.rst``, commit fe04f3a). On the new bench the top's draw (the same seed) catches 26 of 30 and 18 of 20, with survivors 2, 7, 12, 20, 102 and 103. Survivor 2 now changes only the select of a snapshot that the stale mark throws away. Survivor 12 is the late-pop condition of the reassembler stuck at 1 for lane 1, which the skew test had caught while lane 1 was its latest lane. A phase that repeats, after a core reset, the column popped before it now catches it, since no column has popped since the reset and the mutant pops lane 1's marker on its own. The analyses of 7, 20, 102 and 103 below stand.
+
 **2** (wbl_lane_registers.sv:113, lane 3). With the fault, counter_select follows pending_address while counter_request is raised. pending_address only changes when a new request arrives. If that happens while the request is raised, the handshake is marked stale, and the snapshot taken with the new select is thrown away, so the answer does not change. One case is different. A request can arrive in the same cycle in which the lane raises counter_request for the previous request. No stale mark is set then, and the RTL keeps the old select, so the new read is answered with the previous read's counter. The mutant answers with the counter that was addressed. The Register file section of the specification requires that a counter read always returns the counter that it addresses, so in this case the mutant is right and the RTL is wrong. The case is reachable. Stop rx_clk of lane 3, and let an ERR_BITS read and then a SLIPS read time out. Then send a CRC_ERRORS read and restart rx_clk at a delay that moves in half core cycles across a window about 20 core cycles before the request reaches the lane, so that one run meets the cycle in which the abandoned acknowledge falls. Check every answer against CRC_ERRORS, after header and fields errors have made the counters differ. The phase would go in test_axi in tb/wbl_tb.sv (+test=axi), next to "counter reads after a timed-out read of lane %0d". It fails on the RTL as it stands. The lane should raise the request only in a cycle without a new request, or mark such a request stale. After that fix the mutant changes only a discarded snapshot, and it is equivalent.
 
 **7** (wbl_striper.sv:241). The fault clears bit 2 of am_close in the closing compare. When that bit is set, closing turns on four flits early. The bit is set for the default AM_INTERVAL (32,768 words, am_close 4095) and for the bench's 1,024 words (127). While closing is on, the striper does not deal a group across a flit boundary, and it deals the rest of the group in the next cycle. The words, their lanes, their order and every column position stay the same, so each lane sends the same data and markers. The cost is at most one core cycle for each flit boundary in those four flits, and only where a group would straddle the boundary, which happens with groups shorter than 4 or after partial deals. The Striper paragraph of "Transmit path (top)" says the striper deals G[p] words each cycle unless words are missing or it stalls, so strictly the mutant breaks that rule. The ports do not show it. The specification fixes no transmit timing to the cycle. The goals in "Latency and throughput" still hold, because the striper deals up to 4 words a cycle against 3.76 on the line, and the transmit backlog absorbs a few cycles in each interval. The only content change we can construct is a MARKER_TIMER column that falls due inside those four flits. That column can lag by one idle cycle and so come after a newly arrived flit, and the far end checks the timer gap only with slack. No phase at the ports catches this mutant reliably. A check inside the top could count the cycles in which u_tx_path.u_striper deals fewer than min(G[p], ready words) with no stall, no column due, no restart pending, and before the last flit of the interval. It would run in the "table ..., transmit table 0,4,3,3,3,3,3,3" phase of test_tables (+test=tables), because the wrap of that table puts groups across flit boundaries.

@@ -123,6 +123,7 @@ Icarus Verilog, the `signoff` command installed on the machine, and rumur for
 | `make lane`, `make top-gds` | the flow of one level, stage by stage to the GDS, each stage rerun only when the content of its inputs changes |
 | `make signoff` | the flow of both levels, their sign-off runs and our own checks (Gray buses, clock trees with flat timing, cell mix, clock slew, four-state reset, scan shift) |
 | `make lane-abstract-early`, then `make top-final LANE_VIEW_DIR=build/wbl_lane_early` | lane views from the lane's global route, so that the top can start while the lane routes (run top-r5); sign-off reads only the routed views |
+| `make pictures` | copies the layout pictures that the flow leaves in each level's build folder into `runs/` |
 | `make model` | the Murphi models of the reweighting protocol and the reassembler (outside CI) |
 | `make handoff TOP_RUN=... LANE_RUN=...` | the integration views of both levels (GDS, LEF, Liberty, netlists, SPEF and each mode's SDC) in `build/handoff`, listed with their runs and checksums in `MANIFEST.txt`; `make signoff` builds them last |
 | `make pin-orders TOP_RUN=... LANE_RUN=...` | each level's pins, checked against its pin plan and listed in `doc/pins` |
