@@ -21,8 +21,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # LANES
-# The M7 straps cross the lanes and land on their M6 supply pins.
-define_pdn_grid -name lanes -voltage_domains CORE -macro -cells wbl_lane
+# The M7 straps cross the lanes and land on their M6 supply pins. The core's M6
+# straps stop 1 um short of each lane's east and west edges: ending 0.1 um from
+# the edge, they stood beside the chain-bus pins and left 131 router markers at
+# three lane edges after 20 iterations (run top-r6).
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells wbl_lane -halo {1.0 0.0 1.0 0.0}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # REGISTER FILES
