@@ -283,10 +283,35 @@ and DRC the detailed router's marker count.
      - n/a (not routed)
      - 6,075 on global routes (55.0% of the east region)
 
+   * - lane-r8
+     - wbl_lane, flow of commit 4590fde (6 threads)
+     - stopped in detailed route once the counter defect was confirmed
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - lane-r9
+     - wbl_lane, counter fix (commit fe04f3a), outline from cell area (6 threads)
+     - final, GDS, views, two whole sign-off runs (one after an ECO rerun)
+     - core_clk +5.3 / 0 on global routes before repair; -19.5 / -295.9 after extraction, +6.2 after the ECO; +5.8 at sign-off
+     - -63.6 scan_clk on global routes after removing the tree's 3,703 hold buffers, then 3,454 hold buffers on the routes; +5.0 after the ECO and at sign-off
+     - 0
+     - 9,725, 1,437, 1,064, 20, then 0 (65 min at 6 threads)
+     - 4,016 (outline 57.240 x 111.780 um)
+   * - top-r6
+     - wbl_top, new floorplan, lane-r7 views to the tree, lane-r9 views from the global route (8 threads)
+     - final; no sign-off run
+     - core_clk +3.1 / 0 after the tree's repair; -150.9 / -1,195.5 on global routes before repair, -70.3 / -209.7 after; -178.9 / -842.0 after extraction, -0.3 / -0.3 after the ECO
+     - 3,396 endpoints after the tree (worst -181.8), 1,861 HB4xp67 cells; -3.7 func and -6.2 scan on global routes; +3.0 func and +1.3 scan after the ECO
+     - 0 (after extra iterations)
+     - 15,525, 2,565, 1,705, 175, then 127 to 156, 131 after 20 iterations (51 min at 8 threads), all at three lane edges
+     - 6,586 (57.2% of the east region after the tree's repair)
+
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,
 top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst``, top-r1 to top-r5
-and lane-r6 in ``top_layout.rst``, and lane-r7, top-s1 and top-s2 in ``closure.rst``. The chains are described in ``scan_chains.rst``.
-Pictures: ``wbl_lane_routed.png`` (lane-r7), ``wbl_lane_place.png``
+and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, and lane-r8, lane-r9 and top-r6 in ``top_r6.rst``. The chains are described in ``scan_chains.rst``.
+Pictures: ``wbl_lane_routed.png`` (lane-r9), ``wbl_lane_place.png``
 (lane-r6), ``wbl_top_place.png`` (top-s2's placement),
 ``wbl_top_congestion.png`` (top-s2's global route) and ``wbl_top_routed.png``
 (top-r5).

@@ -23,92 +23,85 @@ ports and registers (`interface.rst`), the floorplan and clocking plan
 ## Status
 
 The design is **not signed off**. RTL freeze is declared at commit 2747629.
-One RTL change has followed it, for a failing test: the lane registers
-(commit 59f930d) now drop a counter value still in flight when a new request
-arrives, so a counter read after a timed-out read returns the counter that it
-addresses. The bench phase that found it failed on the frozen RTL and passes
-now.
+Two RTL changes have followed it, each for a failing bench phase in the lane
+registers. The first (commit 59f930d) drops a counter value still in flight
+when a new request arrives. The second (commit fe04f3a) holds the snapshot
+request back for one cycle when a new request arrives in the cycle in which
+it would rise, since a counter read arriving then was answered with the
+previous read's counter (3 of 49 reads in the phase, which now runs in
+`test=axi` and passes).
 
-The lane is closed in its own sign-off. Run lane-r7 rebuilt it from synthesis
-with the flow of commit ab63c46 (port buffers, root muxes beside their clock
-pins, a scan_clk tree, merged-mode constraints that keep the shift paths, and
-views with scan_clk arcs). Its first whole `signoff run --record` failed only
-on three pending rows with nothing left under them (port buffers and
-shift-mode hold, now fixed), which were removed; the second whole run says
-**SIGNOFF PASS wbl_lane** (28 checks pass, the record check within 2% of the
-first run's figures). The lane's coverage is 99.8% of lines and 99.4% of
-branches.
+The lane with the second fix signed off: run lane-r9 says **SIGNOFF PASS
+wbl_lane** (27 checks pass, setup +5.8 ps, hold +5.0 ps, one slew miss of
+the first whole run mended by the ECO's new slew swap). Its outline came out
+two rows shorter than the top's floorplan expects (57.240 x 111.780 um), because the
+lane's outline was still derived from its cell area. The outline is now fixed
+at 57.240 x 112.320 um, and run lane-r10 rebuilds the lane with it; it has no
+sign-off run yet.
 
-The top's last routed layout and whole sign-off run are still those of run
-top-r5 (flow of commit 2c38c7d, on the lane of run lane-r6), so the top's
-figures below come from that run. The top has a new floorplan since: the
-north strip is back to 8 um and the twelve macros stand two to a column, so
-the outline is 685.224 x 123.660 um (84,735 um2, within the 85,000 um2 goal;
-run top-r5 was 94,171 um2). Run top-s1 placed it and built the new clock
-trees, and its hold repair after the tree stopped in legalization, since the
-flit pins' buffers had no rows under the south macros. Run top-s2, with the
-macros off the core's edges, was taken to global route as a trial without
-hold repair, to judge congestion and setup: its first global route has no
-overflow (one gcell after the incremental route), and core_clk setup is
--5.8 ps on one endpoint after repair, with hold not repaired (see
-`runs/closure.rst` and the pictures above). It is not routed. Figures:
-`runs/signoff.csv`, `runs/runs.rst` and `runs/closure.rst`.
+The top was routed on its new floorplan in run top-r6 (685.224 x 123.660 um,
+84,735 um2, within the 85,000 um2 goal), on the lane views of run lane-r9
+from the global route on. Its tree repair now uses HB delay cells for hold
+(1,861 cells where 8,698 BUFx2 did not fit beside the flit pins). After the
+ECO the flow reads core_clk setup -0.3 ps and hold +1.3 ps, but the
+detailed router stopped at 131 markers after 20 iterations, all at three lane
+edges where the core grid's M6 straps end 0.1 um from the lanes' chain-bus
+pins. The grid now keeps those straps 1 um away, which only a new top run
+will show. The top has no sign-off run on this layout, so its sign-off figures
+are still those of run top-r5. Records: `runs/top_r6.rst`,
+`runs/closure.rst`, `runs/runs.rst` and `runs/signoff.csv`.
 
 | Level | Width (um) | Height (um) | Area (um2) | Goal (um2) |
 |---|---|---|---|---|
-| `wbl_lane` (run lane-r7) | 57.240 | 112.320 | 6,429.2 | 6,500 |
-| `wbl_top`, floorplan of runs top-s1 and top-s2 | 685.224 | 123.660 | 84,734.8 | 85,000 |
-| `wbl_top`, run top-r5 (last routed) | 668.160 | 140.940 | 94,170.5 | 85,000 |
+| `wbl_lane` (runs lane-r7 and lane-r10, fixed outline) | 57.240 | 112.320 | 6,429.2 | 6,500 |
+| `wbl_lane` (run lane-r9, outline from cell area) | 57.240 | 111.780 | 6,398.3 | 6,500 |
+| `wbl_top` (run top-r6, routed) | 685.224 | 123.660 | 84,734.8 | 85,000 |
+| `wbl_top` (run top-r5, last signed-off run) | 668.160 | 140.940 | 94,170.5 | 85,000 |
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Receive throughput | at least 3.76 words per cycle | 3.7637 | bench `test=workload`, sign-off runs lane-r7, top-r5 |
+| Receive throughput | at least 3.76 words per cycle | 3.7637 | bench `test=workload`, sign-off run lane-r9 |
 | Transmit throughput | at least 3.76 words per cycle | 3.7630 | as above |
-| Receive latency | at most 22 core cycles | 14.72 worst | as above |
-| Bench | all runs pass | 18 of 18 items at the lane (run lane-r7), 12 of 12 runs at the top (run top-r5) | sign-off runs |
-| Sign-off | SIGNOFF PASS | lane: PASS (run lane-r7, second whole run); top: FAIL (run top-r5) | `signoff run` |
-| Mutants | 26 of 30, 14 of 20 | lane 27 / 18 (run lane-r7), top 27 / 18 (run top-r5) | sign-off mutant check |
-| Setup, lane, every corner | slack at least 0 | +7.9 ps at SS | sign-off run lane-r7 |
-| Hold, lane, func and shift | slack at least 0 | +0.5 ps, every mode and corner | sign-off run lane-r7 |
-| Port buffers, lane | every switching port | all (1,466 inserted) | sign-off run lane-r7 |
-| Setup, top | slack at least 0 | -62.1 ps at SS on 1 of 20,306 endpoints, a flit input (open) | sign-off run top-r5 |
-| Hold, top | slack at least 0 | func -17.6 ps at FF, 185 lane-to-top bus endpoints; shift -177.0 ps at SS, AXI inputs (open) | sign-off run top-r5 |
-| core_clk insertion and skew | at most 595 ps, 100 ps through the hierarchy | top-r5: 444.1 to 560.4 ps, 116.3 ps (open); top-s2 after the tree: top registers 545.5 to 616.2 ps, lane registers about 583 ps | `scripts/clock_tree.tcl` (top-r5), tree step log (top-s2) |
-| Static IR drop | 1% lane, 2% top | lane 0.34% on VDD, 0.36% on VSS (run lane-r7); top 1.99% on VDD, 1.91% on VSS (run top-r5) | sign-off runs |
-| DRC, LVS | clean | lane clean (run lane-r7); top LVS 5 shorts, DRC 10 markers (run top-r5, open) | sign-off runs |
-| Router markers | 0 | lane 0 (run lane-r7); top 148 after 5 iterations (run top-r5, open) | runs |
-| Power | no target | lane 7.93 mW (run lane-r7); top with eight lanes 171.9 mW (run top-r5) | sign-off runs |
-| SLVT share, utilization | at most 28%; 58% lanes, 52% top | as in runs lane-r6 and top-r5 (not measured again) | `scripts/cells.tcl` |
-| Own checks on the final netlists | pass | run on lane-r6 and top-r5 (see `signoff/pending`); not run again on lane-r7 | `make signoff` |
+| Receive latency | at most 22 core cycles | 21.25 worst at full skew, counted from the first capture of the latest word (14.72 in the workload) | bench `test=skew`, sign-off run lane-r9 |
+| Bench | all runs pass | 18 of 18 items (run lane-r9), coverage 99.8% of lines and 99.4% of branches; 26 of 26 at the top on the current RTL (`--only bench`, not a whole run) | sign-off runs |
+| Sign-off | SIGNOFF PASS | lane: PASS (run lane-r9, outline not the top's); top: FAIL (run top-r5), no run on top-r6 | `signoff run` |
+| Mutants | 26 of 30, 14 of 20 | lane 27 / 18 (run lane-r9), top 26 / 18 on the current bench (scratch run, commit fe04f3a) | sign-off mutant check |
+| Setup, lane, every corner | slack at least 0 | +5.8 ps at SS | sign-off run lane-r9 |
+| Hold, lane, func and shift | slack at least 0 | +5.0 ps, every mode and corner | sign-off run lane-r9 |
+| Setup and hold, top | slack at least 0 | top-r6 after the ECO, the flow's own extraction: setup -0.3 ps, hold +1.3 ps; sign-off figures still from top-r5 (setup -62.1 ps, hold -177.0 ps in shift) | run top-r6, sign-off run top-r5 |
+| Router markers | 0 | lane 0 (run lane-r9); top 131 after 20 iterations, all at three lane edges (run top-r6, open) | runs |
+| Static IR drop | 1% lane, 2% top | lane 0.29% on VDD, 0.31% on VSS (run lane-r9); top 1.99% on VDD, 1.91% on VSS (run top-r5) | sign-off runs |
+| DRC, LVS | clean | lane clean (run lane-r9); top not judged on top-r6 (131 router markers) | sign-off runs |
+| Power | no target | lane 7.85 mW (run lane-r9); top with eight lanes 171.9 mW (run top-r5) | sign-off runs |
+| SLVT share, utilization | at most 28%; 58% lanes, 52% top | lane 57.6% at floorplan (run lane-r10); others as in runs lane-r6 and top-r5 | `scripts/cells.tcl`, floorplan log |
+| Own checks on the final netlists | pass | not run on lane-r9 or top-r6 (see `signoff/pending`) | `make signoff` |
 
 Closed: the specification and interface, the design review (with a review
 of the new east region), the Murphi models (`make model`, both pass), the
-RTL, the bench with its throughput and latency goals, coverage, the mutant
-bars, the constraints for both levels and modes, the floorplans and pin
-plans, and the lane's sign-off. At the top, run top-r5 passed bench,
-coverage, mutants, equivalence, RTL, gate-level simulation, structure,
-crossings, placement, macros, the grid, IR drop, power, corners, parasitics,
-SDC and exceptions.
+RTL with its two fixes, the bench with its throughput and latency goals,
+coverage, the mutant bars, the constraints for both levels and modes, the
+floorplans and pin plans, the lane's sign-off on the current RTL (run
+lane-r9), and the hand-off scripts (`make handoff`, `make pin-orders`,
+`make gray-bus-report`), which were tried on runs top-r5 and lane-r7.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- the top's layout on the new floorplan: routing, and with it the top's
-  router markers, DRC, LVS, slack, slew, clock slew and port buffers, which
-  stand at run top-r5's figures until a routed top replaces them;
-- the top's hold repair after the tree, which found 4,721 endpoints (worst
-  -205.3 ps) in run top-s1 and ran 75 minutes; most come from the top's own
-  tree spread and from scan_clk, whose top registers spread 282 ps;
-- the top's outline goal, met by the new floorplan but not by a routed
-  layout yet;
-- the own checks on the lane of run lane-r7 and on a new top;
-- the top's five surviving mutants, analysed by reading the RTL against the
-  specification (`runs/top_mutants.rst`, no simulation): four change nothing
-  that the ports can show, and one (survivor 2) points at a lane register
-  defect, where a counter read that reaches the lane in the very cycle in
-  which the lane raises the previous read's request is answered with the
-  previous read's counter. No bench phase for that case is written yet, so
-  the defect is found by reasoning only and stays open, with the RTL
-  unchanged.
+- a lane of the fixed outline with a whole sign-off run (run lane-r10 is
+  building);
+- the top on the current grid: routing (131 markers in run top-r6 at the
+  lane edges, fixed in the grid for the next run), then its whole sign-off,
+  own checks, the hand-off views and the release;
+- the top's flit input paths, which need about 100 ps of hold delay because
+  the ingress registers sit late in the tree and the port budget counts from
+  the register nearest the mean arrival; they carry HB cells and reached
+  setup -70.3 ps on global routes in run top-r6;
+- the scan_clk root balance between the top's core_clk and cfg_clk trees
+  (commit 192ab37), tried on a copy of run top-r6's tree only;
+- the lane's clock-slew own check on the root buffer fix of `flow/cts.tcl`
+  (runs lane-r9 and lane-r10 carry it; the check was not run on them);
+- the top's mutant survivors 7, 20, 102 and 103, analysed in
+  `runs/top_mutants.rst`; survivor 2 changes only a discarded snapshot since
+  the fix, and survivor 12 is caught by a new phase.
 
 ## Using the repository
 
