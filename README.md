@@ -74,7 +74,7 @@ are still those of run top-r5. Records: `runs/top_r6.rst`,
 | DRC, LVS | clean | lane clean (run lane-r9); top not judged on top-r6 (131 router markers) | sign-off runs |
 | Power | no target | lane 7.85 mW (run lane-r9); top with eight lanes 171.9 mW (run top-r5) | sign-off runs |
 | SLVT share, utilization | at most 28%; 58% lanes, 52% top | lane 57.6% at floorplan (run lane-r10); others as in runs lane-r6 and top-r5 | `scripts/cells.tcl`, floorplan log |
-| Own checks on the final netlists | pass | not run on lane-r9 or top-r6 (see `signoff/pending`) | `make signoff` |
+| Own checks on the final netlists | pass | lane clock slew passes on lane-r9 (worst 87.7 ps); the rest not run on lane-r9 or top-r6 (see `signoff/pending`) | `make signoff`, `scripts/clock_slew.tcl` |
 
 Closed: the specification and interface, the design review (with a review
 of the new east region), the Murphi models (`make model`, both pass), the
@@ -97,8 +97,9 @@ Open, each with its figure and cause in `signoff/pending`:
   setup -70.3 ps on global routes in run top-r6;
 - the scan_clk root balance between the top's core_clk and cfg_clk trees
   (commit 192ab37), tried on a copy of run top-r6's tree only;
-- the lane's clock-slew own check on the root buffer fix of `flow/cts.tcl`
-  (runs lane-r9 and lane-r10 carry it; the check was not run on them);
+- the top's clock-slew own check; the lane's passes on run lane-r9 with the
+  root buffer beside each clock pin (worst 87.7 ps against 90 ps, at SS in
+  shift);
 - the top's mutant survivors 7, 20, 102 and 103, analysed in
   `runs/top_mutants.rst`; survivor 2 changes only a discarded snapshot since
   the fix, and survivor 12 is caught by a new phase.
