@@ -314,4 +314,4 @@ and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``
 Pictures: ``wbl_lane_routed.png`` (lane-r9), ``wbl_lane_place.png``
 (lane-r6), ``wbl_top_place.png`` (top-s2's placement),
 ``wbl_top_congestion.png`` (top-s2's global route) and ``wbl_top_routed.png``
-(top-r5).
+(top-r6, 131 router markers at three lane edges).

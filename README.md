@@ -9,7 +9,7 @@ eight 64-bit PHY lanes of 32 Gb/s, one per wavelength. Eight lane partitions
 `fakeregfile_128x64` macros, the reweighting controller and an AXI4-Lite
 register port. The kit is ASAP7 and the core clock is 1.0625 GHz.
 
-![Top, routed (run top-r5)](runs/wbl_top_routed.png)
+![Top, routed (run top-r6)](runs/wbl_top_routed.png)
 
 ![Top, placed on the new floorplan (run top-s2)](runs/wbl_top_place.png)
 
