@@ -39,7 +39,10 @@ come from run top-f of "Placement runs" and "Lane and top placement".
    * - lane outline
      - 57.240 x 112.320 um (6,429 um2), 59.5% placed
      - runs lane-r6 and lane-r7, core sized from the cell area at 58% and a
-       height of twice the width (56.6 x 111.2 um in run lane-24)
+       height of twice the width (56.6 x 111.2 um in run lane-24). The
+       outline has been fixed since, because the top routes to the lanes'
+       pins. The lane on the current RTL fills 57.6% of its core at
+       floorplan (run lane-r10)
    * - channels
      - 8 x 12 um
      - seven between lanes and one between lane 7 and the east region
