@@ -164,3 +164,20 @@ On the extracted routes the ECO started from core_clk -178.9 ps (TNS
 swaps (16 cells) and the new slew swaps (41 drivers over two rounds, six
 drivers above 300 ps left) brought it to -0.3 ps setup and +3.0 ps (func) and
 +1.3 ps (scan) hold on the ECO's own extraction.
+
+Lane at the fixed outline (run lane-r10)
+----------------------------------------
+
+Run lane-r9's outline came out 57.240 x 111.780 um, two rows shorter than the
+top's floorplan expects, because the lane's floorplan still sized its core
+from the scan netlist's cell area at 58%, and the counter fix had changed that
+area. The top of run top-r6 carries lanes of 57.240 x 112.320 um, so lane-r9
+cannot stand in it. The outline is now fixed in ``flow/wbl_lane.cfg``, and the
+floorplan stops if the utilization strays more than 3 points from the plan.
+Run lane-r10 rebuilt the lane with it (6 threads): 57.6% at floorplan, core_clk
+-37.2 ps on global routes before repair and -14.1 ps after (the tree's 3,546
+hold buffers removed, 3,114 put back on the routes), detailed routing to 0
+markers in five iterations (10,056, 1,588, 1,158, 41, 1, then 0; 63 minutes),
+-15.6 ps after extraction and +6.4 ps setup, +5.0 ps hold after the ECO's 350
+hold swaps. No driver was above 300 ps. Its LEF is byte for byte the LEF of
+run lane-r7, so the top of run top-r6 takes it as routed.
