@@ -34,22 +34,29 @@ previous read's counter (3 of 49 reads in the phase, which now runs in
 The lane with the second fix signed off: run lane-r9 says **SIGNOFF PASS
 wbl_lane** (27 checks pass, setup +5.8 ps, hold +5.0 ps, one slew miss of
 the first whole run mended by the ECO's new slew swap). Its outline came out
-two rows shorter than the top's floorplan expects (57.240 x 111.780 um), because the
-lane's outline was still derived from its cell area. The outline is now fixed
-at 57.240 x 112.320 um, and run lane-r10 rebuilds the lane with it; it has no
-sign-off run yet.
+two rows shorter than the top's floorplan expects (57.240 x 111.780 um),
+because the lane's outline was still derived from its cell area. The outline
+is now fixed at 57.240 x 112.320 um. Run lane-r10 rebuilt the lane with it
+(LEF byte for byte that of run lane-r7), and its whole sign-off run misses
+only hold in shift at FF, by 0.17 ps on one of 9,636 endpoints, on a path
+whose cells are all of the slowest flavour already.
 
 The top was routed on its new floorplan in run top-r6 (685.224 x 123.660 um,
 84,735 um2, within the 85,000 um2 goal), on the lane views of run lane-r9
 from the global route on. Its tree repair now uses HB delay cells for hold
-(1,861 cells where 8,698 BUFx2 did not fit beside the flit pins). After the
-ECO the flow reads core_clk setup -0.3 ps and hold +1.3 ps, but the
-detailed router stopped at 131 markers after 20 iterations, all at three lane
-edges where the core grid's M6 straps end 0.1 um from the lanes' chain-bus
-pins. The grid now keeps those straps 1 um away, which only a new top run
-will show. The top has no sign-off run on this layout, so its sign-off figures
-are still those of run top-r5. Records: `runs/top_r6.rst`,
-`runs/closure.rst`, `runs/runs.rst` and `runs/signoff.csv`.
+(1,861 cells where 8,698 BUFx2 did not fit beside the flit pins). A sign-off
+run of the layout checks on run top-r6 with the lane of run lane-r10 (not a
+whole run: bench, coverage, mutants, gate-level simulation, DRC and the
+record were left out) shows setup met in every mode and corner, hold met
+except 5 PHY outputs in shift at FF (-9.9 ps), IR drop 1.69%, and power and
+macros passing. It fails on the detailed router's 131 markers at three lane
+edges, where the core grid's M6 straps ended 0.1 um from the lanes'
+chain-bus pins (the grid now keeps them 1 um away, which only a new top run
+will show), on tap cells missing in east-region rows beside the macros, on
+the scan gates of two root muxes that share one long scan_clk net (423 ps of
+slew), and on 424 inputs that reach a lane pin with no port buffer at the
+top. Records: `runs/top_r6.rst`, `runs/closure.rst`, `runs/runs.rst` and
+`runs/signoff.csv`.
 
 | Level | Width (um) | Height (um) | Area (um2) | Goal (um2) |
 |---|---|---|---|---|
@@ -64,14 +71,14 @@ are still those of run top-r5. Records: `runs/top_r6.rst`,
 | Transmit throughput | at least 3.76 words per cycle | 3.7630 | as above |
 | Receive latency | at most 22 core cycles | 21.25 worst at full skew, counted from the first capture of the latest word (14.72 in the workload) | bench `test=skew`, sign-off run lane-r9 |
 | Bench | all runs pass | 18 of 18 items (run lane-r9), coverage 99.8% of lines and 99.4% of branches; 26 of 26 at the top on the current RTL (`--only bench`, not a whole run) | sign-off runs |
-| Sign-off | SIGNOFF PASS | lane: PASS (run lane-r9, outline not the top's); top: FAIL (run top-r5), no run on top-r6 | `signoff run` |
+| Sign-off | SIGNOFF PASS | lane: PASS (run lane-r9, outline not the top's), FAIL by 0.17 ps of hold (run lane-r10, the top's outline); top: FAIL (run top-r5 whole; run top-r6 layout checks only) | `signoff run` |
 | Mutants | 26 of 30, 14 of 20 | lane 27 / 18 (run lane-r9), top 26 / 18 on the current bench (scratch run, commit fe04f3a) | sign-off mutant check |
 | Setup, lane, every corner | slack at least 0 | +5.8 ps at SS | sign-off run lane-r9 |
 | Hold, lane, func and shift | slack at least 0 | +5.0 ps, every mode and corner | sign-off run lane-r9 |
-| Setup and hold, top | slack at least 0 | top-r6 after the ECO, the flow's own extraction: setup -0.3 ps, hold +1.3 ps; sign-off figures still from top-r5 (setup -62.1 ps, hold -177.0 ps in shift) | run top-r6, sign-off run top-r5 |
+| Setup and hold, top | slack at least 0 | setup met in every mode and corner; hold met except 5 PHY outputs in shift at FF (-9.9 ps) | sign-off layout checks of run top-r6 with lane-r10 |
 | Router markers | 0 | lane 0 (run lane-r9); top 131 after 20 iterations, all at three lane edges (run top-r6, open) | runs |
-| Static IR drop | 1% lane, 2% top | lane 0.29% on VDD, 0.31% on VSS (run lane-r9); top 1.99% on VDD, 1.91% on VSS (run top-r5) | sign-off runs |
-| DRC, LVS | clean | lane clean (run lane-r9); top not judged on top-r6 (131 router markers) | sign-off runs |
+| Static IR drop | 1% lane, 2% top | lane 0.29% on VDD, 0.31% on VSS (run lane-r9); top 1.69% on VDD and on VSS (run top-r6) | sign-off runs |
+| DRC, LVS | clean | lane clean (runs lane-r9, lane-r10); top LVS 2 shorts and 30 untapped n-wells, DRC not run (run top-r6) | sign-off runs |
 | Power | no target | lane 7.85 mW (run lane-r9); top with eight lanes 171.9 mW (run top-r5) | sign-off runs |
 | SLVT share, utilization | at most 28%; 58% lanes, 52% top | lane 57.6% at floorplan (run lane-r10); others as in runs lane-r6 and top-r5 | `scripts/cells.tcl`, floorplan log |
 | Own checks on the final netlists | pass | lane clock slew passes on lane-r9 (worst 87.7 ps); the rest not run on lane-r9 or top-r6 (see `signoff/pending`) | `make signoff`, `scripts/clock_slew.tcl` |
@@ -86,11 +93,13 @@ lane-r9), and the hand-off scripts (`make handoff`, `make pin-orders`,
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- a lane of the fixed outline with a whole sign-off run (run lane-r10 is
-  building);
+- the lane at the fixed outline: 0.17 ps of hold in shift at FF (run
+  lane-r10), which needs a hold cell on the routed database;
 - the top on the current grid: routing (131 markers in run top-r6 at the
-  lane edges, fixed in the grid for the next run), then its whole sign-off,
-  own checks, the hand-off views and the release;
+  lane edges, fixed in the grid for the next run), tap cells in the east
+  region's rows beside the macros, a driver beside each root mux's scan
+  gate, port buffers on the inputs that reach only lane pins, then its whole
+  sign-off, own checks, the hand-off views and the release;
 - the top's flit input paths, which need about 100 ps of hold delay because
   the ingress registers sit late in the tree and the port budget counts from
   the register nearest the mean arrival; they carry HB cells and reached
