@@ -181,3 +181,48 @@ markers in five iterations (10,056, 1,588, 1,158, 41, 1, then 0; 63 minutes),
 -15.6 ps after extraction and +6.4 ps setup, +5.0 ps hold after the ECO's 350
 hold swaps. No driver was above 300 ps. Its LEF is byte for byte the LEF of
 run lane-r7, so the top of run top-r6 takes it as routed.
+
+Sign-off
+--------
+
+Run lane-r10's whole sign-off run (``--record``) fails one item::
+
+  FAIL  slack        32 of 33 items passed
+        fail hold/shift/FF: -0.000173 ns (at least 0), rxb_in_tx_up[1] to rxb_out_tx_up[1]_reg/D; 1 of 9636 endpoints miss
+
+The path runs from the chain-bus input through a hold buffer, the port
+buffer, an AO21 and an AND2, all RVT already, so the ECO's flavour swaps have
+nothing left to slow. A hold cell on the routed database is needed, for
+example the hold buffer taken to HB2xp67, which has BUFx2's size and input pin
+and a smaller output pin; that needs the two nets routed again and was not
+tried.
+
+The top of run top-r6 was judged with the lane of run lane-r10 by a run of
+its layout and timing checks only (``--only`` without bench, coverage,
+mutants, gate-level simulation, DRC and the record, so no verdict):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup met in every mode and corner; hold met in func and shift except
+       ``output_hold/shift/FF``, -9.9 ps on 5 of 845 PHY outputs
+       (``g_lane[5].u_lane/ptx_data[52]`` to ``ptx_data[372]``)
+   * - electrical
+     - 4 slew misses at SS (2 at TT and FF), ``_61850_/B`` at 423.0 ps and
+       ``_61850___61851_/B`` at 409.0 ps, the scan gates of the core_clk and
+       cfg_clk root muxes on one scan_clk leaf net across 203 um; 424 ports
+       without a port buffer, the inputs that go straight to a lane pin
+   * - placement
+     - taps: 636 cells more than 30 um from a tap, worst 67.2 um at
+       (616.5, 83.2) um, in east-region rows beside the macros
+   * - lvs
+     - 30 n-wells with no tap (the same rows) and 2 shorts from the router
+       markers
+   * - routing
+     - the 131 router markers at the three lane edges
+   * - ir, power, grid, macros, corners, parasitics, equiv, structure,
+       crossings, size
+     - pass; IR drop 1.69% on VDD and on VSS
