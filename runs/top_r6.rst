@@ -226,3 +226,12 @@ mutants, gate-level simulation, DRC and the record, so no verdict):
    * - ir, power, grid, macros, corners, parasitics, equiv, structure,
        crossings, size
      - pass; IR drop 1.69% on VDD and on VSS
+
+The rest of the top's run: clock-pin slew at TT fails on 88 of 6,925 pins,
+worst 121.2 ps at ``u_tx_path.u_striper.dealt_words[112]_reg/CLK`` (80 pins,
+worst 85.1 ps, in run top-r5); the other clock items (built tree, registers on
+port paths) pass. Every endpoint is constrained in both modes, so the 24 scan
+outputs of runs top-r4 and top-r5 now carry their budgets. The outline goal is
+met (84,735 um2). The figures of the run: setup slack +1.7 ps, hold -9.9 ps,
+42,327 timed endpoints, 453,280 um of wire, 110.3 mW with the eight lanes at
+SS on the workload.

@@ -54,8 +54,9 @@ edges, where the core grid's M6 straps ended 0.1 um from the lanes'
 chain-bus pins (the grid now keeps them 1 um away, which only a new top run
 will show), on tap cells missing in east-region rows beside the macros, on
 the scan gates of two root muxes that share one long scan_clk net (423 ps of
-slew), and on 424 inputs that reach a lane pin with no port buffer at the
-top. Records: `runs/top_r6.rst`, `runs/closure.rst`, `runs/runs.rst` and
+slew), on 424 inputs that reach a lane pin with no port buffer at the top,
+and on clock-pin slew at TT (88 pins over 60 ps, worst 121.2 ps at the
+striper's registers). Records: `runs/top_r6.rst`, `runs/closure.rst`, `runs/runs.rst` and
 `runs/signoff.csv`.
 
 | Level | Width (um) | Height (um) | Area (um2) | Goal (um2) |
@@ -79,7 +80,7 @@ top. Records: `runs/top_r6.rst`, `runs/closure.rst`, `runs/runs.rst` and
 | Router markers | 0 | lane 0 (run lane-r9); top 131 after 20 iterations, all at three lane edges (run top-r6, open) | runs |
 | Static IR drop | 1% lane, 2% top | lane 0.29% on VDD, 0.31% on VSS (run lane-r9); top 1.69% on VDD and on VSS (run top-r6) | sign-off runs |
 | DRC, LVS | clean | lane clean (runs lane-r9, lane-r10); top LVS 2 shorts and 30 untapped n-wells, DRC not run (run top-r6) | sign-off runs |
-| Power | no target | lane 7.85 mW (run lane-r9); top with eight lanes 171.9 mW (run top-r5) | sign-off runs |
+| Power | no target | lane 7.85 mW (run lane-r9); top with eight lanes 110.3 mW (run top-r6) | sign-off runs |
 | SLVT share, utilization | at most 28%; 58% lanes, 52% top | lane 57.6% at floorplan (run lane-r10); others as in runs lane-r6 and top-r5 | `scripts/cells.tcl`, floorplan log |
 | Own checks on the final netlists | pass | lane clock slew passes on lane-r9 (worst 87.7 ps); the rest not run on lane-r9 or top-r6 (see `signoff/pending`) | `make signoff`, `scripts/clock_slew.tcl` |
 
