@@ -4,19 +4,19 @@ wbl_lane,bench_rx_latency_cycles,14.72
 wbl_lane,bench_rx_latency_worst_cycles,21.25
 wbl_lane,bench_rx_words_per_cycle,3.7637
 wbl_lane,bench_tx_words_per_cycle,3.763
-wbl_lane,cell_area_um2,4016.09
-wbl_lane,core_area_um2,6037.87
-wbl_lane,die_area_um2,6398.29
+wbl_lane,cell_area_um2,3991.28
+wbl_lane,core_area_um2,6067.61
+wbl_lane,die_area_um2,6429.2
 wbl_lane,excepted_endpoints,16230
 wbl_lane,exceptions,14
-wbl_lane,hold_slack_ns,0.005006
+wbl_lane,hold_slack_ns,-0.000173
 wbl_lane,max_delays_ns,6.14078
 wbl_lane,period_ns,0.941176
-wbl_lane,power_mw,7.84633
-wbl_lane,setup_slack_ns,0.00584
+wbl_lane,power_mw,7.73169
+wbl_lane,setup_slack_ns,0.006443
 wbl_lane,synth_cells,23711
 wbl_lane,timed_endpoints,20731
-wbl_lane,wire_length_um,211484
+wbl_lane,wire_length_um,201266
 wbl_top,bench_cycles,21378
 wbl_top,bench_rx_latency_cycles,14.72
 wbl_top,bench_rx_words_per_cycle,3.7637
