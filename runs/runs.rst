@@ -299,6 +299,14 @@ and DRC the detailed router's marker count.
      - 0
      - 9,725, 1,437, 1,064, 20, then 0 (65 min at 6 threads)
      - 4,016 (outline 57.240 x 111.780 um)
+   * - lane-r10
+     - wbl_lane, counter fix, fixed outline 57.240 x 112.320 um (6 threads)
+     - final, GDS, views, one whole sign-off run (fails by 0.17 ps of hold)
+     - core_clk -37.2 / -89.6 on global routes before repair, -14.1 / -26.0 after; -15.6 after extraction, +6.4 after the ECO and at sign-off
+     - 3,546 tree hold buffers removed and 3,114 put back on the routes; +5.0 func after the ECO's 350 hold swaps; -0.17 in shift at FF at sign-off (1 endpoint)
+     - 0
+     - 10,056, 1,588, 1,158, 41, 1, then 0 (63 min at 6 threads)
+     - 3,991 at sign-off (57.6% at floorplan)
    * - top-r6
      - wbl_top, new floorplan, lane-r7 views to the tree, lane-r9 views from the global route (8 threads)
      - final; no sign-off run
@@ -310,7 +318,7 @@ and DRC the detailed router's marker count.
 
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,
 top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst``, top-r1 to top-r5
-and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, and lane-r8, lane-r9 and top-r6 in ``top_r6.rst``. The chains are described in ``scan_chains.rst``.
+and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, and lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``. The chains are described in ``scan_chains.rst``.
 Pictures: ``wbl_lane_routed.png`` (lane-r9), ``wbl_lane_place.png``
 (lane-r6), ``wbl_top_place.png`` (top-s2's placement),
 ``wbl_top_congestion.png`` (top-s2's global route) and ``wbl_top_routed.png``
