@@ -235,3 +235,13 @@ outputs of runs top-r4 and top-r5 now carry their budgets. The outline goal is
 met (84,735 um2). The figures of the run: setup slack +1.7 ps, hold -9.9 ps,
 42,327 timed endpoints, 453,280 um of wire, 110.3 mW with the eight lanes at
 SS on the workload.
+
+On a copy of run lane-r10, the hold buffer on that path (``hold7698``) was
+swapped by hand to HB2xp67 (BUFx2's size, 5 ps more delay at FF), and its two
+nets were rerouted with an incremental global route and the detailed router.
+The router's first pass over the routed lane reported 223 markers and stayed
+at 223 for three iterations, so the try was stopped after 25 minutes with no
+database written. The lane had routed clean from scratch in run lane-r10, so
+the markers probably come from the router's pass over the loaded routes
+rather than from the two nets; their report was not written, and this was not
+checked.
