@@ -56,8 +56,13 @@ will show), on tap cells missing in east-region rows beside the macros, on
 the scan gates of two root muxes that share one long scan_clk net (423 ps of
 slew), on 424 inputs that reach a lane pin with no port buffer at the top,
 and on clock-pin slew at TT (88 pins over 60 ps, worst 121.2 ps at the
-striper's registers). Records: `runs/top_r6.rst`, `runs/closure.rst`, `runs/runs.rst` and
-`runs/signoff.csv`.
+striper's registers). Records: `runs/top_r6.rst`, `runs/closure.rst`,
+`runs/runs.rst` and `runs/signoff.csv`.
+
+The figures below come from runs lane-r9 (RTL of commit fe04f3a, flow of
+commit 192ab37, its ECO rerun with commit 63b4884), lane-r10 (commit
+31b3ef3) and top-r6 (stages from commit 4590fde to commit 63b4884, as
+`runs/top_r6.rst` sets out).
 
 | Level | Width (um) | Height (um) | Area (um2) | Goal (um2) |
 |---|---|---|---|---|
@@ -77,7 +82,7 @@ striper's registers). Records: `runs/top_r6.rst`, `runs/closure.rst`, `runs/runs
 | Setup, lane, every corner | slack at least 0 | +5.8 ps at SS | sign-off run lane-r9 |
 | Hold, lane, func and shift | slack at least 0 | +5.0 ps, every mode and corner | sign-off run lane-r9 |
 | Setup and hold, top | slack at least 0 | setup met in every mode and corner; hold met except 5 PHY outputs in shift at FF (-9.9 ps) | sign-off layout checks of run top-r6 with lane-r10 |
-| Router markers | 0 | lane 0 (run lane-r9); top 131 after 20 iterations, all at three lane edges (run top-r6, open) | runs |
+| Router markers | 0 | lane 0 (runs lane-r9, lane-r10); top 131 after 20 iterations, all at three lane edges (run top-r6, open) | runs |
 | Static IR drop | 1% lane, 2% top | lane 0.29% on VDD, 0.31% on VSS (run lane-r9); top 1.69% on VDD and on VSS (run top-r6) | sign-off runs |
 | DRC, LVS | clean | lane clean (runs lane-r9, lane-r10); top LVS 2 shorts and 30 untapped n-wells, DRC not run (run top-r6) | sign-off runs |
 | Power | no target | lane 7.85 mW (run lane-r9); top with eight lanes 110.3 mW (run top-r6) | sign-off runs |
