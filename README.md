@@ -130,7 +130,7 @@ Icarus Verilog, the `signoff` command installed on the machine, and rumur for
 |---|---|
 | `bash .ci/run` | the test command: configurations, benches, coverage and mutants at both levels, the lane flow through scan stitching, early sign-off at both levels, floorplan and reset checks, and the own checks' bad inputs |
 | `make lane`, `make top-gds` | the flow of one level, stage by stage to the GDS, each stage rerun only when the content of its inputs changes |
-| `make signoff` | the flow of both levels, their sign-off runs and our own checks (Gray buses, clock trees with flat timing, cell mix, clock slew, four-state reset, scan shift) |
+| `make signoff TOP_RUN=... LANE_RUN=...` | the flow of both levels, their sign-off runs, our own checks (Gray buses, clock trees with flat timing, cell mix, clock slew, four-state reset, scan shift) and the hand-off views, whose manifest names the two runs |
 | `make lane-abstract-early`, then `make top-final LANE_VIEW_DIR=build/wbl_lane_early` | lane views from the lane's global route, so that the top can start while the lane routes (run top-r5); sign-off reads only the routed views |
 | `make pictures` | copies the layout pictures that the flow leaves in each level's build folder into `runs/` |
 | `make model` | the Murphi models of the reweighting protocol and the reassembler (outside CI) |
