@@ -3,7 +3,7 @@ Top mutant survivors
 
 We read the RTL around each of the five surviving faults against the specification and the top's bench. One of them points at a defect in the RTL. Of the other four, one is timing only and three are crossing or reset structure that no check at the ports can see.
 
-The defect behind survivor 2 was then shown by a bench phase and fixed (``runs/top_r6.rst``, commit fe04f3a). On the new bench the top's draw (the same seed) catches 26 of 30 and 18 of 20, with survivors 2, 7, 12, 20, 102 and 103. Survivor 2 now changes only the select of a snapshot that the stale mark throws away. Survivor 12 is the late-pop condition of the reassembler stuck at 1 for lane 1, which the skew test had caught while lane 1 was its latest lane. A phase that repeats, after a core reset, the column popped before it now catches it, since no column has popped since the reset and the mutant pops lane 1's marker on its own. The analyses of 7, 20, 102 and 103 below stand.
+The defect behind survivor 2 was then shown by a bench phase and fixed (``runs/top_r6.rst``, commit fe04f3a). On the new bench the top's draw (the same seed) catches 26 of 30 and 18 of 20, with survivors 2, 7, 12, 20, 102 and 103. Survivor 2 now changes only the select of a snapshot that the stale mark throws away. Survivor 12 is the late-pop condition of the reassembler stuck at 1 for lane 1, which the skew test had caught while lane 1 was its latest lane. A phase that repeats, after a core reset, the column popped before it now catches it, since no column has popped since the reset and the mutant pops lane 1's marker on its own; with it the top's draw catches 27 of 30 and 18 of 20 (CI on commit 180c1e2). The analyses of 7, 20, 102 and 103 below stand.
 
 **2** (wbl_lane_registers.sv:113, lane 3). With the fault, counter_select follows pending_address while counter_request is raised. pending_address only changes when a new request arrives. If that happens while the request is raised, the handshake is marked stale, and the snapshot taken with the new select is thrown away, so the answer does not change. One case is different. A request can arrive in the same cycle in which the lane raises counter_request for the previous request. No stale mark is set then, and the RTL keeps the old select, so the new read is answered with the previous read's counter. The mutant answers with the counter that was addressed. The Register file section of the specification requires that a counter read always returns the counter that it addresses, so in this case the mutant is right and the RTL is wrong. The case is reachable. Stop rx_clk of lane 3, and let an ERR_BITS read and then a SLIPS read time out. Then send a CRC_ERRORS read and restart rx_clk at a delay that moves in half core cycles across a window about 20 core cycles before the request reaches the lane, so that one run meets the cycle in which the abandoned acknowledge falls. Check every answer against CRC_ERRORS, after header and fields errors have made the counters differ. The phase would go in test_axi in tb/wbl_tb.sv (+test=axi), next to "counter reads after a timed-out read of lane %0d". It fails on the RTL as it stands. The lane should raise the request only in a cycle without a new request, or mark such a request stale. After that fix the mutant changes only a discarded snapshot, and it is equivalent.
 

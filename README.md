@@ -78,7 +78,7 @@ commit 192ab37, its ECO rerun with commit 63b4884), lane-r10 (commit
 | Receive latency | at most 22 core cycles | 21.25 worst at full skew, counted from the first capture of the latest word (14.72 in the workload) | bench `test=skew`, sign-off run lane-r9 |
 | Bench | all runs pass | 18 of 18 items (run lane-r9), coverage 99.8% of lines and 99.4% of branches; 26 of 26 at the top on the current RTL (`--only bench`, not a whole run) | sign-off runs |
 | Sign-off | SIGNOFF PASS | lane: PASS (run lane-r9, outline not the top's), FAIL by 0.17 ps of hold (run lane-r10, the top's outline); top: FAIL (run top-r5 whole; run top-r6 layout checks only) | `signoff run` |
-| Mutants | 26 of 30, 14 of 20 | lane 27 / 18 (run lane-r9), top 26 / 18 on the current bench (scratch run, commit fe04f3a) | sign-off mutant check |
+| Mutants | 26 of 30, 14 of 20 | lane 27 / 18 (run lane-r9), top 27 / 18 with the phase for survivor 12 (CI, commit 180c1e2) | sign-off mutant check |
 | Setup, lane, every corner | slack at least 0 | +5.8 ps at SS | sign-off run lane-r9 |
 | Hold, lane, func and shift | slack at least 0 | +5.0 ps, every mode and corner | sign-off run lane-r9 |
 | Setup and hold, top | slack at least 0 | setup met in every mode and corner; hold met except 5 PHY outputs in shift at FF (-9.9 ps) | sign-off layout checks of run top-r6 with lane-r10 |
