@@ -145,6 +145,12 @@ proc distance {first second} {
   return [expr {abs([$a xMin] + [$a xMax] - [$b xMin] - [$b xMax]) + abs([$a yMin] + [$a yMax] - [$b yMin] - [$b yMax])}]
 }
 
+# A register file hung on a leaf net loaded it so that the leaf's flops saw up
+# to 121 ps of clock slew at the typical corner against 60 (88 pins, run
+# top-r6). Each register file now gets a buffer of its own beside its clock
+# pins, a twin of that leaf's buffer on the same parent net, so that it sits at
+# the leaf's depth with its own short net.
+set macro_buffers [dict create]
 foreach entry $macro_clocks {
   lassign $entry iterm net flops
   set target $net
@@ -157,8 +163,43 @@ foreach entry $macro_clocks {
   if {$nearest ne {}} {
     set target [[$nearest findITerm CLK] getNet]
   }
-  $iterm connect $target
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$target getName]"
+  set leaf_driver {}
+  foreach other [$target getITerms] {
+    if {[$other isOutputSignal] && [regexp {^BUF} [[[$other getInst] getMaster] getName]]} {
+      set leaf_driver [$other getInst]
+    }
+  }
+  set macro [$iterm getInst]
+  if {$leaf_driver eq {}} {
+    $iterm connect $target
+    puts "[$macro getName]/[[$iterm getMTerm] getName] on [$target getName] (its driver is no buffer)"
+    continue
+  }
+  set key "[$macro getName] [$target getName]"
+  if {![dict exists $macro_buffers $key]} {
+    set pin_box [$iterm getBBox]
+    set macro_box [$macro getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set clear [ord::microns_to_dbu [expr {$macro_halo + 0.5}]]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+      set x [expr {[$macro_box xMin] - $clear - [[$leaf_driver getMaster] getWidth]}]
+    } else {
+      set x [expr {[$macro_box xMax] + $clear}]
+    }
+    set index [dict size $macro_buffers]
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] macro_clock_buffer_$index]
+    set macro_net [odb::dbNet_create $block macro_clock_net_$index]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $macro_net
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    dict set macro_buffers $key $macro_net
+  }
+  set macro_net [dict get $macro_buffers $key]
+  $iterm connect $macro_net
+  puts "[$macro getName]/[[$iterm getMTerm] getName] on [$macro_net getName], beside [$target getName]"
 }
 
 # CLOCKS BALANCED TO ANOTHER

@@ -18,6 +18,84 @@ set block [ord::get_db_block]
 clock_tree_synthesis -clk_nets scan_clk -root_buf $cts_root_buffer -buf_list $cts_buffers -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
+# LONG LEAVES
+# The tree has a single level over its ten sinks, which lie across the whole
+# die, so its two leaf nets ran about 300 um and reached the scan gates at
+# 423 ps of slew against 320 (run top-r6). A sink further than
+# scan_leaf_reach from its leaf buffer gets a chain of buffers of its own, the
+# first beside the leaf buffer and then one every scan_leaf_reach toward it.
+proc chain_to {net load reach master} {
+  global block
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set from [$driver getBBox]
+  set to [$load getBBox]
+  set x0 [$from xMin]
+  set y0 [$from yMin]
+  set x1 [$to xMin]
+  set y1 [$to yMin]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {int(ceil(double($length) / $reach))}]
+  set upstream $net
+  for {set step 0} {$step < $count} {incr step} {
+    # along the horizontal leg first, then the vertical one
+    set along [expr {$length * $step / $count}]
+    if {$along <= abs($x1 - $x0)} {
+      set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - abs($x1 - $x0))}]
+    }
+    set name scan_clk_repeater_[incr ::scan_repeaters]
+    set buffer [odb::dbInst_create $block $master $name]
+    set downstream [odb::dbNet_create $block ${name}_net]
+    $downstream setSigType CLOCK
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $downstream
+    set upstream $downstream
+  }
+  $load disconnect
+  $load connect $upstream
+  return $count
+}
+
+set scan_repeaters 0
+if {[info exists scan_leaf_reach]} {
+  set reach [ord::microns_to_dbu $scan_leaf_reach]
+  set repeater_master [[ord::get_db] findMaster $lane_pin_driver]
+  foreach net [$block getNets] {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match clkbuf_*scan_clk [[$iterm getInst] getName]]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq {}} {
+      continue
+    }
+    set far {}
+    set a [$driver getBBox]
+    foreach iterm [$net getITerms] {
+      set b [$iterm getBBox]
+      if {[$iterm isInputSignal] && abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin]) > $reach} {
+        lappend far $iterm
+      }
+    }
+    foreach iterm $far {
+      chain_to $net $iterm $reach $repeater_master
+    }
+  }
+  puts "scan_clk leaves: $scan_repeaters repeaters toward sinks further than $scan_leaf_reach um"
+  estimate_parasitics -placement
+}
+
 # LANE PIN DRIVERS
 # A leaf net that ends on a lane pin reached it at up to 195 ps of slew, so each
 # lane clock pin gets a buffer of its own beside it.

@@ -180,4 +180,109 @@ proc keep_macro_halos {} {
     }
   }
   puts "register file halos: [llength $boxes] blockages, $removed taps removed"
+  fill_row_taps $boxes
+}
+
+# ROW TAPS
+# The checkerboard taps of the rows that the halos cut fell inside the register
+# file columns, so six rows above each macro row's halo edge kept taps only at
+# the core's ends: a cell 67 um from its row's tap and 30 n-wells with none
+# (run top-r6). Each row's free stretch between macros and halos gets a tap at
+# its start and then one every tap_reach along it, wherever the stock taps
+# leave a point further than tap_reach from a tap of the same row.
+set tap_reach 20.0
+proc fill_row_taps {halos} {
+  global tap_reach
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::tap_cell]
+  set tap_width [$master getWidth]
+  set reach [ord::microns_to_dbu $tap_reach]
+  set blocked {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set blocked [concat $blocked $halos]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::tap_cell} {
+      set box [$inst getBBox]
+      dict lappend taps [$box yMin] [$box xMin]
+    }
+  }
+  set added 0
+  set narrow 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    set origin [$box xMin]
+    set site [[$row getSite] getWidth]
+    set cuts {}
+    foreach area $blocked {
+      lassign $area bx0 by0 bx1 by1
+      if {$by0 < $y1 && $by1 > $y0 && $bx1 > [$box xMin] && $bx0 < [$box xMax]} {
+        lappend cuts [list $bx0 $bx1]
+      }
+    }
+    set cuts [lsort -integer -index 0 $cuts]
+    set segments {}
+    set start [$box xMin]
+    foreach cut $cuts {
+      lassign $cut cx0 cx1
+      if {$cx0 > $start} {
+        lappend segments [list $start $cx0]
+      }
+      set start [expr {max($start, $cx1)}]
+    }
+    if {$start < [$box xMax]} {
+      lappend segments [list $start [$box xMax]]
+    }
+    set row_taps [expr {[dict exists $taps $y0] ? [lsort -integer [dict get $taps $y0]] : {}}]
+    foreach segment $segments {
+      lassign $segment a b
+      # whole sites only
+      set a [expr {$origin + int(ceil(double($a - $origin) / $site)) * $site}]
+      set b [expr {$origin + int(floor(double($b - $origin) / $site)) * $site}]
+      if {$b - $a < $tap_width} {
+        if {$b > $a} {
+          incr narrow
+        }
+        continue
+      }
+      set inside {}
+      foreach x $row_taps {
+        if {$x >= $a && $x + $tap_width <= $b} {
+          lappend inside $x
+        }
+      }
+      # Walk the stretch: the first point not yet within reach of a tap gets one
+      set point $a
+      while {$point < $b} {
+        set covering {}
+        foreach x $inside {
+          if {abs($x - $point) <= $reach} {
+            set covering $x
+          }
+        }
+        if {$covering ne {}} {
+          set point [expr {$covering + $reach + $site}]
+          continue
+        }
+        set x [expr {min($point + $reach - $tap_width, $b - $tap_width)}]
+        set x [expr {$origin + int(floor(double($x - $origin) / $site)) * $site}]
+        set x [expr {max($x, $a)}]
+        set tap [odb::dbInst_create $block $master TAP_ROW_[incr added]]
+        $tap setOrient [$row getOrient]
+        $tap setLocation $x $y0
+        $tap setPlacementStatus LOCKED
+        lappend inside $x
+        set inside [lsort -integer $inside]
+        set point [expr {$x + $reach + $site}]
+      }
+    }
+  }
+  puts "row taps: $added added where a stretch lacked one, $narrow stretches narrower than a tap left bare"
 }

@@ -1,28 +1,28 @@
-# Every switching port meets a single buffer beside its pin. Clock ports keep
-# their root muxes, and an input that reaches only lane pins is left bare,
-# since the lane buffers it behind its own pin.
+# Every switching port meets a single buffer beside its pin, inputs that reach
+# only lane pins too, since sign-off counts a lane as logic (424 such inputs
+# were left bare in run top-r6). Clock ports keep their root muxes or the lane
+# pin drivers that the tree stage adds.
 set port_buffer_cell BUFx2_ASAP7_75t_R
+
+proc clock_source_ports {} {
+  set names {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend names [get_full_name $source]
+    }
+  }
+  return $names
+}
 
 proc port_kind {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
     return skip
   }
-  if {[llength [get_clocks -quiet [$bterm getName]]] > 0 || [$bterm getName] eq "scan_clk"} {
+  if {[$bterm getName] in $::clock_ports || [$bterm getName] eq "scan_clk"} {
     return skip
   }
   set iterms [$net getITerms]
-  if {[$bterm getIoType] eq "INPUT"} {
-    set blocks 1
-    foreach iterm $iterms {
-      if {![[[$iterm getInst] getMaster] isBlock]} {
-        set blocks 0
-      }
-    }
-    if {$blocks} {
-      return skip
-    }
-  }
   if {[llength $iterms] == 1 && [regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
     return buffered
   }
@@ -31,6 +31,7 @@ proc port_kind {bterm} {
 
 proc buffer_ports_beside_pins {} {
   global port_buffer_cell
+  set ::clock_ports [clock_source_ports]
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set count 0

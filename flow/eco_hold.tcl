@@ -1,0 +1,317 @@
+source [file join [file dirname [info script]] open.tcl]
+
+set hold_margin 5.0
+set setup_floor 5.0
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set signoff_modes {func shift}
+set corners {SS FF}
+
+proc read_parasitics {spef} {
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# TIMING SESSION
+# The SDC reads its mode once, so each signed-off mode is timed in a session
+# of its own, started below with ECO_HOLD_TIMING set to the database, the SPEF
+# and the report. Extraction rewrites the wires in memory and drops the
+# detailed router's patches, so it runs only in these sessions, which write
+# nothing but the SPEF and the report.
+if {[info exists ::env(ECO_HOLD_TIMING)]} {
+  lassign $::env(ECO_HOLD_TIMING) odb spef report
+  read_physical
+  read_corners $corners
+  read_db $odb
+  source $platform_dir/setRC.tcl
+  if {![file exists $spef]} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+  }
+  # The SPEF is read again after the SDC, whose set_load is otherwise timed
+  # wrongly.
+  read_parasitics $spef
+  read_constraints 1
+  set_propagated_clock [all_clocks]
+  read_parasitics $spef
+
+  # A miss at an output port is mended ahead of the port's driver, so the
+  # pin that takes the delay cell is the driver's input on the worst path.
+  set handle [open $report w]
+  foreach corner $corners {
+    set worst {}
+    foreach delay {min max} {
+      set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -endpoint_path_count 1 \
+        -sort_by_slack]
+      lappend worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "n/a"}]
+    }
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      set endpoint [get_property $path endpoint]
+      set points [get_property $path points]
+      set load $endpoint
+      if {[$endpoint is_top_level_port] && [llength $points] >= 3} {
+        set load [get_property [lindex $points end-2] pin]
+      }
+      lappend misses [list [get_full_name $endpoint] [get_full_name $load] [get_property $path slack]]
+    }
+    puts $handle [list corner $corner {*}$worst [llength $misses]]
+    foreach miss $misses {
+      puts $handle [list miss $corner {*}$miss]
+    }
+  }
+  close $handle
+  exit
+}
+
+source $flow_dir/report.tcl
+
+# Runs a timing session for each signed-off mode and returns
+# {mode {corner {hold setup count}}} and {load {corner slack}}.
+proc time_modes {odb step} {
+  global flow_dir result_dir signoff_modes
+  set spef $result_dir/5_3_eco_hold_$step.spef
+  file delete $spef
+  set summary [dict create]
+  set misses [dict create]
+  foreach mode $signoff_modes {
+    set report $result_dir/5_3_eco_hold_${step}_$mode.txt
+    set log $result_dir/5_3_eco_hold_${step}_$mode.log
+    set ::env(ECO_HOLD_TIMING) [list $odb $spef $report]
+    set ::env(SIGNOFF_MODE) $mode
+    if {[catch {exec openroad -no_init -exit $flow_dir/eco_hold.tcl >& $log}]} {
+      puts [exec tail -20 $log]
+      error "eco_hold.tcl: the $step timing session in mode $mode failed, see $log"
+    }
+    set handle [open $report]
+    while {[gets $handle line] >= 0} {
+      if {[lindex $line 0] eq "corner"} {
+        lassign $line - corner hold setup count
+        dict set summary $mode $corner [list $hold $setup $count]
+      } else {
+        lassign $line - corner endpoint load slack
+        if {![dict exists $misses $load $corner] || $slack < [dict get $misses $load $corner]} {
+          dict set misses $load $corner $slack
+        }
+      }
+    }
+    close $handle
+  }
+  unset ::env(ECO_HOLD_TIMING)
+  return [list $summary $misses]
+}
+
+proc print_slacks {step summary} {
+  puts [format "%-8s %-6s %-6s %10s %10s %8s" $step mode corner hold_wns setup_wns "<margin"]
+  dict for {mode corner_values} $summary {
+    dict for {corner values} $corner_values {
+      lassign $values hold setup count
+      puts [format "%-8s %-6s %-6s %10s %10s %8d" $step $mode $corner [format_slack $hold] [format_slack $setup] $count]
+    }
+  }
+}
+
+proc format_slack {slack} {
+  if {[string is double -strict $slack]} {
+    return [format %.2f $slack]
+  }
+  return $slack
+}
+
+# BEFORE
+lassign [time_modes $result_dir/5_3_eco.odb before] summary_before misses
+print_slacks before $summary_before
+if {[dict size $misses] == 0} {
+  puts "ECO hold: no endpoint under $hold_margin ps of hold in [join $signoff_modes { or }], 5_3_eco.odb left unchanged"
+  exit
+}
+puts "ECO hold: [dict size $misses] pins to delay"
+
+# SESSION
+# Merged mode holds the functional and the shift clocks at once. Hold is
+# judged in the timing sessions, and this one only measures what a delay cell
+# adds and what setup it leaves.
+set ::env(SIGNOFF_MODE) merged
+read_physical
+read_corners $corners
+read_db $result_dir/5_3_eco.odb
+set block [ord::get_db_block]
+set_layers
+read_parasitics $result_dir/5_3_eco_hold_before.spef
+read_constraints 1
+set_propagated_clock [all_clocks]
+read_parasitics $result_dir/5_3_eco_hold_before.spef
+
+# FILL
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fillers $inst
+  }
+}
+set filled [expr {[llength $fillers] > 0}]
+if {$filled} {
+  remove_fillers
+}
+
+# GLOBAL ROUTE
+set global_route_args {}
+if {[file exists $flow_dir/groute_$level.tcl]} {
+  source $flow_dir/groute_$level.tcl
+}
+dict for {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_macro_extension 2
+global_route -start_incremental
+
+# DELAY CELLS
+# Each pin gets the smallest delay cell that lifts it to the margin in every
+# mode and corner, and a second one in series if the largest falls short. A
+# cell that would take setup at the pin below the floor stops the stage.
+set locations [dict create]
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [$inst getLocation]
+}
+set added {}
+dict for {load corner_slacks} $misses {
+  set needed [expr {$hold_margin - min({*}[dict values $corner_slacks])}]
+  set pin [get_pins $load]
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set gained 0.0
+  for {set stage 0} {$stage < 3 && $gained < $needed} {incr stage} {
+    set start [get_property $pin slack_min]
+    set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin -location $location \
+      -buffer_name eco_hold -net_name eco_hold_net]
+    foreach cell $delay_cells {
+      replace_cell $buffer [lindex [get_lib_cells */$cell] 0]
+      set step_gain [expr {[get_property $pin slack_min] - $start}]
+      if {[get_property $pin slack_max] < $setup_floor} {
+        error "eco_hold.tcl: $cell on $load leaves [format %.1f [get_property $pin slack_max]] ps of setup"
+      }
+      if {$gained + $step_gain >= $needed} {
+        break
+      }
+    }
+    set gained [expr {$gained + $step_gain}]
+    set name [get_full_name $buffer]
+    lappend added $name
+    puts [format "ECO hold: %s (%s) on %s, %.2f ps needed, %.2f ps added" $name $cell $load $needed $step_gain]
+  }
+}
+
+# PLACEMENT
+# Only the delay cells move. Every other placed cell is locked while the
+# placer runs and placed again after it.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $added} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# WIRES TO ROUTE
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {$name in $added || ([dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation])} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+}
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO hold: [llength $added] cells added, [llength $nets] nets to route: [lmap net $nets {$net getName}]"
+
+global_route -end_incremental -congestion_iterations 30 \
+  -congestion_report_file $result_dir/5_3_eco_hold_congestion.rpt {*}$global_route_args
+
+# DETAILED ROUTE
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that was not touched. The wires of the nets it names are destroyed too and
+# the route runs again. Its log is kept to count the markers by iteration.
+set end_iteration [dict get {wbl_lane 64 wbl_top 20} $level]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $result_dir/5_3_eco_hold_drc.rpt -save_guide_updates -verbose 1 \
+      -droute_end_iter $end_iteration
+  } message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set stuck {}
+  foreach line [regexp -all -inline -line {^\[ERROR DRT-1231\].*$} $route_log] {
+    foreach word [regexp -all -inline {[^\s,;()]+} $line] {
+      set net NULL
+      if {[set iterm [$block findITerm $word]] ne "NULL"} {
+        set net [$iterm getNet]
+      } elseif {[set bterm [$block findBTerm $word]] ne "NULL"} {
+        set net [$bterm getNet]
+      } else {
+        set net [$block findNet $word]
+      }
+      if {$net ne "NULL" && $net ni $stuck} {
+        lappend stuck $net
+      }
+    }
+  }
+  if {$attempt == 3 || $stuck eq {}} {
+    error "eco_hold.tcl: detailed_route stopped ($message)"
+  }
+  puts "ECO hold: DRT-1231 on [lmap net $stuck {$net getName}], their wires are routed again"
+  foreach net $stuck {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+set markers [regexp -all -inline {Number of violations = (\d+)} $route_log]
+puts "ECO hold: router markers by iteration: [lmap {- count} $markers {set count}]"
+set drc_report $result_dir/5_3_eco_hold_drc.rpt
+if {[file exists $drc_report] && [file size $drc_report] > 0} {
+  error "eco_hold.tcl: [regexp -all {violation type} [exec cat $drc_report]] router markers left, see $drc_report"
+}
+
+if {$filled} {
+  set fill_cells {}
+  foreach vt $vt_flavours {
+    lappend fill_cells FILLERxp5_ASAP7_75t_[dict get $vt_tag $vt] FILLER_ASAP7_75t_[dict get $vt_tag $vt]
+  }
+  filler_placement $fill_cells
+}
+global_connect
+check_placement -verbose
+write_db $result_dir/5_3_eco_hold.odb
+
+# AFTER
+lassign [time_modes $result_dir/5_3_eco_hold.odb after] summary_after misses_after
+print_slacks before $summary_before
+print_slacks after $summary_after
+dict for {mode corner_values} $summary_after {
+  dict for {corner values} $corner_values {
+    lassign $values hold setup
+    if {![string is double -strict $hold] || ![string is double -strict $setup] || $hold < 0 || $setup < 0} {
+      error "eco_hold.tcl: $mode at $corner ends with hold $hold ps and setup $setup ps"
+    }
+  }
+}
+file rename -force $result_dir/5_3_eco_hold.odb $result_dir/5_3_eco.odb
