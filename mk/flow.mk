@@ -26,12 +26,12 @@ FLOW_COMMON := flow/platform.tcl flow/open.tcl flow/pins.tcl flow/supply.tcl
 	lane-synth lane-floorplan lane-pdn lane-place lane-gpl lane-abstract lane-eb-sweep top-gpl \
 	top-synth top-floorplan top-pdn top-place \
 	lane-abstract-early lane-scan lane-cts lane-groute lane-route lane-eco lane-final lane-gds lane-image \
-	top-scan top-cts top-groute top-route top-eco top-final top-gds
+	top-scan top-cts top-groute top-route top-eco top-final top-gds top-image
 .DELETE_ON_ERROR:
 
 flow: lane top
 lane: lane-gds lane-abstract lane-image
-top: top-gds
+top: top-gds top-image
 synth: lane-synth top-synth
 floorplan: lane-floorplan top-floorplan
 pdn: lane-pdn top-pdn
@@ -205,6 +205,9 @@ lane-abstract-early: $(LANE)/5_1_groute.odb
 $(LANE)/6_image.log: $(LANE)/6_final.odb
 	$(call run_stage,wbl_lane image,$(OPENROAD) flow/image.tcl,$(call stage_env,wbl_lane,$(LANE),$(LANE_SDC)) IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen,$(LANE)/6_image.log)
 
+$(TOP)/6_image.log: $(TOP)/6_final.odb
+	$(call run_stage,wbl_top image,$(OPENROAD) flow/image.tcl,$(call stage_env,wbl_top,$(TOP),$(TOP_SDC)) IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen,$(TOP)/6_image.log)
+
 # STAGE TARGETS
 lane-synth: $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb
@@ -225,12 +228,15 @@ lane-eco: $(LANE)/5_3_eco.odb
 lane-final: $(LANE)/6_final.odb
 lane-gds: $(LANE)/6_final.gds
 lane-image: $(LANE)/6_image.log
+top-image: $(TOP)/6_image.log
 
 # PICTURES
-# The layout pictures of both levels that the build holds, copied into runs/ to be committed
+# The layout pictures of both levels that the build holds, copied into runs/ to be committed. The README
+# shows a copy of the top's routed picture 1800 pixels wide, made with ImageMagick.
 .PHONY: pictures
 pictures:
 	@for picture in $(wildcard $(LANE)/wbl_lane_*.png $(TOP)/wbl_top_*.png); do cp -v $$picture runs/; done
+	@if [ -f runs/wbl_top_routed.png ]; then convert runs/wbl_top_routed.png -resize 1800x runs/wbl_top_routed_small.png; fi
 top-scan: $(TOP)/4_scan.odb
 top-cts: $(TOP)/5_cts.odb
 top-groute: $(TOP)/5_1_groute.odb
