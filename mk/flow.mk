@@ -17,6 +17,11 @@ export FLOW_HOME SIGNOFF_MODE
 wbl_lane_THREADS := 6
 wbl_top_THREADS := 8
 
+# The lane's last hold miss (0.17 ps in shift at FF, run lane-r10) was on a path
+# of slowest-flavour cells. The top meets hold with the swaps and has not been
+# run with the delay cells.
+ECO_HOLD_LEVELS := wbl_lane
+
 LANE := $(BUILD)/wbl_lane
 TOP := $(BUILD)/wbl_top
 OPENROAD := openroad -no_init -exit
@@ -133,14 +138,16 @@ $(2)/5_2_route.key: $(2)/5_1_groute.odb force
 $(2)/5_2_route.odb: $(2)/5_2_route.key
 	$$(call run_stage,$(1) detailed route,$$(OPENROAD) flow/route.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_2_route.log)
 
-# The ECO repairs the last misses on the extracted routes, and routes only
-# the nets whose cells it added, resized or moved.
+# The ECO repairs the last misses on the extracted routes with flavour swaps.
+# On the levels in ECO_HOLD_LEVELS, delay cells then mend the hold misses that
+# the swaps leave, and only their nets are routed again.
 $(2)/5_3_eco.key: $(2)/5_2_route.odb force
-	$$(call write_key,$(2)/5_2_route.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/eco.tcl flow/eco_apply.tcl flow/swaps.tcl flow/report.tcl,$$($(1)_THREADS) $(3))
+	$$(call write_key,$(2)/5_2_route.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/eco.tcl flow/eco_apply.tcl $$(if $$(filter $(1),$$(ECO_HOLD_LEVELS)),flow/eco_hold.tcl) flow/swaps.tcl flow/report.tcl,$$($(1)_THREADS) $(3))
 
 $(2)/5_3_eco.odb: $(2)/5_3_eco.key
 	$$(call run_stage,$(1) eco,$$(OPENROAD) flow/eco.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_3_eco.log)
 	$$(call run_stage,$(1) eco swaps,$$(OPENROAD) flow/eco_apply.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_3_eco_apply.log)
+	$$(if $$(filter $(1),$$(ECO_HOLD_LEVELS)),$$(call run_stage,$(1) eco hold cells,$$(OPENROAD) flow/eco_hold.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_3_eco_hold.log))
 
 $(2)/6_final.key: $(2)/5_3_eco.odb force
 	$$(call write_key,$(2)/5_3_eco.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/final.tcl flow/report.tcl,$$($(1)_THREADS) $(3))
