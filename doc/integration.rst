@@ -164,9 +164,9 @@ in the lanes and in the top, passes through a clock mux that selects
 ``scan_clk`` when ``scan_mode`` is 1. The table gives each clock's pin, its
 period in the block's constraints and its insertion as built, at SS and
 counted from the pin of the level named. The top's figures come from the
-routed top of run top-r6 on the flow's own extraction, except scan_clk's,
+routed top of run top-r7 on the flow's own extraction, except scan_clk's,
 which are from its tree step before routing. The lane's figures come from the
-routed lane of run lane-r9.
+routed lane of run lane-r11, whose tree is that of run lane-r10.
 
 .. list-table::
    :header-rows: 1
@@ -174,45 +174,42 @@ routed lane of run lane-r9.
    * - Clock
      - Pin
      - Period (ps)
-     - ``wbl_top``, run top-r6
-     - ``wbl_lane``, run lane-r9
+     - ``wbl_top``, run top-r7
+     - ``wbl_lane``, run lane-r11
    * - ``core_clk``
      - north, x 347.2 um
      - 941.176
-     - Top registers 546.5 to 621.1 ps (74.5 ps skew). Lane pins 377.2 to
-       412.3 ps.
-     - 219.6 to 235.8 ps (16.1 ps skew)
+     - Top registers 502.0 to 552.9 ps (50.8 ps skew). Lane pins 327.9 to
+       355.8 ps.
+     - 220.0 to 238.2 ps (18.1 ps skew)
    * - ``cfg_clk``
      - north, x 550.0 um
      - 1,882.353
-     - 508.3 to 555.5 ps (47.2 ps skew)
+     - 499.4 to 539.7 ps (40.3 ps skew)
      - not used
    * - ``rx_clk[i]``
      - south, west end of lane i's pins
      - 1,999.6
-     - 9.8 ps to the lane pin, the same for all eight lanes
-     - 224.9 to 238.5 ps (13.7 ps skew)
+     - 9.8 to 9.9 ps to the lane pin
+     - 222.6 to 241.7 ps (19.1 ps skew)
    * - ``ptx_clk``
      - south, x 275.9 um
      - 2,000.0
-     - 203.8 to 251.8 ps to the lane pins
-     - 133.1 to 137.9 ps (4.8 ps skew)
+     - 198.5 to 229.9 ps to the lane pins
+     - 132.8 to 144.7 ps (12.0 ps skew)
    * - ``scan_clk``
      - north, x 344.2 um
      - 10,000
-     - Top registers 414.0 to 617.8 ps (203.8 ps skew) after the tree step,
-       before the balance of the top's root muxes. Lane pins 260.8 to
-       282.6 ps.
-     - 151.7 to 275.9 ps (the SS timing view's clock tree paths)
+     - Top registers 515.8 to 565.5 ps (49.7 ps skew). Lane pins 300.0 to
+       321.9 ps.
+     - 155.8 to 278.9 ps (the SS timing view's clock tree paths)
 
-At FF the same runs give 367.0 to 429.7 ps for the top's core_clk registers
-and 285.3 to 333.0 ps for cfg_clk (run top-r6), and 132.6 to 146.9 ps for the
-lane's core_clk, 138.6 to 155.6 ps for rx_clk and 85.3 to 89.9 ps for ptx_clk
-(run lane-r9). The plan's targets are given in the floorplan and clocking
-plan, "Clocks". Note that the top's core_clk registers of run top-r6 reach
-621.1 ps at SS, above the plan's 595 ps, and that a lane's registers see
-core_clk at its pin's arrival plus the lane's own insertion, up to about
-648 ps.
+At FF the same runs give 330.6 to 379.0 ps for the top's core_clk registers
+and 279.0 to 319.4 ps for cfg_clk (run top-r7), and 134.8 to 150.8 ps for the
+lane's core_clk, 139.2 to 157.8 ps for rx_clk and 86.0 to 94.3 ps for ptx_clk
+(run lane-r11). The plan's targets are given in the floorplan and clocking
+plan, "Clocks". A lane's registers see core_clk at its pin's arrival plus the
+lane's own insertion, up to about 594 ps at SS.
 
 ``rx_clk[i]`` is lane i's recovered clock, 500 MHz within 200 ppm and
 asynchronous to every other clock. ``ptx_clk`` is the PHY's transmit clock for

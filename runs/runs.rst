@@ -315,11 +315,27 @@ and DRC the detailed router's marker count.
      - 0 (after extra iterations)
      - 15,525, 2,565, 1,705, 175, then 127 to 156, 131 after 20 iterations (51 min at 8 threads), all at three lane edges
      - 6,586 (57.2% of the east region after the tree's repair)
+   * - lane-r11
+     - wbl_lane, run lane-r10 with the ECO's hold cells (flow/eco_hold.tcl)
+     - final, GDS, views, whole sign-off run
+     - as lane-r10; +6.3 func SS after the hold cells (the stage's own timing)
+     - 7 HB1xp67 cells; shift FF +0.48 before and +5.02 after (the stage's own timing)
+     - n/a
+     - 44, 1, then 0 on the 14 rerouted nets (9.6 min)
+     - 3,991
+   * - top-r7
+     - wbl_top, row taps, port buffers on every input, a clock buffer for each register file, scan_clk repeaters, lane-r10 views (8 threads)
+     - final, GDS, whole sign-off runs (on the lanes of runs lane-r10 and lane-r11)
+     - core_clk -17.5 placed; +0.4 / 0 after the tree's repair; -7.1 / -7.1 on global routes after repair; -22.2 / -35.7 after extraction, +6.0 after the ECO and at sign-off
+     - 3,281 endpoints after the tree (worst -111.7), 363 hold cells; -4.1 on global routes; +1.8 after the ECO's 54 hold swaps and at sign-off
+     - 0
+     - 14,416, 2,284, 1,326, 16, 4, 1, 1, then 0 (47 min at 8 threads)
+     - 6,516 after global route (57.3% of the east region), 6,201.6 at sign-off
 
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,
 top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst``, top-r1 to top-r5
-and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, and lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``. The chains are described in ``scan_chains.rst``.
-Pictures: ``wbl_lane_routed.png`` (lane-r9), ``wbl_lane_place.png``
-(lane-r6), ``wbl_top_place.png`` (top-s2's placement),
-``wbl_top_congestion.png`` (top-s2's global route) and ``wbl_top_routed.png``
-(top-r6, 131 router markers at three lane edges).
+and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, and top-r7 and lane-r11 in ``top_r7.rst``. The chains are described in ``scan_chains.rst``.
+Pictures: ``wbl_lane_routed.png`` and ``wbl_lane_place.png`` (lane-r10,
+which lane-r11 changes by seven delay cells), ``wbl_top_place.png`` and
+``wbl_top_routed.png`` (top-r7, with ``wbl_top_routed_small.png`` for the
+README) and ``wbl_top_congestion.png`` (top-s2's global route).

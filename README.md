@@ -9,11 +9,7 @@ eight 64-bit PHY lanes of 32 Gb/s, one per wavelength. Eight lane partitions
 `fakeregfile_128x64` macros, the reweighting controller and an AXI4-Lite
 register port. The kit is ASAP7 and the core clock is 1.0625 GHz.
 
-![Top, routed (run top-r6)](runs/wbl_top_routed.png)
-
-![Top, placed on the new floorplan (run top-s2)](runs/wbl_top_place.png)
-
-![Top, estimated congestion after global route (run top-s2)](runs/wbl_top_congestion.png)
+![Top, routed (run top-r7)](runs/wbl_top_routed_small.png)
 
 The design is described in `doc/`: the specification (`specification.rst`),
 ports and registers (`interface.rst`), the floorplan and clocking plan
@@ -22,102 +18,92 @@ ports and registers (`interface.rst`), the floorplan and clocking plan
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared at commit 2747629.
-Two RTL changes have followed it, each for a failing bench phase in the lane
-registers. The first (commit 59f930d) drops a counter value still in flight
-when a new request arrives. The second (commit fe04f3a) holds the snapshot
-request back for one cycle when a new request arrives in the cycle in which
-it would rise, since a counter read arriving then was answered with the
-previous read's counter (3 of 49 reads in the phase, which now runs in
-`test=axi` and passes).
+The lane is **signed off**: run lane-r11 says SIGNOFF PASS wbl_lane (27
+checks pass). The top is **not signed off yet**. Its whole run on the lane of
+run lane-r11 passed 28 of its 29 checks. It failed `levels` only because
+the lane's own run, started at the same time, had not written its report
+when the top's run read it, and a `levels` run of its own afterwards passes.
+A second whole run of the top is needed for its verdict.
 
-The lane with the second fix signed off: run lane-r9 says **SIGNOFF PASS
-wbl_lane** (27 checks pass, setup +5.8 ps, hold +5.0 ps, one slew miss of
-the first whole run mended by the ECO's new slew swap). Its outline came out
-two rows shorter than the top's floorplan expects (57.240 x 111.780 um),
-because the lane's outline was still derived from its cell area. The outline
-is now fixed at 57.240 x 112.320 um. Run lane-r10 rebuilt the lane with it
-(LEF byte for byte that of run lane-r7), and its whole sign-off run misses
-only hold in shift at FF, by 0.17 ps on one of 9,636 endpoints, on a path
-whose cells are all of the slowest flavour already.
+RTL freeze is declared at commit 2747629. Two RTL changes have followed it,
+each for a failing bench phase in the lane registers. The first (commit
+59f930d) drops a counter value still in flight when a new request arrives.
+The second (commit fe04f3a) holds the snapshot request back for one cycle
+when a new request arrives in the cycle in which it would rise, since a
+counter read arriving then was answered with the previous read's counter.
 
-The top was routed on its new floorplan in run top-r6 (685.224 x 123.660 um,
-84,735 um2, within the 85,000 um2 goal), on the lane views of run lane-r9
-from the global route on. Its tree repair now uses HB delay cells for hold
-(1,861 cells where 8,698 BUFx2 did not fit beside the flit pins). A sign-off
-run of the layout checks on run top-r6 with the lane of run lane-r10 (not a
-whole run: bench, coverage, mutants, gate-level simulation, DRC and the
-record were left out) shows setup met in every mode and corner, hold met
-except 5 PHY outputs in shift at FF (-9.9 ps), IR drop 1.69%, and power and
-macros passing. It fails on the detailed router's 131 markers at three lane
-edges, where the core grid's M6 straps ended 0.1 um from the lanes'
-chain-bus pins (the grid now keeps them 1 um away, which only a new top run
-will show), on tap cells missing in east-region rows beside the macros, on
-the scan gates of two root muxes that share one long scan_clk net (423 ps of
-slew), on 424 inputs that reach a lane pin with no port buffer at the top,
-and on clock-pin slew at TT (88 pins over 60 ps, worst 121.2 ps at the
-striper's registers). Records: `runs/top_r6.rst`, `runs/closure.rst`,
-`runs/runs.rst` and `runs/signoff.csv`.
+Run top-r7 rebuilt the top from its floorplan (flow of commit 90e500c) with
+fixes for every sign-off miss of run top-r6: taps in the rows that the
+register files' halos cut, a buffer on every input port, a clock buffer of
+its own beside each register file, repeaters on the long scan_clk leaves,
+and the core grid's M6 straps kept 1 um from the lane edges. Run lane-r11 is
+the routed lane of run lane-r10 (the top's outline) with the ECO's new hold
+step (commit 8f974a4): seven HB1xp67 delay cells and 14 rerouted nets. The
+records are `runs/top_r7.rst`, `runs/runs.rst` and `runs/signoff.csv`.
 
-The figures below come from runs lane-r9 (RTL of commit fe04f3a, flow of
-commit 192ab37, its ECO rerun with commit 63b4884), lane-r10 (commit
-31b3ef3) and top-r6 (stages from commit 4590fde to commit 63b4884, as
-`runs/top_r6.rst` sets out).
+The figures below come from the whole sign-off runs of lane-r11 and of top-r7
+on the lane of lane-r11 (pending list of commit 8f974a4).
+Release 1.0, a `make signoff` from a clean checkout, has not been run yet.
 
-| Level | Width (um) | Height (um) | Area (um2) | Goal (um2) |
-|---|---|---|---|---|
-| `wbl_lane` (runs lane-r7 and lane-r10, fixed outline) | 57.240 | 112.320 | 6,429.2 | 6,500 |
-| `wbl_lane` (run lane-r9, outline from cell area) | 57.240 | 111.780 | 6,398.3 | 6,500 |
-| `wbl_top` (run top-r6, routed) | 685.224 | 123.660 | 84,734.8 | 85,000 |
-| `wbl_top` (run top-r5, last signed-off run) | 668.160 | 140.940 | 94,170.5 | 85,000 |
+| Level | Width (um) | Height (um) | Area (um2) | Goal (um2) | Placed cells |
+|---|---|---|---|---|---|
+| `wbl_lane` (run lane-r11) | 57.240 | 112.320 | 6,429.2 | 6,500 | 28,333 |
+| `wbl_top` (run top-r7), lanes aside | 685.224 | 123.660 | 84,734.8 | 85,000 | 44,005 |
+| Block, eight lanes and the top | | | | | 270,669 (plan about 209,000) |
+
+Placed cells are standard cells other than taps and fill, counted by
+`scripts/placed_cells.tcl` on the final databases. The block has about 30%
+more than planned, mostly buffers and hold cells (12,087 buffers and
+inverters at the top, 8,225 in each lane).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Receive throughput | at least 3.76 words per cycle | 3.7637 | bench `test=workload`, sign-off run lane-r9 |
+| Receive throughput | at least 3.76 words per cycle | 3.7637 | bench `test=workload`, sign-off runs lane-r11 and top-r7 |
 | Transmit throughput | at least 3.76 words per cycle | 3.7630 | as above |
-| Receive latency | at most 22 core cycles | 21.25 worst at full skew, counted from the first capture of the latest word (14.72 in the workload) | bench `test=skew`, sign-off run lane-r9 |
-| Bench | all runs pass | 18 of 18 items (run lane-r9), coverage 99.8% of lines and 99.4% of branches; 26 of 26 at the top on the current RTL (`--only bench`, not a whole run) | sign-off runs |
-| Sign-off | SIGNOFF PASS | lane: PASS (run lane-r9, outline not the top's), FAIL by 0.17 ps of hold (run lane-r10, the top's outline); top: FAIL (run top-r5 whole; run top-r6 layout checks only) | `signoff run` |
-| Mutants | 26 of 30, 14 of 20 | lane 27 / 18 (run lane-r9), top 27 / 18 with the phase for survivor 12 (CI, commit 180c1e2) | sign-off mutant check |
-| Setup, lane, every corner | slack at least 0 | +5.8 ps at SS | sign-off run lane-r9 |
-| Hold, lane, func and shift | slack at least 0 | +5.0 ps, every mode and corner | sign-off run lane-r9 |
-| Setup and hold, top | slack at least 0 | setup met in every mode and corner; hold met except 5 PHY outputs in shift at FF (-9.9 ps) | sign-off layout checks of run top-r6 with lane-r10 |
-| Router markers | 0 | lane 0 (runs lane-r9, lane-r10); top 131 after 20 iterations, all at three lane edges (run top-r6, open) | runs |
-| Static IR drop | 1% lane, 2% top | lane 0.29% on VDD, 0.31% on VSS (run lane-r9); top 1.69% on VDD and on VSS (run top-r6) | sign-off runs |
-| DRC, LVS | clean | lane clean (runs lane-r9, lane-r10); top LVS 2 shorts and 30 untapped n-wells, DRC not run (run top-r6) | sign-off runs |
-| Power | no target | lane 7.85 mW (run lane-r9); top with eight lanes 110.3 mW (run top-r6) | sign-off runs |
-| SLVT share, utilization | at most 28%; 58% lanes, 52% top | lane 57.6% at floorplan (run lane-r10); others as in runs lane-r6 and top-r5 | `scripts/cells.tcl`, floorplan log |
-| Own checks on the final netlists | pass | lane clock slew passes on lane-r9 (worst 87.7 ps); the rest not run on lane-r9 or top-r6 (see `signoff/pending`) | `make signoff`, `scripts/clock_slew.tcl` |
+| Receive latency | at most 22 core cycles | 21.25 worst at full skew, counted from the first capture of the latest word (14.72 in the workload) | bench `test=skew`, as above |
+| Bench | all runs pass | lane 18 of 18, top 26 of 26; coverage 99.8% of lines and 99.4% of branches (lane) | sign-off runs lane-r11 and top-r7 |
+| Sign-off | SIGNOFF PASS | lane PASS (run lane-r11); top FAIL on `levels` alone in its whole run, which passes in a run of its own (run top-r7) | `signoff run` |
+| Mutants | 26 of 30, 14 of 20 | lane 27 / 18, top 27 / 18 | sign-off runs lane-r11 and top-r7 |
+| Setup, every mode and corner | slack at least 0 | lane +6.2 ps at SS; top +6.0 ps at SS | sign-off runs |
+| Hold, func and shift | slack at least 0 | lane +4.5 ps at FF in shift; top +1.8 ps at FF | sign-off runs |
+| Router markers | 0 | lane 0, top 0 | runs lane-r11 and top-r7 |
+| Static IR drop | 1% lane, 2% top | lane 0.27% on VDD and on VSS; top 1.72% on VDD, 1.69% on VSS | sign-off runs |
+| DRC, LVS | clean | clean at both levels | sign-off runs |
+| Clock-pin slew at TT | at most 60 ps | lane 24.3 ps; top 38.1 ps | sign-off runs |
+| Power | no target | lane 7.73 mW; top with eight lanes 171.8 mW at SS on the workload, each lane at its own run's 7.73 mW (the first whole run of top-r7; the second read no lane run and gave 110.0 mW) | sign-off runs |
+| SLVT share, utilization | at most 28%; 58% lanes, 52% top | lane 57.6% and top 53.2% of the east region at placement (runs lane-r10, top-r7); SLVT share as in runs lane-r6 and top-r5 | `scripts/cells.tcl`, floorplan and placement logs |
+| Own checks on the final netlists | pass | cells pass (SLVT 12.6% of the block); Gray buses pass (worst 13.8 ps of skew and 245.3 ps of delay at SS, `runs/gray_bus_report.txt`); lane clock slew passes (worst 47.7 ps in shift at FF); top clock slew fails (70 tree pins over 90 ps at SS, worst 131.7 ps); flat clock tree check fails (see below); reset and scan shift simulations not run on these netlists | `make signoff` |
 
-Closed: the specification and interface, the design review (with a review
-of the new east region), the Murphi models (`make model`, both pass), the
-RTL with its two fixes, the bench with its throughput and latency goals,
-coverage, the mutant bars, the constraints for both levels and modes, the
-floorplans and pin plans, the lane's sign-off on the current RTL (run
-lane-r9), and the hand-off scripts (`make handoff`, `make pin-orders`,
-`make gray-bus-report`), which were tried on runs top-r5 and lane-r7.
+Closed: the specification and interface, the design review, the Murphi
+models (`make model`, both pass), the RTL with its two fixes, the bench with
+its throughput and latency goals, coverage, the mutant bars, the constraints
+for both levels and modes, the floorplans and pin plans, the lane's sign-off at the top's outline (run lane-r11),
+every sign-off check of the top but `levels` (run top-r7) and the
+hand-off scripts (`make handoff`, `make pin-orders`,
+`make gray-bus-report`).
 
-Open, each with its figure and cause in `signoff/pending`:
+Open, each with its figure and cause in `signoff/pending` where it has one:
 
-- the lane at the fixed outline: 0.17 ps of hold in shift at FF (run
-  lane-r10), which needs a hold cell on the routed database;
-- the top on the current grid: routing (131 markers in run top-r6 at the
-  lane edges, fixed in the grid for the next run), tap cells in the east
-  region's rows beside the macros, a driver beside each root mux's scan
-  gate, port buffers on the inputs that reach only lane pins, then its whole
-  sign-off, own checks, the hand-off views and the release;
-- the top's flit input paths, which need about 100 ps of hold delay because
-  the ingress registers sit late in the tree and the port budget counts from
-  the register nearest the mean arrival; they carry HB cells and reached
-  setup -70.3 ps on global routes in run top-r6;
-- the scan_clk root balance between the top's core_clk and cfg_clk trees
-  (commit 192ab37), tried on a copy of run top-r6's tree only;
-- the top's clock-slew own check; the lane's passes on run lane-r9 with the
-  root buffer beside each clock pin (worst 87.7 ps against 90 ps, at SS in
-  shift);
+- the top's whole sign-off run on the lane of run lane-r11, which only
+  needs to run again after the lane's own run;
+- release 1.0, a `make signoff` from a clean checkout, with its hand-off
+  folder and the Gray bus report of that run;
+- our flat clock tree check on runs top-r7 and lane-r11: core_clk through
+  the hierarchy spans 540.8 to 626.5 ps at SS against the 595 ps limit (the
+  lanes' registers are the late end), flat setup reads -34.1 ps at SS on the
+  flit input `tx_flit_data[150]` and flat hold -41.4 ps in shift at FF on
+  `ptx_data[147]`, both against port budgets that the check counts from
+  another reference register than sign-off;
+- our clock slew check at the top: 70 pins of the tree over 90 ps at SS in
+  func, worst 131.7 ps at a leaf buffer's input in the reassembler's gated
+  `beat_clk` tree, whose leaf-level nets run about 100 um;
+- the four-state reset and scan shift simulations, not run on these
+  netlists;
+- thin hold margins at the top (+1.8 ps at FF in the reassembler, +3.4 ps
+  at TT in the striper's scan path), which any change of the lane's views
+  can move;
 - the top's mutant survivors 7, 20, 102 and 103, analysed in
-  `runs/top_mutants.rst`; survivor 2 changes only a discarded snapshot since
-  the fix, and survivor 12 is caught by a new phase.
+  `runs/top_mutants.rst`.
 
 ## Using the repository
 
