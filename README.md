@@ -71,8 +71,8 @@ inverters at the top, 8,225 in each lane).
 | DRC, LVS | clean | clean at both levels | sign-off runs |
 | Clock-pin slew at TT | at most 60 ps | lane 24.3 ps; top 38.1 ps | sign-off runs |
 | Power | no target | lane 7.73 mW; top with eight lanes 171.8 mW at SS on the workload, each lane at its own run's 7.73 mW (the first whole run of top-r7; the second read no lane run and gave 110.0 mW) | sign-off runs |
-| SLVT share, utilization | at most 28%; 58% lanes, 52% top | lane 57.6% and top 53.2% of the east region at placement (runs lane-r10, top-r7); SLVT share as in runs lane-r6 and top-r5 | `scripts/cells.tcl`, floorplan and placement logs |
-| Own checks on the final netlists | pass | cells pass (SLVT 12.6% of the block); Gray buses pass (worst 13.8 ps of skew and 245.3 ps of delay at SS, `runs/gray_bus_report.txt`); lane clock slew passes (worst 47.7 ps in shift at FF); top clock slew fails (70 tree pins over 90 ps at SS, worst 131.7 ps); flat clock tree check fails (see below); reset and scan shift simulations not run on these netlists | `make signoff` |
+| SLVT share, utilization | at most 28%; 58% lanes, 52% top | SLVT 12.9% lane, 11.0% top, 12.6% of the block; utilization 57.6% lane and 51.9% of the top's east region at the floorplan (runs lane-r11, top-r7) | `make check-cells` (`scripts/cells.tcl`) |
+| Own checks on the final netlists | pass | cells pass; Gray buses pass (worst 13.8 ps of skew and 245.3 ps of delay at SS, `runs/gray_bus_report.txt`); lane clock slew passes (worst 47.7 ps in shift at FF); top clock slew fails (70 tree pins over 90 ps at SS, worst 131.7 ps); flat clock tree check fails (see below); reset and scan shift simulations not run on these netlists | `make signoff` |
 
 Closed: the specification and interface, the design review, the Murphi
 models (`make model`, both pass), the RTL with its two fixes, the bench with
