@@ -59,14 +59,23 @@ early-top:
 	signoff run signoff/wbl_top.toml --early $(BUILD)/wbl_top/1_synth.v -j $(THREADS)
 
 # SIGNOFF
-# Both levels' sign-off runs, then the checks that sign-off does not make, then the hand-off. Every step runs,
-# and the target fails if any of them failed.
+# Both levels' flows and sign-off runs, the checks that sign-off does not make, the hand-off and the reports that
+# are committed from a release (the Gray bus report and the pin orders). The steps run side by side where their
+# inputs allow: the lane's sign-off run beside the top's flow (6 and 8 threads), the simulations of the final
+# netlists beside the top's sign-off run. The top's run starts only after the lane's run has written its report,
+# which it reads. Each step leaves its exit status in $(STEP_OUT); every step runs, and the target fails if any
+# step failed or left no status.
 SIGNOFF_OUT ?= $(BUILD)/signoff
 CHECKS_OUT ?= $(BUILD)/checks
+STEP_OUT ?= $(BUILD)/steps
 LANE_OUT := $(SIGNOFF_OUT)/wbl_lane
 TOP_OUT := $(SIGNOFF_OUT)/wbl_top
 LANE_FINAL := $(BUILD)/wbl_lane/6_final
 TOP_FINAL := $(BUILD)/wbl_top/6_final
+LANE_SIGNOFF_THREADS ?= 6
+SIGNOFF_JOBS ?= 8
+# A release records its figures in runs/signoff.csv, to be committed with it.
+SIGNOFF_FLAGS ?= --record
 TIMED_CORNERS := SS FF
 SLEW_CORNERS := SS TT FF
 MODES := func shift
@@ -74,22 +83,53 @@ OWN_CHECKS := check-gray-bus check-clock-tree check-cells check-clock-slew check
 OPENROAD_CHECK := openroad -no_init -exit
 QUIET := grep -v -e STA-1212 -e STA-1010 -e ODB-0227 -e ODB-0394 -e '^OpenROAD' -e '^Features' -e '^This program' -e '^Components' -e '^\[INFO'
 
-.PHONY: signoff signoff-runs $(OWN_CHECKS) check-cases check-case-gray-bus check-case-clock-tree \
+SIGNOFF_STEPS := step-signoff-lane step-signoff-top $(addprefix step-,$(OWN_CHECKS)) step-handoff \
+	step-gray-bus-report step-pin-orders
+SIMULATION_STEPS := step-check-reset-x step-check-scan-shift
+LAYOUT_STEPS := step-check-cells step-handoff step-gray-bus-report step-pin-orders
+PARASITICS_STEPS := step-check-gray-bus step-check-clock-tree step-check-clock-slew
+
+.PHONY: signoff signoff-runs $(SIGNOFF_STEPS) $(OWN_CHECKS) check-cases check-case-gray-bus check-case-clock-tree \
 	check-case-cells check-case-clock-slew check-case-reset-x check-case-scan-shift check-case-pin-order
 
+# $(1) step, $(2) command. The status file is written only when the command has ended.
+define run_step
+	@mkdir -p $(STEP_OUT)
+	@rm -f $(STEP_OUT)/$(1)
+	@echo "$(1): started $$(date -u +%H:%M:%S)"
+	@$(2); status=$$?; echo $$status > $(STEP_OUT)/$(1); echo "$(1): ended $$(date -u +%H:%M:%S), exit $$status"
+endef
+
 signoff:
+	@rm -rf $(STEP_OUT)
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_STEPS) || true
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-runs || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	for step in $(SIGNOFF_STEPS); do \
+	  result=$$(cat $(STEP_OUT)/$$step 2>/dev/null || echo "no status"); \
+	  echo "$$step: $$result"; [ "$$result" = 0 ] || status=1; \
+	done; \
 	if [ $$status -ne 0 ]; then echo "SIGNOFF TARGET FAILED"; else echo "SIGNOFF TARGET PASSED"; fi; \
 	exit $$status
 
-signoff-runs: flow
-	@status=0; \
-	signoff run signoff/wbl_lane.toml -D build=$(BUILD) -j $(THREADS) --out $(LANE_OUT) || status=1; \
-	signoff run signoff/wbl_top.toml -D build=$(BUILD) -j $(THREADS) --out $(TOP_OUT) || status=1; \
-	exit $$status
+signoff-runs:
+	@rm -f $(STEP_OUT)/step-signoff-lane $(STEP_OUT)/step-signoff-top
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) step-signoff-lane step-signoff-top || true
+	@for step in step-signoff-lane step-signoff-top; do [ "$$(cat $(STEP_OUT)/$$step 2>/dev/null)" = 0 ] || exit 1; done
+
+step-signoff-lane: lane
+	$(call run_step,$@,signoff run signoff/wbl_lane.toml -D build=$(BUILD) -j $(LANE_SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(LANE_OUT))
+
+step-signoff-top: top step-signoff-lane
+	$(call run_step,$@,signoff run signoff/wbl_top.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(TOP_OUT))
+
+$(SIMULATION_STEPS) $(LAYOUT_STEPS): lane top
+$(PARASITICS_STEPS): step-signoff-lane step-signoff-top
+
+$(addprefix step-,$(OWN_CHECKS)):
+	$(call run_step,$@,$(MAKE) --no-print-directory $(patsubst step-%,%,$@))
+
+step-handoff step-gray-bus-report step-pin-orders:
+	$(call run_step,$@,$(MAKE) --no-print-directory $(patsubst step-%,%,$@))
 
 # GRAY POINTER BUSES
 check-gray-bus:
