@@ -437,7 +437,7 @@ Hand-off views
 
 ``make handoff TOP_RUN=... LANE_RUN=...`` writes the views of both levels from
 their final databases into ``build/handoff``, and ``make signoff`` builds them
-last. Before the hand-off replaces the previous one, each SDC is read back on
+once both levels' layouts exist. Before the hand-off replaces the previous one, each SDC is read back on
 its level's netlist and the block netlist is linked with all timing models.
 
 .. list-table::

@@ -325,7 +325,7 @@ and DRC the detailed router's marker count.
      - 3,991
    * - top-r7
      - wbl_top, row taps, port buffers on every input, a clock buffer for each register file, scan_clk repeaters, lane-r10 views (8 threads)
-     - final, GDS, whole sign-off runs (on the lanes of runs lane-r10 and lane-r11)
+     - final, GDS, whole sign-off runs (on the lanes of runs lane-r10 and lane-r11); SIGNOFF PASS in the third
      - core_clk -17.5 placed; +0.4 / 0 after the tree's repair; -7.1 / -7.1 on global routes after repair; -22.2 / -35.7 after extraction, +6.0 after the ECO and at sign-off
      - 3,281 endpoints after the tree (worst -111.7), 363 hold cells; -4.1 on global routes; +1.8 after the ECO's 54 hold swaps and at sign-off
      - 0

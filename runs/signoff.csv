@@ -30,7 +30,7 @@ wbl_top,exceptions,11
 wbl_top,hold_slack_ns,0.001772
 wbl_top,max_delays_ns,1.2
 wbl_top,period_ns,0.941176
-wbl_top,power_mw,109.962
+wbl_top,power_mw,171.818
 wbl_top,setup_slack_ns,0.005967
 wbl_top,synth_cells,35792
 wbl_top,timed_endpoints,42327

@@ -226,6 +226,14 @@ passes (``--only levels``, 17 s). In that second run the lanes' power came
 from their views only, so it reads 110.0 mW in place of 171.8 mW. The other
 figures match the first run's: setup +6.0 ps, hold +1.8 ps, IR drop 1.72%.
 
+The third whole run (``signoff run signoff/wbl_top.toml -j 8 --record``,
+started after the lane's report existed, 63 min, beside the lane's flow of release 1.0) says **SIGNOFF PASS
+wbl_top**: 29 checks pass, and frozen, antenna, rebuilt, faults and record
+have nothing to judge. Setup +6.0 ps at SS, hold +1.8 ps at FF (func and
+shift), IR drop 1.72%, clock-pin slew 38.1 ps at TT, 171.8 mW on the
+workload with each lane at the 7.73 mW of its own run. With run lane-r11,
+both levels are signed off. ``runs/signoff.csv`` holds this run's figures.
+
 Own checks on runs top-r7 and lane-r11:
 
 .. list-table::
