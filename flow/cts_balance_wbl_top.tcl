@@ -10,6 +10,332 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# CORE_CLK PADDING
+# In run top-r7 the tree builder padded the lanes' branches of core_clk's port
+# tree with delay buffers (eleven on lane 3's), balancing the lanes' own
+# insertion against the top's tree behind its root mux. The lane balance of
+# cts_scan.tcl then found the lanes late and put four delay buffers in front of
+# the top's root mux, and cfg_clk took thirteen at its root to follow. Both
+# sides carried about 200 ps of padding: core_clk reached 626.5 ps at SS through
+# the hierarchy against 595. The padding comes out here, and the balances are
+# made again on the unpadded trees.
+proc port_tree_buffers {port} {
+  set found {}
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set nets [list [$bterm getNet]]
+  while {$nets ne {}} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend found $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc bypass {inst} {
+  set upstream [[$inst findITerm A] getNet]
+  set downstream [[$inst findITerm Y] getNet]
+  foreach iterm [$downstream getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $upstream
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $downstream
+}
+
+set removed 0
+foreach inst [port_tree_buffers core_clk] {
+  if {[string match delaybuf_* [$inst getName]] || [string match core_clk_balance_delay_* [$inst getName]]} {
+    bypass $inst
+    incr removed
+  }
+}
+set cfg_removed 0
+foreach inst [$block getInsts] {
+  if {[string match cfg_clk_delay_buffer_* [$inst getName]]} {
+    bypass $inst
+    incr cfg_removed
+  }
+}
+puts "core_clk padding: $removed delay buffers out of the port tree, $cfg_removed out of cfg_clk's root"
+
+# LONG CLOCK NETS
+# A tree net over buffers, gates or lane pins whose far end sees more than
+# split_slew at SS on placement estimates is split. With four loads or more
+# they are cut in two along their wider spread, each half behind a buffer at
+# its centroid; with fewer, each load beyond split_reach gets a repeater half
+# way along. In run top-r7 the reassembler's gated beat_clk and skid_clk trees
+# had one branch level over up to 15 leaf buffers strung for 60 um along the
+# strip under the south register files, and their far leaf buffers saw 130 ps.
+proc split_net {net driver loads master} {
+  global block split_reach
+  set made 0
+  if {[llength $loads] >= 4} {
+    set xs [lmap iterm $loads {[[$iterm getInst] getBBox] xMin}]
+    set ys [lmap iterm $loads {[[$iterm getInst] getBBox] yMin}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+                    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? "xMin" : "yMin"}]
+    set sorted [lsort -command [list compare_at $axis] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  } else {
+    set groups {}
+    set from [[$driver getInst] getBBox]
+    foreach iterm $loads {
+      set to [[$iterm getInst] getBBox]
+      if {abs([$to xMin] - [$from xMin]) + abs([$to yMin] - [$from yMin]) > [ord::microns_to_dbu $split_reach]} {
+        lappend groups [list $iterm]
+      }
+    }
+  }
+  foreach group $groups {
+    if {[llength $loads] >= 4} {
+      set x [expr {int([tcl::mathop::+ {*}[lmap iterm $group {[[$iterm getInst] getBBox] xMin}]] / [llength $group])}]
+      set y [expr {int([tcl::mathop::+ {*}[lmap iterm $group {[[$iterm getInst] getBBox] yMin}]] / [llength $group])}]
+    } else {
+      set from [[$driver getInst] getBBox]
+      set to [[[lindex $group 0] getInst] getBBox]
+      set x [expr {([$from xMin] + [$to xMin]) / 2}]
+      set y [expr {([$from yMin] + [$to yMin]) / 2}]
+    }
+    set name clock_split_[incr ::clock_splits]
+    set buffer [odb::dbInst_create $block $master $name]
+    set downstream [odb::dbNet_create $block ${name}_net]
+    $downstream setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $downstream
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $downstream
+    }
+    incr made
+  }
+  return $made
+}
+
+proc compare_at {axis a b} {
+  return [expr {[[[$a getInst] getBBox] $axis] - [[[$b getInst] getBBox] $axis]}]
+}
+
+# The limits are set here rather than in wbl_top_layout.cfg, which keys the
+# scan stage: the far-end slew in ps at SS, and the reach in um of a short net
+# before a far load gets a repeater.
+set split_slew 70
+set split_reach 40
+set clock_splits 0
+if {$split_slew > 0} {
+  set split_master [[ord::get_db] findMaster $cts_root_buffer]
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set made 0
+    set nets 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver {}
+      set loads {}
+      set tree_net 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+          lappend loads $iterm
+          if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
+            set tree_net 0
+          }
+        }
+      }
+      if {$driver eq {} || !$tree_net || $loads eq {} ||
+          ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set worst 0.0
+      foreach iterm $loads {
+        set slew [get_property [get_pins [$iterm getName]] slew_max]
+        if {$slew ne "" && $slew < 1e10 && $slew > $worst} {
+          set worst $slew
+        }
+      }
+      if {$worst > $split_slew} {
+        set count [split_net $net $driver $loads $split_master]
+        if {$count} {
+          puts [format "round %d: %s, %d loads, %.1f ps at the far end, %d buffers" $round [$net getName] [llength $loads] $worst $count]
+          incr made $count
+          incr nets
+        }
+      }
+    }
+    if {$made == 0} {
+      break
+    }
+  }
+  puts "long clock nets: $clock_splits buffers over $split_slew ps at SS"
+}
+
+# BALANCES AGAIN
+# cfg_clk's root gets delay buffers until its mean insertion comes within the
+# tolerance of core_clk's (as in cts.tcl), and the lanes' core_clk pins are set
+# against the top's registers (as in cts_scan.tcl), on the new trees.
+proc mean_latency {clock} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set values {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    lappend values [dict get $corners SS]
+  }
+  return [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc delay_in_front {iterm name} {
+  global block clock_delay_cell
+  set upstream [$iterm getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_cell] $name]
+  set box [$iterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $upstream
+  [$buffer findITerm Y] connect $net
+}
+
+proc port_muxes {port} {
+  set found {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {$nets ne {}} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^AO21} $master]} {
+        lappend found $iterm
+      } elseif {[regexp {^BUF} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc lane_insertion {pin} {
+  set lib [get_property [lindex [get_libs wbl_lane_SS] 0] filename]
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+  set start [string first "pin(\"$pin\")" $text]
+  set times {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    if {$start < 0 || ![regexp -start $start "timing_type : $type;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" \
+        $text -> time]} {
+      error "$lib has no $type on pin $pin"
+    }
+    lappend times $time
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+
+proc arrival_ps {iterm clock} {
+  set corners [::clock_arrival::at_vertex [lindex [[get_pins [$iterm getName]] vertices] 0] rise 1]
+  return [expr {1e12 * [dict get $corners $clock SS]}]
+}
+
+# cfg_clk follows core_clk. Its mux is found as cts.tcl finds it.
+set cfg_net [[$block findBTerm [get_full_name [lindex [get_property [get_clocks cfg_clk] sources] 0]]] getNet]
+set cfg_mux {}
+foreach iterm [$cfg_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set cfg_mux [$iterm getInst]
+  }
+}
+proc cfg_root_delay {mux count} {
+  global block clock_delay_cell
+  set root_net [[$mux findITerm Y] getNet]
+  set net [odb::dbNet_create $block cfg_clk_delay_$count]
+  $net setSigType CLOCK
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_cell] cfg_clk_delay_buffer_$count]
+  $buffer setLocation {*}[$mux getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm Y] connect $net
+}
+
+# The lanes' core_clk pins, each behind its driver, against the top's entries
+set lane_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "wbl_lane"} {
+    lappend lane_pins [$inst findITerm core_clk]
+  }
+}
+set entries [concat [port_muxes core_clk] [port_muxes cfg_clk]]
+set insertion [lane_insertion core_clk]
+set half [expr {$balance_tolerance / 2.0}]
+set lane_count 0
+set cfg_count 0
+for {set round 0} {$round < 40} {incr round} {
+  set arrivals [lmap iterm $lane_pins {arrival_ps $iterm core_clk}]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set lane_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set target [expr {[mean_latency core_clk] - $insertion}]
+  set moved {}
+  foreach iterm $lane_pins arrival $arrivals {
+    if {$arrival < $latest - $half} {
+      lappend moved $iterm
+    }
+  }
+  if {$moved eq {}} {
+    if {$lane_mean > $target + $half} {
+      set moved $entries
+    } elseif {$lane_mean < $target - $half} {
+      set moved $lane_pins
+    } else {
+      break
+    }
+  }
+  foreach iterm $moved {
+    if {[lsearch -exact $lane_pins $iterm] >= 0} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set iterm [[$other getInst] findITerm A]
+        }
+      }
+    }
+    delay_in_front $iterm core_clk_rebalance_delay_[incr lane_count]
+  }
+}
+while {[mean_latency cfg_clk] < [mean_latency core_clk] - $balance_tolerance && $cfg_count < 40} {
+  cfg_root_delay $cfg_mux [incr cfg_count]
+}
+set arrivals [lmap iterm $lane_pins {arrival_ps $iterm core_clk}]
+puts [format "core_clk: %d delay buffers, lane pins %.1f to %.1f ps, lane registers about %.1f ps, top registers' mean %.1f ps" \
+  $lane_count [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+  [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $insertion}] [mean_latency core_clk]]
+puts [format "cfg_clk: %d delay buffers at the root, mean insertion %.1f ps against %.1f ps of core_clk" \
+  $cfg_count [mean_latency cfg_clk] [mean_latency core_clk]]
+
 # LANE CLOCK PINS
 # A clock that reaches only the lanes is balanced at their pins, since every
 # lane adds the same insertion behind its pin. Each lane pin that the tree
