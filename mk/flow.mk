@@ -12,9 +12,11 @@ export FLOW_HOME SIGNOFF_MODE
 
 # Each level's thread count is fixed here and keys its stages, since placement
 # and the repairs give a different result at another count. A make call with
-# another THREADS then reruns nothing; the two levels together take 14 of the
-# machine's 15 cores.
-wbl_lane_THREADS := 6
+# another THREADS then reruns nothing. The lane's flow runs alone (the top's
+# flow waits for its views), so it takes 12 of the machine's 15 cores and
+# leaves the rest to the top's synthesis and the simulations; the top's 8
+# leave 6 to the lane's sign-off run beside it.
+wbl_lane_THREADS := 12
 wbl_top_THREADS := 8
 
 # The lane's last hold miss (0.17 ps in shift at FF, run lane-r10) was on a path
