@@ -331,10 +331,18 @@ and DRC the detailed router's marker count.
      - 0
      - 14,416, 2,284, 1,326, 16, 4, 1, 1, then 0 (47 min at 8 threads)
      - 6,516 after global route (57.3% of the east region), 6,201.6 at sign-off
+   * - top-r8
+     - wbl_top, core_clk's port tree without the tree builder's padding, long clock nets split (commit eed504f), from run top-r7's scan database on the views of run lane-r11 (8 threads)
+     - detailed route; the machine shut down in the ECO stage and the results were lost
+     - core_clk -9.5 on global routes after repair
+     - -2.3 on global routes
+     - 0
+     - 0 after detailed route (68 min at 8 threads)
+     - not read
 
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,
 top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst``, top-r1 to top-r5
-and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, and top-r7 and lane-r11 in ``top_r7.rst``. The chains are described in ``scan_chains.rst``.
+and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, top-r7 and lane-r11 in ``top_r7.rst``, and top-r8 in ``top_r8.rst``. The chains are described in ``scan_chains.rst``.
 Pictures: ``wbl_lane_routed.png`` and ``wbl_lane_place.png`` (lane-r10,
 which lane-r11 changes by seven delay cells), ``wbl_top_place.png`` and
 ``wbl_top_routed.png`` (top-r7, with ``wbl_top_routed_small.png`` for the

@@ -109,3 +109,13 @@ On global routes the gain is smaller than on placement estimates (about
 since the trunks without the tree builder's buffers are longer nets. The
 lanes' registers then come to about 576 ps at the latest (331 ps at the pin
 and about 245 ps inside), under the 595 ps limit.
+
+Detailed route and after
+------------------------
+
+The detailed route of run top-r8 ended with 0 violations in 68 minutes at 8
+threads. The machine shut down during its ECO stage, and the run's results
+were lost with it, so the run has no final database, extraction or sign-off
+run. The change is carried on by release 1.0 (``release_1_0.rst``), whose
+``make signoff`` from a clean checkout builds the top with it.
+
