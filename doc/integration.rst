@@ -26,18 +26,15 @@ lane i, and the east region over the adapter's flit port.
      - 685.224
      - 123.660
      - 84,735
-     - floorplan of runs top-s1, top-s2 and top-r6 (floorplan and clocking
-       plan, "Outline")
+     - release 1.0 (floorplan and clocking plan, "Outline")
    * - ``wbl_lane``
      - 57.240
      - 112.320
      - 6,429
-     - run lane-r7
+     - release 1.0
 
 The lanes stand in channels of about 12 um, and the east region is
-136.728 um wide. The top's last routed layout (run top-r5) had the previous
-outline of 668.160 x 140.940 um, and the current floorplan has not been
-routed yet.
+136.728 um wide. Runs top-r7 and release 1.0 are routed on this outline.
 
 The pins of ``wbl_top`` are placed by ``flow/pins_wbl_top.tcl``. Each bus
 runs with bit 0 at its west end. The west and east edges have no pins.
@@ -387,8 +384,7 @@ an AND of ``scan_mode`` and its chain's last flop, and it is 0 while
 ``scan_mode`` is 0.
 
 The block has 28 chains on ``scan_in[27:0]`` and ``scan_out[27:0]``. The
-flop counts below were read from run top-r6's stitched chains and from the
-routed netlist of run lane-r7.
+flop counts below were read from the stitched chains of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -400,23 +396,23 @@ routed netlist of run lane-r7.
    * - 0, 1, 2
      - ``wbl_top``
      - core_clk
-     - 2,223, 2,223 and 2,224 (run top-r6)
+     - 2,223, 2,223 and 2,224
    * - 3
      - ``wbl_top``
      - cfg_clk
-     - 251 (run top-r6)
+     - 251
    * - 4+3i
      - lane i
      - core_clk
-     - 2,456 (run lane-r7)
+     - 2,456
    * - 5+3i
      - lane i
      - rx_clk
-     - 2,123 (run lane-r7)
+     - 2,123
    * - 6+3i
      - lane i
      - ptx_clk
-     - 214 (run lane-r7)
+     - 214
 
 The longest chain has 2,456 flops, and a load takes 2,456 scan_clk cycles,
 24.6 us at 100 MHz. The scan flops have only an inverted output, and each
