@@ -60,7 +60,7 @@ runs with bit 0 at its west end. The west and east edges have no pins.
        3, and the ``s_axi_*`` ports in name order (``araddr`` first,
        ``wvalid`` last).
 
-In run top-r6's floorplan the PHY pins run from x 6.8 um (``rx_clk[0]``) to
+In release 1.0 the PHY pins run from x 6.8 um (``rx_clk[0]``) to
 x 546.2 um (``ptx_data[511]``), ``ptx_clk`` is at x 275.9 um, ``rx_flit``
 spans x 549.6 to 637.8 um and ``tx_flit`` x 638.1 to 683.2 um. On the north
 edge ``core_clk`` is at x 347.2 um, ``scan_clk`` at x 344.2 um and
@@ -75,8 +75,7 @@ and ``lane_id`` are on the north edge.
 
 ``make pin-orders TOP_RUN=... LANE_RUN=...`` checks each level's placed pins
 against its pin plan and lists them with edge, layer and position in
-``doc/pins``. ``doc/pins/wbl_lane.txt`` comes from run lane-r7. The list of
-``wbl_top`` is written to ``doc/pins/wbl_top.txt`` from the routed top.
+``doc/pins``. Both lists there come from the final databases of release 1.0.
 
 Placement on the chiplet
 ------------------------
@@ -97,7 +96,7 @@ block's pin sides imply for placing the four.
   outline. Blocks can therefore stand side by side along the PHY edge at a
   pitch of their width plus the chip's own spacing.
 * ``core_clk`` and ``cfg_clk`` enter about 203 um apart on the north edge
-  (run top-r6's floorplan), and the chip must balance them at the pins of
+  (release 1.0), and the chip must balance them at the pins of
   each block (see "Clocks").
 
 Supply
@@ -148,10 +147,10 @@ lanes' M6 pins. The M6 to M7 vias use a cut pitch of 0.34 x 0.08 um, because
 the tool's default via arrays break the kit's V6 spacing rule.
 
 The block's IR drop limit is 2% in the top, measured from the M7 landing
-points, and 1% in a lane. The lane passes its limit in sign-off run lane-r7.
-The top has no sign-off run on the current floorplan. At the SS corner
-sign-off reports 7.93 mW for one lane (run lane-r7) and 171.9 mW for the block
-with its eight lanes (run top-r5, on the previous outline).
+points, and 1% in a lane. In release 1.0 sign-off reads 1.72% on VDD and
+1.69% on VSS in the top, and 0.27% on VDD and 0.26% on VSS in a lane. At the
+SS corner on the bench's workload it reports 7.74 mW for one lane and
+171.6 mW for the block with its eight lanes.
 
 Clocks
 ------
@@ -160,10 +159,12 @@ Each clock enters through a pin of ``wbl_top``. Every functional clock root,
 in the lanes and in the top, passes through a clock mux that selects
 ``scan_clk`` when ``scan_mode`` is 1. The table gives each clock's pin, its
 period in the block's constraints and its insertion as built, at SS and
-counted from the pin of the level named. The top's figures come from the
-routed top of run top-r7 on the flow's own extraction, except scan_clk's,
-which are from its tree step before routing. The lane's figures come from the
-routed lane of run lane-r11, whose tree is that of run lane-r10.
+counted from the pin of the level named. The figures come from release 1.0:
+the top's from its routed layout on the flow's own extraction
+(``6_final_clocks.txt``), except scan_clk's, which are from its tree step
+before routing (``5_cts_clocks.txt``); the lane's from its routed layout on
+the flow's own extraction, except scan_clk's, which are from the lane's
+sign-off run in shift mode.
 
 .. list-table::
    :header-rows: 1
@@ -171,42 +172,41 @@ routed lane of run lane-r11, whose tree is that of run lane-r10.
    * - Clock
      - Pin
      - Period (ps)
-     - ``wbl_top``, run top-r7
-     - ``wbl_lane``, run lane-r11
+     - ``wbl_top``, release 1.0
+     - ``wbl_lane``, release 1.0
    * - ``core_clk``
      - north, x 347.2 um
      - 941.176
-     - Top registers 502.0 to 552.9 ps (50.8 ps skew). Lane pins 327.9 to
-       355.8 ps.
-     - 220.0 to 238.2 ps (18.1 ps skew)
+     - Top registers 484.9 to 538.4 ps (53.5 ps skew). Lane pins 291.4 to
+       317.1 ps.
+     - 219.3 to 239.3 ps (20.0 ps skew)
    * - ``cfg_clk``
      - north, x 550.0 um
      - 1,882.353
-     - 499.4 to 539.7 ps (40.3 ps skew)
+     - 448.6 to 461.9 ps (13.3 ps skew)
      - not used
    * - ``rx_clk[i]``
      - south, west end of lane i's pins
      - 1,999.6
      - 9.8 to 9.9 ps to the lane pin
-     - 222.6 to 241.7 ps (19.1 ps skew)
+     - 224.4 to 241.7 ps (17.3 ps skew)
    * - ``ptx_clk``
      - south, x 275.9 um
      - 2,000.0
-     - 198.5 to 229.9 ps to the lane pins
-     - 132.8 to 144.7 ps (12.0 ps skew)
+     - 218.3 to 237.5 ps to the lane pins
+     - 132.6 to 144.4 ps (11.7 ps skew)
    * - ``scan_clk``
      - north, x 344.2 um
      - 10,000
-     - Top registers 515.8 to 565.5 ps (49.7 ps skew). Lane pins 300.0 to
-       321.9 ps.
-     - 155.8 to 278.9 ps (the SS timing view's clock tree paths)
+     - Top registers 515.6 to 577.0 ps (61.4 ps skew). Lane pins 318.1 to
+       339.4 ps.
+     - mean 291.2 ps over the registers
 
-At FF the same runs give 330.6 to 379.0 ps for the top's core_clk registers
-and 279.0 to 319.4 ps for cfg_clk (run top-r7), and 134.8 to 150.8 ps for the
-lane's core_clk, 139.2 to 157.8 ps for rx_clk and 86.0 to 94.3 ps for ptx_clk
-(run lane-r11). The plan's targets are given in the floorplan and clocking
-plan, "Clocks". A lane's registers see core_clk at its pin's arrival plus the
-lane's own insertion, up to about 594 ps at SS.
+At FF the same run gives 329.2 to 378.6 ps for the top's core_clk registers
+and 252.0 to 264.8 ps for cfg_clk, and 133.5 to 149.0 ps for the lane's
+core_clk, 141.8 to 158.3 ps for rx_clk and 86.0 to 94.2 ps for ptx_clk. The
+plan's targets are given in the floorplan and clocking plan, "Clocks". A lane's registers see core_clk at its pin's arrival plus the
+lane's own insertion, up to about 556 ps at SS in release 1.0.
 
 ``rx_clk[i]`` is lane i's recovered clock, 500 MHz within 200 ppm and
 asynchronous to every other clock. ``ptx_clk`` is the PHY's transmit clock for

@@ -150,12 +150,12 @@ the top's synthesized netlist.
      - 6,925
      - 100.0%
 
-After routing, the top of run top-r5 contains 45,888 placed standard cells,
-and the lane of run lane-r6 contains 27,694. These counts leave out taps,
+After routing, the top of release 1.0 contains 44,008 placed standard cells,
+and its lane contains 28,347. These counts leave out taps,
 fillers, the macros and the lanes. The kit places no decaps. A clock buffer
 is a buffer or inverter whose input net CTS has marked as a clock, and the
-tree's dummy loads are included. In the top, the logic count includes 1,151
-tie cells, because a tie cell is placed for each tied pin. These pins are the
+tree's dummy loads are included. In the top, the logic count includes tie
+cells (1,151 on run top-r5), because a tie cell is placed for each tied pin. These pins are the
 macro write masks (768) and the lane inputs (375, which are lane 0's ``rxb``
 inputs and the lane numbers), plus six reset synchronizer pins and two scan
 outputs. ``scripts/placed_cells.tcl``
@@ -165,13 +165,13 @@ gives the counts for each class.
    :header-rows: 1
 
    * - Cells
-     - ``wbl_top`` (top-r5)
-     - ``wbl_lane`` (lane-r6)
+     - ``wbl_top`` (release 1.0)
+     - ``wbl_lane`` (release 1.0)
      - Block, top + 8 lanes
    * - logic
-     - 23,082
-     - 14,140
-     - 136,202
+     - 23,084
+     - 14,108
+     - 135,948
    * - flops
      - 6,925
      - 4,799
@@ -181,35 +181,35 @@ gives the counts for each class.
      - 48
      - 433
    * - clock buffers
-     - 1,765
-     - 1,150
-     - 10,965
+     - 1,894
+     - 1,153
+     - 11,118
    * - other buffers and inverters
-     - 14,067
-     - 7,557
-     - 74,523
+     - 12,056
+     - 8,239
+     - 77,968
    * - placed, total
-     - 45,888
-     - 27,694
-     - 267,440
+     - 44,008
+     - 28,347
+     - 270,784
    * - synthesized
      - 35,792
-     - 23,798
-     - 226,176
+     - 23,711
+     - 225,480
    * - estimated before synthesis
      - 17,000
      - 24,000
      - 209,000
    * - taps (not counted)
-     - 12,740
+     - 10,772
      - 1,226
-     - 22,548
+     - 20,580
 
-The block holds 45,888 + 8 x 27,694 = 267,440 placed cells. That is 28% more
-than the 209,000 we estimated before synthesis. Of the 58,440 extra cells,
-the layout flow adds 41,264 as buffers, clock tree cells and tie cells
-(10,096 in the top and 3,896 in each lane). The top's synthesis adds another
-18,792. The lanes synthesize 1,616 cells under their estimate, which reduces
+The block holds 44,008 + 8 x 28,347 = 270,784 placed cells. That is 30% more
+than the 209,000 we estimated before synthesis. Of the 61,784 extra cells,
+the layout flow adds 45,304 as buffers, clock tree cells and tie cells
+(8,216 in the top and 4,636 in each lane). The top's synthesis adds another
+18,792. The lanes synthesize 2,312 cells under their estimate, which reduces
 the total.
 
 Lane partition

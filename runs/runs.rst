@@ -339,11 +339,27 @@ and DRC the detailed router's marker count.
      - 0
      - 0 after detailed route (68 min at 8 threads)
      - not read
+   * - release-1.0 (lane)
+     - wbl_lane, clean checkout of commit d467e5f (12 threads)
+     - final, GDS, views, whole sign-off run: SIGNOFF PASS
+     - core_clk -13.0 / -23.2 on global routes after repair, -6.7 after extraction, +10.1 after the ECO; +10.0 at sign-off
+     - 351 ECO hold swaps and 7 HB1xp67 cells; +5.0 at sign-off (FF)
+     - 0
+     - 10,136, 1,617, 1,200, 30, 17, 17, then 0 (71 min at 12 threads)
+     - 3,992.7 at sign-off (57.6% at floorplan)
+   * - release-1.0 (top)
+     - wbl_top, clean checkout of commit d467e5f, on the lane of release-1.0 (8 threads)
+     - final, GDS, whole sign-off run: SIGNOFF PASS
+     - core_clk +3.2 after the tree's repair; -4.3 / -5.0 on global routes after repair; -0.0 after extraction, +4.0 after the ECO; +4.0 at sign-off
+     - 3,246 endpoints after the tree (worst -96.6); -3.4 on global routes; +2.8 after the ECO's 84 hold swaps; +0.8 (shift, FF) at sign-off
+     - 0
+     - 14,108, 2,207, 1,392, 19, 2, 2, then 0 (60 min at 8 threads)
+     - 6,202.7 at sign-off (51.9% of the east region at floorplan)
 
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,
 top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst``, top-r1 to top-r5
-and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, top-r7 and lane-r11 in ``top_r7.rst``, and top-r8 in ``top_r8.rst``. The chains are described in ``scan_chains.rst``.
-Pictures: ``wbl_lane_routed.png`` and ``wbl_lane_place.png`` (lane-r10,
-which lane-r11 changes by seven delay cells), ``wbl_top_place.png`` and
-``wbl_top_routed.png`` (top-r7, with ``wbl_top_routed_small.png`` for the
-README) and ``wbl_top_congestion.png`` (top-s2's global route).
+and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, top-r7 and lane-r11 in ``top_r7.rst``, top-r8 in ``top_r8.rst``, and release 1.0 in ``release_1_0.rst``. The chains are described in ``scan_chains.rst``.
+Pictures: ``wbl_lane_routed.png``, ``wbl_lane_place.png``,
+``wbl_top_place.png`` and ``wbl_top_routed.png`` (release 1.0, with
+``wbl_top_routed_small.png`` for the README) and ``wbl_top_congestion.png``
+(top-s2's global route).

@@ -9,7 +9,7 @@ eight 64-bit PHY lanes of 32 Gb/s, one per wavelength. Eight lane partitions
 `fakeregfile_128x64` macros, the reweighting controller and an AXI4-Lite
 register port. The kit is ASAP7 and the core clock is 1.0625 GHz.
 
-![Top, routed (run top-r7)](runs/wbl_top_routed_small.png)
+![Top, routed (release 1.0)](runs/wbl_top_routed_small.png)
 
 The design is described in `doc/`: the specification (`specification.rst`),
 ports and registers (`interface.rst`), the floorplan and clocking plan
@@ -18,11 +18,13 @@ ports and registers (`interface.rst`), the floorplan and clocking plan
 
 ## Status
 
-Both levels are **signed off**: run lane-r11 says SIGNOFF PASS wbl_lane (27
-checks pass), and run top-r7, on the lane of run lane-r11, says SIGNOFF PASS
-wbl_top (29 checks pass; `runs/top_r7.rst`). Two of our own checks still
-fail at the top (the flat clock tree and clock slew, below), and release 1.0
-is running.
+Release 1.0 is one `make signoff` from a clean checkout of commit d467e5f
+(`runs/release_1_0.rst`). It built both levels from the RTL in 6 h 6 min and
+says **SIGNOFF PASS wbl_lane** (27 checks pass) and **SIGNOFF PASS wbl_top** (29 checks pass).
+Of our own checks, the cell mix, the Gray buses, the four-state reset and scan shift simulations and the lane's clock slew pass; the flat clock tree check and the top's clock slew check still fail, on fewer and smaller misses than on run top-r7 (below). The hand-off folder, the pin orders (`doc/pins`) and the
+Gray bus report (`runs/gray_bus_report.txt`) come from the same run.
+`make signoff` therefore ends with SIGNOFF TARGET FAILED: every step passed
+except `check-clock-tree` and `check-clock-slew`.
 
 RTL freeze is declared at commit 2747629. Two RTL changes have followed it,
 each for a failing bench phase in the lane registers. The first (commit
@@ -31,78 +33,75 @@ The second (commit fe04f3a) holds the snapshot request back for one cycle
 when a new request arrives in the cycle in which it would rise, since a
 counter read arriving then was answered with the previous read's counter.
 
-Run top-r7 rebuilt the top from its floorplan (flow of commit 90e500c) with
-fixes for every sign-off miss of run top-r6: taps in the rows that the
-register files' halos cut, a buffer on every input port, a clock buffer of
-its own beside each register file, repeaters on the long scan_clk leaves,
-and the core grid's M6 straps kept 1 um from the lane edges. Run lane-r11 is
-the routed lane of run lane-r10 (the top's outline) with the ECO's new hold
-step (commit 8f974a4): seven HB1xp67 delay cells and 14 rerouted nets. The
-records are `runs/top_r7.rst`, `runs/runs.rst` and `runs/signoff.csv`.
-
-The figures below come from the whole sign-off runs of lane-r11 and of top-r7
-on the lane of lane-r11 (the top's third, at commit eb22455, which changed
-no flow or design file since 8f974a4).
-Release 1.0, a `make signoff` from a clean checkout of commit eb22455, is
-running; its figures are not in this file yet.
+The release's top carries the clock change of commit eed504f (run top-r8,
+`runs/top_r8.rst`): the tree builder's delay buffers are taken out of
+core_clk's port tree, the lanes are balanced against the top's registers
+again, and clock nets whose far end sees over 70 ps at SS are split. The
+lane's flow runs at 12 threads since commit d467e5f, so its layout differs
+from run lane-r11's in detail. Every figure below is from release 1.0
+(commit d467e5f); the commits after it change records and documents only.
 
 | Level | Width (um) | Height (um) | Area (um2) | Goal (um2) | Placed cells |
 |---|---|---|---|---|---|
-| `wbl_lane` (run lane-r11) | 57.240 | 112.320 | 6,429.2 | 6,500 | 28,333 |
-| `wbl_top` (run top-r7), lanes aside | 685.224 | 123.660 | 84,734.8 | 85,000 | 44,005 |
-| Block, eight lanes and the top | | | | | 270,669 (plan about 209,000) |
+| `wbl_lane` | 57.240 | 112.320 | 6,429.2 | 6,500 | 28,347 |
+| `wbl_top`, lanes aside | 685.224 | 123.660 | 84,734.8 | 85,000 | 44,008 |
+| Block, eight lanes and the top | | | | | 270,784 (plan about 209,000) |
 
 Placed cells are standard cells other than taps and fill, counted by
-`scripts/placed_cells.tcl` on the final databases. The block has about 30%
-more than planned, mostly buffers and hold cells (12,087 buffers and
-inverters at the top, 8,225 in each lane).
+`scripts/placed_cells.tcl` on the final databases of release 1.0. The block
+has about 30% more than planned, mostly buffers and hold cells (13,950
+buffers and inverters at the top, 9,392 in each lane, clock buffers
+included).
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured in release 1.0 | Source |
 |---|---|---|---|
-| Receive throughput | at least 3.76 words per cycle | 3.7637 | bench `test=workload`, sign-off runs lane-r11 and top-r7 |
+| Receive throughput | at least 3.76 words per cycle | 3.7637 | bench `test=workload`, both sign-off runs |
 | Transmit throughput | at least 3.76 words per cycle | 3.7630 | as above |
 | Receive latency | at most 22 core cycles | 21.25 worst at full skew, counted from the first capture of the latest word (14.72 in the workload) | bench `test=skew`, as above |
-| Bench | all runs pass | lane 18 of 18, top 26 of 26; coverage 99.8% of lines and 99.4% of branches (lane) | sign-off runs lane-r11 and top-r7 |
-| Sign-off | SIGNOFF PASS | lane PASS (run lane-r11); top PASS (run top-r7 on the lane of lane-r11) | `signoff run` |
-| Mutants | 26 of 30, 14 of 20 | lane 27 / 18, top 27 / 18 | sign-off runs lane-r11 and top-r7 |
-| Setup, every mode and corner | slack at least 0 | lane +6.2 ps at SS; top +6.0 ps at SS | sign-off runs |
-| Hold, func and shift | slack at least 0 | lane +4.5 ps at FF in shift; top +1.8 ps at FF | sign-off runs |
-| Router markers | 0 | lane 0, top 0 | runs lane-r11 and top-r7 |
-| Static IR drop | 1% lane, 2% top | lane 0.27% on VDD and on VSS; top 1.72% on VDD, 1.69% on VSS | sign-off runs |
+| Bench | all runs pass | lane 18 of 18, top 26 of 26; coverage 99.8% of lines and 99.4% of branches (lane) | sign-off runs |
+| Sign-off | SIGNOFF PASS | lane PASS; top PASS | `signoff run` |
+| Mutants | 26 of 30, 14 of 20 | lane 27 / 18, top 27 / 18 | sign-off runs |
+| Setup, every mode and corner | slack at least 0 | lane +10.0 ps at SS; top +4.0 ps at SS | sign-off runs |
+| Hold, func and shift | slack at least 0 | lane +5.0 ps at FF; top +0.8 ps at FF in shift | sign-off runs |
+| Router markers | 0 | lane 0, top 0 | sign-off runs |
+| Static IR drop | 1% lane, 2% top | lane 0.27% on VDD and 0.26% on VSS; top 1.72% on VDD, 1.69% on VSS | sign-off runs |
 | DRC, LVS | clean | clean at both levels | sign-off runs |
-| Clock-pin slew at TT | at most 60 ps | lane 24.3 ps; top 38.1 ps | sign-off runs |
-| Power | no target | lane 7.73 mW; top with eight lanes 171.8 mW at SS on the workload, each lane at its own run's 7.73 mW | sign-off runs |
-| SLVT share, utilization | at most 28%; 58% lanes, 52% top | SLVT 12.9% lane, 11.0% top, 12.6% of the block; utilization 57.6% lane and 51.9% of the top's east region at the floorplan (runs lane-r11, top-r7) | `make check-cells` (`scripts/cells.tcl`) |
-| Own checks on the final netlists | pass | cells pass; Gray buses pass (worst 13.8 ps of skew and 245.3 ps of delay at SS, `runs/gray_bus_report.txt`); lane clock slew passes (worst 47.7 ps in shift at FF); top clock slew fails (70 tree pins over 90 ps at SS, worst 131.7 ps); flat clock tree check fails (see below); reset and scan shift simulations not run on these netlists | `make signoff` |
+| Clock-pin slew at TT | at most 60 ps | lane 27.6 ps; top 37.9 ps | sign-off runs |
+| Power | no target | lane 7.74 mW; top with eight lanes 171.6 mW at SS on the workload | sign-off runs |
+| SLVT share, utilization | at most 28%; 58% lanes, 52% top | SLVT 12.9% lane, 11.1% top, 12.6% of the block; utilization 57.6% lane and 51.9% of the top's east region at the floorplan | `make check-cells` |
+| Own checks on the final netlists | pass | cells pass; Gray buses pass (worst 11.7 ps of skew and 243.2 ps of delay at SS, `runs/gray_bus_report.txt`); reset in four states passes (200 samples, none unknown); scan shift passes (28 chains, a 96-bit pattern); lane clock slew passes (worst 86.0 ps in shift at SS); top clock slew fails (4 tree pins over 90 ps at SS in func, worst 124.5 ps); flat clock tree check fails at SS (core_clk 522.2 to 609.6 ps against 595) and at FF (flat hold -13.3 ps in func, -23.9 ps on `ptx_data` outputs in shift) | `make signoff` |
 
 Closed: the specification and interface, the design review, the Murphi
 models (`make model`, both pass), the RTL with its two fixes, the bench with
 its throughput and latency goals, coverage, the mutant bars, the constraints
-for both levels and modes, the floorplans and pin plans, the lane's sign-off at the top's outline (run lane-r11),
-the top's sign-off (run top-r7 on the lane of run lane-r11) and the
-hand-off scripts (`make handoff`, `make pin-orders`,
-`make gray-bus-report`).
+for both levels and modes, the floorplans and pin plans, sign-off at both levels in release 1.0 (SIGNOFF PASS wbl_lane and wbl_top),
+the hand-off (`make handoff`, `make pin-orders`, `make gray-bus-report`,
+each run in release 1.0).
 
 Open, each with its figure and cause in `signoff/pending` where it has one:
 
-- release 1.0, a `make signoff` from a clean checkout, with its hand-off
-  folder and the Gray bus report of that run;
-- our flat clock tree check on runs top-r7 and lane-r11: core_clk through
-  the hierarchy spans 540.8 to 626.5 ps at SS against the 595 ps limit (the
-  lanes' registers are the late end), flat setup reads -34.1 ps at SS on the
-  flit input `tx_flit_data[150]` and flat hold -41.4 ps in shift at FF on
-  `ptx_data[147]`, both against port budgets that the check counts from
-  another reference register than sign-off;
-- our clock slew check at the top: 70 pins of the tree over 90 ps at SS in
-  func, worst 131.7 ps at a leaf buffer's input in the reassembler's gated
-  `beat_clk` tree, whose leaf-level nets run about 100 um;
-- the four-state reset and scan shift simulations, not run on these
-  netlists;
-- thin hold margins at the top (+1.8 ps at FF in the reassembler, +3.4 ps
-  at TT in the striper's scan path), which any change of the lane's views
-  can move;
+- our flat clock tree check: core_clk through the hierarchy spans 522.2 to
+  609.6 ps at SS against the 595 ps limit (626.5 ps on run top-r7), and
+  flat hold reads -13.3 ps at FF in func at
+  `u_rx_path.u_reassembler.skid_head_reg/D` (-6.7 ps at `skid_count[1]`,
+  -4.9 ps at `u_tx_path.u_ingress.beat_data[0]`), in the check's
+  path-delay table, while sign-off passes hold at +2.8 ps at FF in func.
+  In shift at FF it reads -23.9 ps on the outputs `ptx_data[136]` and
+  three more, where sign-off passes. The cause of the func miss has not
+  been traced yet; on run top-r7 the check's port misses came from
+  counting the port budgets from another reference register than
+  sign-off;
+- our clock slew check at the top: 4 tree pins over 90 ps at SS in func
+  (70 on run top-r7), worst 124.5 ps at `clkbuf_0_ptx_clk/A` (the ptx_clk
+  pin's own net to its first buffer), then 111.1 ps at `clock_split_6/A`
+  (a buffer of the split step, behind a long net), 94.0 ps at a balance
+  delay buffer and 90.9 ps at cfg_clk's root delay buffer; in shift,
+  93.1 ps at `clkbuf_1_1_1_scan_clk/A`;
+- thin margins at the top: hold +0.8 ps at FF in shift and setup +4.0 ps
+  at SS, which any change of the lane's views can move;
 - the top's mutant survivors 7, 20, 102 and 103, analysed in
-  `runs/top_mutants.rst`.
+  `runs/top_mutants.rst`, and survivor 2, which changes only a discarded
+  snapshot since commit fe04f3a.
 
 ## Using the repository
 
