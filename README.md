@@ -39,7 +39,8 @@ core_clk's port tree, the lanes are balanced against the top's registers
 again, and clock nets whose far end sees over 70 ps at SS are split. The
 lane's flow runs at 12 threads since commit d467e5f, so its layout differs
 from run lane-r11's in detail. Every figure below is from release 1.0
-(commit d467e5f); the commits after it change records and documents only.
+(commit d467e5f); the commits after it change records, documents and a
+comment in `.ci/run` only.
 
 | Level | Width (um) | Height (um) | Area (um2) | Goal (um2) | Placed cells |
 |---|---|---|---|---|---|
