@@ -68,6 +68,91 @@ foreach inst [$block getInsts] {
 }
 puts "core_clk padding: $removed delay buffers out of the port tree, $cfg_removed out of cfg_clk's root"
 
+# CLOCK PORT NETS
+# A clock port whose first load stands far from its pin drove that wire from
+# the port alone: in release 1.0 the ptx_clk pin on the south edge reached
+# clkbuf_0_ptx_clk 120 um away, at 124.5 ps of slew at SS on sign-off's
+# parasitics (the root muxes' ports already have a buffer beside the pin, from
+# cts.tcl). Such a port net gets a root buffer beside its pin, and the long net
+# behind it is then split below like any other.
+set port_reach 20
+proc beside_port {bterm} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - 2000, ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 2000, ([$box yMin] + [$box yMax]) / 2))}]
+  return [list $x $y]
+}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm eq "NULL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set box [$bterm getBBox]
+    set loads {}
+    set farthest 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lappend loads [get_pins [$iterm getName]]
+      set to [$iterm getBBox]
+      set farthest [expr {max($farthest, abs([$to xMin] - [$box xMin]) + abs([$to yMin] - [$box yMin]))}]
+    }
+    set farthest_um [expr {$farthest / double([$block getDbUnitsPerMicron])}]
+    if {$loads eq {} || $farthest_um <= $port_reach} {
+      continue
+    }
+    lassign [beside_port $bterm] x y
+    insert_buffer -buffer_cell $cts_root_buffer -net [get_nets [$net getName]] -load_pins $loads \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name [$bterm getName]_port_buffer
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        [[[$iterm getInst] findITerm Y] getNet] setSigType CLOCK
+      }
+    }
+    puts [format "port %s: %d loads up to %.1f um from the pin, now behind a buffer beside it" \
+      [$bterm getName] [llength $loads] $farthest_um]
+  }
+}
+
+# REGISTER FILE CLOCK PINS
+# cts.tcl gives each register file one buffer beside it, the leaf buffer's
+# twin, for both clock pins: 50 fF on a BUFx8. The register files' clock came
+# 35 ps after their leaf's flops in the flow's final report and at up to
+# 609.6 ps at SS in the flat check of release 1.0, the late end of core_clk
+# against the specification's 595. Each pin now has a root buffer of its own.
+set macro_split 0
+foreach inst [$block getInsts] {
+  if {![string match macro_clock_buffer_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $cts_root_buffer]
+  foreach iterm [lrange $pins 1 end] {
+    set name [$inst getName]_[[$iterm getMTerm] getName]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] $name]
+    set own [odb::dbNet_create $block ${name}_net]
+    $own setSigType CLOCK
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+    [$buffer findITerm Y] connect $own
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $own
+    incr macro_split
+  }
+}
+puts "register file clock pins: $macro_split more buffers, every buffer a $cts_root_buffer"
+
 # LONG CLOCK NETS
 # A tree net over buffers, gates or lane pins whose far end sees more than
 # split_slew at SS on placement estimates is split. With four loads or more
@@ -88,10 +173,11 @@ proc split_net {net driver loads master} {
     set half [expr {[llength $sorted] / 2}]
     set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
   } else {
+    # Measured between the pins, since a lane's own box starts far from its pin
     set groups {}
-    set from [[$driver getInst] getBBox]
+    set from [$driver getBBox]
     foreach iterm $loads {
-      set to [[$iterm getInst] getBBox]
+      set to [$iterm getBBox]
       if {abs([$to xMin] - [$from xMin]) + abs([$to yMin] - [$from yMin]) > [ord::microns_to_dbu $split_reach]} {
         lappend groups [list $iterm]
       }
@@ -102,8 +188,8 @@ proc split_net {net driver loads master} {
       set x [expr {int([tcl::mathop::+ {*}[lmap iterm $group {[[$iterm getInst] getBBox] xMin}]] / [llength $group])}]
       set y [expr {int([tcl::mathop::+ {*}[lmap iterm $group {[[$iterm getInst] getBBox] yMin}]] / [llength $group])}]
     } else {
-      set from [[$driver getInst] getBBox]
-      set to [[[lindex $group 0] getInst] getBBox]
+      set from [$driver getBBox]
+      set to [[lindex $group 0] getBBox]
       set x [expr {([$from xMin] + [$to xMin]) / 2}]
       set y [expr {([$from yMin] + [$to yMin]) / 2}]
     }
@@ -129,18 +215,73 @@ proc compare_at {axis a b} {
 }
 
 # The limits are set here rather than in wbl_top_layout.cfg, which keys the
-# scan stage: the far-end slew in ps at SS, and the reach in um of a short net
-# before a far load gets a repeater.
+# scan stage: the far-end slew in ps at SS for a net of four loads or more, and
+# the reach in um of a net of fewer loads before a far load gets a repeater.
+# Release 1.0 judged every net by its estimated slew against 70 ps, and the
+# estimate fails on long nets: clkbuf_1_1_1_scan_clk/A, 63 um from its driver,
+# read 31.5 ps on placement estimates and 93.1 ps on sign-off's parasitics at
+# SS, clock_split_6/A (80 um) 52.2 and 111.1 ps, while nets of a few um read
+# alike in both. Length alone does not tell them apart either:
+# clkbuf_1_1_1_core_clk/A, on the same 63 um as the scan_clk net, read 62.2 ps.
+# The nets of fewer loads behind the ports in length_only_ports, whose
+# insertion has room, are judged by length alone; split_reach lies above the
+# scan_clk chains' own 45 um (wbl_top_layout.cfg), which their pins' offsets
+# and legalization stretch a little. The port trees of core_clk and cfg_clk
+# carry insertion that stands within 10 ps of the specification's 595 ps
+# through the hierarchy, and a repeater costs it: on length alone, a trial on
+# release 1.0's trees split eleven core_clk nets and put the lanes' registers
+# and the top's 48 ps later, and with the estimate over 45 ps as well, three
+# nets and 12 to 18 ps. Their long nets of fewer loads whose estimate is over
+# split_short_slew keep their length and get a stronger driver instead, which
+# shortens their insertion. Nets behind a mux or a clock gate keep release
+# 1.0's rule, the estimate against split_slew: their split nets of 63 to 92 um
+# read 48.6 to 76.2 ps on sign-off's parasitics.
 set split_slew 70
-set split_reach 40
+set split_short_slew 45
+set split_reach 50
+set strong_buffer BUFx24_ASAP7_75t_SL
+
+# A load of the driver's further than split_reach
+proc far_load {driver loads} {
+  global split_reach
+  set from [$driver getBBox]
+  foreach iterm $loads {
+    set to [$iterm getBBox]
+    if {abs([$to xMin] - [$from xMin]) + abs([$to yMin] - [$from yMin]) > [ord::microns_to_dbu $split_reach]} {
+      return 1
+    }
+  }
+  return 0
+}
+set length_only_ports {scan_clk ptx_clk}
+
+# The port that drives a net through buffers only, or "" behind a mux or gate
+proc port_behind {net} {
+  while 1 {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
 set clock_splits 0
-if {$split_slew > 0} {
+proc split_long_nets {} {
+  global block split_slew split_short_slew length_only_ports cts_root_buffer strong_buffer
   set split_master [[ord::get_db] findMaster $cts_root_buffer]
   for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set made 0
-    set nets 0
     foreach net [$block getNets] {
       if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -169,12 +310,21 @@ if {$split_slew > 0} {
           set worst $slew
         }
       }
-      if {$worst > $split_slew} {
+      set port [port_behind $net]
+      if {[llength $loads] < 4 && $port ne "" && $port ni $length_only_ports && $worst > $split_short_slew &&
+          [[[$driver getInst] getMaster] getName] ne $strong_buffer && [far_load $driver $loads]} {
+        puts [format "round %d: %s, %d loads, %.1f ps at the far end, driver %s now a %s" $round [$net getName] \
+          [llength $loads] $worst [[$driver getInst] getName] $strong_buffer]
+        [$driver getInst] swapMaster [[ord::get_db] findMaster $strong_buffer]
+        incr made
+        continue
+      }
+      set short_net [expr {[llength $loads] < 4 && $port in $length_only_ports}]
+      if {$short_net || $worst > $split_slew} {
         set count [split_net $net $driver $loads $split_master]
         if {$count} {
           puts [format "round %d: %s, %d loads, %.1f ps at the far end, %d buffers" $round [$net getName] [llength $loads] $worst $count]
           incr made $count
-          incr nets
         }
       }
     }
@@ -182,8 +332,9 @@ if {$split_slew > 0} {
       break
     }
   }
-  puts "long clock nets: $clock_splits buffers over $split_slew ps at SS"
+  puts "long clock nets: $::clock_splits buffers so far over $split_slew ps at SS"
 }
+split_long_nets
 
 # BALANCES AGAIN
 # cfg_clk's root gets delay buffers until its mean insertion comes within the
@@ -454,6 +605,45 @@ foreach {register clock} $early_registers {
   puts [format "%s: clock arrival %.1f ps, now on %s at %.1f ps, input setup slack %.1f ps" \
     $register $arrival [expr {$best eq {} ? "its own net" : [[[sta::sta_to_db_pin $best] getNet] getName]}] $best_arrival $input_slack]
 }
+
+# WEAK DRIVERS ON LONG CLOCK NETS
+# The balances' delay cells sit where they were made, at a root mux or in front
+# of a pin, and the last of a chain may drive the wire that the mux's tree
+# builder left: in release 1.0 cfg_clk's last root delay cell drove 62 um to the
+# next and read 90.9 ps at its own output and 94.0 ps at the far end at SS
+# (88.1 ps on placement estimates). A delay cell or small buffer that drives a
+# clock net whose far end is over the split limit on estimates becomes a root
+# buffer, and long nets are split again.
+set upsized 0
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set strong [[ord::get_db] findMaster $cts_root_buffer]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      set slew [get_property [get_pins [$iterm getName]] slew_max]
+      if {$slew ne "" && $slew < 1e10 && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  if {$driver eq {} || $worst <= $split_slew || ![regexp {^BUFx[24]_} [[$driver getMaster] getName]]} {
+    continue
+  }
+  puts [format "%s (%s) drives %s at %.1f ps at the far end: now a %s" [$driver getName] \
+    [[$driver getMaster] getName] [$net getName] $worst $cts_root_buffer]
+  $driver swapMaster $strong
+  incr upsized
+}
+puts "weak clock drivers: $upsized now $cts_root_buffer"
+split_long_nets
 
 # SETUP BY FLAVOUR
 # The stock setup repair took about 25 s a move at the top, so the paths under

@@ -6,3 +6,20 @@
 # reports.
 set routing_adjustments {M2 0.30 M3 0.40 M4 0.10 M5 0.10 M6 0.00 M7 0.10}
 lappend global_route_args -allow_congestion
+
+# PORT HOLD MARGINS
+# Sign-off times the top with the lanes as views, so its port budgets count
+# from the mean clock arrival at the top's own registers; the flat check counts
+# them from the mean over every register of the block, the lanes' included. In
+# release 1.0 the two references stood about 16 ps apart on core_clk at FF
+# (rx_flit_ready to skid_head_reg held +2.8 ps in sign-off and -13.3 ps flat)
+# and about 25 ps on scan_clk in shift (ptx_data[136] -23.9 ps flat). The
+# repair here holds the flit inputs in func and the PHY outputs in shift to
+# budgets port_hold_margin ps tighter, so that either reference passes. Only
+# this session's constraints change: sign-off reads the SDC as written.
+set port_hold_margin 35
+set flit_inputs [get_ports {tx_flit_valid tx_flit_data[*] rx_flit_ready}]
+set_input_delay {*}[at_mean_arrival core_clk] -add_delay -min [expr {-$port_hold_margin}] $flit_inputs
+set phy_outputs [get_ports {ptx_data[*] ptx_valid[*]}]
+set_output_delay {*}[at_mean_arrival scan_clk] -add_delay -min [expr {-$port_hold_margin}] $phy_outputs
+puts "port hold margins: [llength $flit_inputs] flit inputs (core_clk) and [llength $phy_outputs] PHY outputs (scan_clk) held $port_hold_margin ps tighter"
