@@ -7,6 +7,23 @@
 set routing_adjustments {M2 0.30 M3 0.40 M4 0.10 M5 0.10 M6 0.00 M7 0.10}
 lappend global_route_args -allow_congestion
 
+# The repairs reroute incrementally after 'global_route -start_incremental',
+# which groute.tcl calls without the flag above, and the router then stops on
+# any overflow (GRT-0232). Run top-r9's first route ended with 801 of overflow
+# (at most 5 in a gcell, along the south edge under lane 0, where its receive
+# inputs' hold buffers stand), and its setup repair stopped there. Every
+# global route of the top therefore allows congestion, and the detailed router
+# resolves it or reports it.
+if {[info commands wbl_global_route] eq ""} {
+  rename global_route wbl_global_route
+  proc global_route {args} {
+    if {"-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list wbl_global_route {*}$args]
+  }
+}
+
 # PORT HOLD MARGINS
 # Sign-off times the top with the lanes as views, so its port budgets count
 # from the mean clock arrival at the top's own registers; the flat check counts
