@@ -28,15 +28,16 @@ if {[info commands wbl_global_route] eq ""} {
 # Sign-off times the top with the lanes as views, so its port budgets count
 # from the mean clock arrival at the top's own registers; the flat check counts
 # them from the mean over every register of the block, the lanes' included. In
-# release 1.0 the two references stood about 16 ps apart on core_clk at FF
-# (rx_flit_ready to skid_head_reg held +2.8 ps in sign-off and -13.3 ps flat)
-# and about 25 ps on scan_clk in shift (ptx_data[136] -23.9 ps flat). The
-# repair here holds the flit inputs in func and the PHY outputs in shift to
-# budgets port_hold_margin ps tighter, so that either reference passes. Only
-# this session's constraints change: sign-off reads the SDC as written.
+# release 1.0 the two references stood about 25 ps apart on scan_clk in shift
+# at FF (ptx_data[136] -23.9 ps flat, 247 PHY outputs under 0). The repair here
+# holds the PHY outputs in shift to a budget port_hold_margin ps tighter, so
+# that either reference passes; their setup slack is over 900 ps. Only this
+# session's constraints change: sign-off reads the SDC as written. Run top-r9
+# held the flit inputs in func 35 ps tighter as well (16 ps apart there): the
+# repair put a third HB4xp67 on tx_flit_data[169] (162 ps at SS), and core_clk
+# setup read -92.6 ps on global routes: an HB4xp67 gives about 47 ps at FF and
+# 135 to 162 ps at SS. The flit inputs keep sign-off's budget.
 set port_hold_margin 35
-set flit_inputs [get_ports {tx_flit_valid tx_flit_data[*] rx_flit_ready}]
-set_input_delay {*}[at_mean_arrival core_clk] -add_delay -min [expr {-$port_hold_margin}] $flit_inputs
 set phy_outputs [get_ports {ptx_data[*] ptx_valid[*]}]
 set_output_delay {*}[at_mean_arrival scan_clk] -add_delay -min [expr {-$port_hold_margin}] $phy_outputs
-puts "port hold margins: [llength $flit_inputs] flit inputs (core_clk) and [llength $phy_outputs] PHY outputs (scan_clk) held $port_hold_margin ps tighter"
+puts "port hold margins: [llength $phy_outputs] PHY outputs (scan_clk) held $port_hold_margin ps tighter"
