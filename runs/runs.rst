@@ -355,10 +355,26 @@ and DRC the detailed router's marker count.
      - 0
      - 14,108, 2,207, 1,392, 19, 2, 2, then 0 (60 min at 8 threads)
      - 6,202.7 at sign-off (51.9% of the east region at floorplan)
+   * - top-r9
+     - wbl_top, commits fa404a7 and c22a2ad: buffer beside the ptx_clk pin, a clock buffer for each register file pin, scan_clk chains at 45 um and split by length, BUFx24 drivers on long core_clk nets, flit inputs and PHY outputs held 35 ps tighter at global route; from its scan stage on release 1.0's lane (8 threads)
+     - detailed route; stopped at its ECO stage, not signed off
+     - core_clk +1.9 after the tree's repair; +0.4 in the setup repair on global routes, -92.6 / -2,407.7 after the hold repair (flit input hold cells); -134.9 flat after detailed route
+     - 2,677 hold cells after the tree (worst -116.1); -1.0 on global routes; flat before the ECO -5.9 (FF func), -3.3 (FF shift)
+     - 801 on the first route (under lane 0); the repairs' incremental routes allow congestion from commit c22a2ad
+     - 14,601, 2,273, 1,345, 42, 4, 4, then 0 (62.6 min at 8 threads)
+     - 6,554.5 on global routes (57.2% of the east region)
+   * - top-r10
+     - wbl_top, run top-r9's tree stage with commit bf79197 (the PHY outputs' margin only)
+     - global route started; not read yet
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
 
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,
 top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst``, top-r1 to top-r5
-and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, top-r7 and lane-r11 in ``top_r7.rst``, top-r8 in ``top_r8.rst``, and release 1.0 in ``release_1_0.rst``. The chains are described in ``scan_chains.rst``.
+and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, top-r7 and lane-r11 in ``top_r7.rst``, top-r8 in ``top_r8.rst``, release 1.0 in ``release_1_0.rst``, and top-r9 and top-r10 in ``top_r9.rst``. The chains are described in ``scan_chains.rst``.
 Pictures: ``wbl_lane_routed.png``, ``wbl_lane_place.png``,
 ``wbl_top_place.png`` and ``wbl_top_routed.png`` (release 1.0, with
 ``wbl_top_routed_small.png`` for the README) and ``wbl_top_congestion.png``

@@ -39,8 +39,20 @@ core_clk's port tree, the lanes are balanced against the top's registers
 again, and clock nets whose far end sees over 70 ps at SS are split. The
 lane's flow runs at 12 threads since commit d467e5f, so its layout differs
 from run lane-r11's in detail. Every figure below is from release 1.0
-(commit d467e5f); the commits after it change records, documents and a
-comment in `.ci/run` only.
+(commit d467e5f). The commits up to 8e6bf53 change records, documents and a
+comment in `.ci/run` only. Commits fa404a7, c22a2ad and bf79197 change the
+top's clock tree stage and global route (`runs/top_r9.rst`): a buffer beside
+the ptx_clk pin, a clock buffer for each register file pin, scan_clk chains
+at 45 um and short scan_clk and ptx_clk nets split by length, BUFx24
+drivers on long core_clk nets, upsized delay cells on long
+clock nets, congestion allowed in every global route of the top, and a
+35 ps hold margin on the PHY outputs in shift. They have not been through a
+release: a `make signoff` from them rebuilds the top from its scan stage.
+Run top-r9 (with a flit-input margin since taken out) routed clean and, on
+our own extraction before its ECO, passed the top's clock slew check at SS
+(worst 78.7 ps) and held core_clk to 517.8 to 587.6 ps through the
+hierarchy; its setup failed on the flit-input margin (-134.9 ps flat), and
+it was not signed off. Run top-r10 restarts it at global route.
 
 | Level | Width (um) | Height (um) | Area (um2) | Goal (um2) | Placed cells |
 |---|---|---|---|---|---|
@@ -82,22 +94,30 @@ each run in release 1.0).
 Open, each with its figure and cause in `signoff/pending` where it has one:
 
 - our flat clock tree check: core_clk through the hierarchy spans 522.2 to
-  609.6 ps at SS against the 595 ps limit (626.5 ps on run top-r7), and
+  609.6 ps at SS against the 595 ps limit (626.5 ps on run top-r7; the late
+  end is the register files, and run top-r9 read 517.8 to 587.6 ps before
+  its ECO), and
   flat hold reads -13.3 ps at FF in func at
   `u_rx_path.u_reassembler.skid_head_reg/D` (-6.7 ps at `skid_count[1]`,
   -4.9 ps at `u_tx_path.u_ingress.beat_data[0]`), in the check's
   path-delay table, while sign-off passes hold at +2.8 ps at FF in func.
   In shift at FF it reads -23.9 ps on the outputs `ptx_data[136]` and
-  three more, where sign-off passes. The cause of the func miss has not
-  been traced yet; on run top-r7 the check's port misses came from
-  counting the port budgets from another reference register than
-  sign-off;
+  three more, where sign-off passes. Both classes are port paths: the
+  check counts the port budgets from the mean over every register of the
+  block, the lanes' included, and sign-off from the top's own registers,
+  16 ps apart at FF on core_clk and about 25 ps on scan_clk. A 35 ps
+  margin in the top's hold repair cleared them in run top-r9, but on the
+  flit inputs it broke setup (-134.9 ps flat), so only the PHY outputs
+  keep it (commit bf79197) and the flit inputs' flat hold stays open;
 - our clock slew check at the top: 4 tree pins over 90 ps at SS in func
   (70 on run top-r7), worst 124.5 ps at `clkbuf_0_ptx_clk/A` (the ptx_clk
   pin's own net to its first buffer), then 111.1 ps at `clock_split_6/A`
   (a buffer of the split step, behind a long net), 94.0 ps at a balance
   delay buffer and 90.9 ps at cfg_clk's root delay buffer; in shift,
-  93.1 ps at `clkbuf_1_1_1_scan_clk/A`;
+  93.1 ps at `clkbuf_1_1_1_scan_clk/A`. Run top-r9, with each cause
+  fixed, had no clock pin over 90 ps at SS in either mode on our own
+  extraction before its ECO (worst 78.7 ps), which sign-off's parasitics
+  have yet to confirm;
 - thin margins at the top: hold +0.8 ps at FF in shift and setup +4.0 ps
   at SS, which any change of the lane's views can move;
 - the top's mutant survivors 7, 20, 102 and 103, analysed in
