@@ -365,10 +365,10 @@ and DRC the detailed router's marker count.
      - 6,554.5 on global routes (57.2% of the east region)
    * - top-r10
      - wbl_top, run top-r9's tree stage with commit bf79197 (the PHY outputs' margin only)
-     - global route started; not read yet
+     - global route, stopped in its setup repair (started 13:02 UTC, not finished at 13:25)
      - not read
      - not read
-     - not read
+     - 801 on the first route, as in run top-r9 (same placement and tree)
      - not run
      - not read
 

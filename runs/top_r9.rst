@@ -200,7 +200,9 @@ What follows
 ------------
 
 Run top-r10 takes run top-r9's tree stage as it is (its key is unchanged)
-and starts again at global route with commit bf79197. A trial that kept
+and starts again at global route with commit bf79197. Its first route
+ended with the same 801 of overflow; it was stopped in its setup repair,
+before any figure of its own. A trial that kept
 scan_clk as in release 1.0 (chains at 70 um, no split by length) was
 stopped in its tree repair once the routed slew check above had passed with
 the scan_clk changes.
