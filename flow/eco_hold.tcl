@@ -12,6 +12,55 @@ proc read_parasitics {spef} {
   }
 }
 
+# LANE REFERENCE
+# Sign-off times the top with the lanes as views, so the port budgets count
+# from the mean clock arrival at the top's own registers. Timed flat, three
+# quarters of the block's core_clk registers are the lanes', and at FF they
+# stood 19 ps before the top's in release 1.0 and 20 ps in run top-r9: the
+# flit inputs held +2.8 ps at sign-off and -13.3 ps flat. The top's inputs on
+# core_clk are therefore held against the lanes' mean arrival as well, which
+# is the arrival at each lane's core_clk pin plus its view's insertion.
+proc view_insertion {corner pin} {
+  set handle [open [dict get $::block_libs $corner]]
+  set text [read $handle]
+  close $handle
+  set start [string first "pin(\"$pin\")" $text]
+  set times {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    if {$start < 0 || ![regexp -start $start "timing_type : $type;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" \
+        $text -> time]} {
+      error "eco_hold.tcl: the $corner view has no $type on pin $pin"
+    }
+    lappend times $time
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+
+proc lane_reference_margin {} {
+  set top_means [lindex [::clock_arrival::measure core_clk] 2]
+  set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == wbl_lane"] -filter "name == core_clk"]
+  if {![llength $lane_pins]} {
+    error "eco_hold.tcl: no lane core_clk pin"
+  }
+  set margin 0.0
+  foreach corner $::corners {
+    set arrivals {}
+    foreach pin $lane_pins {
+      set corners [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      lappend arrivals [expr {1e12 * [dict get $corners core_clk $corner]}]
+    }
+    set lane_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + [view_insertion $corner core_clk]}]
+    set top_mean [expr {1e12 * [dict get $top_means $corner]}]
+    puts [format "lane reference at %s: lanes' registers %.1f ps, top's %.1f ps" $corner $lane_mean $top_mean]
+    set margin [expr {max($margin, $top_mean - $lane_mean)}]
+  }
+  set flit_inputs [get_ports {tx_flit_valid tx_flit_data[*] rx_flit_ready}]
+  if {$margin > 0} {
+    set_input_delay {*}[at_mean_arrival core_clk] -add_delay -min [expr {-$margin}] $flit_inputs
+  }
+  puts [format "lane reference: %d flit inputs held %.1f ps tighter" [llength $flit_inputs] $margin]
+}
+
 # TIMING SESSION
 # The SDC reads its mode once, so each signed-off mode is timed in a session
 # of its own, started below with ECO_HOLD_TIMING set to the database, the SPEF
@@ -34,6 +83,9 @@ if {[info exists ::env(ECO_HOLD_TIMING)]} {
   read_constraints 1
   set_propagated_clock [all_clocks]
   read_parasitics $spef
+  if {$level eq "wbl_top" && $::env(SIGNOFF_MODE) eq "func"} {
+    lane_reference_margin
+  }
 
   # A miss at an output port is mended ahead of the port's driver, so the
   # pin that takes the delay cell is the driver's input on the worst path.
@@ -214,6 +266,17 @@ foreach inst [$block getInsts] {
   }
 }
 set_placement_padding -global -left 1 -right 1
+# The top's hold and port buffers were legalized without padding (groute.tcl),
+# and the delay cells join them.
+if {$level eq "wbl_top"} {
+  set unpadded {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(hold|port_buffer|eco_hold)} [$inst getName]]} {
+      lappend unpadded [$inst getName]
+    }
+  }
+  set_placement_padding -instances $unpadded -left 0 -right 0
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -20,9 +20,9 @@ wbl_lane_THREADS := 12
 wbl_top_THREADS := 8
 
 # The lane's last hold miss (0.17 ps in shift at FF, run lane-r10) was on a path
-# of slowest-flavour cells. The top meets hold with the swaps and has not been
-# run with the delay cells.
-ECO_HOLD_LEVELS := wbl_lane
+# of slowest-flavour cells. The top's flit inputs are held against the lanes'
+# clock arrival as well as its own (eco_hold.tcl), which the swaps can't give.
+ECO_HOLD_LEVELS := wbl_lane wbl_top
 
 LANE := $(BUILD)/wbl_lane
 TOP := $(BUILD)/wbl_top
