@@ -1801,6 +1801,54 @@ module wbl_tb;
           bench_error($sformatf("relock: LANE_STATUS of lane %0d is %h, offset %0d expected", i, value, fe_offset[i]));
       end
     end
+
+    // Core reset clears the lane registers, and a lane held in rx reset has no new offset to report, so
+    // LANE_STATUS must not keep the offset from before the core reset. An rx reset alone leaves the old
+    // offset in place about half the time, depending on where the status handshake stood, so the rounds
+    // repeat until each lane has been caught with it.
+    begin
+      string phase;
+      bit [LANES-1:0] checked;
+      logic [31:0] value;
+      checked = '0;
+      for (int round = 0; round < 16 && checked != '1; round++) begin
+        bit [LANES-1:0] held;
+        phase = $sformatf("core reset with every rx side held, round %0d", round);
+        phase_start(phase);
+        fr_valid_required = 0;
+        open_loss(1, 1);
+        rx_rst_n = '0;
+        for (int i = 0; i < LANES; i++) fe_valid_low[i] = 1'b1;
+        #100;
+        for (int i = 0; i < LANES; i++) begin
+          read_lane(i, LANE_STATUS, value);
+          held[i] = fe_offset[i] != 0 && int'(value[11:6]) == fe_offset[i];
+        end
+
+        core_rst_n = 1'b0;
+        #64;
+        core_rst_n = 1'b1;
+        wait_cycles(100);
+        for (int i = 0; i < LANES; i++) begin
+          if (!held[i]) continue;
+          read_lane(i, LANE_STATUS, value);
+          if (int'(value[11:6]) == fe_offset[i])
+            bench_error($sformatf("%s: LANE_STATUS of lane %0d is %h, still offset %0d from before the core reset", phase, i, value, fe_offset[i]));
+          checked[i] = 1'b1;
+        end
+
+        // an old offset of 0 looks like a cleared one, so such a lane relocks at 32
+        for (int i = 0; i < LANES; i++) if (fe_offset[i] == 0) fe_offset[i] = 32;
+        rx_rst_n = '1;
+        #20;
+        for (int i = 0; i < LANES; i++) fe_valid_low[i] = 1'b0;
+        recover(phase);
+        close_loss();
+        fr_valid_required = 1;
+      end
+      if (checked != '1)
+        bench_error($sformatf("core reset with every rx side held: lanes %b never kept their offset under rx reset, so they were not checked", ~checked));
+    end
     drain("core");
   endtask
 
