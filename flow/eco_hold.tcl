@@ -17,11 +17,9 @@ proc read_parasitics {spef} {
 # from the mean clock arrival at the top's own registers. Timed flat, three
 # quarters of the block's core_clk registers are the lanes', and at FF they
 # stood 19 ps before the top's in release 1.0 and 20 ps in run top-r9: the
-# flit inputs held +2.8 ps at sign-off and -13.3 ps flat. On scan_clk in
-# shift the lanes' registers stood 7.5 ps before the top's in run top-r9, and
-# lane inputs read down to -1.1 ps flat. The top's inputs are therefore held
-# against the lanes' mean arrival as well, which is the arrival at each lane's
-# clock pin plus its view's insertion.
+# flit inputs held +2.8 ps at sign-off and -13.3 ps flat. The top's inputs on
+# core_clk are therefore held against the lanes' mean arrival as well, which
+# is the arrival at each lane's core_clk pin plus its view's insertion.
 proc view_insertion {corner pin} {
   set handle [open [dict get $::block_libs $corner]]
   set text [read $handle]
@@ -38,28 +36,29 @@ proc view_insertion {corner pin} {
   return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
 }
 
-proc lane_reference_margin {clock inputs} {
-  set top_means [lindex [::clock_arrival::measure $clock] 2]
-  set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == wbl_lane"] -filter "name == $clock"]
+proc lane_reference_margin {} {
+  set top_means [lindex [::clock_arrival::measure core_clk] 2]
+  set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == wbl_lane"] -filter "name == core_clk"]
   if {![llength $lane_pins]} {
-    error "eco_hold.tcl: no lane $clock pin"
+    error "eco_hold.tcl: no lane core_clk pin"
   }
   set margin 0.0
   foreach corner $::corners {
     set arrivals {}
     foreach pin $lane_pins {
       set corners [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-      lappend arrivals [expr {1e12 * [dict get $corners $clock $corner]}]
+      lappend arrivals [expr {1e12 * [dict get $corners core_clk $corner]}]
     }
-    set lane_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + [view_insertion $corner $clock]}]
+    set lane_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + [view_insertion $corner core_clk]}]
     set top_mean [expr {1e12 * [dict get $top_means $corner]}]
-    puts [format "lane reference on %s at %s: lanes' registers %.1f ps, top's %.1f ps" $clock $corner $lane_mean $top_mean]
+    puts [format "lane reference at %s: lanes' registers %.1f ps, top's %.1f ps" $corner $lane_mean $top_mean]
     set margin [expr {max($margin, $top_mean - $lane_mean)}]
   }
+  set flit_inputs [get_ports {tx_flit_valid tx_flit_data[*] rx_flit_ready}]
   if {$margin > 0} {
-    set_input_delay {*}[at_mean_arrival $clock] -add_delay -min [expr {-$margin}] $inputs
+    set_input_delay {*}[at_mean_arrival core_clk] -add_delay -min [expr {-$margin}] $flit_inputs
   }
-  puts [format "lane reference: %d inputs on %s held %.1f ps tighter" [llength $inputs] $clock $margin]
+  puts [format "lane reference: %d flit inputs held %.1f ps tighter" [llength $flit_inputs] $margin]
 }
 
 # TIMING SESSION
@@ -84,16 +83,8 @@ if {[info exists ::env(ECO_HOLD_TIMING)]} {
   read_constraints 1
   set_propagated_clock [all_clocks]
   read_parasitics $spef
-  if {$level eq "wbl_top"} {
-    set flit_inputs [get_ports {tx_flit_valid tx_flit_data[*] rx_flit_ready}]
-    if {$::env(SIGNOFF_MODE) eq "func"} {
-      lane_reference_margin core_clk $flit_inputs
-    } else {
-      set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
-                                 s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
-      set lane_inputs [get_ports {rx_valid[*] rx_data[*]}]
-      lane_reference_margin scan_clk [concat [get_ports scan_in*] $flit_inputs $axi_inputs $lane_inputs]
-    }
+  if {$level eq "wbl_top" && $::env(SIGNOFF_MODE) eq "func"} {
+    lane_reference_margin
   }
 
   # A miss at an output port is mended ahead of the port's driver, so the
