@@ -365,17 +365,41 @@ and DRC the detailed router's marker count.
      - 6,554.5 on global routes (57.2% of the east region)
    * - top-r10
      - wbl_top, run top-r9's tree stage with commit bf79197 (the PHY outputs' margin only)
-     - global route, stopped in its setup repair (started 13:02 UTC, not finished at 13:25)
+     - global route, stopped in its setup repair (started 13:02 UTC, not finished at 13:25); run again as run top-r11
      - not read
      - not read
      - 801 on the first route, as in run top-r9 (same placement and tree)
      - not run
      - not read
+   * - top-r11
+     - wbl_top, run top-r9's tree stage at commit 21b5686 (8 threads), ECO with the flit inputs held against the lanes' core_clk arrival (commit d7ab886)
+     - ECO, stopped: the scan_clk rule of commit 2bc6d6b was committed while its delay cell step ran, and its closing sessions read the new file
+     - core_clk -49.6 before the setup repair on global routes, +0.4 after it, -10.0 / -13.7 after the hold repair and incremental route; -33.4 / -43.5 after extraction, +5.7 after the swaps, +5.40 after the delay cells (ECO session, SS)
+     - 156 hold buffers on global routes (-3.7); 61 ECO hold swaps and 130 delay cells; +4.95 in func at FF (either reference)
+     - 801 on the first route
+     - 14,505, 2,209, 1,418, 18, then 0 (43 min at 8 threads); ECO 211, 6, 1, 0
+     - 6,539.8 on global routes (57.1% of the east region)
+   * - top-r12
+     - wbl_top, ECO of commit 2bc6d6b (inputs in shift held against the lanes' scan_clk arrival too) on run top-r11's routes, in a second checkout
+     - ECO, stopped in its detailed route
+     - +5.73 (ECO session, SS) before the delay cells
+     - 342 delay cells (161 on lane pins); -8.61 in shift at FF against the lanes' estimate (23.8 ps)
+     - not run
+     - ECO 4,361, 1,975, 802, then 479 to 588 over 17 iterations
+     - not read
+   * - top-r13
+     - wbl_top, ECO and final of commit 19a2540 (the func rule of d7ab886 alone) on run top-r11's routes
+     - final, GDS, whole sign-off run: SIGNOFF PASS (not a release)
+     - +5.40 after the delay cells (ECO session, SS); +5.4 at sign-off
+     - 130 delay cells; +4.95 in func and +4.97 in shift at FF (ECO session); +4.9 at sign-off (FF)
+     - 801 on the first route (run top-r11)
+     - ECO 211, 6, 1, 0; 0 at sign-off
+     - 6,233.3 at sign-off
 
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,
 top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst``, top-r1 to top-r5
-and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, top-r7 and lane-r11 in ``top_r7.rst``, top-r8 in ``top_r8.rst``, release 1.0 in ``release_1_0.rst``, and top-r9 and top-r10 in ``top_r9.rst``. The chains are described in ``scan_chains.rst``.
+and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, top-r7 and lane-r11 in ``top_r7.rst``, top-r8 in ``top_r8.rst``, release 1.0 in ``release_1_0.rst``, top-r9 and top-r10 in ``top_r9.rst``, and top-r11 to top-r13 in ``top_r11.rst``. The chains are described in ``scan_chains.rst``.
 Pictures: ``wbl_lane_routed.png``, ``wbl_lane_place.png``,
 ``wbl_top_place.png`` and ``wbl_top_routed.png`` (release 1.0, with
-``wbl_top_routed_small.png`` for the README) and ``wbl_top_congestion.png``
-(top-s2's global route).
+``wbl_top_routed_small.png`` for the README), ``wbl_top_congestion.png``
+(top-s2's global route) and ``top_r13_routed.png`` (run top-r13's final top).

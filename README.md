@@ -38,21 +38,24 @@ The release's top carries the clock change of commit eed504f (run top-r8,
 core_clk's port tree, the lanes are balanced against the top's registers
 again, and clock nets whose far end sees over 70 ps at SS are split. The
 lane's flow runs at 12 threads since commit d467e5f, so its layout differs
-from run lane-r11's in detail. Every figure below is from release 1.0
-(commit d467e5f). The commits up to 8e6bf53 change records, documents and a
-comment in `.ci/run` only. Commits fa404a7, c22a2ad and bf79197 change the
-top's clock tree stage and global route (`runs/top_r9.rst`): a buffer beside
-the ptx_clk pin, a clock buffer for each register file pin, scan_clk chains
-at 45 um and short scan_clk and ptx_clk nets split by length, BUFx24
-drivers on long core_clk nets, upsized delay cells on long
-clock nets, congestion allowed in every global route of the top, and a
-35 ps hold margin on the PHY outputs in shift. They have not been through a
-release: a `make signoff` from them rebuilds the top from its scan stage.
-Run top-r9 (with a flit-input margin since taken out) routed clean and, on
-our own extraction before its ECO, passed the top's clock slew check at SS
-(worst 78.7 ps) and held core_clk to 517.8 to 587.6 ps through the
-hierarchy; its setup failed on the flit-input margin (-134.9 ps flat), and
-it was not signed off. Run top-r10 restarts it at global route.
+from run lane-r11's in detail. Every figure in the tables below is from
+release 1.0 (commit d467e5f).
+
+Since then the top's clock tree stage, global route and ECO have changed
+(commits fa404a7, c22a2ad, bf79197 and d7ab886; `runs/top_r9.rst` and
+`runs/top_r11.rst`): a buffer beside the ptx_clk pin, a clock buffer for each
+register file pin, scan_clk chains at 45 um, short scan_clk and ptx_clk nets
+split by length, BUFx24 drivers on long core_clk nets, upsized delay cells on
+long clock nets, congestion allowed in every global route of the top, a
+35 ps hold margin on the PHY outputs in shift, and delay cells in the ECO
+that hold the flit inputs against the lanes' core_clk arrival as well as the
+top's. They have not been through a release. Run top-r13 (global and
+detailed route at commit 21b5686, ECO and final at 19a2540, on the lane of
+release 1.0) says **SIGNOFF PASS wbl_top** (30 checks pass) with setup
++5.4 ps at SS and hold +4.9 ps at FF. On its sign-off parasitics the top's
+clock slew check passes (worst 75.1 ps at SS), and the flat clock tree
+check passes except in shift at FF, where four lane inputs read down to
+-1.1 ps of flat hold. Its routed top is in `runs/top_r13_routed.png`.
 
 | Level | Width (um) | Height (um) | Area (um2) | Goal (um2) | Placed cells |
 |---|---|---|---|---|---|
@@ -93,36 +96,31 @@ each run in release 1.0).
 
 Open, each with its figure and cause in `signoff/pending` where it has one:
 
-- our flat clock tree check: core_clk through the hierarchy spans 522.2 to
-  609.6 ps at SS against the 595 ps limit (626.5 ps on run top-r7; the late
-  end is the register files, and run top-r9 read 517.8 to 587.6 ps before
-  its ECO), and
-  flat hold reads -13.3 ps at FF in func at
-  `u_rx_path.u_reassembler.skid_head_reg/D` (-6.7 ps at `skid_count[1]`,
-  -4.9 ps at `u_tx_path.u_ingress.beat_data[0]`), in the check's
-  path-delay table, while sign-off passes hold at +2.8 ps at FF in func.
-  In shift at FF it reads -23.9 ps on the outputs `ptx_data[136]` and
-  three more, where sign-off passes. Both classes are port paths: the
-  check counts the port budgets from the mean over every register of the
-  block, the lanes' included, and sign-off from the top's own registers,
-  16 ps apart at FF on core_clk and about 25 ps on scan_clk. A 35 ps
-  margin in the top's hold repair cleared them in run top-r9, but on the
-  flit inputs it broke setup (-134.9 ps flat), so only the PHY outputs
-  keep it (commit bf79197) and the flit inputs' flat hold stays open;
-- our clock slew check at the top: 4 tree pins over 90 ps at SS in func
-  (70 on run top-r7), worst 124.5 ps at `clkbuf_0_ptx_clk/A` (the ptx_clk
-  pin's own net to its first buffer), then 111.1 ps at `clock_split_6/A`
-  (a buffer of the split step, behind a long net), 94.0 ps at a balance
-  delay buffer and 90.9 ps at cfg_clk's root delay buffer; in shift,
-  93.1 ps at `clkbuf_1_1_1_scan_clk/A`. Run top-r9, with each cause
-  fixed, had no clock pin over 90 ps at SS in either mode on our own
-  extraction before its ECO (worst 78.7 ps), which sign-off's parasitics
-  have yet to confirm;
-- thin margins at the top: hold +0.8 ps at FF in shift and setup +4.0 ps
-  at SS, which any change of the lane's views can move;
+- our flat clock tree check: in release 1.0 core_clk through the hierarchy
+  spans 522.2 to 609.6 ps at SS against the 595 ps limit (the late end is
+  the register files), and flat hold reads -13.3 ps at FF in func at
+  `u_rx_path.u_reassembler.skid_head_reg/D` and -23.9 ps in shift at FF on
+  `ptx_data[136]` and three more, while sign-off passes hold. The hold
+  misses are port paths: the check counts the port budgets from the mean
+  over every register of the block, most of them the lanes', and sign-off
+  from the top's own registers. Run top-r13 passes it at SS (core_clk
+  517.9 to 583.9 ps) and in func at FF (+3.7 ps), and fails in shift at FF
+  on four lane inputs (-1.1 ps at `g_lane[0].u_lane/capture_data[1]_reg/D`
+  from `rx_data[1]`), which its ECO holds against sign-off's reference
+  only;
+- our clock slew check at the top: in release 1.0, 4 tree pins over 90 ps
+  at SS in func, worst 124.5 ps at `clkbuf_0_ptx_clk/A` (the ptx_clk pin's
+  own net), and 2 in shift (93.1 ps at `clkbuf_1_1_1_scan_clk/A`). Run
+  top-r13 passes it in every mode and corner, which a release has yet to
+  confirm;
+- thin margins at the top in release 1.0: hold +0.8 ps at FF in shift and
+  setup +4.0 ps at SS (+4.9 ps and +5.4 ps on run top-r13);
 - the top's mutant survivors 7, 20, 102 and 103, analysed in
   `runs/top_mutants.rst`, and survivor 2, which changes only a discarded
-  snapshot since commit fe04f3a.
+  snapshot since commit fe04f3a. The checks inside the design that the
+  analyses propose can't stand in the bench, since the sign-off's design
+  check refuses a bench that names anything under the design and the
+  mutants are simulated on a flat netlist.
 
 ## Using the repository
 
