@@ -215,8 +215,9 @@ frozen, antenna, rebuilt, faults).
 
 Our own checks on sign-off's parasitics: the clock slew check passes at both
 levels in every mode and corner (top worst 75.1 ps at SS, at a leaf buffer of
-the reassembler's skid_clk), the cell check, the Gray bus check and the
-four-state reset check pass. The flat clock tree check passes in func at SS
+the reassembler's skid_clk), the cell check, the Gray bus check, the
+four-state reset check and the scan shift simulation (28 chains, a 96-bit
+pattern) pass. The flat clock tree check passes in func at SS
 and FF and in shift at SS, and fails in shift at FF on four endpoints under
 0: ``capture_data[1]`` (-1.13 ps), ``capture_data[4]`` (-0.06 ps) of lane 0
 and ``capture_data[62]``, ``capture_data[63]`` of lane 4 (-0.18, -0.12 ps).
