@@ -146,12 +146,11 @@ before the top's and read lane inputs down to -1.1 ps of hold in shift, so
 commit 2bc6d6b held every input in shift against the lanes' scan_clk arrival
 as well. Run top-r12 ran the ECO stage with it on run top-r11's routed
 database, in a second checkout. Its estimate put the lanes' registers at
-430.2 ps at FF against the top's 454.0 ps (23.8 ps apart). The lane's view
-spans 100.2 to 175.9 ps of scan_clk insertion, so the midpoint that the rule
-takes stands well off the lanes' mean there. Against the top's own reference
-every input held at least 15.2 ps in shift at FF, so the rule found nothing
-that flat timing would miss. It placed 342 delay cells, 161 of them on the
-lanes' input pins. The step places a cell at its load's instance, and for a
+430.2 ps at FF against the top's 454.0 ps (23.8 ps apart). Against the top's
+own reference every input held at least 15.2 ps in shift at FF. We took that
+at the time to mean that flat timing would find nothing there either, which
+run top-r13 below shows to be wrong. The step placed 342 delay cells, 161 of
+them on the lanes' input pins. The step places a cell at its load's instance, and for a
 lane that is the lane's origin. The ECO's detailed route then stalled (4,361,
 1,975, 802, then 479 to 588 markers over 17 more iterations), and the run was
 stopped. The rule was taken out again (commit 19a2540), and the func rule
@@ -224,9 +223,17 @@ and ``capture_data[62]``, ``capture_data[63]`` of lane 4 (-0.18, -0.12 ps).
 Each path runs from the top's ``rx_data`` port through the top's hold
 buffers into the lane. The flat check's scan_clk reference stood at 413.8 ps
 at FF, and the capture register of lane 0 at 554.4 ps. The same four
-endpoints read -1.11 to -0.05 ps on run top-r9's routes before its ECO. The
-top's ECO held them to at least +4.97 ps against sign-off's reference, so
-the two references stand at least 6 ps apart on scan_clk here.
+endpoints read -1.11 to -0.05 ps on run top-r9's routes before its ECO.
+
+The top timed alone, as sign-off times it (final netlist, the lane's FF
+view, sign-off's SPEF, shift mode), holds the same path at +20.7 ps, so flat
+timing reads it 21.8 ps worse. The data path to the lane's pin is the same
+in both within 1 ps (rx_data[1], hold9068, port_buffer5849, hold9069). The
+input's reference register meets scan_clk at 428.8 ps alone and at 413.8 ps
+flat, 15.0 ps apart, and the lane's view asks about 6 ps less hold at its
+rx_data[1] pin than the flat path through the lane's own hold buffers to
+``capture_data[1]_reg`` needs. Run top-r12's rule (23.8 ps) would have
+covered these paths, but not with its cells placed at the lane's origin.
 
 Sign-off's summary lines of run top-r13, and our clock tree check in shift at FF on its parasitics::
 
@@ -271,12 +278,11 @@ What follows
 ------------
 
 - The lanes' inputs in shift need the same treatment as the flit inputs in
-  func, with a difference that is measured rather than estimated. The lane's
-  view spans 100.2 to 175.9 ps of scan_clk insertion at FF, and its
-  midpoint put the lanes 23.8 ps early in run top-r12, four times the flat
-  difference. The lane could write its registers' mean insertion at each
-  corner beside its views, which the top's ECO would read in place of the
-  midpoint.
-- The step places a delay cell for a lane or register file pin at that
-  instance's origin. For a lane that origin lies far from most of its pins.
-- A release from a clean checkout at this commit.
+  func: about 21 ps more than sign-off's budget at FF, 15 ps of it in the
+  reference and 6 ps in the lane view's hold arc. Run top-r12's rule gave
+  23.8 ps. The step must then place a delay cell for a lane or register
+  file pin beside that pin. It now takes the instance's origin, which for a
+  lane lies far from most of its pins, and that stalled run top-r12's
+  detailed route. The lane could instead keep more hold margin at its own
+  rx_data inputs, which reruns the lane and the whole top.
+- A release from a clean checkout, which takes about 6 hours.

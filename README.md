@@ -106,8 +106,8 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
   from the top's own registers. Run top-r13 passes it at SS (core_clk
   517.9 to 583.9 ps) and in func at FF (+3.7 ps), and fails in shift at FF
   on four lane inputs (-1.1 ps at `g_lane[0].u_lane/capture_data[1]_reg/D`
-  from `rx_data[1]`), which its ECO holds against sign-off's reference
-  only;
+  from `rx_data[1]`, +20.7 ps with the top timed alone), 15 ps of it in the
+  input's reference and about 6 ps in the lane view's hold arc;
 - our clock slew check at the top: in release 1.0, 4 tree pins over 90 ps
   at SS in func, worst 124.5 ps at `clkbuf_0_ptx_clk/A` (the ptx_clk pin's
   own net), and 2 in shift (93.1 ps at `clkbuf_1_1_1_scan_clk/A`). Run
