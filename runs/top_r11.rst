@@ -1,4 +1,4 @@
-Runs top-r11 and top-r12: the top's inputs held against the lanes' clock
+Runs top-r11 to top-r13: the top's inputs held against the lanes' clock
 =======================================================================
 
 Run top-r9 took our own clock slew check and the flat insertion of core_clk
@@ -6,8 +6,8 @@ under their limits on its routed wires, and left one class of the flat clock
 tree check open: hold at the flit inputs at FF. Sign-off times the top with
 the lanes as views, so it counts the port budgets from the mean clock arrival
 at the top's own registers. The flat check reads every register of the block,
-and three quarters of the core_clk registers are the lanes'. Runs top-r11 and
-top-r12 take that difference into the top's ECO and carry run top-r9's tree
+and three quarters of the core_clk registers are the lanes'. Runs top-r11 to
+top-r13 take that difference into the top's ECO and carry run top-r9's tree
 stage through global route, detailed route, ECO and final.
 
 Cause, read on release 1.0 and run top-r9
