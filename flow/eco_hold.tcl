@@ -20,6 +20,16 @@ proc read_parasitics {spef} {
 # flit inputs held +2.8 ps at sign-off and -13.3 ps flat. The top's inputs on
 # core_clk are therefore held against the lanes' mean arrival as well, which
 # is the arrival at each lane's core_clk pin plus its view's insertion.
+#
+# In shift the receive inputs (rx_valid, rx_data) reach no register of the
+# top: each goes through port and hold buffers to a lane pin. The SDC counts
+# them from the lanes' mean rx_clk arrival in func for that reason, but in
+# shift from the mean scan_clk arrival at the top's registers. At FF in run
+# top-r13 the flat check's reference stood 15.0 ps before the top's, and the
+# lane's view asked about 6 ps less hold at its rx_data pins than the flat
+# path inside the lane needed: four lane inputs held +20.7 ps alone and -1.1 ps
+# flat. In shift they are therefore held against the lanes' mean scan_clk
+# arrival too (run top-r12's estimate: 23.8 ps before the top's registers).
 proc view_insertion {corner pin} {
   set handle [open [dict get $::block_libs $corner]]
   set text [read $handle]
@@ -36,29 +46,31 @@ proc view_insertion {corner pin} {
   return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
 }
 
-proc lane_reference_margin {} {
-  set top_means [lindex [::clock_arrival::measure core_clk] 2]
-  set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == wbl_lane"] -filter "name == core_clk"]
+proc lane_reference_margin {clock inputs} {
+  set top_means [lindex [::clock_arrival::measure $clock] 2]
+  set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == wbl_lane"] -filter "name == $clock"]
   if {![llength $lane_pins]} {
-    error "eco_hold.tcl: no lane core_clk pin"
+    error "eco_hold.tcl: no lane $clock pin"
   }
   set margin 0.0
   foreach corner $::corners {
     set arrivals {}
     foreach pin $lane_pins {
       set corners [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-      lappend arrivals [expr {1e12 * [dict get $corners core_clk $corner]}]
+      lappend arrivals [expr {1e12 * [dict get $corners $clock $corner]}]
     }
-    set lane_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + [view_insertion $corner core_clk]}]
+    set lane_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + [view_insertion $corner $clock]}]
     set top_mean [expr {1e12 * [dict get $top_means $corner]}]
-    puts [format "lane reference at %s: lanes' registers %.1f ps, top's %.1f ps" $corner $lane_mean $top_mean]
+    puts [format "lane reference on %s at %s: lanes' registers %.1f ps, top's %.1f ps" $clock $corner $lane_mean $top_mean]
     set margin [expr {max($margin, $top_mean - $lane_mean)}]
   }
-  set flit_inputs [get_ports {tx_flit_valid tx_flit_data[*] rx_flit_ready}]
-  if {$margin > 0} {
-    set_input_delay {*}[at_mean_arrival core_clk] -add_delay -min [expr {-$margin}] $flit_inputs
+  if {![llength $inputs]} {
+    error "eco_hold.tcl: no input to hold against the lanes' $clock"
   }
-  puts [format "lane reference: %d flit inputs held %.1f ps tighter" [llength $flit_inputs] $margin]
+  if {$margin > 0} {
+    set_input_delay {*}[at_mean_arrival $clock] -add_delay -min [expr {-$margin}] $inputs
+  }
+  puts [format "lane reference: %d inputs on %s held %.1f ps tighter" [llength $inputs] $clock $margin]
 }
 
 # TIMING SESSION
@@ -84,7 +96,9 @@ if {[info exists ::env(ECO_HOLD_TIMING)]} {
   set_propagated_clock [all_clocks]
   read_parasitics $spef
   if {$level eq "wbl_top" && $::env(SIGNOFF_MODE) eq "func"} {
-    lane_reference_margin
+    lane_reference_margin core_clk [get_ports {tx_flit_valid tx_flit_data[*] rx_flit_ready}]
+  } elseif {$level eq "wbl_top" && $::env(SIGNOFF_MODE) eq "shift"} {
+    lane_reference_margin scan_clk [get_ports {rx_valid[*] rx_data[*]}]
   }
 
   # A miss at an output port is mended ahead of the port's driver, so the
@@ -231,7 +245,18 @@ dict for {load corner_slacks} $misses {
   if {$pin eq "NULL" || $pin eq ""} {
     error "eco_hold.tcl: no pin $load"
   }
-  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  # A pin of a lane or a register file gets its cell beside the pin; the
+  # block's origin can lie 57 um from it (run top-r12's detailed route
+  # stalled on cells placed there). A cell's pin takes the cell's origin.
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$level eq "wbl_top" && [[[$db_pin getInst] getMaster] isBlock]} {
+    lassign [$db_pin getAvgXY] found x y
+    if {!$found} {
+      error "eco_hold.tcl: pin $load has no shape"
+    }
+  } else {
+    lassign [[$db_pin getInst] getLocation] x y
+  }
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   set gained 0.0
   for {set stage 0} {$stage < 3 && $gained < $needed} {incr stage} {
