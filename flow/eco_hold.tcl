@@ -230,6 +230,54 @@ dict for {layer adjustment} $routing_adjustments {
 set_macro_extension 2
 global_route -start_incremental
 
+# BUFFER SWAPS AT BLOCK PINS
+# A lane's receive pins stand over the three rows below it, which the port
+# and hold buffers of its 65 inputs fill where the pins are: in a trial at
+# commit ffef9bf, 157 delay cells placed at those pins were legalized beside
+# the lane, and the detailed route ended on 74 shorts against it. The chain
+# from each receive port is a hold buffer, the port buffer (BUFx2) and a hold
+# buffer, each with one load, so the port buffer is swapped first for the
+# smallest delay cell of at least its width that lifts the pin to the margin
+# (HB2xp67 has the same footprint). The chain's other cells are already the
+# largest delay cells. Returns the hold gained at the pin.
+proc swap_upstream_buffer {pin load needed} {
+  set net [get_nets -quiet -of_objects $pin]
+  for {set depth 0} {$depth < 4 && $net ne ""} {incr depth} {
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] != 1} {
+      return 0.0
+    }
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      return 0.0
+    }
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    if {[string match BUFx2_ASAP7_75t_* $master]} {
+      set start [get_property $pin slack_min]
+      foreach cell {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} {
+        replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+        set gain [expr {[get_property $pin slack_min] - $start}]
+        if {[get_property $pin slack_max] < $::setup_floor} {
+          error "eco_hold.tcl: $cell for [get_full_name $inst] leaves [format %.1f [get_property $pin slack_max]] ps of setup at $load"
+        }
+        if {$gain >= $needed} {
+          break
+        }
+      }
+      lappend ::swapped [get_full_name $inst]
+      puts [format "ECO hold: %s (%s to %s) for %s, %.2f ps needed, %.2f ps added" [get_full_name $inst] $master $cell \
+        $load $needed $gain]
+      return $gain
+    }
+    set inputs [get_pins -quiet -of_objects $inst -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+      return 0.0
+    }
+    set net [get_nets -quiet -of_objects [lindex $inputs 0]]
+  }
+  return 0.0
+}
+
 # DELAY CELLS
 # Each pin gets the smallest delay cell that lifts it to the margin in every
 # mode and corner, and a second one in series if the largest falls short. A
@@ -239,6 +287,7 @@ foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
 }
 set added {}
+set swapped {}
 dict for {load corner_slacks} $misses {
   set needed [expr {$hold_margin - [tcl::mathfunc::min {*}[dict values $corner_slacks]]}]
   set pin [sta::find_pin $load]
@@ -250,6 +299,11 @@ dict for {load corner_slacks} $misses {
   # stalled on cells placed there). A cell's pin takes the cell's origin.
   set db_pin [sta::sta_to_db_pin $pin]
   if {$level eq "wbl_top" && [[[$db_pin getInst] getMaster] isBlock]} {
+    set gain [swap_upstream_buffer $pin $load $needed]
+    if {$gain >= $needed} {
+      continue
+    }
+    set needed [expr {$needed - $gain}]
     lassign [$db_pin getAvgXY] found x y
     if {!$found} {
       error "eco_hold.tcl: pin $load has no shape"
@@ -281,11 +335,11 @@ dict for {load corner_slacks} $misses {
 }
 
 # PLACEMENT
-# Only the delay cells move. Every other placed cell is locked while the
-# placer runs and placed again after it.
+# Only the delay cells and the swapped buffers move. Every other placed cell
+# is locked while the placer runs and placed again after it.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $added} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $added && [$inst getName] ni $swapped} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -312,7 +366,8 @@ check_placement -verbose
 set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {$name in $added || ([dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation])} {
+  if {$name in $added || $name in $swapped ||
+      ([dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation])} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
@@ -327,7 +382,7 @@ foreach net $nets {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO hold: [llength $added] cells added, [llength $nets] nets to route: [lmap net $nets {$net getName}]"
+puts "ECO hold: [llength $added] cells added, [llength $swapped] buffers swapped, [llength $nets] nets to route: [lmap net $nets {$net getName}]"
 
 global_route -end_incremental -congestion_iterations 30 \
   -congestion_report_file $result_dir/5_3_eco_hold_congestion.rpt {*}$global_route_args
