@@ -103,6 +103,15 @@ if {[info exists ::env(ECO_HOLD_TIMING)]} {
 
   # A miss at an output port is mended ahead of the port's driver, so the
   # pin that takes the delay cell is the driver's input on the worst path.
+  #
+  # LANE LAUNCH MARGIN
+  # A path launched in a lane is timed here from the view's clock-to-output
+  # arc. On run top-r14 the worst of them (lane 7's rxb_out_data[241] into
+  # entry_data[241]_reg, shift, FF) held +8.40 ps in this session and +0.02
+  # ps in the flat check on sign-off's parasitics, and the same class stood
+  # at the top of the flat check's list in func at FF (+3.60 ps). At the top
+  # such a path is held 8 ps above the margin.
+  set lane_launch_margin [expr {$level eq "wbl_top" ? 8.0 : 0.0}]
   set handle [open $report w]
   foreach corner $corners {
     set worst {}
@@ -112,15 +121,26 @@ if {[info exists ::env(ECO_HOLD_TIMING)]} {
       lappend worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "n/a"}]
     }
     set misses {}
-    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
-                    -group_path_count 100000 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay min -scenes $corner \
+                    -slack_max [expr {$hold_margin + $lane_launch_margin}] -group_path_count 100000 \
+                    -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      if {$lane_launch_margin > 0} {
+        set start [get_property $path startpoint]
+        if {![$start is_top_level_port] && [get_property [get_cells -of_objects $start] ref_name] eq "wbl_lane"} {
+          set slack [expr {$slack - $lane_launch_margin}]
+        }
+        if {$slack >= $hold_margin} {
+          continue
+        }
+      }
       set endpoint [get_property $path endpoint]
       set points [get_property $path points]
       set load $endpoint
       if {[$endpoint is_top_level_port] && [llength $points] >= 3} {
         set load [get_property [lindex $points end-2] pin]
       }
-      lappend misses [list [get_full_name $endpoint] [get_full_name $load] [get_property $path slack]]
+      lappend misses [list [get_full_name $endpoint] [get_full_name $load] $slack]
     }
     puts $handle [list corner $corner {*}$worst [llength $misses]]
     foreach miss $misses {
