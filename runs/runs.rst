@@ -395,11 +395,27 @@ and DRC the detailed router's marker count.
      - 801 on the first route (run top-r11)
      - ECO 211, 6, 1, 0; 0 at sign-off
      - 6,233.3 at sign-off
+   * - top-r14
+     - wbl_top, ECO of commits ffef9bf and aef453b on run top-r11's routes (receive inputs held in shift against the lanes' scan_clk arrival, 23.8 ps; delay cells at block pins placed at the pin, then port buffers swapped for delay cells)
+     - final, GDS, whole sign-off run: SIGNOFF PASS (not a release); own checks all pass
+     - +5.74 after the ECO (session, SS); +5.7 at sign-off
+     - at ffef9bf: 287 delay cells, stopped; at aef453b: 157 port buffers swapped and 130 delay cells, +4.94 (func) and +5.02 (shift) at FF; +4.9 at sign-off; flat +3.6 (func FF) and +0.02 (shift FF)
+     - 801 on the first route (run top-r11)
+     - at ffef9bf 1,092 to 74 markers after 20 iterations, stopped; at aef453b 153, 1, 0; 0 at sign-off
+     - 6,233.6 at sign-off
+   * - top-r15
+     - wbl_top, delay cell step of commit 8cc5e39 (paths launched in a lane held 8 ps above the margin) on run top-r14's swaps
+     - final, GDS, whole sign-off run: SIGNOFF PASS (not a release); flat clock tree check passes
+     - +5.74 after the ECO (session, SS); +5.7 at sign-off
+     - 157 swaps and 162 delay cells, +4.95 (func) and +5.01 (shift) at FF; +5.0 at sign-off; flat +5.0 (func FF) and +2.9 (shift FF)
+     - 801 on the first route (run top-r11)
+     - ECO 222, 1, 0; 0 at sign-off
+     - 6,235.5 at sign-off
 
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,
 top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst``, top-r1 to top-r5
-and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, top-r7 and lane-r11 in ``top_r7.rst``, top-r8 in ``top_r8.rst``, release 1.0 in ``release_1_0.rst``, top-r9 and top-r10 in ``top_r9.rst``, and top-r11 to top-r13 in ``top_r11.rst``. The chains are described in ``scan_chains.rst``.
+and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, top-r7 and lane-r11 in ``top_r7.rst``, top-r8 in ``top_r8.rst``, release 1.0 in ``release_1_0.rst``, top-r9 and top-r10 in ``top_r9.rst``, top-r11 to top-r13 in ``top_r11.rst``, and top-r14 and top-r15 in ``top_r14.rst``. The chains are described in ``scan_chains.rst``.
 Pictures: ``wbl_lane_routed.png``, ``wbl_lane_place.png``,
 ``wbl_top_place.png`` and ``wbl_top_routed.png`` (release 1.0, with
 ``wbl_top_routed_small.png`` for the README), ``wbl_top_congestion.png``
-(top-s2's global route) and ``top_r13_routed.png`` (run top-r13's final top).
+(top-s2's global route), ``top_r13_routed.png`` (run top-r13's final top) and ``top_r14_routed.png`` (run top-r14's).
