@@ -42,20 +42,24 @@ from run lane-r11's in detail. Every figure in the tables below is from
 release 1.0 (commit d467e5f).
 
 Since then the top's clock tree stage, global route and ECO have changed
-(commits fa404a7, c22a2ad, bf79197 and d7ab886; `runs/top_r9.rst` and
-`runs/top_r11.rst`): a buffer beside the ptx_clk pin, a clock buffer for each
-register file pin, scan_clk chains at 45 um, short scan_clk and ptx_clk nets
-split by length, BUFx24 drivers on long core_clk nets, upsized delay cells on
-long clock nets, congestion allowed in every global route of the top, a
-35 ps hold margin on the PHY outputs in shift, and delay cells in the ECO
-that hold the flit inputs against the lanes' core_clk arrival as well as the
-top's. They have not been through a release. Run top-r13 (global and
-detailed route at commit 21b5686, ECO and final at 19a2540, on the lane of
-release 1.0) says **SIGNOFF PASS wbl_top** (30 checks pass) with setup
-+5.4 ps at SS and hold +4.9 ps at FF. On its sign-off parasitics the top's
-clock slew check passes (worst 75.1 ps at SS), and the flat clock tree
-check passes except in shift at FF, where four lane inputs read down to
--1.1 ps of flat hold. Its routed top is in `runs/top_r13_routed.png`.
+(commits fa404a7, c22a2ad, bf79197, d7ab886, ffef9bf, aef453b and 8cc5e39;
+`runs/top_r9.rst`, `runs/top_r11.rst` and `runs/top_r14.rst`): a buffer
+beside the ptx_clk pin, a clock buffer for each register file pin, scan_clk
+chains at 45 um, short scan_clk and ptx_clk nets split by length, BUFx24
+drivers on long core_clk nets, upsized delay cells on long clock nets,
+congestion allowed in every global route of the top, a 35 ps hold margin on
+the PHY outputs in shift, and in the ECO delay cells that hold the flit
+inputs against the lanes' core_clk arrival and the receive inputs against
+their scan_clk arrival (by swapping each receive port buffer for a delay
+cell), and paths launched in a lane 8 ps above the hold margin. They have not
+been through a release. Run top-r15 (global and detailed route at commit
+21b5686, ECO and final at 8cc5e39, on the lane of release 1.0) says
+**SIGNOFF PASS wbl_top** (30 checks pass) with setup +5.7 ps at SS and hold
++5.0 ps at FF, and our flat clock tree check passes on its parasitics in
+every mode and corner (flat hold +5.0 ps in func and +2.9 ps in shift at FF;
+core_clk 517.9 to 584.0 ps at SS). Run top-r14, one rule short of it,
+passed every one of our own checks (flat hold +0.02 ps in shift at FF). Its
+routed top is in `runs/top_r14_routed.png`.
 
 | Level | Width (um) | Height (um) | Area (um2) | Goal (um2) | Placed cells |
 |---|---|---|---|---|---|
@@ -103,18 +107,16 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
   `ptx_data[136]` and three more, while sign-off passes hold. The hold
   misses are port paths: the check counts the port budgets from the mean
   over every register of the block, most of them the lanes', and sign-off
-  from the top's own registers. Run top-r13 passes it at SS (core_clk
-  517.9 to 583.9 ps) and in func at FF (+3.7 ps), and fails in shift at FF
-  on four lane inputs (-1.1 ps at `g_lane[0].u_lane/capture_data[1]_reg/D`
-  from `rx_data[1]`, +20.7 ps with the top timed alone), 15 ps of it in the
-  input's reference and about 6 ps in the lane view's hold arc;
+  from the top's own registers. Run top-r15 passes it in every mode and
+  corner (core_clk 517.9 to 584.0 ps at SS, flat hold +5.0 ps in func and
+  +2.9 ps in shift at FF), which a release has yet to confirm;
 - our clock slew check at the top: in release 1.0, 4 tree pins over 90 ps
   at SS in func, worst 124.5 ps at `clkbuf_0_ptx_clk/A` (the ptx_clk pin's
   own net), and 2 in shift (93.1 ps at `clkbuf_1_1_1_scan_clk/A`). Run
-  top-r13 passes it in every mode and corner, which a release has yet to
-  confirm;
+  top-r13 to top-r15 pass it in every mode and corner, which a release has
+  yet to confirm;
 - thin margins at the top in release 1.0: hold +0.8 ps at FF in shift and
-  setup +4.0 ps at SS (+4.9 ps and +5.4 ps on run top-r13);
+  setup +4.0 ps at SS (+5.0 ps and +5.7 ps on run top-r15);
 - the top's mutant survivors 7, 20, 102 and 103, analysed in
   `runs/top_mutants.rst`, and survivor 2, which changes only a discarded
   snapshot since commit fe04f3a. The checks inside the design that the
