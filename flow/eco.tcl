@@ -48,8 +48,11 @@ set faster_flavour {R L L SL}
 source $flow_dir/swaps.tcl
 
 # Cells on a long path take the next faster flavour, as long as their own hold
-# slack stays above the floor.
-for {set round 0} {$round < 6} {incr round} {
+# slack stays above the floor. A round swaps the first such cell of each path,
+# and the rounds go on while one swaps a cell. Release 1.1's first top ECO
+# ended six rounds at -4.7 ps on one cfg_clk to core_clk path (into
+# u_regs.core_read_value[13]), and eight rounds took it over the margin.
+for {set round 0} {$round < 20} {incr round} {
   lassign [swap_round max $eco_setup_margin $faster_flavour $hold_floor min] endpoint_count swapped
   puts "ECO setup round $round: $endpoint_count endpoints under $eco_setup_margin ps, $swapped cells swapped"
   if {$swapped == 0} {
