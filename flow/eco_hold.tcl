@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] open.tcl]
 
 set hold_margin 5.0
+# The ECO's slew limit (eco.tcl), 20 ps inside sign-off's 320 ps
+set slew_limit 300.0
 set setup_floor 5.0
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set signoff_modes {func shift}
@@ -147,18 +149,33 @@ if {[info exists ::env(ECO_HOLD_TIMING)]} {
       puts $handle [list miss $corner {*}$miss]
     }
   }
+  # Pins above the slew limit at either corner, clock pins aside (the tree
+  # has its own limit), read once in func
+  if {$::env(SIGNOFF_MODE) eq "func"} {
+    foreach pin [get_pins -hierarchical *] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $slew_limit || [llength [get_property $pin clocks]]} {
+        continue
+      }
+      puts $handle [list slew [get_full_name $pin] $slew]
+    }
+  }
   close $handle
   exit
 }
 
 # Runs a timing session for each signed-off mode and returns
-# {mode {corner {hold setup count}}} and {load {corner slack}}.
+# {mode {corner {hold setup count}}}, {load {corner slack}} and {pin slew}.
 proc time_modes {odb step} {
   global flow_dir result_dir signoff_modes
   set spef $result_dir/5_3_eco_hold_$step.spef
   file delete $spef
   set summary [dict create]
   set misses [dict create]
+  set slews [dict create]
   foreach mode $signoff_modes {
     set report $result_dir/5_3_eco_hold_${step}_$mode.txt
     set log $result_dir/5_3_eco_hold_${step}_$mode.log
@@ -173,6 +190,9 @@ proc time_modes {odb step} {
       if {[lindex $line 0] eq "corner"} {
         lassign $line - corner hold setup count
         dict set summary $mode $corner [list $hold $setup $count]
+      } elseif {[lindex $line 0] eq "slew"} {
+        lassign $line - pin slew
+        dict set slews $pin $slew
       } else {
         lassign $line - corner endpoint load slack
         if {![dict exists $misses $load $corner] || $slack < [dict get $misses $load $corner]} {
@@ -183,7 +203,7 @@ proc time_modes {odb step} {
     close $handle
   }
   unset ::env(ECO_HOLD_TIMING)
-  return [list $summary $misses]
+  return [list $summary $misses $slews]
 }
 
 proc print_slacks {step summary} {
@@ -204,13 +224,17 @@ proc format_slack {slack} {
 }
 
 # BEFORE
-lassign [time_modes $result_dir/5_3_eco.odb before] summary_before misses
+lassign [time_modes $result_dir/5_3_eco.odb before] summary_before misses slews_before
 print_slacks before $summary_before
-if {[dict size $misses] == 0} {
-  puts "ECO hold: no endpoint under $hold_margin ps of hold in [join $signoff_modes { or }], 5_3_eco.odb left unchanged"
+dict for {pin slew} $slews_before {
+  puts [format "ECO slew: %s at %.1f ps" $pin $slew]
+}
+if {[dict size $misses] == 0 && [dict size $slews_before] == 0} {
+  puts "ECO hold: no endpoint under $hold_margin ps of hold in [join $signoff_modes { or }] and no pin above\
+    $slew_limit ps, 5_3_eco.odb left unchanged"
   exit
 }
-puts "ECO hold: [dict size $misses] pins to delay"
+puts "ECO hold: [dict size $misses] pins to delay, [dict size $slews_before] pins above $slew_limit ps"
 
 # SESSION
 # Merged mode holds the functional and the shift clocks at once. Hold is
@@ -354,6 +378,47 @@ dict for {load corner_slacks} $misses {
   }
 }
 
+# SLEW SPLITS
+# A net that still reaches a pin above the slew limit after the ECO's flavour
+# swaps (its driver is already the fastest flavour, or its hold is too thin)
+# is split: a buffer of the driver's kind, or a BUFx8 behind a gate, takes the
+# half of the loads farthest from the driver, placed at their centre. Release
+# 1.1's lane had one such net (place536, a BUFx10 in SLVT with 64 loads),
+# whose far pins sign-off read at 325.3 ps at FF against 320 ps.
+set split_nets {}
+dict for {pin_name slew} $slews_before {
+  set net [get_nets -quiet -of_objects [sta::find_pin $pin_name]]
+  if {[llength $net] == 1 && [get_full_name $net] ni $split_nets} {
+    lappend split_nets [get_full_name $net]
+  }
+}
+foreach net_name $split_nets {
+  set net [get_nets $net_name]
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {$driver eq "" || [llength $loads] < 2} {
+    puts "ECO slew: $net_name has no driving cell or a single load, left as it is"
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+  set distances {}
+  foreach load $loads {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    lappend distances [list $load [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+  }
+  set far [lrange [lsort -real -decreasing -index 1 $distances] 0 [expr {([llength $loads] + 1) / 2 - 1}]]
+  set centre_x [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / [llength $far]}]
+  set centre_y [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 3}]] / [llength $far]}]
+  set driver_cell [get_property [get_cells -of_objects $driver] ref_name]
+  set cell [expr {[string match BUF* $driver_cell] ? $driver_cell : "BUFx8_ASAP7_75t_SL"}]
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap entry $far {lindex $entry 0}] \
+    -location [list [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]] \
+    -buffer_name eco_slew -net_name eco_slew_net]
+  lappend added [get_full_name $buffer]
+  puts [format "ECO slew: %s (%s) takes %d of the %d loads of %s" [get_full_name $buffer] $cell [llength $far] \
+    [llength $loads] $net_name]
+}
+
 # PLACEMENT
 # Only the delay cells and the swapped buffers move. Every other placed cell
 # is locked while the placer runs and placed again after it.
@@ -491,7 +556,10 @@ check_placement -verbose
 write_db $result_dir/5_3_eco_hold.odb
 
 # AFTER
-set summary_after [lindex [time_modes $result_dir/5_3_eco_hold.odb after] 0]
+lassign [time_modes $result_dir/5_3_eco_hold.odb after] summary_after - slews_after
+dict for {pin slew} $slews_after {
+  puts [format "ECO slew: %s at %.1f ps after the step" $pin $slew]
+}
 print_slacks before $summary_before
 print_slacks after $summary_after
 dict for {mode corner_values} $summary_after {
