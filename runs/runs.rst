@@ -411,10 +411,26 @@ and DRC the detailed router's marker count.
      - 801 on the first route (run top-r11)
      - ECO 222, 1, 0; 0 at sign-off
      - 6,235.5 at sign-off
+   * - release-1.1, first attempt (lane)
+     - wbl_lane, clean checkout of commit 2b4cb7b (ECO at ffef9bf)
+     - whole sign-off run: SIGNOFF FAIL (electrical: 11 pins of one net at up to 325.3 ps at FF against 320 ps)
+     - +5.78 after the ECO (session, SS)
+     - +5.00 at FF after the ECO (session)
+     - 0
+     - 10,139 to 0 in 38 min; ECO 28, 1, 0
+     - not read
+   * - release-1.1, first attempt (top)
+     - wbl_top, same clone at commit 8cc5e39, on that lane
+     - ECO, stopped: setup swaps ended their six rounds at -4.7 ps
+     - core_clk -59.9 / -112.2 on extraction after route; -4.7 after the swaps
+     - 373 buffer swaps and 168 delay cells; +4.97 in func at FF (closing session)
+     - not read
+     - 14,211 to 0; ECO 306, 14, 4, 0
+     - not read
 
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,
 top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst``, top-r1 to top-r5
-and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, top-r7 and lane-r11 in ``top_r7.rst``, top-r8 in ``top_r8.rst``, release 1.0 in ``release_1_0.rst``, top-r9 and top-r10 in ``top_r9.rst``, top-r11 to top-r13 in ``top_r11.rst``, and top-r14 and top-r15 in ``top_r14.rst``. The chains are described in ``scan_chains.rst``.
+and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, top-r7 and lane-r11 in ``top_r7.rst``, top-r8 in ``top_r8.rst``, release 1.0 in ``release_1_0.rst``, top-r9 and top-r10 in ``top_r9.rst``, top-r11 to top-r13 in ``top_r11.rst``, top-r14 and top-r15 in ``top_r14.rst``, and release 1.1 in ``release_1_1.rst``. The chains are described in ``scan_chains.rst``.
 Pictures: ``wbl_lane_routed.png``, ``wbl_lane_place.png``,
 ``wbl_top_place.png`` and ``wbl_top_routed.png`` (release 1.0, with
 ``wbl_top_routed_small.png`` for the README), ``wbl_top_congestion.png``

@@ -1,0 +1,103 @@
+Release 1.1 (in progress)
+=========================
+
+Release 1.1 is ``make signoff`` from a clean checkout, with an empty build
+folder, on a machine of 15 cores and 48 GB:
+
+.. code-block:: sh
+
+   make signoff THREADS=10 TOP_RUN=release-1.1 LANE_RUN=release-1.1
+
+It has not ended. This record says what its first attempt found and what
+changed for the second. Its logs are kept with the build and not committed.
+
+First attempt (commit 2b4cb7b, then ffef9bf and 8cc5e39)
+--------------------------------------------------------
+
+The clone was made at commit 2b4cb7b at 19:26 UTC on 2026-12-27. Commits
+ffef9bf, aef453b and 8cc5e39, which change only the top's paths in
+``flow/eco_hold.tcl`` (runs top-r14 and top-r15, ``runs/top_r14.rst``),
+were pulled into it while the lane's global route and the top's detailed
+route ran, stages that do not read that file. The lane's ECO ran at commit
+ffef9bf. It was run again at 8cc5e39 in a second checkout on the same routed
+lane and wrote a byte-identical database.
+
+The lane's layout differs from release 1.0's from its clock tree stage on,
+although every input of that stage was the same file: its detailed placement
+after the tree's repair mirrored 11,339 instances here and 11,340 in release
+1.0 (``optimize_mirroring``, 12 threads), and every later stage differs. We
+did not trace which step of the placer varies. So a release does not repeat
+its predecessor's layout, and the runs of the working build (top-r13 to
+top-r15, on release 1.0's lane) predict a release's figures only roughly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended (UTC)
+     - Figures
+   * - lane, synthesis to global route
+     - 19:34
+     -
+   * - lane, detailed route
+     - 20:12
+     - 10,139, 1,627, 1,176, 38, then 0 violations (38 min; release 1.0: 71)
+   * - lane, ECO
+     - 20:22 (with final and views)
+     - 2 setup swaps, 315 hold swaps, 1 slew swap; setup +5.78 ps at SS, hold
+       +5.00 ps at FF; router 28, 1, 0
+   * - lane, sign-off run
+     - 21:11
+     - **SIGNOFF FAIL wbl_lane**: electrical, 11 pins over the 320 ps slew
+       limit at FF in func and shift, worst ``_29417_/B`` 325.3 ps, all loads
+       of one net (``net536``: ``place536``, a BUFx10 in SLVT, 64 loads);
+       the other 25 checks pass. Release 1.0's lane had the same net under
+       the limit. The ECO's slew step swaps flavours only, and this driver
+       was already SLVT.
+   * - top, floorplan to scan stitching
+     - 20:32
+     -
+   * - top, clock tree, balance and repair
+     - 21:47
+     -
+   * - top, global route
+     - 22:13
+     -
+   * - top, detailed route
+     - 23:00
+     - 14,211, 2,264, 1,336, 34, then 0 violations
+   * - top, ECO
+     - stopped at 23:31
+     - core_clk setup -59.9 ps (TNS -112.2 ps) on extraction (run top-r11:
+       -33.4 ps); the setup swaps stopped after their six rounds at -4.7 ps
+       on one cfg_clk to core_clk path into ``u_regs.core_read_value[13]``,
+       so the delay cell step, which cannot mend setup, could only fail.
+       Its estimate put the lanes' scan_clk registers 46.7 ps before the
+       top's at SS and 41.2 ps at FF (run top-r14: 18.7 and 23.8 ps), and
+       the shift session at FF read -21.3 ps with 432 pins under the margin.
+       It swapped 373 buffers for delay cells and added 168 delay cells, its
+       detailed route went 306, 14, 4, 0 markers, and it was stopped in its
+       closing sessions, which read setup -4.66 ps at SS and hold +4.97 ps
+       at FF in func.
+
+Fixes
+-----
+
+- Commit 17b8970: the ECO's setup swaps go on while a round swaps a cell, to
+  at most 20 rounds. On the first attempt's routed top, eight rounds left no
+  endpoint under the 5 ps margin. The lane ends its setup rounds at the
+  second, so its result does not change.
+- Commit f76aa19: a net that still reaches a pin above the ECO's 300 ps slew
+  limit after the flavour swaps is split in the delay cell step. A buffer of
+  the driver's kind takes the half of the loads farthest from the driver,
+  placed at their centre. On the lane it took 32 of ``net536``'s 64 loads,
+  the router went 85, 2, 0 markers, no pin stayed above 300 ps in our
+  extraction, and setup stayed +5.78 ps at SS.
+
+Second attempt (commit f76aa19)
+-------------------------------
+
+``make signoff`` was started again in the same clone at commit f76aa19 at
+23:33. Every stage whose inputs had not changed was kept by its key; the
+lane's ECO ran again (its script had changed), and so do its final, views
+and sign-off run and the whole top, whose floorplan reads the lane's views.

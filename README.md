@@ -61,6 +61,15 @@ core_clk 517.9 to 584.0 ps at SS). Run top-r14, one rule short of it,
 passed every one of our own checks (flat hold +0.02 ps in shift at FF). Its
 routed top is in `runs/top_r14_routed.png`.
 
+Release 1.1 has been started from a clean checkout and has not ended
+(`runs/release_1_1.rst`). Its first attempt found two faults that runs on
+release 1.0's lane had not shown, since the lane's layout varies from one
+build to the next (its placer mirrored one instance more): the lane failed
+sign-off's slew limit at FF on one net (325.3 ps against 320 ps), which the
+ECO now splits (commit f76aa19), and the top's ECO ended its setup swaps at
+-4.7 ps, which more rounds now close (commit 17b8970). Its second attempt
+runs at commit f76aa19.
+
 | Level | Width (um) | Height (um) | Area (um2) | Goal (um2) | Placed cells |
 |---|---|---|---|---|---|
 | `wbl_lane` | 57.240 | 112.320 | 6,429.2 | 6,500 | 28,347 |
