@@ -64,7 +64,7 @@ routed top is in `runs/top_r14_routed.png`.
 Release 1.1 has been started from a clean checkout and has not ended
 (`runs/release_1_1.rst`). Its first attempt found two faults that runs on
 release 1.0's lane had not shown, since the lane's layout varies from one
-build to the next (its placer mirrored one instance more): the lane failed
+build to the next (its placer mirrored one instance fewer): the lane failed
 sign-off's slew limit at FF on one net (325.3 ps against 320 ps), which the
 ECO now splits (commit f76aa19), and the top's ECO ended its setup swaps at
 -4.7 ps, which more rounds now close (commit 17b8970). Its second attempt
