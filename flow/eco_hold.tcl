@@ -223,15 +223,40 @@ proc format_slack {slack} {
   return $slack
 }
 
+# ROUNDS
+# The step runs up to three times (ECO_HOLD_ROUND 1 to 3, mk/flow.mk). The
+# cells are sized on the routed parasitics of the nets they join, and the
+# rerouted nets around them read differently once extracted: release 1.1's
+# top ended its first round at -2.52 ps of hold at FF in func
+# (u_tx_path.u_ingress.beat_data[5]_reg/D). A round that ends with hold under
+# 0 writes its database and leaves the pins to the next; a closed round
+# leaves a marker, and the later rounds then end at once. Nets are split for
+# slew in the first round only.
+set round [expr {[info exists ::env(ECO_HOLD_ROUND)] ? $::env(ECO_HOLD_ROUND) : 1}]
+set closed_marker $result_dir/5_3_eco_hold.closed
+if {$round == 1} {
+  file delete $closed_marker
+} elseif {[file exists $closed_marker]} {
+  puts "ECO hold: closed in an earlier round, round $round not needed"
+  exit
+}
+set step_before [expr {$round == 1 ? "before" : "before_r$round"}]
+set step_after [expr {$round == 1 ? "after" : "after_r$round"}]
+
 # BEFORE
-lassign [time_modes $result_dir/5_3_eco.odb before] summary_before misses slews_before
+lassign [time_modes $result_dir/5_3_eco.odb $step_before] summary_before misses slews_before
 print_slacks before $summary_before
+# Slews are split in the first round only; the later ones mend hold.
+if {$round > 1} {
+  set slews_before [dict create]
+}
 dict for {pin slew} $slews_before {
   puts [format "ECO slew: %s at %.1f ps" $pin $slew]
 }
 if {[dict size $misses] == 0 && [dict size $slews_before] == 0} {
   puts "ECO hold: no endpoint under $hold_margin ps of hold in [join $signoff_modes { or }] and no pin above\
     $slew_limit ps, 5_3_eco.odb left unchanged"
+  close [open $closed_marker w]
   exit
 }
 puts "ECO hold: [dict size $misses] pins to delay, [dict size $slews_before] pins above $slew_limit ps"
@@ -246,10 +271,10 @@ read_corners $corners
 read_db $result_dir/5_3_eco.odb
 set block [ord::get_db_block]
 set_layers
-read_parasitics $result_dir/5_3_eco_hold_before.spef
+read_parasitics $result_dir/5_3_eco_hold_$step_before.spef
 read_constraints 1
 set_propagated_clock [all_clocks]
-read_parasitics $result_dir/5_3_eco_hold_before.spef
+read_parasitics $result_dir/5_3_eco_hold_$step_before.spef
 
 # FILL
 set filled 0
@@ -556,18 +581,28 @@ check_placement -verbose
 write_db $result_dir/5_3_eco_hold.odb
 
 # AFTER
-lassign [time_modes $result_dir/5_3_eco_hold.odb after] summary_after - slews_after
+lassign [time_modes $result_dir/5_3_eco_hold.odb $step_after] summary_after - slews_after
 dict for {pin slew} $slews_after {
   puts [format "ECO slew: %s at %.1f ps after the step" $pin $slew]
 }
 print_slacks before $summary_before
 print_slacks after $summary_after
+set closed 1
 dict for {mode corner_values} $summary_after {
   dict for {corner values} $corner_values {
     lassign $values hold setup
-    if {![string is double -strict $hold] || ![string is double -strict $setup] || $hold < 0 || $setup < 0} {
-      error "eco_hold.tcl: $mode at $corner ends with hold $hold ps and setup $setup ps"
+    if {![string is double -strict $hold] || ![string is double -strict $setup] || $setup < 0 ||
+        ($hold < 0 && $round == 3)} {
+      error "eco_hold.tcl: $mode at $corner ends with hold $hold ps and setup $setup ps in round $round"
+    }
+    if {$hold < 0} {
+      set closed 0
     }
   }
 }
 file rename -force $result_dir/5_3_eco_hold.odb $result_dir/5_3_eco.odb
+if {$closed} {
+  close [open $closed_marker w]
+} else {
+  puts "ECO hold: round $round ends with hold under 0, the next round takes its database"
+}

@@ -150,6 +150,8 @@ $(2)/5_3_eco.odb: $(2)/5_3_eco.key
 	$$(call run_stage,$(1) eco,$$(OPENROAD) flow/eco.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_3_eco.log)
 	$$(call run_stage,$(1) eco swaps,$$(OPENROAD) flow/eco_apply.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_3_eco_apply.log)
 	$$(if $$(filter $(1),$$(ECO_HOLD_LEVELS)),$$(call run_stage,$(1) eco hold cells,$$(OPENROAD) flow/eco_hold.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_3_eco_hold.log))
+	$$(if $$(filter $(1),$$(ECO_HOLD_LEVELS)),$$(call run_stage,$(1) eco hold cells round 2,$$(OPENROAD) flow/eco_hold.tcl,$$(call layout_env,$(1),$(2),$(3)) ECO_HOLD_ROUND=2,$(2)/5_3_eco_hold_r2.log))
+	$$(if $$(filter $(1),$$(ECO_HOLD_LEVELS)),$$(call run_stage,$(1) eco hold cells round 3,$$(OPENROAD) flow/eco_hold.tcl,$$(call layout_env,$(1),$(2),$(3)) ECO_HOLD_ROUND=3,$(2)/5_3_eco_hold_r3.log))
 
 $(2)/6_final.key: $(2)/5_3_eco.odb force
 	$$(call write_key,$(2)/5_3_eco.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/final.tcl flow/report.tcl,$$($(1)_THREADS) $(3))
