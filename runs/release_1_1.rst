@@ -98,6 +98,42 @@ Second attempt (commit f76aa19)
 -------------------------------
 
 ``make signoff`` was started again in the same clone at commit f76aa19 at
-23:33. Every stage whose inputs had not changed was kept by its key; the
-lane's ECO ran again (its script had changed), and so do its final, views
-and sign-off run and the whole top, whose floorplan reads the lane's views.
+23:33. Every stage whose inputs had not changed was kept by its key. The
+lane's ECO ran again (its scripts had changed) and split ``net536``; its
+final database changed, but its three timing views and its abstract came out
+the same as the first attempt's, so the top kept its stages through detailed
+route and ran its ECO again.
+
+- Lane: **SIGNOFF PASS wbl_lane** (26 checks pass, 00:51). The lock and
+  record checks were not applicable: the clone stood under ``/var/cache``,
+  where the sign-off finds no locked limits beside the project, so nothing
+  was compared. The next attempt runs from a clone beside the project.
+- Top ECO: the setup swaps took eight rounds, to +6.3 ps. The delay cell
+  step then read 540 pins under the margin and 57 pins above 300 ps: 36 loads
+  of one net of 64 loads (``net4818``, up to 323.8 ps, as on the lane), 19
+  lane pins of ``core_rst_n``, ``ptx_rst_n``, ``scan_mode`` and ``scan_en``
+  (up to 998.2 ps; sign-off sets no slew limit on a view's pins) and two
+  more. It split six nets, swapped 373 buffers for delay cells, added 173 delay cells, and
+  its detailed route went 573, 21, 6, 0 markers. Its closing sessions read
+  setup +4.51 ps at SS, hold +3.95 ps in shift and -2.52 ps in func at FF
+  (``u_tx_path.u_ingress.beat_data[5]_reg/D``, 24 pins under the margin),
+  and the stage stopped there. After the step the lanes' ``ptx_rst_n`` pins
+  read 333 to 479 ps and one split buffer's input 757 ps.
+
+The delay cells are sized on parasitics that their own rerouting changes,
+and the step runs once. Commit ffe87d1 runs it up to three times: a round
+that ends with hold under 0 writes its database and the next round starts
+from it; nets are split in the first round only.
+
+A second round of the step at that commit, run by hand in a scratch folder
+on the database that the first round wrote (8 threads, 31 minutes), took 38
+pins with 38 delay cells, its detailed route went 37, 2, 2, 0 markers, and
+its closing sessions read hold +5.01 ps in func and +5.06 ps in shift at FF
+and setup +1.71 ps at SS (from +4.51 ps). Setup is thin there, and the slews
+on the lanes' ``ptx_rst_n`` pins (333 to 479 ps) and on one split buffer's
+input (757 ps) stay above the ECO's limit, which sign-off does not judge.
+
+The release resumes from a clone beside the project, so that the sign-off
+compares the locked limits, with the build folder kept: the lane's ECO runs
+again for the changed script (it closes in its first round), then the top's
+ECO, final, both sign-off runs and our checks.
