@@ -67,8 +67,12 @@ release 1.0's lane had not shown, since the lane's layout varies from one
 build to the next (its placer mirrored one instance fewer): the lane failed
 sign-off's slew limit at FF on one net (325.3 ps against 320 ps), which the
 ECO now splits (commit f76aa19), and the top's ECO ended its setup swaps at
--4.7 ps, which more rounds now close (commit 17b8970). Its second attempt
-runs at commit f76aa19.
+-4.7 ps, which more rounds now close (commit 17b8970). In its second
+attempt (commit f76aa19) the lane says SIGNOFF PASS, without the lock
+compared, and the top's delay cell step ended one round at -2.52 ps of hold;
+it now runs up to three rounds (commit ffe87d1), and a second round by hand
+on that database closed hold at +5.01 ps with setup +1.71 ps. The release
+resumes at that commit with its build kept.
 
 | Level | Width (um) | Height (um) | Area (um2) | Goal (um2) | Placed cells |
 |---|---|---|---|---|---|
