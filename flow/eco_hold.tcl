@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] open.tcl]
 set hold_margin 5.0
 # The ECO's slew limit (eco.tcl), 20 ps inside sign-off's 320 ps
 set slew_limit 300.0
+set signoff_slew_limit 320.0
 set setup_floor 5.0
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set signoff_modes {func shift}
@@ -410,6 +411,70 @@ dict for {load corner_slacks} $misses {
 # half of the loads farthest from the driver, placed at their centre. Release
 # 1.1's lane had one such net (place536, a BUFx10 in SLVT with 64 loads),
 # whose far pins sign-off read at 325.3 ps at FF against 320 ps.
+#
+# A net with a load more than chain_reach from its driver is too long for
+# that: the top's reset, scan_mode and scan_en nets run along the lanes' pin
+# row, and in release 1.1's third attempt a half split left one buffer 380 um
+# from its driver (wire7119 at x 553.8 um, eco_slew13185 at 175.3 um), whose
+# input sign-off read at 748.9 ps at SS. Such a net becomes a chain: on each
+# side of the anchor (first the driver, then each chain buffer), the loads
+# beyond the reach go to a BUFx8 placed chain_reach from the anchor toward
+# the nearest of them (vertical first, then along the row), which becomes
+# the next anchor. The lane's split net spans 48 um, so it keeps the half
+# split.
+set chain_reach 120.0
+set chain_cell BUFx8_ASAP7_75t_SL
+
+proc manhattan_um {x0 y0 x1 y1} {
+  return [expr {[ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]}]
+}
+
+# Returns the chain buffers that it inserted on the net.
+proc chain_split {net_name driver loads} {
+  global chain_reach chain_cell
+  set reach [ord::microns_to_dbu $chain_reach]
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found anchor_x anchor_y
+  set buffers {}
+  set queue [list [list $anchor_x $anchor_y $loads]]
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item anchor_x anchor_y anchor_loads
+    set west {}
+    set east {}
+    foreach load $anchor_loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+      if {$distance <= $reach} {
+        continue
+      }
+      if {$x < $anchor_x} {
+        lappend west [list $load $distance $x $y]
+      } else {
+        lappend east [list $load $distance $x $y]
+      }
+    }
+    foreach side [list $west $east] {
+      if {![llength $side]} {
+        continue
+      }
+      lassign [lindex [lsort -integer -index 1 $side] 0] - - near_x near_y
+      set step_y [expr {min(abs($near_y - $anchor_y), $reach)}]
+      set step_x [expr {min(abs($near_x - $anchor_x), $reach - $step_y)}]
+      set x [expr {$near_x < $anchor_x ? $anchor_x - $step_x : $anchor_x + $step_x}]
+      set y [expr {$near_y < $anchor_y ? $anchor_y - $step_y : $anchor_y + $step_y}]
+      set side_loads [lmap entry $side {lindex $entry 0}]
+      set buffer [insert_buffer -buffer_cell $chain_cell -load_pins $side_loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_slew -net_name eco_slew_net]
+      lappend buffers [get_full_name $buffer]
+      puts [format "ECO slew: %s (%s) at %.1f %.1f um takes %d loads of %s" [get_full_name $buffer] $chain_cell \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $side_loads] $net_name]
+      lappend queue [list $x $y $side_loads]
+    }
+  }
+  return $buffers
+}
+
 set split_nets {}
 dict for {pin_name slew} $slews_before {
   set net [get_nets -quiet -of_objects [sta::find_pin $pin_name]]
@@ -430,6 +495,12 @@ foreach net_name $split_nets {
   foreach load $loads {
     lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
     lappend distances [list $load [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+  }
+  set span [ord::dbu_to_microns [lindex [lsort -integer -decreasing -index 1 $distances] 0 1]]
+  if {$span > $chain_reach} {
+    puts [format "ECO slew: %s reaches %.1f um from its driver, chained" $net_name $span]
+    lappend added {*}[chain_split $net_name $driver $loads]
+    continue
   }
   set far [lrange [lsort -real -decreasing -index 1 $distances] 0 [expr {([llength $loads] + 1) / 2 - 1}]]
   set centre_x [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / [llength $far]}]
@@ -582,8 +653,15 @@ write_db $result_dir/5_3_eco_hold.odb
 
 # AFTER
 lassign [time_modes $result_dir/5_3_eco_hold.odb $step_after] summary_after - slews_after
+# Sign-off judges every cell pin against the Liberty's 320 ps but sets no
+# limit on a lane view's pins, which are listed only.
+set judged_slews {}
 dict for {pin slew} $slews_after {
   puts [format "ECO slew: %s at %.1f ps after the step" $pin $slew]
+  set ref [get_property [get_cells -of_objects [sta::find_pin $pin]] ref_name]
+  if {$ref ne "wbl_lane" && $slew > $signoff_slew_limit} {
+    lappend judged_slews $pin
+  }
 }
 print_slacks before $summary_before
 print_slacks after $summary_after
@@ -599,6 +677,10 @@ dict for {mode corner_values} $summary_after {
       set closed 0
     }
   }
+}
+if {[llength $judged_slews]} {
+  error "eco_hold.tcl: [llength $judged_slews] cell pins above sign-off's $signoff_slew_limit ps after round $round:\
+    [join $judged_slews]"
 }
 file rename -force $result_dir/5_3_eco_hold.odb $result_dir/5_3_eco.odb
 if {$closed} {
