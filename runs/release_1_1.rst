@@ -133,7 +133,49 @@ and setup +1.71 ps at SS (from +4.51 ps). Setup is thin there, and the slews
 on the lanes' ``ptx_rst_n`` pins (333 to 479 ps) and on one split buffer's
 input (757 ps) stay above the ECO's limit, which sign-off does not judge.
 
-The release resumes from a clone beside the project, so that the sign-off
-compares the locked limits, with the build folder kept: the lane's ECO runs
-again for the changed script (it closes in its first round), then the top's
-ECO, final, both sign-off runs and our checks.
+Third attempt (commit ab9ebbc)
+------------------------------
+
+The release resumed at 01:36 UTC on 2026-12-28 from a clone beside the
+project (so that the sign-off compares the locked limits), with the build
+folder kept.
+
+- Lane: its ECO ran again for the changed script, closed in its first round
+  and left the views unchanged, so the top kept its stages through detailed
+  route. **SIGNOFF PASS wbl_lane** (27 checks pass, lock compared; 02:40),
+  setup +5.7 ps at SS, hold +4.9 ps at FF.
+- Top ECO: the first round repeated the second attempt's (the same 173
+  delay cells and six splits, markers 573, 21, 6, 0, hold -2.52 ps at FF in
+  func); the second round added 38 delay cells (markers 37, 2, 2, 0) and
+  closed at hold +5.01 ps (func) and +5.06 ps (shift) at FF, setup +1.71 ps
+  at SS.
+- Top sign-off (stopped at 03:47 with drc, mutants and a few more still
+  running): **electrical fails**, 3 pins over the 320 ps slew limit in every
+  mode and corner: ``eco_slew13185/A`` 748.9 ps at SS, ``eco_slew13186/A``
+  425.9 ps and ``eco_slew13188/A``. Every other check that had ended passed,
+  slack among them (setup +1.7 ps at SS, hold +5.0 ps at FF). Our pin order,
+  cell, four-state reset and Gray bus checks passed and the hand-off was
+  written; the clock tree, clock slew and scan shift checks had not ended.
+
+Cause: the three are the split buffers of three of the top's long nets, the
+``core_rst_n``, ``ptx_rst_n``, ``scan_en`` and ``scan_mode`` nets that run
+along the lanes' pin row (y 114.1 um) across the block. A half split places
+its buffer at the centre of the far half of the loads: on ``net7119``
+(driver ``wire7119`` at x 553.8 um) that was x 175.3 um, so the buffer's input
+hung on 380 um of wire. The step listed those inputs after the route (756.8
+ps) but did not stop on them, and the before list had counted only the lane
+pins, whose slew sign-off does not judge.
+
+Fix, commit dab6edf: a net with a load more than 120 um from its driver
+becomes a chain of BUFx8 repeaters. On each side of the anchor (the driver,
+then each repeater), the loads beyond 120 um go to a repeater placed 120 um
+from the anchor toward the nearest of them, which becomes the next anchor.
+The lane's split net spans 48 um and keeps its half split. A cell pin above
+sign-off's 320 ps after a round now stops the step. On run top-r15's
+database (four such nets, 19 lane pins from 301.8 to 1,027.5 ps) the chain
+placed 13 repeaters, and a placement estimate read every pin of those nets
+under 200 ps.
+
+The release resumed at 03:50 at commit dab6edf: the lane's ECO runs again
+for the changed script, then the top's ECO, final, both sign-off runs and
+our checks.
