@@ -149,7 +149,7 @@ folder kept.
   func); the second round added 38 delay cells (markers 37, 2, 2, 0) and
   closed at hold +5.01 ps (func) and +5.06 ps (shift) at FF, setup +1.71 ps
   at SS.
-- Top sign-off (stopped at 03:47 with drc, mutants and a few more still
+- Top sign-off (stopped at 03:14 with drc, mutants and a few more still
   running): **electrical fails**, 3 pins over the 320 ps slew limit in every
   mode and corner: ``eco_slew13185/A`` 748.9 ps at SS, ``eco_slew13186/A``
   425.9 ps and ``eco_slew13188/A``. Every other check that had ended passed,
@@ -176,6 +176,6 @@ database (four such nets, 19 lane pins from 301.8 to 1,027.5 ps) the chain
 placed 13 repeaters, and a placement estimate read every pin of those nets
 under 200 ps.
 
-The release resumed at 03:50 at commit dab6edf: the lane's ECO runs again
+The release resumed at 03:15 at commit dab6edf: the lane's ECO runs again
 for the changed script, then the top's ECO, final, both sign-off runs and
 our checks.
