@@ -1,15 +1,23 @@
-Release 1.1 (in progress)
-=========================
+Release 1.1
+===========
 
-Release 1.1 is ``make signoff`` from a clean checkout, with an empty build
-folder, on a machine of 15 cores and 48 GB:
+Release 1.1 is ``make signoff`` on a machine of 15 cores and 48 GB:
 
 .. code-block:: sh
 
    make signoff THREADS=10 TOP_RUN=release-1.1 LANE_RUN=release-1.1
 
-It has not ended. This record says what its first attempt found and what
-changed for the second. Its logs are kept with the build and not committed.
+It started from a clean checkout of commit 2b4cb7b with an empty build
+folder and took four attempts. Each later attempt ran in the same build
+folder after the fixes were pulled, and the flow redid every stage whose
+inputs' content had changed and kept the others. Its figures are from the
+fourth attempt, at commit dab6edf: **SIGNOFF PASS wbl_lane** (27 checks)
+and **SIGNOFF PASS wbl_top** (29 checks). Of our own checks, every one
+passes except the flat clock tree check, which fails by 1.0 ps of core_clk
+insertion at SS in func and by -36.9 ps of flat hold at FF in shift (below).
+A fresh build of commit dab6edf would not repeat this layout exactly, since
+the lane's placer varies from one build to the next (first attempt, below).
+The logs are kept with the build and not committed.
 
 First attempt (commit 2b4cb7b, then ffef9bf and 8cc5e39)
 --------------------------------------------------------
@@ -176,6 +184,107 @@ database (four such nets, 19 lane pins from 301.8 to 1,027.5 ps) the chain
 placed 13 repeaters, and a placement estimate read every pin of those nets
 under 200 ps.
 
-The release resumed at 03:15 at commit dab6edf: the lane's ECO runs again
-for the changed script, then the top's ECO, final, both sign-off runs and
-our checks.
+Fourth attempt (commit dab6edf)
+-------------------------------
+
+The release resumed at 03:15 UTC at commit dab6edf.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage or step
+     - Ended (UTC)
+     - Figures
+   * - lane, ECO
+     - 03:30
+     - ran again for the changed script; 11 delay cells and the half split of
+       ``net536`` as before (markers 85, 2, 0), closed in its first round;
+       its database came out the same, so its final stage, views and
+       abstract were kept
+   * - top, ECO setup swaps
+     - 03:37
+     - eight rounds, 55 swaps in all (setup, hold and slew); core_clk
+       setup +6.3 ps, hold +3.1 ps on extraction
+   * - top, ECO delay cells (round 1)
+     - 04:10
+     - before: hold -21.3 ps at FF in shift (432 pins under the margin) and
+       +3.10 ps in func (114 pins); 57 pins above 300 ps. The four long
+       nets (``net7119``, ``net5746``, ``net7117``, ``net8298``, 313 to 518 um
+       from their drivers) were chained with 13 BUFx8 repeaters, two short
+       nets got half splits; 182 delay cells added, 373 port buffers swapped
+       for delay cells; markers 472, 22, 7, 0. After: hold +1.27 ps at FF in
+       func (``u_tx_path.u_ingress.beat_data[5]_reg/D``) and +4.57 ps in
+       shift, setup +5.05 ps at SS; the only pin above 300 ps was a lane view
+       pin (``g_lane[7].u_lane/txb_in_data[116]``, 303.7 ps). Hold closed, so
+       rounds 2 and 3 ended at once
+   * - top, final, GDS, picture
+     - 04:14
+     -
+   * - lane, sign-off run
+     - 04:24
+     - **SIGNOFF PASS wbl_lane**, 27 checks (lock compared); record written
+   * - top, sign-off run
+     - 05:12
+     - **SIGNOFF PASS wbl_top**, 29 checks; record written
+   * - our checks
+     - 05:25
+     - pin orders, cells, four-state reset, Gray buses, scan shift (28
+       chains) and clock slew pass; the flat clock tree check fails (below)
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+Lane: setup +5.7 ps (func, SS), hold +4.9 ps (FF), 28,341 placed cells,
+cell area 3,992.4 um2, 66.4% of the core, 7.73 mW on the workload, IR drop
+0.27% on VDD (1.69 mV) and 0.27% on VSS (1.67 mV), clock-pin slew 25.7 ps
+at TT, 0 router markers and 0 DRC violations; bench 18 of 18, 99.8% of
+lines and 99.4% of branches, mutants 27 of 30 and control mutants 18 of 20
+(survivors 9, 18, 24, 90, 92).
+
+Top: setup +5.0 ps (func, SS), hold +5.0 ps (func and shift, FF), 44,859
+placed cells, die 685.224 x 123.660 um (84,734.8 um2), 171.9 mW for the
+block with its eight lanes on the workload, IR drop 1.83% on VDD (11.5 mV)
+and 1.70% on VSS (10.7 mV), clock-pin slew 49.4 ps at TT, 0 router markers
+and 0 DRC violations; bench 26 of 26, 98.8% of lines and 98.0% of
+branches, mutants 27 of 30 and control mutants 18 of 20 (survivors 2, 7,
+20, 102, 103). Both levels: receive 3.7637 and transmit 3.763 words per
+cycle, worst receive latency 21.25 cycles.
+
+Our checks
+~~~~~~~~~~
+
+- Cells: utilization 57.6% (lane) and 51.9% (east region) at the
+  floorplan; SLVT 12.9% (lane), 11.3% (top), 12.6% of the block's 271,587
+  placed cells.
+- Gray buses: 32 buses pass at SS and FF, worst skew 11.7 ps and delay
+  242.8 ps at SS (``runs/gray_bus_report.txt``).
+- Four-state reset: 200 samples of every control output, none unknown.
+- Scan shift: 28 chains shift a 96-bit pattern.
+- Clock slew: passes at both levels in every mode and corner; lane worst
+  84.1 ps (shift, SS, ``clkbuf_0_scan_clk/A``), top worst 79.1 ps (SS,
+  ``clock_split_13/A``), against 90 ps.
+- Flat clock tree: **fails**. In func at SS core_clk spans 535.9 to 596.0 ps
+  against the specification's 595 ps: 12 registers of lane 1 lie above it
+  (``u_transmit_buffer.entries[765]_reg`` 596.03 ps, and the
+  ``rxb_out_*`` registers up to 595.48 ps), 434 above 590 ps. In shift at FF
+  flat hold reads -36.9 ps from ``scan_in[18]`` into lane 4's first chain
+  register (``u_transmit_buffer.u_read_handshake.settle[1]_reg/SI``): the
+  port counts from the block's mean scan_clk arrival (388.0 ps, over every
+  register, most of them the lanes'), and that register's clock arrives at
+  449.9 ps; sign-off counts the port from the top's own registers and reads
+  the lane's pin through its view, and passes. Everything else passes: func
+  at FF (flat hold +4.9 ps, core_clk 341.8 to 412.9 ps), shift at SS (flat
+  hold +24.1 ps), cfg_clk 96.9 ps from core_clk at SS, every rx_clk 242.3 to
+  261.4 ps at SS with 18.9 ps of skew, ptx_clk 386.4 to 420.6 ps.
+
+Causes and next fixes, not tried in this release:
+
+- core_clk's late end is lane 1's pin: its transmit buffer registers sit
+  at the late end of the lane's own tree, and lane 1's pin arrives later
+  than the others by a few ps. A faster driver on lane 1's core_clk pin (or
+  its branch balanced a few ps earlier) would bring it under 595 ps; the
+  lanes' launched paths keep 8 ps above the hold margin at the top.
+- The ECO holds the receive inputs in shift against the lanes' mean scan_clk
+  arrival, but not the ``scan_in`` ports that enter a lane's chain. Holding
+  those against the arrival at the chain's first register would give the
+  delay that the flat check asks for.

@@ -427,10 +427,34 @@ and DRC the detailed router's marker count.
      - not read
      - 14,211 to 0; ECO 306, 14, 4, 0
      - not read
+   * - release-1.1, second attempt
+     - both levels, same clone at commit f76aa19
+     - lane: whole sign-off run, SIGNOFF PASS (lock not compared); top: ECO stopped after one round of delay cells at -2.52 ps of hold
+     - +4.51 at SS (top, closing session)
+     - top -2.52 in func at FF (session); a second round by hand +5.01
+     - not read
+     - top ECO 573, 21, 6, 0
+     - not read
+   * - release-1.1, third attempt
+     - both levels, clone beside the project at commit ab9ebbc
+     - lane: SIGNOFF PASS (27 checks, lock compared); top: two ECO rounds, whole sign-off run stopped with electrical failed (three half split buffers' inputs up to 748.9 ps at SS)
+     - top +1.7 at sign-off (SS)
+     - top +5.0 at sign-off (FF)
+     - not read
+     - top ECO 573, 21, 6, 0, then 37, 2, 2, 0
+     - not read
+   * - release-1.1
+     - both levels, fourth attempt at commit dab6edf (long nets chained with repeaters)
+     - SIGNOFF PASS wbl_lane (27 checks) and wbl_top (29 checks); own checks pass except the flat clock tree (core_clk 596.0 ps at SS against 595; flat hold -36.9 ps in shift at FF on scan_in[18])
+     - lane +5.7, top +5.0 at sign-off (SS)
+     - lane +4.9, top +5.0 at sign-off (FF)
+     - 0 at both levels (global routes of the first attempt)
+     - top ECO 472, 22, 7, 0; 0 at sign-off
+     - lane 6,429.2 die (3,992.4 cells); top 84,734.8 die (6,298.7 cells)
 
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,
 top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst``, top-r1 to top-r5
-and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, top-r7 and lane-r11 in ``top_r7.rst``, top-r8 in ``top_r8.rst``, release 1.0 in ``release_1_0.rst``, top-r9 and top-r10 in ``top_r9.rst``, top-r11 to top-r13 in ``top_r11.rst``, top-r14 and top-r15 in ``top_r14.rst``, and release 1.1 in ``release_1_1.rst``. The chains are described in ``scan_chains.rst``.
+and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, top-r7 and lane-r11 in ``top_r7.rst``, top-r8 in ``top_r8.rst``, release 1.0 in ``release_1_0.rst``, top-r9 and top-r10 in ``top_r9.rst``, top-r11 to top-r13 in ``top_r11.rst``, top-r14 and top-r15 in ``top_r14.rst``, and release 1.1 in ``release_1_1.rst`` (its four attempts). The chains are described in ``scan_chains.rst``.
 Pictures: ``wbl_lane_routed.png``, ``wbl_lane_place.png``,
 ``wbl_top_place.png`` and ``wbl_top_routed.png`` (release 1.0, with
 ``wbl_top_routed_small.png`` for the README), ``wbl_top_congestion.png``

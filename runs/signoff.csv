@@ -4,34 +4,34 @@ wbl_lane,bench_rx_latency_cycles,14.72
 wbl_lane,bench_rx_latency_worst_cycles,21.25
 wbl_lane,bench_rx_words_per_cycle,3.7637
 wbl_lane,bench_tx_words_per_cycle,3.763
-wbl_lane,cell_area_um2,3992.72
+wbl_lane,cell_area_um2,3992.37
 wbl_lane,core_area_um2,6067.61
 wbl_lane,die_area_um2,6429.2
 wbl_lane,excepted_endpoints,16230
 wbl_lane,exceptions,14
-wbl_lane,hold_slack_ns,0.005016
+wbl_lane,hold_slack_ns,0.004931
 wbl_lane,max_delays_ns,6.14078
 wbl_lane,period_ns,0.941176
-wbl_lane,power_mw,7.73566
-wbl_lane,setup_slack_ns,0.009976
+wbl_lane,power_mw,7.73377
+wbl_lane,setup_slack_ns,0.005713
 wbl_lane,synth_cells,23711
 wbl_lane,timed_endpoints,20731
-wbl_lane,wire_length_um,201385
+wbl_lane,wire_length_um,201151
 wbl_top,bench_cycles,21378
 wbl_top,bench_rx_latency_cycles,14.72
 wbl_top,bench_rx_latency_worst_cycles,21.25
 wbl_top,bench_rx_words_per_cycle,3.7637
 wbl_top,bench_tx_words_per_cycle,3.763
-wbl_top,cell_area_um2,6202.65
+wbl_top,cell_area_um2,6298.73
 wbl_top,core_area_um2,82990.1
 wbl_top,die_area_um2,84734.8
 wbl_top,excepted_endpoints,56
 wbl_top,exceptions,11
-wbl_top,hold_slack_ns,0.000815
+wbl_top,hold_slack_ns,0.004969
 wbl_top,max_delays_ns,1.2
 wbl_top,period_ns,0.941176
-wbl_top,power_mw,171.642
-wbl_top,setup_slack_ns,0.003998
+wbl_top,power_mw,171.887
+wbl_top,setup_slack_ns,0.005048
 wbl_top,synth_cells,35792
 wbl_top,timed_endpoints,42327
-wbl_top,wire_length_um,436773
+wbl_top,wire_length_um,435348

@@ -9,7 +9,7 @@ eight 64-bit PHY lanes of 32 Gb/s, one per wavelength. Eight lane partitions
 `fakeregfile_128x64` macros, the reweighting controller and an AXI4-Lite
 register port. The kit is ASAP7 and the core clock is 1.0625 GHz.
 
-![Top, routed (release 1.0)](runs/wbl_top_routed_small.png)
+![Top, routed (release 1.1)](runs/wbl_top_routed_small.png)
 
 The design is described in `doc/`: the specification (`specification.rst`),
 ports and registers (`interface.rst`), the floorplan and clocking plan
@@ -18,13 +18,45 @@ ports and registers (`interface.rst`), the floorplan and clocking plan
 
 ## Status
 
-Release 1.0 is one `make signoff` from a clean checkout of commit d467e5f
-(`runs/release_1_0.rst`). It built both levels from the RTL in 6 h 6 min and
-says **SIGNOFF PASS wbl_lane** (27 checks pass) and **SIGNOFF PASS wbl_top** (29 checks pass).
-Of our own checks, the cell mix, the Gray buses, the four-state reset and scan shift simulations and the lane's clock slew pass; the flat clock tree check and the top's clock slew check still fail, on fewer and smaller misses than on run top-r7 (below). The hand-off folder, the pin orders (`doc/pins`) and the
-Gray bus report (`runs/gray_bus_report.txt`) come from the same run.
-`make signoff` therefore ends with SIGNOFF TARGET FAILED: every step passed
-except `check-clock-tree` and `check-clock-slew`.
+Release 1.1 is `make signoff` at commit dab6edf (`runs/release_1_1.rst`).
+It started from a clean checkout of commit 2b4cb7b with an empty build
+folder and took four attempts in that build folder, each after fixes that
+its predecessor's failure called for; the flow redid every stage whose
+inputs' content had changed. It says **SIGNOFF PASS wbl_lane** (27 checks
+pass) and **SIGNOFF PASS wbl_top** (29 checks pass). Of our own checks,
+the cell mix, the Gray buses, the four-state reset and scan shift
+simulations and the clock slew at both levels pass; the flat clock tree
+check fails, by 1.0 ps of core_clk insertion at SS and by -36.9 ps of flat
+hold on one scan input at FF in shift (below). `make signoff` therefore
+ends with SIGNOFF TARGET FAILED, with every step passed except
+`check-clock-tree`. The hand-off folder, the pin orders (`doc/pins`), the
+Gray bus report (`runs/gray_bus_report.txt`), the record of figures
+(`runs/signoff.csv`) and the layout pictures in `runs/` come from the same
+run. Every figure in the tables below is from release 1.1.
+
+The lane's placer does not repeat itself from one build to the next (its
+clock tree stage's detailed placement mirrored 11,339 instances in one build
+and 11,340 in another, with identical inputs), so a fresh build of commit
+dab6edf would not give this layout exactly, and its margins may differ by a
+few picoseconds.
+
+Release 1.1 differs from release 1.0 (commit d467e5f, SIGNOFF PASS at both
+levels, flat clock tree and top clock slew checks failed;
+`runs/release_1_0.rst`) in the top's clock tree stage, global route and ECO
+(commits fa404a7, c22a2ad, bf79197, d7ab886, ffef9bf, aef453b, 8cc5e39,
+17b8970, f76aa19, ffe87d1 and dab6edf; `runs/top_r9.rst`,
+`runs/top_r11.rst`, `runs/top_r14.rst` and `runs/release_1_1.rst`): a
+buffer beside the ptx_clk pin, a clock buffer for each register file pin,
+scan_clk chains at 45 um, short scan_clk and ptx_clk nets split by length,
+BUFx24 drivers on long core_clk nets, upsized delay cells on long clock
+nets, congestion allowed in every global route of the top, a 35 ps hold
+margin on the PHY outputs in shift, and in the ECO: setup swaps until none
+is left, delay cells that hold the flit inputs against the lanes' core_clk
+arrival and the receive inputs against their scan_clk arrival, paths
+launched in a lane held 8 ps above the hold margin, up to three rounds of
+delay cells, nets above 300 ps split, and long nets (the reset, scan_mode
+and scan_en nets along the lanes' pin row) chained with a repeater every
+120 um.
 
 RTL freeze is declared at commit 2747629. Two RTL changes have followed it,
 each for a failing bench phase in the lane registers. The first (commit
@@ -33,103 +65,61 @@ The second (commit fe04f3a) holds the snapshot request back for one cycle
 when a new request arrives in the cycle in which it would rise, since a
 counter read arriving then was answered with the previous read's counter.
 
-The release's top carries the clock change of commit eed504f (run top-r8,
-`runs/top_r8.rst`): the tree builder's delay buffers are taken out of
-core_clk's port tree, the lanes are balanced against the top's registers
-again, and clock nets whose far end sees over 70 ps at SS are split. The
-lane's flow runs at 12 threads since commit d467e5f, so its layout differs
-from run lane-r11's in detail. Every figure in the tables below is from
-release 1.0 (commit d467e5f).
-
-Since then the top's clock tree stage, global route and ECO have changed
-(commits fa404a7, c22a2ad, bf79197, d7ab886, ffef9bf, aef453b and 8cc5e39;
-`runs/top_r9.rst`, `runs/top_r11.rst` and `runs/top_r14.rst`): a buffer
-beside the ptx_clk pin, a clock buffer for each register file pin, scan_clk
-chains at 45 um, short scan_clk and ptx_clk nets split by length, BUFx24
-drivers on long core_clk nets, upsized delay cells on long clock nets,
-congestion allowed in every global route of the top, a 35 ps hold margin on
-the PHY outputs in shift, and in the ECO delay cells that hold the flit
-inputs against the lanes' core_clk arrival and the receive inputs against
-their scan_clk arrival (by swapping each receive port buffer for a delay
-cell), and paths launched in a lane 8 ps above the hold margin. They have not
-been through a release. Run top-r15 (global and detailed route at commit
-21b5686, ECO and final at 8cc5e39, on the lane of release 1.0) says
-**SIGNOFF PASS wbl_top** (30 checks pass) with setup +5.7 ps at SS and hold
-+5.0 ps at FF, and our flat clock tree check passes on its parasitics in
-every mode and corner (flat hold +5.0 ps in func and +2.9 ps in shift at FF;
-core_clk 517.9 to 584.0 ps at SS). Run top-r14, one rule short of it,
-passed every one of our own checks (flat hold +0.02 ps in shift at FF). Its
-routed top is in `runs/top_r14_routed.png`.
-
-Release 1.1 has been started from a clean checkout and has not ended
-(`runs/release_1_1.rst`). Its first attempt found two faults that runs on
-release 1.0's lane had not shown, since the lane's layout varies from one
-build to the next (its placer mirrored one instance fewer): the lane failed
-sign-off's slew limit at FF on one net (325.3 ps against 320 ps), which the
-ECO now splits (commit f76aa19), and the top's ECO ended its setup swaps at
--4.7 ps, which more rounds now close (commit 17b8970). In its second
-attempt (commit f76aa19) the lane says SIGNOFF PASS, without the lock
-compared, and the top's delay cell step ended one round at -2.52 ps of hold;
-it now runs up to three rounds (commit ffe87d1), and a second round by hand
-on that database closed hold at +5.01 ps with setup +1.71 ps. The release
-resumes at that commit with its build kept.
-
 | Level | Width (um) | Height (um) | Area (um2) | Goal (um2) | Placed cells |
 |---|---|---|---|---|---|
-| `wbl_lane` | 57.240 | 112.320 | 6,429.2 | 6,500 | 28,347 |
-| `wbl_top`, lanes aside | 685.224 | 123.660 | 84,734.8 | 85,000 | 44,008 |
-| Block, eight lanes and the top | | | | | 270,784 (plan about 209,000) |
+| `wbl_lane` | 57.240 | 112.320 | 6,429.2 | 6,500 | 28,341 |
+| `wbl_top`, lanes aside | 685.224 | 123.660 | 84,734.8 | 85,000 | 44,859 |
+| Block, eight lanes and the top | | | | | 271,587 (plan about 209,000) |
 
 Placed cells are standard cells other than taps and fill, counted by
-`scripts/placed_cells.tcl` on the final databases of release 1.0. The block
-has about 30% more than planned, mostly buffers and hold cells (13,950
-buffers and inverters at the top, 9,392 in each lane, clock buffers
+`scripts/placed_cells.tcl` on the final databases of release 1.1. The block
+has about 30% more than planned, mostly buffers and hold cells (14,800
+buffers and inverters at the top, 9,386 in each lane, clock buffers
 included).
 
-| Target | Specification | Measured in release 1.0 | Source |
+| Target | Specification | Measured in release 1.1 | Source |
 |---|---|---|---|
 | Receive throughput | at least 3.76 words per cycle | 3.7637 | bench `test=workload`, both sign-off runs |
 | Transmit throughput | at least 3.76 words per cycle | 3.7630 | as above |
 | Receive latency | at most 22 core cycles | 21.25 worst at full skew, counted from the first capture of the latest word (14.72 in the workload) | bench `test=skew`, as above |
-| Bench | all runs pass | lane 18 of 18, top 26 of 26; coverage 99.8% of lines and 99.4% of branches (lane) | sign-off runs |
+| Bench | all runs pass | lane 18 of 18, top 26 of 26; coverage 99.8% of lines and 99.4% of branches (lane), 98.8% and 98.0% (top) | sign-off runs |
 | Sign-off | SIGNOFF PASS | lane PASS; top PASS | `signoff run` |
 | Mutants | 26 of 30, 14 of 20 | lane 27 / 18, top 27 / 18 | sign-off runs |
-| Setup, every mode and corner | slack at least 0 | lane +10.0 ps at SS; top +4.0 ps at SS | sign-off runs |
-| Hold, func and shift | slack at least 0 | lane +5.0 ps at FF; top +0.8 ps at FF in shift | sign-off runs |
+| Setup, every mode and corner | slack at least 0 | lane +5.7 ps at SS; top +5.0 ps at SS | sign-off runs |
+| Hold, func and shift | slack at least 0 | lane +4.9 ps at FF; top +5.0 ps at FF | sign-off runs |
 | Router markers | 0 | lane 0, top 0 | sign-off runs |
-| Static IR drop | 1% lane, 2% top | lane 0.27% on VDD and 0.26% on VSS; top 1.72% on VDD, 1.69% on VSS | sign-off runs |
+| Static IR drop | 1% lane, 2% top | lane 0.27% on VDD and on VSS; top 1.83% on VDD, 1.70% on VSS | sign-off runs |
 | DRC, LVS | clean | clean at both levels | sign-off runs |
-| Clock-pin slew at TT | at most 60 ps | lane 27.6 ps; top 37.9 ps | sign-off runs |
-| Power | no target | lane 7.74 mW; top with eight lanes 171.6 mW at SS on the workload | sign-off runs |
-| SLVT share, utilization | at most 28%; 58% lanes, 52% top | SLVT 12.9% lane, 11.1% top, 12.6% of the block; utilization 57.6% lane and 51.9% of the top's east region at the floorplan | `make check-cells` |
-| Own checks on the final netlists | pass | cells pass; Gray buses pass (worst 11.7 ps of skew and 243.2 ps of delay at SS, `runs/gray_bus_report.txt`); reset in four states passes (200 samples, none unknown); scan shift passes (28 chains, a 96-bit pattern); lane clock slew passes (worst 86.0 ps in shift at SS); top clock slew fails (4 tree pins over 90 ps at SS in func, worst 124.5 ps); flat clock tree check fails at SS (core_clk 522.2 to 609.6 ps against 595) and at FF (flat hold -13.3 ps in func, -23.9 ps on `ptx_data` outputs in shift) | `make signoff` |
+| Clock-pin slew at TT | at most 60 ps | lane 25.7 ps; top 49.4 ps | sign-off runs |
+| Power | no target | lane 7.73 mW; top with eight lanes 171.9 mW at SS on the workload | sign-off runs |
+| SLVT share, utilization | at most 28%; 58% lanes, 52% top | SLVT 12.9% lane, 11.3% top, 12.6% of the block; utilization 57.6% lane and 51.9% of the top's east region at the floorplan | `make check-cells` |
+| Own checks on the final netlists | pass | cells pass; Gray buses pass (worst 11.7 ps of skew and 242.8 ps of delay at SS, `runs/gray_bus_report.txt`); reset in four states passes (200 samples, none unknown); scan shift passes (28 chains, a 96-bit pattern); clock slew passes at both levels in every mode and corner (worst 84.1 ps in the lane, 79.1 ps at the top, against 90 ps); flat clock tree check fails at SS in func (core_clk 535.9 to 596.0 ps against 595) and at FF in shift (flat hold -36.9 ps on `scan_in[18]`), and passes in func at FF (flat hold +4.9 ps) and in shift at SS | `make signoff` |
 
 Closed: the specification and interface, the design review, the Murphi
 models (`make model`, both pass), the RTL with its two fixes, the bench with
 its throughput and latency goals, coverage, the mutant bars, the constraints
-for both levels and modes, the floorplans and pin plans, sign-off at both levels in release 1.0 (SIGNOFF PASS wbl_lane and wbl_top),
-the hand-off (`make handoff`, `make pin-orders`, `make gray-bus-report`,
-each run in release 1.0).
+for both levels and modes, the floorplans and pin plans, sign-off at both
+levels in release 1.1 (SIGNOFF PASS wbl_lane and wbl_top), the clock slew
+check, the hand-off (`make handoff`, `make pin-orders`, `make
+gray-bus-report`, each run in release 1.1).
 
 Open, each with its figure and cause in `signoff/pending` where it has one:
 
-- our flat clock tree check: in release 1.0 core_clk through the hierarchy
-  spans 522.2 to 609.6 ps at SS against the 595 ps limit (the late end is
-  the register files), and flat hold reads -13.3 ps at FF in func at
-  `u_rx_path.u_reassembler.skid_head_reg/D` and -23.9 ps in shift at FF on
-  `ptx_data[136]` and three more, while sign-off passes hold. The hold
-  misses are port paths: the check counts the port budgets from the mean
-  over every register of the block, most of them the lanes', and sign-off
-  from the top's own registers. Run top-r15 passes it in every mode and
-  corner (core_clk 517.9 to 584.0 ps at SS, flat hold +5.0 ps in func and
-  +2.9 ps in shift at FF), which a release has yet to confirm;
-- our clock slew check at the top: in release 1.0, 4 tree pins over 90 ps
-  at SS in func, worst 124.5 ps at `clkbuf_0_ptx_clk/A` (the ptx_clk pin's
-  own net), and 2 in shift (93.1 ps at `clkbuf_1_1_1_scan_clk/A`). Run
-  top-r13 to top-r15 pass it in every mode and corner, which a release has
-  yet to confirm;
-- thin margins at the top in release 1.0: hold +0.8 ps at FF in shift and
-  setup +4.0 ps at SS (+5.0 ps and +5.7 ps on run top-r15);
+- our flat clock tree check, in release 1.1:
+  - core_clk through the hierarchy spans 535.9 to 596.0 ps at SS against
+    the specification's 595 ps. The late end is 12 registers of lane 1
+    (`u_transmit_buffer.entries[765]_reg` at 596.03 ps), behind a lane pin
+    that the top's tree reaches a few ps later than the others; a faster
+    driver on that pin, or its branch balanced earlier, is the fix not yet
+    tried. Release 1.0 read 609.6 ps.
+  - flat hold reads -36.9 ps at FF in shift from `scan_in[18]` into lane 4's
+    first chain register. The check counts the port from the block's mean
+    scan_clk arrival over every register (388.0 ps), and that register's
+    clock arrives at 449.9 ps; sign-off counts it from the top's own
+    registers through the lane's view, and passes. The ECO holds the receive
+    inputs in shift against the lanes' arrival but not the `scan_in` ports;
+    doing so is the fix not yet tried.
+- `signoff run --release` (the release bars) has not been run;
 - the top's mutant survivors 7, 20, 102 and 103, analysed in
   `runs/top_mutants.rst`, and survivor 2, which changes only a discarded
   snapshot since commit fe04f3a. The checks inside the design that the
