@@ -279,11 +279,17 @@ Our checks
 
 Causes and next fixes, not tried in this release:
 
-- core_clk's late end is lane 1's pin: its transmit buffer registers sit
-  at the late end of the lane's own tree, and lane 1's pin arrives later
-  than the others by a few ps. A faster driver on lane 1's core_clk pin (or
-  its branch balanced a few ps earlier) would bring it under 595 ps; the
-  lanes' launched paths keep 8 ps above the hold margin at the top.
+- core_clk's late end is lane 1. Read flat at SS on the sign-off
+  parasitics, the input of lane 1's pin driver (``lane_clock_driver8311``)
+  sees core_clk at 331.7 ps, against 291.7 to 305.8 ps for the other seven
+  lanes, behind four of the balance step's delay buffers
+  (``core_clk_rebalance_delay_17``, ``_27``, ``_34``, ``_35``, BUFx2 in LVT,
+  about 17 ps each). The balance step sizes those chains on placement
+  estimates, and lane 1's came out about 30 ps later than the others once
+  routed. One buffer fewer on that branch, or its buffers in a faster
+  flavour, would bring lane 1 under 595 ps; the change has to come before
+  the ECO's delay cells, which must then hold the lane's launched paths
+  against the earlier clock.
 - The ECO holds the receive inputs in shift against the lanes' mean scan_clk
   arrival, but not the ``scan_in`` ports that enter a lane's chain. Holding
   those against the arrival at the chain's first register would give the
