@@ -286,10 +286,17 @@ Causes and next fixes, not tried in this release:
   (``core_clk_rebalance_delay_17``, ``_27``, ``_34``, ``_35``, BUFx2 in LVT,
   about 17 ps each). The balance step sizes those chains on placement
   estimates, and lane 1's came out about 30 ps later than the others once
-  routed. One buffer fewer on that branch, or its buffers in a faster
-  flavour, would bring lane 1 under 595 ps; the change has to come before
-  the ECO's delay cells, which must then hold the lane's launched paths
-  against the earlier clock.
+  routed. A what-if in the flat timer, on the release's netlists and
+  sign-off parasitics, with those four buffers replaced by their SLVT twins
+  (same footprint, so no new routing) in the timing session only: lane 1's
+  driver input moved from 331.7 to 318.0 ps at SS and from 233.5 to 228.6
+  ps at FF, the latest core_clk sink became a top register at 584.7 ps
+  (``u_tx_path.u_striper.group_table[44]_reg``), flat setup stayed +4.7 ps
+  at SS and flat hold +4.9 ps at FF in func, the worst setup into lane 1
+  went from +173.4 to +161.3 ps at SS, and the worst hold out of it stayed
+  above +95 ps at FF. The swap, as a scripted step of the ECO ahead of its
+  delay cells, is the fix for the next release; it was not run through the
+  flow or sign-off here.
 - The ECO holds the receive inputs in shift against the lanes' mean scan_clk
   arrival, but not the ``scan_in`` ports that enter a lane's chain. Holding
   those against the arrival at the chain's first register would give the

@@ -110,9 +110,11 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
     the specification's 595 ps. The late end is 12 registers of lane 1
     (`u_transmit_buffer.entries[765]_reg` at 596.03 ps). The top's tree
     reaches lane 1's pin driver at 331.7 ps, 26 to 40 ps after the other
-    lanes', behind four of the balance step's delay buffers; one fewer, or a
-    faster flavour, ahead of the ECO's delay cells is the fix not yet tried.
-    Release 1.0 read 609.6 ps.
+    lanes', behind four of the balance step's delay buffers. In the flat
+    timer, with those four swapped for their SLVT twins in the session only,
+    the latest sink read 584.7 ps and flat setup and hold did not change
+    (`runs/release_1_1.rst`); the swap as a step of the ECO has not been run
+    through the flow or sign-off. Release 1.0 read 609.6 ps.
   - flat hold reads -36.9 ps at FF in shift from `scan_in[18]` into lane 4's
     first chain register. The check counts the port from the block's mean
     scan_clk arrival over every register (388.0 ps), and that register's
