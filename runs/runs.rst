@@ -450,7 +450,7 @@ and DRC the detailed router's marker count.
      - lane +4.9, top +5.0 at sign-off (FF)
      - 0 at both levels (global routes of the first attempt)
      - top ECO 472, 22, 7, 0; 0 at sign-off
-     - lane 6,429.2 die (3,992.4 cells); top 84,734.8 die (6,298.7 cells)
+     - lane 3,992.4, top 6,298.7 at sign-off
 
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,
 top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst``, top-r1 to top-r5
