@@ -318,10 +318,22 @@ module wbl_lane
   logic [31:0] monitor_limits;
   logic        counter_request;
 
-  wbl_sync #(.WIDTH(49)) u_rx_config_sync (
+  wbl_lane_status_sync #(
+    .WIDTH       (48),
+    .RESET_VALUE ({MON_WINDOW_RESET, MON_LIMITS_RESET})
+  ) u_monitor_config_sync (
+    .source_clk     (core_clock),
+    .source_reset_n (core_reset_n),
+    .source_value   ({monitor_window, monitor_limits}),
+    .target_clk     (rx_clock),
+    .target_reset_n (rx_reset_n),
+    .target_value   ({rx_monitor_window, rx_monitor_limits})
+  );
+
+  wbl_sync u_rx_request_sync (
     .clk (rx_clock),
-    .d   ({counter_request, monitor_window, monitor_limits}),
-    .q   ({rx_counter_request, rx_monitor_window, rx_monitor_limits})
+    .d   (counter_request),
+    .q   (rx_counter_request)
   );
 
   // CHAIN STOP AND REGISTERS ON CORE_CLK

@@ -56,7 +56,17 @@ module wbl_lane_aligner
   endfunction
 
   function automatic logic [64:0] marker_entry(input logic [47:0] fields, input logic slip_flag);
-    return {1'b1, fields, 15'b0, slip_flag};
+    logic [64:0] entry;
+    entry = {1'b1, fields, 16'b0};
+    entry[ENTRY_SLIP_BIT] = slip_flag;
+    return entry;
+  endfunction
+
+  function automatic logic [64:0] bad_marker_entry();
+    logic [64:0] entry;
+    entry = {1'b1, 64'b0};
+    entry[ENTRY_BAD_BIT] = 1'b1;
+    return entry;
   endfunction
 
   // WINDOW
@@ -95,6 +105,7 @@ module wbl_lane_aligner
   logic        candidate;       // header found at offset in the previous valid word
   logic        expect_fields;   // header seen at the lock offset
   logic        relock_pending;  // header found at relock_offset in the previous valid word
+  logic        expect_data;     // escape seen at the lock offset
   logic [5:0]  relock_offset;
   logic [1:0]  bad_markers;
   logic [8:0]  data_count;
@@ -103,6 +114,7 @@ module wbl_lane_aligner
   logic [63:0] plain_word;
   logic [1:0]  idle_errors;
   logic [1:0]  header_errors;
+  logic [1:0]  escape_errors;
   logic        aligned_good;
   logic        relock_good;
 
@@ -110,6 +122,7 @@ module wbl_lane_aligner
   assign relock_word = window[{1'b0, relock_offset} +: 64];
   assign idle_errors = bit_errors(aligned_word ^ IDLE_WORD);
   assign header_errors = bit_errors(aligned_word ^ MARKER_HEADER);
+  assign escape_errors = bit_errors(aligned_word ^ ESCAPE_WORD);
   logic [15:0] aligned_crc;
   logic [15:0] relock_crc;
 
@@ -144,6 +157,7 @@ module wbl_lane_aligner
   logic [5:0] offset_next;
   logic       candidate_next;
   logic       expect_next;
+  logic       expect_data_next;
   logic       relock_pending_next;
   logic [5:0] relock_offset_next;
   logic [1:0] bad_next;
@@ -161,6 +175,7 @@ module wbl_lane_aligner
     offset_next = offset;
     candidate_next = candidate;
     expect_next = expect_fields;
+    expect_data_next = expect_data;
     relock_pending_next = relock_pending;
     relock_offset_next = relock_offset;
     bad_next = bad_markers;
@@ -177,6 +192,7 @@ module wbl_lane_aligner
     restart_next = 1'b0;
 
     if (capture_valid) begin
+      expect_data_next = 1'b0;
       if (!locked) begin
         relock_pending_next = 1'b0;
         fields_taken = candidate;
@@ -227,8 +243,17 @@ module wbl_lane_aligner
               relock_pending_next = 1'b0;
               candidate_next = header_found;
               if (header_found) offset_next = header_offset;
+            end else begin
+              // Write a bad marker in its place, so that the top takes the lane out of use rather than
+              // read on with a table that this marker may have announced.
+              write_wanted = 1'b1;
+              buffer_entry = bad_marker_entry();
             end
           end
+        end else if (expect_data) begin
+          data_seen = 1'b1;
+          write_wanted = 1'b1;
+          if (buffer_ready) count_next = data_count + 9'd1;
         end else if (idle_errors <= 2'(CONTROL_DISTANCE)) begin
           control_next = 1'b1;
           errors_next = idle_errors;
@@ -236,6 +261,10 @@ module wbl_lane_aligner
           control_next = 1'b1;
           errors_next = header_errors;
           expect_next = 1'b1;
+        end else if (escape_errors <= 2'(CONTROL_DISTANCE)) begin
+          control_next = 1'b1;
+          errors_next = escape_errors;
+          expect_data_next = 1'b1;
         end else begin
           data_seen = 1'b1;
           write_wanted = 1'b1;
@@ -254,6 +283,7 @@ module wbl_lane_aligner
       offset <= '0;
       candidate <= 1'b0;
       expect_fields <= 1'b0;
+      expect_data <= 1'b0;
       relock_pending <= 1'b0;
       relock_offset <= '0;
       bad_markers <= '0;
@@ -270,6 +300,7 @@ module wbl_lane_aligner
       offset <= offset_next;
       candidate <= candidate_next;
       expect_fields <= expect_next;
+      expect_data <= expect_data_next;
       relock_pending <= relock_pending_next;
       relock_offset <= relock_offset_next;
       bad_markers <= bad_next;

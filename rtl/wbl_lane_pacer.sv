@@ -21,16 +21,40 @@ module wbl_lane_pacer
   logic [8:0]  data_count;
   logic [2:0]  recent_data;   // data words sent in the previous three cycles
 
+  // CONTROL PATTERN GUARD
+  // Half the bytes equal to a pattern is a cheaper test than a bit count, and it takes in every word
+  // within ESCAPE_DISTANCE bits of the pattern.
+  function automatic logic near_pattern(input logic [63:0] word, input logic [63:0] pattern);
+    logic [3:0] equal_bytes;
+    equal_bytes = '0;
+    for (int b = 0; b < 8; b++) begin
+      equal_bytes = equal_bytes + 4'(word[8 * b +: 8] == pattern[8 * b +: 8]);
+    end
+    return equal_bytes >= 4'(ESCAPE_BYTES);
+  endfunction
+
   // PACING
-  logic [2:0] recent_total;
-  logic       pace_open;
-  logic       take_marker;
-  logic       take_data;
+  logic [2:0]  recent_total;
+  logic        pace_open;
+  logic        data_ready;
+  logic        data_near;
+  logic        escape_sent;   // the escaped data word goes out in this cycle
+  logic        send_escape;
+  logic        take_marker;
+  logic        take_data;
+  logic [63:0] scrambled_word;
 
   assign recent_total = {2'd0, recent_data[0]} + {2'd0, recent_data[1]} + {2'd0, recent_data[2]};
   assign pace_open = recent_total < weight;
+  assign data_ready = !send_fields && buffer_valid && !buffer_entry[64] && pace_open;
+  assign data_near = near_pattern(scrambled_word, IDLE_WORD) || near_pattern(scrambled_word, MARKER_HEADER)
+                     || near_pattern(scrambled_word, ESCAPE_WORD);
+  assign send_escape = data_ready && !escape_sent && data_near;
   assign take_marker = !send_fields && buffer_valid && buffer_entry[64];
-  assign take_data = !send_fields && buffer_valid && !buffer_entry[64] && pace_open;
+
+  // The word after an escape is sent as data even if a transmit reset has emptied the buffer meanwhile,
+  // because the receiver takes that word as data whatever it holds.
+  assign take_data = escape_sent || (data_ready && !data_near);
   assign buffer_read = take_marker || take_data;
 
   // FIELDS WORD
@@ -54,8 +78,6 @@ module wbl_lane_pacer
   // SCRAMBLER
   // The state returns to all ones as the fields word goes out, so that every segment between markers
   // descrambles on its own and a receiver that has just locked needs no earlier data.
-  logic [63:0] scrambled_word;
-
   wbl_lane_scrambler u_scrambler (
     .clk       (clk),
     .reset_n   (reset_n),
@@ -69,12 +91,14 @@ module wbl_lane_pacer
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       send_fields <= 1'b0;
+      escape_sent <= 1'b0;
       data_count <= '0;
       recent_data <= '0;
       weight <= 3'(MAX_WEIGHT);
       ptx_valid <= 1'b0;
     end else begin
       if (buffer_up) ptx_valid <= 1'b1;
+      escape_sent <= send_escape;
       recent_data <= {recent_data[1:0], take_data};
       if (send_fields) begin
         send_fields <= 1'b0;
@@ -99,6 +123,8 @@ module wbl_lane_pacer
       ptx_data <= fields_word;
     end else if (take_marker) begin
       ptx_data <= MARKER_HEADER;
+    end else if (send_escape) begin
+      ptx_data <= ESCAPE_WORD;
     end else if (take_data) begin
       ptx_data <= scrambled_word;
     end else begin

@@ -1,6 +1,7 @@
-// Continuous toggle handshake that carries a multi-bit status value to another clock.
+// Continuous toggle handshake that carries a multi-bit value to another clock.
 module wbl_lane_status_sync #(
-  parameter int WIDTH = 1
+  parameter int               WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             source_clk,
   input  logic             source_reset_n,
@@ -32,7 +33,7 @@ module wbl_lane_status_sync #(
   always_ff @(posedge source_clk) begin
     if (!source_reset_n) begin
       request <= 1'b0;
-      held_value <= '0;
+      held_value <= RESET_VALUE;
     end else if (request == acknowledge_seen) begin
       request <= !request;
       held_value <= source_value;
@@ -43,7 +44,7 @@ module wbl_lane_status_sync #(
   always_ff @(posedge target_clk) begin
     if (!target_reset_n) begin
       acknowledge <= 1'b0;
-      target_value <= '0;
+      target_value <= RESET_VALUE;
     end else if (request_seen != acknowledge) begin
       acknowledge <= request_seen;
       target_value <= held_value;

@@ -4,7 +4,10 @@ package wbl_pkg;
   // LINE FORMAT
   localparam logic [63:0] IDLE_WORD = 64'h3C5A_96E1_0FD2_784B;
   localparam logic [63:0] MARKER_HEADER = 64'hC7E5_1A9B_62F0_D834;
+  localparam logic [63:0] ESCAPE_WORD = 64'h5AC3_0F96_B4E1_872D;
   localparam int CONTROL_DISTANCE = 2;   // bits in error still recognized
+  localparam int ESCAPE_DISTANCE = 2 * CONTROL_DISTANCE;   // scrambled data this close always goes out escaped
+  localparam int ESCAPE_BYTES = 4;   // escaped when this many bytes equal a pattern's
 
   // MARKER FIELDS
   localparam int MF_LANE_LSB = 61;
@@ -17,6 +20,10 @@ package wbl_pkg;
   localparam logic [2:0] COUNTDOWN_IDLE = 3'd7;
   localparam logic TYPE_ANNOUNCE = 1'b0;
   localparam logic TYPE_REQUEST = 1'b1;
+
+  // MARKER ENTRY
+  localparam int ENTRY_SLIP_BIT = 0;
+  localparam int ENTRY_BAD_BIT = 1;   // fields word failed its checks, fields bits zero
 
   // SIZES
   localparam int LANES = 8;

@@ -87,15 +87,15 @@ reason = "cyclic Gray pointers of the two elastic buffers, and the hold and ackn
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_receive_status_sync.*", "u_transmit_status_sync.*"]
-to = ["u_*_status_sync.u_*_sync.stage1*"]
-reason = "request and acknowledge toggles of the handshakes that carry grade, offset and weight into core_clk"
+from = ["u_receive_status_sync.*", "u_transmit_status_sync.*", "u_monitor_config_sync.*"]
+to = ["u_*_status_sync.u_*_sync.stage1*", "u_monitor_config_sync.u_*_sync.stage1*"]
+reason = "request and acknowledge toggles of the handshakes that carry grade, offset and weight into core_clk and the monitor settings into rx_clk"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["*"]
-to = ["u_core_level_sync.stage1*", "u_rx_config_sync.stage1*"]
-reason = "lock, receive running and counter acknowledge levels into core_clk; the counter request and the monitor settings into rx_clk, which are written only through the register channel and change rarely"
+to = ["u_core_level_sync.stage1*", "u_rx_request_sync.stage1*"]
+reason = "lock, receive running and counter acknowledge levels into core_clk, and the counter request level into rx_clk"
 
 [[crossing]]
 scheme = "qualified"
@@ -104,8 +104,8 @@ reason = "buffer entries are read only below the synchronized write pointer, two
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_receive_status_sync.held_value*", "u_transmit_status_sync.held_value*"]
-reason = "status words are held while their request toggle crosses, and taken on the synchronized request"
+from = ["u_receive_status_sync.held_value*", "u_transmit_status_sync.held_value*", "u_monitor_config_sync.held_value*"]
+reason = "status words and monitor settings are held while their request toggle crosses, and taken on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
