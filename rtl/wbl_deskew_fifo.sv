@@ -13,6 +13,7 @@ module wbl_deskew_fifo (
   output logic [63:0] read_data,
   output logic        data_next,
   output logic        marker_next,
+  output logic        bad_marker_next,
   output logic [48:0] marker_fields,  // fields bits 63:16 in 48:1, slip in 0
   output logic        nearly_full,    // three words or fewer free in the previous cycle
   output logic        queue_full,     // two markers queued
@@ -46,6 +47,8 @@ module wbl_deskew_fifo (
   logic [7:0]  head_position;
   logic [7:0]  tail_position;
   logic [48:0] tail_fields;
+  logic        head_bad;
+  logic        tail_bad;
   logic        marker_arrival;
   logic        marker_push;
   logic        marker_drop;
@@ -85,15 +88,18 @@ module wbl_deskew_fifo (
     if (marker_pop && marker_count == 2'd2) begin
       head_position <= tail_position;
       marker_fields <= tail_fields;
+      head_bad <= tail_bad;
     end else begin
       head_position <= write_pointer;
       marker_fields <= arrival_fields;
+      head_bad <= write_data[1];
     end
   end
 
   always_ff @(posedge tail_clk) begin
     tail_position <= write_pointer;
     tail_fields <= arrival_fields;
+    tail_bad <= write_data[1];
   end
 
   always_ff @(posedge clk) begin
@@ -131,7 +137,13 @@ module wbl_deskew_fifo (
     end
   end
 
-  assign marker_next = marker_count != 2'd0 && read_pointer == head_position;
+  // A marker entry with the bad bit is reported apart from good markers, which keeps it out of
+  // every column compare and pop.
+  logic marker_head;
+
+  assign marker_head = marker_count != 2'd0 && read_pointer == head_position;
+  assign marker_next = marker_head && !head_bad;
+  assign bad_marker_next = marker_head && head_bad;
   assign queue_full = marker_count == 2'd2;
   assign data_next = (marker_count != 2'd0) ? read_pointer != head_position : read_pointer != write_pointer;
   assign overflow = data_drop || marker_drop;

@@ -7,6 +7,7 @@ module wbl_reassembler (
   input  logic [511:0] fifo_read_data,
   input  logic [7:0]   fifo_data_next,
   input  logic [7:0]   fifo_marker_next,
+  input  logic [7:0]   fifo_bad_marker_next,
   input  logic [391:0] fifo_marker_fields,  // lane i in bits 49i+48:49i
   input  logic [7:0]   fifo_nearly_full,
   input  logic [7:0]   fifo_queue_full,
@@ -33,6 +34,7 @@ module wbl_reassembler (
   output logic         column_slip,       // a slip bit or a gap in column numbers at that column
   input  logic         column_resync,     // handled as one popped while resynchronizing
   output logic [7:0]   in_use,
+  output logic [7:0]   lane_lost,         // lost a marker or overflowed, not popped since
   // flit receive port
   output logic         rx_flit_valid,
   input  logic         rx_flit_ready,
@@ -126,11 +128,23 @@ module wbl_reassembler (
 
   assign reading = !resync && !table_wait && !column_hold;
 
-  // Columns lie on flit boundaries, so the slot of a lane out of use is not read at the start of
-  // a flit while a scheduled lane has its marker next. Else it would be read past the column.
-  logic marker_ahead;
+  // Columns lie on flit boundaries. At the first word of a flit the slot of a lane out of use is
+  // read only while a scheduled lane has a data word next, which shows that the interval goes on,
+  // and the reader waits there otherwise. When that slot follows the end of a flit within a group,
+  // the lanes read before it in the same cycle do not count, because their next words end the flit.
+  logic [7:0] flit_lanes;        // lanes at the slots that complete the current flit
+  logic       data_ahead;
+  logic       data_past_flit;
 
-  assign marker_ahead = (scheduled & fifo_marker_next) != 8'd0;
+  always_comb begin
+    flit_lanes = '0;
+    for (int k = 0; k < 3; k++) begin
+      if (4'(word_count) + 4'(k) < 4'd8) flit_lanes[lane_at[k]] = 1'b1;
+    end
+  end
+
+  assign data_ahead = (scheduled & fifo_data_next) != 8'd0;
+  assign data_past_flit = (scheduled & fifo_data_next & ~flit_lanes) != 8'd0;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -139,7 +153,8 @@ module wbl_reassembler (
       position = 4'(word_count) + 4'(k);
       blocked = (position >= 4'd7 && !complete_ok)
              || (position >= 4'd4 && position <= 4'd7 && !upper_ok)
-             || ((position == 4'd0 || position == 4'd8) && marker_ahead && !in_use[lane_at[k]]);
+             || (position == 4'd0 && !data_ahead && !in_use[lane_at[k]])
+             || (position == 4'd8 && !data_past_flit && !in_use[lane_at[k]]);
       slot_ready[k] = lane_ready[lane_at[k]] && !blocked && 3'(k) < group_size;
     end
   end
@@ -250,13 +265,15 @@ module wbl_reassembler (
   // While resynchronizing, a head marker whose FIFO is nearly full, or that has a second marker
   // queued behind it, is dropped at once. Else the FIFO would overflow and lose the words or the
   // marker that come next, and lanes that overflow in turn could miss every common column.
+  // A bad marker is dropped in the cycle it is next.
   logic [7:0] timed_out;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      timed_out[i] = fifo_marker_next[i]
-                  && (waited[i] || (resync && (fifo_nearly_full[i] || fifo_queue_full[i])))
-                  && !(pop && popped[i]) && !late[i];
+      timed_out[i] = fifo_bad_marker_next[i]
+                  || (fifo_marker_next[i]
+                      && (waited[i] || (resync && (fifo_nearly_full[i] || fifo_queue_full[i])))
+                      && !(pop && popped[i]) && !late[i]);
     end
   end
 
@@ -292,6 +309,16 @@ module wbl_reassembler (
   end
 
   assign fifo_marker_pop = (pop ? popped : 8'd0) | late | timed_out;
+
+  // LOST LANES
+  // A dropped marker or an overflow marks the lane until it pops again, with a column or late.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_lost <= '0;
+    end else begin
+      lane_lost <= rx_up & (timed_out | fifo_overflow | (lane_lost & ~fifo_marker_pop));
+    end
+  end
 
   // Discarding pauses in the cycle after a pop, so the words behind a column stay in the FIFOs
   // until the weights that the controller takes from it are in force.

@@ -21,7 +21,7 @@ module wbl_reweight_ctrl (
   output logic [5:0]   next_length,
   output logic [31:0]  resyncs,
   // request contents
-  input  logic [7:0]   in_use,
+  input  logic [7:0]   lane_lost,          // lost a marker or overflowed, not popped since
   input  logic [7:0]   rx_up,
   input  logic [23:0]  grade,
   input  logic [23:0]  req_cap,
@@ -199,7 +199,7 @@ module wbl_reweight_ctrl (
     for (int i = 0; i < 8; i++) begin
       logic [2:0] capped;
       capped = (grade[3*i +: 3] > req_cap[3*i +: 3]) ? req_cap[3*i +: 3] : grade[3*i +: 3];
-      requested[3*i +: 3] = (in_use[i] && rx_up[i]) ? capped : 3'd0;
+      requested[3*i +: 3] = (rx_up[i] && !lane_lost[i]) ? capped : 3'd0;
     end
   end
 

@@ -43,6 +43,7 @@ module wbl_rx_path (
   logic [511:0] fifo_read_data;
   logic [7:0]   fifo_data_next;
   logic [7:0]   fifo_marker_next;
+  logic [7:0]   fifo_bad_marker_next;
   logic [391:0] fifo_marker_fields;
   logic [7:0]   fifo_read_enable;
   logic [7:0]   fifo_discard;
@@ -57,23 +58,24 @@ module wbl_rx_path (
     localparam int SLOT = i % 4;
 
     wbl_deskew_fifo u_fifo (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .scan_en       (scan_en),
-      .write_valid   (rxb_valid[SLOT] && rxb_phase == 1'(i / 4)),
-      .write_marker  (rxb_marker[SLOT]),
-      .write_data    (rxb_data[64*SLOT +: 64]),
-      .read_enable   (fifo_read_enable[i]),
-      .discard       (fifo_discard[i]),
-      .flush         (fifo_flush[i]),
-      .marker_pop    (fifo_marker_pop[i]),
-      .read_data     (fifo_read_data[64*i +: 64]),
-      .data_next     (fifo_data_next[i]),
-      .marker_next   (fifo_marker_next[i]),
-      .marker_fields (fifo_marker_fields[49*i +: 49]),
-      .nearly_full   (fifo_nearly_full[i]),
-      .queue_full    (fifo_queue_full[i]),
-      .overflow      (fifo_overflow[i])
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .scan_en         (scan_en),
+      .write_valid     (rxb_valid[SLOT] && rxb_phase == 1'(i / 4)),
+      .write_marker    (rxb_marker[SLOT]),
+      .write_data      (rxb_data[64*SLOT +: 64]),
+      .read_enable     (fifo_read_enable[i]),
+      .discard         (fifo_discard[i]),
+      .flush           (fifo_flush[i]),
+      .marker_pop      (fifo_marker_pop[i]),
+      .read_data       (fifo_read_data[64*i +: 64]),
+      .data_next       (fifo_data_next[i]),
+      .marker_next     (fifo_marker_next[i]),
+      .bad_marker_next (fifo_bad_marker_next[i]),
+      .marker_fields   (fifo_marker_fields[49*i +: 49]),
+      .nearly_full     (fifo_nearly_full[i]),
+      .queue_full      (fifo_queue_full[i]),
+      .overflow        (fifo_overflow[i])
     );
   end
 
@@ -120,43 +122,46 @@ module wbl_rx_path (
   logic [7:0]   column_lanes;
   logic         column_slip;
   logic         column_resync;
+  logic [7:0]   lane_lost;
 
   wbl_reassembler u_reassembler (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .scan_en            (scan_en),
-    .fifo_read_data     (fifo_read_data),
-    .fifo_data_next     (fifo_data_next),
-    .fifo_marker_next   (fifo_marker_next),
-    .fifo_marker_fields (fifo_marker_fields),
-    .fifo_nearly_full   (fifo_nearly_full),
-    .fifo_queue_full    (fifo_queue_full),
-    .fifo_overflow      (fifo_overflow),
-    .fifo_read_enable   (fifo_read_enable),
-    .fifo_discard       (fifo_discard),
-    .fifo_marker_pop    (fifo_marker_pop),
-    .fifo_flush         (fifo_flush),
-    .rx_up              (rxb_rx_up),
-    .marker_wait        (marker_wait),
-    .resync             (resync),
-    .table_wait         (table_wait),
-    .rx_weights         (rx_weights),
-    .table_swap         (table_swap),
-    .next_slot_lane     (next_slot_lane),
-    .next_group         (next_group),
-    .next_length        (next_length),
-    .resync_request     (stream_error),
-    .column_valid       (column_valid),
-    .column_fields      (column_fields),
-    .column_lanes       (column_lanes),
-    .column_slip        (column_slip),
-    .column_resync      (column_resync),
-    .in_use             (rx_in_use),
-    .rx_flit_valid      (rx_flit_valid),
-    .rx_flit_ready      (rx_flit_ready),
-    .rx_flit_data       (rx_flit_data),
-    .rx_drops           (rx_drops),
-    .marker_drops       (marker_drops)
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .scan_en              (scan_en),
+    .fifo_read_data       (fifo_read_data),
+    .fifo_data_next       (fifo_data_next),
+    .fifo_marker_next     (fifo_marker_next),
+    .fifo_bad_marker_next (fifo_bad_marker_next),
+    .fifo_marker_fields   (fifo_marker_fields),
+    .fifo_nearly_full     (fifo_nearly_full),
+    .fifo_queue_full      (fifo_queue_full),
+    .fifo_overflow        (fifo_overflow),
+    .fifo_read_enable     (fifo_read_enable),
+    .fifo_discard         (fifo_discard),
+    .fifo_marker_pop      (fifo_marker_pop),
+    .fifo_flush           (fifo_flush),
+    .rx_up                (rxb_rx_up),
+    .marker_wait          (marker_wait),
+    .resync               (resync),
+    .table_wait           (table_wait),
+    .rx_weights           (rx_weights),
+    .table_swap           (table_swap),
+    .next_slot_lane       (next_slot_lane),
+    .next_group           (next_group),
+    .next_length          (next_length),
+    .resync_request       (stream_error),
+    .column_valid         (column_valid),
+    .column_fields        (column_fields),
+    .column_lanes         (column_lanes),
+    .column_slip          (column_slip),
+    .column_resync        (column_resync),
+    .in_use               (rx_in_use),
+    .lane_lost            (lane_lost),
+    .rx_flit_valid        (rx_flit_valid),
+    .rx_flit_ready        (rx_flit_ready),
+    .rx_flit_data         (rx_flit_data),
+    .rx_drops             (rx_drops),
+    .marker_drops         (marker_drops)
   );
 
   // REWEIGHTING
@@ -179,7 +184,7 @@ module wbl_rx_path (
     .next_group         (next_group),
     .next_length        (next_length),
     .resyncs            (resyncs),
-    .in_use             (rx_in_use),
+    .lane_lost          (lane_lost),
     .rx_up              (rxb_rx_up),
     .grade              (rxb_grade),
     .req_cap            (req_cap),

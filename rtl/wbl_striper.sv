@@ -36,6 +36,8 @@ module wbl_striper
 );
 
   localparam int EXTENDED_SLOTS = TABLE_SLOTS + SLOTS - 1;
+  localparam logic [16:0] MIN_INTERVAL = 17'd256;   // flits, 2,048 stream words
+  localparam logic [19:0] MIN_TIMER = 20'd512;
 
   // TABLE COPY
   // The slot table is extended by three wrapped entries, so the lanes of the group at slot p
@@ -202,8 +204,10 @@ module wbl_striper
   end
 
   // MARKER COLUMN TRIGGERS
+  // Shorter settings act as MIN_INTERVAL and MIN_TIMER, which keeps every column far enough behind
+  // the last one for the receive side to deskew it with two queued markers per lane.
   always_ff @(posedge clk) begin
-    am_close <= am_interval == '0 ? '0 : am_interval - 17'd1;
+    am_close <= am_interval < MIN_INTERVAL ? MIN_INTERVAL - 17'd1 : am_interval - 17'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -218,7 +222,7 @@ module wbl_striper
       timer_due <= 1'b0;
     end else begin
       if (!word_ready[0] && timer != '1) timer <= timer + 20'd1;
-      timer_due <= timer >= marker_timer && timer != '0;
+      timer_due <= timer >= marker_timer && timer >= MIN_TIMER;
     end
   end
 
