@@ -3,11 +3,15 @@ package wbl_model_pkg;
   // LINE FORMAT
   localparam logic [63:0] IDLE_PATTERN = 64'h3C5A_96E1_0FD2_784B;
   localparam logic [63:0] HEADER_PATTERN = 64'hC7E5_1A9B_62F0_D834;
+  localparam logic [63:0] ESCAPE_WORD = 64'h5AC3_0F96_B4E1_872D;
+  localparam int CONTROL_DISTANCE = 2;     // bits in which a received control word may differ from its pattern
   localparam logic [2:0] COUNTDOWN_NONE = 3'd7;
   localparam logic [23:0] WEIGHTS_ALL_4 = 24'h92_4924;
   localparam int LANES = 8;
   localparam int FLIT_WORDS = 8;
   localparam int MAX_SLOTS = 32;
+  localparam int MIN_AM_INTERVAL = 2048;
+  localparam int MIN_MARKER_TIMER = 512;
 
   typedef struct packed {
     logic [2:0]  lane;
@@ -33,6 +37,51 @@ package wbl_model_pkg;
   } schedule_t;
 
   typedef logic [FLIT_WORDS*64-1:0] flit_t;
+
+  // CONTROL WORDS
+  typedef enum int {WORD_DATA, WORD_IDLE, WORD_HEADER, WORD_ESCAPE} word_kind_t;
+
+  function automatic int word_distance(input logic [63:0] word, input logic [63:0] pattern);
+    return $countones(word ^ pattern);
+  endfunction
+
+  // Classification of a line word at the lock offset, with the bits in which it differs from its pattern
+  function automatic word_kind_t word_kind(input logic [63:0] word, output int distance);
+    distance = word_distance(word, IDLE_PATTERN);
+    if (distance <= CONTROL_DISTANCE) return WORD_IDLE;
+    distance = word_distance(word, HEADER_PATTERN);
+    if (distance <= CONTROL_DISTANCE) return WORD_HEADER;
+    distance = word_distance(word, ESCAPE_WORD);
+    if (distance <= CONTROL_DISTANCE) return WORD_ESCAPE;
+    distance = 0;
+    return WORD_DATA;
+  endfunction
+
+  // A scrambled data word that matches a control pattern in four of its eight bytes goes out behind an
+  // escape word, which takes in every word within 2 x CONTROL_DISTANCE bits of a pattern
+  function automatic int matching_bytes(input logic [63:0] word, input logic [63:0] pattern);
+    int count;
+    count = 0;
+    for (int b = 0; b < 8; b++) if (word[8 * b +: 8] == pattern[8 * b +: 8]) count++;
+    return count;
+  endfunction
+
+  function automatic bit needs_escape(input logic [63:0] line);
+    return matching_bytes(line, IDLE_PATTERN) >= 4 || matching_bytes(line, HEADER_PATTERN) >= 4
+        || matching_bytes(line, ESCAPE_WORD) >= 4;
+  endfunction
+
+  // COLUMN SPACING
+  // The striper never writes columns closer than these, whatever the registers hold
+  function automatic longint interval_in_force(input longint am_interval);
+    longint words;
+    words = am_interval & ~longint'(7);
+    return (words < MIN_AM_INTERVAL) ? MIN_AM_INTERVAL : words;
+  endfunction
+
+  function automatic longint timer_in_force(input longint marker_timer);
+    return (marker_timer < MIN_MARKER_TIMER) ? MIN_MARKER_TIMER : marker_timer;
+  endfunction
 
   // CRC-16/CCITT
   function automatic logic [15:0] crc16(input logic [47:0] bits);
@@ -148,6 +197,11 @@ package wbl_model_pkg;
       line = scramble(state, data);
       state = scrambler_state(line);
       return line;
+    endfunction
+
+    // The line word that the next data word would give, without sending it
+    function logic [63:0] preview(input logic [63:0] data);
+      return scramble(state, data);
     endfunction
 
     function logic [63:0] receive(input logic [63:0] line);

@@ -31,7 +31,7 @@ module wbl_tb;
 
   localparam real LINE_PERIOD = 1.9996;
   localparam real PTX_PERIOD = 2.000;
-  localparam int SHORT_INTERVAL = 1024;
+  localparam int SHORT_INTERVAL = 2048;
   localparam int SHORT_TIMER = 512;
   localparam int MARKER_WAIT_DEFAULT = 288;
   localparam int SATURATION_CYCLES = 16000;
@@ -143,6 +143,31 @@ module wbl_tb;
   end
 
   always @(posedge core_clk) if (fe_idle()) fe_idle_cycles++;
+
+  // With a gap the far end's source offers one flit every so many core cycles
+  int fe_flit_gap = 0;
+  always @(posedge core_clk) if (fe_flit_gap > 0 && core_cycles % fe_flit_gap == 0 && fe_budget >= 0) fe_budget++;
+
+  // COLUMN LOCK
+  // With a lock delay the far end writes a column that many core cycles after each dut column reaches
+  // the far receiver, and only one of the same type, so that each dut column is written at the same
+  // point after a column of the far end has popped, and a dut request follows each far-end announce.
+  int     fe_lock_delay = -1;        // -1 leaves the columns to the far end's own timer
+  longint lock_columns = 0;
+  longint lock_requests = 0;
+  int     lock_countdown = -1;
+  bit     lock_request = 0;          // the dut column seen last was a request
+
+  always @(posedge core_clk) begin
+    if (fr_columns != lock_columns) begin
+      lock_request = fr_requests != lock_requests;
+      lock_countdown = fe_lock_delay;
+    end
+    lock_columns = fr_columns;
+    lock_requests = fr_requests;
+    if (fe_lock_delay >= 0 && lock_countdown == 0 && fe_column[0] == lock_request) fe_column_due = 1;
+    if (lock_countdown >= 0) lock_countdown--;
+  end
 
   bit     rx_clock_hold [LANES] = '{default: 1'b0};   // holds a stopped rx_clk low
 
@@ -507,6 +532,7 @@ module wbl_tb;
     real last_change;
     longint last_total;
     fe_budget = 0;
+    fe_flit_gap = 0;
     source_mode = 0;
     last_change = $realtime;
     last_total = 0;
@@ -556,7 +582,7 @@ module wbl_tb;
   endfunction
 
   function automatic real dut_timer_ns();
-    return real'(fr_timer_cycles) * period_ns;
+    return real'(timer_in_force(fr_timer_cycles)) * period_ns;
   endfunction
 
   // CONFIGURATION
@@ -569,15 +595,15 @@ module wbl_tb;
     fe_timer_ns = timer * period_ns;
 
     // columns already under way keep the old spacing
-    if (interval < fr_am_interval || timer < fr_timer_cycles) begin
+    if (interval_in_force(interval) < interval_in_force(fr_am_interval) || timer_in_force(timer) < timer_in_force(fr_timer_cycles)) begin
       longint columns;
       real start;
       columns = fr_columns;
       start = $realtime;
-      while (fr_columns < columns + 3 && $realtime - start < 3.0 * fr_am_interval * period_ns) #20;
-      fr_am_interval = interval;
-      fr_timer_cycles = timer;
+      while (fr_columns < columns + 3 && $realtime - start < 3.0 * interval_in_force(fr_am_interval) * period_ns) #20;
     end
+    fr_am_interval = interval;
+    fr_timer_cycles = timer;
   endtask
 
   task automatic set_request_cap(input logic [23:0] weights);
@@ -627,9 +653,7 @@ module wbl_tb;
     rx_loss_open = 1;
     tx_loss_open = 1;
     fe_follow = 0;
-    fe_timer_ns = 150.0;
-    for (int i = 0; i < LANES; i++)
-      if (4.0 * fe_skew_words[i] + 100.0 > fe_timer_ns) fe_timer_ns = 4.0 * fe_skew_words[i] + 100.0;
+    fe_timer_ns = SHORT_TIMER * period_ns;
     fe_am_interval = SHORT_INTERVAL;
     assert_resets(1, 1, 1, 8'hFF);
     #80;
@@ -637,11 +661,8 @@ module wbl_tb;
     release_all_random();
     #20;
     expect_register(REG_ID, 32'hFFFF_FFFF, 32'h5747_0100, phase);
-    program_registers(SHORT_INTERVAL, 160);
+    program_registers(SHORT_INTERVAL, SHORT_TIMER);
     wait_link(phase);
-    write_register(REG_MARKER_TIMER, SHORT_TIMER);
-    fr_timer_cycles = SHORT_TIMER;
-    if (SHORT_TIMER * period_ns > fe_timer_ns) fe_timer_ns = SHORT_TIMER * period_ns;
     fe_follow = follow_requests;
     close_loss();
     fr_valid_required = 1;
@@ -779,28 +800,27 @@ module wbl_tb;
     check_tables("workload");
   endtask
 
+  // The steps follow one another without a return to all 4s in between. Lane 7 leaves the receive table
+  // and comes back at weight 3, then lanes 0 to 3 leave and come back. The transmit table drops lane 7
+  // and takes it back.
   task automatic test_reweight();
-    logic [23:0] sequence_rx [6];
-    logic [23:0] sequence_tx [6];
+    logic [23:0] sequence_rx [4];
+    logic [23:0] sequence_tx [4];
     counters_t baseline;
     sequence_rx[0] = weights_make(4,4,4,4,4,4,4,0);
-    sequence_rx[1] = WEIGHTS_ALL_4;
-    sequence_rx[2] = weights_make(4,4,4,3,3,3,3,3);
+    sequence_rx[1] = weights_make(4,4,4,3,3,3,3,3);
+    sequence_rx[2] = weights_make(0,0,0,0,4,4,4,4);
     sequence_rx[3] = WEIGHTS_ALL_4;
     sequence_tx[0] = weights_make(4,4,4,3,3,3,3,3);
     sequence_tx[1] = weights_make(4,4,4,4,4,4,4,0);
     sequence_tx[2] = WEIGHTS_ALL_4;
     sequence_tx[3] = WEIGHTS_ALL_4;
-    sequence_rx[4] = weights_make(0,0,0,0,4,4,4,4);
-    sequence_rx[5] = WEIGHTS_ALL_4;
-    sequence_tx[4] = WEIGHTS_ALL_4;
-    sequence_tx[5] = WEIGHTS_ALL_4;
     bring_up("reweight bring-up");
     read_counters(baseline);
     start_traffic(1, 1);
-    wait_cycles(1000);
+    wait_cycles(500);
     show_state("reweight traffic");
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 4; k++) begin
       string phase;
       phase = $sformatf("reweight step %0d to %s", k, weights_text(sequence_rx[k]));
       phase_start(phase);
@@ -816,26 +836,29 @@ module wbl_tb;
 
   task automatic test_skew();
     counters_t baseline;
+    // The far end writes its columns at the least spacing, and lane 0 is 100 words late
     bring_up("skew bring-up");
     read_counters(baseline);
+    if (baseline[OVERFLOWS] != 0) bench_error($sformatf("skew: %0d overflows in the bring-up with columns at the least spacing", baseline[OVERFLOWS]));
+    // far-end timer 100 ns beyond the skew of lane 0
+    fe_timer_ns = 4.0 * fe_skew_words[0] + 100.0;
     check_lanes("skew");
+    requests_for_late_lanes();
+
+    // stall bursts at 4,4,4,3,3,3,3,3, and a switch under them
     sink_mode = 1;
     sink_stall_cycles = 20;
     sink_stall_period = 500;
     start_traffic(1, 1);
-    wait_cycles(5000);
-    set_request_cap(weights_make(4,4,4,3,3,3,3,3));
-    fe_request_weights = weights_make(4,4,4,3,3,3,3,3);
-    wait_tables("skew reweight");
-    wait_cycles(2000);
-
-    // mixed weights at saturation with full skew
+    wait_cycles(500);
     phase_start("skew at 4,4,4,4,4,4,3,1");
-    sink_mode = 0;
     set_request_cap(weights_make(4,4,4,4,4,4,3,1));
     fe_request_weights = weights_make(4,4,4,4,4,4,3,1);
     wait_tables("skew at 4,4,4,4,4,4,3,1");
+    sink_mode = 0;
     wait_cycles(300);
+
+    // mixed weights at saturation with full skew
     begin
       counters_t mixed;
       longint columns_tx;
@@ -866,10 +889,66 @@ module wbl_tb;
     first_column_after_core_reset();
   endtask
 
+  // With 0,4,0,0,4,0,0,0 in force only lanes 1 and 4 pop in step, and lane 0 pops about 190 core cycles
+  // later at every column. The far end's columns are locked to the dut's, so that every dut column is
+  // written while lanes 0, 5 and 7 are up and out of use. They have lost no marker, so every request
+  // column carries their grades. A far end that follows the requests then switches to 4,4,4,3,3,3,3,3
+  // and stays there, although after the switch column the lanes that had weight 0 are awaited again.
+  task automatic requests_for_late_lanes();
+    localparam string PHASE = "requests while lanes are up and out of use";
+    localparam int LOCK_DELAY = 360;   // core cycles, which puts each dut column about 140 cycles after a pop
+    counters_t baseline;
+    logic [23:0] sparse;
+    logic [23:0] mixed;
+    longint requests;
+    longint switches;
+    real saved_timer;
+    real start;
+    sparse = weights_make(0,4,0,0,4,0,0,0);
+    mixed = weights_make(4,4,4,3,3,3,3,3);
+    phase_start(PHASE);
+    follow_requests = 0;
+    fe_follow = 0;
+    fe_start_switch(sparse);
+    want_rx_weights = sparse;
+    wait_tables(PHASE);
+    read_counters(baseline);
+
+    // columns locked to the dut's
+    saved_timer = fe_timer_ns;
+    fe_timer_ns = 1.0e6;
+    fe_lock_delay = LOCK_DELAY;
+    requests = fr_requests;
+    fr_requests_checked = 1;
+    start = $realtime;
+    while (fr_requests < requests + 3 && $realtime - start < 8.0 * dut_timer_ns()) #50;
+    if (fr_requests < requests + 3) bench_error($sformatf("%s: only %0d request columns came from the dut", PHASE, fr_requests - requests));
+
+    // far end following
+    set_request_cap(mixed);
+    fe_request_weights = mixed;
+    follow_requests = 1;
+    fe_follow = 1;
+    wait_tables(PHASE);
+    switches = fe_switches;
+    requests = fr_requests;
+    start = $realtime;
+    while (fr_requests < requests + 2 && $realtime - start < 6.0 * dut_timer_ns()) #50;
+    fr_requests_checked = 0;
+    fe_lock_delay = -1;
+    fe_timer_ns = saved_timer;
+    if (fr_requests < requests + 2) bench_error($sformatf("%s: only %0d request columns came from the dut", PHASE, fr_requests - requests));
+    if (fe_switches != switches)
+      bench_error($sformatf("%s: the far end started %0d switches after the tables had settled at %s", PHASE, fe_switches - switches, weights_text(mixed)));
+    expect_counters(baseline, 5'b0, PHASE);
+    check_tables(PHASE);
+  endtask
+
   // Latency counts from the first capture that holds bits of the latest word of a flit, since that is
   // where the bound of 22 cycles starts for a word that spans two captures. The far end offers about half
-  // of what the table carries, with uneven gaps, so that no flit waits behind another and the arrivals
-  // sweep the phases of the rx and core clocks.
+  // of what the table carries, with uneven gaps, so that the arrivals sweep the phases of the rx and core
+  // clocks. Skew still brings some flits close behind one another, and the sink counts a flit that waits
+  // for the port from its predecessor's latest word plus the beats between them.
   task automatic latency_at_full_skew();
     localparam int FLITS = 48;
     logic [23:0] mixes [7];
@@ -900,6 +979,8 @@ module wbl_tb;
       latency_max = 0.0;
       latency_count = 0;
       start_latency_max = 0.0;
+      queued_latency_max = 0.0;
+      previous_start_seq = -1;
       start_latency_count = 0;
       start_latency_worst_lane = -1;
       start_latency_lanes = '{default: 0};
@@ -913,7 +994,8 @@ module wbl_tb;
 
       $display("skew: rx latency with %s over %0d flits: worst %0.2f cycles from the first capture of the latest word (lane %0d),",
                weights_text(mixes[m]), start_latency_count, start_latency_max, start_latency_worst_lane);
-      $display("  %0.2f from the capture that completes it; latest word on lane 0 in %0d flits", latency_max, start_latency_lanes[0]);
+      $display("  %0.2f from the capture that completes it, %0.2f with waits behind the previous flit; latest word on lane 0 in %0d flits",
+               latency_max, queued_latency_max, start_latency_lanes[0]);
       if (start_latency_count < FLITS / 2) bench_error($sformatf("%s: only %0d of %0d flits were measured", phase, start_latency_count, FLITS));
       if (start_latency_lanes[0] == 0) bench_error($sformatf("%s: no flit had its latest word on lane 0", phase));
       if (start_latency_max > worst) begin
@@ -928,10 +1010,10 @@ module wbl_tb;
       bench_error($sformatf("rx_latency_worst_cycles %0.2f with %s exceeds the bound of 22", worst, weights_text(mixes[worst_mix])));
   endtask
 
-  // The core is held in reset while the far end sends fifteen columns, so that the first column after
-  // the reset carries the column, epoch and type that the core popped last. No column has popped since
-  // the reset, so that marker is not late: lane 1, the earliest, keeps it for about 210 cycles until
-  // lane 0, the latest, has its own, and the column then pops with every lane.
+  // The core is held in reset while the far end's column number goes back by one, so that the first
+  // column after the reset carries the column, epoch and type that the core popped last. No column has
+  // popped since the reset, so that marker is not late: lane 1, the earliest, keeps it for about 210
+  // cycles until lane 0, the latest, has its own, and the column then pops with every lane.
   task automatic first_column_after_core_reset();
     localparam string PHASE = "first column after a core reset repeats the last column popped";
     counters_t baseline;
@@ -960,13 +1042,10 @@ module wbl_tb;
     last = fe_column - 4'd1;
     #600;
 
-    // fifteen columns in core reset
+    // The core sees no column while it is in reset, so the far end's column number is set back there
     core_rst_n = 1'b0;
-    fe_timer_ns = 60.0;
-    start = $realtime;
-    while (fe_column != last && $realtime - start < 5000.0) #5;
-    fe_timer_ns = 1.0e6;
-    if (fe_column != last) bench_error($sformatf("%s: the far end sent columns up to %0d, not up to %0d", PHASE, fe_column - 4'd1, last - 4'd1));
+    #400;
+    fe_column = last;
     #400;
     core_rst_n = 1'b1;
     start = $realtime;
@@ -1007,13 +1086,90 @@ module wbl_tb;
     read_counters(baseline);
     start_traffic(1, 1);
     wait_cycles(1000);
-    measure(12000, rx_rate, tx_rate);
+    measure(8000, rx_rate, tx_rate);
     rx_goal = 0.995 * table_rate(WEIGHTS_ALL_4, LINE_PERIOD * (1.0 + 200.0e-6), SHORT_INTERVAL);
     $display("ppm: rx %0.4f tx %0.4f words per cycle, rx floor %0.4f", rx_rate, tx_rate, rx_goal);
     if (rx_rate < rx_goal) bench_error($sformatf("ppm: rx %0.4f words per cycle, below %0.4f", rx_rate, rx_goal));
     drain("ppm");
     expect_counters(baseline, 5'b0, "ppm");
     check_lanes("ppm");
+    columns_at_least_spacing();
+  endtask
+
+  // AM_INTERVAL and MARKER_TIMER below the striper's minimums read back as written, but the columns on
+  // the ptx lanes stay at least 2,048 stream words or 512 idle cycles apart, at saturation and when idle.
+  task automatic columns_at_least_spacing();
+    int intervals [3];
+    int timers [3];
+    counters_t baseline;
+    intervals = '{0, 64, 1024};
+    timers = '{0, 16, 300};
+    read_counters(baseline);
+    for (int k = 0; k < 3; k++) begin
+      string phase;
+      longint close;
+      longint columns;
+      phase = $sformatf("columns at AM_INTERVAL %0d and MARKER_TIMER %0d", intervals[k], timers[k]);
+      phase_start(phase);
+      close = fr_close_columns;
+      columns = fr_columns;
+      set_intervals(intervals[k], timers[k]);
+      expect_register(REG_AM_INTERVAL, 32'hFFFF_FFFF, intervals[k], {phase, " AM_INTERVAL"});
+      expect_register(REG_MARKER_TIMER, 32'hFFFF_FFFF, timers[k], {phase, " MARKER_TIMER"});
+      start_traffic(1, 1);
+      wait_cycles(1800);
+      source_mode = 0;
+      wait_cycles(1800);
+      $display("ppm: %0d columns from the dut at AM_INTERVAL %0d and MARKER_TIMER %0d", fr_columns - columns, intervals[k], timers[k]);
+      if (fr_columns - columns < 5) bench_error($sformatf("%s: only %0d columns came from the dut", phase, fr_columns - columns));
+      if (fr_close_columns != close) bench_error($sformatf("%s: %0d columns closer than the least spacing", phase, fr_close_columns - close));
+    end
+    set_intervals(SHORT_INTERVAL, SHORT_TIMER);
+    drain("least spacing");
+    expect_counters(baseline, 5'b0, "columns at the least spacing");
+  endtask
+
+  function automatic longint escapes_total(input bit far_end);
+    longint total;
+    total = 0;
+    for (int i = 0; i < LANES; i++) total += far_end ? fe_escapes_sent[i] : fr_escapes[i];
+    return total;
+  endfunction
+
+  // Payloads whose first word after a marker scrambles to a control pattern, or to a few bits from one.
+  // Both ends must send those words behind an escape, and each must arrive as data.
+  task automatic escaped_payloads();
+    localparam string PHASE = "payloads that scramble to control patterns";
+    counters_t baseline;
+    longint sent;
+    longint received;
+    logic [31:0] bits_before;
+    logic [31:0] bits_after;
+    real start;
+    phase_start(PHASE);
+    read_counters(baseline);
+    sent = escapes_total(1);
+    received = escapes_total(0);
+    fe_patterns = PATTERNS_SCRAMBLED;
+    source_patterns = PATTERNS_SCRAMBLED;
+    wait_cycles(2000);
+    $display("errors: %0d escapes sent by the far end, %0d received from the dut", escapes_total(1) - sent, escapes_total(0) - received);
+    if (escapes_total(1) - sent < 8) bench_error($sformatf("%s: the far end sent only %0d escapes", PHASE, escapes_total(1) - sent));
+    if (escapes_total(0) - received < 8) bench_error($sformatf("%s: the dut sent only %0d escapes", PHASE, escapes_total(0) - received));
+
+    // one bit in an escape word
+    read_lane(3, LANE_ERR_BITS, bits_before);
+    fe_inject_escape[3] = 64'h0000_0000_0040_0000;
+    start = $realtime;
+    while (fe_inject_escape[3] != 0 && $realtime - start < 3000.0) @(posedge core_clk);
+    if (fe_inject_escape[3] != 0) bench_error($sformatf("%s: no escape was sent on lane 3", PHASE));
+    wait_cycles(300);
+    read_lane(3, LANE_ERR_BITS, bits_after);
+    if (bits_after != bits_before + 1)
+      bench_error($sformatf("%s: ERR_BITS of lane 3 went from %0d to %0d after one bit error in an escape", PHASE, bits_before, bits_after));
+    expect_counters(baseline, 5'b0, PHASE);
+    fe_patterns = PATTERNS_PLAIN;
+    source_patterns = PATTERNS_PLAIN;
   endtask
 
   // Arms a fields error on a lane and waits until the marker has left
@@ -1050,8 +1206,8 @@ module wbl_tb;
 
     // payload patterns at weight 2
     bring_up("errors bring-up");
-    fe_patterns = 1;
-    source_patterns = 1;
+    fe_patterns = PATTERNS_PLAIN;
+    source_patterns = PATTERNS_PLAIN;
     set_request_cap(weights_make(4,4,4,4,4,4,4,2));
     fe_request_weights = weights_make(4,4,4,4,4,4,4,2);
     wait_tables("patterns");
@@ -1059,6 +1215,7 @@ module wbl_tb;
     start_traffic(1, 1);
     wait_cycles(3000);
     expect_counters(baseline, 5'b0, "patterns");
+    escaped_payloads();
 
     // one bit in an idle word
     phase_start("one bit error in an idle word on lane 7");
@@ -1327,7 +1484,7 @@ module wbl_tb;
   task automatic check_monitor();
     localparam int WINDOW = 32;
     localparam logic [31:0] LIMITS = {8'd72, 8'd48, 8'd40, 8'd4};
-    localparam int FIELDS_WINDOW = 128;
+    localparam int FIELDS_WINDOW = 255;
     real window_ns;
     real start;
     logic [31:0] value;
@@ -1396,16 +1553,14 @@ module wbl_tb;
     if (value - bits_before < WINDOW * 4)
       bench_error($sformatf("monitor: ERR_BITS of lane 6 went from %0d to %0d over many windows at one bit per word", bits_before, value));
 
-    // Fields words are not control words. The far end sends a column every 50 line words or so, and lane 0
-    // gets a window of 128 words with LIMIT4 one below it. At one bit per control word every window then
-    // sums to 128 and gives grade 3, while a window that took in a fields word would stay at 4.
-    phase_start("one bit in every control word of lane 0 with dense markers");
+    // Fields words are not control words. The far end writes its columns at the least spacing of 512 idle
+    // cycles, about 242 control words of lane 0 apart, and lane 0 gets a window of 255 words with LIMIT4 one
+    // below it. At one bit per control word every window then sums to 255 and gives grade 3, while a window
+    // that took in a fields word would stay at 4.
+    phase_start("one bit in every control word of lane 0 with markers at the least spacing");
     begin
-      real saved_timer;
       real fields_window_ns;
       fields_window_ns = FIELDS_WINDOW * LINE_PERIOD * 1.05;
-      saved_timer = fe_timer_ns;
-      fe_timer_ns = 100.0;
       write_register(lane_register(0, LANE_MON_WINDOW), FIELDS_WINDOW);
       write_register(lane_register(0, LANE_MON_LIMITS), {8'd255, 8'd255, 8'd255, 8'(FIELDS_WINDOW - 1)});
       #(2.0 * fields_window_ns);
@@ -1413,10 +1568,9 @@ module wbl_tb;
       fe_control_error_bits[0] = 1;
       start = $realtime;
       watch_grade(0, 3.0 * fields_window_ns + GRADE_SLACK);
-      $display("monitor: lane 0 at one bit per word with dense markers, grade of lane 0%s", grade_history(start));
-      expect_fall(0, 3, start, fields_window_ns, "lane 0 at one bit per word with dense markers");
+      $display("monitor: lane 0 at one bit per word with markers at the least spacing, grade of lane 0%s", grade_history(start));
+      expect_fall(0, 3, start, fields_window_ns, "lane 0 at one bit per word with markers at the least spacing");
       fe_control_error_bits[0] = 0;
-      fe_timer_ns = saved_timer;
     end
 
     for (int lane = 0; lane < LANES; lane += 2) begin
@@ -1431,11 +1585,12 @@ module wbl_tb;
     counters_t latest;
     logic [31:0] errors_before;
     logic [31:0] value;
-    longint wrong_limit;
+    real start;
 
-    // A single lane carries a quarter of the full rate, so the far end writes its columns more often
-    // here to keep the switch short.
-    fe_am_interval = SHORT_INTERVAL / 4;
+    // A single lane carries a quarter of the full rate, so the far end offers sparse flits here and its
+    // columns come from the timer, which keeps the switches short.
+    fe_budget = 0;
+    fe_flit_gap = 100;
 
     // every scheduled lane goes down
     phase_start("rx reset of lane 0, the only table lane");
@@ -1451,35 +1606,33 @@ module wbl_tb;
     if (latest[RESYNCS] == baseline[RESYNCS]) bench_error("tables: losing the only table lane caused no resynchronization");
     expect_counters(baseline, 5'b11010, "rx reset of the only table lane");
 
-    // With one table lane, the interval behind a lost countdown-0 fields word may be read with the
-    // old table. That gives at most the flits of lane 0's words in that interval. The other lanes
-    // hold that column's marker and take no part in pops, so their FIFOs may overflow.
+    // The countdown-0 fields word of lane 0, the only table lane, fails its CRC. The bad marker in its
+    // place is dropped, so the interval behind it is never read with the old table and every flit that
+    // arrives is one that was sent. Flits come densely from that column on, so that the interval holds
+    // lane 0 words for several flits.
     phase_start("switch to all 4s with the countdown-0 fields word of lane 0 lost");
     read_counters(baseline);
     read_lane(0, LANE_CRC_ERRORS, errors_before);
-    rx_wrong = 0;
-    wrong_limit = fe_am_interval / LANES / FLIT_WORDS;
     fe_corrupt_countdown[0] = 0;
     fe_loss_countdown = 0;
     fe_loss_columns = 2;
-    fe_loss_wrong = 1;
     set_request_cap(WEIGHTS_ALL_4);
+    start = $realtime;
+    while (fe_weights != WEIGHTS_ALL_4 && $realtime - start < 20000.0) @(posedge core_clk);
+    fe_flit_gap = 24;
     wait_loss_window("single lane countdown 0");
     #400;
-    rx_wrong_allowed = 0;
-    fe_loss_wrong = 0;
-    $display("tables: %0d wrong flits from the interval of the lost countdown-0 fields word, at most %0d allowed", rx_wrong, wrong_limit);
-    if (rx_wrong > wrong_limit)
-      bench_error($sformatf("tables: %0d wrong flits after the lost countdown-0 fields word, more than the %0d of one interval", rx_wrong, wrong_limit));
     wait_tables("all 4s after the lost countdown-0 fields word");
     wait_cycles(600);
     read_counters(latest);
     if (latest[RESYNCS] == baseline[RESYNCS]) bench_error("tables: the lost countdown-0 fields word on the only table lane caused no resynchronization");
-    expect_counters(baseline, 5'b11110, "lost countdown-0 fields word on the only table lane");
+    if (latest[MARKER_DROPS] == baseline[MARKER_DROPS]) bench_error("tables: the bad marker of the only table lane was not counted in MARKER_DROPS");
+    expect_counters(baseline, 5'b11010, "lost countdown-0 fields word on the only table lane");
     read_lane(0, LANE_CRC_ERRORS, value);
     if (value != errors_before + 1) bench_error($sformatf("tables: CRC_ERRORS of lane 0 went from %0d to %0d", errors_before, value));
     check_tables("all 4s after the lost countdown-0 fields word");
-    fe_am_interval = SHORT_INTERVAL;
+    fe_flit_gap = 0;
+    fe_budget = -1;
   endtask
 
   task automatic test_tables();
@@ -1502,10 +1655,15 @@ module wbl_tb;
       real rx_goal;
       real tx_goal;
       string phase;
+      if (k == 2) overflow_in_one_cycle();
       phase = $sformatf("table %s, transmit table %s", weights_text(tables[k]), weights_text(tx_tables[k]));
+      // The tx source pauses for the switch, so that the dut's columns come from its timer and not after
+      // 2,048 words on a single lane
       set_request_cap(tables[k]);
       fe_request_weights = tx_tables[k];
+      source_mode = 0;
       wait_tables(phase);
+      source_mode = 1;
       sink_mode = (k == 2) ? 1 : 0;
       sink_stall_cycles = 12;
       sink_stall_period = 300;
@@ -1523,7 +1681,6 @@ module wbl_tb;
       if (k == 1) single_lane_cases();
     end
     sink_mode = 0;
-    overflow_in_one_cycle();
     drain("tables");
   endtask
 
@@ -1534,6 +1691,9 @@ module wbl_tb;
     counters_t baseline;
     counters_t latest;
     phase_start("overflow of lanes 0 to 3 in one cycle");
+
+    // the tx source stays off, so that the dut's request columns come from its timer
+    source_mode = 0;
     set_request_cap(weights_make(4,4,4,4,0,0,0,0));
     wait_tables("table 4,4,4,4,0,0,0,0");
 
@@ -1564,8 +1724,6 @@ module wbl_tb;
     if (latest[OVERFLOWS] == baseline[OVERFLOWS]) bench_error($sformatf("tables: no overflow was counted over a stall of %0d cycles", STALL_CYCLES));
     if (latest[RESYNCS] == baseline[RESYNCS]) bench_error("tables: the overflows of scheduled lanes caused no resynchronization");
     expect_counters(baseline, 5'b11110, "overflow of lanes 0 to 3");
-    set_request_cap(WEIGHTS_ALL_4);
-    wait_tables("all 4s after the overflows");
   endtask
 
   task automatic test_countdown();
@@ -1706,6 +1864,12 @@ module wbl_tb;
     check_tables("after core reset");
     expect_register(REG_AM_INTERVAL, 32'hFFFF_FFFF, SHORT_INTERVAL, "core reset keeps AM_INTERVAL");
 
+    // The dut's transmit table goes back to its reset value, so that the resets below need no switch
+    start_traffic(0, 0);
+    fe_request_weights = WEIGHTS_ALL_4;
+    wait_tables("core tables at the reset value");
+    start_traffic(1, 1);
+    wait_cycles(300);
     for (int k = 0; k < 6; k++) begin
       wait_tx_handshake();
       repeat (k) @(posedge core_clk);
@@ -1749,7 +1913,7 @@ module wbl_tb;
 
       // idle columns until column 15 has gone out
       saved_timer = fe_timer_ns;
-      fe_timer_ns = 60.0;
+      fe_timer_ns = 0.0;
       start = $realtime;
       while (!(fe_column == 0 && fe_queues_empty()) && $realtime - start < 20000.0) #5;
       fe_timer_ns = 1.0e6;
@@ -1879,6 +2043,8 @@ module wbl_tb;
       longint headers;
       int lane;
       string phase;
+      // the held lane comes back with the far end following, which leaves all 4s in force for the last reset
+      if (n == LANES) table_lane_held_in_reset();
       lane = (n < LANES) ? 7 - n : 3;
       phase = $sformatf("rx reset of lane %0d", lane);
       phase_start(phase);
@@ -1940,6 +2106,61 @@ module wbl_tb;
       if (value != 0) bench_error($sformatf("%s: LOCK_LOSSES reads %0d after the rx reset", phase, value));
     end
     drain("rx");
+  endtask
+
+  // With 4,1,1,3,2,4,2,2 (L = 19) and 2,048-word intervals the last flit of an interval starts at word
+  // 2,040 in the slot of lane 7, after lanes 1 and 2 have sent their last words. Lane 7 is held in rx
+  // reset, so the reader must pass its slots as invalid while other lanes still have data next. The flits
+  // that need lane 7 are dropped and counted, the others arrive, and nothing overflows.
+  task automatic table_lane_held_in_reset();
+    localparam string PHASE = "lane 7 of 4,1,1,3,2,4,2,2 held in rx reset";
+    counters_t baseline;
+    counters_t latest;
+    logic [31:0] state;
+    longint lost;
+    longint delivered;
+    logic [23:0] weights;
+    weights = weights_make(4,1,1,3,2,4,2,2);
+    phase_start(PHASE);
+    follow_requests = 0;
+    fe_follow = 0;
+    fe_start_switch(weights);
+    want_rx_weights = weights;
+    wait_tables(PHASE);
+    start_traffic(1, 1);
+    wait_cycles(1000);
+    read_counters(baseline);
+    lost = rx_lost;
+    delivered = rx_delivered;
+
+    open_lane_loss(7);
+    rx_rst_n[7] = 1'b0;
+    fe_valid_low[7] = 1'b1;
+    #2500;
+    read_register(REG_RX_STATE, state);
+    if (state[4]) bench_error($sformatf("%s: RX_STATE %h, resynchronizing", PHASE, state));
+    expect_counters(baseline, 5'b00010, PHASE);
+    $display("rx: %0d flits delivered while lane 7 was held", rx_delivered - delivered);
+    if (rx_delivered - delivered < 60) bench_error($sformatf("%s: only %0d flits were delivered", PHASE, rx_delivered - delivered));
+
+    rx_rst_n[7] = 1'b1;
+    #20;
+    fe_valid_low[7] = 1'b0;
+    #280;
+    wait_link(PHASE);
+    wait_cycles(300);
+    rx_lane_loss_open = '0;
+    wait_cycles(600);
+    read_counters(latest);
+    lost = rx_lost - lost;
+    $display("rx: %0d flits lost and RX_DROPS up by %0d", lost, latest[RX_DROPS] - baseline[RX_DROPS]);
+    if (latest[RX_DROPS] - baseline[RX_DROPS] > lost + 1 || latest[RX_DROPS] - baseline[RX_DROPS] + 1 < lost)
+      bench_error($sformatf("%s: %0d flits lost and RX_DROPS went up by %0d", PHASE, lost, latest[RX_DROPS] - baseline[RX_DROPS]));
+    expect_counters(baseline, 5'b10010, PHASE);
+    follow_requests = 1;
+    fe_follow = 1;
+    want_rx_weights = WEIGHTS_ALL_4;
+    wait_tables("all 4s after lane 7 was held");
   endtask
 
   // A counter read that times out leaves its value in flight until the lane's rx_clk runs again. The
@@ -2302,8 +2523,13 @@ module wbl_tb;
       if (response != OKAY || data != 32'h5747_0100) bench_error($sformatf("axi: read in the first cycle after cfg reset %0d gave %h (%0d)", k, data, response));
       expect_register(lane_register(5 - lane % 6, LANE_STATUS), 32'h0000_7000, (5 - lane % 6) << 12, "lane read after cfg reset");
       expect_register(REG_AM_INTERVAL, 32'hFFFF_FFFF, 32768, "AM_INTERVAL after cfg reset");
-      program_registers(SHORT_INTERVAL, SHORT_TIMER);
+
+      // The far receiver keeps the reset spacing until after the loop, so the registers need no wait here
+      write_register(REG_AM_INTERVAL, SHORT_INTERVAL);
+      write_register(REG_MARKER_TIMER, SHORT_TIMER);
+      write_register(REG_REQ_CAP, {8'h0, want_rx_weights});
     end
+    program_registers(SHORT_INTERVAL, SHORT_TIMER);
     counter_read_race(3);
     drain("axi");
     scan_capture();

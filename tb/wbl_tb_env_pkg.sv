@@ -35,12 +35,26 @@ package wbl_tb_env_pkg;
     bit         may_drop;
   } flit_record_t;
 
-  // Two of every three flits carry only idle and header patterns in pattern mode
-  function automatic flit_t flit_make(input int direction, input longint seq, input bit patterns);
+  localparam int PATTERNS_NONE = 0;
+  localparam int PATTERNS_PLAIN = 1;       // two of every three flits carry only idle and header patterns
+  localparam int PATTERNS_SCRAMBLED = 2;   // words 0 to 6 scramble to or near a control pattern after a marker
+
+  // Line words of the scrambled patterns: the three control patterns, then 3, 4 and 5 bits from one
+  localparam logic [63:0] LINE_TARGETS [6] = '{IDLE_PATTERN, HEADER_PATTERN, ESCAPE_WORD, IDLE_PATTERN ^ 64'h0000_0400_0020_0001,
+                                               HEADER_PATTERN ^ 64'h0800_0000_1100_0040, ESCAPE_WORD ^ 64'h0100_2000_0004_0082};
+
+  function automatic flit_t flit_make(input int direction, input longint seq, input int patterns);
     flit_t flit;
     logic [63:0] hash;
-    if (patterns && seq % 3 != 0) begin
+    if (patterns == PATTERNS_PLAIN && seq % 3 != 0) begin
       for (int k = 0; k < FLIT_WORDS; k++) flit[64*k +: 64] = ((k + seq) % 2 == 1) ? IDLE_PATTERN : HEADER_PATTERN;
+      return flit;
+    end
+
+    // The first flit after a column gives every lane but lane 7 its first word with the scrambler at its start
+    if (patterns == PATTERNS_SCRAMBLED) begin
+      for (int k = 0; k < FLIT_WORDS - 1; k++) flit[64*k +: 64] = descramble(SCRAMBLER_START, LINE_TARGETS[(k + seq) % 6]);
+      flit[64*(FLIT_WORDS-1) +: 64] = {8'(direction), 8'hE5, 48'(seq)};
       return flit;
     end
     hash = {8'(direction), 8'hF1, 48'(seq)};
@@ -55,8 +69,6 @@ package wbl_tb_env_pkg;
   flit_record_t rx_expected[$];
   flit_record_t tx_expected[$];
   bit          rx_loss_open = 0;
-  bit          rx_wrong_allowed = 0;         // a wrong rx flit is only counted
-  longint      rx_wrong = 0;
   logic [7:0]  rx_lane_loss_open = '0;
   bit          tx_loss_open = 0;
   bit          fe_flit_may_drop = 0;       // the flit being dealt may be lost
@@ -104,11 +116,6 @@ package wbl_tb_env_pkg;
         end
     end
 
-    if (found < 0 && direction == DIRECTION_RX && rx_wrong_allowed) begin
-      rx_wrong++;
-      if (rx_wrong <= 4) bench_note($sformatf("rx flit %h... matches no flit sent, inside the interval allowed to be wrong", data[63:0]));
-      return;
-    end
     if (found < 0) begin
       flit_error($sformatf("%s flit %h... matches no flit sent", name, data[63:0]));
       if (flit_error_count <= 20 && direction == DIRECTION_RX && rx_expected.size() != 0) begin
@@ -166,10 +173,11 @@ package wbl_tb_env_pkg;
   real         fe_timer_ns = 250.0;
   longint      fe_idle_cycles = 0;        // core cycles without a flit to deal, since the last column
   bit          fe_column_due = 1;
+  bit          fe_restarted = 1;          // no column sent since the far end restarted
   logic [3:0]  fe_column = 0;
   longint      fe_columns_sent = 0;
   longint      fe_budget = 0;             // flits the far-end source can still send, -1 without limit
-  bit          fe_patterns = 0;
+  int          fe_patterns = PATTERNS_NONE;
   longint      fe_seq = 0;
   flit_t       fe_flit;
   int          fe_flit_fill = FLIT_WORDS;
@@ -183,10 +191,11 @@ package wbl_tb_env_pkg;
   logic [63:0] fe_inject_idle[LANES] = '{default: '0};
   logic [63:0] fe_inject_header[LANES] = '{default: '0};
   logic [63:0] fe_inject_fields[LANES] = '{default: '0};
+  logic [63:0] fe_inject_escape[LANES] = '{default: '0};
+  longint      fe_escapes_sent[LANES] = '{default: 0};
   int          fe_corrupt_countdown[LANES] = '{default: -1};   // CRC error in the next announce with this countdown
   int          fe_loss_countdown = -1;    // an announce with this countdown opens the rx loss window
   int          fe_loss_columns = 0;       // columns after it that close the window again
-  bit          fe_loss_wrong = 0;         // the window also allows wrong flits
   int          fe_loss_left = 0;
   bit          fe_force_pending = 0;      // next announce carries this epoch and table without a countdown
   logic [3:0]  fe_force_epoch = 0;
@@ -205,10 +214,15 @@ package wbl_tb_env_pkg;
   logic [3:0]  fe_rx_epoch = 0;
   marker_t     fr_last_request;           // newest request column from the dut
   longint      fr_requests = 0;
+  bit          fr_requests_checked = 0;   // every lane is up and has lost no marker
+  longint      fe_switches = 0;
 
+  // Only the first column after a restart may follow the last one more closely than the striper's minimums
   function automatic bit fe_column_wanted();
+    if (fe_column_due && fe_restarted) return 1;
+    if (fe_striper.words_since_column < MIN_AM_INTERVAL && fe_idle_cycles < MIN_MARKER_TIMER) return 0;
     if (fe_column_due) return 1;
-    if (fe_striper.words_since_column >= fe_am_interval) return 1;
+    if (fe_striper.words_since_column >= interval_in_force(fe_am_interval)) return 1;
     return real'(fe_idle_cycles) * core_period >= fe_timer_ns;
   endfunction
 
@@ -260,7 +274,6 @@ package wbl_tb_env_pkg;
     end
     if (!m.request && fe_loss_countdown >= 0 && int'(m.countdown) == fe_loss_countdown) begin
       rx_loss_open = 1;
-      if (fe_loss_wrong) rx_wrong_allowed = 1;
       fe_loss_left = fe_loss_columns;
       fe_loss_countdown = -1;
     end
@@ -271,6 +284,7 @@ package wbl_tb_env_pkg;
     fe_columns_sent++;
     fe_idle_cycles = 0;
     fe_column_due = 0;
+    fe_restarted = 0;
   endfunction
 
   function automatic void fe_flit_done();
@@ -313,11 +327,15 @@ package wbl_tb_env_pkg;
   function automatic void fe_start_switch(input logic [23:0] weights);
     fe_switch_weights = weights;
     fe_switch_next = 3;
+    fe_switches++;
   endfunction
 
   function automatic void fe_request_seen(input marker_t m);
     fr_last_request = m;
     fr_requests++;
+    if (fr_requests_checked)
+      for (int i = 0; i < LANES; i++)
+        if (weight_of(m.weights, i) == 0) bench_error($sformatf("request column %0d carries weight 0 for lane %0d: %s", m.column, i, weights_text(m.weights)));
     if (fe_follow && fe_switch_next < 0 && m.weights != fe_weights && weight_sum(m.weights) >= 1)
       fe_start_switch(m.weights);
   endfunction
@@ -331,6 +349,7 @@ package wbl_tb_env_pkg;
     fe_switch_next = -1;
     fe_column = 0;
     fe_column_due = 1;
+    fe_restarted = 1;
     fe_flit_fill = FLIT_WORDS;
     fe_generation++;
   endfunction
@@ -349,10 +368,12 @@ package wbl_tb_env_pkg;
   bit     fr_line_ignored = 0;         // the lanes are not on their functional clocks, so every lane counts as restarting
   bit     fr_started = 0;
   lane_scrambler fr_descrambler [LANES];
+  longint fr_escapes [LANES] = '{default: 0};
+  longint fr_close_columns = 0;
 
   // FLIT SOURCE AND SINK
   int     source_mode = 0;               // 0 off, 1 every cycle, 2 random
-  bit     source_patterns = 0;
+  int     source_patterns = PATTERNS_NONE;
   longint source_seq = 0;
   longint tx_words_accepted = 0;
   int     sink_mode = 0;                 // 0 always ready, 1 stall bursts, 2 random, 3 never ready
@@ -367,6 +388,10 @@ package wbl_tb_env_pkg;
   real    start_latency_max = 0.0;
   int     start_latency_worst_lane = -1;
   longint start_latency_lanes[LANES] = '{default: 0};   // flits whose latest word came on each lane
+  real    queued_latency_max = 0.0;      // from the latest word of the flit alone, waits behind the previous flit included
+  longint previous_start_seq = -1;
+  real    previous_start_time = 0.0;
+  int     previous_start_beat = 0;
   // Core cycles in which the dut's ingress buffer surely drains once the source stops: 512 words at
   // the slower of the two tables that the far end may be receiving with
   function automatic longint ingress_drain_cycles();

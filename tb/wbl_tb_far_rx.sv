@@ -12,17 +12,25 @@ module wbl_tb_far_rx (
   bit          restarted [LANES];
   logic [2:0]  paced [LANES];
   int          pace_weight [LANES];
+  bit          escaped [LANES];   // the next word is data whatever its value
   bit          timer_reported = 0;
   bit          interval_reported = 0;
+  real         column_time [16];  // lane 0 header of each column number
+  real         marker_time [LANES];
 
   // A column leaves the dut up to a full transmit backlog after it is written, and it may wait for a
   // flit boundary, so the idle count seen between two headers can exceed MARKER_TIMER by that much.
   localparam longint TIMER_SLACK = 128;
 
+  // Two headers of lane 0 can be closer than the columns behind them by the spread of the transmit backlog
+  localparam real SPACING_SLACK_NS = 60.0;
+
   initial begin
     for (int i = 0; i < LANES; i++) begin
       count[i] = 0;
       fields_next[i] = 0;
+      escaped[i] = 0;
+      marker_time[i] = 0.0;
       count_unknown[i] = 1;
       restarted[i] = 0;
       paced[i] = '0;
@@ -47,6 +55,8 @@ module wbl_tb_far_rx (
     for (int i = 0; i < LANES; i++) begin
       logic [63:0] word;
       bit data_sent;
+      word_kind_t kind;
+      int distance;
       word = ptx_data[64*i +: 64];
       data_sent = 0;
       if (!ptx_valid[i] || fr_line_ignored) begin
@@ -58,12 +68,15 @@ module wbl_tb_far_rx (
           fr.expect_countdown = 7;
         end
         fields_next[i] = 0;
+        escaped[i] = 0;
         fr_descrambler[i].restart();
         count_unknown[i] = 1;
         restarted[i] = 1;
         paced[i] = '0;
         continue;
       end
+      kind = word_kind(word, distance);
+      if (escaped[i]) kind = WORD_DATA;
       if (fields_next[i]) begin
         fields_next[i] = 0;
         fr_descrambler[i].restart();
@@ -80,17 +93,29 @@ module wbl_tb_far_rx (
             pace_weight[i] = weight_of(m.weights, i);
             paced[i] = '0;
           end
+          if (i == 0) column_time[m.column] = marker_time[0];
           fr.lane_queue[i].push_back({1'b1, word});
         end
-      end else if (word == HEADER_PATTERN) begin
+      end else if (kind == WORD_HEADER) begin
+        if (distance != 0) report($sformatf("lane %0d sent a header with %0d bits wrong", i, distance));
         fields_next[i] = 1;
         restarted[i] = 0;
+        marker_time[i] = $realtime;
 
         if (i == 0) begin
           fr_idle_cycles = 0;
           timer_reported = 0;
         end
-      end else if (word != IDLE_PATTERN) begin
+      end else if (kind == WORD_ESCAPE) begin
+        if (distance != 0) report($sformatf("lane %0d sent an escape with %0d bits wrong", i, distance));
+        escaped[i] = 1;
+        fr_escapes[i]++;
+      end else if (kind == WORD_DATA) begin
+        if (!escaped[i] && needs_escape(word))
+          report($sformatf("lane %0d sent data word %h, near a control pattern, without an escape", i, word));
+        if (escaped[i] && !needs_escape(word))
+          report($sformatf("lane %0d sent an escape before data word %h, which needs none", i, word));
+        escaped[i] = 0;
         if (restarted[i] && fr_started)
           bench_error($sformatf("tx: lane %0d sent data before the first marker after its restart", i));
         restarted[i] = 0;
@@ -104,7 +129,7 @@ module wbl_tb_far_rx (
     end
 
     // MARKER_TIMER: idle cycles that the bench knows of
-    if (fr_valid_required && !timer_reported && fr_idle_cycles > fr_timer_cycles + TIMER_SLACK) begin
+    if (fr_valid_required && !timer_reported && fr_idle_cycles > timer_in_force(fr_timer_cycles) + TIMER_SLACK) begin
       report($sformatf("no lane 0 header after %0d idle cycles of the dut, MARKER_TIMER %0d", fr_idle_cycles, fr_timer_cycles));
       timer_reported = 1;
     end
@@ -113,7 +138,7 @@ module wbl_tb_far_rx (
     fr.step();
 
     // AM_INTERVAL: stream words read since the last column
-    if (fr_valid_required && !fr.resync && !interval_reported && fr.words_since_column > fr_am_interval + FLIT_WORDS) begin
+    if (fr_valid_required && !fr.resync && !interval_reported && fr.words_since_column > interval_in_force(fr_am_interval) + FLIT_WORDS) begin
       report($sformatf("no column after %0d stream words, AM_INTERVAL %0d", fr.words_since_column, fr_am_interval));
       interval_reported = 1;
     end
@@ -124,8 +149,19 @@ module wbl_tb_far_rx (
       spacing = fr.spacing_out.pop_front();
       fr_columns++;
       interval_reported = 0;
-      if (spacing > fr_am_interval)
+      if (spacing > interval_in_force(fr_am_interval))
         report($sformatf("column %0d after %0d stream words, AM_INTERVAL %0d", m.column, spacing, fr_am_interval));
+
+      // minimum spacing, from either the stream words or the idle cycles
+      if (spacing >= 0 && spacing < MIN_AM_INTERVAL && fr_valid_required) begin
+        real gap;
+        gap = column_time[m.column] - column_time[4'(m.column - 1)];
+        if (gap < MIN_MARKER_TIMER * core_period - SPACING_SLACK_NS) begin
+          report($sformatf("column %0d after %0d stream words and %0.1f ns, closer than %0d words or %0d idle cycles", m.column, spacing, gap,
+                           MIN_AM_INTERVAL, MIN_MARKER_TIMER));
+          fr_close_columns++;
+        end
+      end
       if (m.request) begin
         fe_request_seen(m);
       end

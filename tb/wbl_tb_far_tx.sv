@@ -28,6 +28,7 @@ module wbl_tb_far_tx (
     int          error_position = 0;
     logic [63:0] foreign_word [3];
     int          foreign_left = 0;
+    bit          escape_sent = 0;   // the head data word goes out in this cycle
 
     assign rx_data[64*i +: 64] = lane_data;
     assign rx_valid[i] = lane_valid;
@@ -67,6 +68,7 @@ module wbl_tb_far_tx (
         paced = '0;
         pace_weight = 4;
         fields_next = 0;
+        escape_sent = 0;
       end
 
       // a far end in reset sends no words
@@ -77,7 +79,13 @@ module wbl_tb_far_tx (
         tag = -1;
         header = 0;
         data_sent = 0;
-        if (foreign_left > 0) begin
+        if (escape_sent) begin
+          entry = fe_striper.lane_queue[i].pop_front();
+          tag = fe_tag[i].pop_front();
+          line = scrambler.send(entry.word);
+          data_sent = 1;
+          escape_sent = 0;
+        end else if (foreign_left > 0) begin
           line = foreign_word[3 - foreign_left];
           foreign_left--;
         end else if (fields_next) begin
@@ -113,6 +121,12 @@ module wbl_tb_far_tx (
             line = HEADER_PATTERN ^ fe_inject_header[i] ^ control_errors();
             fe_inject_header[i] = '0;
             header = 1;
+          end else if (fe_striper.lane_queue[i].size() != 0 && $countones(paced) < pace_weight
+                       && needs_escape(scrambler.preview(fe_striper.lane_queue[i][0].word))) begin
+            line = ESCAPE_WORD ^ fe_inject_escape[i];
+            fe_inject_escape[i] = '0;
+            fe_escapes_sent[i]++;
+            escape_sent = 1;
           end else if (fe_striper.lane_queue[i].size() != 0 && $countones(paced) < pace_weight) begin
             entry = fe_striper.lane_queue[i].pop_front();
             tag = fe_tag[i].pop_front();

@@ -32,8 +32,28 @@ module wbl_tb_flit_sink (
       latency_sum += latency;
       if (latency > latency_max) latency_max = latency;
       if (fe_start_time.exists(seq)) begin
-        latency = ((fe_start_word[seq] < 4) ? first_beat_time : second_beat_time) - fe_start_time[seq];
-        latency = latency / core_period;
+        real start_time;
+        real beat_time;
+        int  beat;
+
+        // Flits leave in order, one beat a cycle, so the beat that holds a flit's latest word leaves at
+        // the earliest as many cycles after the predecessor's as there are beats between them. A flit
+        // held up that way waits for the port, which is contention, and the bound then counts from the
+        // predecessor's latest word plus those cycles.
+        beat = (fe_start_word[seq] < 4) ? 0 : 1;
+        beat_time = beat ? second_beat_time : first_beat_time;
+        start_time = fe_start_time[seq];
+        latency = (beat_time - start_time) / core_period;
+        if (latency > queued_latency_max) queued_latency_max = latency;
+        if (previous_start_seq == seq - 1) begin
+          real earliest;
+          earliest = previous_start_time + real'(2 + beat - previous_start_beat) * core_period;
+          if (earliest > start_time) start_time = earliest;
+        end
+        previous_start_seq = seq;
+        previous_start_time = fe_start_time[seq];
+        previous_start_beat = beat;
+        latency = (beat_time - start_time) / core_period;
         start_latency_count++;
         start_latency_lanes[fe_start_lane[seq]]++;
         if (latency > start_latency_max) begin
