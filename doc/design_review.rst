@@ -29,10 +29,13 @@ First review
      - serious
      - Idle and marker header are fixed 64-bit patterns sent unscrambled. A
        marker is a header plus a fields word with CRC-16. A swap needs the
-       countdown seen in sequence.
+       countdown seen in sequence. A scrambled data word that equals a
+       control pattern in four of its eight bytes, which takes in every word
+       within 4 bits of one, is sent behind an escape word.
      - ``test=errors``: flits that hold the idle and header patterns as
-       payload with lane 7 at weight 2, then bit errors in headers and fields
-       words. ``test=countdown`` corrupts a fields word during a switch.
+       payload with lane 7 at weight 2, payloads that scramble to or near a
+       control pattern, then bit errors in headers and fields words.
+       ``test=countdown`` corrupts a fields word during a switch.
    * - 2
      - Weights 4,4,4,3,3,3,3,3 give a 27-slot table ending in lanes 0,1,2.
        A striper that stalls whenever two of the next four slots name one
@@ -165,8 +168,8 @@ Second review
        but valid, and the margin monitor, which saw only exact patterns,
        counted nothing.
      - serious
-     - Idles and headers are recognized within 2 bits, and the differing
-       bits feed the monitor. The fields word carries the lane's data count,
+     - Idles, headers and escapes are recognized within 2 bits, and the
+       differing bits feed the monitor. The fields word carries the lane's data count,
        and a count mismatch sets the slip bit, which resynchronizes the
        reassembler.
      - ``test=errors``: one bit in an idle, two bits in a header, three bits
@@ -215,7 +218,7 @@ Second review
        staging write, so every lane's backlog is at most about 18 line cycles
        whatever its weight. The deskew budget and ``MARKER_WAIT`` include it.
      - ``test=skew`` at 4,4,4,4,4,4,3,1 with up to 200 ns of wavelength
-       skew, saturated for 16,000 cycles (about 50 marker intervals of 1,024
+       skew, saturated for 16,000 cycles (about 25 marker intervals of 2,048
        words), with no overflow.
    * - 6
      - The core_clk tree could meet 595 ps insertion and 100 ps skew and
@@ -300,8 +303,9 @@ stand 6 um and 4 um off the core's edges.
 Known limits
 ------------
 
-These cases stay open by design. The specification states each of them, and
-the bench checks that the loss stays within the stated bound.
+The first case stays open by design. The specification states it, and the
+bench checks that the loss stays within the stated bound. The second is an
+open fault of the reassembler.
 
 .. list-table::
    :header-rows: 1
@@ -312,17 +316,28 @@ the bench checks that the loss stays within the stated bound.
      - Reason
      - Test or run
    * - 1
-     - With a receive table of exactly one lane (weights such as
-       4,0,0,0,0,0,0,0), a lost fields word at the column with countdown 0
-       leaves the receiver on the old table for one marker interval. The
-       flits of that interval can be delivered wrong, at most the flits of
-       lane 0's words in it.
-     - The only scheduled lane has no other lane to compare with, so no slip
-       shows at the lost column. The loss is found at the next column, by
-       the gap in column numbers or by the slip bit of the count check, and
-       the reassembler then resynchronizes. Detecting it earlier would need
-       a second copy of the switch on another lane, which a one-lane table
-       does not have.
-     - ``test=tables``: a switch from 4,0,0,0,0,0,0,0 to all 4s with lane
-       0's countdown-0 fields word lost, with at most one interval of wrong
-       flits allowed.
+     - A payload can place the exact header pattern at another bit offset,
+       across two line words. If the next 64 bits at that offset also pass
+       the fields checks (CRC-16, lane number and legal codes), the lane
+       relocks there and counts a lock loss.
+     - Escapes keep data words apart from the control patterns only at the
+       locked offset. A relock drops and counts the flits that need the
+       lane's words, so none is delivered wrong. A false fields word at the
+       wrong offset must also match a CRC-16, the lane number and the legal
+       codes by chance.
+     - ``test=errors``: headers at other bit offsets whose fields words fail
+       their checks cause no relock and no lock loss.
+   * - 2
+     - A lane whose receive side is down when the column that adds it pops
+       (weight 0 before that column, not 0 after) is not awaited, so its slots
+       are read as invalid. When it pops that column late it joins the in-use
+       set at once, although the reader has passed some of its slots, and its
+       next word can then be read one of its own slots late and delivered in
+       a valid flit.
+     - Found by the reassembler model with the table (1,2,2)
+       (``TABLE_SET`` 1), which fails at 23,266,929 states. A late pop that
+       joins at once only while the lane is still awaited or has weight 0 in
+       the new table, and makes it joining otherwise, passes that model
+       (``LATE_JOIN_NEEDS_WAIT``, 41,620,051 states). The RTL has not taken
+       that rule yet.
+     - none in the bench

@@ -326,7 +326,7 @@ What the block expects of the PHY
   boundary itself.
 * On transmit, the PHY takes ``ptx_data`` on every ptx_clk cycle in which
   ``ptx_valid`` is 1. Once a lane's transmit side is up, it drives a word every
-  cycle.
+  cycle. While ``ptx_valid`` is 0, the PHY sends the idle pattern.
 * ``rx_rst_n[i]`` asserted while lane i's recovered clock is not stable.
 * At most 200 ns of skew between the eight wavelengths.
 
@@ -335,9 +335,10 @@ What the block expects of the adapter
 
 * Flits of 64 bytes in two beats of 256 bits, word k of a beat in bits
   64k+63 to 64k, with valid and ready handshakes on both directions.
-* On transmit, beats may come with gaps. ``tx_flit_ready`` is 0 during any
-  reset of the core or transmit side and while a lane's transmit side is
-  down.
+* On transmit, beats may come with gaps. ``tx_flit_ready`` is 0 during core
+  reset. After ``ptx_rst_n`` asserts, it falls within 11 core cycles, and it
+  stays 0 while any lane's transmit side is down. Beats accepted before it
+  falls are dealt, and their words for lanes that are down are discarded.
 * On receive, the adapter should keep ``rx_flit_ready`` at 1. The receive
   direction has no flow control toward the far end, and a deskew FIFO can
   overflow when ``rx_flit_ready`` stays 0 for more than about 45 cycles at
@@ -345,8 +346,6 @@ What the block expects of the adapter
   counted and the stream resynchronizes, losing flits.
 * Flits that the block cannot deliver correctly are dropped and counted, not
   delivered with a flag, so the adapter must recover them by its own means.
-  The one exception, a single-lane table with a lost fields word at a
-  switch, is described in the specification.
 
 Scan
 ----

@@ -206,7 +206,7 @@ core_clk, and every ``_out`` port is driven from a register.
      - slot k holds a word
    * - ``rxb_*_marker``
      - 4
-     - slot k holds a marker entry: fields word bits 63:16, bit 0 slip, bits 15:1 zero
+     - slot k holds a marker entry: fields word bits 63:16 (zero in a bad marker), bits 15:2 zero, bit 1 bad, bit 0 slip
    * - ``rxb_*_phase``
      - 1
      - as on ``txb``
@@ -242,9 +242,9 @@ Byte addresses on ``s_axi``. Address bits 1:0 are ignored. The top registers
 lie at 0x000 to 0x038 and the lane registers at 0x400 to 0x5FC. Addresses
 0x03C to 0x3FC and 0x600 to 0xFFC are unmapped. Writes to read-only registers
 and to unmapped addresses get OKAY and change nothing. Reads of unmapped
-addresses return 0 with OKAY. ``wstrb`` is honoured per byte on top
-registers. Lane writes are done only when ``wstrb`` is 4'b1111, otherwise they
-end with SLVERR.
+addresses return 0 with OKAY. Bits that no field names read 0, and writes to
+them are ignored. ``wstrb`` is honoured per byte on top registers. Lane writes
+are done only when ``wstrb`` is 4'b1111, otherwise they end with SLVERR.
 
 .. list-table::
    :header-rows: 1
@@ -263,12 +263,12 @@ end with SLVERR.
      - ``AM_INTERVAL``
      - RW
      - 32768
-     - 19:3 stream words between columns, in flits (0 acts as one flit), bits 2:0 read 0
+     - 19:3 stream words between columns, in flits, bits 2:0 read 0. A value below 2,048 words acts as 2,048
    * - 0x008
      - ``MARKER_TIMER``
      - RW
      - 4096
-     - 19:0 idle core cycles after which a column is sent (0 acts as 1)
+     - 19:0 idle core cycles after which a column is sent. A value below 512 acts as 512
    * - 0x00C
      - ``MARKER_WAIT``
      - RW
@@ -328,8 +328,9 @@ end with SLVERR.
      - ``MARKER_DROPS``
      - RO
      - 0
-     - head markers dropped after ``MARKER_WAIT``, or while resynchronizing
-       with a nearly full FIFO or a second marker queued
+     - head markers dropped after ``MARKER_WAIT``, while resynchronizing
+       with a nearly full FIFO or a second marker queued, or because they
+       are bad
    * - 0x400 + 0x40 i + 4 r
      - lane i register r (r from 0 to 15)
      - see below
@@ -373,7 +374,7 @@ Lane registers (index r):
      - ``CRC_ERRORS``
      - RO
      - 0
-     - dropped fields words
+     - fields words that failed their checks
    * - 5
      - ``SLIPS``
      - RO
@@ -390,7 +391,9 @@ return 0, and writes change nothing. Both end with OKAY.
 
 Lane counters count in their own clock domain and read as a value they held
 at some time during the access. Every lane register, ``MON_WINDOW`` and
-``MON_LIMITS`` included, is reset by core reset. The counters are also
+``MON_LIMITS`` included, is reset by core reset. The monitor takes a new
+``MON_WINDOW`` or ``MON_LIMITS`` a few rx_clk cycles after the write
+(specification, "Receive lane"). The counters are also
 cleared by the lane's rx reset.
 
 Simultaneous requests
@@ -417,7 +420,9 @@ outcome.
    * - Read of a counter in the cycle it counts
      - Returns the value before or after the count. The order is free.
    * - Lane access while ``core_rst_n`` is asserted
-     - No request is sent and the access ends with SLVERR.
+     - No request is sent and the access ends with SLVERR. A lane access
+       whose address (and data, for a write) is taken within two cfg_clk
+       cycles after ``core_rst_n`` is released can also end with SLVERR.
    * - ``core_rst_n`` asserted during a lane access
      - The access ends with SLVERR once the reset reaches the register file.
        A response that arrives later is dropped by its tag.
@@ -435,23 +440,24 @@ outcome.
    * - Lane write with ``wstrb`` other than 4'b1111
      - Not sent. The access ends with SLVERR.
    * - Write to ``AM_INTERVAL`` or ``MARKER_TIMER`` while counting
-     - The new value is compared with the running count from the next cycle.
-       A value at or below the count gives a column at the next flit
-       boundary.
+     - The new value, or the minimum that it acts as, is compared with the
+       running count from the next cycle. A value at or below the count
+       gives a column at the next flit boundary.
    * - Write to ``REQ_CAP`` during a request column
      - The column being written keeps the old caps. The next request uses the
        new ones.
    * - Beat on ``tx_flit`` in the cycle a reset asserts
-     - ``tx_flit_ready`` is a register, so a beat accepted in that cycle is
-       taken by the ingress buffer and then lost with the reset. No beat is
-       accepted while core or ptx reset is asserted.
+     - No beat is accepted while core reset is asserted. After ``ptx_rst_n``
+       asserts, beats are accepted until ``tx_flit_ready`` falls (see ptx
+       reset during traffic).
    * - Beat on ``rx_flit`` while core reset asserts
      - ``rx_flit_valid`` falls with the reset even if ``rx_flit_ready`` was 0.
        The beat is lost.
    * - ptx reset during traffic
      - ``tx_flit_ready`` falls within two cycles of the first lane reporting
-       down. Beats accepted before that are dealt, and words for lanes that
-       are down are discarded and counted in ``TX_DROPS``.
+       down, and within 11 core cycles of ``ptx_rst_n`` asserting. Beats
+       accepted before that are dealt, and words for lanes that are down are
+       discarded and counted in ``TX_DROPS``.
    * - Column due in the cycle a request pops
      - The column is written first. A switch that the request starts begins
        at the following announce column.

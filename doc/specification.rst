@@ -91,6 +91,9 @@ its transmit side is up.
    * - marker fields
      - follows every header, fields below
      - no
+   * - escape
+     - ``64'h5AC3_0F96_B4E1_872D``, sent before a data word that lies close to a control pattern
+     - no
 
 Marker fields word:
 
@@ -127,8 +130,8 @@ Marker fields word:
 
 Data words are scrambled by the self-synchronous scrambler of x^58 + x^39 + 1
 (the 64b/66b scrambler), bit 0 first: ``s[n] = d[n] ^ s[n-39] ^ s[n-58]``,
-where ``s`` is the sequence of scrambled data bits. Idle and marker words are
-sent unscrambled and do not advance the scrambler or descrambler. The
+where ``s`` is the sequence of scrambled data bits. Idle, marker and escape
+words are sent unscrambled and do not advance the scrambler or descrambler. The
 scrambler and descrambler states are set to all ones after reset and after
 every marker. The transmitter restarts its scrambler after it sends a
 marker's fields word, and the receiver restarts its descrambler after the
@@ -136,6 +139,20 @@ word that follows every recognized marker header, whether that fields word
 passes its checks or not. The data between two markers is therefore
 descrambled on its own, and a receiver delivers correct data from its first
 marker on.
+
+Escapes. A scrambled data word can take any value, also that of a control
+word. The transmitter therefore checks every scrambled data word before it
+sends it. A word that equals the idle, header or escape pattern in at least
+four of its eight bytes is preceded by an escape word, and the scrambled data
+word follows unchanged in the next cycle. Every word that differs from a
+pattern in at most 4 bits (twice the receiver's tolerance of 2 bits) is among
+them, and a random word is escaped with a probability of about 5 x 10^-8. The
+escape is not a data word. It is not paced, is not counted in the count field
+of the next marker and does not advance the scrambler. The buffer entry is
+read, and the scrambler advanced, only in the cycle in which the data word
+itself goes out. The escape cycle sends no data, so the pacing window always
+lets the data word follow at once. The escape pattern differs from the idle
+pattern in 40 bits and from the header pattern in 30 bits.
 
 Receive lane
 ------------
@@ -157,20 +174,52 @@ the lane hunts counts as a CRC error.
 
 Classification. While locked, the line word at the locked offset is an idle
 if it differs from the idle pattern in at most 2 bits, a marker header if it
-differs from the header pattern in at most 2 bits, and data otherwise. The
-differing bits of each recognized idle and header are counted by the margin
-monitor. A scrambled data word falls within 2 bits of a pattern with
-probability about 2^-51, or once in about 10^7 s on a link at full rate.
+differs from the header pattern in at most 2 bits, an escape if it differs
+from the escape pattern in at most 2 bits, and data otherwise. The word that
+follows an escape at the locked offset is data whatever its value. The
+differing bits of each recognized idle, header and escape are counted by the
+margin monitor. Because every data word near a control pattern is escaped, no
+data word is taken for a control word on a clean line. With bit errors it
+takes at least 3 errors in one word, as it does for a control word to be taken
+for data.
 
-Markers. After a header the next word is taken as a fields word. A fields word
-with a bad CRC, a foreign lane number or an illegal code is dropped and counted
-(CRC errors). A good fields word is written to the receive buffer as a marker
-entry. The receiver counts the data words it wrote since the previous marker,
-modulo 512. If that count differs from the count field, the marker is still
-delivered, with bit 0 of the entry set (slip) in place of the CRC, and the slip
-is counted. The marker of a first lock is delivered with slip 0, because there
-is no earlier count, and the marker of a relock at a new offset is checked as
-usual. Bits 15:1 of a delivered marker entry are 0.
+A payload can still place the exact header pattern at another bit offset,
+across two line words. The lane relocks to that offset only if the next 64
+bits there also pass the fields checks (CRC-16, lane number and legal codes),
+and a relock drops and counts flits rather than delivering them wrong.
+
+Markers. After a header the next word is taken as a fields word. A good
+fields word is written to the receive buffer as a marker entry. The receiver
+counts the data words it wrote since the previous marker, modulo 512. If that
+count differs from the count field, the marker is still delivered, with bit 0
+of the entry set (slip) in place of the CRC, and the slip is counted. The
+marker of a first lock is delivered with slip 0, because there is no earlier
+count, and the marker of a relock at a new offset is checked as usual.
+
+A fields word with a bad CRC, a foreign lane number or an illegal code is
+counted as a CRC error. While the lane is locked it is written to the receive
+buffer as a bad marker entry, unless it is the fourth bad one in a row (see
+"Loss of lock"). A bad marker does not restart the data word count, so the
+count of the next good marker covers both intervals. The marker entries are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Bits 63:16
+     - Bits 15:2
+     - Bit 1 (bad)
+     - Bit 0 (slip)
+   * - good marker
+     - fields word bits 63:16
+     - 0
+     - 0
+     - count check failed
+   * - bad marker
+     - 0
+     - 0
+     - 1
+     - 0
 
 Loss of lock. The lane loses lock after 4 markers in a row with bad fields
 words, or when a header with a good fields word is seen at a different offset
@@ -186,15 +235,24 @@ alignment, so a word is in the receive buffer one rx_clk cycle after capture.
 The descrambler advances only on data words at the locked offset.
 
 Margin monitor. Over a window of ``MON_WINDOW`` recognized control words
-(idles and headers, default 256) the monitor adds up the differing bits. At the
+(idles, headers and escapes, default 256) the monitor adds up the differing
+bits. At the
 end of a window the error count ``e`` gives a candidate grade: 4 if ``e`` is at
 most ``LIMIT4``, else 3 if at most ``LIMIT3``, else 2 if at most ``LIMIT2``,
 else 1 if at most ``LIMIT1``, else 0 (defaults 2, 8, 32 and 128). A lower
-candidate takes effect at once. A higher one takes effect only after two
-windows in a row give it, and then rises by one step per window. An unlocked
+candidate takes effect at once. Windows are counted from lock. At the end of a
+window whose candidate is higher than the grade, the grade rises by one step
+if the previous window's candidate was also higher than the grade. An unlocked
 lane has grade 0. After lock the grade starts at 4. The error sum of a window
 saturates at 511, and a ``MON_WINDOW`` of 0 closes a window at every control
 word.
+
+``MON_WINDOW`` and ``MON_LIMITS`` are written on core_clk and reach the
+monitor as one held word through a request and acknowledge toggle handshake,
+so the monitor never works with a mix of old and new bits. A write takes
+effect a few rx_clk cycles later. After an rx reset the monitor starts with
+the reset values of both registers until the handshake delivers the current
+ones.
 
 Weight and grade are the same scale: weight ``w`` carries ``w`` x 8 Gb/s.
 
@@ -213,6 +271,14 @@ freezes its pointer compare before either pointer clears: request, freeze,
 clear, release. No Gray pointer seen across the crossing ever changes by more
 than one bit. After either side's reset both sides restart empty, and no entry
 written before the reset is read after it.
+
+Other crossings. Words that cross between a lane's clocks outside the buffers
+travel as held words with a request and acknowledge toggle handshake: the
+grade and bit offset from rx_clk to core_clk, the transmit weight from ptx_clk
+to core_clk, and the monitor settings from core_clk to rx_clk. A held word is
+changed only while no request is in flight, so the other side never takes a
+mix of old and new bits. Single bits, such as lock and the counter request
+and its acknowledge, cross through two-flop synchronizers.
 
 Transmit lane
 -------------
@@ -283,8 +349,11 @@ Transmit path (top)
 Flit ingress. ``tx_flit_data`` holds four stream words, word ``k`` in bits
 64k+63 to 64k. A flit is 64 bytes, two beats. Accepted beats are written to
 the 128-beat ingress buffer (four macros side by side). ``tx_flit_ready`` is a
-register and is 1 only while the buffer has room for the beats that can still
-arrive, and while every lane reports its transmit side up.
+register. It is 0 while core reset is asserted, and otherwise 1 only while the
+buffer has room for the beats that can still arrive and every lane reports its
+transmit side up. It falls within two cycles of the first lane reporting its
+transmit side down, and within 11 core cycles of ``ptx_rst_n`` asserting.
+Beats are accepted until it falls.
 
 Striper. Each cycle the striper deals ``G[p]`` words from the ingress buffer
 into the per-lane staging queues, in schedule order, and advances ``p``. When
@@ -326,13 +395,25 @@ the ingress buffer's output. The cycles in which an arriving word is on its
 way to the output count as idle. Idle cycles are counted in every state of the
 striper, need not be consecutive, saturate at 2^20 - 1 and restart at every
 column. A saturated link has no idle cycles, so its columns come only from
-``AM_INTERVAL`` and the throughput figures below hold. An ``AM_INTERVAL`` of 0
-acts as one flit, and a ``MARKER_TIMER`` of 0 acts as 1.
+``AM_INTERVAL`` and the throughput figures below hold.
+
+Column spacing. The striper keeps its columns far enough apart for the
+receive side to deskew them. An ``AM_INTERVAL`` below 2,048 words acts as
+2,048, and a ``MARKER_TIMER`` below 512 idle cycles acts as 512. The registers
+still read back the values written. At full rate with all weights 4, 2,048
+stream words are at least 256 data words on a lane, which is 512 ns of line
+time, and 512 idle core cycles are at least 482 ns. Both are well above the
+200 ns of wavelength skew plus the 36-cycle table build and the spread of the
+chain buses. An early lane therefore never has more than its two queued
+markers (see "Receive path (top)") before the late lane's marker of the same
+column arrives. The first column after reset and the restart column after a
+transmit reset do not wait for the minimum spacing.
 
 When two of these conditions meet in one cycle, one column is written and both
 counts restart. The slot pointer restarts at 0 after every column. Columns are
 numbered modulo 16 and alternate types: even columns announce, odd columns
-request. A column written after core reset is number 0.
+request. A column written after core reset is number 0. A ptx reset does not
+restart the numbering, so the restart column takes the next number.
 
 Restart after a transmit reset. From the first lane that reports its transmit
 side down until the restart column, no lane takes a word. The striper deals,
@@ -342,14 +423,16 @@ flushes the staging queues and writes the column. Words still in the ingress
 buffer are kept and sent after the column, so no stale state precedes a
 marker. The first column after core reset follows the same rule.
 ``TX_DROPS`` counts data words only, including the flushed staging entries.
+Words already on ``txb`` or in a lane's transmit buffer when its transmit side
+goes down are lost and not counted.
 
 Receive path (top)
 ------------------
 
 Deskew FIFOs. Each lane has a 128-word FIFO on a ``fakeregfile_128x64``
 macro, written with the data words from its ``rxb`` slot. Markers are not
-stored in the macro. Each FIFO keeps the write positions and fields of its
-unread markers in a two-entry queue of flops. A FIFO is nearly full when it
+stored in the macro. Each FIFO keeps the write positions, fields and bad bits
+of its unread markers in a two-entry queue of flops. A FIFO is nearly full when it
 holds 125 words or more, a flag that is registered for one cycle. A marker
 that arrives with the queue full, or a word that arrives with the FIFO full,
 is dropped and counted as an overflow (``OVERFLOWS``), and overflows of
@@ -369,9 +452,13 @@ therefore keeps its markers.
 
 Reassembler. Each cycle the reassembler reads up to ``G[p]`` words at slot
 pointer ``p``. The slot of a table lane that is not in use is read as a word
-that is always ready and invalid, except that the reader waits at the slots of
-an awaited lane (below), and that at the first word of a flit such a slot is
-not read while a scheduled lane has its marker next. The read stops early at
+that is always ready and invalid, with two exceptions. The reader waits at the
+slots of an awaited lane (below). At the first word of a flit such a slot is
+read only while some scheduled lane has a data word next, and otherwise the
+reader waits there. Columns lie on flit boundaries, and a scheduled lane with
+a data word next shows that the interval goes on past that boundary. When
+every scheduled lane has its marker next, the reader therefore stops at the
+boundary and the column pops. The read stops early at
 the first slot of a scheduled lane that has no data word ready or has a marker
 next, and advances ``p`` by the number of words read. Words of a group that
 pass the end of a flit belong to the next flit. The pointer update, including
@@ -441,16 +528,24 @@ same way, and so is a head marker with a second marker queued behind it,
 because a third marker would overflow the queue. Several lanes can drop a
 marker in one cycle, and each drop is counted. A lane whose marker is dropped
 leaves the in-use set, and the reassembler resynchronizes if the lane takes
-part in pops. ``MARKER_WAIT``
-must exceed the largest skew of a healthy link (265 cycles, below), or the
-marker of an early lane would be dropped.
+part in pops. ``MARKER_WAIT`` must exceed the largest skew of a healthy link
+(265 cycles, below), or the marker of an early lane would be dropped. When a
+head marker of a lane that takes part reaches ``MARKER_WAIT`` in a cycle in
+which the lanes that take part agree, the column pops without the joining
+lanes and no marker is dropped.
+
+Bad markers. A bad marker (see "Receive lane") never pops and never agrees
+with a column. When it is next in its FIFO it is dropped at once and counted
+in ``MARKER_DROPS``, with the same effect as a marker dropped after
+``MARKER_WAIT``. The lane leaves the in-use set, and the reassembler
+resynchronizes if the lane takes part in pops.
 
 Overflow. An overflow resynchronizes the reassembler only if the lane takes
 part in pops. Any other lane only loses the contents of its FIFO and can join
 again at a later column.
 
-Resynchronization. After reset, a slip, an overflow or a dropped marker of a
-lane that takes part, a reassembler with no scheduled lane left, or an
+Resynchronization. After reset, a slip, an overflow or a dropped marker (a bad
+marker included) of a lane that takes part, a reassembler with no scheduled lane left, or an
 announce that contradicts the receive state (below), the reassembler discards
 words on every lane up to its next marker. Columns pop as above, with every
 lane whose receive side is up taking part. The first announce column that pops
@@ -463,13 +558,9 @@ even if that column loads. ``RESYNCS`` counts entries into resynchronization,
 also one that the same column ends. It does not count the state after reset or
 a cause met while already resynchronizing.
 
-A single scheduled lane has no other lane to compare with, so a lost fields
-word on it is found only at its next column, by the column number or the
-count. When the table has exactly one lane (weights such as
-4,0,0,0,0,0,0,0) and the lost fields word is the one with countdown 0, the
-flits of that one marker interval are read with the old table and can be
-delivered wrong. With two or more scheduled lanes, every lost fields word is a
-slip at the column where it was lost.
+A fields word that fails its checks reaches the reassembler as a bad marker in
+the place of the lost one, so the reassembler resynchronizes at that column
+even when only one lane is scheduled.
 
 Reweighting
 -----------
@@ -477,9 +568,13 @@ Reweighting
 Reweighting is hitless: the new schedule travels in-band with an epoch number,
 and both ends switch at the same marker column.
 
-* Request columns carry this end's receive grades (each capped by
-  ``REQ_CAP``, and 0 for a lane that is down or not in use) and this end's
-  receive epoch, with countdown 7.
+* Request columns carry this end's receive grades and this end's receive
+  epoch, with countdown 7. The weight requested for lane i is its grade capped
+  by ``REQ_CAP``, or 0 when lane i's receive side is down or when lane i has
+  lost a marker (a dropped marker, a bad one included) or overflowed its
+  deskew FIFO and has not popped since. A pop with a column or a late pop
+  clears this loss, and so does the lane's receive side going down. A lane
+  that is up but only awaited, joining or late is reported with its grade.
 * Announce columns carry the sender's epoch and the table in force, with
   countdown idle (7), except during a switch.
 * When a request column pops whose weights differ from the transmit table in
@@ -576,18 +671,20 @@ weakened, and must then fail.
      - Words are never read with a table other than the one they were dealt
        with. From every state both receivers can get back in step and a
        requested table can be put in force.
-     - 7,232,408 states, 93 s, pass
+     - 7,232,408 states, 95 s, pass
    * - ``reassembler.m``
      - Three lanes, tables (1,1,1) and (2,1,0), three-word flits, lane
        queues of two entries, column number modulo 4. Lane 2 is always the
-       latest lane. One fault in a run, either a lost fields word or an rx
-       reset of one lane. One rule firing is one core cycle of the column
-       pop, late pop, slip check, slip bit and column number check, the drop
-       of a head marker with a full queue while resynchronizing, and the
-       group read, with the pause after a pop, joining and awaited lanes.
+       latest lane. One fault in a run, either a fields word that fails its
+       checks or an rx reset of one lane. One rule firing is one core cycle
+       of the column pop, late pop, slip check, slip bit and column number
+       check, the drop of a bad head marker, the drop of a head marker with
+       a full queue while resynchronizing, and the group read, with the pause
+       after a pop, joining and awaited lanes and the wait at the first word
+       of a flit.
      - No flit with a lost or reordered word is delivered as valid, both ends
        swap tables at the same column, and no state is stuck.
-     - 17,729,065 states, 211 s, pass
+     - 11,410,630 states, 151 s, pass
 
 The models leave out the data path widths, the skid buffer, overflow (the far
 transmitter waits for room instead), the count field itself, the wait for the
@@ -595,10 +692,12 @@ table build, more than one column in flight on the link, tables of
 more than three lanes, more than one fault in a reassembler run, and epochs in
 the reassembler model (the link model covers them). In the reassembler model
 a nearly full FIFO is a full two-entry queue, the slip bit is set on the
-marker after a lost fields word only when a data word queued ahead of the lost
-marker shows that the count check fails, and the ends of the waits that
+marker after a bad one only when a data word queued ahead of the bad marker
+shows that the count check fails, and the ends of the waits that
 ``MARKER_WAIT`` bounds may come at any cycle once every entry sent has
-arrived. A late pop takes the whole cycle, with no group read. A slip or a
+arrived. The minimum column spacing is modelled by writing a column only
+once every earlier marker has arrived and no lane still has to pop the last
+column late. A late pop takes the whole cycle, with no group read. A slip or a
 contradicting announce is followed, in the same cycle, by the handling of a
 column popped while resynchronizing, as in the receive-state table. The
 reassembler model checks safety and deadlock only. A liveness property (every
@@ -607,8 +706,8 @@ so it is left out.
 
 The weakened rules are a resynchronizing receiver that loads any announce,
 which fails the data check in the link model (598 states), and a reassembler
-that does not treat a gap in column numbers as a slip, which fails the swap
-check (10,322,714 states). With two threads the state count at which an error
+that neither keeps a failed fields word as a bad marker nor treats a gap in
+column numbers as a slip, which fails the swap check (4,653,996 states). With two threads the state count at which an error
 is found varies from run to run.
 
 The models settled these rules:
@@ -632,9 +731,11 @@ The models settled these rules:
   transmitter starts a switch from its reset epoch and table, a near receiver
   in step at epoch 1 records the countdown 3 of epoch 1, and it reads the
   words that the far end deals with its reset table with the table in force.
-* A column popped in step must follow the last popped column. A lost fields
-  word on the only scheduled lane at the countdown-0 column otherwise leaves
-  the receiver on the old table after other lanes join.
+* A fields word that fails its checks is kept as a bad marker, and a column
+  popped in step must follow the last popped column. Either rule alone
+  catches a lost countdown-0 fields word on the only scheduled lane. Without
+  both, that loss leaves the receiver on the old table after other lanes
+  join.
 * A group read can run past the end of an interval through the invalid slots
   of lanes out of use. This is harmless, because those flits are dropped and
   the pointer restarts at the pop.
@@ -717,8 +818,8 @@ Receive latency, lane 0, worst case, in core cycles: capture to buffer 2.1,
 pointer synchronizer and slot wait 5.0, eight chain stops 8.0, the entry
 register where ``rxb`` enters the top 1, FIFO write 1, read 1, flit assembly
 and beat register 2. That is about 20, or 22 when a word spans two captures,
-against the bound of 22, counted from the capture of the latest word of a
-flit. The workload bench (``test=workload``) measures at most 14.72 cycles and
+against the bound of 22, counted from the first capture of the latest word of
+a flit to the flit's second beat on ``rx_flit``. The workload bench (``test=workload``) measures at most 14.72 cycles and
 13.25 on average at 3.7637 words per cycle.
 
 The transmit credit round trip for lane 0 is about 32 core cycles, counted

@@ -3,7 +3,7 @@ MODEL_BUILD ?= $(BUILD)/model
 MODEL_THREADS ?= 2
 MODEL_TIMEOUT ?= 300
 MODELS := reweight_link reassembler
-MUTANTS := reweight_link_load_any reassembler_no_gap_check
+MUTANTS := reweight_link_load_any reassembler_no_bad_marker
 
 .PHONY: model model-tools model-mutants
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.verifier
@@ -25,10 +25,12 @@ $(MODEL_BUILD)/reweight_link_load_any.m: model/murphi/reweight_link.m
 	sed 's/^  RESYNC_LOADS_ANY_COUNTDOWN: false;/  RESYNC_LOADS_ANY_COUNTDOWN: true;/' $< > $@
 	grep -q 'RESYNC_LOADS_ANY_COUNTDOWN: true;' $@
 
-$(MODEL_BUILD)/reassembler_no_gap_check.m: model/murphi/reassembler.m
+# Either rule alone catches a lost countdown-0 fields word on the only scheduled lane
+$(MODEL_BUILD)/reassembler_no_bad_marker.m: model/murphi/reassembler.m
 	mkdir -p $(MODEL_BUILD)
-	sed 's/^  GAP_IS_SLIP: true;/  GAP_IS_SLIP: false;/' $< > $@
+	sed -e 's/^  GAP_IS_SLIP: true;/  GAP_IS_SLIP: false;/' -e 's/^  BAD_MARKER_ENTRY: true;/  BAD_MARKER_ENTRY: false;/' $< > $@
 	grep -q 'GAP_IS_SLIP: false;' $@
+	grep -q 'BAD_MARKER_ENTRY: false;' $@
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.m
 	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck $< -o $(MODEL_BUILD)/$*.c

@@ -6,12 +6,16 @@ const
   INDEXES: 3;         -- flit length, longer than any run of one lane in a table as 8 words are in the design
   COLUMNS: 4;         -- column number modulo 4 (16 in the design)
   EPOCHS: 1;          -- epoch not distinguished here, the link model covers it
-  TABLES: 2;          -- table 0 is (1,1,1), table 1 is (2,1,0)
-  MAX_SLOTS: 3;
+  TABLES: 2;
+  TABLE_SET: 0;       -- 0: tables (1,1,1) and (2,1,0), 1: tables (1,2,2) and (2,1,0)
+  MAX_SLOTS: 5;
   IDLE: 4;
   LATE_LANE: 2;       -- this lane's entries arrive after every other lane's
   FAULTS: 1;          -- CRC errors and rx resets in one run
   GAP_IS_SLIP: true;  -- a column popped in step must follow the last one
+  FLIT_START_NEEDS_DATA: true;  -- an out-of-use slot at a flit start is read only while a scheduled lane has data next
+  LATE_JOIN_NEEDS_WAIT: false;
+  BAD_MARKER_ENTRY: true;       -- a failed fields word of a locked lane is kept as a bad marker  -- a late lane of weight 0 before the column joins at once only if the reader waits for it
 
 type
   lane_t: 0..LANES-1;
@@ -27,6 +31,7 @@ type
     marker: boolean;
     value: 0..3;
     slip: boolean;        -- marker: the count check failed, as it does after a lost fields word
+    bad: boolean;         -- marker: the fields word failed its checks, value and slip 0
   end;
 
   -- fields that every lane's marker of one column carries
@@ -82,32 +87,69 @@ var
   flit_wrong: boolean;
 
 -- SCHEDULE
+-- Table (1,2,2) has slots 0 1 2 1 2 and groups 3 2 2 3 3. With three-word flits and an interval of
+-- five flits, lane 0 sends its last word at stream word 10 and lane 2's slot starts the flit at word 12.
 function Weight(t: table_t; l: lane_t): 0..2;
 begin
-  if t = 0 then return 1; end;
+  if t = 0 & TABLE_SET = 0 then return 1; end;
+  if t = 0 then
+    if l = 0 then return 1; end;
+    return 2;
+  end;
   if l = 0 then return 2; end;
   if l = 1 then return 1; end;
   return 0;
 end;
 
+function Length(t: table_t): 1..MAX_SLOTS;
+begin
+  if t = 0 & TABLE_SET = 1 then return 5; end;
+  return 3;
+end;
+
 function Slot(t: table_t; p: slot_t): lane_t;
 begin
-  if t = 0 then return p; end;
+  if t = 0 & TABLE_SET = 0 then return p; end;
+  if t = 0 then
+    if p = 0 then return 0; end;
+    if p % 2 = 1 then return 1; end;
+    return 2;
+  end;
   if p = 1 then return 1; end;
   return 0;
 end;
 
 function Group(t: table_t; p: slot_t): 1..3;
 begin
-  if t = 0 then return 3; end;
+  if t = 0 & TABLE_SET = 0 then return 3; end;
+  if t = 0 then
+    if p = 1 | p = 2 then return 2; end;
+    return 3;
+  end;
   if p = 2 then return 1; end;
   return 2;
 end;
 
 -- QUEUES
+function Agree(a: column_t; b: column_t): boolean;
+begin
+  return a = b & fields[a].epoch = fields[b].epoch;
+end;
+
 function HeadMarker(l: lane_t): boolean;
 begin
   return queue[l].arrived > 0 & queue[l].entry[0].marker;
+end;
+
+function HeadBad(l: lane_t): boolean;
+begin
+  return HeadMarker(l) & queue[l].entry[0].bad;
+end;
+
+-- a bad marker never agrees with a column
+function HeadAgrees(l: lane_t; c: column_t): boolean;
+begin
+  return HeadMarker(l) & !queue[l].entry[0].bad & Agree(queue[l].entry[0].value, c);
 end;
 
 function HeadData(l: lane_t): boolean;
@@ -143,7 +185,7 @@ begin
     held := false;
     for l: lane_t do
       for i: 0..DEPTH-1 do
-        if i < queue[l].count & queue[l].entry[i].marker & queue[l].entry[i].value = c then
+        if i < queue[l].count & queue[l].entry[i].marker & !queue[l].entry[i].bad & queue[l].entry[i].value = c then
           held := true;
         end;
       end;
@@ -177,11 +219,6 @@ end;
 function Required(l: lane_t): boolean;
 begin
   return Participant(l) | (!resync & !give_up & joining[l] & locked[l]);
-end;
-
-function Agree(a: column_t; b: column_t): boolean;
-begin
-  return a = b & fields[a].epoch = fields[b].epoch;
 end;
 
 procedure DropFlit();
@@ -312,15 +349,21 @@ begin
   e.marker := false;
   e.value := tx_index;
   e.slip := false;
+  e.bad := false;
   Append(Slot(tx_weights, tx_pointer), e);
   tx_index := (tx_index + 1) % INDEXES;
-  tx_pointer := (tx_pointer + 1) % 3;
+  tx_pointer := (tx_pointer + 1) % Length(tx_weights);
 end;
 
+-- The minimum column spacing exceeds the skew, so a column is written only once every marker before
+-- it has arrived and no lane still has to pop the last column late.
 rule "write a column"
   tx_index = 0
   & isundefined(fields[tx_column].epoch)
   & forall l: lane_t do queue[l].count < DEPTH end
+  & forall l: lane_t do forall i: 0..DEPTH-1 do
+      i < queue[l].arrived | i >= queue[l].count | !queue[l].entry[i].marker end end
+  & (isundefined(last_column) | forall l: lane_t do !(locked[l] & HeadAgrees(l, last_column)) end)
 ==>
 var
   e: entry_t;
@@ -351,6 +394,7 @@ begin
   e.marker := true;
   e.value := tx_column;
   e.slip := false;
+  e.bad := false;
   for l: lane_t do
     Append(l, e);
   end;
@@ -378,12 +422,12 @@ ruleset l: lane_t do
   begin
     while queue[l].arrived < queue[l].count do
       if locked[l] then
-        if queue[l].entry[queue[l].arrived].marker & count_lost[l] then
+        if queue[l].entry[queue[l].arrived].marker & !queue[l].entry[queue[l].arrived].bad & count_lost[l] then
           queue[l].entry[queue[l].arrived].slip := true;
           count_lost[l] := false;
         end;
         queue[l].arrived := queue[l].arrived + 1;
-      elsif queue[l].entry[queue[l].arrived].marker then
+      elsif queue[l].entry[queue[l].arrived].marker & !queue[l].entry[queue[l].arrived].bad then
         locked[l] := true;
         count_lost[l] := false;
         queue[l].entry[queue[l].arrived].slip := false;
@@ -394,8 +438,10 @@ ruleset l: lane_t do
     end;
   end;
 
-  -- The next marker fails the count check if the lane counted data words before the lost one. The
-  -- slip bit is set only where a queued word shows this, which never credits the check with more.
+  -- A locked lane keeps the failed fields word as a bad marker, and a hunting lane drops it on arrival.
+  -- The bad marker does not restart the count, so the next marker fails the count check if the lane
+  -- counted data words before the bad one. The slip bit is set only where a queued word shows this,
+  -- which never credits the check with more.
   ruleset i: 0..DEPTH-1 do
     rule "fields word fails its CRC"
       faults < FAULTS & i >= queue[l].arrived & i < queue[l].count & queue[l].entry[i].marker
@@ -403,12 +449,20 @@ ruleset l: lane_t do
     var
       slip: boolean;
       marked: boolean;
+      after: 0..DEPTH;
     begin
       slip := locked[l] & i = 1 & !queue[l].entry[0].marker;
-      Remove(l, i);
+      queue[l].entry[i].bad := true;
+      queue[l].entry[i].value := 0;
+      queue[l].entry[i].slip := false;
+      after := i + 1;
+      if !BAD_MARKER_ENTRY then
+        Remove(l, i);
+        after := i;
+      end;
       marked := false;
       for j: 0..DEPTH-1 do
-        if !marked & j >= i & j < queue[l].count then
+        if !marked & j >= after & j < queue[l].count then
           if queue[l].entry[j].marker then
             queue[l].entry[j].slip := slip;
             marked := true;
@@ -441,9 +495,9 @@ ruleset l: lane_t do
 
   -- MARKER_WAIT exceeds every skew of a healthy link, so the drop comes only once everything sent has arrived
   rule "head marker waited too long"
-    HeadMarker(l)
+    HeadMarker(l) & !HeadBad(l)
     & forall k: lane_t do queue[k].arrived = queue[k].count end
-    & !(forall k: lane_t do !Participant(k) | (HeadMarker(k) & Agree(queue[k].entry[0].value, queue[l].entry[0].value)) end)
+    & !(forall k: lane_t do !Participant(k) | HeadAgrees(k, queue[l].entry[0].value) end)
   ==>
   begin
     if Participant(l) then
@@ -462,7 +516,7 @@ end;
 rule "pop gives up on joining lanes"
   !give_up & !resync
   & (exists l: lane_t do joining[l] end)
-  & (exists l: lane_t do Participant(l) & HeadMarker(l)
+  & (exists l: lane_t do Participant(l) & HeadMarker(l) & !HeadBad(l)
        & (queue[l].count = DEPTH | forall k: lane_t do queue[k].arrived = queue[k].count end) end)
 ==>
 begin
@@ -491,6 +545,11 @@ var
   any_data: boolean;
   any_participant: boolean;
   marker_ahead: boolean;
+  data_next: array [lane_t] of boolean;
+  passed: array [lane_t] of boolean;
+  flit_start_open: boolean;
+  bad_head: array [lane_t] of boolean;
+  bad_resync: boolean;
   stop: boolean;
   k: 0..3;
   l: lane_t;
@@ -506,8 +565,13 @@ begin
   hold := column_hold;
   moved := hold;
   resynchronizing := resync;
+  bad_resync := false;
   for j: lane_t do
     popped[j] := false;
+    bad_head[j] := HeadBad(j);
+    if bad_head[j] & Participant(j) then
+      bad_resync := true;
+    end;
   end;
 
   -- column pop
@@ -521,7 +585,7 @@ begin
         any_participant := true;
       end;
       if Required(j) then
-        if HeadMarker(j) then
+        if HeadMarker(j) & !HeadBad(j) then
           if !found then
             c := queue[j].entry[0].value;
             found := true;
@@ -542,7 +606,7 @@ begin
     weighted_pop := false;
     slip_pop := false;
     for j: lane_t do
-      if locked[j] & HeadMarker(j) & Agree(c, queue[j].entry[0].value) then
+      if locked[j] & HeadAgrees(j, c) then
         if Scheduled(j) & queue[j].entry[0].slip then
           slip_pop := true;
         end;
@@ -583,11 +647,12 @@ begin
   if !moved & !isundefined(last_column) then
     for j: lane_t do
       if locked[j] & HeadMarker(j) then
-        if Agree(queue[j].entry[0].value, last_column) then
+        if HeadAgrees(j, last_column) then
           Remove(j, 0);
           popped[j] := true;
           if !resync then
-            if !last_resync & Weight(last_weights, j) = 0 then
+            if !last_resync & Weight(last_weights, j) = 0
+               & (!LATE_JOIN_NEEDS_WAIT | awaited[j] | Weight(weights, j) = 0) then
               in_use[j] := true;
             else
               joining[j] := true;
@@ -603,7 +668,7 @@ begin
   -- while resynchronizing, a head marker with a full queue behind it is dropped at once
   if resynchronizing then
     for j: lane_t do
-      if !popped[j] & HeadMarker(j) & queue[j].arrived = DEPTH then
+      if !popped[j] & HeadMarker(j) & !HeadBad(j) & queue[j].arrived = DEPTH then
         Remove(j, 0);
         in_use[j] := false;
       end;
@@ -629,12 +694,23 @@ begin
   -- read up to G[p] words at the slot pointer
   if !resync & !moved then
     marker_ahead := exists j: lane_t do Scheduled(j) & HeadMarker(j) end;
+    for j: lane_t do
+      data_next[j] := Scheduled(j) & HeadData(j);
+      passed[j] := false;
+    end;
     p := pointer;
     stop := false;
     k := 0;
     while !stop & k < Group(weights, p) do
-      l := Slot(weights, (p + k) % 3);
-      if !in_use[l] & !awaited[l] & !(expected = 0 & marker_ahead) then
+      l := Slot(weights, (p + k) % Length(weights));
+      -- at a flit start within the group, the lanes read before it end the previous flit and do not count
+      if FLIT_START_NEEDS_DATA then
+        flit_start_open := exists j: lane_t do data_next[j] & !passed[j] end;
+      else
+        flit_start_open := !marker_ahead;
+      end;
+      passed[l] := true;
+      if !in_use[l] & !awaited[l] & (expected != 0 | flit_start_open) then
         k := k + 1;
         flit_invalid := true;
         FlitWord();
@@ -649,7 +725,7 @@ begin
         stop := true;
       end;
     end;
-    pointer := (p + k) % 3;
+    pointer := (p + k) % Length(weights);
   end;
 
   -- words nobody reads are discarded, except in the cycle of a pop and the one after
@@ -659,6 +735,19 @@ begin
         Remove(j, 0);
       end;
     end;
+  end;
+
+  -- a bad head marker is dropped at once, like a marker that waited too long
+  for j: lane_t do
+    if bad_head[j] then
+      Remove(j, 0);
+      in_use[j] := false;
+      joining[j] := false;
+      awaited[j] := false;
+    end;
+  end;
+  if bad_resync then
+    StartResync();
   end;
   Collect();
 end;
