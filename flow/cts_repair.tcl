@@ -53,10 +53,11 @@ if {$level eq "wbl_top"} {
     }
   }
   set_placement_padding -instances $unpadded -left 0 -right 0
-  detailed_placement -max_displacement {300 60}
-} else {
-  detailed_placement
 }
+# The lane's escape check and monitor settings handshake raised its
+# utilization to about 60%, and with the default reach two repaired cells
+# found no site (DPL-0036, run lane-r13).
+detailed_placement -max_displacement {300 60}
 optimize_mirroring
 check_placement -verbose
 global_connect
