@@ -1141,6 +1141,7 @@ module wbl_tb;
   task automatic escaped_payloads();
     localparam string PHASE = "payloads that scramble to control patterns";
     counters_t baseline;
+    longint columns;
     longint sent;
     longint received;
     logic [31:0] bits_before;
@@ -1152,7 +1153,10 @@ module wbl_tb;
     received = escapes_total(0);
     fe_patterns = PATTERNS_SCRAMBLED;
     source_patterns = PATTERNS_SCRAMBLED;
-    wait_cycles(2000);
+    columns = fr_columns;
+    start = $realtime;
+    while (fr_columns < columns + 16 && $realtime - start < 20000.0) @(posedge core_clk);
+    if (fr_columns < columns + 16) bench_error($sformatf("%s: only %0d columns came from the dut", PHASE, fr_columns - columns));
     $display("errors: %0d escapes sent by the far end, %0d received from the dut", escapes_total(1) - sent, escapes_total(0) - received);
     if (escapes_total(1) - sent < 8) bench_error($sformatf("%s: the far end sent only %0d escapes", PHASE, escapes_total(1) - sent));
     if (escapes_total(0) - received < 8) bench_error($sformatf("%s: the dut sent only %0d escapes", PHASE, escapes_total(0) - received));
@@ -2415,6 +2419,13 @@ module wbl_tb;
     write_register(lane_register(5, LANE_MON_WINDOW), 32'h0000_0321);
     expect_register(lane_register(5, LANE_MON_WINDOW), 32'h0000_FFFF, 32'h0000_0321, "lane 5 write");
     write_register(lane_register(5, LANE_MON_WINDOW), 256);
+
+    // every lane's limits take a write and keep it
+    for (int i = 0; i < LANES; i++) begin
+      write_register(lane_register(i, LANE_MON_LIMITS), {8'd128, 8'd32, 8'd8, 8'(i + 1)});
+      expect_register(lane_register(i, LANE_MON_LIMITS), 32'hFFFF_FFFF, {8'd128, 8'd32, 8'd8, 8'(i + 1)}, "MON_LIMITS write");
+    end
+    for (int i = 0; i < LANES; i++) write_register(lane_register(i, LANE_MON_LIMITS), 32'h8020_0802);
     for (int i = 0; i < LANES; i++) expect_register(lane_register(i, LANE_MON_LIMITS), 32'hFFFF_FFFF, 32'h8020_0802, "MON_LIMITS");
     check_lanes("axi");
 

@@ -39,9 +39,18 @@ package wbl_tb_env_pkg;
   localparam int PATTERNS_PLAIN = 1;       // two of every three flits carry only idle and header patterns
   localparam int PATTERNS_SCRAMBLED = 2;   // words 0 to 6 scramble to or near a control pattern after a marker
 
-  // Line words of the scrambled patterns: the three control patterns, then 3, 4 and 5 bits from one
-  localparam logic [63:0] LINE_TARGETS [6] = '{IDLE_PATTERN, HEADER_PATTERN, ESCAPE_WORD, IDLE_PATTERN ^ 64'h0000_0400_0020_0001,
-                                               HEADER_PATTERN ^ 64'h0800_0000_1100_0040, ESCAPE_WORD ^ 64'h0100_2000_0004_0082};
+  // Line words of the scrambled patterns: the three control patterns, then for each pattern two words
+  // that equal it in exactly four bytes (escaped) and two in exactly three, with one more byte a bit away
+  // (not escaped). Fifteen targets and 256 flits between columns step the first word through all of them.
+  localparam int TARGETS = 15;
+  localparam logic [63:0] LINE_TARGETS [TARGETS] = '{
+    IDLE_PATTERN, HEADER_PATTERN, ESCAPE_WORD,
+    IDLE_PATTERN ^ 64'hFFFF_FFFF_0000_0000, IDLE_PATTERN ^ 64'h0000_0000_FFFF_FFFF,
+    IDLE_PATTERN ^ 64'hFFFF_FFFF_0000_0001, IDLE_PATTERN ^ 64'h0000_0100_FFFF_FFFF,
+    HEADER_PATTERN ^ 64'hFFFF_FFFF_0000_0000, HEADER_PATTERN ^ 64'h0000_0000_FFFF_FFFF,
+    HEADER_PATTERN ^ 64'hFFFF_FFFF_0000_0001, HEADER_PATTERN ^ 64'h0000_0100_FFFF_FFFF,
+    ESCAPE_WORD ^ 64'hFFFF_FFFF_0000_0000, ESCAPE_WORD ^ 64'h0000_0000_FFFF_FFFF,
+    ESCAPE_WORD ^ 64'hFFFF_FFFF_0000_0001, ESCAPE_WORD ^ 64'h0000_0100_FFFF_FFFF};
 
   function automatic flit_t flit_make(input int direction, input longint seq, input int patterns);
     flit_t flit;
@@ -53,7 +62,7 @@ package wbl_tb_env_pkg;
 
     // The first flit after a column gives every lane but lane 7 its first word with the scrambler at its start
     if (patterns == PATTERNS_SCRAMBLED) begin
-      for (int k = 0; k < FLIT_WORDS - 1; k++) flit[64*k +: 64] = descramble(SCRAMBLER_START, LINE_TARGETS[(k + seq) % 6]);
+      for (int k = 0; k < FLIT_WORDS - 1; k++) flit[64*k +: 64] = descramble(SCRAMBLER_START, LINE_TARGETS[(k + seq) % TARGETS]);
       flit[64*(FLIT_WORDS-1) +: 64] = {8'(direction), 8'hE5, 48'(seq)};
       return flit;
     end
