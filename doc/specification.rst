@@ -819,8 +819,12 @@ pointer synchronizer and slot wait 5.0, eight chain stops 8.0, the entry
 register where ``rxb`` enters the top 1, FIFO write 1, read 1, flit assembly
 and beat register 2. That is about 20, or 22 when a word spans two captures,
 against the bound of 22, counted from the first capture of the latest word of
-a flit to the flit's second beat on ``rx_flit``. The workload bench (``test=workload``) measures at most 14.72 cycles and
-13.25 on average at 3.7637 words per cycle.
+a flit to the flit's second beat on ``rx_flit``. The skew bench (``test=skew``)
+measures at most 21.25 cycles at full skew, where a flit that waits for the
+port behind the previous one is counted from that flit's latest word plus
+the beats between them. The saturated workload bench (``test=workload``)
+measures at most 16.66 cycles and 15.34 on average at 3.7637 words per
+cycle, where flits also wait behind one another.
 
 The transmit credit round trip for lane 0 is about 32 core cycles, counted
 from the staging write: slot wait 1, eight stops 8, buffer write 1, write

@@ -451,10 +451,34 @@ and DRC the detailed router's marker count.
      - 0 at both levels (global routes of the first attempt)
      - top ECO 472, 22, 7, 0; 0 at sign-off
      - lane 3,992.4, top 6,298.7 at sign-off
+   * - lane-r12
+     - wbl_lane, mended RTL with the bit-count escape check (synthesized 3,313.4 um2)
+     - cts, stopped: 19 cells unplaced after the repair (DPL-0036)
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - 60.4% utilization at the floorplan
+   * - lane-r13
+     - wbl_lane, escape check by bytes (commit 461ad22, synthesized 3,279.7 um2)
+     - cts, stopped: 2 cells unplaced after the repair (DPL-0036)
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - not read
+   * - lane-r14
+     - wbl_lane, commit 7b4424f (legalization reach 300 um by 60 um)
+     - cts, then global route (running)
+     - core_clk -18.0 / -143.0 after the repair (placement parasitics), worst ``txb_in_valid[2]`` into the transmit buffer's entry gates
+     - core_clk +2.7, rx_clk +3.8 after the repair
+     - not read
+     - n/a
+     - 4,187.1 after the clock tree (69.0%)
 
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,
 top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst``, top-r1 to top-r5
-and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, top-r7 and lane-r11 in ``top_r7.rst``, top-r8 in ``top_r8.rst``, release 1.0 in ``release_1_0.rst``, top-r9 and top-r10 in ``top_r9.rst``, top-r11 to top-r13 in ``top_r11.rst``, top-r14 and top-r15 in ``top_r14.rst``, and release 1.1 in ``release_1_1.rst`` (its four attempts). The chains are described in ``scan_chains.rst``.
+and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, top-r7 and lane-r11 in ``top_r7.rst``, top-r8 in ``top_r8.rst``, release 1.0 in ``release_1_0.rst``, top-r9 and top-r10 in ``top_r9.rst``, top-r11 to top-r13 in ``top_r11.rst``, top-r14 and top-r15 in ``top_r14.rst``, release 1.1 in ``release_1_1.rst`` (its four attempts), and lane-r12 to lane-r14 in ``receive_faults.rst``. The chains are described in ``scan_chains.rst``.
 Pictures: ``wbl_lane_routed.png``, ``wbl_lane_place.png``,
 ``wbl_top_place.png`` and ``wbl_top_routed.png`` (release 1.0, with
 ``wbl_top_routed_small.png`` for the README), ``wbl_top_congestion.png``

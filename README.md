@@ -18,6 +18,22 @@ ports and registers (`interface.rst`), the floorplan and clocking plan
 
 ## Status
 
+The RTL was mended for six faults of the receive side and the line format
+at commits 461ad22 and 48cf3d4 (`runs/receive_faults.rst`): escape words
+keep scrambled data apart from the control patterns, a failed fields word
+reaches the top as a bad marker, the reader waits at an out-of-use slot at
+a flit start only while no scheduled lane has a data word next, columns keep
+a minimum spacing, requests report lanes that are only late, and the
+monitor settings cross into rx_clk as a held word. At commit 7b4424f the
+bench passes at both levels (lane 18 of 18 runs, top 26 of 26), with
+coverage and mutants as in the table below, and the Murphi models pass.
+**The mended RTL has not been laid out and signed off.** Its lane flow
+(run lane-r14) had reached the clock tree when this was written, and
+`make signoff` has not been run on it. Every layout and sign-off figure
+below is from release 1.1, whose RTL is that of commit 27218fb, before the
+mends, so those figures do not describe the current RTL. The layout of the
+mended RTL is the next work.
+
 Release 1.1 is `make signoff` at commit dab6edf (`runs/release_1_1.rst`).
 It started from a clean checkout of commit 2b4cb7b with an empty build
 folder and took four attempts in that build folder, each after fixes that
@@ -77,33 +93,49 @@ has about 30% more than planned, mostly buffers and hold cells (14,800
 buffers and inverters at the top, 9,386 in each lane, clock buffers
 included).
 
-| Target | Specification | Measured in release 1.1 | Source |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Receive throughput | at least 3.76 words per cycle | 3.7637 | bench `test=workload`, both sign-off runs |
-| Transmit throughput | at least 3.76 words per cycle | 3.7630 | as above |
-| Receive latency | at most 22 core cycles | 21.25 worst at full skew, counted from the first capture of the latest word (14.72 in the workload) | bench `test=skew`, as above |
-| Bench | all runs pass | lane 18 of 18, top 26 of 26; coverage 99.8% of lines and 99.4% of branches (lane), 98.8% and 98.0% (top) | sign-off runs |
-| Sign-off | SIGNOFF PASS | lane PASS; top PASS | `signoff run` |
+| Receive throughput | at least 3.76 words per cycle | 3.7637 | bench `test=workload`, `signoff run --only lock,design,bench,coverage` at commit 7b4424f, both levels |
+| Transmit throughput | at least 3.76 words per cycle | 3.7627 | as above |
+| Receive latency | at most 22 core cycles without contention | 21.25 worst at full skew, counted from the first capture of the latest word, or from the previous flit's latest word plus the beats between them for a flit that waits for the port (22.50 with those waits); 16.66 in the workload | bench `test=skew`, as above |
+| Bench | all runs pass | lane 18 of 18, top 26 of 26; coverage 99.8% of lines and 99.4% of branches (lane), 98.2% and 97.8% (top); the twelve runs take 52.6 to 54.1 s together against the 40 s asked for | as above |
+| Sign-off | SIGNOFF PASS | release 1.1: lane PASS, top PASS; the mended RTL not run | `signoff run` |
 | Mutants | 26 of 30, 14 of 20 | lane 27 / 18, top 27 / 18 | sign-off runs |
-| Setup, every mode and corner | slack at least 0 | lane +5.7 ps at SS; top +5.0 ps at SS | sign-off runs |
-| Hold, func and shift | slack at least 0 | lane +4.9 ps at FF; top +5.0 ps at FF | sign-off runs |
-| Router markers | 0 | lane 0, top 0 | sign-off runs |
-| Static IR drop | 1% lane, 2% top | lane 0.27% on VDD and on VSS; top 1.83% on VDD, 1.70% on VSS | sign-off runs |
-| DRC, LVS | clean | clean at both levels | sign-off runs |
-| Clock-pin slew at TT | at most 60 ps | lane 25.7 ps; top 49.4 ps | sign-off runs |
-| Power | no target | lane 7.73 mW; top with eight lanes 171.9 mW at SS on the workload | sign-off runs |
-| SLVT share, utilization | at most 28%; 58% lanes, 52% top | SLVT 12.9% lane, 11.3% top, 12.6% of the block; utilization 57.6% lane and 51.9% of the top's east region at the floorplan | `make check-cells` |
-| Own checks on the final netlists | pass | cells pass; Gray buses pass (worst 11.7 ps of skew and 242.8 ps of delay at SS, `runs/gray_bus_report.txt`); reset in four states passes (200 samples, none unknown); scan shift passes (28 chains, a 96-bit pattern); clock slew passes at both levels in every mode and corner (worst 84.1 ps in the lane, 79.1 ps at the top, against 90 ps); flat clock tree check fails at SS in func (core_clk 535.9 to 596.0 ps against 595) and at FF in shift (flat hold -36.9 ps on `scan_in[18]`), and passes in func at FF (flat hold +4.9 ps) and in shift at SS | `make signoff` |
+| Setup, every mode and corner | slack at least 0 | lane +5.7 ps at SS; top +5.0 ps at SS | release 1.1 sign-off runs |
+| Hold, func and shift | slack at least 0 | lane +4.9 ps at FF; top +5.0 ps at FF | release 1.1 sign-off runs |
+| Router markers | 0 | lane 0, top 0 | release 1.1 sign-off runs |
+| Static IR drop | 1% lane, 2% top | lane 0.27% on VDD and on VSS; top 1.83% on VDD, 1.70% on VSS | release 1.1 sign-off runs |
+| DRC, LVS | clean | clean at both levels | release 1.1 sign-off runs |
+| Clock-pin slew at TT | at most 60 ps | lane 25.7 ps; top 49.4 ps | release 1.1 sign-off runs |
+| Power | no target | lane 7.73 mW; top with eight lanes 171.9 mW at SS on the workload | release 1.1 sign-off runs |
+| SLVT share, utilization | at most 28%; 58% lanes, 52% top | SLVT 12.9% lane, 11.3% top, 12.6% of the block; utilization 57.6% lane and 51.9% of the top's east region at the floorplan | release 1.1 `make check-cells` |
+| Own checks on the final netlists | pass | cells pass; Gray buses pass (worst 11.7 ps of skew and 242.8 ps of delay at SS, `runs/gray_bus_report.txt`); reset in four states passes (200 samples, none unknown); scan shift passes (28 chains, a 96-bit pattern); clock slew passes at both levels in every mode and corner (worst 84.1 ps in the lane, 79.1 ps at the top, against 90 ps); flat clock tree check fails at SS in func (core_clk 535.9 to 596.0 ps against 595) and at FF in shift (flat hold -36.9 ps on `scan_in[18]`), and passes in func at FF (flat hold +4.9 ps) and in shift at SS | release 1.1 `make signoff` |
 
 Closed: the specification and interface, the design review, the Murphi
-models (`make model`, both pass), the RTL with its two fixes, the bench with
-its throughput and latency goals, coverage, the mutant bars, the constraints
+models (`make model`, both pass), the RTL with its two fixes after freeze and
+the six mends at the bench, the bench with its throughput and latency goals,
+coverage, the mutant bars, the constraints
 for both levels and modes, the floorplans and pin plans, sign-off at both
 levels in release 1.1 (SIGNOFF PASS wbl_lane and wbl_top), the clock slew
 check, the hand-off (`make handoff`, `make pin-orders`, `make
 gray-bus-report`, each run in release 1.1).
 
 Open, each with its figure and cause in `signoff/pending` where it has one:
+
+- the layout and sign-off of the mended RTL (commit 7b4424f and later):
+  `make signoff` has not been run on it. Its lane synthesizes at 3,279.7
+  um2 against 3,147.7 um2 before and starts placement at 60.4% utilization
+  against the 58% of the plan (the floorplan check allows 54 to 66%). Every
+  layout figure in this README is from release 1.1;
+- the crossing check of the mended lane has run on a synthesized netlist
+  only, not on a routed database;
+- the twelve bench runs take 52.6 to 54.1 s of simulation together (sign-off
+  runs at commit 7b4424f), above the 40 s that the sign-off asks for,
+  because each table switch now spans about eight columns of 2,048 words;
+- the reassembler lets a lane that was down when the column adding it popped
+  join at once when it pops that column late, and a valid flit can then
+  carry a wrong word (design review, "Known limits", found by the
+  reassembler model with a table outside `make model`);
 
 - our flat clock tree check, in release 1.1:
   - core_clk through the hierarchy spans 535.9 to 596.0 ps at SS against
