@@ -109,13 +109,35 @@ lane then synthesized at 3,279.7 um2, and in run lane-r13 two cells stayed
 unplaced. With the reach of the top's legalization (300 um along the rows
 and 60 um across) the same repaired database legalized, with a largest move
 of 34.1 um, and the flow's step now uses that reach at both levels (run
-lane-r14).
+lane-r14). Run lane-r14 then reached global route with no overflow and
+core_clk setup at -6.0 ps (TNS -6.0 ps) after its repair, hold at -0.3 ps
+(rx_clk) and -1.1 ps (scan_clk), which the ECO stage is there to close. It
+was stopped in detailed route (12,376, 9,332 and 2,329 violations in its
+first three iterations). The top's flow was not run on the mended RTL; its
+synthesis gave 8,026.3 um2 against 8,054.6 um2 before.
+
+Mutants
+-------
+
+The mutant runs of commit 7b4424f caught 24 of 30 in the lane and 25 of 30
+at the top, under the bar of 26. Lane survivors 1 and 28 stuck one input bit
+of the pacer's byte compare, which the scrambled targets (each equal to a
+pattern in six or more bytes) could not show. Top survivor 30 reset lane 4's
+``MON_LIMITS`` whenever core reset was released, and no run read that
+register back after a write. The errors run now steps every lane's first
+word after a column through fifteen targets, with words equal to a pattern
+in exactly four bytes and in exactly three with a fourth a bit away, and the
+axi run writes and reads back every lane's ``MON_LIMITS``. Each of the three
+mutants then failed its run. The test command's run of commit 7186c5e
+caught 26 of 30 and 18 of 20 in the lane and 26 of 30 and 17 of 20 at the
+top.
 
 Open
 ----
 
-- The twelve bench runs take about 46 s of simulation together, above the
-  40 s that the sign-off asks for. The minimum column spacing makes each
+- The twelve bench runs take 47.9 to 48.3 s of simulation together in the
+  test command's run of commit 7186c5e, above the 40 s that the sign-off
+  asks for. The minimum column spacing makes each
   table switch about eight columns of 2,048 words long.
 - The reassembler model with the table (1,2,2), which is not part of ``make
   model``, finds a valid flit with a wrong word after a lane that was down at

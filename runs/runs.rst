@@ -469,12 +469,12 @@ and DRC the detailed router's marker count.
      - not read
    * - lane-r14
      - wbl_lane, commit 7b4424f (legalization reach 300 um by 60 um)
-     - cts, then global route (running)
-     - core_clk -18.0 / -143.0 after the repair (placement parasitics), worst ``txb_in_valid[2]`` into the transmit buffer's entry gates
-     - core_clk +2.7, rx_clk +3.8 after the repair
-     - not read
-     - n/a
-     - 4,187.1 after the clock tree (69.0%)
+     - detailed route, stopped there (its third iteration at 2,329 violations)
+     - core_clk -18.0 / -143.0 after the clock tree's repair, worst ``txb_in_valid[2]`` into the transmit buffer's entry gates; -6.0 / -6.0 after global route's repair
+     - core_clk +2.7, rx_clk +3.8 after the clock tree's repair; rx_clk -0.3, scan_clk -1.1 after global route's
+     - 0
+     - 12,376, 9,332, 2,329 when stopped
+     - 4,187.1 after the clock tree (69.0%), 4,129.9 after global route (68.1%)
 
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,
 top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst``, top-r1 to top-r5

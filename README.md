@@ -24,12 +24,14 @@ keep scrambled data apart from the control patterns, a failed fields word
 reaches the top as a bad marker, the reader waits at an out-of-use slot at
 a flit start only while no scheduled lane has a data word next, columns keep
 a minimum spacing, requests report lanes that are only late, and the
-monitor settings cross into rx_clk as a held word. At commit 7b4424f the
+monitor settings cross into rx_clk as a held word. At commit 7186c5e the
 bench passes at both levels (lane 18 of 18 runs, top 26 of 26), with
-coverage and mutants as in the table below, and the Murphi models pass.
+coverage and mutants as in the table below (the test command's run of that
+commit), and the Murphi models pass.
 **The mended RTL has not been laid out and signed off.** Its lane flow
-(run lane-r14) had reached the clock tree when this was written, and
-`make signoff` has not been run on it. Every layout and sign-off figure
+(run lane-r14) reached detailed route (global route without overflow,
+core_clk setup -6.0 ps before the ECO), the top's flow was not started,
+and `make signoff` has not been run on it. Every layout and sign-off figure
 below is from release 1.1, whose RTL is that of commit 27218fb, before the
 mends, so those figures do not describe the current RTL. The layout of the
 mended RTL is the next work.
@@ -95,12 +97,12 @@ included).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Receive throughput | at least 3.76 words per cycle | 3.7637 | bench `test=workload`, `signoff run --only lock,design,bench,coverage` at commit 7b4424f, both levels |
+| Receive throughput | at least 3.76 words per cycle | 3.7637 | bench `test=workload`, `bash .ci/run` at commit 7186c5e, both levels |
 | Transmit throughput | at least 3.76 words per cycle | 3.7627 | as above |
 | Receive latency | at most 22 core cycles without contention | 21.25 worst at full skew, counted from the first capture of the latest word, or from the previous flit's latest word plus the beats between them for a flit that waits for the port (22.50 with those waits); 16.66 in the workload | bench `test=skew`, as above |
-| Bench | all runs pass | lane 18 of 18, top 26 of 26; coverage 99.8% of lines and 99.4% of branches (lane), 98.2% and 97.8% (top); the twelve runs take 52.6 to 54.1 s together against the 40 s asked for | as above |
+| Bench | all runs pass | lane 18 of 18, top 26 of 26; coverage 99.8% of lines and 99.4% of branches (lane), 98.2% and 97.8% (top); the twelve runs take 47.9 to 48.3 s together against the 40 s asked for | as above |
 | Sign-off | SIGNOFF PASS | release 1.1: lane PASS, top PASS; the mended RTL not run | `signoff run` |
-| Mutants | 26 of 30, 14 of 20 | lane 27 / 18, top 27 / 18 | sign-off runs |
+| Mutants | 26 of 30, 14 of 20 | lane 26 / 18, top 26 / 17 | `bash .ci/run` at commit 7186c5e |
 | Setup, every mode and corner | slack at least 0 | lane +5.7 ps at SS; top +5.0 ps at SS | release 1.1 sign-off runs |
 | Hold, func and shift | slack at least 0 | lane +4.9 ps at FF; top +5.0 ps at FF | release 1.1 sign-off runs |
 | Router markers | 0 | lane 0, top 0 | release 1.1 sign-off runs |
@@ -122,15 +124,16 @@ gray-bus-report`, each run in release 1.1).
 
 Open, each with its figure and cause in `signoff/pending` where it has one:
 
-- the layout and sign-off of the mended RTL (commit 7b4424f and later):
+- the layout and sign-off of the mended RTL (commit 7186c5e and later):
   `make signoff` has not been run on it. Its lane synthesizes at 3,279.7
   um2 against 3,147.7 um2 before and starts placement at 60.4% utilization
   against the 58% of the plan (the floorplan check allows 54 to 66%). Every
   layout figure in this README is from release 1.1;
 - the crossing check of the mended lane has run on a synthesized netlist
   only, not on a routed database;
-- the twelve bench runs take 52.6 to 54.1 s of simulation together (sign-off
-  runs at commit 7b4424f), above the 40 s that the sign-off asks for,
+- the twelve bench runs take 47.9 to 48.3 s of simulation together (the
+  test command's run at commit 7186c5e), above the 40 s that the sign-off
+  asks for,
   because each table switch now spans about eight columns of 2,048 words;
 - the reassembler lets a lane that was down when the column adding it popped
   join at once when it pops that column late, and a valid flit can then
@@ -155,12 +158,18 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
     inputs in shift against the lanes' arrival but not the `scan_in` ports;
     doing so is the fix not yet tried.
 - `signoff run --release` (the release bars) has not been run;
-- the top's mutant survivors 7, 20, 102 and 103, analysed in
-  `runs/top_mutants.rst`, and survivor 2, which changes only a discarded
-  snapshot since commit fe04f3a. The checks inside the design that the
-  analyses propose can't stand in the bench, since the sign-off's design
-  check refuses a bench that names anything under the design and the
-  mutants are simulated on a flat netlist.
+- mutant survivors at commit 7186c5e: at the top 2, 7, 18, 19 (drawn over
+  all modules) and 103, 104, 108 (control); in the lane 9, 10, 18, 25 (all) and 90, 93 (control).
+  Survivor 2 changes only a discarded snapshot since commit fe04f3a, and
+  survivor 7 is analysed in `runs/top_mutants.rst`. Survivor 18 sets the bad
+  bit of a tail marker in lane 6's deskew FIFO, which only a lane with two
+  markers queued reaches. A phase that queues two markers without an
+  overflow at the new column spacing (a lightly loaded link with
+  `rx_flit_ready` held at 0 across two timer columns) has not been written.
+  The checks
+  inside the design that the analyses propose can't stand in the bench,
+  since the sign-off's design check refuses a bench that names anything
+  under the design and the mutants are simulated on a flat netlist.
 
 ## Using the repository
 
