@@ -98,6 +98,9 @@ endef
 
 stage_env = LEVEL=$(1) RESULT_DIR=$(2) SDC_FILE=$(3) THREADS=$($(1)_THREADS) LANE_DIR=$(if $(filter wbl_top,$(1)),$(LANE_VIEW_DIR))
 layout_env = $(call stage_env,$(1),$(2),$(3))
+# The top's ECO and final stages read the routed lane's views (the later LANE_DIR wins in env)
+routed_env = $(call stage_env,$(1),$(2),$(3))$(if $(filter wbl_top,$(1)), LANE_DIR=$(LANE))
+routed_views = $(if $(filter wbl_top,$(1)),$(LANE_VIEWS))
 
 # LAYOUT RULES
 # $(1) level, $(2) its folder, $(3) its SDC, $(4) its extra LEFs and GDS files
@@ -143,21 +146,21 @@ $(2)/5_2_route.odb: $(2)/5_2_route.key
 # The ECO repairs the last misses on the extracted routes with flavour swaps.
 # On the levels in ECO_HOLD_LEVELS, delay cells then mend the hold misses that
 # the swaps leave, and only their nets are routed again.
-$(2)/5_3_eco.key: $(2)/5_2_route.odb force
-	$$(call write_key,$(2)/5_2_route.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/eco.tcl flow/eco_apply.tcl $$(if $$(filter $(1),$$(ECO_HOLD_LEVELS)),flow/eco_hold.tcl) flow/swaps.tcl flow/report.tcl,$$($(1)_THREADS) $(3))
+$(2)/5_3_eco.key: $(2)/5_2_route.odb $$(call routed_views,$(1)) force
+	$$(call write_key,$(2)/5_2_route.odb $$(call routed_views,$(1)) $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/eco.tcl flow/eco_apply.tcl $$(if $$(filter $(1),$$(ECO_HOLD_LEVELS)),flow/eco_hold.tcl) flow/swaps.tcl flow/report.tcl,$$($(1)_THREADS) $(3))
 
 $(2)/5_3_eco.odb: $(2)/5_3_eco.key
-	$$(call run_stage,$(1) eco,$$(OPENROAD) flow/eco.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_3_eco.log)
-	$$(call run_stage,$(1) eco swaps,$$(OPENROAD) flow/eco_apply.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_3_eco_apply.log)
-	$$(if $$(filter $(1),$$(ECO_HOLD_LEVELS)),$$(call run_stage,$(1) eco hold cells,$$(OPENROAD) flow/eco_hold.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_3_eco_hold.log))
-	$$(if $$(filter $(1),$$(ECO_HOLD_LEVELS)),$$(call run_stage,$(1) eco hold cells round 2,$$(OPENROAD) flow/eco_hold.tcl,$$(call layout_env,$(1),$(2),$(3)) ECO_HOLD_ROUND=2,$(2)/5_3_eco_hold_r2.log))
-	$$(if $$(filter $(1),$$(ECO_HOLD_LEVELS)),$$(call run_stage,$(1) eco hold cells round 3,$$(OPENROAD) flow/eco_hold.tcl,$$(call layout_env,$(1),$(2),$(3)) ECO_HOLD_ROUND=3,$(2)/5_3_eco_hold_r3.log))
+	$$(call run_stage,$(1) eco,$$(OPENROAD) flow/eco.tcl,$$(call routed_env,$(1),$(2),$(3)),$(2)/5_3_eco.log)
+	$$(call run_stage,$(1) eco swaps,$$(OPENROAD) flow/eco_apply.tcl,$$(call routed_env,$(1),$(2),$(3)),$(2)/5_3_eco_apply.log)
+	$$(if $$(filter $(1),$$(ECO_HOLD_LEVELS)),$$(call run_stage,$(1) eco hold cells,$$(OPENROAD) flow/eco_hold.tcl,$$(call routed_env,$(1),$(2),$(3)),$(2)/5_3_eco_hold.log))
+	$$(if $$(filter $(1),$$(ECO_HOLD_LEVELS)),$$(call run_stage,$(1) eco hold cells round 2,$$(OPENROAD) flow/eco_hold.tcl,$$(call routed_env,$(1),$(2),$(3)) ECO_HOLD_ROUND=2,$(2)/5_3_eco_hold_r2.log))
+	$$(if $$(filter $(1),$$(ECO_HOLD_LEVELS)),$$(call run_stage,$(1) eco hold cells round 3,$$(OPENROAD) flow/eco_hold.tcl,$$(call routed_env,$(1),$(2),$(3)) ECO_HOLD_ROUND=3,$(2)/5_3_eco_hold_r3.log))
 
 $(2)/6_final.key: $(2)/5_3_eco.odb force
 	$$(call write_key,$(2)/5_3_eco.odb $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/final.tcl flow/report.tcl,$$($(1)_THREADS) $(3))
 
 $(2)/6_final.odb: $(2)/6_final.key
-	$$(call run_stage,$(1) final,$$(OPENROAD) flow/final.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/6_final.log)
+	$$(call run_stage,$(1) final,$$(OPENROAD) flow/final.tcl,$$(call routed_env,$(1),$(2),$(3)),$(2)/6_final.log)
 
 # The .lyt names its LEFs relative to the DEF's folder, as KLayout reads them
 # from there. The register files have no GDS and stay empty.
@@ -174,11 +177,15 @@ endef
 
 LANE_VIEWS := $(LANE)/wbl_lane.lef $(LANE)/wbl_lane_SS.lib $(LANE)/wbl_lane_TT.lib $(LANE)/wbl_lane_FF.lib
 
-# The top reads the routed lane's views. LANE_VIEW_DIR=$(LANE_EARLY) gives it
-# the early views of lane-abstract-early instead, for a top started before the
-# lane's detailed route ends.
+# The top starts from the lane's global route: its stages up to detailed route
+# read the early views, written from that database on placement estimates, and
+# its ECO and final stages read the routed lane's views, against which the ECO
+# repairs setup and hold. The lane's detailed route and ECO then run beside the
+# top's clock tree, global and detailed route. The two sets have the same LEF.
+# LANE_VIEW_DIR=$(LANE) makes every stage of the top wait for the routed views.
 LANE_EARLY := $(BUILD)/wbl_lane_early
-LANE_VIEW_DIR ?= $(LANE)
+LANE_EARLY_VIEWS := $(patsubst $(LANE)/%,$(LANE_EARLY)/%,$(LANE_VIEWS))
+LANE_VIEW_DIR ?= $(LANE_EARLY)
 TOP_LANE_VIEWS := $(patsubst $(LANE)/%,$(LANE_VIEW_DIR)/%,$(LANE_VIEWS))
 
 $(eval $(call level_rules,wbl_lane,$(LANE),$(LANE_SDC),,$(LANE_RTL)))
@@ -203,7 +210,10 @@ $(LANE_VIEWS) &: $(LANE)/6_abstract.key
 
 # EARLY LANE VIEWS
 # From the lane's global route on placement estimates, one corner a session
-lane-abstract-early: $(LANE)/5_1_groute.odb
+$(LANE_EARLY)/6_abstract.key: $(LANE)/5_1_groute.odb force
+	$(call write_key,$(LANE)/5_1_groute.odb $(LANE_SDC) $(FLOW_COMMON) flow/abstract.tcl scripts/lane_view_resets.py,$(wbl_lane_THREADS) $(LANE_SDC))
+
+$(LANE_EARLY_VIEWS) &: $(LANE_EARLY)/6_abstract.key
 	@for corner in SS TT FF; do \
 	  echo "wbl_lane early abstract $$corner"; \
 	  env $(call stage_env,wbl_lane,$(LANE),$(LANE_SDC)) CORNER=$$corner ABSTRACT_STAGE=5_1_groute VIEW_DIR=$(LANE_EARLY) \
@@ -217,7 +227,7 @@ $(LANE)/6_image.log: $(LANE)/6_final.odb
 	$(call run_stage,wbl_lane image,$(OPENROAD) flow/image.tcl,$(call stage_env,wbl_lane,$(LANE),$(LANE_SDC)) IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen,$(LANE)/6_image.log)
 
 $(TOP)/6_image.log: $(TOP)/6_final.odb
-	$(call run_stage,wbl_top image,$(OPENROAD) flow/image.tcl,$(call stage_env,wbl_top,$(TOP),$(TOP_SDC)) IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen,$(TOP)/6_image.log)
+	$(call run_stage,wbl_top image,$(OPENROAD) flow/image.tcl,$(call routed_env,wbl_top,$(TOP),$(TOP_SDC)) IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen,$(TOP)/6_image.log)
 
 # STAGE TARGETS
 lane-synth: $(LANE)/1_synth.v
@@ -227,6 +237,7 @@ lane-place: $(LANE)/4_place.odb
 lane-gpl: $(LANE)/4_gpl.odb
 top-gpl: $(TOP)/4_gpl.odb
 lane-abstract: $(LANE_VIEWS)
+lane-abstract-early: $(LANE_EARLY_VIEWS)
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
