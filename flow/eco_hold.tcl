@@ -115,6 +115,29 @@ if {[info exists ::env(ECO_HOLD_TIMING)]} {
   # at the top of the flat check's list in func at FF (+3.60 ps). At the top
   # such a path is held 8 ps above the margin.
   set lane_launch_margin [expr {$level eq "wbl_top" ? 8.0 : 0.0}]
+  set miss_paths [dict create]
+  # A second session of each mode gives the setup slack of the miss paths'
+  # data pins of every mode, listed in ECO_HOLD_SETUP_PINS.
+  if {[info exists ::env(ECO_HOLD_SETUP_PINS)]} {
+    set handle [open $::env(ECO_HOLD_SETUP_PINS)]
+    set data_pins [read $handle]
+    close $handle
+    set handle [open $report w]
+    foreach data_pin $data_pins {
+      set found [sta::find_pin $data_pin]
+      if {$found eq "NULL" || $found eq ""} {
+        error "eco_hold.tcl: no pin $data_pin"
+      }
+      # A pin on no constrained path reads INF
+      set slack [get_property $found slack_max]
+      if {[string match -nocase *inf* $slack]} {
+        set slack 1e9
+      }
+      puts $handle [list setup $data_pin $slack]
+    }
+    close $handle
+    exit
+  }
   set handle [open $report w]
   foreach corner $corners {
     set worst {}
@@ -144,11 +167,29 @@ if {[info exists ::env(ECO_HOLD_TIMING)]} {
         set load [get_property [lindex $points end-2] pin]
       }
       lappend misses [list [get_full_name $endpoint] [get_full_name $load] $slack]
+      # The data pins of the path's last cells, nearest the endpoint first
+      # (DELAY CELLS below)
+      set data_pins {}
+      foreach point [lreverse $points] {
+        set point_pin [get_property $point pin]
+        if {[$point_pin is_top_level_port] || [get_property $point_pin direction] ne "input" ||
+            [llength [get_property $point_pin clocks]]} {
+          continue
+        }
+        lappend data_pins [get_full_name $point_pin]
+        if {[llength $data_pins] == 6} {
+          break
+        }
+      }
+      dict set miss_paths [get_full_name $load] $data_pins
     }
     puts $handle [list corner $corner {*}$worst [llength $misses]]
     foreach miss $misses {
       puts $handle [list miss $corner {*}$miss]
     }
+  }
+  dict for {load data_pins} $miss_paths {
+    puts $handle [list path $load $data_pins]
   }
   # Pins above the slew limit at either corner, clock pins aside (the tree
   # has its own limit), read once in func
@@ -177,6 +218,8 @@ proc time_modes {odb step} {
   set summary [dict create]
   set misses [dict create]
   set slews [dict create]
+  set ::miss_paths [dict create]
+  set ::setup_budgets [dict create]
   foreach mode $signoff_modes {
     set report $result_dir/5_3_eco_hold_${step}_$mode.txt
     set log $result_dir/5_3_eco_hold_${step}_$mode.log
@@ -194,6 +237,11 @@ proc time_modes {odb step} {
       } elseif {[lindex $line 0] eq "slew"} {
         lassign $line - pin slew
         dict set slews $pin $slew
+      } elseif {[lindex $line 0] eq "path"} {
+        lassign $line - load data_pins
+        if {![dict exists $::miss_paths $load]} {
+          dict set ::miss_paths $load $data_pins
+        }
       } else {
         lassign $line - corner endpoint load slack
         if {![dict exists $misses $load $corner] || $slack < [dict get $misses $load $corner]} {
@@ -202,6 +250,46 @@ proc time_modes {odb step} {
       }
     }
     close $handle
+  }
+  # Setup of every miss path's data pins in every mode
+  set data_pins {}
+  dict for {load pins} $::miss_paths {
+    lappend data_pins {*}$pins
+  }
+  set data_pins [lsort -unique $data_pins]
+  if {[llength $data_pins]} {
+    set pin_file $result_dir/5_3_eco_hold_${step}_pins.txt
+    set handle [open $pin_file w]
+    puts $handle $data_pins
+    close $handle
+    set ::env(ECO_HOLD_SETUP_PINS) $pin_file
+    foreach mode $signoff_modes {
+      set report $result_dir/5_3_eco_hold_${step}_${mode}_setup.txt
+      set log $result_dir/5_3_eco_hold_${step}_${mode}_setup.log
+      set ::env(ECO_HOLD_TIMING) [list $odb $spef $report]
+      set ::env(SIGNOFF_MODE) $mode
+      if {[catch {exec openroad -no_init -exit $flow_dir/eco_hold.tcl >& $log}]} {
+        puts [exec tail -20 $log]
+        error "eco_hold.tcl: the $step setup session in mode $mode failed, see $log"
+      }
+      set handle [open $report]
+      set count 0
+      while {[gets $handle line] >= 0} {
+        lassign $line word data_pin slack
+        if {$word ne "setup" || ![string is double -strict $slack]} {
+          error "eco_hold.tcl: unparsed line in $report: $line"
+        }
+        incr count
+        if {![dict exists $::setup_budgets $data_pin] || $slack < [dict get $::setup_budgets $data_pin]} {
+          dict set ::setup_budgets $data_pin $slack
+        }
+      }
+      close $handle
+      if {$count != [llength $data_pins]} {
+        error "eco_hold.tcl: $report gives $count of [llength $data_pins] pins"
+      }
+    }
+    unset ::env(ECO_HOLD_SETUP_PINS)
   }
   unset ::env(ECO_HOLD_TIMING)
   return [list $summary $misses $slews]
@@ -378,29 +466,72 @@ dict for {load corner_slacks} $misses {
     if {!$found} {
       error "eco_hold.tcl: pin $load has no shape"
     }
+    set cell_pin $pin
+    set cell_load $load
   } else {
-    lassign [[$db_pin getInst] getLocation] x y
+    # SETUP IN EVERY MODE
+    # This session is in merged mode, whose setup can differ from a signed-off
+    # mode's. In the lane's first ECO of release 1.2, a delay cell for a shift
+    # miss at FF on rxb_out_data[9]_reg/D (1.1 ps needed) left +7 ps in this
+    # session but -13.2 ps in func at SS, on a path from rxb_in_phase through
+    # another input of the same AO21. The timing sessions give each data pin
+    # of a miss path its worst setup over the modes, and the cell goes on the
+    # pin nearest the endpoint that has room for it, measured at the endpoint.
+    set cell_load $load
+    set candidates [list $load]
+    if {[dict exists $::miss_paths $load]} {
+      foreach data_pin [dict get $::miss_paths $load] {
+        if {$data_pin ni $candidates} {
+          lappend candidates $data_pin
+        }
+      }
+    }
+    set room [expr {$setup_floor + max(60.0, 2.5 * $needed)}]
+    foreach candidate $candidates {
+      if {![dict exists $::setup_budgets $candidate] || [dict get $::setup_budgets $candidate] >= $room} {
+        set cell_load $candidate
+        break
+      }
+    }
+    set cell_pin [sta::find_pin $cell_load]
+    if {$cell_pin eq "NULL" || $cell_pin eq ""} {
+      error "eco_hold.tcl: no pin $cell_load"
+    }
+    lassign [[[sta::sta_to_db_pin $cell_pin] getInst] getLocation] x y
   }
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set budget [expr {[dict exists $::setup_budgets $cell_load] ? [dict get $::setup_budgets $cell_load] : ""}]
   set gained 0.0
   for {set stage 0} {$stage < 3 && $gained < $needed} {incr stage} {
     set start [get_property $pin slack_min]
-    set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin -location $location \
+    set setup_start [get_property $cell_pin slack_max]
+    set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $cell_pin -location $location \
       -buffer_name eco_hold -net_name eco_hold_net]
     foreach cell $delay_cells {
       replace_cell $buffer [lindex [get_lib_cells */$cell] 0]
       set step_gain [expr {[get_property $pin slack_min] - $start}]
-      if {[get_property $pin slack_max] < $setup_floor} {
-        error "eco_hold.tcl: $cell on $load leaves [format %.1f [get_property $pin slack_max]] ps of setup"
+      if {[get_property $cell_pin slack_max] < $setup_floor} {
+        error "eco_hold.tcl: $cell on $cell_load leaves [format %.1f [get_property $cell_pin slack_max]] ps of setup"
+      }
+      if {$budget ne ""} {
+        set loss [expr {$setup_start - [get_property $cell_pin slack_max]}]
+        if {$budget - $loss < $setup_floor} {
+          error "eco_hold.tcl: $cell on $cell_load leaves [format %.1f [expr {$budget - $loss}]] ps of setup in the\
+            worst signed-off mode"
+        }
       }
       if {$gained + $step_gain >= $needed} {
         break
       }
     }
     set gained [expr {$gained + $step_gain}]
+    if {$budget ne ""} {
+      set budget [expr {$budget - ($setup_start - [get_property $cell_pin slack_max])}]
+    }
     set name [get_full_name $buffer]
     lappend added $name
-    puts [format "ECO hold: %s (%s) on %s, %.2f ps needed, %.2f ps added" $name $cell $load $needed $step_gain]
+    puts [format "ECO hold: %s (%s) on %s for %s, %.2f ps needed, %.2f ps added" $name $cell $cell_load $load $needed \
+      $step_gain]
   }
 }
 
