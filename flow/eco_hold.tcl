@@ -168,12 +168,13 @@ if {[info exists ::env(ECO_HOLD_TIMING)]} {
       }
       lappend misses [list [get_full_name $endpoint] [get_full_name $load] $slack]
       # The data pins of the path's last cells, nearest the endpoint first
-      # (DELAY CELLS below)
+      # (DELAY CELLS below). The first point is the startpoint (a register's
+      # clock pin or a port). Reading a pin's clocks here searches again and
+      # frees the path ends, which crashed the session.
       set data_pins {}
-      foreach point [lreverse $points] {
+      foreach point [lreverse [lrange $points 1 end]] {
         set point_pin [get_property $point pin]
-        if {[$point_pin is_top_level_port] || [get_property $point_pin direction] ne "input" ||
-            [llength [get_property $point_pin clocks]]} {
+        if {[$point_pin is_top_level_port] || [get_property $point_pin direction] ne "input"} {
           continue
         }
         lappend data_pins [get_full_name $point_pin]
