@@ -475,10 +475,26 @@ and DRC the detailed router's marker count.
      - 0
      - 12,376, 9,332, 2,329 when stopped
      - 4,187.1 after the clock tree (69.0%), 4,129.9 after global route (68.1%)
+   * - release-1.2 (lane)
+     - wbl_lane, clone of commit 7125cfc, stages through global route as in lane-r14; ECO at commit 88ea736
+     - whole sign-off run: SIGNOFF PASS wbl_lane (27 checks, lock compared)
+     - +12.79 after the ECO (func, SS); +15.2 at sign-off
+     - +2.84 (shift, FF) after the ECO; +4.8 at sign-off
+     - 0 (lane-r14's global route)
+     - 12,376, 2,329, 2,118, 181, 29, 24, 10, 6, 0 (2 h 29 min); ECO 424, 13, 7, 0; 0 at sign-off
+     - 4,098.2 at sign-off (67.5%), 29,123 placed cells
+   * - release-1.2 (top), unfinished
+     - wbl_top, same clone at commit 9b8f896 (early lane views to detailed route)
+     - detailed route, stopped in its second iteration
+     - core_clk -5.2 at placement (ideal clocks), -4.4 after the tree's repair; core_clk -26.3 / -68.6 and rx_clk_0 -35.0 after global route's repair
+     - +0.8 after the tree's repair; -0.1 after global route's
+     - not read
+     - 16,848 after the first iteration
+     - 6,521.0 after global route (57.1% of the east region)
 
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,
 top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst``, top-r1 to top-r5
-and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, top-r7 and lane-r11 in ``top_r7.rst``, top-r8 in ``top_r8.rst``, release 1.0 in ``release_1_0.rst``, top-r9 and top-r10 in ``top_r9.rst``, top-r11 to top-r13 in ``top_r11.rst``, top-r14 and top-r15 in ``top_r14.rst``, release 1.1 in ``release_1_1.rst`` (its four attempts), and lane-r12 to lane-r14 in ``receive_faults.rst``. The chains are described in ``scan_chains.rst``.
+and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, top-r7 and lane-r11 in ``top_r7.rst``, top-r8 in ``top_r8.rst``, release 1.0 in ``release_1_0.rst``, top-r9 and top-r10 in ``top_r9.rst``, top-r11 to top-r13 in ``top_r11.rst``, top-r14 and top-r15 in ``top_r14.rst``, release 1.1 in ``release_1_1.rst`` (its four attempts), lane-r12 to lane-r14 in ``receive_faults.rst``, and release 1.2 in ``release_1_2.rst``. The chains are described in ``scan_chains.rst``.
 Pictures: ``wbl_lane_routed.png``, ``wbl_lane_place.png``,
 ``wbl_top_place.png`` and ``wbl_top_routed.png`` (release 1.0, with
 ``wbl_top_routed_small.png`` for the README), ``wbl_top_congestion.png``

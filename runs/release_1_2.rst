@@ -1,0 +1,150 @@
+Release 1.2
+===========
+
+Release 1.2 is the layout and sign-off of the RTL mended for the receive
+side and line format faults (commits 461ad22 and 48cf3d4,
+``runs/receive_faults.rst``), on a machine of 15 cores and 48 GB:
+
+.. code-block:: sh
+
+   make signoff THREADS=10 TOP_RUN=release-1.2 LANE_RUN=release-1.2
+
+It ran in a clone beside the project, started at commit 7125cfc at 23:30
+UTC on 2026-12-28. The lane's stages through scan stitching, and the top's
+synthesis, were taken by their content keys from the working build of run
+lane-r14 (same inputs, same thread count); the lane's clock tree stage ran
+again, since its key differed from lane-r14's (lane-r14 had read a working
+copy of the repair script that differed from the committed one), and wrote
+a database byte-identical to lane-r14's, so its global route was kept as
+well. Every later stage ran in this release.
+
+Three commits were pulled into the clone while it ran, each ahead of the
+stages that read its file (below). For the first (9b8f896, the top's early
+start), the make processes of ``make signoff`` were stopped while the
+lane's detailed route went on, and the rest ran as ``make top-route`` and
+``make step-signoff-lane``, the same rules by their targets.
+
+**State when this record was written: SIGNOFF PASS wbl_lane** (27 checks,
+lock compared, 04:52 UTC); **wbl_top not signed off**: its detailed route
+was still running and was stopped, and its ECO, final stage, sign-off run
+and our checks had not started. The release is unfinished. Its build
+folder holds every stage through the top's global route, and ``make
+signoff`` in the same clone takes it up at the top's detailed route.
+
+Lane
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage or step
+     - Ended (UTC)
+     - Figures
+   * - clock tree, scan clock tree, repair
+     - 23:51
+     - identical to run lane-r14: core_clk -48.9 ps before the repair
+       (placement estimates), 64.7% utilization
+   * - global route (kept)
+     -
+     - run lane-r14's: no overflow, core_clk setup -6.0 ps, hold rx_clk
+       -0.3 ps and scan_clk -1.1 ps after its repair, 68.1% utilization
+   * - detailed route
+     - 02:21
+     - 12,376, 2,329, 2,118, 181, 29, 24, 10, 6, then 0 violations (2 h 29
+       min at 12 threads; release 1.1's lane took 38 min at 57.6%
+       utilization, this one starts at 60.4%)
+   * - ECO, first run (commit 9b8f896)
+     - 02:53, stopped
+     - setup swaps 4, hold swaps 361, slew swaps 2; 66 delay cells, two
+       scan output nets chained; markers 356, 6, 3, 0. After: func at SS
+       setup **-16.24 ps**, and the stage stopped (below)
+   * - ECO (commit 88ea736)
+     - 03:30
+     - the same swaps; 64 pins to delay, 66 delay cells, 7 of them moved up
+       the miss path; markers 424, 13, 7, 0. After: setup +12.79 ps (func,
+       SS), hold +4.94 ps (func, FF) and +2.84 ps (shift, FF); closed in the
+       first round
+   * - final, GDS, views, picture
+     - 03:35
+     -
+   * - sign-off run
+     - 04:52
+     - **SIGNOFF PASS wbl_lane**, 27 checks (lock compared, record written).
+       Setup +15.2 ps, hold +4.8 ps; 29,123 placed cells (28,341 in release
+       1.1), cell area 4,098.2 um2 (67.5% of the core), wire 227,945 um,
+       7.85 mW on the workload, IR drop 0.27% (1.71 mV), clock-pin slew
+       30.3 ps at TT, DRC and LVS clean; bench 18 of 18 (47 s in all),
+       mutants survivors 9, 10, 18 and 25 (all modules), crossings pass on
+       the routed lane
+
+The ECO's first run: the delay cell step sizes its cells in a merged-mode
+session (functional and shift clocks at once). It put an HB1xp67 on
+``rxb_out_data[9]_reg/D`` for a shift miss at FF (1.1 ps needed), which left
+setup positive in that session. In func at SS a path from ``rxb_in_phase``
+(input delay 300 ps after the core_clk leaves) enters the same AO21 through
+another input and reached the D pin with 57.1 ps of slack; the cell took
+about 70 ps of it, and the path read -13.2 ps after the route.
+
+Fix, commits 80a2947 and 88ea736 (``flow/eco_hold.tcl``): the timing
+sessions list each miss path's last six data pins; a second session of each
+signed-off mode reads those pins' setup slack; a delay cell goes on the pin
+nearest the endpoint with at least 60 ps (or 2.5 times the hold needed)
+above the 5 ps floor, and its gain is measured at the endpoint. A cell that
+would leave a pin's worst-mode setup under the floor stops the stage. The
+first version read each pin's clocks inside the path loop, which searched
+again, freed the path ends and crashed the shift session (signal 11); the
+second skips the path's first point instead.
+
+Top
+---
+
+The top started at 01:19, while the lane routed, on the lane views written from the lane's global
+route (commit 9b8f896): its stages up to detailed route read those, and
+its ECO and final stages the routed lane's views. Before that commit the
+top's floorplan waited for the routed views; the lane's detailed route,
+which took two and a half hours here, would have pushed the whole top
+behind it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage or step
+     - Ended (UTC)
+     - Figures
+   * - early lane views, floorplan, power grid, placement, scan stitching
+     - 01:30
+     - placement: core_clk -5.2 ps with ideal clocks (the reassembler's
+       ``waited[5]`` from a deskew FIFO's ``nearly_full``); 48,659 cells,
+       53.2% of the east region
+   * - clock tree, scan clock tree, balance, repair
+     - 03:03
+     - core_clk setup -4.4 ps, hold +0.8 ps after the repair
+   * - global route
+     - 03:57
+     - before its repair core_clk setup -41.5 ps and hold -49.2 ps (455
+       endpoints); after: core_clk setup -26.3 ps (TNS -68.6 ps), rx_clk_0
+       -35.0 ps, hold -0.1 ps (core_clk and scan_clk); 57.1% of the east
+       region
+   * - detailed route
+     - not ended
+     - 16,848 violations after the first iteration (release 1.1: 14,211),
+       5,514 at 90% of the second when last read
+   * - ECO, final, sign-off run, our checks
+     - not started
+     -
+
+The worst setup path after global route, rx_clk_0's -35.0 ps, runs from
+``rx_data[19]`` into lane 0 through three hold buffers (HB4xp67) and three
+wire buffers (BUFx16f); the last hold buffer's input sees 519.5 ps of slew
+behind 172.9 ps of wire. The ECO's setup swaps and its slew step, which
+chains a net longer than 120 um, are the steps that meet such a path; on
+release 1.1's top they took core_clk from -59.9 ps to +6.3 ps. Whether they
+close this one is not known yet.
+
+The two sets of lane views have the same LEF (the files are identical). The
+timing views differ: ``rxb_out_data[40]``'s clock-to-output at the smallest
+load reads 446.3 ps at SS and 253.3 ps at FF in the early views, and 424.0
+ps and 241.8 ps in the routed ones. So the top's repairs up to its detailed
+route see lane outputs 11.5 ps later at FF than the ECO will, and its hold
+on those paths will read up to 11.5 ps thinner there; the ECO's delay
+cells, timed on the routed views, are the step that holds them.

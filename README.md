@@ -28,16 +28,25 @@ monitor settings cross into rx_clk as a held word. At commit 7186c5e the
 bench passes at both levels (lane 18 of 18 runs, top 26 of 26), with
 coverage and mutants as in the table below (the test command's run of that
 commit), and the Murphi models pass.
-**The mended RTL has not been laid out and signed off.** Its lane flow
-(run lane-r14) reached detailed route (global route without overflow,
-core_clk setup -6.0 ps before the ECO), the top's flow was not started,
-and `make signoff` has not been run on it. Every layout and sign-off figure
-below is from release 1.1, whose RTL is that of commit 27218fb, before the
-mends, so those figures do not describe the current RTL. The layout of the
-mended RTL is the next work.
 
-Release 1.1 is `make signoff` at commit dab6edf (`runs/release_1_1.rst`).
-It started from a clean checkout of commit 2b4cb7b with an empty build
+Release 1.2, the layout and sign-off of the mended RTL, is unfinished
+(`runs/release_1_2.rst`). It is `make signoff` in a clone at commit 7125cfc,
+with commits 9b8f896 (the top starts on lane views from the lane's global
+route), 80a2947 and 88ea736 (the ECO's delay cells judge setup in every
+mode) pulled in ahead of the stages that read them.
+**The lane is signed off: SIGNOFF PASS wbl_lane** (27 checks, lock
+compared), setup +15.2 ps and hold +4.8 ps, crossings passing on the routed
+lane. **The top of the mended RTL is not signed off.** Its flow reached
+detailed route (after global route: core_clk setup -26.3 ps and rx_clk_0
+-35.0 ps before the ECO), which was stopped in its second iteration; its
+ECO, sign-off run and our checks have not run. So the top's layout and
+sign-off figures below are still release 1.1's, on the RTL of commit
+27218fb before the mends, and do not describe the current RTL; the lane's
+are release 1.2's where the table says so. The next step is `make signoff`
+in the same build, which resumes at the top's detailed route.
+
+Release 1.1, the last release signed off at both levels, is `make
+signoff` at commit dab6edf (`runs/release_1_1.rst`). It started from a clean checkout of commit 2b4cb7b with an empty build
 folder and took four attempts in that build folder, each after fixes that
 its predecessor's failure called for; the flow redid every stage whose
 inputs' content had changed. It says **SIGNOFF PASS wbl_lane** (27 checks
@@ -48,9 +57,11 @@ check fails, by 1.0 ps of core_clk insertion at SS and by -36.9 ps of flat
 hold on one scan input at FF in shift (below). `make signoff` therefore
 ends with SIGNOFF TARGET FAILED, with every step passed except
 `check-clock-tree`. The hand-off folder, the pin orders (`doc/pins`), the
-Gray bus report (`runs/gray_bus_report.txt`), the record of figures
-(`runs/signoff.csv`) and the layout pictures in `runs/` come from the same
-run. Every figure in the tables below is from release 1.1.
+Gray bus report (`runs/gray_bus_report.txt`), the top's rows of the record
+of figures (`runs/signoff.csv`) and the top's layout pictures in `runs/`
+come from the same run. The lane's rows of `runs/signoff.csv` and
+`runs/wbl_lane_routed.png` are release 1.2's. In the tables below, each
+figure names its release.
 
 The lane's placer does not repeat itself from one build to the next (its
 clock tree stage's detailed placement mirrored 11,339 instances in one build
@@ -85,15 +96,16 @@ counter read arriving then was answered with the previous read's counter.
 
 | Level | Width (um) | Height (um) | Area (um2) | Goal (um2) | Placed cells |
 |---|---|---|---|---|---|
-| `wbl_lane` | 57.240 | 112.320 | 6,429.2 | 6,500 | 28,341 |
-| `wbl_top`, lanes aside | 685.224 | 123.660 | 84,734.8 | 85,000 | 44,859 |
-| Block, eight lanes and the top | | | | | 271,587 (plan about 209,000) |
+| `wbl_lane` (release 1.2) | 57.240 | 112.320 | 6,429.2 | 6,500 | 29,123 (release 1.1: 28,341) |
+| `wbl_top`, lanes aside (release 1.1) | 685.224 | 123.660 | 84,734.8 | 85,000 | 44,859 |
+| Block, eight lanes and the top (release 1.1) | | | | | 271,587 (plan about 209,000) |
 
 Placed cells are standard cells other than taps and fill, counted by
-`scripts/placed_cells.tcl` on the final databases of release 1.1. The block
-has about 30% more than planned, mostly buffers and hold cells (14,800
-buffers and inverters at the top, 9,386 in each lane, clock buffers
-included).
+`scripts/placed_cells.tcl` on the final databases of each release. Release
+1.1's block has about 30% more than planned, mostly buffers and hold cells
+(14,800 buffers and inverters at the top, 9,386 in each lane, clock buffers
+included). The mended lane has 7,876 buffers and inverters and 1,144 clock
+buffers (release 1.2). The mended top has no final database yet.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -101,15 +113,15 @@ included).
 | Transmit throughput | at least 3.76 words per cycle | 3.7627 | as above |
 | Receive latency | at most 22 core cycles without contention | 21.25 worst at full skew, counted from the first capture of the latest word, or from the previous flit's latest word plus the beats between them for a flit that waits for the port (22.50 with those waits); 16.66 in the workload | bench `test=skew`, as above |
 | Bench | all runs pass | lane 18 of 18, top 26 of 26; coverage 99.8% of lines and 99.4% of branches (lane), 98.2% and 97.8% (top); the twelve runs take 47.9 to 48.3 s together against the 40 s asked for | as above |
-| Sign-off | SIGNOFF PASS | release 1.1: lane PASS, top PASS; the mended RTL not run | `signoff run` |
+| Sign-off | SIGNOFF PASS | mended RTL (release 1.2): lane PASS (27 checks), top not run; release 1.1: lane PASS, top PASS | `signoff run` |
 | Mutants | 26 of 30, 14 of 20 | lane 26 / 18, top 26 / 17 | `bash .ci/run` at commit 7186c5e |
-| Setup, every mode and corner | slack at least 0 | lane +5.7 ps at SS; top +5.0 ps at SS | release 1.1 sign-off runs |
-| Hold, func and shift | slack at least 0 | lane +4.9 ps at FF; top +5.0 ps at FF | release 1.1 sign-off runs |
-| Router markers | 0 | lane 0, top 0 | release 1.1 sign-off runs |
-| Static IR drop | 1% lane, 2% top | lane 0.27% on VDD and on VSS; top 1.83% on VDD, 1.70% on VSS | release 1.1 sign-off runs |
-| DRC, LVS | clean | clean at both levels | release 1.1 sign-off runs |
-| Clock-pin slew at TT | at most 60 ps | lane 25.7 ps; top 49.4 ps | release 1.1 sign-off runs |
-| Power | no target | lane 7.73 mW; top with eight lanes 171.9 mW at SS on the workload | release 1.1 sign-off runs |
+| Setup, every mode and corner | slack at least 0 | lane +15.2 ps (release 1.2); top +5.0 ps at SS (release 1.1) | sign-off runs |
+| Hold, func and shift | slack at least 0 | lane +4.8 ps (release 1.2); top +5.0 ps at FF (release 1.1) | sign-off runs |
+| Router markers | 0 | lane 0 (release 1.2), top 0 (release 1.1) | sign-off runs |
+| Static IR drop | 1% lane, 2% top | lane 0.27% (1.71 mV, release 1.2); top 1.83% on VDD, 1.70% on VSS (release 1.1) | sign-off runs |
+| DRC, LVS | clean | clean: lane in release 1.2, top in release 1.1 | sign-off runs |
+| Clock-pin slew at TT | at most 60 ps | lane 30.3 ps (release 1.2); top 49.4 ps (release 1.1) | sign-off runs |
+| Power | no target | lane 7.85 mW (release 1.2); top with eight lanes 171.9 mW at SS on the workload (release 1.1) | sign-off runs |
 | SLVT share, utilization | at most 28%; 58% lanes, 52% top | SLVT 12.9% lane, 11.3% top, 12.6% of the block; utilization 57.6% lane and 51.9% of the top's east region at the floorplan | release 1.1 `make check-cells` |
 | Own checks on the final netlists | pass | cells pass; Gray buses pass (worst 11.7 ps of skew and 242.8 ps of delay at SS, `runs/gray_bus_report.txt`); reset in four states passes (200 samples, none unknown); scan shift passes (28 chains, a 96-bit pattern); clock slew passes at both levels in every mode and corner (worst 84.1 ps in the lane, 79.1 ps at the top, against 90 ps); flat clock tree check fails at SS in func (core_clk 535.9 to 596.0 ps against 595) and at FF in shift (flat hold -36.9 ps on `scan_in[18]`), and passes in func at FF (flat hold +4.9 ps) and in shift at SS | release 1.1 `make signoff` |
 
@@ -120,17 +132,20 @@ coverage, the mutant bars, the constraints
 for both levels and modes, the floorplans and pin plans, sign-off at both
 levels in release 1.1 (SIGNOFF PASS wbl_lane and wbl_top), the clock slew
 check, the hand-off (`make handoff`, `make pin-orders`, `make
-gray-bus-report`, each run in release 1.1).
+gray-bus-report`, each run in release 1.1), and the mended lane's layout and
+sign-off (release 1.2, SIGNOFF PASS wbl_lane).
 
 Open, each with its figure and cause in `signoff/pending` where it has one:
 
-- the layout and sign-off of the mended RTL (commit 7186c5e and later):
-  `make signoff` has not been run on it. Its lane synthesizes at 3,279.7
-  um2 against 3,147.7 um2 before and starts placement at 60.4% utilization
-  against the 58% of the plan (the floorplan check allows 54 to 66%). Every
-  layout figure in this README is from release 1.1;
-- the crossing check of the mended lane has run on a synthesized netlist
-  only, not on a routed database;
+- the top's layout and sign-off of the mended RTL (release 1.2,
+  `runs/release_1_2.rst`): its detailed route was stopped in its second
+  iteration (16,848 violations after the first); its ECO, final stage,
+  sign-off run, our checks at both levels, the hand-off, the pin orders
+  and the Gray bus report have not run on the mended RTL. After its global
+  route the top read core_clk setup -26.3 ps and rx_clk_0 -35.0 ps (a
+  receive input into lane 0 through three hold buffers and a long wire),
+  for the ECO to meet. The lane's detailed route took 2 h 29 min at 60.4%
+  utilization (release 1.1's: 38 min at 57.6%);
 - the twelve bench runs take 47.9 to 48.3 s of simulation together (the
   test command's run at commit 7186c5e), above the 40 s that the sign-off
   asks for,
@@ -140,7 +155,7 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
   carry a wrong word (design review, "Known limits", found by the
   reassembler model with a table outside `make model`);
 
-- our flat clock tree check, in release 1.1:
+- our flat clock tree check, in release 1.1 (not run on release 1.2):
   - core_clk through the hierarchy spans 535.9 to 596.0 ps at SS against
     the specification's 595 ps. The late end is 12 registers of lane 1
     (`u_transmit_buffer.entries[765]_reg` at 596.03 ps). The top's tree
@@ -183,7 +198,7 @@ Icarus Verilog, the `signoff` command installed on the machine, and rumur for
 | `bash .ci/run` | the test command: configurations, benches, coverage and mutants at both levels, the lane flow through scan stitching, early sign-off at both levels, floorplan and reset checks, and the own checks' bad inputs |
 | `make lane`, `make top-gds` | the flow of one level, stage by stage to the GDS, each stage rerun only when the content of its inputs changes |
 | `make signoff TOP_RUN=... LANE_RUN=...` | the flow of both levels, their sign-off runs (with `--record`), our own checks (Gray buses, clock trees with flat timing, cell mix, clock slew, four-state reset, scan shift), the hand-off views, whose manifest names the two runs, the Gray bus report and the pin orders. Steps run side by side where their inputs allow (the lane's sign-off beside the top's flow); each step's exit status is kept in `build/steps`, and the target fails if any step failed |
-| `make lane-abstract-early`, then `make top-final LANE_VIEW_DIR=build/wbl_lane_early` | lane views from the lane's global route, so that the top can start while the lane routes (run top-r5); sign-off reads only the routed views |
+| `make lane-abstract-early`; `make top-final LANE_VIEW_DIR=build/wbl_lane` | the lane views written from the lane's global route, which the top's stages up to detailed route read by default so that the top starts while the lane routes (its ECO and final stages read the routed views, and sign-off reads only those); with `LANE_VIEW_DIR=build/wbl_lane` every stage of the top waits for the routed views |
 | `make pictures` | copies the layout pictures that the flow leaves in each level's build folder into `runs/` |
 | `make model` | the Murphi models of the reweighting protocol and the reassembler (outside CI) |
 | `make handoff TOP_RUN=... LANE_RUN=...` | the integration views of both levels (GDS, LEF, Liberty, netlists, SPEF and each mode's SDC) in `build/handoff`, listed with their runs and checksums in `MANIFEST.txt`; `make signoff` builds them too |
