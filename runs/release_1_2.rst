@@ -55,12 +55,13 @@ Lane
        utilization, this one starts at 60.4%)
    * - ECO, first run (commit 9b8f896)
      - 02:53, stopped
-     - setup swaps 4, hold swaps 361, slew swaps 2; 66 delay cells, two
-       scan output nets chained; markers 356, 6, 3, 0. After: func at SS
+     - setup swaps 4, hold swaps 361, slew swaps 2; 64 delay cells, and
+       a repeater on each of two scan output nets (``scan_out_gate_0/B``
+       319.4 ps, ``scan_out_gate_2/B`` 314.0 ps); markers 356, 6, 3, 0. After: func at SS
        setup **-16.24 ps**, and the stage stopped (below)
    * - ECO (commit 88ea736)
      - 03:30
-     - the same swaps; 64 pins to delay, 66 delay cells, 7 of them moved up
+     - the same swaps and repeaters; 64 delay cells, 7 of them moved up
        the miss path; markers 424, 13, 7, 0. After: setup +12.79 ps (func,
        SS), hold +4.94 ps (func, FF) and +2.84 ps (shift, FF); closed in the
        first round
@@ -127,8 +128,8 @@ behind it.
        region
    * - detailed route
      - not ended
-     - 16,848 violations after the first iteration (release 1.1: 14,211),
-       5,514 at 90% of the second when last read
+     - 16,848, then 3,078 violations after the first two iterations
+       (release 1.1: 14,211, 2,264); stopped in the third
    * - ECO, final, sign-off run, our checks
      - not started
      -

@@ -485,11 +485,11 @@ and DRC the detailed router's marker count.
      - 4,098.2 at sign-off (67.5%), 29,123 placed cells
    * - release-1.2 (top), unfinished
      - wbl_top, same clone at commit 9b8f896 (early lane views to detailed route)
-     - detailed route, stopped in its second iteration
+     - detailed route, stopped in its third iteration
      - core_clk -5.2 at placement (ideal clocks), -4.4 after the tree's repair; core_clk -26.3 / -68.6 and rx_clk_0 -35.0 after global route's repair
      - +0.8 after the tree's repair; -0.1 after global route's
      - not read
-     - 16,848 after the first iteration
+     - 16,848, 3,078 after two iterations
      - 6,521.0 after global route (57.1% of the east region)
 
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,

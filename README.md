@@ -38,7 +38,7 @@ mode) pulled in ahead of the stages that read them.
 compared), setup +15.2 ps and hold +4.8 ps, crossings passing on the routed
 lane. **The top of the mended RTL is not signed off.** Its flow reached
 detailed route (after global route: core_clk setup -26.3 ps and rx_clk_0
--35.0 ps before the ECO), which was stopped in its second iteration; its
+-35.0 ps before the ECO), which was stopped in its third iteration; its
 ECO, sign-off run and our checks have not run. So the top's layout and
 sign-off figures below are still release 1.1's, on the RTL of commit
 27218fb before the mends, and do not describe the current RTL; the lane's
@@ -138,8 +138,8 @@ sign-off (release 1.2, SIGNOFF PASS wbl_lane).
 Open, each with its figure and cause in `signoff/pending` where it has one:
 
 - the top's layout and sign-off of the mended RTL (release 1.2,
-  `runs/release_1_2.rst`): its detailed route was stopped in its second
-  iteration (16,848 violations after the first); its ECO, final stage,
+  `runs/release_1_2.rst`): its detailed route was stopped in its third
+  iteration (16,848, then 3,078 violations); its ECO, final stage,
   sign-off run, our checks at both levels, the hand-off, the pin orders
   and the Gray bus report have not run on the mended RTL. After its global
   route the top read core_clk setup -26.3 ps and rx_clk_0 -35.0 ps (a
