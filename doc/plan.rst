@@ -16,9 +16,9 @@ Outline
 
     north: scan pins over each lane, core_clk at the middle, AXI, cfg_clk and resets over the east region
    +----------------------------------------------------------------------------------+
-   | north strip (8 um): core_clk, ptx_clk and scan_clk trunks, resets, scan enable     |
+   | north strip (6.9 um): core_clk, ptx_clk and scan_clk trunks, resets, scan enable   |
    | L0 |12| L1 |12| L2 |12| L3 |12| L4 |12| L5 |12| L6 |12| L7 |12| east region       |
-   | south rows (0.8 um): the PHY outputs' port buffers under each lane                |
+   | south rows (1.9 um): the PHY pins' port and hold buffers under each lane          |
    +----------------------------------------------------------------------------------+
     south: PHY lane 0 ... PHY lane 7 (ptx_clk in the L3/L4 channel), tx_flit and rx_flit at the east end
 
@@ -70,9 +70,14 @@ passed the east region's horizontal traffic through four gaps of 4.6 um. Run
 top-r5 made the strip 26 um to widen those gaps, which cost 14% of the block's
 area over eight lanes that did not need it. From run top-s1 the strip is 8 um
 again and the macros stand two to a column (see "East region"), which leaves
-a 44 um channel across the east region. Three rows of 0.27 um under the
-lanes hold the port buffers of the PHY outputs, since the top can reach a
-lane's south pins only from below. Runs top-s1 and top-s2 give 685.224 x
+a 44 um channel across the east region. Rows of 0.27 um under the
+lanes hold the port buffers of the PHY pins and the receive inputs' hold
+buffers, since the top can reach a lane's south pins only from below. There
+were three rows until release 1.2, whose receive inputs into lane 0 took up to
+three hold buffers each for shift. They did not fit, the legalizer moved them
+and their port buffers into the west corner, and global routing overflowed
+there (1,929) and sent nets around lane 0. Seven rows are now taken from the
+north strip, which is 6.92 um, so that the die keeps its height. Runs top-s1 and top-s2 give 685.224 x
 123.660 um (84,735 um2, 5.5:1) with an east region 136.7 um wide, against the
 85,000 um2 of the limits.
 
