@@ -144,14 +144,16 @@ $(2)/5_2_route.odb: $(2)/5_2_route.key
 	$$(call run_stage,$(1) detailed route,$$(OPENROAD) flow/route.tcl,$$(call layout_env,$(1),$(2),$(3)),$(2)/5_2_route.log)
 
 # The ECO repairs the last misses on the extracted routes with flavour swaps.
+# A level may then mend the router's last markers in a session of its own.
 # On the levels in ECO_HOLD_LEVELS, delay cells then mend the hold misses that
 # the swaps leave, and only their nets are routed again.
 $(2)/5_3_eco.key: $(2)/5_2_route.odb $$(call routed_views,$(1)) force
-	$$(call write_key,$(2)/5_2_route.odb $$(call routed_views,$(1)) $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/eco.tcl flow/eco_apply.tcl $$(if $$(filter $(1),$$(ECO_HOLD_LEVELS)),flow/eco_hold.tcl) flow/swaps.tcl flow/report.tcl,$$($(1)_THREADS) $(3))
+	$$(call write_key,$(2)/5_2_route.odb $$(call routed_views,$(1)) $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/eco.tcl flow/eco_apply.tcl $$(wildcard flow/eco_strap_ends_$(1).tcl) $$(if $$(filter $(1),$$(ECO_HOLD_LEVELS)),flow/eco_hold.tcl) flow/swaps.tcl flow/report.tcl,$$($(1)_THREADS) $(3))
 
 $(2)/5_3_eco.odb: $(2)/5_3_eco.key
 	$$(call run_stage,$(1) eco,$$(OPENROAD) flow/eco.tcl,$$(call routed_env,$(1),$(2),$(3)),$(2)/5_3_eco.log)
 	$$(call run_stage,$(1) eco swaps,$$(OPENROAD) flow/eco_apply.tcl,$$(call routed_env,$(1),$(2),$(3)),$(2)/5_3_eco_apply.log)
+	$$(if $$(wildcard flow/eco_strap_ends_$(1).tcl),$$(call run_stage,$(1) eco strap ends,$$(OPENROAD) flow/eco_strap_ends_$(1).tcl,$$(call routed_env,$(1),$(2),$(3)),$(2)/5_3_eco_strap_ends.log))
 	$$(if $$(filter $(1),$$(ECO_HOLD_LEVELS)),$$(call run_stage,$(1) eco hold cells,$$(OPENROAD) flow/eco_hold.tcl,$$(call routed_env,$(1),$(2),$(3)),$(2)/5_3_eco_hold.log))
 	$$(if $$(filter $(1),$$(ECO_HOLD_LEVELS)),$$(call run_stage,$(1) eco hold cells round 2,$$(OPENROAD) flow/eco_hold.tcl,$$(call routed_env,$(1),$(2),$(3)) ECO_HOLD_ROUND=2,$(2)/5_3_eco_hold_r2.log))
 	$$(if $$(filter $(1),$$(ECO_HOLD_LEVELS)),$$(call run_stage,$(1) eco hold cells round 3,$$(OPENROAD) flow/eco_hold.tcl,$$(call routed_env,$(1),$(2),$(3)) ECO_HOLD_ROUND=3,$(2)/5_3_eco_hold_r3.log))

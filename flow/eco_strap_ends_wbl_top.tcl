@@ -1,0 +1,161 @@
+source [file join [file dirname [info script]] open.tcl]
+
+read_physical
+read_timing SS
+read_db $result_dir/5_3_eco.odb
+set block [ord::get_db_block]
+set_layers
+
+# STRAP ENDS AT THE LANE EDGES
+# The core's M5 straps in the strips under and over the lanes end on the last
+# rail of their net before the lane, with their via stack 0.08 um below a
+# lane's south edge (VDD) and 0.15 um above its north edge (VSS). The lanes'
+# edge pins are reached on M4 and M5 right beside those ends, and in run
+# top-r16 every one of the 155 markers that the detailed route left after 20
+# iterations stood within 0.4 um of such an end. A strap end with a marker
+# beside it is cut back to the previous rail of its net, and its last via
+# stack goes. The rail keeps the vias of the other straps, 5.4 um apart.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(0.2 * $dbu)}]
+set beside [expr {round(0.4 * $dbu)}]
+set rail_pitch [expr {round(0.54 * $dbu)}]
+set stack_depth [expr {round(0.06 * $dbu)}]
+
+set markers {}
+set handle [open $result_dir/5_2_route_drc.rpt]
+foreach line [split [read $handle] \n] {
+  if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+    lappend markers [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+  } elseif {[regexp {bbox} $line]} {
+    error "eco_strap_ends_wbl_top.tcl: unparsed marker line: $line"
+  }
+}
+close $handle
+
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "wbl_lane"} {
+    lappend lanes [$inst getBBox]
+  }
+}
+if {![llength $lanes]} {
+  error "eco_strap_ends_wbl_top.tcl: no lane"
+}
+
+proc marker_beside {x0 x1 y} {
+  global markers beside
+  foreach marker $markers {
+    lassign $marker mx0 my0 mx1 my1
+    if {$mx1 >= $x0 - $beside && $mx0 <= $x1 + $beside && $my1 >= $y - $beside && $my0 <= $y + $beside} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Each end to cut: the strap, the side and the y of its end
+set ends {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      foreach lane $lanes {
+        if {[$box xMin] < [$lane xMin] || [$box xMax] > [$lane xMax]} {
+          continue
+        }
+        set below [expr {[$lane yMin] - [$box yMax]}]
+        set above [expr {[$box yMin] - [$lane yMax]}]
+        if {$below >= 0 && $below <= $reach && [marker_beside [$box xMin] [$box xMax] [$box yMax]]} {
+          lappend ends [list $swire $box south [$box yMax]]
+        } elseif {$above >= 0 && $above <= $reach && [marker_beside [$box xMin] [$box xMax] [$box yMin]]} {
+          lappend ends [list $swire $box north [$box yMin]]
+        }
+      }
+    }
+  }
+}
+
+# The vias of one stack on a strap, within stack_depth of its end
+proc end_stack {swire box side end} {
+  global stack_depth
+  set stack {}
+  foreach via [$swire getWires] {
+    if {![$via isVia]} {
+      continue
+    }
+    set x [expr {([$via xMin] + [$via xMax]) / 2}]
+    set y [expr {([$via yMin] + [$via yMax]) / 2}]
+    if {$x < [$box xMin] || $x > [$box xMax]} {
+      continue
+    }
+    set depth [expr {$side eq "south" ? $end - $y : $y - $end}]
+    if {$depth >= 0 && $depth <= $stack_depth} {
+      lappend stack $via
+    }
+  }
+  return $stack
+}
+
+set cut 0
+set removed 0
+foreach entry $ends {
+  lassign $entry swire box side end
+  # A few straps reach past their last via stack and are only cut back
+  set stack [end_stack $swire $box $side $end]
+  set new_end [expr {$side eq "south" ? $end - $rail_pitch : $end + $rail_pitch}]
+  if {![llength [end_stack $swire $box $side $new_end]]} {
+    error "eco_strap_ends_wbl_top.tcl: no via stack one rail back from the $side end of the strap at x [$box xMin]"
+  }
+  set layer [$box getTechLayer]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  set shape [$box getWireShapeType]
+  if {$side eq "south"} {
+    set y1 $new_end
+  } else {
+    set y0 $new_end
+  }
+  if {$y1 <= $y0} {
+    error "eco_strap_ends_wbl_top.tcl: the strap at x $x0 would vanish"
+  }
+  foreach via $stack {
+    odb::dbSBox_destroy $via
+    incr removed
+  }
+  odb::dbSBox_destroy $box
+  odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 $shape
+  incr cut
+}
+puts "strap ends: [llength $markers] markers, $cut strap ends cut back one rail, $removed vias removed"
+
+if {[info exists ::env(STRAP_ENDS_DRY_RUN)]} {
+  exit
+}
+
+# NON-DEFAULT RULES
+# As in eco_hold.tcl, the clock nets' rule is taken off for the route and put
+# back after it, since read back from a routed database the router marks them
+# falsely.
+set ruled {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend ruled [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+}
+
+# DETAILED ROUTE
+set drc_report $result_dir/5_3_strap_ends_drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -save_guide_updates -verbose 1 -droute_end_iter 20
+foreach pair $ruled {
+  lassign $pair net rule
+  $net setNonDefaultRule $rule
+}
+if {![file exists $drc_report] || [file size $drc_report] > 0} {
+  error "eco_strap_ends_wbl_top.tcl: router markers are left, see $drc_report"
+}
+check_antennas
+write_db $result_dir/5_3_eco.odb
