@@ -147,9 +147,48 @@ foreach net [$block getNets] {
 }
 
 # DETAILED ROUTE
+# In run top-r16 this route stopped on two scan-enable pins without an access
+# point (DRT-1231), as the delay cell step's route can. The wires of the nets
+# that it names are destroyed and the route runs again.
 set drc_report $result_dir/5_3_strap_ends_drc.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report -save_guide_updates -verbose 1 -droute_end_iter 20
+for {set attempt 1} {1} {incr attempt} {
+  file delete $drc_report
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $drc_report -save_guide_updates -verbose 1 -droute_end_iter 20
+  } message]
+  set route_log [utl::teeStringEnd]
+  set counts [lmap {- count} [regexp -all -inline {Number of violations = (\d+)} $route_log] {set count}]
+  puts "strap ends: router markers by iteration: $counts"
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 3 || ![regexp {DRT-1231} $route_log]} {
+    error "eco_strap_ends_wbl_top.tcl: detailed_route stopped ($message)"
+  }
+  set stuck {}
+  foreach line [regexp -all -inline -line {^\[ERROR DRT-1231\].*$} $route_log] {
+    foreach word [regexp -all -inline {[^\s,;()]+} $line] {
+      if {[set iterm [$block findITerm $word]] ne "NULL"} {
+        set net [$iterm getNet]
+      } else {
+        set net [$block findNet $word]
+      }
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $stuck} {
+        lappend stuck $net
+      }
+    }
+  }
+  if {$stuck eq {}} {
+    error "eco_strap_ends_wbl_top.tcl: detailed_route stopped on DRT-1231 and named no net"
+  }
+  foreach net $stuck {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "strap ends: DRT-1231, routing again with the wires of [lmap net $stuck {$net getName}]"
+}
 foreach pair $ruled {
   lassign $pair net rule
   $net setNonDefaultRule $rule
