@@ -21,16 +21,45 @@ set beside [expr {round(0.4 * $dbu)}]
 set rail_pitch [expr {round(0.54 * $dbu)}]
 set stack_depth [expr {round(0.06 * $dbu)}]
 
-set markers {}
-set handle [open $result_dir/5_2_route_drc.rpt]
-foreach line [split [read $handle] \n] {
-  if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-    lappend markers [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
-  } elseif {[regexp {bbox} $line]} {
-    error "eco_strap_ends_wbl_top.tcl: unparsed marker line: $line"
+# The markers of a route report and the signal nets that they name
+proc read_markers {report} {
+  global dbu block
+  set boxes {}
+  set nets {}
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    } elseif {[regexp {bbox} $line]} {
+      error "eco_strap_ends_wbl_top.tcl: unparsed marker line: $line"
+    } elseif {[regexp {^\s*srcs:} $line]} {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+          error "eco_strap_ends_wbl_top.tcl: no net $name in the marker line: $line"
+        }
+        if {[$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  close $handle
+  return [list $boxes $nets]
+}
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
-close $handle
+
+lassign [read_markers $result_dir/5_2_route_drc.rpt] markers marked_nets
 
 set lanes {}
 foreach inst [$block getInsts] {
@@ -129,6 +158,14 @@ foreach entry $ends {
 }
 puts "strap ends: [llength $markers] markers, $cut strap ends cut back one rail, $removed vias removed"
 
+# In run top-r16 a route over the old wires left 12 of the markers, M4 stubs
+# under lane pins that stand right above a strap. The nets that the markers
+# name are therefore routed from scratch.
+if {$cut > 0} {
+  destroy_wires $marked_nets
+  puts "strap ends: the wires of [llength $marked_nets] marked nets destroyed"
+}
+
 if {[info exists ::env(STRAP_ENDS_DRY_RUN)]} {
   exit
 }
@@ -149,7 +186,8 @@ foreach net [$block getNets] {
 # DETAILED ROUTE
 # In run top-r16 this route stopped on two scan-enable pins without an access
 # point (DRT-1231), as the delay cell step's route can. The wires of the nets
-# that it names are destroyed and the route runs again.
+# that it names are destroyed and the route runs again, and so are those of
+# the nets named by markers that a route leaves, up to three routes in all.
 set drc_report $result_dir/5_3_strap_ends_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
   file delete $drc_report
@@ -160,6 +198,12 @@ for {set attempt 1} {1} {incr attempt} {
   set route_log [utl::teeStringEnd]
   set counts [lmap {- count} [regexp -all -inline {Number of violations = (\d+)} $route_log] {set count}]
   puts "strap ends: router markers by iteration: $counts"
+  if {!$failed && [file exists $drc_report] && [file size $drc_report] > 0 && $attempt < 3} {
+    set left [lindex [read_markers $drc_report] 1]
+    destroy_wires $left
+    puts "strap ends: markers left, routing again with the wires of [lmap net $left {$net getName}]"
+    continue
+  }
   if {!$failed} {
     break
   }
@@ -182,11 +226,7 @@ for {set attempt 1} {1} {incr attempt} {
   if {$stuck eq {}} {
     error "eco_strap_ends_wbl_top.tcl: detailed_route stopped on DRT-1231 and named no net"
   }
-  foreach net $stuck {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  destroy_wires $stuck
   puts "strap ends: DRT-1231, routing again with the wires of [lmap net $stuck {$net getName}]"
 }
 foreach pair $ruled {
