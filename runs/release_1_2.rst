@@ -24,12 +24,14 @@ start), the make processes of ``make signoff`` were stopped while the
 lane's detailed route went on, and the rest ran as ``make top-route`` and
 ``make step-signoff-lane``, the same rules by their targets.
 
-**State when this record was written: SIGNOFF PASS wbl_lane** (27 checks,
-lock compared, 04:52 UTC); **wbl_top not signed off**: its detailed route
-was still running and was stopped, and its ECO, final stage, sign-off run
-and our checks had not started. The release is unfinished. Its build
-folder holds every stage through the top's global route, and ``make
-signoff`` in the same clone takes it up at the top's detailed route.
+**State when this record was last written: SIGNOFF PASS wbl_lane** (27
+checks, lock compared, 04:52 UTC on 2026-12-29); **wbl_top not signed off
+yet**. The top's first attempt went through detailed route with 205 router
+markers left in lane 0's south-west corner, and its ECO stopped on them
+(below). Its global route had overflowed in that corner because the strip
+under the lanes was too narrow for lane 0's receive-input buffers. Commit
+d7df79d widens that strip, and run top-r16 takes the top again from its
+floorplan in a second clone, on the same lane.
 
 Lane
 ----
@@ -127,20 +129,28 @@ behind it.
        -35.0 ps, hold -0.1 ps (core_clk and scan_clk); 57.1% of the east
        region
    * - detailed route
-     - not ended
-     - 16,848, then 3,078 violations after the first two iterations
-       (release 1.1: 14,211, 2,264); stopped in the third
-   * - ECO, final, sign-off run, our checks
-     - not started
+     - 09:38
+     - 16,848, 3,078, 1,825, 417, 293, then 281 to 199 and 205 markers
+       after 20 iterations (1 h 56 min at 8 threads; release 1.1: 14,211,
+       2,264 and 0 after iteration 7)
+   * - ECO swaps
+     - 09:47
+     - before: core_clk setup -19.3 ps, rx_clk_0 -35.9 ps, hold -3.9 ps
+       (core_clk) and -5.5 ps (scan_clk); 46 swaps; after: core_clk +5.9
+       ps, rx_clk_0 +35.7 ps, hold -0.5 ps and -5.5 ps
+   * - ECO delay cells
+     - 10:44, stopped
+     - 275 pins to delay; the detailed route of the new cells went 600,
+       207, 206, then 202 to 182 and 189 markers after 20 iterations, and
+       the stage stopped on them ("router markers are left")
+   * - final, sign-off run, our checks
+     - not run
      -
 
 The worst setup path after global route, rx_clk_0's -35.0 ps, runs from
 ``rx_data[19]`` into lane 0 through three hold buffers (HB4xp67) and three
 wire buffers (BUFx16f); the last hold buffer's input sees 519.5 ps of slew
-behind 172.9 ps of wire. The ECO's setup swaps and its slew step, which
-chains a net longer than 120 um, are the steps that meet such a path; on
-release 1.1's top they took core_clk from -59.9 ps to +6.3 ps. Whether they
-close this one is not known yet.
+behind 172.9 ps of wire. The ECO's setup swaps took it to +35.7 ps.
 
 The two sets of lane views have the same LEF (the files are identical). The
 timing views differ: ``rxb_out_data[40]``'s clock-to-output at the smallest
@@ -149,3 +159,84 @@ ps and 241.8 ps in the routed ones. So the top's repairs up to its detailed
 route see lane outputs 11.5 ps later at FF than the ECO will, and its hold
 on those paths will read up to 11.5 ps thinner there; the ECO's delay
 cells, timed on the routed views, are the step that holds them.
+
+Cause of the markers
+~~~~~~~~~~~~~~~~~~~~
+
+Every one of the 205 markers lies in lane 0's south-west corner (x under
+45 um, y under 30 um): 178 shorts (wires inside lane 0's obstruction on M2
+to M6, and against the VDD and VSS straps on M6), 14 end-of-line spacing, 8
+cut spacing and 5 spacing. The global route had already overflowed there,
+and the flow went on to detailed route with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - Total
+   * - Overflow, first global route
+     - 482
+     - 454
+     - 107
+     - 58
+     - 821
+     - 7
+     - 1,929
+
+The nets that overflow are lane 0's receive inputs, each a chain from the
+PHY port through two or three hold buffers and a port buffer to the lane
+pin. Lane 0's scan_clk pin is reached later than the other lanes' (549.4
+ps at SS after global route, against 460 to 507 ps), so its inputs need
+more hold in shift, and the strip under the lanes, three rows high (0.81
+um), held 193 hold buffers and 110 port buffers beside lane 0 alone. The
+legalizer pushed the rest west, out to x 5.2 um, and their nets ran
+through gcells that lane 0 blocks on every layer up to M6 (``rx_data[19]``
+went round the lane, which is also its -35 ps path above).
+
+Fix, commit d7df79d (``flow/wbl_top.cfg``): the strip under the lanes grows
+from 0.81 um to 1.89 um (seven rows), taken from the north strip (8.00 to
+6.92 um), so the die keeps its height of 123.66 um and its area of 84,735
+um2. The placement's density map had shown the north strip uncongested.
+
+Top, second attempt (run top-r16)
+---------------------------------
+
+Run top-r16 takes the top of commit d7df79d from its floorplan, in a clone
+of its own with the lane of this release (the lane's build folder copied,
+so its stages are not run again).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage or step
+     - Ended (UTC)
+     - Figures
+   * - floorplan to scan stitching
+     - 10:14
+     - placement: core_clk +19.5 ps with ideal clocks (first attempt
+       -5.2 ps); 48,606 cells, 53.2% of the east region
+   * - clock tree, scan clock tree, balance, repair
+     - 11:53
+     - core_clk setup +4.1 ps, hold +2.9 ps after the repair; lane 0's
+       scan_clk pin still the latest (549.4 ps at SS after global route)
+   * - global route
+     - 12:45
+     - overflow 731 (M6 726, M4 3, M5 2), none in lane 0's corner; the M6
+       overflow lies along the south edge under the flit pins (x 560 to
+       680 um), as in the first attempt, whose detailed route cleared it.
+       Before the repair core_clk setup -32.8 ps and hold -49.4 ps (core)
+       and -29.5 ps (scan); after: core_clk setup -25.7 ps (TNS -79.2
+       ps), hold +1.7 ps, rx_clk_0 +659.4 ps
+   * - detailed route
+     - running
+     -
+
+The overflow's place was read from the global route guides stored in the
+database (per gcell and layer), since the router's congestion report lists
+only three gcells.

@@ -483,18 +483,26 @@ and DRC the detailed router's marker count.
      - 0 (lane-r14's global route)
      - 12,376, 2,329, 2,118, 181, 29, 24, 10, 6, 0 (2 h 29 min); ECO 424, 13, 7, 0; 0 at sign-off
      - 4,098.2 at sign-off (67.5%), 29,123 placed cells
-   * - release-1.2 (top), unfinished
+   * - release-1.2 (top), first attempt
      - wbl_top, same clone at commit 9b8f896 (early lane views to detailed route)
-     - detailed route, stopped in its third iteration
-     - core_clk -5.2 at placement (ideal clocks), -4.4 after the tree's repair; core_clk -26.3 / -68.6 and rx_clk_0 -35.0 after global route's repair
-     - +0.8 after the tree's repair; -0.1 after global route's
-     - not read
-     - 16,848, 3,078 after two iterations
+     - ECO, stopped: 189 router markers left after its delay cells
+     - core_clk -5.2 at placement (ideal clocks), -4.4 after the tree's repair; core_clk -26.3 / -68.6 and rx_clk_0 -35.0 after global route's repair; -19.3 and -35.9 on extraction, +5.9 and +35.7 after the ECO's 46 swaps
+     - +0.8 after the tree's repair; -0.1 after global route's; -5.5 scan_clk before the delay cells
+     - 1,929 on the first route (M6 821, M2 482, M3 454), in lane 0's south-west corner
+     - 16,848, 3,078, 1,825, then 205 after 20 iterations, all in lane 0's corner; ECO 600, 207, then 189 after 20
      - 6,521.0 after global route (57.1% of the east region)
+   * - top-r16
+     - wbl_top, commit d7df79d (seven rows under the lanes), on release 1.2's lane
+     - detailed route, running
+     - core_clk +19.5 at placement (ideal clocks), +4.1 after the tree's repair; -32.8 / -78.0 on global routes before repair, -25.7 / -79.2 after
+     - +2.9 after the tree's repair; +1.7 after global route's
+     - 731 on the first route (M6 726), along the south edge under the flit pins, none in lane 0's corner
+     - running
+     - 6,531.5 after global route (57.2% of the east region)
 
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,
 top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst``, top-r1 to top-r5
-and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, top-r7 and lane-r11 in ``top_r7.rst``, top-r8 in ``top_r8.rst``, release 1.0 in ``release_1_0.rst``, top-r9 and top-r10 in ``top_r9.rst``, top-r11 to top-r13 in ``top_r11.rst``, top-r14 and top-r15 in ``top_r14.rst``, release 1.1 in ``release_1_1.rst`` (its four attempts), lane-r12 to lane-r14 in ``receive_faults.rst``, and release 1.2 in ``release_1_2.rst``. The chains are described in ``scan_chains.rst``.
+and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, top-r7 and lane-r11 in ``top_r7.rst``, top-r8 in ``top_r8.rst``, release 1.0 in ``release_1_0.rst``, top-r9 and top-r10 in ``top_r9.rst``, top-r11 to top-r13 in ``top_r11.rst``, top-r14 and top-r15 in ``top_r14.rst``, release 1.1 in ``release_1_1.rst`` (its four attempts), lane-r12 to lane-r14 in ``receive_faults.rst``, and release 1.2 with run top-r16 in ``release_1_2.rst``. The chains are described in ``scan_chains.rst``.
 Pictures: ``wbl_lane_routed.png``, ``wbl_lane_place.png``,
 ``wbl_top_place.png`` and ``wbl_top_routed.png`` (release 1.0, with
 ``wbl_top_routed_small.png`` for the README), ``wbl_top_congestion.png``

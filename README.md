@@ -36,14 +36,19 @@ route), 80a2947 and 88ea736 (the ECO's delay cells judge setup in every
 mode) pulled in ahead of the stages that read them.
 **The lane is signed off: SIGNOFF PASS wbl_lane** (27 checks, lock
 compared), setup +15.2 ps and hold +4.8 ps, crossings passing on the routed
-lane. **The top of the mended RTL is not signed off.** Its flow reached
-detailed route (after global route: core_clk setup -26.3 ps and rx_clk_0
--35.0 ps before the ECO), which was stopped in its third iteration; its
-ECO, sign-off run and our checks have not run. So the top's layout and
-sign-off figures below are still release 1.1's, on the RTL of commit
-27218fb before the mends, and do not describe the current RTL; the lane's
-are release 1.2's where the table says so. The next step is `make signoff`
-in the same build, which resumes at the top's detailed route.
+lane. **The top of the mended RTL is not signed off.** Its first attempt went
+through detailed route with 205 router markers left in lane 0's south-west
+corner, where its global route had overflowed (1,929), because the strip
+under the lanes, three rows high, could not hold lane 0's receive-input
+hold and port buffers; its ECO stopped on those markers. Commit d7df79d
+widens the strip to seven rows, taken from the north strip, and run top-r16
+takes the top again from its floorplan on the same lane. Its global route
+has no overflow in lane 0's corner (731 in all, along the south edge under
+the flit pins, as in the first attempt, whose detailed route cleared it),
+and its detailed route was running when this was written. So the top's
+layout and sign-off figures below are still release 1.1's, on the RTL of
+commit 27218fb before the mends, and do not describe the current RTL; the
+lane's are release 1.2's where the table says so.
 
 Release 1.1, the last release signed off at both levels, is `make
 signoff` at commit dab6edf (`runs/release_1_1.rst`). It started from a clean checkout of commit 2b4cb7b with an empty build
@@ -138,14 +143,12 @@ sign-off (release 1.2, SIGNOFF PASS wbl_lane).
 Open, each with its figure and cause in `signoff/pending` where it has one:
 
 - the top's layout and sign-off of the mended RTL (release 1.2,
-  `runs/release_1_2.rst`): its detailed route was stopped in its third
-  iteration (16,848, then 3,078 violations); its ECO, final stage,
-  sign-off run, our checks at both levels, the hand-off, the pin orders
-  and the Gray bus report have not run on the mended RTL. After its global
-  route the top read core_clk setup -26.3 ps and rx_clk_0 -35.0 ps (a
-  receive input into lane 0 through three hold buffers and a long wire),
-  for the ECO to meet. The lane's detailed route took 2 h 29 min at 60.4%
-  utilization (release 1.1's: 38 min at 57.6%);
+  `runs/release_1_2.rst`): the first attempt's detailed route left 205
+  markers and its ECO stopped; run top-r16, on the widened strip of commit
+  d7df79d, was in detailed route, and its ECO, final stage, sign-off run,
+  our checks at both levels, the hand-off, the pin orders and the Gray bus
+  report have not run on the mended RTL. The lane's detailed route took 2 h
+  29 min at 60.4% utilization (release 1.1's: 38 min at 57.6%);
 - the twelve bench runs take 47.9 to 48.3 s of simulation together (the
   test command's run at commit 7186c5e), above the 40 s that the sign-off
   asks for,
