@@ -234,9 +234,67 @@ so its stages are not run again).
        and -29.5 ps (scan); after: core_clk setup -25.7 ps (TNS -79.2
        ps), hold +1.7 ps, rx_clk_0 +659.4 ps
    * - detailed route
+     - 16:49
+     - 14,248, 2,324, 1,485, 164, then 139 to 138 and 155 markers after 20
+       iterations (1 h 47 min at 8 threads, beside the lane's sign-off run);
+       none in lane 0's corner
+   * - ECO swaps
+     - 17:15
+     - before: core_clk setup -13.0 ps (TNS -22.3 ps), hold +0.6 ps,
+       scan_clk hold -4.1 ps (TNS -20.9 ps); 32 swaps; after: core_clk
+       +5.4 ps, hold +1.4 ps, scan_clk hold -4.1 ps, left to the delay
+       cells
+   * - ECO strap ends (commit 8417308)
      - running
-     -
+     - 67 strap ends cut back, 33 vias removed
 
 The overflow's place was read from the global route guides stored in the
 database (per gcell and layer), since the router's congestion report lists
 only three gcells.
+
+Strap ends at the lane edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every one of run top-r16's 155 markers stands at a lane's south edge (y 2.96
+to 3.07 um) or north edge (y 115.4 to 115.5 um): 55 M5 spacing, 34 M5
+end-of-line spacing, 27 M5 end-of-line keep-out, 24 M4 spacing, 12 M5 shorts
+and 3 M6 spacing, each between a signal wire to a lane's edge pin and a
+VDD or VSS strap, or the lane itself. The core's M5 straps in the strips end
+on the last rail of their net before a lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Strap end (um)
+     - Lane edge (um)
+     - Gap (um)
+   * - south, first attempt (three rows)
+     - VDD 1.373, VSS 1.737
+     - 1.920
+     - 0.183
+   * - south, run top-r16 (seven rows)
+     - VDD 2.992, VSS 2.723
+     - 3.072
+     - 0.080
+   * - north, both
+     - VSS 115.537
+     - 115.392
+     - 0.145
+
+The seven-row strip ends 0.102 um below the lanes, so its top VDD rail and
+the straps' ends on it stand right under the lanes' M4 edge pins, which
+are reached on M5 between the straps. The router kept 138 to 155 markers
+there for 17 iterations.
+
+Fix, commit 8417308 (``flow/eco_strap_ends_wbl_top.tcl``, a step of the
+top's ECO after the swaps): each strap end within 0.2 um of a lane's edge
+with a router marker within 0.4 um of it is cut back one rail of its net
+(0.54 um), its last via stack is removed, and the router runs again. On
+run top-r16's routes it cut 67 ends (56 VDD ends at the south edge, 11 VSS
+ends at the north) and removed 33 vias. Each of the 56 south ends reached past its
+last via stack already (the top rail of the strip has no via on those
+straps), so only the 11 north ends lost a stack of three vias, and their
+rail keeps the vias of the other straps. The fix in the grid itself, a halo
+under and over the lanes in ``flow/pdn_wbl_top.tcl``, reruns the top from
+its power grid and has not been tried.
