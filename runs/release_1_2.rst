@@ -25,13 +25,17 @@ lane's detailed route went on, and the rest ran as ``make top-route`` and
 ``make step-signoff-lane``, the same rules by their targets.
 
 **State when this record was last written: SIGNOFF PASS wbl_lane** (27
-checks, lock compared, 04:52 UTC on 2026-12-29); **wbl_top not signed off
+checks, lock compared, 04:52 UTC on 2026-12-29, and again at 17:24 UTC in
+run top-r16's build, with the same figures); **wbl_top not signed off
 yet**. The top's first attempt went through detailed route with 205 router
 markers left in lane 0's south-west corner, and its ECO stopped on them
 (below). Its global route had overflowed in that corner because the strip
 under the lanes was too narrow for lane 0's receive-input buffers. Commit
-d7df79d widens that strip, and run top-r16 takes the top again from its
-floorplan in a second clone, on the same lane.
+d7df79d widens that strip, and run top-r16 took the top again from its
+floorplan in a second clone, on the same lane. Its detailed route left 155
+markers beside the M5 strap ends at the lanes' edges, and the ECO step
+that cuts those ends back left one marker of another kind and stopped, at
+19:45 UTC. Its build folder holds every stage through the detailed route.
 
 Lane
 ----
@@ -244,9 +248,17 @@ so its stages are not run again).
        scan_clk hold -4.1 ps (TNS -20.9 ps); 32 swaps; after: core_clk
        +5.4 ps, hold +1.4 ps, scan_clk hold -4.1 ps, left to the delay
        cells
-   * - ECO strap ends (commit 8417308)
-     - running
-     - 67 strap ends cut back, 33 vias removed
+   * - ECO strap ends (commits 8417308, 7078918, 0043c03)
+     - 19:45, stopped
+     - 67 strap ends cut back, 33 vias removed, the wires of the 67 nets
+       that the markers name destroyed; the route stopped once on two
+       scan-enable pins without an access point (DRT-1231) and went again
+       without those nets' wires, then 96, 2, 2, then 1 marker; the second
+       route, without the wires of that marker's two nets, kept 1 marker
+       for 13 iterations, and the step stopped ("router markers are left")
+   * - ECO delay cells, final, sign-off run, our checks
+     - not run
+     -
 
 The overflow's place was read from the global route guides stored in the
 database (per gcell and layer), since the router's congestion report lists
@@ -298,3 +310,17 @@ straps), so only the 11 north ends lost a stack of three vias, and their
 rail keeps the vias of the other straps. The fix in the grid itself, a halo
 under and over the lanes in ``flow/pdn_wbl_top.tcl``, reruns the top from
 its power grid and has not been tried.
+
+The first version of the step routed over the old wires and kept 12 of the
+markers (155, 68, 39, 14, then 12 after 20 iterations): M4 stubs under lane
+pins that stand right above a strap, on nets that kept the access they had
+beside the uncut strap. Commit 0043c03 routes the marked nets from scratch,
+which cleared them. The one marker left is new, a short on M2 at (239.43,
+121.54) um between ``net6600`` and ``net6601``, the outputs of two port
+buffers in the top row of the north strip (``port_buffer6600`` and
+``port_buffer6601``, 2 um apart) that drive lane 3's ``scan_in[0]`` and
+``scan_in[1]``. Routing both nets again did not move it, so its cause lies
+in the pins' access in that row rather than in the strap ends. It is the
+next thing to mend. Each try of the ECO stage costs about 45 minutes (the
+swap choice, then the step's route), and the step's DRT-1231 retry alone
+took 12 minutes of each.

@@ -43,12 +43,21 @@ under the lanes, three rows high, could not hold lane 0's receive-input
 hold and port buffers; its ECO stopped on those markers. Commit d7df79d
 widens the strip to seven rows, taken from the north strip, and run top-r16
 takes the top again from its floorplan on the same lane. Its global route
-has no overflow in lane 0's corner (731 in all, along the south edge under
-the flit pins, as in the first attempt, whose detailed route cleared it),
-and its detailed route was running when this was written. So the top's
-layout and sign-off figures below are still release 1.1's, on the RTL of
-commit 27218fb before the mends, and do not describe the current RTL; the
-lane's are release 1.2's where the table says so.
+had no overflow in lane 0's corner, and its detailed route left 155 markers
+after 20 iterations, every one beside the end of a core M5 strap at a
+lane's south or north edge (the wider strip brought the strap ends to 0.08
+um from the lanes' edge pins). A new step of the top's ECO (commits
+8417308, 7078918 and 0043c03, `flow/eco_strap_ends_wbl_top.tcl`) cuts
+those ends back one rail and routes the marked nets again; on run top-r16
+its route went from 155 markers to 96, 2, then 1, a short between two port
+buffers' outputs in the north strip that it had made and that a second
+route kept, and the step stopped there at 19:45 UTC on 2026-12-29. So the top's
+layout and sign-off figures below are still release 1.1's, on the RTL of commit 27218fb before the mends, and do not
+describe the current RTL; the lane's are release 1.2's where the table
+says so. Once that marker is mended, `make signoff THREADS=10
+TOP_RUN=release-1.2 LANE_RUN=release-1.2` in run top-r16's build folder
+takes the top up at its ECO. The lane's sign-off run was repeated in run top-r16's
+build (SIGNOFF PASS wbl_lane, 17:24 UTC on 2026-12-29, the same figures).
 
 Release 1.1, the last release signed off at both levels, is `make
 signoff` at commit dab6edf (`runs/release_1_1.rst`). It started from a clean checkout of commit 2b4cb7b with an empty build
@@ -143,16 +152,32 @@ sign-off (release 1.2, SIGNOFF PASS wbl_lane).
 Open, each with its figure and cause in `signoff/pending` where it has one:
 
 - the top's layout and sign-off of the mended RTL (release 1.2,
-  `runs/release_1_2.rst`): the first attempt's detailed route left 205
-  markers and its ECO stopped; run top-r16, on the widened strip of commit
-  d7df79d, was in detailed route, and its ECO, final stage, sign-off run,
-  our checks at both levels, the hand-off, the pin orders and the Gray bus
-  report have not run on the mended RTL. The lane's detailed route took 2 h
-  29 min at 60.4% utilization (release 1.1's: 38 min at 57.6%);
+  `runs/release_1_2.rst`): run top-r16's ECO stopped in its strap-end
+  step with one router marker left (an M2 short between the outputs of
+  `port_buffer6600` and `port_buffer6601`, which drive lane 3's
+  `scan_in[0]` and `scan_in[1]` from the top row of the north strip), and
+  its delay cells, final stage, sign-off run, our checks at both levels,
+  the hand-off, the pin orders and the Gray bus report have not run on the
+  mended RTL. The lane's detailed route took 2 h 29 min at 60.4%
+  utilization (release 1.1's: 38 min at 57.6%);
+- the strap-end step cuts the straps beside the markers of one route. The
+  fix in the grid itself, a halo under and over the lanes in
+  `flow/pdn_wbl_top.tcl`, reruns the top from its power grid and has not
+  been tried. The seven-row strip's top VDD rail has no via on the straps
+  under the lanes (pdngen placed none there), so it is fed from the
+  channels between the lanes; the static IR drop of this layout has not
+  been run. The step's route retry repeats 38 lines of
+  `flow/eco_hold.tcl`; making them one procedure changes that file, which
+  keys the lane's ECO, so it waits for the next run of the lane;
 - the twelve bench runs take 47.9 to 48.3 s of simulation together (the
   test command's run at commit 7186c5e), above the 40 s that the sign-off
   asks for,
-  because each table switch now spans about eight columns of 2,048 words;
+  because each table switch now spans about eight columns of 2,048 words.
+  A profile of the bench showed nearly all the time in Verilator's
+  evaluation of the RTL's gated clocks, and the table switches take about
+  170 of the 444 us simulated. A trial with shorter settle and measurement
+  windows (not committed) brought the runs to 392 us with the same coverage,
+  about 42 s, still above 40 s, and its mutant runs did not finish;
 - the reassembler lets a lane that was down when the column adding it popped
   join at once when it pops that column late, and a valid flit can then
   carry a wrong word (design review, "Known limits", found by the
