@@ -493,11 +493,11 @@ and DRC the detailed router's marker count.
      - 6,521.0 after global route (57.1% of the east region)
    * - top-r16
      - wbl_top, commit d7df79d (seven rows under the lanes), on release 1.2's lane; ECO strap-end step of commits 8417308, 7078918 and 0043c03
-     - ECO, strap-end step (see ``release_1_2.rst`` for where it stood)
+     - ECO, stopped in its strap-end step with one marker left (an M2 short between two port buffers' outputs in the north strip)
      - core_clk +19.5 at placement (ideal clocks), +4.1 after the tree's repair; -32.8 / -78.0 on global routes before repair, -25.7 / -79.2 after; -13.0 / -22.3 on extraction, +5.4 after the ECO's 32 swaps
      - +2.9 after the tree's repair; +1.7 after global route's; +1.4 core_clk and -4.1 scan_clk after the swaps
      - 731 on the first route (M6 726), along the south edge under the flit pins, none in lane 0's corner
-     - 14,248, 2,324, 1,485, 164, then 155 after 20 iterations, all beside M5 strap ends at the lanes' edges; strap-end step 96, 2, then 1
+     - 14,248, 2,324, 1,485, 164, then 155 after 20 iterations, all beside M5 strap ends at the lanes' edges; strap-end step 96, 2, then 1 after 13 iterations, 1 again on a second route
      - 6,531.5 after global route (57.2% of the east region)
 
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,
