@@ -35,5 +35,88 @@ define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakereg
 add_pdn_connect -grid register_files -layers {M4 M5}
 
 pdngen
+
+# STRAP ENDS AT THE LANE EDGES
+# pdngen ends the core's M5 straps on the last rail of their net before a lane,
+# 0.08 um below its south edge (VDD) and 0.15 um above its north edge (VSS),
+# right beside the lanes' M4 and M5 edge pins. In run top-r16 every one of the
+# 155 markers left by the detailed route stood beside such an end. Each of
+# those ends is cut back to the previous rail of its net, and a via stack left
+# beyond the new end goes. The rail keeps the vias in the channels between the
+# lanes.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(0.2 * $dbu)}]
+set rail_pitch [expr {round(0.54 * $dbu)}]
+set lanes [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "wbl_lane"} continue
+  $inst getBBox
+}]
+
+proc via_bottom {via} {
+  set definition [$via getTechVia]
+  if {$definition eq "NULL"} {
+    set definition [$via getBlockVia]
+  }
+  return [[$definition getBottomLayer] getName]
+}
+
+set ends {}
+set stacks {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set boxes [$swire getWires]
+    foreach box $boxes {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      foreach lane $lanes {
+        if {$x0 < [$lane xMin] || $x1 > [$lane xMax]} continue
+        if {[$lane yMin] - $y1 >= 0 && [$lane yMin] - $y1 <= $reach} {
+          set new_y0 $y0
+          set new_y1 [expr {$y1 - $rail_pitch}]
+        } elseif {$y0 - [$lane yMax] >= 0 && $y0 - [$lane yMax] <= $reach} {
+          set new_y0 [expr {$y0 + $rail_pitch}]
+          set new_y1 $y1
+        } else {
+          continue
+        }
+        if {$new_y1 <= $new_y0} {
+          error "pdn_wbl_top.tcl: the strap at x $x0 would vanish"
+        }
+        lappend ends [list $swire $box $new_y0 $new_y1]
+        foreach via $boxes {
+          if {![$via isVia] || [via_bottom $via] ni {M2 M3 M4 M5}} continue
+          set x [expr {([$via xMin] + [$via xMax]) / 2}]
+          set y [expr {([$via yMin] + [$via yMax]) / 2}]
+          if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 && ($y < $new_y0 || $y > $new_y1)} {
+            lappend stacks $via
+          }
+        }
+        break
+      }
+    }
+  }
+}
+
+set stacks [lsort -unique $stacks]
+foreach via $stacks {
+  odb::dbSBox_destroy $via
+}
+foreach end $ends {
+  lassign $end swire box new_y0 new_y1
+  set layer [$box getTechLayer]
+  set shape [$box getWireShapeType]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  odb::dbSBox_destroy $box
+  odb::dbSBox_create $swire $layer $x0 $new_y0 $x1 $new_y1 $shape
+}
+set cut [llength $ends]
+set removed [llength $stacks]
+puts "strap ends: $cut M5 strap ends beside the lanes cut back one rail, $removed vias removed"
+if {$cut == 0} {
+  error "pdn_wbl_top.tcl: no M5 strap ends beside the lanes"
+}
+
 check_supplies
 write_db $result_dir/3_pdn.odb

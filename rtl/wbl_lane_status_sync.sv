@@ -15,6 +15,7 @@ module wbl_lane_status_sync #(
   logic             request_seen;
   logic             acknowledge;
   logic             acknowledge_seen;
+  logic             primed;
   logic [WIDTH-1:0] held_value;
 
   wbl_sync u_request_sync (
@@ -30,10 +31,15 @@ module wbl_lane_status_sync #(
   );
 
   // SOURCE SIDE
+  // The held word changes only at an edge with no request in flight (request equal to the seen
+  // acknowledge), and a new request starts at that edge; a request in flight is never withdrawn,
+  // in reset too. In reset the request is the inverse of the seen acknowledge, which is the toggle
+  // when none is in flight and the request itself when one is, and which the target's reset
+  // defines at power-on. A reset then sends RESET_VALUE as soon as no request is in flight.
   always_ff @(posedge source_clk) begin
     if (!source_reset_n) begin
-      request <= 1'b0;
-      held_value <= RESET_VALUE;
+      request <= !acknowledge_seen;
+      if (request == acknowledge_seen) held_value <= RESET_VALUE;
     end else if (request == acknowledge_seen) begin
       request <= !request;
       held_value <= source_value;
@@ -41,13 +47,18 @@ module wbl_lane_status_sync #(
   end
 
   // TARGET SIDE
+  // The first request after a target reset is acknowledged without being loaded: it may have been
+  // started before the source's held word was defined (power-on). The next one carries a word
+  // that the source loaded with no request in flight.
   always_ff @(posedge target_clk) begin
     if (!target_reset_n) begin
       acknowledge <= 1'b0;
+      primed <= 1'b0;
       target_value <= RESET_VALUE;
     end else if (request_seen != acknowledge) begin
       acknowledge <= request_seen;
-      target_value <= held_value;
+      primed <= 1'b1;
+      if (primed) target_value <= held_value;
     end
   end
 

@@ -231,6 +231,9 @@ module wbl_reassembler (
   logic       last_valid;
   logic [7:0] last_zero;         // lanes of weight 0 before the last column
   logic [7:0] late;
+  logic [7:0] join_now;          // a late pop now puts the lane in use at once
+
+  assign join_now = last_zero & (awaited | ~weighted);
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -454,14 +457,15 @@ module wbl_reassembler (
         flit_bad <= completes ? bad_next : (flit_bad || bad_here);
         beat0_due <= flit_good;
         beat1_due <= flit_good;
-        // A late lane joins at once if it had weight 0, else at the next column.
+        // A late lane joins at once if it had weight 0 and the reader has not passed its slots of the
+        // new table (it is still awaited, or it has weight 0 in that table), else at the next column.
         if (resync) begin
           in_use <= in_use & rx_up & ~timed_out & ~lane_flush;
           joining <= '0;
           awaited <= '0;
         end else begin
-          in_use <= (in_use | (late & last_zero)) & rx_up & ~timed_out & ~lane_flush;
-          joining <= (joining | (late & ~last_zero)) & rx_up & ~timed_out & ~lane_flush;
+          in_use <= (in_use | (late & join_now)) & rx_up & ~timed_out & ~lane_flush;
+          joining <= (joining | (late & ~join_now)) & rx_up & ~timed_out & ~lane_flush;
           awaited <= (age_expired || column_resync) ? 8'd0 : awaited & rx_up & ~late & ~timed_out & ~lane_flush;
         end
         flit_drop <= completes && !flit_good;
