@@ -13,6 +13,7 @@ include mk/flow.mk
 include mk/checks.mk
 include mk/handoff.mk
 include mk/bench.mk
+include mk/unit.mk
 
 clean:
 	rm -rf $(BUILD)/*
