@@ -303,9 +303,8 @@ stand 6 um and 4 um off the core's edges.
 Known limits
 ------------
 
-The first case stays open by design. The specification states it, and the
-bench checks that the loss stays within the stated bound. The second is an
-open fault of the reassembler.
+One case stays open by design. The specification states it, and the
+bench checks that the loss stays within the stated bound.
 
 .. list-table::
    :header-rows: 1
@@ -327,17 +326,3 @@ open fault of the reassembler.
        codes by chance.
      - ``test=errors``: headers at other bit offsets whose fields words fail
        their checks cause no relock and no lock loss.
-   * - 2
-     - A lane whose receive side is down when the column that adds it pops
-       (weight 0 before that column, not 0 after) is not awaited, so its slots
-       are read as invalid. When it pops that column late it joins the in-use
-       set at once, although the reader has passed some of its slots, and its
-       next word can then be read one of its own slots late and delivered in
-       a valid flit.
-     - Found by the reassembler model with the table (1,2,2)
-       (``TABLE_SET`` 1), which fails at 23,266,929 states. A late pop that
-       joins at once only while the lane is still awaited or has weight 0 in
-       the new table, and makes it joining otherwise, passes that model
-       (``LATE_JOIN_NEEDS_WAIT``, 41,620,051 states). The RTL has not taken
-       that rule yet.
-     - none in the bench

@@ -392,9 +392,10 @@ return 0, and writes change nothing. Both end with OKAY.
 Lane counters count in their own clock domain and read as a value they held
 at some time during the access. Every lane register, ``MON_WINDOW`` and
 ``MON_LIMITS`` included, is reset by core reset. The monitor takes a new
-``MON_WINDOW`` or ``MON_LIMITS`` a few rx_clk cycles after the write
-(specification, "Receive lane"). The counters are also
-cleared by the lane's rx reset.
+``MON_WINDOW`` or ``MON_LIMITS`` a few rx_clk cycles after the write or the
+core reset (specification, "Receive lane" and "Elastic buffers"). The counters
+are also cleared by the lane's rx reset, and the grade and bit offset in
+``LANE_STATUS`` read 0 a few core cycles after it asserts.
 
 Simultaneous requests
 ---------------------

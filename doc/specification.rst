@@ -250,9 +250,9 @@ word.
 ``MON_WINDOW`` and ``MON_LIMITS`` are written on core_clk and reach the
 monitor as one held word through a request and acknowledge toggle handshake,
 so the monitor never works with a mix of old and new bits. A write takes
-effect a few rx_clk cycles later. After an rx reset the monitor starts with
-the reset values of both registers until the handshake delivers the current
-ones.
+effect a few rx_clk cycles later. After an rx reset the monitor works with the
+reset values of both registers until the handshake delivers the current ones
+(see "Elastic buffers").
 
 Weight and grade are the same scale: weight ``w`` carries ``w`` x 8 Gb/s.
 
@@ -273,12 +273,44 @@ than one bit. After either side's reset both sides restart empty, and no entry
 written before the reset is read after it.
 
 Other crossings. Words that cross between a lane's clocks outside the buffers
-travel as held words with a request and acknowledge toggle handshake: the
-grade and bit offset from rx_clk to core_clk, the transmit weight from ptx_clk
-to core_clk, and the monitor settings from core_clk to rx_clk. A held word is
-changed only while no request is in flight, so the other side never takes a
-mix of old and new bits. Single bits, such as lock and the counter request
-and its acknowledge, cross through two-flop synchronizers.
+travel as held words with a request and acknowledge toggle handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Source clock and reset
+     - Target clock and reset
+     - Reset value
+   * - grade and bit offset
+     - rx_clk, rx reset
+     - core_clk, core reset
+     - 0
+   * - transmit weight
+     - ptx_clk, ptx reset
+     - core_clk, core reset
+     - 0
+   * - ``MON_WINDOW`` and ``MON_LIMITS``
+     - core_clk, core reset
+     - rx_clk, rx reset
+     - the register defaults
+
+The source changes its held word only while no request is in flight (its
+request equals the acknowledge it sees), and it starts the next request in
+the same cycle. A request in flight is never withdrawn, in reset too, so the
+target never takes a mix of old and new bits. A round, from one request to
+the next, takes about three cycles of each clock. While its reset is asserted,
+the source sends the reset value as soon as no request is in flight, and the
+target holds it within two rounds. The target acknowledges its first request
+after its own reset without loading it, because at power-on that request may
+carry an undefined word. It keeps the reset value until the second request
+delivers the current word.
+
+An rx reset alone therefore clears the grade and bit offset that
+``LANE_STATUS`` shows within two rounds, and a core reset alone returns the
+monitor settings at the rx side to their defaults within two rounds. Single
+bits, such as lock and the counter request and its acknowledge, cross through
+two-flop synchronizers.
 
 Transmit lane
 -------------
@@ -487,12 +519,14 @@ wait until the receive tables are built, about 36 cycles.
 Late pop. Because of wavelength skew a lane can see its marker after the
 column has popped. A head marker that agrees with the last popped column, on a
 lane whose receive side is up, pops on its own at once. It does not do so in
-the cycle of a pop, in the cycle after it, or while the tables are built. If
-the lane had weight 0 in the table in force before that column, it joins the
-in-use set at once. Otherwise it becomes joining. After a pop made while
-resynchronizing, every lane counts as having non-zero weight for this rule,
-and while the reassembler is still resynchronizing a late pop only removes the
-marker.
+the cycle of a pop, in the cycle after it, or while the tables are built. The
+lane joins the in-use set at once only if it had weight 0 in the table in
+force before that column and the reader has not yet passed its slots, that
+is, if the lane is still awaited (below) or has weight 0 in the table now in
+force. Any other late lane becomes joining and is in use from the next column.
+After a pop made while resynchronizing, every lane counts as having non-zero
+weight in the table before the column, and while the reassembler is still
+resynchronizing a late pop only removes the marker.
 
 Joining lanes. A joining lane takes part in the next pop, and it is in use
 after that pop if its marker agrees. The pop stops waiting for joining lanes
@@ -684,7 +718,7 @@ weakened, and must then fail.
        of a flit.
      - No flit with a lost or reordered word is delivered as valid, both ends
        swap tables at the same column, and no state is stuck.
-     - 11,410,630 states, 151 s, pass
+     - 11,637,474 states, 153 s, pass
 
 The models leave out the data path widths, the skid buffer, overflow (the far
 transmitter waits for room instead), the count field itself, the wait for the
@@ -704,11 +738,16 @@ reassembler model checks safety and deadlock only. A liveness property (every
 locked lane is in use again) did not finish within five minutes at this size,
 so it is left out.
 
+The reassembler model also runs with the tables (1,2,2) and (2,1,0)
+(``TABLE_SET`` 1), outside ``make model`` because it takes longer than five
+minutes. It passes in 41,620,051 states and 525 s on two threads.
+
 The weakened rules are a resynchronizing receiver that loads any announce,
 which fails the data check in the link model (598 states), and a reassembler
 that neither keeps a failed fields word as a bad marker nor treats a gap in
-column numbers as a slip, which fails the swap check (4,653,996 states). With two threads the state count at which an error
-is found varies from run to run.
+column numbers as a slip, which fails the swap check (4,636,125 states). With
+two threads the state count at which an error is found varies from run to
+run.
 
 The models settled these rules:
 
@@ -720,12 +759,17 @@ The models settled these rules:
   that locked one column late drops its stale marker at every pop and finds
   the current column's marker at its head just after the pop, so it never
   joins.
-* A late lane with weight joins only through the next pop, as a joining lane.
-  If it joined at once, its slots would be read from the middle of its words
+* A late lane that had weight before the column joins only through the next
+  pop, because its slots would otherwise be read from the middle of its words
   for the interval.
-* A lane that had weight 0 before a switch column and pops it late is waited
-  for (awaited). If its slots were read as invalid, its late join would
-  misplace every later word of the interval.
+* A lane that had weight 0 before a switch column is waited for (awaited), so
+  that it can join at once when it pops that column late and no flit is lost.
+  A lane that is not awaited, such as one that was down when the column
+  popped, may already have had slots read as invalid, and it joins through the
+  next pop. If it joined at once, its next word could be read one of its own
+  slots late. The reassembler model with the tables (1,2,2) and (2,1,0) finds
+  such a word in a valid flit, after 14.7 to 21.6 million states on two
+  threads.
 * A countdown 3 is recorded only with epoch e+1. Without this check the link
   model fails in 43,711 states: after a core reset at the far end, its
   transmitter starts a switch from its reset epoch and table, a near receiver
@@ -787,6 +831,7 @@ while the logic behind it is in reset.
        of every lane restart empty. ``tx_flit_ready`` and ``rx_flit_valid``
        are 0, and a beat on either flit port in that time is not transferred.
        The striper starts with column 0 and the reassembler resynchronizes.
+       The monitors take the defaults of ``MON_WINDOW`` and ``MON_LIMITS``.
        The top registers on cfg_clk keep their values. Lane accesses end with
        SLVERR.
    * - ``cfg_rst_n``
@@ -798,8 +843,9 @@ while the logic behind it is in reset.
      - 64 ns (32 rx cycles)
      - Resets lane i's capture, aligner, descrambler, monitor and lane
        counters. Its receive buffer restarts empty, the lane reports its
-       receive side down and leaves the in-use set, and its grade is 0. Other
-       lanes carry on, and only flits that need lane i's words are lost.
+       receive side down and leaves the in-use set, and the grade and bit
+       offset in ``LANE_STATUS`` return to 0. Other lanes carry on, and only
+       flits that need lane i's words are lost.
    * - ``ptx_rst_n``
      - 64 ns (32 ptx cycles)
      - Resets every lane's transmit side. The transmit buffers restart empty.
@@ -817,14 +863,19 @@ Eight lanes at 500 MHz carry 3.7647 words per core cycle. Markers take
 Receive latency, lane 0, worst case, in core cycles: capture to buffer 2.1,
 pointer synchronizer and slot wait 5.0, eight chain stops 8.0, the entry
 register where ``rxb`` enters the top 1, FIFO write 1, read 1, flit assembly
-and beat register 2. That is about 20, or 22 when a word spans two captures,
-against the bound of 22, counted from the first capture of the latest word of
-a flit to the flit's second beat on ``rx_flit``. The skew bench (``test=skew``)
-measures at most 21.25 cycles at full skew, where a flit that waits for the
-port behind the previous one is counted from that flit's latest word plus
-the beats between them. The saturated workload bench (``test=workload``)
-measures at most 16.66 cycles and 15.34 on average at 3.7637 words per
-cycle, where flits also wait behind one another.
+and beat register 2. That is about 20 against the bound of 22, counted from
+the capture that completes the latest word of a flit to the flit's second beat
+on ``rx_flit``. A word at any bit offset but 0 spans two captures and is
+complete at the second.
+
+The skew bench (``test=skew``) checks the bound
+from the first capture that holds bits of the latest word to the beat that
+holds that word, and reads at most 21.25 cycles at full skew. There a flit
+that waits for the port behind the previous one is counted from the previous
+flit's latest word plus the beats between them. The saturated workload bench
+(``test=workload``) counts from the capture that completes the latest word to
+the beat that holds it, and reads at most 16.66 cycles and 15.34 on average at
+3.7637 words per cycle, where flits also wait behind one another.
 
 The transmit credit round trip for lane 0 is about 32 core cycles, counted
 from the staging write: slot wait 1, eight stops 8, buffer write 1, write

@@ -14,8 +14,7 @@ const
   FAULTS: 1;          -- CRC errors and rx resets in one run
   GAP_IS_SLIP: true;  -- a column popped in step must follow the last one
   FLIT_START_NEEDS_DATA: true;  -- an out-of-use slot at a flit start is read only while a scheduled lane has data next
-  LATE_JOIN_NEEDS_WAIT: false;
-  BAD_MARKER_ENTRY: true;       -- a failed fields word of a locked lane is kept as a bad marker  -- a late lane of weight 0 before the column joins at once only if the reader waits for it
+  BAD_MARKER_ENTRY: true;       -- a failed fields word of a locked lane is kept as a bad marker
 
 type
   lane_t: 0..LANES-1;
@@ -643,7 +642,9 @@ begin
     column_hold := false;
   end;
 
-  -- a head marker of the last popped column pops late, and no reading in that cycle
+  -- A head marker of the last popped column pops late, and no reading in that cycle. A lane of weight 0
+  -- before the column goes into use at once only while the reader has not passed its slots of the new
+  -- table (it is awaited or still has weight 0), else it joins at the next column.
   if !moved & !isundefined(last_column) then
     for j: lane_t do
       if locked[j] & HeadMarker(j) then
@@ -651,8 +652,7 @@ begin
           Remove(j, 0);
           popped[j] := true;
           if !resync then
-            if !last_resync & Weight(last_weights, j) = 0
-               & (!LATE_JOIN_NEEDS_WAIT | awaited[j] | Weight(weights, j) = 0) then
+            if !last_resync & Weight(last_weights, j) = 0 & (awaited[j] | Weight(weights, j) = 0) then
               in_use[j] := true;
             else
               joining[j] := true;
