@@ -41,9 +41,9 @@ pdngen
 # 0.08 um below its south edge (VDD) and 0.15 um above its north edge (VSS),
 # right beside the lanes' M4 and M5 edge pins. In run top-r16 every one of the
 # 155 markers left by the detailed route stood beside such an end. Each of
-# those ends is cut back to the previous rail of its net, and a via stack left
-# beyond the new end goes. The rail keeps the vias in the channels between the
-# lanes.
+# those ends is cut back to the previous rail of its net, and the via stack
+# beyond the new end goes with its M3 and M4 pads. The rail keeps the vias in
+# the channels between the lanes.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round(0.2 * $dbu)}]
@@ -85,7 +85,11 @@ foreach net_name {VDD VSS} {
         }
         lappend ends [list $swire $box $new_y0 $new_y1]
         foreach via $boxes {
-          if {![$via isVia] || [via_bottom $via] ni {M2 M3 M4 M5}} continue
+          if {[$via isVia]} {
+            if {[via_bottom $via] ni {M2 M3 M4 M5}} continue
+          } elseif {[[$via getTechLayer] getName] ni {M3 M4}} {
+            continue
+          }
           set x [expr {([$via xMin] + [$via xMax]) / 2}]
           set y [expr {([$via yMin] + [$via yMax]) / 2}]
           if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 && ($y < $new_y0 || $y > $new_y1)} {
