@@ -1684,7 +1684,7 @@ module wbl_tb;
       check_lanes(phase);
       if (k == 1) single_lane_cases();
     end
-    sink_mode = 0;
+    late_joins();
     drain("tables");
   endtask
 
@@ -1971,41 +1971,60 @@ module wbl_tb;
     end
 
     // Core reset clears the lane registers, and a lane held in rx reset has no new offset to report, so
-    // LANE_STATUS must not keep the offset from before the core reset. An rx reset alone leaves the old
-    // offset in place about half the time, depending on where the status handshake stood, so the rounds
-    // repeat until each lane has been caught with it.
+    // LANE_STATUS must not show the offset from before the core reset, in the first read that the core
+    // takes after it or later. The rx resets are asserted with the core reset, so that the core side of
+    // every lane is in reset before an rx reset alone could send a cleared offset across. An old offset
+    // of 0 looks like a cleared one, so such a lane relocks at 32 and is checked in a second round.
     begin
-      string phase;
       bit [LANES-1:0] checked;
-      logic [31:0] value;
       checked = '0;
-      for (int round = 0; round < 16 && checked != '1; round++) begin
-        bit [LANES-1:0] held;
+      for (int round = 0; round < 2 && checked != '1; round++) begin
+        string phase;
+        bit [LANES-1:0] due;
+        logic [31:0] value;
+        logic [1:0] response;
+        int refused;
+        real released;
         phase = $sformatf("core reset with every rx side held, round %0d", round);
         phase_start(phase);
+        for (int i = 0; i < LANES; i++) begin
+          due[i] = fe_offset[i] != 0 && !checked[i];
+          read_lane(i, LANE_STATUS, value);
+          if (int'(value[11:6]) != fe_offset[i] || value[2:0] != 3'b111)
+            bench_error($sformatf("%s: LANE_STATUS of lane %0d is %h before the resets, offset %0d expected", phase, i, value, fe_offset[i]));
+        end
         fr_valid_required = 0;
         open_loss(1, 1);
+        core_rst_n = 1'b0;
         rx_rst_n = '0;
         for (int i = 0; i < LANES; i++) fe_valid_low[i] = 1'b1;
-        #100;
-        for (int i = 0; i < LANES; i++) begin
-          read_lane(i, LANE_STATUS, value);
-          held[i] = fe_offset[i] != 0 && int'(value[11:6]) == fe_offset[i];
-        end
-
-        core_rst_n = 1'b0;
         #64;
+
+        // Lane 7 is the first stop of the register channel. Its reads run from the release on, and
+        // every one is refused until the core runs, so the first answer is the earliest there can be.
         core_rst_n = 1'b1;
+        released = $realtime;
+        refused = 0;
+        do begin
+          axi_read(lane_register(7, LANE_STATUS), value, response);
+          if (response == SLVERR) refused++;
+        end while (response == SLVERR && refused < 20);
+        $display("core reset: first LANE_STATUS of lane 7 after %0d refused reads, %0.1f core cycles after the release: %h", refused,
+                 ($realtime - released) / period_ns, value);
+        if (response != OKAY)
+          bench_error($sformatf("%s: LANE_STATUS read of lane 7 ended with %0d after the core reset", phase, response));
+        else if (due[7] && int'(value[11:6]) == fe_offset[7])
+          bench_error($sformatf("%s: first LANE_STATUS of lane 7 is %h, still offset %0d from before the core reset", phase, value, fe_offset[7]));
+
         wait_cycles(100);
         for (int i = 0; i < LANES; i++) begin
-          if (!held[i]) continue;
+          if (!due[i]) continue;
           read_lane(i, LANE_STATUS, value);
           if (int'(value[11:6]) == fe_offset[i])
             bench_error($sformatf("%s: LANE_STATUS of lane %0d is %h, still offset %0d from before the core reset", phase, i, value, fe_offset[i]));
-          checked[i] = 1'b1;
         end
+        checked |= due;
 
-        // an old offset of 0 looks like a cleared one, so such a lane relocks at 32
         for (int i = 0; i < LANES; i++) if (fe_offset[i] == 0) fe_offset[i] = 32;
         rx_rst_n = '1;
         #20;
@@ -2014,8 +2033,6 @@ module wbl_tb;
         close_loss();
         fr_valid_required = 1;
       end
-      if (checked != '1)
-        bench_error($sformatf("core reset with every rx side held: lanes %b never kept their offset under rx reset, so they were not checked", ~checked));
     end
     drain("core");
   endtask
@@ -2165,6 +2182,97 @@ module wbl_tb;
     fe_follow = 1;
     want_rx_weights = WEIGHTS_ALL_4;
     wait_tables("all 4s after lane 7 was held");
+  endtask
+
+  // The lanes of this test lie within one word of one another. Lane 0 leaves the table and moves 100
+  // words behind the others while it is held in rx reset, which lasts until the words that the move
+  // repeats have gone by, and then joins again at weight 0.
+  task automatic late_joins();
+    localparam string PHASE = "lane 0 at weight 0 and 100 words late";
+    real leads [2];
+    leads = '{40.0, 160.0};
+    phase_start(PHASE);
+    sink_mode = 0;
+    follow_requests = 0;
+    fe_follow = 0;
+    fe_start_switch(weights_make(0,4,4,4,4,4,4,4));
+    want_rx_weights = weights_make(0,4,4,4,4,4,4,4);
+    wait_link(PHASE, 20000.0);
+    rx_rst_n[0] = 1'b0;
+    fe_skew_words[0] = fe_skew_words[1] + 100;
+    #(2.0 * fe_half_period[0] * 110.0);
+    rx_rst_n[0] = 1'b1;
+    recover(PHASE);
+    foreach (leads[k]) late_join_after_switch(leads[k]);
+  endtask
+
+  // Lane 0 has weight 0 and is 100 words late. It is held in rx reset from the countdown-1 column of a
+  // switch to all 4s, so it is not awaited when the other lanes pop the countdown-0 column, and the
+  // reader passes its slots of the new table as invalid. The reset ends the given time before lane 0's
+  // own countdown-0 header reaches its pins, so the lane locks on that marker and pops it late. It must
+  // not go into use before the next column, because the reader has passed the slots that its words of
+  // this interval belong to. Every flit with a lane 0 word in that interval is dropped and counted, and
+  // every flit after the next column must arrive.
+  task automatic late_join_after_switch(input real lead_ns);
+    counters_t baseline;
+    counters_t latest;
+    logic [31:0] value;
+    longint lost;
+    longint drops;
+    longint headers;
+    longint closed;
+    real arrival;
+    real start;
+    string phase;
+    phase = $sformatf("lane 0 late at a switch, rx reset released %0.0f ns before its countdown-0 header", lead_ns);
+    phase_start(phase);
+
+    // lane 0 at weight 0
+    if (fe_weights != weights_make(0,4,4,4,4,4,4,4)) begin
+      fe_start_switch(weights_make(0,4,4,4,4,4,4,4));
+      want_rx_weights = weights_make(0,4,4,4,4,4,4,4);
+      wait_link(phase, 20000.0);
+    end
+    wait_cycles(300);
+    read_counters(baseline);
+    lost = rx_lost;
+
+    // rx reset once the far end has written the countdown-1 column
+    fe_start_switch(WEIGHTS_ALL_4);
+    want_rx_weights = WEIGHTS_ALL_4;
+    while (fe_switch_next != 0) @(posedge core_clk);
+    headers = fe_headers_sent[0];
+    open_lane_loss(0);
+    rx_rst_n[0] = 1'b0;
+
+    // release ahead of lane 0's countdown-0 header
+    do @(posedge core_clk);
+    while (!(fe_headers_sent[0] > headers && !fe_header_fields[0].request && fe_header_fields[0].countdown == 3'd0));
+    arrival = fe_header_time[0] + 2.0 * fe_half_period[0] * real'(fe_skew_words[0]);
+    if (arrival - lead_ns < $realtime)
+      bench_error($sformatf("%s: lane 0 sent its countdown-0 header only %0.0f ns before it reaches the pins", phase, arrival - fe_header_time[0]));
+    #(arrival - lead_ns - $realtime);
+    rx_rst_n[0] = 1'b1;
+
+    // The next column closes the loss window. Every flit dealt before it has then been delivered or
+    // passed over once a later one arrives.
+    fe_lane_loss_columns = 1;
+    while (fe_lane_loss_columns != 0) @(posedge core_clk);
+    closed = fe_seq;
+    wait_link(phase);
+    start = $realtime;
+    while (rx_expected.size() != 0 && rx_expected[0].seq <= closed && $realtime - start < 3000.0) @(posedge core_clk);
+    read_counters(latest);
+    lost = rx_lost - lost;
+    drops = latest[RX_DROPS] - baseline[RX_DROPS];
+    $display("late join: %0d flits lost and RX_DROPS up by %0d", lost, drops);
+    if (lost == 0) bench_error($sformatf("%s: no flit was lost, so the reader never passed the slots of lane 0", phase));
+    if (drops > lost + 1 || drops + 1 < lost) bench_error($sformatf("%s: %0d flits lost and RX_DROPS went up by %0d", phase, lost, drops));
+    expect_counters(baseline, 5'b00010, phase);
+    read_lane(0, LANE_SLIPS, value);
+    if (value != 0) bench_error($sformatf("%s: SLIPS of lane 0 reads %0d after its first lock", phase, value));
+    read_lane(0, LANE_LOCK_LOSSES, value);
+    if (value != 0) bench_error($sformatf("%s: LOCK_LOSSES of lane 0 reads %0d after its first lock", phase, value));
   endtask
 
   // A counter read that times out leaves its value in flight until the lane's rx_clk runs again. The

@@ -220,6 +220,10 @@ package wbl_tb_env_pkg;
   int          fe_start_lane[longint];
   real         fe_half_period[LANES] = '{default: 1.0};
   longint      fe_header_count[LANES] = '{default: 0};
+  longint      fe_headers_sent[LANES] = '{default: 0};   // headers sent ahead of the skew
+  marker_t     fe_header_fields[LANES];                  // fields of the last of them
+  real         fe_header_time[LANES] = '{default: 0.0};
+  int          fe_lane_loss_columns = 0;  // columns after which the lane loss windows close
   logic [3:0]  fe_rx_epoch = 0;
   marker_t     fr_last_request;           // newest request column from the dut
   longint      fr_requests = 0;
@@ -285,6 +289,10 @@ package wbl_tb_env_pkg;
       rx_loss_open = 1;
       fe_loss_left = fe_loss_columns;
       fe_loss_countdown = -1;
+    end
+    if (fe_lane_loss_columns > 0) begin
+      fe_lane_loss_columns--;
+      if (fe_lane_loss_columns == 0) rx_lane_loss_open = '0;
     end
 
     fe_striper.column(m, next_weights);

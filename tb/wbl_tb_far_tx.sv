@@ -121,6 +121,9 @@ module wbl_tb_far_tx (
             line = HEADER_PATTERN ^ fe_inject_header[i] ^ control_errors();
             fe_inject_header[i] = '0;
             header = 1;
+            fe_headers_sent[i]++;
+            fe_header_fields[i] = m;
+            fe_header_time[i] = $realtime;
           end else if (fe_striper.lane_queue[i].size() != 0 && $countones(paced) < pace_weight
                        && needs_escape(scrambler.preview(fe_striper.lane_queue[i][0].word))) begin
             line = ESCAPE_WORD ^ fe_inject_escape[i];
