@@ -868,14 +868,15 @@ the capture that completes the latest word of a flit to the flit's second beat
 on ``rx_flit``. A word at any bit offset but 0 spans two captures and is
 complete at the second.
 
-The skew bench (``test=skew``) checks the bound
-from the first capture that holds bits of the latest word to the beat that
-holds that word, and reads at most 21.25 cycles at full skew. There a flit
-that waits for the port behind the previous one is counted from the previous
-flit's latest word plus the beats between them. The saturated workload bench
-(``test=workload``) counts from the capture that completes the latest word to
-the beat that holds it, and reads at most 16.66 cycles and 15.34 on average at
-3.7637 words per cycle, where flits also wait behind one another.
+The skew and workload benches both count this way. The skew bench
+(``test=skew``) reads at most 20.12 cycles at full skew and 17.81 on average
+over its seven tables. There a flit that waits for the port behind the
+previous one is counted from the previous flit's latest word plus the two
+beats between their second beats. The saturated workload bench
+(``test=workload``) reads at most 16.66 cycles and 15.34 on average at 3.7637
+words per cycle. Its flits wait behind one another, and the waits stay in its
+count. Counted to the beat that holds the latest word instead, the skew bench
+reads at most 19.12 cycles and the workload bench 16.66.
 
 The transmit credit round trip for lane 0 is about 32 core cycles, counted
 from the staging write: slot wait 1, eight stops 8, buffer write 1, write

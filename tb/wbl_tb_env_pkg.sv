@@ -213,11 +213,9 @@ package wbl_tb_env_pkg;
   longint      fe_fields_sent[LANES] = '{default: 0};
   int          fe_foreign_shift[LANES] = '{default: 0};        // bits from the lane framing of a header sent once, 0 for none
   logic [63:0] fe_foreign_fields[LANES] = '{default: '0};      // fields word that follows it at the same bits
-  real         fe_capture_time[longint];  // latest capture of a word of each flit
+  real         fe_capture_time[longint];  // capture that completes the latest word of each flit
   int          fe_capture_word[longint];  // which word of the flit that was
-  real         fe_start_time[longint];    // the same from the first capture that holds bits of a word
-  int          fe_start_word[longint];
-  int          fe_start_lane[longint];
+  int          fe_capture_lane[longint];  // and its lane
   real         fe_half_period[LANES] = '{default: 1.0};
   longint      fe_header_count[LANES] = '{default: 0};
   longint      fe_headers_sent[LANES] = '{default: 0};   // headers sent ahead of the skew
@@ -397,18 +395,21 @@ package wbl_tb_env_pkg;
   int     sink_stall_cycles = 20;
   int     sink_stall_period = 400;
   longint rx_words_delivered = 0;
+  // rx latency from the capture that completes the latest word of a flit
   bit     latency_enable = 0;
   longint latency_count = 0;
-  real    latency_max = 0.0;
+  real    latency_max = 0.0;             // to the second beat, waits behind the previous flit included
   real    latency_sum = 0.0;
-  longint start_latency_count = 0;       // from the first capture of the latest word
-  real    start_latency_max = 0.0;
-  int     start_latency_worst_lane = -1;
-  longint start_latency_lanes[LANES] = '{default: 0};   // flits whose latest word came on each lane
-  real    queued_latency_max = 0.0;      // from the latest word of the flit alone, waits behind the previous flit included
-  longint previous_start_seq = -1;
-  real    previous_start_time = 0.0;
-  int     previous_start_beat = 0;
+  real    word_beat_latency_max = 0.0;   // to the beat that holds the latest word, waits included
+  real    word_beat_latency_sum = 0.0;
+  real    port_latency_max = 0.0;        // to the second beat, a wait for the port counted from the previous flit
+  real    port_latency_sum = 0.0;
+  int     port_latency_worst_lane = -1;
+  real    port_word_beat_latency_max = 0.0;
+  longint latest_word_lanes[LANES] = '{default: 0};   // flits whose latest word came on each lane
+  longint previous_seq = -1;
+  real    previous_capture_time = 0.0;
+  int     previous_capture_beat = 0;
   // Core cycles in which the dut's ingress buffer surely drains once the source stops: 512 words at
   // the slower of the two tables that the far end may be receiving with
   function automatic longint ingress_drain_cycles();

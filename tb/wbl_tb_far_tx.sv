@@ -74,6 +74,7 @@ module wbl_tb_far_tx (
       // a far end in reset sends no words
       if (fe_silent) begin
         lane_valid = 1'b0;
+        capture_tag = -1;
       end else begin
         // next line word
         tag = -1;
@@ -164,35 +165,25 @@ module wbl_tb_far_tx (
         previous_word = out_word;
         previous_tag = out_tag;
 
-        // captured at the next rising edge
-        if (capture_tag >= 0) begin
-          longint seq;
-          real capture;
-          seq = capture_tag / FLIT_WORDS;
-          capture = $realtime + fe_half_period[i];
-          if (!fe_capture_time.exists(seq) || fe_capture_time[seq] <= capture) begin
-            fe_capture_time[seq] = capture;
-            fe_capture_word[seq] = int'(capture_tag % FLIT_WORDS);
-          end
-        end
-
-        // A word at a non-zero offset starts one capture before the one that completes it
-        if (out_tag >= 0) begin
-          longint seq;
-          real capture;
-          seq = out_tag / FLIT_WORDS;
-          capture = $realtime + fe_half_period[i];
-          if (!fe_start_time.exists(seq) || fe_start_time[seq] <= capture) begin
-            fe_start_time[seq] = capture;
-            fe_start_word[seq] = int'(out_tag % FLIT_WORDS);
-            fe_start_lane[seq] = i;
-          end
-        end
         cycles++;
         lane_valid = 1'b1;
         if (fe_valid_low[i]) begin
           lane_valid = 1'b0;
           lane_data = HEADER_PATTERN;
+          capture_tag = -1;
+        end
+      end
+    end
+
+    // completing capture at the lane's pins
+    always @(posedge rx_clk[i]) begin
+      longint seq;
+      if (capture_tag >= 0) begin
+        seq = capture_tag / FLIT_WORDS;
+        if (!fe_capture_time.exists(seq) || fe_capture_time[seq] <= $realtime) begin
+          fe_capture_time[seq] = $realtime;
+          fe_capture_word[seq] = int'(capture_tag % FLIT_WORDS);
+          fe_capture_lane[seq] = i;
         end
       end
     end

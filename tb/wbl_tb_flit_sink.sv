@@ -18,55 +18,64 @@ module wbl_tb_flit_sink (
 
   initial rx_flit_ready = 1'b0;
 
-  // Latency runs from the capture of the latest word of the flit to the beat that holds it
+  // Latency runs from the capture that completes the latest word of the flit to the flit's second beat
   function automatic void measure(input flit_t data, input real second_beat_time);
     longint seq;
-    real latency;
+    int     lane;
+    int     latest_beat;
+    real    capture;
+    real    word_beat_time;
+    real    port_start;
+    real    port_word_start;
+    real    earliest;
+    real    latency;
     if (rx_expected.size() == 0 || rx_expected[0].data != data) return;
     seq = rx_expected[0].seq;
     if (!fe_capture_time.exists(seq)) return;
     if (latency_enable) begin
-      latency = ((fe_capture_word[seq] < 4) ? first_beat_time : second_beat_time) - fe_capture_time[seq];
-      latency = latency / core_period;
+      capture = fe_capture_time[seq];
+      lane = fe_capture_lane[seq];
+      latest_beat = (fe_capture_word[seq] < 4) ? 0 : 1;
+      word_beat_time = latest_beat ? second_beat_time : first_beat_time;
+
+      // waits included
+      latency = (second_beat_time - capture) / core_period;
       latency_count++;
       latency_sum += latency;
       if (latency > latency_max) latency_max = latency;
-      if (fe_start_time.exists(seq)) begin
-        real start_time;
-        real beat_time;
-        int  beat;
+      latency = (word_beat_time - capture) / core_period;
+      word_beat_latency_sum += latency;
+      if (latency > word_beat_latency_max) word_beat_latency_max = latency;
 
-        // Flits leave in order, one beat a cycle, so the beat that holds a flit's latest word leaves at
-        // the earliest as many cycles after the predecessor's as there are beats between them. A flit
-        // held up that way waits for the port, which is contention, and the bound then counts from the
-        // predecessor's latest word plus those cycles.
-        beat = (fe_start_word[seq] < 4) ? 0 : 1;
-        beat_time = beat ? second_beat_time : first_beat_time;
-        start_time = fe_start_time[seq];
-        latency = (beat_time - start_time) / core_period;
-        if (latency > queued_latency_max) queued_latency_max = latency;
-        if (previous_start_seq == seq - 1) begin
-          real earliest;
-          earliest = previous_start_time + real'(2 + beat - previous_start_beat) * core_period;
-          if (earliest > start_time) start_time = earliest;
-        end
-        previous_start_seq = seq;
-        previous_start_time = fe_start_time[seq];
-        previous_start_beat = beat;
-        latency = (beat_time - start_time) / core_period;
-        start_latency_count++;
-        start_latency_lanes[fe_start_lane[seq]]++;
-        if (latency > start_latency_max) begin
-          start_latency_max = latency;
-          start_latency_worst_lane = fe_start_lane[seq];
-        end
+      // Flits leave in order at one beat a cycle, so a flit's second beat leaves at the earliest two cycles
+      // after its predecessor's. A flit held up that way waits for the port, which is contention, and the
+      // bound then counts from the predecessor's latest word plus those two cycles. The figure to the beat
+      // that holds the latest word counts the beats between the two flits' beats that hold theirs.
+      port_start = capture;
+      port_word_start = capture;
+      if (previous_seq == seq - 1) begin
+        earliest = previous_capture_time + 2.0 * core_period;
+        if (earliest > port_start) port_start = earliest;
+        earliest = previous_capture_time + real'(2 + latest_beat - previous_capture_beat) * core_period;
+        if (earliest > port_word_start) port_word_start = earliest;
       end
+      previous_seq = seq;
+      previous_capture_time = capture;
+      previous_capture_beat = latest_beat;
+
+      latency = (second_beat_time - port_start) / core_period;
+      port_latency_sum += latency;
+      latest_word_lanes[lane]++;
+      if (latency > port_latency_max) begin
+        port_latency_max = latency;
+        port_latency_worst_lane = lane;
+      end
+      latency = (word_beat_time - port_word_start) / core_period;
+      if (latency > port_word_beat_latency_max) port_word_beat_latency_max = latency;
     end
     fe_capture_time.delete(seq);
     fe_capture_word.delete(seq);
-    fe_start_time.delete(seq);
-    fe_start_word.delete(seq);
-    fe_start_lane.delete(seq);
+    fe_capture_lane.delete(seq);
   endfunction
 
   // Driven and sampled at the falling edge, half a cycle away from the dut's edge
