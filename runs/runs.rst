@@ -499,10 +499,18 @@ and DRC the detailed router's marker count.
      - 731 on the first route (M6 726), along the south edge under the flit pins, none in lane 0's corner
      - 14,248, 2,324, 1,485, 164, then 155 after 20 iterations, all beside M5 strap ends at the lanes' edges; strap-end step 96, 2, then 1 after 13 iterations, 1 again on a second route
      - 6,531.5 after global route (57.2% of the east region)
+   * - release-1.3 (lane)
+     - wbl_lane, clone of commit 0aa5fac, empty build folder; sign-off run again at commit 94df5f0 (bench only)
+     - whole sign-off run: SIGNOFF PASS wbl_lane (27 checks, lock compared)
+     - -11.4 after global route's repair; +5.08 after the ECO (func, SS); +4.9 at sign-off
+     - +5.00 (func, FF) and +5.47 (shift, FF) after the ECO; +5.0 at sign-off
+     - 0
+     - 10,927, 1,665, 1,271, 31, 5, 5, 0 (56 min)
+     - 4,072.3 at sign-off (67.1%), 29,065 placed cells
 
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,
 top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst``, top-r1 to top-r5
-and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, top-r7 and lane-r11 in ``top_r7.rst``, top-r8 in ``top_r8.rst``, release 1.0 in ``release_1_0.rst``, top-r9 and top-r10 in ``top_r9.rst``, top-r11 to top-r13 in ``top_r11.rst``, top-r14 and top-r15 in ``top_r14.rst``, release 1.1 in ``release_1_1.rst`` (its four attempts), lane-r12 to lane-r14 in ``receive_faults.rst``, and release 1.2 with run top-r16 in ``release_1_2.rst``. The chains are described in ``scan_chains.rst``.
+and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, top-r7 and lane-r11 in ``top_r7.rst``, top-r8 in ``top_r8.rst``, release 1.0 in ``release_1_0.rst``, top-r9 and top-r10 in ``top_r9.rst``, top-r11 to top-r13 in ``top_r11.rst``, top-r14 and top-r15 in ``top_r14.rst``, release 1.1 in ``release_1_1.rst`` (its four attempts), lane-r12 to lane-r14 in ``receive_faults.rst``, release 1.2 with run top-r16 in ``release_1_2.rst``, and release 1.3 in ``release_1_3.rst``. The chains are described in ``scan_chains.rst``.
 Pictures: ``wbl_lane_routed.png``, ``wbl_lane_place.png``,
 ``wbl_top_place.png`` and ``wbl_top_routed.png`` (release 1.0, with
 ``wbl_top_routed_small.png`` for the README), ``wbl_top_congestion.png``

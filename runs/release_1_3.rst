@@ -1,0 +1,116 @@
+Release 1.3
+===========
+
+Release 1.3 is the layout and sign-off of the RTL of commit 0aa5fac, which
+adds two mends to the receive side of release 1.2:
+
+- The reassembler's late pop puts a lane of weight 0 before the column in
+  use at once only while it is awaited or has weight 0 in the new table,
+  and makes it joining otherwise. Before, a lane that was down when the
+  column adding it popped joined at once on its late pop, and its words went
+  into valid flits out of place.
+- The status handshake's source reset no longer changes the held word while
+  a request is in flight, and the target acknowledges its first request
+  after its own reset without loading it.
+
+It runs on a new machine of 15 cores and 48 GB with an empty build folder,
+in a clone made at commit 0aa5fac at 00:11 UTC on 2026-12-30, as the flow's
+targets one at a time (the same rules that ``make signoff`` runs):
+
+.. code-block:: sh
+
+   make lane THREADS=10
+   make top-synth THREADS=10
+   make top-route THREADS=10        # once the lane's global route is done
+   make step-signoff-lane THREADS=10 LANE_RUN=release-1.3 TOP_RUN=release-1.3
+
+Commits 5acc8c0 (the top's power grid), then 00495e0 and 94df5f0 (bench
+only) were pulled into the clone ahead of the stages that read them.
+
+Lane
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage or step
+     - Ended (UTC)
+     - Figures
+   * - synthesis to scan stitching
+     - 00:15
+     - placement: core_clk +73.7 ps with ideal clocks, 60.4% after
+       stitching
+   * - clock tree, scan clock tree, repair
+     - 00:25
+     - core_clk -44.6 ps before the repair, -6.6 ps after (TNS -28.1),
+       hold +1.6 ps; 68.0%
+   * - global route
+     - 00:37
+     - no overflow; core_clk -11.4 ps (TNS -127.1), hold -1.6 ps after its
+       repair; 67.7%
+   * - detailed route
+     - 01:33
+     - 10,927, 1,665, 1,271, 31, 5, 5, then 0 violations (56 min at 12
+       threads; release 1.2: 2 h 29 min)
+   * - ECO
+     - 01:45
+     - before: core_clk -12.1 ps (TNS -69.2), hold -2.6 ps; after: setup
+       +5.08 ps (func, SS), hold +5.00 ps (func, FF) and +5.47 ps (shift,
+       FF), closed in the first round
+   * - final, GDS, views, picture
+     - 01:49
+     -
+   * - sign-off run, bench of commit 00495e0
+     - 02:44
+     - **SIGNOFF PASS wbl_lane**, 27 checks
+   * - sign-off run again, bench of commit 94df5f0
+     -
+     -
+
+The lane's sign-off figures (second run): setup +4.9 ps, hold +5.0 ps,
+29,065 placed cells, cell area 4,072.3 um2, wire 215,435 um, 7.86 mW on the
+workload, IR drop 0.36% (2.24 mV on VSS), clock-pin slew 31.4 ps at TT,
+DRC and LVS clean, crossings pass; bench 18 of 18, coverage 99.8% of lines
+and 99.4% of branches; mutant survivors 10, 18, 25 (all modules), 90, 93
+and 97 (control). Survivor 9 of release 1.2 is killed, and 97 is new: the
+scan mode input of the core reset synchronizer inverted.
+
+The first sign-off run used the bench of commit 00495e0, before the bench
+counted the receive latency as the specification does, so its record of
+``bench_rx_latency_worst_cycles`` reads 21.25. The second ran after commit
+94df5f0 so that the record matches the committed bench (20.12).
+
+Top
+---
+
+The top's strap ends at the lanes' edges are cut at its power grid stage
+(commit 5acc8c0): every M5 strap end within 0.2 um of a lane edge goes back
+one rail of its net, 171 ends in all, with 258 vias and 86 M3 pads of the
+via stacks behind them. The first try left those pads and stopped in
+check_supplies (PSM-0069, 86 unconnected M3 shapes on VSS). The ECO step
+that cut the ends after the route in run top-r16 is kept in
+``flow/retired`` and runs at commit 864bcb0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage or step
+     - Ended (UTC)
+     - Figures
+   * - early lane views, floorplan, power grid, placement, scan stitching
+     - 00:53
+     - placement: core_clk -11.7 ps with ideal clocks (top-r16 +19.5),
+       at the reassembler's ``waited[6]`` from a deskew FIFO
+   * - clock tree, scan clock tree, balance, repair
+     - 02:01
+     - core_clk +2.0 ps, hold +2.9 ps after the repair; 57.2% of the east
+       region
+   * - global route
+     - 02:42
+     - overflow 730 (M6 726), as in run top-r16; after its repair
+       core_clk -37.3 ps (TNS -101.0), worst ``u_regs.ar_addr[4]`` on
+       cfg_clk into ``core_read_value[12]``; hold +1.0 ps on core_clk and
+       -6.1 ps on scan_clk; 57.6%
+   * - detailed route
+     -
+     -

@@ -18,46 +18,39 @@ ports and registers (`interface.rst`), the floorplan and clocking plan
 
 ## Status
 
-The RTL was mended for six faults of the receive side and the line format
-at commits 461ad22 and 48cf3d4 (`runs/receive_faults.rst`): escape words
-keep scrambled data apart from the control patterns, a failed fields word
-reaches the top as a bad marker, the reader waits at an out-of-use slot at
-a flit start only while no scheduled lane has a data word next, columns keep
-a minimum spacing, requests report lanes that are only late, and the
-monitor settings cross into rx_clk as a held word. At commit 7186c5e the
-bench passes at both levels (lane 18 of 18 runs, top 26 of 26), with
-coverage and mutants as in the table below (the test command's run of that
-commit), and the Murphi models pass.
+The RTL of commit 0aa5fac carries two mends on top of the six of the receive
+side and the line format (commits 461ad22 and 48cf3d4,
+`runs/receive_faults.rst`):
 
-Release 1.2, the layout and sign-off of the mended RTL, is unfinished
-(`runs/release_1_2.rst`). It is `make signoff` in a clone at commit 7125cfc,
-with commits 9b8f896 (the top starts on lane views from the lane's global
-route), 80a2947 and 88ea736 (the ECO's delay cells judge setup in every
-mode) pulled in ahead of the stages that read them.
-**The lane is signed off: SIGNOFF PASS wbl_lane** (27 checks, lock
-compared), setup +15.2 ps and hold +4.8 ps, crossings passing on the routed
-lane. **The top of the mended RTL is not signed off.** Its first attempt went
-through detailed route with 205 router markers left in lane 0's south-west
-corner, where its global route had overflowed (1,929), because the strip
-under the lanes, three rows high, could not hold lane 0's receive-input
-hold and port buffers; its ECO stopped on those markers. Commit d7df79d
-widens the strip to seven rows, taken from the north strip, and run top-r16
-takes the top again from its floorplan on the same lane. Its global route
-had no overflow in lane 0's corner, and its detailed route left 155 markers
-after 20 iterations, every one beside the end of a core M5 strap at a
-lane's south or north edge (the wider strip brought the strap ends to 0.08
-um from the lanes' edge pins). A new step of the top's ECO (commits
-8417308, 7078918 and 0043c03, `flow/eco_strap_ends_wbl_top.tcl`) cuts
-those ends back one rail and routes the marked nets again; on run top-r16
-its route went from 155 markers to 96, 2, then 1, a short between two port
-buffers' outputs in the north strip that it had made and that a second
-route kept, and the step stopped there at 19:45 UTC on 2026-12-29. So the top's
-layout and sign-off figures below are still release 1.1's, on the RTL of commit 27218fb before the mends, and do not
-describe the current RTL; the lane's are release 1.2's where the table
-says so. Once that marker is mended, `make signoff THREADS=10
-TOP_RUN=release-1.2 LANE_RUN=release-1.2` in run top-r16's build folder
-takes the top up at its ECO. The lane's sign-off run was repeated in run top-r16's
-build (SIGNOFF PASS wbl_lane, 17:24 UTC on 2026-12-29, the same figures).
+- a lane of weight 0 before a column that pops that column late goes into
+  use at once only while the reassembler awaits it or while it has weight 0
+  in the new table, and joins at the next column otherwise. A lane that was
+  down when the column popped had joined at once and put its words in the
+  wrong places of valid flits. The bench's `test=tables` now runs that case
+  and fails on the reassembler before the mend;
+- the status handshake never changes its held word while a request is in
+  flight, in the source's reset too. The unit bench `make unit` fails on
+  the handshake before the mend (`tests/cases/status_sync_reset_in_flight.sv`).
+
+The bench counts the receive latency from the capture that completes the
+latest word of a flit to the flit's second beat, as the specification does
+(commit 94df5f0). At that commit the sign-off's function runs pass at both
+levels (lock, design, bench and coverage; lane 18 of 18 runs, top 26 of
+26), and `make model` passes with the late-join rule built into the
+reassembler's model.
+
+Release 1.3 is the layout and sign-off of this RTL, started from an empty
+build folder (`runs/release_1_3.rst`). **The lane is signed off: SIGNOFF
+PASS wbl_lane** (27 checks, lock compared), setup +4.9 ps and hold +5.0 ps.
+**The top of the mended RTL is not signed off yet.** Its power grid now cuts
+the M5 strap ends beside the lanes' edges before placement (commit 5acc8c0),
+where run top-r16 had left 155 router markers; the ECO step that cut them
+after the route, and whose own reroute left an M2 short, is kept in
+`flow/retired` and runs at commit 864bcb0. The stage that release 1.3's top
+reached is given in its record. So the top's layout and sign-off figures
+below are still release 1.1's, on the RTL of commit 27218fb before the
+mends, and do not describe the current RTL. The lane's are release 1.3's
+where the table says so.
 
 Release 1.1, the last release signed off at both levels, is `make
 signoff` at commit dab6edf (`runs/release_1_1.rst`). It started from a clean checkout of commit 2b4cb7b with an empty build
@@ -74,7 +67,7 @@ ends with SIGNOFF TARGET FAILED, with every step passed except
 Gray bus report (`runs/gray_bus_report.txt`), the top's rows of the record
 of figures (`runs/signoff.csv`) and the top's layout pictures in `runs/`
 come from the same run. The lane's rows of `runs/signoff.csv` and
-`runs/wbl_lane_routed.png` are release 1.2's. In the tables below, each
+`runs/wbl_lane_routed.png` are release 1.3's. In the tables below, each
 figure names its release.
 
 The lane's placer does not repeat itself from one build to the next (its
@@ -110,7 +103,7 @@ counter read arriving then was answered with the previous read's counter.
 
 | Level | Width (um) | Height (um) | Area (um2) | Goal (um2) | Placed cells |
 |---|---|---|---|---|---|
-| `wbl_lane` (release 1.2) | 57.240 | 112.320 | 6,429.2 | 6,500 | 29,123 (release 1.1: 28,341) |
+| `wbl_lane` (release 1.3) | 57.240 | 112.320 | 6,429.2 | 6,500 | 29,065 (release 1.1: 28,341) |
 | `wbl_top`, lanes aside (release 1.1) | 685.224 | 123.660 | 84,734.8 | 85,000 | 44,859 |
 | Block, eight lanes and the top (release 1.1) | | | | | 271,587 (plan about 209,000) |
 
@@ -118,72 +111,74 @@ Placed cells are standard cells other than taps and fill, counted by
 `scripts/placed_cells.tcl` on the final databases of each release. Release
 1.1's block has about 30% more than planned, mostly buffers and hold cells
 (14,800 buffers and inverters at the top, 9,386 in each lane, clock buffers
-included). The mended lane has 7,876 buffers and inverters and 1,144 clock
-buffers (release 1.2). The mended top has no final database yet.
+included). The mended lane has 8,238 buffers and inverters and 1,172 clock
+buffers (release 1.3). The mended top has no final database yet.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Receive throughput | at least 3.76 words per cycle | 3.7637 | bench `test=workload`, `bash .ci/run` at commit 7186c5e, both levels |
 | Transmit throughput | at least 3.76 words per cycle | 3.7627 | as above |
-| Receive latency | at most 22 core cycles without contention | 21.25 worst at full skew, counted from the first capture of the latest word, or from the previous flit's latest word plus the beats between them for a flit that waits for the port (22.50 with those waits); 16.66 in the workload | bench `test=skew`, as above |
-| Bench | all runs pass | lane 18 of 18, top 26 of 26; coverage 99.8% of lines and 99.4% of branches (lane), 98.2% and 97.8% (top); the twelve runs take 47.9 to 48.3 s together against the 40 s asked for | as above |
-| Sign-off | SIGNOFF PASS | mended RTL (release 1.2): lane PASS (27 checks), top not run; release 1.1: lane PASS, top PASS | `signoff run` |
-| Mutants | 26 of 30, 14 of 20 | lane 26 / 18, top 26 / 17 | `bash .ci/run` at commit 7186c5e |
-| Setup, every mode and corner | slack at least 0 | lane +15.2 ps (release 1.2); top +5.0 ps at SS (release 1.1) | sign-off runs |
-| Hold, func and shift | slack at least 0 | lane +4.8 ps (release 1.2); top +5.0 ps at FF (release 1.1) | sign-off runs |
-| Router markers | 0 | lane 0 (release 1.2), top 0 (release 1.1) | sign-off runs |
-| Static IR drop | 1% lane, 2% top | lane 0.27% (1.71 mV, release 1.2); top 1.83% on VDD, 1.70% on VSS (release 1.1) | sign-off runs |
-| DRC, LVS | clean | clean: lane in release 1.2, top in release 1.1 | sign-off runs |
-| Clock-pin slew at TT | at most 60 ps | lane 30.3 ps (release 1.2); top 49.4 ps (release 1.1) | sign-off runs |
-| Power | no target | lane 7.85 mW (release 1.2); top with eight lanes 171.9 mW at SS on the workload (release 1.1) | sign-off runs |
+| Receive latency | at most 22 core cycles without contention | 20.12 worst at full skew, counted from the capture that completes the latest word of a flit to its second beat, or from the previous flit's latest word plus the two beats between their second beats for a flit that waits for the port (20.64 with those waits); 16.66 in the workload | bench `test=skew` and `test=workload`, the sign-off's function runs at commit 94df5f0 |
+| Bench | all runs pass | lane 18 of 18, top 26 of 26 (commit 94df5f0); coverage 99.8% of lines and 99.4% of branches (lane, release 1.3 sign-off), 98.2% and 97.8% (top, commit 7186c5e); the twelve runs took 47.9 to 48.3 s together at commit 7186c5e against the 40 s asked for, and have not been timed since on an idle machine | the sign-off's function runs; `bash .ci/run` at commit 7186c5e |
+| Sign-off | SIGNOFF PASS | RTL of commit 0aa5fac (release 1.3): lane PASS (27 checks), top not yet run; release 1.1: lane PASS, top PASS | `signoff run` |
+| Mutants | 26 of 30, 14 of 20 | lane 27 / 17 (release 1.3 sign-off), top 26 / 17 (`bash .ci/run` at commit 7186c5e) | sign-off runs |
+| Setup, every mode and corner | slack at least 0 | lane +4.9 ps (release 1.3); top +5.0 ps at SS (release 1.1) | sign-off runs |
+| Hold, func and shift | slack at least 0 | lane +5.0 ps (release 1.3); top +5.0 ps at FF (release 1.1) | sign-off runs |
+| Router markers | 0 | lane 0 (release 1.3), top 0 (release 1.1) | sign-off runs |
+| Static IR drop | 1% lane, 2% top | lane 0.36% (2.24 mV on VSS, release 1.3); top 1.83% on VDD, 1.70% on VSS (release 1.1) | sign-off runs |
+| DRC, LVS | clean | clean: lane in release 1.3, top in release 1.1 | sign-off runs |
+| Clock-pin slew at TT | at most 60 ps | lane 31.4 ps (release 1.3); top 49.4 ps (release 1.1) | sign-off runs |
+| Power | no target | lane 7.86 mW (release 1.3); top with eight lanes 171.9 mW at SS on the workload (release 1.1) | sign-off runs |
 | SLVT share, utilization | at most 28%; 58% lanes, 52% top | SLVT 12.9% lane, 11.3% top, 12.6% of the block; utilization 57.6% lane and 51.9% of the top's east region at the floorplan | release 1.1 `make check-cells` |
 | Own checks on the final netlists | pass | cells pass; Gray buses pass (worst 11.7 ps of skew and 242.8 ps of delay at SS, `runs/gray_bus_report.txt`); reset in four states passes (200 samples, none unknown); scan shift passes (28 chains, a 96-bit pattern); clock slew passes at both levels in every mode and corner (worst 84.1 ps in the lane, 79.1 ps at the top, against 90 ps); flat clock tree check fails at SS in func (core_clk 535.9 to 596.0 ps against 595) and at FF in shift (flat hold -36.9 ps on `scan_in[18]`), and passes in func at FF (flat hold +4.9 ps) and in shift at SS | release 1.1 `make signoff` |
 
 Closed: the specification and interface, the design review, the Murphi
 models (`make model`, both pass), the RTL with its two fixes after freeze and
-the six mends at the bench, the bench with its throughput and latency goals,
+the eight mends at the bench, the bench with its throughput and latency goals,
 coverage, the mutant bars, the constraints
 for both levels and modes, the floorplans and pin plans, sign-off at both
 levels in release 1.1 (SIGNOFF PASS wbl_lane and wbl_top), the clock slew
 check, the hand-off (`make handoff`, `make pin-orders`, `make
 gray-bus-report`, each run in release 1.1), and the mended lane's layout and
-sign-off (release 1.2, SIGNOFF PASS wbl_lane).
+sign-off (release 1.3, SIGNOFF PASS wbl_lane).
 
 Open, each with its figure and cause in `signoff/pending` where it has one:
 
-- the top's layout and sign-off of the mended RTL (release 1.2,
-  `runs/release_1_2.rst`): run top-r16's ECO stopped in its strap-end
-  step with one router marker left (an M2 short between the outputs of
-  `port_buffer6600` and `port_buffer6601`, which drive lane 3's
-  `scan_in[0]` and `scan_in[1]` from the top row of the north strip), and
-  its delay cells, final stage, sign-off run, our checks at both levels,
-  the hand-off, the pin orders and the Gray bus report have not run on the
-  mended RTL. The lane's detailed route took 2 h 29 min at 60.4%
-  utilization (release 1.1's: 38 min at 57.6%);
-- the strap-end step cuts the straps beside the markers of one route. The
-  fix in the grid itself, a halo under and over the lanes in
-  `flow/pdn_wbl_top.tcl`, reruns the top from its power grid and has not
-  been tried. The seven-row strip's top VDD rail has no via on the straps
-  under the lanes (pdngen placed none there), so it is fed from the
-  channels between the lanes; the static IR drop of this layout has not
-  been run. The step's route retry repeats 38 lines of
-  `flow/eco_hold.tcl`; making them one procedure changes that file, which
-  keys the lane's ECO, so it waits for the next run of the lane;
-- the twelve bench runs take 47.9 to 48.3 s of simulation together (the
+- the top's layout and sign-off of the mended RTL (release 1.3,
+  `runs/release_1_3.rst`, which gives the stage reached), and with it our
+  checks at both levels, the hand-off, the pin orders and the Gray bus
+  report on the mended RTL. The static IR drop of the top's grid with its
+  cut strap ends has not been run;
+- a payload can still decide a lane's line bits, since the scrambler
+  restarts from all ones after every marker. A crafted payload can put an
+  exact header and a good fields word at another bit offset, so the lane
+  relocks there, counts two lock losses and loses about an interval of
+  flits uncounted, or can make every lane 0 word need an escape, which
+  halves the accepted rate at weight 4 (design review, "Known limits").
+  There is no mend yet;
+- a target reset alone in the status handshake clears the acknowledge while
+  its last toggle is in the source's synchronizer, so two toggles circulate
+  and the target can take a held word as the source changes it. The unit
+  bench catches it with every take timed (`make unit`, listed miss
+  `unit-misses`, 522 early takes at seed 1). It needs a lane RTL change and
+  a new lane layout;
+- the core-reset phase of the bench no longer catches a handshake whose
+  target value is not reset, because the mended source sends the reset value
+  across within about two rounds, sooner than a register read can reach a
+  lane;
+- the twelve bench runs took 47.9 to 48.3 s of simulation together (the
   test command's run at commit 7186c5e), above the 40 s that the sign-off
-  asks for,
-  because each table switch now spans about eight columns of 2,048 words.
-  A profile of the bench showed nearly all the time in Verilator's
+  asks for, because each table switch spans about eight columns of 2,048
+  words. A profile of the bench showed nearly all the time in Verilator's
   evaluation of the RTL's gated clocks, and the table switches take about
   170 of the 444 us simulated. A trial with shorter settle and measurement
   windows (not committed) brought the runs to 392 us with the same coverage,
-  about 42 s, still above 40 s, and its mutant runs did not finish;
-- the reassembler lets a lane that was down when the column adding it popped
-  join at once when it pops that column late, and a valid flit can then
-  carry a wrong word (design review, "Known limits", found by the
-  reassembler model with a table outside `make model`);
+  about 42 s, still above 40 s, and its mutant runs did not finish. The
+  late-join phase adds about 20,000 cycles to `test=tables`;
+- the retired strap-end step (`flow/retired`) repeats 38 lines of
+  `flow/eco_hold.tcl`. It is outside the build and runs at commit 864bcb0;
 
-- our flat clock tree check, in release 1.1 (not run on release 1.2):
+- our flat clock tree check, in release 1.1 (not run since):
   - core_clk through the hierarchy spans 535.9 to 596.0 ps at SS against
     the specification's 595 ps. The late end is 12 registers of lane 1
     (`u_transmit_buffer.entries[765]_reg` at 596.03 ps). The top's tree
@@ -201,8 +196,10 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
     inputs in shift against the lanes' arrival but not the `scan_in` ports;
     doing so is the fix not yet tried.
 - `signoff run --release` (the release bars) has not been run;
-- mutant survivors at commit 7186c5e: at the top 2, 7, 18, 19 (drawn over
-  all modules) and 103, 104, 108 (control); in the lane 9, 10, 18, 25 (all) and 90, 93 (control).
+- mutant survivors: at the top 2, 7, 18, 19 (drawn over all modules) and
+  103, 104, 108 (control) at commit 7186c5e; in the lane 10, 18, 25 (all)
+  and 90, 93, 97 (control) in release 1.3's sign-off. Lane survivor 97
+  inverts the scan mode input of the core reset synchronizer.
   Survivor 2 changes only a discarded snapshot since commit fe04f3a, and
   survivor 7 is analysed in `runs/top_mutants.rst`. Survivor 18 sets the bad
   bit of a tail marker in lane 6's deskew FIFO, which only a lane with two
