@@ -240,6 +240,31 @@ module wbl_status_sync_tb_crossing #(
 
 endmodule
 
+module wbl_status_sync_tb_clock #(
+  parameter real PERIOD = 1.0,
+  parameter int  START_PS = 1000,
+  parameter int  STREAM = 0
+) (
+  output logic clk
+);
+
+  integer  seed;
+  realtime half;
+
+  initial begin
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    seed = seed * 1019 + STREAM;
+    clk = 1'b0;
+    #(({$random(seed)} % START_PS) * 1.0e-3);
+    forever begin
+      half = PERIOD / 2.0 + ($random(seed) % 10001) * 1.0e-6;
+      repeat (16) #(half) clk = !clk;
+    end
+  end
+
+endmodule
+
 module wbl_status_sync_tb;
 
   localparam real CORE_PERIOD = 0.941176;
@@ -250,9 +275,9 @@ module wbl_status_sync_tb;
   localparam int  MINIMUM_RESET_CHECKS = 200;
   localparam logic [47:0] MONITOR_RESET = {16'd256, 32'h8020_0802};
 
-  logic core_clk = 1'b0;
-  logic rx_clk = 1'b0;
-  logic ptx_clk = 1'b0;
+  logic core_clk;
+  logic rx_clk;
+  logic ptx_clk;
   logic core_reset_n;
   logic rx_reset_n;
   logic ptx_reset_n;
@@ -261,46 +286,19 @@ module wbl_status_sync_tb;
   logic ptx_done;
 
   integer run_seed;
-  integer seed;
+
+  initial begin
+    run_seed = 1;
+    void'($value$plusargs("seed=%d", run_seed));
+  end
 
   // CLOCKS
   // The half period moves by up to 10 ps every eight cycles, which sweeps the phases of core_clk
   // and ptx_clk, whose periods are in the ratio 8 to 17. Drawing it at every edge would double
   // the run time.
-  initial begin
-    run_seed = 1;
-    void'($value$plusargs("seed=%d", run_seed));
-    seed = run_seed;
-    fork
-      begin
-        realtime half;
-
-        #(({$random(seed)} % 1000) * 1.0e-3);
-        forever begin
-          half = CORE_PERIOD / 2.0 + ($random(seed) % 10001) * 1.0e-6;
-          repeat (16) #(half) core_clk = !core_clk;
-        end
-      end
-      begin
-        realtime half;
-
-        #(({$random(seed)} % 2000) * 1.0e-3);
-        forever begin
-          half = RX_PERIOD / 2.0 + ($random(seed) % 10001) * 1.0e-6;
-          repeat (16) #(half) rx_clk = !rx_clk;
-        end
-      end
-      begin
-        realtime half;
-
-        #(({$random(seed)} % 2000) * 1.0e-3);
-        forever begin
-          half = PTX_PERIOD / 2.0 + ($random(seed) % 10001) * 1.0e-6;
-          repeat (16) #(half) ptx_clk = !ptx_clk;
-        end
-      end
-    join_none
-  end
+  wbl_status_sync_tb_clock #(.PERIOD(CORE_PERIOD), .START_PS(1000), .STREAM(1)) u_core_clock (.clk(core_clk));
+  wbl_status_sync_tb_clock #(.PERIOD(RX_PERIOD), .START_PS(2000), .STREAM(2)) u_rx_clock (.clk(rx_clk));
+  wbl_status_sync_tb_clock #(.PERIOD(PTX_PERIOD), .START_PS(2000), .STREAM(3)) u_ptx_clock (.clk(ptx_clk));
 
   // RESETS
   // core_clk's gaps and lengths count double, so that the three domains run their resets over

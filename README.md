@@ -160,7 +160,7 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
   its last toggle is in the source's synchronizer, so two toggles circulate
   and the target can take a held word as the source changes it. The unit
   bench catches it with every take timed (`make unit`, listed miss
-  `unit-misses`, 522 early takes at seed 1). It needs a lane RTL change and
+  `unit-misses`, 443 early takes at seed 1). It needs a lane RTL change and
   a new lane layout;
 - the core-reset phase of the bench no longer catches a handshake whose
   target value is not reset, because the mended source sends the reset value
