@@ -1,4 +1,23 @@
 # FLAVOUR SWAPS
+# The worst slack of the other side through a cell's data pins. A register's
+# data inputs count as well as its outputs, since a slower flavour also has a
+# longer setup time: in release 1.3's first top ECO the hold round, which read
+# only the outputs, swapped twelve u_regs.core_read_value registers to R and
+# took their cfg_clk paths from +5 to -10.4 ps.
+proc other_slack {inst delay} {
+  set slacks {}
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin direction] ni {input output} || [get_property $pin is_register_clock]} {
+      continue
+    }
+    set slack [get_property $pin slack_$delay]
+    if {$slack ne ""} {
+      lappend slacks $slack
+    }
+  }
+  return [tcl::mathfunc::min {*}$slacks]
+}
+
 # One round over the paths under the margin: the first cell of each path (or
 # every cell, with every set) that has a flavour named in the map and keeps the
 # floor of slack on the other side takes the flavour that the map gives.
@@ -34,9 +53,7 @@ proc swap_round {delay margin flavours floor floor_delay {every 0}} {
       if {[llength $target] == 0} {
         continue
       }
-      set outputs [get_pins -of_objects $inst -filter "direction == output"]
-      set other_slack [tcl::mathfunc::min {*}[lmap output $outputs {get_property $output slack_$floor_delay}]]
-      if {$other_slack < $floor} {
+      if {[other_slack $inst $floor_delay] < $floor} {
         continue
       }
       dict set candidates $name [get_name [lindex $target 0]]
@@ -88,9 +105,7 @@ proc slew_round {limit flavours floor floor_delay} {
     if {[llength $target] == 0} {
       continue
     }
-    set outputs [get_pins -of_objects $inst -filter "direction == output"]
-    set other_slack [tcl::mathfunc::min {*}[lmap output $outputs {get_property $output slack_$floor_delay}]]
-    if {$other_slack < $floor} {
+    if {[other_slack $inst $floor_delay] < $floor} {
       continue
     }
     dict set candidates $name [get_name [lindex $target 0]]

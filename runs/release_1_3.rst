@@ -112,5 +112,7 @@ that cut the ends after the route in run top-r16 is kept in
        cfg_clk into ``core_read_value[12]``; hold +1.0 ps on core_clk and
        -6.1 ps on scan_clk; 57.6%
    * - detailed route
-     -
-     -
+     - 03:29
+     - 14,621, 2,282, 1,377, 34, 3, 3, then 0 violations (48 min at 8
+       threads; run top-r16: 155 markers after 20 iterations, every one
+       beside a strap end)
