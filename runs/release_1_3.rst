@@ -64,8 +64,13 @@ Lane
      - 02:44
      - **SIGNOFF PASS wbl_lane**, 27 checks
    * - sign-off run again, bench of commit 94df5f0
-     -
-     -
+     - 03:46
+     - **SIGNOFF PASS wbl_lane**, 27 checks, the same layout figures;
+       receive latency 20.12 cycles at worst
+   * - ECO again (commit 9075daf), final, views
+     - 03:57
+     - 339 hold swaps; the final database, the three views and the LEF are
+       byte-identical to the first ECO's, so the sign-off above stands
 
 The lane's sign-off figures (second run): setup +4.9 ps, hold +5.0 ps,
 29,065 placed cells, cell area 4,072.3 um2, wire 215,435 um, 7.86 mW on the
@@ -116,3 +121,46 @@ that cut the ends after the route in run top-r16 is kept in
      - 14,621, 2,282, 1,377, 34, 3, 3, then 0 violations (48 min at 8
        threads; run top-r16: 155 markers after 20 iterations, every one
        beside a strap end)
+   * - ECO swaps, first run (commit 94df5f0)
+     - 03:42
+     - before: core_clk -35.9 ps (TNS -81.4), scan_clk hold -17.4 ps; the
+       setup rounds left no endpoint under 5 ps (5 swaps), the hold round
+       swapped 49 cells to slower flavours; after: core_clk **-10.4 ps**
+       (TNS -21.8), hold +3.0 ps
+   * - clock tree again (commit 9075daf)
+     - running
+     - ``flow/swaps.tcl`` also keys the top's clock tree stage, whose
+       balance step makes setup swaps, so the top runs again from there
+
+The first ECO's hold round swapped twelve ``u_regs.core_read_value``
+registers from L to R. Its floor read only the setup slack of the paths
+that a cell launches, and a register's paths start at its output, so the R
+flavour's longer setup time (69.6 ps for SDFHx1 at SS) fell on the cfg_clk
+read paths into those registers unchecked:
+
+.. code-block:: text
+
+   Startpoint: u_regs.ar_addr[4]_reg (cfg_clk)
+   Endpoint: u_regs.core_read_value[5]_reg (core_clk)
+   u_regs.core_read_value[5]_reg/CLK (SDFHx1_ASAP7_75t_R)
+   -69.6  library setup time
+   -10.4  slack (VIOLATED)
+
+Fix, commit 9075daf (``flow/swaps.tcl``): the floor takes the worst slack
+over every data pin of the cell, inputs and outputs, register clocks aside.
+The file keys the lane's ECO as well, so the lane's ECO ran again before the
+top's and wrote the same lane. It also keys the top's clock tree stage, so
+the top runs again from its clock tree. The first pass's routed top is
+pictured in ``release_1_3_top_routed.png``.
+
+The top's mutant run at commit 94df5f0 (``signoff run --only mutants``, two
+threads, 34 minutes) catches 26 of 30 mutants drawn over all modules and 19
+of 20 in the control logic. Survivors 104 and 108 of commit 7186c5e are
+caught, and survivor 19 is new: the target reset of lane 1's receive status
+handshake held off its acknowledge.
+
+The lanes' clock pins at the first pass's global route repeat two findings
+of run top-r16: lane 1's core_clk pin at 372.7 ps at SS against 342.7 to
+346.5 ps for lanes 0, 2 and 3, and lane 0's scan_clk pin at 553.6 ps against
+462.9 to 494.6 ps for lanes 1 to 3.
+

@@ -507,6 +507,14 @@ and DRC the detailed router's marker count.
      - 0
      - 10,927, 1,665, 1,271, 31, 5, 5, 0 (56 min)
      - 4,072.3 at sign-off (67.1%), 29,065 placed cells
+   * - release-1.3 (top)
+     - wbl_top, clone of commit 0aa5fac with 5acc8c0 (strap ends cut in the power grid); ECO at 94df5f0, then the clock tree again at 9075daf
+     - first pass through its ECO swaps: core_clk -10.4 after them (twelve read registers given the R flavour by the hold round); the top runs again from its clock tree
+     - -11.7 at placement (ideal clocks), +2.0 after the tree's repair, -37.3 / -101.0 after global route's; -35.9 on extraction, -10.4 after the swaps
+     - +2.9 after the tree's repair; +1.0 core_clk and -6.1 scan_clk after global route's; +3.0 after the swaps
+     - 730 on the first route (M6 726), as in top-r16
+     - 14,621, 2,282, 1,377, 34, 3, 3, then 0 (48 min)
+     - 6,640.6 after global route (57.6% of the east region)
 
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,
 top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst``, top-r1 to top-r5
@@ -514,4 +522,4 @@ and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``
 Pictures: ``wbl_lane_routed.png``, ``wbl_lane_place.png``,
 ``wbl_top_place.png`` and ``wbl_top_routed.png`` (release 1.0, with
 ``wbl_top_routed_small.png`` for the README), ``wbl_top_congestion.png``
-(top-s2's global route), ``top_r13_routed.png`` (run top-r13's final top) and ``top_r14_routed.png`` (run top-r14's).
+(top-s2's global route), ``top_r13_routed.png`` (run top-r13's final top), ``top_r14_routed.png`` (run top-r14's) and ``release_1_3_top_routed.png`` (release 1.3's first routed top, before its ECO).

@@ -40,17 +40,31 @@ levels (lock, design, bench and coverage; lane 18 of 18 runs, top 26 of
 reassembler's model.
 
 Release 1.3 is the layout and sign-off of this RTL, started from an empty
-build folder (`runs/release_1_3.rst`). **The lane is signed off: SIGNOFF
-PASS wbl_lane** (27 checks, lock compared), setup +4.9 ps and hold +5.0 ps.
-**The top of the mended RTL is not signed off yet.** Its power grid now cuts
-the M5 strap ends beside the lanes' edges before placement (commit 5acc8c0),
-where run top-r16 had left 155 router markers; the ECO step that cut them
-after the route, and whose own reroute left an M2 short, is kept in
-`flow/retired` and runs at commit 864bcb0. The stage that release 1.3's top
-reached is given in its record. So the top's layout and sign-off figures
-below are still release 1.1's, on the RTL of commit 27218fb before the
-mends, and do not describe the current RTL. The lane's are release 1.3's
-where the table says so.
+build folder on a new machine (`runs/release_1_3.rst`). **The lane is signed
+off: SIGNOFF PASS wbl_lane** (27 checks, lock compared, bench of commit
+94df5f0), setup +4.9 ps and hold +5.0 ps. Its ECO ran again at commit
+9075daf (below) and wrote a byte-identical lane, so that sign-off stands.
+**The top of the mended RTL is not signed off.** Its power grid now cuts
+the M5 strap ends beside the lanes' edges (commit 5acc8c0), and its detailed
+route ended with no marker after six iterations (run top-r16 left 155
+beside those ends); the ECO step that cut them after the route in run
+top-r16 is kept in `flow/retired` and runs at commit 864bcb0. Its first
+ECO then ended at core_clk setup -10.4 ps: the hold round of the flavour
+swaps gave twelve register-read registers (`u_regs.core_read_value`) the
+slow flavour, reading only the slack of the paths that they launch, and
+their incoming cfg_clk paths lost the margin. Commit 9075daf makes the
+swaps' floor read a cell's data inputs too. The file also serves the top's
+clock balance step, so the top runs again from its clock tree, and that run
+had not reached its ECO when this was written. So the top's layout and
+sign-off figures below are still release 1.1's, on the RTL of commit
+27218fb before the mends, and do not describe the current RTL. The lane's
+are release 1.3's where the table says so.
+
+From an empty build folder on this machine, the lane took 26 minutes to
+its global route and 1 h 38 min to its views, and the top, started on the
+lane's early views, reached the end of its detailed route 3 h 18 min after
+the start. `make signoff THREADS=10 TOP_RUN=release-1.3
+LANE_RUN=release-1.3` takes the whole release from such a folder.
 
 Release 1.1, the last release signed off at both levels, is `make
 signoff` at commit dab6edf (`runs/release_1_1.rst`). It started from a clean checkout of commit 2b4cb7b with an empty build
@@ -121,7 +135,7 @@ buffers (release 1.3). The mended top has no final database yet.
 | Receive latency | at most 22 core cycles without contention | 20.12 worst at full skew, counted from the capture that completes the latest word of a flit to its second beat, or from the previous flit's latest word plus the two beats between their second beats for a flit that waits for the port (20.64 with those waits); 16.66 in the workload | bench `test=skew` and `test=workload`, the sign-off's function runs at commit 94df5f0 |
 | Bench | all runs pass | lane 18 of 18, top 26 of 26 (commit 94df5f0); coverage 99.8% of lines and 99.4% of branches (lane, release 1.3 sign-off), 98.2% and 97.8% (top, commit 7186c5e); the twelve runs took 47.9 to 48.3 s together at commit 7186c5e against the 40 s asked for, and have not been timed since on an idle machine | the sign-off's function runs; `bash .ci/run` at commit 7186c5e |
 | Sign-off | SIGNOFF PASS | RTL of commit 0aa5fac (release 1.3): lane PASS (27 checks), top not yet run; release 1.1: lane PASS, top PASS | `signoff run` |
-| Mutants | 26 of 30, 14 of 20 | lane 27 / 17 (release 1.3 sign-off), top 26 / 17 (`bash .ci/run` at commit 7186c5e) | sign-off runs |
+| Mutants | 26 of 30, 14 of 20 | lane 27 / 17 (release 1.3 sign-off), top 26 / 19 (`signoff run --only mutants` at commit 94df5f0) | sign-off runs |
 | Setup, every mode and corner | slack at least 0 | lane +4.9 ps (release 1.3); top +5.0 ps at SS (release 1.1) | sign-off runs |
 | Hold, func and shift | slack at least 0 | lane +5.0 ps (release 1.3); top +5.0 ps at FF (release 1.1) | sign-off runs |
 | Router markers | 0 | lane 0 (release 1.3), top 0 (release 1.1) | sign-off runs |
@@ -197,9 +211,10 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
     doing so is the fix not yet tried.
 - `signoff run --release` (the release bars) has not been run;
 - mutant survivors: at the top 2, 7, 18, 19 (drawn over all modules) and
-  103, 104, 108 (control) at commit 7186c5e; in the lane 10, 18, 25 (all)
-  and 90, 93, 97 (control) in release 1.3's sign-off. Lane survivor 97
-  inverts the scan mode input of the core reset synchronizer.
+  103 (control) at commit 94df5f0; in the lane 10, 18, 25 (all) and 90, 93,
+  97 (control) in release 1.3's sign-off. Top survivor 19 keeps lane 1's
+  receive status handshake from clearing its acknowledge in a target reset. Lane
+  survivor 97 inverts the scan mode input of the core reset synchronizer.
   Survivor 2 changes only a discarded snapshot since commit fe04f3a, and
   survivor 7 is analysed in `runs/top_mutants.rst`. Survivor 18 sets the bad
   bit of a tail marker in lane 6's deskew FIFO, which only a lane with two
@@ -220,11 +235,12 @@ Icarus Verilog, the `signoff` command installed on the machine, and rumur for
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: configurations, benches, coverage and mutants at both levels, the lane flow through scan stitching, early sign-off at both levels, floorplan and reset checks, and the own checks' bad inputs |
+| `bash .ci/run` | the test command: configurations, benches, coverage and mutants at both levels, the lane flow through scan stitching, early sign-off at both levels, floorplan and reset checks, the own checks' bad inputs and the unit bench |
 | `make lane`, `make top-gds` | the flow of one level, stage by stage to the GDS, each stage rerun only when the content of its inputs changes |
 | `make signoff TOP_RUN=... LANE_RUN=...` | the flow of both levels, their sign-off runs (with `--record`), our own checks (Gray buses, clock trees with flat timing, cell mix, clock slew, four-state reset, scan shift), the hand-off views, whose manifest names the two runs, the Gray bus report and the pin orders. Steps run side by side where their inputs allow (the lane's sign-off beside the top's flow); each step's exit status is kept in `build/steps`, and the target fails if any step failed |
 | `make lane-abstract-early`; `make top-final LANE_VIEW_DIR=build/wbl_lane` | the lane views written from the lane's global route, which the top's stages up to detailed route read by default so that the top starts while the lane routes (its ECO and final stages read the routed views, and sign-off reads only those); with `LANE_VIEW_DIR=build/wbl_lane` every stage of the top waits for the routed views |
 | `make pictures` | copies the layout pictures that the flow leaves in each level's build folder into `runs/` |
+| `make unit` | the unit bench of the status handshake on the module and on its bad input, and its listed miss (a target reset alone, with every take timed) |
 | `make model` | the Murphi models of the reweighting protocol and the reassembler (outside CI) |
 | `make handoff TOP_RUN=... LANE_RUN=...` | the integration views of both levels (GDS, LEF, Liberty, netlists, SPEF and each mode's SDC) in `build/handoff`, listed with their runs and checksums in `MANIFEST.txt`; `make signoff` builds them too |
 | `make pin-orders TOP_RUN=... LANE_RUN=...` | each level's pins, checked against its pin plan and listed in `doc/pins` |
