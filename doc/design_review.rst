@@ -303,8 +303,8 @@ stand 6 um and 4 um off the core's edges.
 Known limits
 ------------
 
-One case stays open by design. The specification states it, and the
-bench checks that the loss stays within the stated bound.
+Two cases are open faults with no mend yet, and the specification states
+both.
 
 .. list-table::
    :header-rows: 1
@@ -315,14 +315,35 @@ bench checks that the loss stays within the stated bound.
      - Reason
      - Test or run
    * - 1
-     - A payload can place the exact header pattern at another bit offset,
-       across two line words. If the next 64 bits at that offset also pass
-       the fields checks (CRC-16, lane number and legal codes), the lane
-       relocks there and counts a lock loss.
-     - Escapes keep data words apart from the control patterns only at the
-       locked offset. A relock drops and counts the flits that need the
-       lane's words, so none is delivered wrong. A false fields word at the
-       wrong offset must also match a CRC-16, the lane number and the legal
-       codes by chance.
+     - The payload decides a lane's line bits. A payload crafted against the
+       scrambler can place the exact header and a fields word that passes
+       every check (CRC-16, lane number and legal codes) at another bit
+       offset, across two line words, and the lane relocks there while its
+       locked offset still carries good markers. It relocks back at its next
+       marker (two lock losses), the reassembler resynchronizes, and about
+       an interval of flits is lost without a count in ``RX_DROPS``. A
+       payload can also make every word of a lane scramble to a control
+       pattern, so that each goes out behind an escape and the lane carries
+       one data word every two line cycles, which halves the accepted rate
+       at weight 4.
+     - The scrambler restarts from all ones after every marker, so each
+       line word is a fixed function of the payload word and the previous
+       line word. Escapes keep data apart from the control patterns only at
+       the locked offset, and cost a line cycle each. The aligner relocks on
+       a good fields word at another offset without waiting for the locked
+       offset to fail.
      - ``test=errors``: headers at other bit offsets whose fields words fail
-       their checks cause no relock and no lock loss.
+       their checks cause no relock and no lock loss. No bench run crafts a
+       passing fields word.
+   * - 2
+     - A target reset alone in a held-word handshake (grade and bit offset,
+       transmit weight, monitor settings) clears the acknowledge while its
+       previous toggle can still be in the source's synchronizer. Two
+       toggles then circulate, and the target can take a held word in the
+       cycle in which the source changes it.
+     - The target's reset sets the acknowledge to 0 whatever the
+       handshake's state, where the source's reset keeps a request in
+       flight.
+     - ``make unit``: with every take timed against the held word's last
+       change (the listed miss ``unit-misses``), 443 early takes at seed 1,
+       none with source resets alone.

@@ -185,8 +185,13 @@ for data.
 
 A payload can still place the exact header pattern at another bit offset,
 across two line words. The lane relocks to that offset only if the next 64
-bits there also pass the fields checks (CRC-16, lane number and legal codes),
-and a relock drops and counts flits rather than delivering them wrong.
+bits there also pass the fields checks (CRC-16, lane number and legal codes).
+Because the scrambler restarts from all ones after every marker, a payload
+crafted against it can meet those checks, and can also make every word of a
+lane need an escape. Such a payload makes the lane relock away from good
+markers and back, losing about an interval of flits that ``RX_DROPS`` does
+not count, or halves the lane's rate at weight 4. This is an open fault
+(design review, "Known limits").
 
 Markers. After a header the next word is taken as a fields word. A good
 fields word is written to the receive buffer as a marker entry. The receiver
@@ -297,8 +302,12 @@ travel as held words with a request and acknowledge toggle handshake.
 
 The source changes its held word only while no request is in flight (its
 request equals the acknowledge it sees), and it starts the next request in
-the same cycle. A request in flight is never withdrawn, in reset too, so the
-target never takes a mix of old and new bits. A round, from one request to
+the same cycle. A request in flight is never withdrawn in the source's reset,
+so the target never takes a mix of old and new bits across a source reset.
+A target reset is not yet covered: it clears the acknowledge even while the
+previous acknowledge is still in the source's synchronizer, so two toggles
+can circulate and the target can take a word in the cycle in which the
+source changes it (design review, "Known limits"). A round, from one request to
 the next, takes about three cycles of each clock. While its reset is asserted,
 the source sends the reset value as soon as no request is in flight, and the
 target holds it within two rounds. The target acknowledges its first request
