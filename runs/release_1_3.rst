@@ -128,9 +128,14 @@ that cut the ends after the route in run top-r16 is kept in
        swapped 49 cells to slower flavours; after: core_clk **-10.4 ps**
        (TNS -21.8), hold +3.0 ps
    * - clock tree again (commit 9075daf)
-     - running
+     - 04:56
      - ``flow/swaps.tcl`` also keys the top's clock tree stage, whose
-       balance step makes setup swaps, so the top runs again from there
+       balance step makes setup swaps. Its balance rounds and summary match
+       the first pass (core_clk +2.0 ps, hold +2.9 ps, 54,651 cells), but
+       the database differs, so the global route runs again
+   * - global route again
+     - running when this record was last written (05:05)
+     -
 
 The first ECO's hold round swapped twelve ``u_regs.core_read_value``
 registers from L to R. Its floor read only the setup slack of the paths
