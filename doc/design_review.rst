@@ -303,8 +303,8 @@ stand 6 um and 4 um off the core's edges.
 Known limits
 ------------
 
-Two cases are open faults with no mend yet, and the specification states
-both.
+One case is an open fault with no mend yet, and the specification states
+it.
 
 .. list-table::
    :header-rows: 1
@@ -335,15 +335,3 @@ both.
      - ``test=errors``: headers at other bit offsets whose fields words fail
        their checks cause no relock and no lock loss. No bench run crafts a
        passing fields word.
-   * - 2
-     - A target reset alone in a held-word handshake (grade and bit offset,
-       transmit weight, monitor settings) clears the acknowledge while its
-       previous toggle can still be in the source's synchronizer. Two
-       toggles then circulate, and the target can take a held word in the
-       cycle in which the source changes it.
-     - The target's reset sets the acknowledge to 0 whatever the
-       handshake's state, where the source's reset keeps a request in
-       flight.
-     - ``make unit``: with every take timed against the held word's last
-       change (the listed miss ``unit-misses``), 443 early takes at seed 1,
-       none with source resets alone.

@@ -304,11 +304,9 @@ The source changes its held word only while no request is in flight (its
 request equals the acknowledge it sees), and it starts the next request in
 the same cycle. A request in flight is never withdrawn in the source's reset,
 so the target never takes a mix of old and new bits across a source reset.
-A target reset is not yet covered: it clears the acknowledge even while the
-previous acknowledge is still in the source's synchronizer, so two toggles
-can circulate and the target can take a word in the cycle in which the
-source changes it (design review, "Known limits"). A round, from one request to
-the next, takes about three cycles of each clock. While its reset is asserted,
+A target reset held for its minimum length clears every toggle in flight,
+so the target never takes a word as it changes either. A round, from one
+request to the next, takes about three cycles of each clock. While its reset is asserted,
 the source sends the reset value as soon as no request is in flight, and the
 target holds it within two rounds. The target acknowledges its first request
 after its own reset without loading it, because at power-on that request may

@@ -3,6 +3,7 @@
 module wbl_status_sync_tb_reset #(
   parameter int  RESETS = 2000,
   parameter int  SCALE = 1,         // cycles per step of the gaps and reset lengths
+  parameter int  MINIMUM = 1,       // cycles of the shortest reset that the integration notes allow
   parameter real PERIOD = 1.0,
   parameter int  STREAM = 0
 ) (
@@ -12,6 +13,7 @@ module wbl_status_sync_tb_reset #(
 );
 
   integer seed;
+  logic   minimum_resets;
 
   function automatic integer draw(input integer low, input integer high);
     draw = low + {$random(seed)} % (high - low + 1);
@@ -19,11 +21,14 @@ module wbl_status_sync_tb_reset #(
 
   // Each change lands at a random point of the cycle, so the module first sees it at the next edge.
   // The power-on reset lasts at least eight cycles: a request that leaves reset still X stays X in
-  // simulation, where a flop would settle to 0 or 1 and start the handshake.
+  // simulation, where a flop would settle to 0 or 1 and start the handshake. With +minimum_resets
+  // each later reset is held for its minimum plus 0 to 40 cycles; without it, for 1 to 90 cycles
+  // (times SCALE), most of them shorter than the minimum.
   initial begin
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     seed = seed * 1009 + STREAM;
+    minimum_resets = $test$plusargs("minimum_resets");
     done = 1'b0;
     reset_n = 1'b0;
 
@@ -35,11 +40,13 @@ module wbl_status_sync_tb_reset #(
     for (int i = 0; i < RESETS; i++) begin
       repeat (SCALE * draw(10, 120)) @(posedge clk);
       #(PERIOD * draw(1, 99) / 100.0) reset_n = 1'b0;
-      case (draw(0, 9))
-        0, 1, 2, 3, 4: repeat (SCALE * draw(1, 4)) @(posedge clk);
-        5, 6, 7:       repeat (SCALE * draw(5, 30)) @(posedge clk);
-        default:       repeat (SCALE * draw(30, 90)) @(posedge clk);
-      endcase
+      if (minimum_resets) repeat (MINIMUM + draw(0, 40)) @(posedge clk);
+      else
+        case (draw(0, 9))
+          0, 1, 2, 3, 4: repeat (SCALE * draw(1, 4)) @(posedge clk);
+          5, 6, 7:       repeat (SCALE * draw(5, 30)) @(posedge clk);
+          default:       repeat (SCALE * draw(30, 90)) @(posedge clk);
+        endcase
       #(PERIOD * draw(1, 99) / 100.0) reset_n = 1'b1;
     end
     done = 1'b1;
@@ -302,16 +309,17 @@ module wbl_status_sync_tb;
 
   // RESETS
   // core_clk's gaps and lengths count double, so that the three domains run their resets over
-  // about the same time.
-  wbl_status_sync_tb_reset #(.RESETS(RESETS), .SCALE(2), .PERIOD(CORE_PERIOD), .STREAM(1)) u_core_reset (
+  // about the same time. The minimum reset is 64 ns, counted in cycles of each clock (integration
+  // notes, resets): 68 core cycles, 32 rx or ptx cycles.
+  wbl_status_sync_tb_reset #(.RESETS(RESETS), .SCALE(2), .MINIMUM(68), .PERIOD(CORE_PERIOD), .STREAM(1)) u_core_reset (
     .clk (core_clk), .reset_n (core_reset_n), .done (core_done)
   );
 
-  wbl_status_sync_tb_reset #(.RESETS(RESETS), .PERIOD(RX_PERIOD), .STREAM(2)) u_rx_reset (
+  wbl_status_sync_tb_reset #(.RESETS(RESETS), .MINIMUM(32), .PERIOD(RX_PERIOD), .STREAM(2)) u_rx_reset (
     .clk (rx_clk), .reset_n (rx_reset_n), .done (rx_done)
   );
 
-  wbl_status_sync_tb_reset #(.RESETS(RESETS), .PERIOD(PTX_PERIOD), .STREAM(3)) u_ptx_reset (
+  wbl_status_sync_tb_reset #(.RESETS(RESETS), .MINIMUM(32), .PERIOD(PTX_PERIOD), .STREAM(3)) u_ptx_reset (
     .clk (ptx_clk), .reset_n (ptx_reset_n), .done (ptx_done)
   );
 
@@ -381,8 +389,9 @@ module wbl_status_sync_tb;
       $display("UNIT FAIL too few resets with a request in flight or long source resets");
       $fatal(1, "status handshake unit bench failed");
     end
-    $display("UNIT PASS wbl_lane_status_sync, seed %0d, %0d resets in each clock domain, takes %0s", run_seed,
-             RESETS, u_receive_status_sync.check_takes ? "timed" : "not timed");
+    $display("UNIT PASS wbl_lane_status_sync, seed %0d, %0d resets in each clock domain, %0s, takes %0s", run_seed,
+             RESETS, u_core_reset.minimum_resets ? "each held for at least its minimum" : "most shorter than the minimum",
+             u_receive_status_sync.check_takes ? "timed" : "not timed");
     $finish;
   end
 

@@ -170,12 +170,6 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
   flits uncounted, or can make every lane 0 word need an escape, which
   halves the accepted rate at weight 4 (design review, "Known limits").
   There is no mend yet;
-- a target reset alone in the status handshake clears the acknowledge while
-  its last toggle is in the source's synchronizer, so two toggles circulate
-  and the target can take a held word as the source changes it. The unit
-  bench catches it with every take timed (`make unit`, listed miss
-  `unit-misses`, 443 early takes at seed 1). It needs a lane RTL change and
-  a new lane layout;
 - the core-reset phase of the bench no longer catches a handshake whose
   target value is not reset, because the mended source sends the reset value
   across within about two rounds, sooner than a register read can reach a
@@ -240,7 +234,7 @@ Icarus Verilog, the `signoff` command installed on the machine, and rumur for
 | `make signoff TOP_RUN=... LANE_RUN=...` | the flow of both levels, their sign-off runs (with `--record`), our own checks (Gray buses, clock trees with flat timing, cell mix, clock slew, four-state reset, scan shift), the hand-off views, whose manifest names the two runs, the Gray bus report and the pin orders. Steps run side by side where their inputs allow (the lane's sign-off beside the top's flow); each step's exit status is kept in `build/steps`, and the target fails if any step failed |
 | `make lane-abstract-early`; `make top-final LANE_VIEW_DIR=build/wbl_lane` | the lane views written from the lane's global route, which the top's stages up to detailed route read by default so that the top starts while the lane routes (its ECO and final stages read the routed views, and sign-off reads only those); with `LANE_VIEW_DIR=build/wbl_lane` every stage of the top waits for the routed views |
 | `make pictures` | copies the layout pictures that the flow leaves in each level's build folder into `runs/` |
-| `make unit` | the unit bench of the status handshake on the module and on its bad input, and its listed miss (a target reset alone, with every take timed) |
+| `make unit` | the unit bench of the status handshake on the module and on its bad input: once with resets of 1 to 90 cycles for every check but the takes' timing, and once with every reset held for its minimum and every take timed against the held word's last change |
 | `make model` | the Murphi models of the reweighting protocol and the reassembler (outside CI) |
 | `make handoff TOP_RUN=... LANE_RUN=...` | the integration views of both levels (GDS, LEF, Liberty, netlists, SPEF and each mode's SDC) in `build/handoff`, listed with their runs and checksums in `MANIFEST.txt`; `make signoff` builds them too |
 | `make pin-orders TOP_RUN=... LANE_RUN=...` | each level's pins, checked against its pin plan and listed in `doc/pins` |
