@@ -38,6 +38,11 @@ read_parasitics
 set_dont_use $dont_use_cells
 report_stage 5_3_eco_before
 
+# A level's own clock step (eco_clock_wbl_top.tcl balances the lanes' clock pins)
+if {[file exists $flow_dir/eco_clock_$level.tcl]} {
+  source $flow_dir/eco_clock_$level.tcl
+}
+
 # SETUP
 # The swaps are made here rather than by repair_timing, whose own flavour swap
 # left the wires of the swapped cell's nets open in the GDS. Nothing is

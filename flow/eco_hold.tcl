@@ -33,6 +33,10 @@ proc read_parasitics {spef} {
 # path inside the lane needed: four lane inputs held +20.7 ps alone and -1.1 ps
 # flat. In shift they are therefore held against the lanes' mean scan_clk
 # arrival too (run top-r12's estimate: 23.8 ps before the top's registers).
+# So are the scan inputs, most of which start a lane's chain: in release 1.1
+# the flat check read -36.9 ps at FF in shift from scan_in[18] into lane 4's
+# first chain register, counted from the block's mean scan_clk arrival (388.0
+# ps), where sign-off counts from the top's registers and passed.
 proc view_insertion {corner pin} {
   set handle [open [dict get $::block_libs $corner]]
   set text [read $handle]
@@ -101,7 +105,7 @@ if {[info exists ::env(ECO_HOLD_TIMING)]} {
   if {$level eq "wbl_top" && $::env(SIGNOFF_MODE) eq "func"} {
     lane_reference_margin core_clk [get_ports {tx_flit_valid tx_flit_data[*] rx_flit_ready}]
   } elseif {$level eq "wbl_top" && $::env(SIGNOFF_MODE) eq "shift"} {
-    lane_reference_margin scan_clk [get_ports {rx_valid[*] rx_data[*]}]
+    lane_reference_margin scan_clk [get_ports {rx_valid[*] rx_data[*] scan_in*}]
   }
 
   # A miss at an output port is mended ahead of the port's driver, so the
