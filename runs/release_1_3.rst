@@ -169,3 +169,68 @@ of run top-r16: lane 1's core_clk pin at 372.7 ps at SS against 342.7 to
 346.5 ps for lanes 0, 2 and 3, and lane 0's scan_clk pin at 553.6 ps against
 462.9 to 494.6 ps for lanes 1 to 3.
 
+
+Second build
+------------
+
+The build folder of the first pass was lost with its machine, so release
+1.3 was built again from an empty folder, in a clone made at commit
+0ea50a6 at 18:42 UTC on 2026-12-30, with the same targets. Commit 72f0415
+was pulled in before the lane's global route ended. It adds two steps to
+the top's ECO for the two misses of release 1.1's flat clock tree check,
+and changes the lane's ECO key only (its lane branches are unchanged):
+
+- ``flow/eco_clock_wbl_top.tcl``: on the extracted routes, each cell that
+  drives only one lane's core_clk pin takes the next faster flavour, a cell
+  at a time from the pin up, while that pin stands more than 10 ps after the
+  lanes' median at SS. Tried on this build's balanced clock tree with
+  placement estimates, it moved lane 0's pin from 352.7 to 315.4 ps and
+  lane 1's from 362.6 to 337.2 ps (no faster flavour left in its chain of
+  six), against a median of 325.1 ps;
+- ``flow/eco_hold.tcl``: in shift the scan inputs are held against the
+  lanes' scan_clk arrival, as the receive inputs are.
+
+The lane ran beside the top's flow and, from 21:23, beside the function and
+mutant runs of another RTL on four threads, so its detailed route took
+1 h 56 min (first pass: 56 min).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage or step
+     - Ended (UTC)
+     - Figures
+   * - lane synthesis to global route
+     - 19:20
+     - core_clk -8.5 ps (TNS -80.3), hold +0.1 ps after global route's
+       repair
+   * - lane detailed route
+     - 21:16
+     - 10,951, 1,827, 1,189, 25, 2, 2, then 0 violations
+   * - lane ECO, final, views
+     - 21:50
+     - before: core_clk -3.8 ps, hold -0.7 ps; 323 hold swaps; final
+       core_clk +5.2 ps, hold +5.0 ps
+   * - lane sign-off run
+     - 23:18
+     - **SIGNOFF PASS wbl_lane**, 27 checks
+   * - top floorplan to scan stitching (early lane views)
+     - 19:35
+     - placement: core_clk -11.7 ps with ideal clocks, as in the first pass
+   * - top clock tree, balance, repair
+     - 21:53
+     - core_clk +2.0 ps, hold +2.9 ps; 57.2% of the east region, as in the
+       first pass
+   * - top global route
+     - 22:54
+     - overflow 730 (M6 726); after its repair core_clk -37.3 ps (TNS
+       -101.0), hold -5.9 ps on scan_clk, as in the first pass
+
+The lane's sign-off figures (run release-1.3, second build): setup +5.1 ps
+(func, SS), hold +4.6 ps (shift, FF), 29,035 placed cells, cell area
+4,070.2 um2, wire 214,121 um, 7.86 mW on the workload, IR drop 0.36% (2.25
+mV), clock-pin slew 28.5 ps at TT, DRC and LVS clean; bench 18 of 18 in 49
+s, coverage 99.8% of lines and 99.4% of branches; mutants 27 of 30 (all)
+and 16 of 20 (control), survivors 10, 18, 25 and 90, 93, 94, 97. The
+mutants are drawn afresh on every run, so their numbers do not match the
+first pass's.

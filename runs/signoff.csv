@@ -4,19 +4,19 @@ wbl_lane,bench_rx_latency_cycles,16.66
 wbl_lane,bench_rx_latency_worst_cycles,20.12
 wbl_lane,bench_rx_words_per_cycle,3.7637
 wbl_lane,bench_tx_words_per_cycle,3.7627
-wbl_lane,cell_area_um2,4072.3
+wbl_lane,cell_area_um2,4070.23
 wbl_lane,core_area_um2,6067.61
 wbl_lane,die_area_um2,6429.2
 wbl_lane,excepted_endpoints,16148
 wbl_lane,exceptions,14
-wbl_lane,hold_slack_ns,0.005004
+wbl_lane,hold_slack_ns,0.004575
 wbl_lane,max_delays_ns,6.14078
 wbl_lane,period_ns,0.941176
-wbl_lane,power_mw,7.8645
-wbl_lane,setup_slack_ns,0.004857
+wbl_lane,power_mw,7.86032
+wbl_lane,setup_slack_ns,0.005142
 wbl_lane,synth_cells,24419
 wbl_lane,timed_endpoints,20775
-wbl_lane,wire_length_um,215435
+wbl_lane,wire_length_um,214121
 wbl_top,bench_cycles,21378
 wbl_top,bench_rx_latency_cycles,14.72
 wbl_top,bench_rx_latency_worst_cycles,21.25
