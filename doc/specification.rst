@@ -91,6 +91,9 @@ its transmit side is up.
    * - marker fields
      - follows every header, fields below
      - no
+   * - marker seed
+     - follows every fields word: the transmitter's seed generator
+     - no
    * - escape
      - ``64'h5AC3_0F96_B4E1_872D``, sent before a data word that lies close to a control pattern
      - no
@@ -130,15 +133,28 @@ Marker fields word:
 
 Data words are scrambled by the self-synchronous scrambler of x^58 + x^39 + 1
 (the 64b/66b scrambler), bit 0 first: ``s[n] = d[n] ^ s[n-39] ^ s[n-58]``,
-where ``s`` is the sequence of scrambled data bits. Idle, marker and escape
-words are sent unscrambled and do not advance the scrambler or descrambler. The
-scrambler and descrambler states are set to all ones after reset and after
-every marker. The transmitter restarts its scrambler after it sends a
-marker's fields word, and the receiver restarts its descrambler after the
-word that follows every recognized marker header, whether that fields word
-passes its checks or not. The data between two markers is therefore
-descrambled on its own, and a receiver delivers correct data from its first
-marker on.
+where ``s`` is the sequence of scrambled data bits. Idle, escape, header and
+fields words are sent unscrambled and do not advance the scrambler or
+descrambler. The seed word stands in the sequence as the 64 scrambled bits
+before the first data word after its marker: it sets the scrambler's state as
+it goes out, and the receiver sets the descrambler's state from it, so the
+state is seed bits 63:6, bit 63 the newest. The scrambler and descrambler
+states are all ones after reset. The receiver takes the word that follows the
+fields word of every header recognized at the locked offset as the seed,
+whether that fields word passes its checks or not, and on a first lock or a
+relock the word that follows the fields word at the new offset. The data
+between two markers is therefore descrambled on its own, and a receiver
+delivers correct data from its first marker on.
+
+Seed generator. The seed word is the state ``g`` of a 64-bit shift register
+of x^64 + x^63 + x^61 + x^60 + 1 in the cycle in which the seed word goes
+out. The register is set to all ones by a ptx reset and shifts in every
+ptx_clk cycle: ``g <= {g[62:0], g[63] ^ g[62] ^ g[60] ^ g[59]}``. Which state a
+marker carries depends on the ptx_clk cycle in which it goes out, which no
+payload decides. Every line bit after a marker is a payload bit plus a function
+of the seed, so a payload cannot choose the line bits: it cannot place a
+header and a good fields word at another bit offset, and it meets a control
+pattern, and with it an escape, with the probability of a random word.
 
 Escapes. A scrambled data word can take any value, also that of a control
 word. The transmitter therefore checks every scrambled data word before it
@@ -146,7 +162,8 @@ sends it. A word that equals the idle, header or escape pattern in at least
 four of its eight bytes is preceded by an escape word, and the scrambled data
 word follows unchanged in the next cycle. Every word that differs from a
 pattern in at most 4 bits (twice the receiver's tolerance of 2 bits) is among
-them, and a random word is escaped with a probability of about 5 x 10^-8. The
+them, and a random word, so any payload (see "Seed generator"), is escaped with
+a probability of about 5 x 10^-8. The
 escape is not a data word. It is not paced, is not counted in the count field
 of the next marker and does not advance the scrambler. The buffer entry is
 read, and the scrambler advanced, only in the cycle in which the data word
@@ -183,17 +200,14 @@ data word is taken for a control word on a clean line. With bit errors it
 takes at least 3 errors in one word, as it does for a control word to be taken
 for data.
 
-A payload can still place the exact header pattern at another bit offset,
-across two line words. The lane relocks to that offset only if the next 64
-bits there also pass the fields checks (CRC-16, lane number and legal codes).
-Because the scrambler restarts from all ones after every marker, a payload
-crafted against it can meet those checks, and can also make every word of a
-lane need an escape. Such a payload makes the lane relock away from good
-markers and back, losing about an interval of flits that ``RX_DROPS`` does
-not count, or halves the lane's rate at weight 4. This is an open fault
-(design review, "Known limits").
+Scrambled data can still show the exact header pattern at another bit
+offset, across two line words, with the probability of random bits. The lane
+relocks to that offset only if the next 64 bits there also pass the fields
+checks (CRC-16, lane number and legal codes). Since the seed sets every line
+bit after a marker, no payload can make this more likely.
 
-Markers. After a header the next word is taken as a fields word. A good
+Markers. After a header the next word is taken as a fields word, and the
+word after it as the seed (see "Line format"). A good
 fields word is written to the receive buffer as a marker entry. The receiver
 counts the data words it wrote since the previous marker, modulo 512. If that
 count differs from the count field, the marker is still delivered, with bit 0
@@ -323,7 +337,7 @@ Transmit lane
 -------------
 
 The transmit side reads the transmit buffer on ptx_clk. A marker entry is sent
-as a header followed by a fields word, in two consecutive cycles. The pacer
+as a header, a fields word and a seed word, in three consecutive cycles. The pacer
 fills in the lane number, the count of data words sent since the previous
 marker and the CRC. The pacer sends at most ``w`` data words in any 4
 consecutive ptx_clk cycles for the lane's weight ``w``. Markers are not paced.
@@ -415,7 +429,7 @@ have returned. When a lane reports its transmit side up, its count is cleared.
 The limit keeps every lane's transmit backlog near 16 line cycles whatever its
 weight, because four data words for each unit of weight drain in 16 ptx_clk
 cycles. The one extra entry is room for a marker. A weight-1 lane with a full
-backlog holds 4 data words and a marker, 18 ptx_clk cycles of line time. This
+backlog holds 4 data words and a marker, 19 ptx_clk cycles of line time. This
 bounds the skew that a slow lane adds (see the deskew budget below). A
 weight-0 lane can still take its markers.
 
@@ -570,7 +584,7 @@ because a third marker would overflow the queue. Several lanes can drop a
 marker in one cycle, and each drop is counted. A lane whose marker is dropped
 leaves the in-use set, and the reassembler resynchronizes if the lane takes
 part in pops. ``MARKER_WAIT`` must exceed the largest skew of a healthy link
-(265 cycles, below), or the marker of an early lane would be dropped. When a
+(267 cycles, below), or the marker of an early lane would be dropped. When a
 head marker of a lane that takes part reaches ``MARKER_WAIT`` in a cycle in
 which the lanes that take part agree, the column pops without the joining
 lanes and no marker is dropped.
@@ -864,7 +878,7 @@ Latency and throughput
 ----------------------
 
 Eight lanes at 500 MHz carry 3.7647 words per core cycle. Markers take
-2 words in 4,098 of each lane, leaving 3.7629, and 3.7621 with rx_clk
+3 words in 4,099 of each lane, leaving 3.7619, and 3.7612 with rx_clk
 200 ppm slow, against the goal of 3.76 words per cycle each way.
 
 Receive latency, lane 0, worst case, in core cycles: capture to buffer 2.1,
@@ -909,14 +923,14 @@ Deskew. The words of one column can arrive spread over:
      - 14 core cycles, 13 ns
      - 7
    * - transmit backlog of a slow lane
-     - 18 ptx_clk cycles, 36 ns
-     - 18
+     - 19 ptx_clk cycles, 38 ns
+     - 19
    * - total
-     - 249 ns, 265 core cycles
-     - 125
+     - 251 ns, 267 core cycles
+     - 126
 
 A deskew FIFO holds 128 words, so ``rx_flit_ready`` may stay low for about 45
-cycles at full rate with equal weights, and for about 6 cycles in the worst
+cycles at full rate with equal weights, and for about 4 cycles in the worst
 case of mixed weights and full wavelength skew. Beyond that a FIFO overflows,
 which is counted and resynchronizes the reassembler. ``MARKER_WAIT`` (288
-cycles) is above the 265-cycle spread.
+cycles) is above the 267-cycle spread.
