@@ -146,12 +146,12 @@ relock the word that follows the fields word at the new offset. The data
 between two markers is therefore descrambled on its own, and a receiver
 delivers correct data from its first marker on.
 
-Seed generator. The seed word is the state ``g`` of a 64-bit shift register
-of x^64 + x^63 + x^61 + x^60 + 1 in the cycle in which the seed word goes
-out. The register is set to all ones by a ptx reset and shifts in every
-ptx_clk cycle: ``g <= {g[62:0], g[63] ^ g[62] ^ g[60] ^ g[59]}``. Which state a
-marker carries depends on the ptx_clk cycle in which it goes out, which no
-payload decides. Every line bit after a marker is a payload bit plus a function
+Seed generator. The generator runs the scrambler's recurrence with no data,
+``g[n] = g[n-39] ^ g[n-58]``, 64 bits in every ptx_clk cycle, from all ones at
+a ptx reset. The seed word is the generator's 64 bits of the cycle in which
+the pacer sends the seed. Which bits a marker carries depends on the ptx_clk
+cycle in which it goes out, which no payload decides, and seeds one cycle
+apart are unrelated. Every line bit after a marker is a payload bit plus a function
 of the seed, so a payload cannot choose the line bits: it cannot place a
 header and a good fields word at another bit offset, and it meets a control
 pattern, and with it an escape, with the probability of a random word.
@@ -251,7 +251,8 @@ reset (see "Elastic buffers").
 
 Descrambler. Data words are descrambled in the same rx_clk stage as the
 alignment, so a word is in the receive buffer one rx_clk cycle after capture.
-The descrambler advances only on data words at the locked offset.
+The descrambler advances only on data words and seed words at the locked
+offset.
 
 Margin monitor. Over a window of ``MON_WINDOW`` recognized control words
 (idles, headers and escapes, default 256) the monitor adds up the differing
