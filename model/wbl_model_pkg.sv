@@ -178,9 +178,9 @@ package wbl_model_pkg;
     return data;
   endfunction
 
-  // One end of a lane's scrambled data stream. Only data words advance the state. The transmitter
-  // restarts after it sends a fields word, the receiver after the word that follows a recognized
-  // header, whether that word passes its CRC or not.
+  // One end of a lane's scrambled data stream. Only data words advance the state. A marker's seed word
+  // sets it, at the transmitter as the seed goes out and at the receiver as it comes in, just as a
+  // scrambled data word would. It is all ones after reset only.
   class lane_scrambler;
     logic [57:0] state;
 
@@ -190,6 +190,10 @@ package wbl_model_pkg;
 
     function void restart();
       state = SCRAMBLER_START;
+    endfunction
+
+    function void seed(input logic [63:0] word);
+      state = scrambler_state(word);
     endfunction
 
     function logic [63:0] send(input logic [63:0] data);
@@ -211,6 +215,15 @@ package wbl_model_pkg;
       return data;
     endfunction
   endclass
+
+  // SEED GENERATOR
+  // The scrambler's recurrence with no data, 64 bits in every cycle of the transmitter's clock. A step
+  // takes the last word to the next, and the start word leaves the state all ones.
+  localparam logic [63:0] SEED_START = '1;
+
+  function automatic logic [63:0] seed_step(input logic [63:0] seed);
+    return scramble(scrambler_state(seed), 64'd0);
+  endfunction
 
   // SCHEDULE AND GROUP TABLES
   function automatic schedule_t schedule_build(input logic [23:0] weights);

@@ -104,6 +104,7 @@ module wbl_lane_aligner
   // WORDS AT THE LOCK AND RELOCK OFFSETS
   logic        candidate;       // header found at offset in the previous valid word
   logic        expect_fields;   // header seen at the lock offset
+  logic        expect_seed;     // fields word taken at the lock offset
   logic        relock_pending;  // header found at relock_offset in the previous valid word
   logic        expect_data;     // escape seen at the lock offset
   logic [5:0]  relock_offset;
@@ -141,13 +142,12 @@ module wbl_lane_aligner
 
   // DESCRAMBLER
   logic data_seen;
-  logic fields_taken;   // word after a header, good or bad
+  logic seed_seen;
 
   wbl_lane_descrambler u_descrambler (
     .clk       (clk),
     .reset_n   (reset_n),
-    .restart   (fields_taken),
-    .advance   (data_seen),
+    .advance   (data_seen || seed_seen),
     .line_word (aligned_word),
     .data_word (plain_word)
   );
@@ -157,6 +157,7 @@ module wbl_lane_aligner
   logic [5:0] offset_next;
   logic       candidate_next;
   logic       expect_next;
+  logic       expect_seed_next;
   logic       expect_data_next;
   logic       relock_pending_next;
   logic [5:0] relock_offset_next;
@@ -175,6 +176,7 @@ module wbl_lane_aligner
     offset_next = offset;
     candidate_next = candidate;
     expect_next = expect_fields;
+    expect_seed_next = expect_seed;
     expect_data_next = expect_data;
     relock_pending_next = relock_pending;
     relock_offset_next = relock_offset;
@@ -183,7 +185,7 @@ module wbl_lane_aligner
     write_wanted = 1'b0;
     buffer_entry = {1'b0, plain_word};
     data_seen = 1'b0;
-    fields_taken = 1'b0;
+    seed_seen = 1'b0;
     control_next = 1'b0;
     errors_next = 2'd0;
     crc_error_next = 1'b0;
@@ -195,12 +197,12 @@ module wbl_lane_aligner
       expect_data_next = 1'b0;
       if (!locked) begin
         relock_pending_next = 1'b0;
-        fields_taken = candidate;
         if (candidate && aligned_good && buffer_up) begin
           // First marker: no count to compare
           locked_next = 1'b1;
           candidate_next = 1'b0;
           expect_next = 1'b0;
+          expect_seed_next = 1'b1;
           bad_next = 2'd0;
           count_next = 9'd0;
           write_wanted = 1'b1;
@@ -211,9 +213,9 @@ module wbl_lane_aligner
           if (header_found) offset_next = header_offset;
         end
       end else if (relock_pending && relock_good) begin
-        fields_taken = 1'b1;
         offset_next = relock_offset;
         expect_next = 1'b0;
+        expect_seed_next = 1'b1;
         relock_pending_next = 1'b0;
         bad_next = 2'd0;
         count_next = 9'd0;
@@ -224,9 +226,12 @@ module wbl_lane_aligner
       end else begin
         relock_pending_next = header_found;
         relock_offset_next = header_offset;
-        if (expect_fields) begin
-          fields_taken = 1'b1;
+        if (expect_seed) begin
+          seed_seen = 1'b1;
+          expect_seed_next = 1'b0;
+        end else if (expect_fields) begin
           expect_next = 1'b0;
+          expect_seed_next = 1'b1;
           if (aligned_good) begin
             bad_next = 2'd0;
             count_next = 9'd0;
@@ -238,6 +243,7 @@ module wbl_lane_aligner
             bad_next = bad_markers + 2'd1;
             if (bad_markers == 2'd3) begin
               locked_next = 1'b0;
+              expect_seed_next = 1'b0;
               lock_loss_next = 1'b1;
               restart_next = 1'b1;
               relock_pending_next = 1'b0;
@@ -283,6 +289,7 @@ module wbl_lane_aligner
       offset <= '0;
       candidate <= 1'b0;
       expect_fields <= 1'b0;
+      expect_seed <= 1'b0;
       expect_data <= 1'b0;
       relock_pending <= 1'b0;
       relock_offset <= '0;
@@ -300,6 +307,7 @@ module wbl_lane_aligner
       offset <= offset_next;
       candidate <= candidate_next;
       expect_fields <= expect_next;
+      expect_seed <= expect_seed_next;
       expect_data <= expect_data_next;
       relock_pending <= relock_pending_next;
       relock_offset <= relock_offset_next;

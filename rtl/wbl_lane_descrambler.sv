@@ -2,7 +2,6 @@
 module wbl_lane_descrambler (
   input  logic        clk,
   input  logic        reset_n,
-  input  logic        restart,
   input  logic        advance,
   input  logic [63:0] line_word,
   output logic [63:0] data_word
@@ -20,7 +19,7 @@ module wbl_lane_descrambler (
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n || restart) begin
+    if (!reset_n) begin
       history <= '1;
     end else if (advance) begin
       history <= line_word[63:6];

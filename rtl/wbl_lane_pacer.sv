@@ -17,6 +17,7 @@ module wbl_lane_pacer
   localparam int BODY_LSB = MF_WEIGHTS_LSB;   // entry bits 60:25 are kept for the fields word
 
   logic        send_fields;
+  logic        send_seed;
   logic [35:0] marker_body;
   logic [8:0]  data_count;
   logic [2:0]  recent_data;   // data words sent in the previous three cycles
@@ -42,15 +43,17 @@ module wbl_lane_pacer
   logic        send_escape;
   logic        take_marker;
   logic        take_data;
+  logic        marker_busy;   // fields or seed word goes out
   logic [63:0] scrambled_word;
 
   assign recent_total = {2'd0, recent_data[0]} + {2'd0, recent_data[1]} + {2'd0, recent_data[2]};
   assign pace_open = recent_total < weight;
-  assign data_ready = !send_fields && buffer_valid && !buffer_entry[64] && pace_open;
+  assign marker_busy = send_fields || send_seed;
+  assign data_ready = !marker_busy && buffer_valid && !buffer_entry[64] && pace_open;
   assign data_near = near_pattern(scrambled_word, IDLE_WORD) || near_pattern(scrambled_word, MARKER_HEADER)
                      || near_pattern(scrambled_word, ESCAPE_WORD);
   assign send_escape = data_ready && !escape_sent && data_near;
-  assign take_marker = !send_fields && buffer_valid && buffer_entry[64];
+  assign take_marker = !marker_busy && buffer_valid && buffer_entry[64];
 
   // The word after an escape is sent as data even if a transmit reset has emptied the buffer meanwhile,
   // because the receiver takes that word as data whatever it holds.
@@ -75,22 +78,46 @@ module wbl_lane_pacer
   assign weight_update = marker_body[MF_TYPE_BIT - BODY_LSB] == TYPE_ANNOUNCE
                          && (marker_countdown == 3'd0 || marker_countdown == COUNTDOWN_IDLE);
 
+  // SEED GENERATOR
+  // The scrambler's recurrence with no data, 64 bits a cycle on every ptx_clk cycle, so the seed that a
+  // marker carries depends on when it goes out and neighbouring cycles give unrelated seeds.
+  logic [57:0] seed_history;   // last 58 generator bits, bit 57 the newest
+  logic [63:0] seed;
+
+  always_comb begin
+    logic [121:0] stream;
+    stream = {64'b0, seed_history};
+    for (int n = 0; n < 64; n++) begin
+      stream[58 + n] = stream[n + 19] ^ stream[n];
+    end
+    seed = stream[121:58];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      seed_history <= '1;
+    end else begin
+      seed_history <= seed[63:6];
+    end
+  end
+
   // SCRAMBLER
-  // The state returns to all ones as the fields word goes out, so that every segment between markers
-  // descrambles on its own and a receiver that has just locked needs no earlier data.
+  // The seed word stands for the last 64 scrambled bits, so the state takes its newest 58 as it goes out.
   wbl_lane_scrambler u_scrambler (
-    .clk       (clk),
-    .reset_n   (reset_n),
-    .restart   (send_fields),
-    .advance   (take_data),
-    .data_word (buffer_entry[63:0]),
-    .line_word (scrambled_word)
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .load         (send_seed),
+    .seed_history (seed[63:6]),
+    .advance      (take_data),
+    .data_word    (buffer_entry[63:0]),
+    .line_word    (scrambled_word)
   );
 
   // SEQUENCE
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       send_fields <= 1'b0;
+      send_seed <= 1'b0;
       escape_sent <= 1'b0;
       data_count <= '0;
       recent_data <= '0;
@@ -102,8 +129,11 @@ module wbl_lane_pacer
       recent_data <= {recent_data[1:0], take_data};
       if (send_fields) begin
         send_fields <= 1'b0;
+        send_seed <= 1'b1;
         data_count <= '0;
         if (weight_update) weight <= marker_body[3 * lane_id +: 3];
+      end else if (send_seed) begin
+        send_seed <= 1'b0;
       end else if (take_marker) begin
         send_fields <= 1'b1;
       end else if (take_data) begin
@@ -119,7 +149,9 @@ module wbl_lane_pacer
   end
 
   always_ff @(posedge clk) begin
-    if (send_fields) begin
+    if (send_seed) begin
+      ptx_data <= seed;
+    end else if (send_fields) begin
       ptx_data <= fields_word;
     end else if (take_marker) begin
       ptx_data <= MARKER_HEADER;

@@ -2,7 +2,8 @@
 module wbl_lane_scrambler (
   input  logic        clk,
   input  logic        reset_n,
-  input  logic        restart,
+  input  logic        load,
+  input  logic [57:0] seed_history,
   input  logic        advance,
   input  logic [63:0] data_word,
   output logic [63:0] line_word
@@ -21,8 +22,10 @@ module wbl_lane_scrambler (
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n || restart) begin
+    if (!reset_n) begin
       history <= '1;
+    end else if (load) begin
+      history <= seed_history;
     end else if (advance) begin
       history <= line_word[63:6];
     end

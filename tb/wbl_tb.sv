@@ -86,14 +86,33 @@ module wbl_tb;
 
   wbl_top dut (.*);
 
+  // LOOPBACK
+  // In loopback the rx lanes run on ptx_clk and take the dut's own ptx words, which change at the
+  // falling edge, half a cycle from the edge that captures them.
+  wire  [7:0]   line_clk;
+  wire  [7:0]   far_valid;
+  wire  [511:0] far_data;
+  logic [7:0]   loop_valid = '0;
+  logic [511:0] loop_data = '0;
+
+  assign rx_clk = loopback ? {LANES{ptx_clk}} : line_clk;
+  assign rx_valid = loopback ? loop_valid : far_valid;
+  assign rx_data = loopback ? loop_data : far_data;
+
+  always @(negedge ptx_clk) begin
+    loop_valid = ptx_valid;
+    loop_data = ptx_data;
+  end
+
   wbl_tb_far_tx far_tx (
-    .rx_clk   (rx_clk),
-    .rx_valid (rx_valid),
-    .rx_data  (rx_data)
+    .rx_clk   (line_clk),
+    .rx_valid (far_valid),
+    .rx_data  (far_data)
   );
 
   wbl_tb_far_rx far_rx (
     .ptx_clk   (ptx_clk),
+    .ptx_rst_n (ptx_rst_n),
     .ptx_valid (ptx_valid),
     .ptx_data  (ptx_data)
   );
@@ -173,7 +192,7 @@ module wbl_tb;
 
   for (genvar i = 0; i < LANES; i++) begin : g_rx_clock
     logic clock = 1'b0;
-    assign rx_clk[i] = clock;
+    assign line_clk[i] = clock;
     initial begin
       longint edge_count;
       real start;
@@ -573,12 +592,12 @@ module wbl_tb;
     tx_rate = real'(tx_words_accepted - tx_start) / real'(cycles);
   endtask
 
-  // Words per core cycle that a table carries, with two marker words per lane and column. A saturated
+  // Words per core cycle that a table carries, with three marker words per lane and column. A saturated
   // link has no idle cycles, so its columns come after AM_INTERVAL stream words only.
   function automatic real table_rate(input logic [23:0] weights, input real line_period, input int interval);
     real cycles;
     cycles = real'(interval) * 4.0 / real'(weight_sum(weights));
-    return schedule_rate(weights, period_ns, line_period) * cycles / (cycles + 2.0);
+    return schedule_rate(weights, period_ns, line_period) * cycles / (cycles + 3.0);
   endfunction
 
   function automatic real dut_timer_ns();
@@ -801,6 +820,146 @@ module wbl_tb;
     drain("workload");
     expect_counters(baseline, 5'b0, "workload");
     check_tables("workload");
+
+    enter_loopback("workload in loopback");
+    offset_marker_payload();
+    idle_pattern_payload();
+  endtask
+
+  // The rx sides are held in reset while their clocks change over. REQ_CAP 0 leaves every request column
+  // empty, so that the dut never switches its transmit table on requests made while its lanes are down.
+  task automatic enter_loopback(input string phase);
+    phase_start(phase);
+    rx_rst_n = '0;
+    #20;
+    loopback = 1;
+    write_register(REG_REQ_CAP, 32'h0);
+    write_register(REG_AM_INTERVAL, SHORT_INTERVAL);
+    write_register(REG_MARKER_TIMER, SHORT_TIMER);
+    #64;
+    rx_rst_n = '1;
+    wait_link(phase);
+  endtask
+
+  // Waits for a dut column on the idle link, so that the next flit opens an interval
+  task automatic wait_column(input string phase);
+    longint columns;
+    real start;
+    columns = fr_columns;
+    start = $realtime;
+    while (fr_columns == columns && $realtime - start < 3.0 * dut_timer_ns()) @(posedge core_clk);
+    if (fr_columns == columns) bench_error($sformatf("%s: no column came from the dut", phase));
+  endtask
+
+  // Lane 0's first four words of an interval are crafted so that, from a scrambler restarted to all ones
+  // at the marker, its line words 1 to 3 would carry the exact header and a good fields word for lane 0
+  // 32 bits off its offset. The seed makes them random line bits, so the lane must not relock, and every
+  // flit must arrive.
+  task automatic offset_marker_payload();
+    localparam string PHASE = "lane 0 payload with a header and fields word 32 bits off its offset";
+    counters_t baseline;
+    marker_t m;
+    logic [63:0] fields;
+    logic [63:0] line [4];
+    logic [31:0] losses;
+    logic [31:0] value;
+    longint columns;
+    real start;
+    int tries;
+    phase_start(PHASE);
+    read_counters(baseline);
+    read_lane(0, LANE_LOCK_LOSSES, losses);
+    wait_column(PHASE);
+
+    // fields word of the next column on lane 0
+    m = '0;
+    m.column = 4'(fr.last_column + 1);
+    m.request = m.column[0];
+    m.epoch = fr.epoch;
+    m.countdown = COUNTDOWN_NONE;
+    m.weights = m.request ? 24'h0 : fr.schedule.weights;
+    m.count = 9'(SHORT_INTERVAL / LANES);
+    fields = fields_encode(m);
+
+    // no line word may need an escape
+    tries = 0;
+    do begin
+      line[0] = {$urandom, $urandom};
+      line[1] = {HEADER_PATTERN[31:0], $urandom};
+      line[2] = {fields[31:0], HEADER_PATTERN[63:32]};
+      line[3] = {$urandom, fields[63:32]};
+      tries++;
+    end while ((needs_escape(line[0]) || needs_escape(line[1]) || needs_escape(line[2]) || needs_escape(line[3])) && tries < 100);
+    if (tries == 100) bench_error($sformatf("%s: fields word %h needs an escape", PHASE, fields));
+    craft_words[0] = descramble(SCRAMBLER_START, line[0]);
+    for (int k = 1; k < 4; k++) craft_words[k] = descramble(scrambler_state(line[k - 1]), line[k]);
+    craft_start = source_seq;
+    source_patterns = PATTERNS_OFFSET_MARKER;
+    source_mode = 1;
+
+    // two more columns, so that the lane has met its next real marker
+    columns = fr_columns;
+    start = $realtime;
+    while (fr_columns < columns + 2 && $realtime - start < 3000.0) @(posedge core_clk);
+    source_mode = 0;
+    source_patterns = PATTERNS_NONE;
+    write_register(REG_AM_INTERVAL, 32768);
+    drain(PHASE);
+    expect_counters(baseline, 5'b0, PHASE);
+    read_lane(0, LANE_LOCK_LOSSES, value);
+    if (value != losses) bench_error($sformatf("%s: LOCK_LOSSES of lane 0 went from %0d to %0d", PHASE, losses, value));
+    read_lane(0, LANE_STATUS, value);
+    if (value[2:0] != 3'b111 || value[11:6] != 6'd0) bench_error($sformatf("%s: LANE_STATUS of lane 0 is %h, offset 0 expected", PHASE, value));
+  endtask
+
+  // Every lane 0 word is crafted so that a scrambler restarted to all ones at each marker would send the
+  // idle pattern, and each word would need an escape. The accepted rate on tx_flit is measured over one
+  // interval's words at AM_INTERVAL 32,768, from 3/8 of an interval on, when the ingress buffer is full.
+  task automatic idle_pattern_payload();
+    localparam string PHASE = "lane 0 payload of idle patterns at an all-ones restart";
+    localparam longint INTERVAL = 32768;
+    localparam real GOAL = 3.76;
+    counters_t baseline;
+    logic [31:0] losses;
+    logic [31:0] value;
+    longint first;
+    longint columns;
+    longint cycles;
+    real rate;
+    phase_start(PHASE);
+    read_counters(baseline);
+    read_lane(0, LANE_LOCK_LOSSES, losses);
+    wait_column(PHASE);
+    craft_start = source_seq;
+    craft_interval = INTERVAL / FLIT_WORDS;
+    source_patterns = PATTERNS_IDLE_RESTART;
+    first = tx_words_accepted;
+    source_mode = 1;
+    cycles = 0;
+    while (tx_words_accepted - first < 3 * INTERVAL / 8 && cycles < INTERVAL) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+
+    // one interval's words
+    first = tx_words_accepted;
+    columns = fr_columns;
+    cycles = 0;
+    while (tx_words_accepted - first < INTERVAL && cycles < 3 * INTERVAL) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    rate = real'(tx_words_accepted - first) / real'(cycles);
+    $display("workload: tx_flit took %0d words in %0d cycles, %0.4f words per cycle, with %0d dut columns, lane 0 words at the idle pattern after an all-ones restart",
+             tx_words_accepted - first, cycles, rate, fr_columns - columns);
+    if (rate < GOAL) bench_error($sformatf("%s: tx_flit takes %0.4f words per cycle, below %0.2f", PHASE, rate, GOAL));
+    if (fr_columns - columns != 1) bench_error($sformatf("%s: %0d dut columns in %0d words at AM_INTERVAL %0d", PHASE, fr_columns - columns, INTERVAL, INTERVAL));
+    source_mode = 0;
+    source_patterns = PATTERNS_NONE;
+    drain(PHASE);
+    expect_counters(baseline, 5'b0, PHASE);
+    read_lane(0, LANE_LOCK_LOSSES, value);
+    if (value != losses) bench_error($sformatf("%s: LOCK_LOSSES of lane 0 went from %0d to %0d", PHASE, losses, value));
   endtask
 
   // The steps follow one another without a return to all 4s in between. Lane 7 leaves the receive table
@@ -1152,44 +1311,77 @@ module wbl_tb;
     return total;
   endfunction
 
-  // Payloads whose first word after a marker scrambles to a control pattern, or to a few bits from one.
-  // Both ends must send those words behind an escape, and each must arrive as data.
+  // Flits made from the scrambler states that their words will meet, so that words 0 to 6 scramble to a
+  // control pattern or to a few bits from one. Each end sends one flit at a time, once the last one has
+  // arrived, since only then are the states known. A flit dealt behind a marker meets the marker's seed
+  // instead and counts for nothing. Both ends must send the near words behind an escape, and each must
+  // arrive as data.
   task automatic escaped_payloads();
     localparam string PHASE = "payloads that scramble to control patterns";
+    localparam int FLITS = 16;
     counters_t baseline;
-    longint columns;
     longint sent;
     longint received;
+    longint tx_start;
+    int rx_flits;
+    int tx_flits;
+    bit injected;
     logic [31:0] bits_before;
     logic [31:0] bits_after;
     real start;
     phase_start(PHASE);
+    start_traffic(0, 0);
+    start = $realtime;
+    while (!(rx_expected.size() == 0 && tx_expected.size() == 0 && fe_queues_empty()) && $realtime - start < 3000.0) @(posedge core_clk);
     read_counters(baseline);
+    read_lane(3, LANE_ERR_BITS, bits_before);
     sent = escapes_total(1);
     received = escapes_total(0);
     fe_patterns = PATTERNS_SCRAMBLED;
     source_patterns = PATTERNS_SCRAMBLED;
-    columns = fr_columns;
+    rx_flits = 0;
+    tx_flits = 0;
+    tx_start = source_seq;
+    injected = 0;
     start = $realtime;
-    while (fr_columns < columns + 16 && $realtime - start < 20000.0) @(posedge core_clk);
-    if (fr_columns < columns + 16) bench_error($sformatf("%s: only %0d columns came from the dut", PHASE, fr_columns - columns));
-    $display("errors: %0d escapes sent by the far end, %0d received from the dut", escapes_total(1) - sent, escapes_total(0) - received);
-    if (escapes_total(1) - sent < 8) bench_error($sformatf("%s: the far end sent only %0d escapes", PHASE, escapes_total(1) - sent));
-    if (escapes_total(0) - received < 8) bench_error($sformatf("%s: the dut sent only %0d escapes", PHASE, escapes_total(0) - received));
+    while ((rx_flits < FLITS || tx_flits < FLITS) && $realtime - start < 20000.0) begin
+      @(posedge core_clk);
 
-    // one bit in an escape word
-    read_lane(3, LANE_ERR_BITS, bits_before);
-    fe_inject_escape[3] = 64'h0000_0000_0040_0000;
-    start = $realtime;
-    while (fe_inject_escape[3] != 0 && $realtime - start < 3000.0) @(posedge core_clk);
-    if (fe_inject_escape[3] != 0) bench_error($sformatf("%s: no escape was sent on lane 3", PHASE));
+      // one bit in an escape word, halfway
+      if (rx_flits == FLITS / 2 && !injected) begin
+        fe_inject_escape[3] = 64'h0000_0000_0040_0000;
+        injected = 1;
+      end
+
+      if (rx_flits < FLITS && fe_budget == 0 && fe_flit_fill == FLIT_WORDS && fe_queues_empty() && rx_expected.size() == 0) begin
+        fe_budget = 1;
+        rx_flits++;
+      end
+
+      // The source makes a flit at the falling edge while its mode is 1, and the flit waits for its
+      // handshake once the mode is back at 0.
+      if (tx_flits < FLITS && source_seq - tx_start == tx_flits && tx_expected.size() == 0 && !fr.resync) begin
+        source_mode = 1;
+        tx_flits++;
+      end else begin
+        source_mode = 0;
+      end
+    end
+    source_mode = 0;
+    if (rx_flits < FLITS || tx_flits < FLITS) bench_error($sformatf("%s: only %0d and %0d flits were sent", PHASE, rx_flits, tx_flits));
     wait_cycles(300);
+    $display("errors: %0d escapes sent by the far end, %0d received from the dut over %0d flits each way", escapes_total(1) - sent,
+             escapes_total(0) - received, FLITS);
+    if (escapes_total(1) - sent < FLITS) bench_error($sformatf("%s: the far end sent only %0d escapes", PHASE, escapes_total(1) - sent));
+    if (escapes_total(0) - received < FLITS) bench_error($sformatf("%s: the dut sent only %0d escapes", PHASE, escapes_total(0) - received));
+    if (fe_inject_escape[3] != 0) bench_error($sformatf("%s: no escape was sent on lane 3", PHASE));
     read_lane(3, LANE_ERR_BITS, bits_after);
     if (bits_after != bits_before + 1)
       bench_error($sformatf("%s: ERR_BITS of lane 3 went from %0d to %0d after one bit error in an escape", PHASE, bits_before, bits_after));
     expect_counters(baseline, 5'b0, PHASE);
     fe_patterns = PATTERNS_PLAIN;
     source_patterns = PATTERNS_PLAIN;
+    start_traffic(1, 1);
   endtask
 
   // Arms a fields error on a lane and waits until the marker has left
@@ -1498,7 +1690,7 @@ module wbl_tb;
     end
   endtask
 
-  // Idle link, so every line word but a fields word is a control word. Every idle and header on a lane
+  // Idle link, so every line word but a fields or seed word is a control word. Every idle and header on a lane
   // carries the same number of bit errors, which gives an exact error count per window:
   // 0 bits gives grade 4, 1 bit (32 per window) grade 3, 2 bits (64) grade 1.
   task automatic check_monitor();
@@ -1573,10 +1765,10 @@ module wbl_tb;
     if (value - bits_before < WINDOW * 4)
       bench_error($sformatf("monitor: ERR_BITS of lane 6 went from %0d to %0d over many windows at one bit per word", bits_before, value));
 
-    // Fields words are not control words. The far end writes its columns at the least spacing of 512 idle
-    // cycles, about 242 control words of lane 0 apart, and lane 0 gets a window of 255 words with LIMIT4 one
-    // below it. At one bit per control word every window then sums to 255 and gives grade 3, while a window
-    // that took in a fields word would stay at 4.
+    // Fields and seed words are not control words. The far end writes its columns at the least spacing of
+    // 512 idle cycles, about 240 control words of lane 0 apart, and lane 0 gets a window of 255 words with
+    // LIMIT4 one below it. At one bit per control word every window then sums to 255 and gives grade 3,
+    // while a window that took in a fields or seed word would stay at 4.
     phase_start("one bit in every control word of lane 0 with markers at the least spacing");
     begin
       real fields_window_ns;

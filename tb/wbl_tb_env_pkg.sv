@@ -36,12 +36,14 @@ package wbl_tb_env_pkg;
   } flit_record_t;
 
   localparam int PATTERNS_NONE = 0;
-  localparam int PATTERNS_PLAIN = 1;       // two of every three flits carry only idle and header patterns
-  localparam int PATTERNS_SCRAMBLED = 2;   // words 0 to 6 scramble to or near a control pattern after a marker
+  localparam int PATTERNS_PLAIN = 1;            // two of every three flits carry only idle and header patterns
+  localparam int PATTERNS_SCRAMBLED = 2;        // words 0 to 6 scramble to or near a control pattern from the states in a view
+  localparam int PATTERNS_OFFSET_MARKER = 3;    // lane 0's first four words of an interval from craft_words
+  localparam int PATTERNS_IDLE_RESTART = 4;     // lane 0 words that scramble to the idle pattern after an all-ones restart
 
   // Line words of the scrambled patterns: the three control patterns, then for each pattern two words
   // that equal it in exactly four bytes (escaped) and two in exactly three, with one more byte a bit away
-  // (not escaped). Fifteen targets and 256 flits between columns step the first word through all of them.
+  // (not escaped). Fifteen targets, stepped by the flit number, take every word through all of them.
   localparam int TARGETS = 15;
   localparam logic [63:0] LINE_TARGETS [TARGETS] = '{
     IDLE_PATTERN, HEADER_PATTERN, ESCAPE_WORD,
@@ -52,17 +54,41 @@ package wbl_tb_env_pkg;
     ESCAPE_WORD ^ 64'hFFFF_FFFF_0000_0000, ESCAPE_WORD ^ 64'h0000_0000_FFFF_FFFF,
     ESCAPE_WORD ^ 64'hFFFF_FFFF_0000_0001, ESCAPE_WORD ^ 64'h0000_0100_FFFF_FFFF};
 
+  // Scrambler state of every lane and the lane of every word, as the next flit will meet them if it is
+  // dealt before any other word or marker
+  typedef struct {
+    logic [57:0] state [LANES];
+    int          lane [FLIT_WORDS];
+  } flit_view_t;
+
+  flit_view_t  fe_view;                   // the far end's, taken as it makes a flit
+  flit_view_t  fr_view;                   // the dut's, as far as the far receiver has its words
+
+  // Payloads crafted against a scrambler that restarts from all ones after every marker. They fill word
+  // 0 of each flit, which lane 0 carries at all 4s, by the flit's place in the interval that starts at
+  // craft_start: lane 0's first four words of that interval, or the idle pattern in every word.
+  longint      craft_start = 0;
+  longint      craft_interval = 256;      // flits per interval
+  logic [63:0] craft_words [4];
+
   function automatic flit_t flit_make(input int direction, input longint seq, input int patterns);
     flit_t flit;
     logic [63:0] hash;
+    longint place;
+    flit_view_t view;
     if (patterns == PATTERNS_PLAIN && seq % 3 != 0) begin
       for (int k = 0; k < FLIT_WORDS; k++) flit[64*k +: 64] = ((k + seq) % 2 == 1) ? IDLE_PATTERN : HEADER_PATTERN;
       return flit;
     end
 
-    // The first flit after a column gives every lane but lane 7 its first word with the scrambler at its start
     if (patterns == PATTERNS_SCRAMBLED) begin
-      for (int k = 0; k < FLIT_WORDS - 1; k++) flit[64*k +: 64] = descramble(SCRAMBLER_START, LINE_TARGETS[(k + seq) % TARGETS]);
+      view = (direction == DIRECTION_RX) ? fe_view : fr_view;
+      for (int k = 0; k < FLIT_WORDS - 1; k++) begin
+        logic [63:0] line;
+        line = LINE_TARGETS[(k + seq) % TARGETS];
+        flit[64*k +: 64] = descramble(view.state[view.lane[k]], line);
+        view.state[view.lane[k]] = scrambler_state(line);
+      end
       flit[64*(FLIT_WORDS-1) +: 64] = {8'(direction), 8'hE5, 48'(seq)};
       return flit;
     end
@@ -72,6 +98,11 @@ package wbl_tb_env_pkg;
       hash = hash * 64'h9E37_79B9_7F4A_7C15 + 64'(k);
       flit[64*k +: 64] = hash ^ (hash >> 29);
     end
+
+    place = seq - craft_start;
+    if (patterns == PATTERNS_OFFSET_MARKER && place >= 0 && place < 4) flit[63:0] = craft_words[place];
+    if (patterns == PATTERNS_IDLE_RESTART && place >= 0)
+      flit[63:0] = descramble((place % craft_interval == 0) ? SCRAMBLER_START : scrambler_state(IDLE_PATTERN), IDLE_PATTERN);
     return flit;
   endfunction
 
@@ -81,6 +112,7 @@ package wbl_tb_env_pkg;
   logic [7:0]  rx_lane_loss_open = '0;
   bit          tx_loss_open = 0;
   bit          fe_flit_may_drop = 0;       // the flit being dealt may be lost
+  bit          loopback = 0;               // the dut's ptx lanes drive its own rx lanes
   longint      rx_delivered = 0;
   longint      rx_lost = 0;
   longint      tx_delivered = 0;
@@ -161,6 +193,8 @@ package wbl_tb_env_pkg;
       void'(rx_expected.pop_front());
       rx_delivered++;
     end else begin
+      // the far receiver takes a looped flit from the ptx lanes before the dut's rx lanes can
+      if (loopback) rx_expected.push_back(tx_expected[0]);
       void'(tx_expected.pop_front());
       tx_delivered++;
     end
@@ -170,6 +204,7 @@ package wbl_tb_env_pkg;
 
   // FAR-END TRANSMITTER
   stream_striper fe_striper = new(WEIGHTS_ALL_4);
+  lane_scrambler fe_scrambler [LANES];
   longint      fe_tag[LANES][$];          // flit of each queued entry, -1 for markers
   logic [23:0] fe_weights = WEIGHTS_ALL_4;
   logic [3:0]  fe_epoch = 0;
@@ -312,6 +347,13 @@ package wbl_tb_env_pkg;
     fe_seq++;
   endfunction
 
+  function automatic flit_view_t fe_flit_view();
+    flit_view_t view;
+    for (int i = 0; i < LANES; i++) view.state[i] = fe_scrambler[i].state;
+    for (int k = 0; k < FLIT_WORDS; k++) view.lane[k] = fe_striper.schedule.lane[(fe_striper.slot + k) % fe_striper.schedule.length];
+    return view;
+  endfunction
+
   // Deals stream words until the lane has an entry, the source runs dry or a lane queue is full
   function automatic void fe_fill(input int lane);
     for (int guard = 0; guard < 64; guard++) begin
@@ -324,6 +366,7 @@ package wbl_tb_env_pkg;
         end
         if (fe_budget == 0) return;
         if (fe_budget > 0) fe_budget--;
+        fe_view = fe_flit_view();
         fe_flit = flit_make(DIRECTION_RX, fe_seq, fe_patterns);
         fe_flit_fill = 0;
         fe_flit_lanes = '0;
@@ -385,6 +428,15 @@ package wbl_tb_env_pkg;
   lane_scrambler fr_descrambler [LANES];
   longint fr_escapes [LANES] = '{default: 0};
   longint fr_close_columns = 0;
+
+  function automatic flit_view_t fr_flit_view();
+    flit_view_t view;
+    int length;
+    length = (fr.schedule.length > 0) ? fr.schedule.length : 1;
+    for (int i = 0; i < LANES; i++) view.state[i] = fr_descrambler[i].state;
+    for (int k = 0; k < FLIT_WORDS; k++) view.lane[k] = fr.schedule.lane[(fr.slot + k) % length];
+    return view;
+  endfunction
 
   // FLIT SOURCE AND SINK
   int     source_mode = 0;               // 0 off, 1 every cycle, 2 random

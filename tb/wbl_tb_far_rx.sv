@@ -1,5 +1,6 @@
 module wbl_tb_far_rx (
   input  logic         ptx_clk,
+  input  logic         ptx_rst_n,
   input  logic [7:0]   ptx_valid,
   input  logic [511:0] ptx_data
 );
@@ -8,6 +9,10 @@ module wbl_tb_far_rx (
 
   int          count [LANES];
   bit          fields_next [LANES];
+  bit          seed_next [LANES];
+  logic [63:0] seed_expected [LANES];
+  bit          seed_known [LANES];    // a seed came since the lane's restart
+  longint      since_reset = 0;       // ptx_clk cycles since ptx_rst_n rose
   bit          count_unknown [LANES];
   bit          restarted [LANES];
   logic [2:0]  paced [LANES];
@@ -29,6 +34,8 @@ module wbl_tb_far_rx (
     for (int i = 0; i < LANES; i++) begin
       count[i] = 0;
       fields_next[i] = 0;
+      seed_next[i] = 0;
+      seed_known[i] = 0;
       escaped[i] = 0;
       marker_time[i] = 0.0;
       count_unknown[i] = 1;
@@ -44,9 +51,32 @@ module wbl_tb_far_rx (
     else bench_error({"tx: ", text});
   endfunction
 
+  // A seed lies one step from the lane's previous seed for every ptx_clk cycle between them. The first
+  // one after a ptx reset lies no more steps from all ones than ptx_clk cycles have passed since the
+  // release, as the generator starts behind the reset synchronizer and the output stages are unknown.
+  function automatic void check_seed(input int i, input logic [63:0] word);
+    if (seed_known[i]) begin
+      if (word != seed_expected[i])
+        report($sformatf("lane %0d sent seed %h, %h follows from its previous seed", i, word, seed_expected[i]));
+    end else begin
+      logic [63:0] state;
+      bit found;
+      state = SEED_START;
+      found = 0;
+      for (longint n = 0; n <= since_reset && !found; n++) begin
+        found = state == word;
+        state = seed_step(state);
+      end
+      if (!found) report($sformatf("lane %0d sent seed %h, not within %0d steps of all ones after the ptx reset", i, word, since_reset));
+    end
+    seed_expected[i] = word;
+    seed_known[i] = 1;
+  endfunction
+
   // LINE DECODE
   // Sampled at the falling edge, where the lane outputs are stable
   always @(negedge ptx_clk) begin
+    since_reset = ptx_rst_n ? since_reset + 1 : 0;
     if (!fr_valid_required) begin
       fr_idle_cycles = 0;
       timer_reported = 0;
@@ -59,6 +89,7 @@ module wbl_tb_far_rx (
       int distance;
       word = ptx_data[64*i +: 64];
       data_sent = 0;
+      seed_expected[i] = seed_step(seed_expected[i]);
       if (!ptx_valid[i] || fr_line_ignored) begin
         if (fr_valid_required) report($sformatf("ptx_valid[%0d] low", i));
         // the lane restarted, so the reassembly starts again at the next column
@@ -68,6 +99,8 @@ module wbl_tb_far_rx (
           fr.expect_countdown = 7;
         end
         fields_next[i] = 0;
+        seed_next[i] = 0;
+        seed_known[i] = 0;
         escaped[i] = 0;
         fr_descrambler[i].restart();
         count_unknown[i] = 1;
@@ -77,9 +110,13 @@ module wbl_tb_far_rx (
       end
       kind = word_kind(word, distance);
       if (escaped[i]) kind = WORD_DATA;
-      if (fields_next[i]) begin
+      if (seed_next[i]) begin
+        seed_next[i] = 0;
+        check_seed(i, word);
+        fr_descrambler[i].seed(word);
+      end else if (fields_next[i]) begin
         fields_next[i] = 0;
-        fr_descrambler[i].restart();
+        seed_next[i] = 1;
         if (!fields_good(word, i)) begin
           report($sformatf("lane %0d sent a bad fields word %h", i, word));
         end else begin
@@ -173,6 +210,7 @@ module wbl_tb_far_rx (
       flit_arrived(DIRECTION_TX, flit);
     end
     while (fr.errors_out.size() != 0) report(fr.errors_out.pop_front());
+    fr_view = fr_flit_view();
   end
 
 endmodule

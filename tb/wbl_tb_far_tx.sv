@@ -11,11 +11,12 @@ module wbl_tb_far_tx (
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic [63:0] lane_data = '0;
     logic        lane_valid = 1'b0;
-    lane_scrambler scrambler = new();
     logic [2:0]  paced = '0;
     int          pace_weight = 4;
     bit          fields_next = 0;
+    bit          seed_next = 0;
     logic [63:0] fields_word = '0;
+    logic [63:0] seed = SEED_START;
     int          generation = 0;
     logic [63:0] delay_word [DELAY_SIZE];
     longint      delay_tag [DELAY_SIZE];
@@ -34,6 +35,7 @@ module wbl_tb_far_tx (
     assign rx_valid[i] = lane_valid;
 
     initial begin
+      fe_scrambler[i] = new();
       for (int k = 0; k < DELAY_SIZE; k++) begin
         delay_word[k] = IDLE_PATTERN;
         delay_tag[k] = -1;
@@ -64,10 +66,12 @@ module wbl_tb_far_tx (
 
       if (generation != fe_generation) begin
         generation = fe_generation;
-        scrambler.restart();
+        fe_scrambler[i].restart();
+        seed = SEED_START;
         paced = '0;
         pace_weight = 4;
         fields_next = 0;
+        seed_next = 0;
         escape_sent = 0;
       end
 
@@ -83,7 +87,7 @@ module wbl_tb_far_tx (
         if (escape_sent) begin
           entry = fe_striper.lane_queue[i].pop_front();
           tag = fe_tag[i].pop_front();
-          line = scrambler.send(entry.word);
+          line = fe_scrambler[i].send(entry.word);
           data_sent = 1;
           escape_sent = 0;
         end else if (foreign_left > 0) begin
@@ -93,8 +97,12 @@ module wbl_tb_far_tx (
           line = fields_word ^ fe_inject_fields[i];
           fe_inject_fields[i] = '0;
           fields_next = 0;
+          seed_next = 1;
           fe_fields_sent[i]++;
-          scrambler.restart();
+        end else if (seed_next) begin
+          line = seed;
+          seed_next = 0;
+          fe_scrambler[i].seed(seed);
         end else if (fe_foreign_shift[i] != 0) begin
           // Three words that carry a header and a fields word at another bit offset. At the lane
           // framing they read as data, and the queued words wait behind them.
@@ -126,7 +134,7 @@ module wbl_tb_far_tx (
             fe_header_fields[i] = m;
             fe_header_time[i] = $realtime;
           end else if (fe_striper.lane_queue[i].size() != 0 && $countones(paced) < pace_weight
-                       && needs_escape(scrambler.preview(fe_striper.lane_queue[i][0].word))) begin
+                       && needs_escape(fe_scrambler[i].preview(fe_striper.lane_queue[i][0].word))) begin
             line = ESCAPE_WORD ^ fe_inject_escape[i];
             fe_inject_escape[i] = '0;
             fe_escapes_sent[i]++;
@@ -134,7 +142,7 @@ module wbl_tb_far_tx (
           end else if (fe_striper.lane_queue[i].size() != 0 && $countones(paced) < pace_weight) begin
             entry = fe_striper.lane_queue[i].pop_front();
             tag = fe_tag[i].pop_front();
-            line = scrambler.send(entry.word);
+            line = fe_scrambler[i].send(entry.word);
             data_sent = 1;
           end else begin
             line = IDLE_PATTERN ^ fe_inject_idle[i] ^ control_errors();
@@ -173,6 +181,7 @@ module wbl_tb_far_tx (
           capture_tag = -1;
         end
       end
+      seed = seed_step(seed);
     end
 
     // completing capture at the lane's pins
