@@ -28,14 +28,20 @@ First review
        and then a false table swap.
      - serious
      - Idle and marker header are fixed 64-bit patterns sent unscrambled. A
-       marker is a header plus a fields word with CRC-16. A swap needs the
-       countdown seen in sequence. A scrambled data word that equals a
-       control pattern in four of its eight bytes, which takes in every word
-       within 4 bits of one, is sent behind an escape word.
+       marker is a header, a fields word with CRC-16 and a seed word that
+       sets the scrambler's state from a free-running generator, so that no
+       payload decides the line bits. A swap needs the countdown seen in
+       sequence. A scrambled data word that equals a control pattern in four
+       of its eight bytes, which takes in every word within 4 bits of one,
+       is sent behind an escape word.
      - ``test=errors``: flits that hold the idle and header patterns as
        payload with lane 7 at weight 2, payloads that scramble to or near a
        control pattern, then bit errors in headers and fields words.
        ``test=countdown`` corrupts a fields word during a switch.
+       ``test=workload``, looped back: lane 0 payloads crafted against a
+       scrambler that restarts from all ones, first to place a header and a
+       good fields word 32 bits off the locked offset, then to scramble to
+       the idle pattern at full rate.
    * - 2
      - Weights 4,4,4,3,3,3,3,3 give a 27-slot table ending in lanes 0,1,2.
        A striper that stalls whenever two of the next four slots name one
@@ -303,35 +309,4 @@ stand 6 um and 4 um off the core's edges.
 Known limits
 ------------
 
-One case is an open fault with no mend yet, and the specification states
-it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 4 34 34 28
-
-   * - #
-     - Case
-     - Reason
-     - Test or run
-   * - 1
-     - The payload decides a lane's line bits. A payload crafted against the
-       scrambler can place the exact header and a fields word that passes
-       every check (CRC-16, lane number and legal codes) at another bit
-       offset, across two line words, and the lane relocks there while its
-       locked offset still carries good markers. It relocks back at its next
-       marker (two lock losses), the reassembler resynchronizes, and about
-       an interval of flits is lost without a count in ``RX_DROPS``. A
-       payload can also make every word of a lane scramble to a control
-       pattern, so that each goes out behind an escape and the lane carries
-       one data word every two line cycles, which halves the accepted rate
-       at weight 4.
-     - The scrambler restarts from all ones after every marker, so each
-       line word is a fixed function of the payload word and the previous
-       line word. Escapes keep data apart from the control patterns only at
-       the locked offset, and cost a line cycle each. The aligner relocks on
-       a good fields word at another offset without waiting for the locked
-       offset to fail.
-     - ``test=errors``: headers at other bit offsets whose fields words fail
-       their checks cause no relock and no lock loss. No bench run crafts a
-       passing fields word.
+No case is open.
