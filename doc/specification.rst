@@ -151,10 +151,11 @@ Seed generator. The generator runs the scrambler's recurrence with no data,
 a ptx reset. The seed word is the generator's 64 bits of the cycle in which
 the pacer sends the seed. Which bits a marker carries depends on the ptx_clk
 cycle in which it goes out, which no payload decides, and seeds one cycle
-apart are unrelated. Every line bit after a marker is a payload bit plus a function
-of the seed, so a payload cannot choose the line bits: it cannot place a
-header and a good fields word at another bit offset, and it meets a control
-pattern, and with it an escape, with the probability of a random word.
+apart are unrelated. Every line bit after a marker is a payload bit plus a
+function of the seed, so a payload cannot choose the line bits. It cannot
+place a header and a good fields word at another bit offset, and it meets a
+control pattern, and with it an escape, with the probability of a random
+word.
 
 Escapes. A scrambled data word can take any value, also that of a control
 word. The transmitter therefore checks every scrambled data word before it
