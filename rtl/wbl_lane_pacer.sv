@@ -79,27 +79,19 @@ module wbl_lane_pacer
                          && (marker_countdown == 3'd0 || marker_countdown == COUNTDOWN_IDLE);
 
   // SEED GENERATOR
-  // The scrambler's recurrence with no data, 64 bits a cycle on every ptx_clk cycle, so the seed that a
-  // marker carries depends on when it goes out and neighbouring cycles give unrelated seeds.
-  logic [57:0] seed_history;   // last 58 generator bits, bit 57 the newest
+  // The scrambler's recurrence with no data, on every ptx_clk cycle, so the seed that a marker carries
+  // depends on when it goes out and seeds one cycle apart are unrelated.
   logic [63:0] seed;
 
-  always_comb begin
-    logic [121:0] stream;
-    stream = {64'b0, seed_history};
-    for (int n = 0; n < 64; n++) begin
-      stream[58 + n] = stream[n + 19] ^ stream[n];
-    end
-    seed = stream[121:58];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      seed_history <= '1;
-    end else begin
-      seed_history <= seed[63:6];
-    end
-  end
+  wbl_lane_scrambler u_seed_generator (
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .load         (1'b0),
+    .seed_history ('0),
+    .advance      (1'b1),
+    .data_word    ('0),
+    .line_word    (seed)
+  );
 
   // SCRAMBLER
   // The seed word stands for the last 64 scrambled bits, so the state takes its newest 58 as it goes out.
