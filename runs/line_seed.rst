@@ -45,9 +45,11 @@ old lane at all. A pacer-to-aligner check outside the repository
 error, no lost lock and no escape with the crafted idle payload, against one
 escape per data word before the fix.
 
-Sign-off's function runs on the RTL with the seed word (``signoff run
---only lock,design,bench,coverage`` and ``--only mutants``, outside the
-layout):
+Sign-off's function runs on the RTL with the seed word at commit 622ff62
+(``signoff run --only lock,design,bench,coverage`` and ``--only mutants``,
+outside the layout). The same runs at the commit before, whose generator
+wrote out the scrambler's recurrence a second time, gave the same bench
+figures and coverage:
 
 .. list-table::
    :header-rows: 1
@@ -61,18 +63,24 @@ layout):
      - 18 of 18
      - 99.8%, 98.9%
      - 27 of 30, 17 of 20
-     - 10, 23, 31; 91, 97, 99
+     - 10, 22, 30; 91, 97, 99
    * - ``wbl_top``
      - 26 of 26
-     - 98.3%, 97.7%
+     - 98.2%, 97.7%
      - 26 of 30, 19 of 20
      - 2, 7, 18, 19; 102
 
 The bench figures: receive 3.7627 and transmit 3.7618 words per cycle,
 receive latency 16.66 cycles in the workload and 20.12 at worst in the skew
-bench; the twelve runs took 60 s together on a machine busy with layout
-runs. Lane survivors 23 and 97 are new and lie in the aligner. Survivor 97
+bench; the twelve runs took 56 s (lane) and 68 s (top) together on a
+machine busy with layout runs. Lane survivors 22 and 97 are new and lie in
+the aligner. Survivor 97
 advances the descrambler on the fields word, which the seed word that
-follows overwrites, so no port can see it. Survivor 23 changes the relock
+follows overwrites, so no port can see it. Survivor 22 changes the relock
 branch's effect on the candidate flag; a test for it has not been written.
-The RTL with the seed word has not been laid out.
+
+The lane of this RTL, taken through scan stitching in a build folder of its
+own, starts at 59.1% utilization (59.0% before) and places with core_clk
++61.1 ps on ideal clocks; the floorplan check passes (three chains, 4,864
+scan flops), and sign-off's early run on that database passes its five
+checks. The RTL with the seed word has not been laid out further.

@@ -225,6 +225,9 @@ mutant runs of another RTL on four threads, so its detailed route took
      - 22:54
      - overflow 730 (M6 726); after its repair core_clk -37.3 ps (TNS
        -101.0), hold -5.9 ps on scan_clk, as in the first pass
+   * - top detailed route
+     - running when this record was last written (00:15 on 2026-12-31)
+     - 14,673, 2,215 violations after two iterations
 
 The lane's sign-off figures (run release-1.3, second build): setup +5.1 ps
 (func, SS), hold +4.6 ps (shift, FF), 29,035 placed cells, cell area

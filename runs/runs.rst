@@ -515,10 +515,26 @@ and DRC the detailed router's marker count.
      - 730 on the first route (M6 726), as in top-r16
      - 14,621, 2,282, 1,377, 34, 3, 3, then 0 (48 min)
      - 6,640.6 after global route (57.6% of the east region)
+   * - release-1.3, second build (lane)
+     - wbl_lane, clone of commit 0ea50a6 with 72f0415, empty build folder
+     - whole sign-off run: SIGNOFF PASS wbl_lane (27 checks, lock compared)
+     - -8.5 after global route's repair; +5.2 after the ECO; +5.1 at sign-off
+     - +5.0 after the ECO; +4.6 at sign-off (shift, FF)
+     - 0
+     - 10,951, 1,827, 1,189, 25, 2, 2, 0 (1 h 56 min on a shared machine)
+     - 4,070.2 at sign-off, 29,035 placed cells
+   * - release-1.3, second build (top)
+     - wbl_top, same clone
+     - detailed route, running at 00:15 on 2026-12-31
+     - -11.7 at placement (ideal clocks), +2.0 after the tree's repair, -37.3 / -101.0 after global route's
+     - +2.9 after the tree's repair; -5.9 scan_clk after global route's
+     - 730 on the first route (M6 726)
+     - 14,673, 2,215 after two iterations
+     - 57.2% of the east region after the tree
 
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,
 top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst``, top-r1 to top-r5
-and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, top-r7 and lane-r11 in ``top_r7.rst``, top-r8 in ``top_r8.rst``, release 1.0 in ``release_1_0.rst``, top-r9 and top-r10 in ``top_r9.rst``, top-r11 to top-r13 in ``top_r11.rst``, top-r14 and top-r15 in ``top_r14.rst``, release 1.1 in ``release_1_1.rst`` (its four attempts), lane-r12 to lane-r14 in ``receive_faults.rst``, release 1.2 with run top-r16 in ``release_1_2.rst``, release 1.3 in ``release_1_3.rst``, and the status handshake's unit bench with resets of their minimum length in ``status_sync_resets.rst``. The chains are described in ``scan_chains.rst``.
+and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, top-r7 and lane-r11 in ``top_r7.rst``, top-r8 in ``top_r8.rst``, release 1.0 in ``release_1_0.rst``, top-r9 and top-r10 in ``top_r9.rst``, top-r11 to top-r13 in ``top_r11.rst``, top-r14 and top-r15 in ``top_r14.rst``, release 1.1 in ``release_1_1.rst`` (its four attempts), lane-r12 to lane-r14 in ``receive_faults.rst``, release 1.2 with run top-r16 in ``release_1_2.rst``, release 1.3 in ``release_1_3.rst``, the status handshake's unit bench with resets of their minimum length in ``status_sync_resets.rst``, and the marker seed word in ``line_seed.rst``. The chains are described in ``scan_chains.rst``.
 Pictures: ``wbl_lane_routed.png``, ``wbl_lane_place.png``,
 ``wbl_top_place.png`` and ``wbl_top_routed.png`` (release 1.0, with
 ``wbl_top_routed_small.png`` for the README), ``wbl_top_congestion.png``

@@ -18,53 +18,47 @@ ports and registers (`interface.rst`), the floorplan and clocking plan
 
 ## Status
 
-The RTL of commit 0aa5fac carries two mends on top of the six of the receive
-side and the line format (commits 461ad22 and 48cf3d4,
-`runs/receive_faults.rst`):
+The RTL at this commit carries the marker seed word (commit 622ff62,
+`runs/line_seed.rst`). Every marker now ends with a seed word from a
+generator that runs the scrambler's recurrence on every ptx_clk cycle, and
+the seed sets the scrambler's state, so no payload decides a lane's line
+bits. Before it, a payload crafted against the scrambler's restart from all
+ones made lane 0 relock 32 bits off and lose 510 flits, or made every lane 0
+word need an escape and cut the accepted rate to 1.88 words per cycle. Both
+payloads are phases of `test=workload` and fail on the RTL before the seed
+word. At commit 622ff62 the sign-off's function runs pass at both levels
+(lock, design, bench and coverage; lane 18 of 18 runs, top 26 of 26) and
+its mutant runs pass at both levels. **The RTL with the seed word is not
+laid out.**
 
-- a lane of weight 0 before a column that pops that column late goes into
-  use at once only while the reassembler awaits it or while it has weight 0
-  in the new table, and joins at the next column otherwise. A lane that was
-  down when the column popped had joined at once and put its words in the
-  wrong places of valid flits. The bench's `test=tables` now runs that case
-  and fails on the reassembler before the mend;
-- the status handshake never changes its held word while a request is in
-  flight, in the source's reset too. The unit bench `make unit` fails on
-  the handshake before the mend (`tests/cases/status_sync_reset_in_flight.sv`).
+Underneath it are the mends of commit 0aa5fac (a lane that pops a column
+late joins at once only while awaited or at weight 0; the status handshake
+never changes its held word with a request in flight) and the six of the
+receive side and line format before them (commits 461ad22 and 48cf3d4,
+`runs/receive_faults.rst`). A target reset of a held-word handshake that is
+held for its minimum length takes no word as it changes, and the unit bench
+times every take with such resets (`make unit`,
+`runs/status_sync_resets.rst`).
 
-The bench counts the receive latency from the capture that completes the
-latest word of a flit to the flit's second beat, as the specification does
-(commit 94df5f0). At that commit the sign-off's function runs pass at both
-levels (lock, design, bench and coverage; lane 18 of 18 runs, top 26 of
-26), and `make model` passes with the late-join rule built into the
-reassembler's model.
+Release 1.3 is the layout and sign-off of the RTL of commit 0aa5fac
+(`runs/release_1_3.rst`). Its second build, from an empty build folder at
+commit 72f0415, says **SIGNOFF PASS wbl_lane** (27 checks, lock compared):
+setup +5.1 ps, hold +4.6 ps. **The top of that RTL is not signed off.** It
+has been routed once with no marker. In the second build it was in
+detailed route when this was written (00:15 UTC on 2026-12-31), after a
+global route that matched the first pass's (core_clk -37.3 ps after its
+repair). So the top's
+layout and sign-off figures below are still release 1.1's, on the RTL of
+commit 27218fb before the mends, and the lane's are release 1.3's, as the
+table says. The top's power grid cuts the M5 strap ends beside the lanes
+(commit 5acc8c0); the ECO step that cut them after the route in run top-r16
+is kept in `flow/retired` and runs at commit 864bcb0.
 
-Release 1.3 is the layout and sign-off of this RTL, started from an empty
-build folder on a new machine (`runs/release_1_3.rst`). **The lane is signed
-off: SIGNOFF PASS wbl_lane** (27 checks, lock compared, bench of commit
-94df5f0), setup +4.9 ps and hold +5.0 ps. Its ECO ran again at commit
-9075daf (below) and wrote a byte-identical lane, so that sign-off stands.
-**The top of the mended RTL is not signed off.** Its power grid now cuts
-the M5 strap ends beside the lanes' edges (commit 5acc8c0), and its detailed
-route ended with no marker after six iterations (run top-r16 left 155
-beside those ends); the ECO step that cut them after the route in run
-top-r16 is kept in `flow/retired` and runs at commit 864bcb0. Its first
-ECO then ended at core_clk setup -10.4 ps: the hold round of the flavour
-swaps gave twelve register-read registers (`u_regs.core_read_value`) the
-slow flavour, reading only the slack of the paths that they launch, and
-their incoming cfg_clk paths lost the margin. Commit 9075daf makes the
-swaps' floor read a cell's data inputs too. The file also serves the top's
-clock balance step, so the top runs again from its clock tree, and that run
-had not reached its ECO when this was written. So the top's layout and
-sign-off figures below are still release 1.1's, on the RTL of commit
-27218fb before the mends, and do not describe the current RTL. The lane's
-are release 1.3's where the table says so.
-
-From an empty build folder on this machine, the lane took 26 minutes to
-its global route and 1 h 38 min to its views, and the top, started on the
-lane's early views, reached the end of its detailed route 3 h 18 min after
-the start. `make signoff THREADS=10 TOP_RUN=release-1.3
-LANE_RUN=release-1.3` takes the whole release from such a folder.
+From an empty build folder the lane takes 26 minutes to its global route,
+and the top, started on the lane's early views, takes about 3 h 20 min to
+the end of its detailed route when the machine is not shared. `make signoff
+THREADS=10 TOP_RUN=release-1.3 LANE_RUN=release-1.3` takes the whole
+release from such a folder.
 
 Release 1.1, the last release signed off at both levels, is `make
 signoff` at commit dab6edf (`runs/release_1_1.rst`). It started from a clean checkout of commit 2b4cb7b with an empty build
@@ -81,7 +75,7 @@ ends with SIGNOFF TARGET FAILED, with every step passed except
 Gray bus report (`runs/gray_bus_report.txt`), the top's rows of the record
 of figures (`runs/signoff.csv`) and the top's layout pictures in `runs/`
 come from the same run. The lane's rows of `runs/signoff.csv` and
-`runs/wbl_lane_routed.png` are release 1.3's. In the tables below, each
+`runs/wbl_lane_routed.png` are release 1.3's (second build). In the tables below, each
 figure names its release.
 
 The lane's placer does not repeat itself from one build to the next (its
@@ -117,7 +111,7 @@ counter read arriving then was answered with the previous read's counter.
 
 | Level | Width (um) | Height (um) | Area (um2) | Goal (um2) | Placed cells |
 |---|---|---|---|---|---|
-| `wbl_lane` (release 1.3) | 57.240 | 112.320 | 6,429.2 | 6,500 | 29,065 (release 1.1: 28,341) |
+| `wbl_lane` (release 1.3, second build) | 57.240 | 112.320 | 6,429.2 | 6,500 | 29,035 (release 1.1: 28,341) |
 | `wbl_top`, lanes aside (release 1.1) | 685.224 | 123.660 | 84,734.8 | 85,000 | 44,859 |
 | Block, eight lanes and the top (release 1.1) | | | | | 271,587 (plan about 209,000) |
 
@@ -125,100 +119,98 @@ Placed cells are standard cells other than taps and fill, counted by
 `scripts/placed_cells.tcl` on the final databases of each release. Release
 1.1's block has about 30% more than planned, mostly buffers and hold cells
 (14,800 buffers and inverters at the top, 9,386 in each lane, clock buffers
-included). The mended lane has 8,238 buffers and inverters and 1,172 clock
-buffers (release 1.3). The mended top has no final database yet.
+included). The mended lane has 8,208 buffers and inverters and 1,172 clock
+buffers (release 1.3, second build). The mended top has no final database
+yet. The RTL with the seed word adds 60 flops to each lane (58 for the
+generator) and has not been synthesized into a layout.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Receive throughput | at least 3.76 words per cycle | 3.7637 | bench `test=workload`, `bash .ci/run` at commit 7186c5e, both levels |
-| Transmit throughput | at least 3.76 words per cycle | 3.7627 | as above |
-| Receive latency | at most 22 core cycles without contention | 20.12 worst at full skew, counted from the capture that completes the latest word of a flit to its second beat, or from the previous flit's latest word plus the two beats between their second beats for a flit that waits for the port (20.64 with those waits); 16.66 in the workload | bench `test=skew` and `test=workload`, the sign-off's function runs at commit 94df5f0 |
-| Bench | all runs pass | lane 18 of 18, top 26 of 26 (commit 94df5f0); coverage 99.8% of lines and 99.4% of branches (lane, release 1.3 sign-off), 98.2% and 97.8% (top, commit 7186c5e); the twelve runs took 47.9 to 48.3 s together at commit 7186c5e against the 40 s asked for, and have not been timed since on an idle machine | the sign-off's function runs; `bash .ci/run` at commit 7186c5e |
-| Sign-off | SIGNOFF PASS | RTL of commit 0aa5fac (release 1.3): lane PASS (27 checks), top not yet run; release 1.1: lane PASS, top PASS | `signoff run` |
-| Mutants | 26 of 30, 14 of 20 | lane 27 / 17 (release 1.3 sign-off), top 26 / 19 (`signoff run --only mutants` at commit 94df5f0) | sign-off runs |
-| Setup, every mode and corner | slack at least 0 | lane +4.9 ps (release 1.3); top +5.0 ps at SS (release 1.1) | sign-off runs |
-| Hold, func and shift | slack at least 0 | lane +5.0 ps (release 1.3); top +5.0 ps at FF (release 1.1) | sign-off runs |
+| Receive throughput | at least 3.76 words per cycle | 3.7627 (three marker words in 4,099 of each lane) | bench `test=workload`, the sign-off's function runs at commit 622ff62, both levels |
+| Transmit throughput | at least 3.76 words per cycle | 3.7618; 3.7617 with lane 0's payload crafted to scramble to the idle pattern at an all-ones restart | as above |
+| Receive latency | at most 22 core cycles without contention | 20.12 worst at full skew, counted from the capture that completes the latest word of a flit to its second beat, or from the previous flit's latest word plus the two beats between their second beats for a flit that waits for the port (20.64 with those waits); 16.66 in the workload | bench `test=skew` and `test=workload`, the sign-off's function runs at commit 622ff62 |
+| Bench | all runs pass | lane 18 of 18, top 26 of 26 (commit 622ff62); coverage 99.8% of lines and 98.9% of branches (lane), 98.2% and 97.7% (top); the twelve runs took 56 to 68 s together on a machine busy with layout runs, against the 40 s asked for (47.9 to 48.3 s idle at commit 7186c5e) | the sign-off's function runs at commit 622ff62 |
+| Sign-off | SIGNOFF PASS | RTL of commit 0aa5fac (release 1.3, second build): lane PASS (27 checks), top not yet run; release 1.1: lane PASS, top PASS; the RTL with the seed word: function and mutants only | `signoff run` |
+| Mutants | 26 of 30, 14 of 20 | commit 622ff62: lane 27 / 17, top 26 / 19; release 1.3 sign-off of the lane: 27 / 16 | sign-off runs |
+| Setup, every mode and corner | slack at least 0 | lane +5.1 ps (release 1.3); top +5.0 ps at SS (release 1.1) | sign-off runs |
+| Hold, func and shift | slack at least 0 | lane +4.6 ps (release 1.3); top +5.0 ps at FF (release 1.1) | sign-off runs |
 | Router markers | 0 | lane 0 (release 1.3), top 0 (release 1.1) | sign-off runs |
-| Static IR drop | 1% lane, 2% top | lane 0.36% (2.24 mV on VSS, release 1.3); top 1.83% on VDD, 1.70% on VSS (release 1.1) | sign-off runs |
+| Static IR drop | 1% lane, 2% top | lane 0.36% (2.25 mV, release 1.3); top 1.83% on VDD, 1.70% on VSS (release 1.1) | sign-off runs |
 | DRC, LVS | clean | clean: lane in release 1.3, top in release 1.1 | sign-off runs |
-| Clock-pin slew at TT | at most 60 ps | lane 31.4 ps (release 1.3); top 49.4 ps (release 1.1) | sign-off runs |
+| Clock-pin slew at TT | at most 60 ps | lane 28.5 ps (release 1.3); top 49.4 ps (release 1.1) | sign-off runs |
 | Power | no target | lane 7.86 mW (release 1.3); top with eight lanes 171.9 mW at SS on the workload (release 1.1) | sign-off runs |
 | SLVT share, utilization | at most 28%; 58% lanes, 52% top | SLVT 12.9% lane, 11.3% top, 12.6% of the block; utilization 57.6% lane and 51.9% of the top's east region at the floorplan | release 1.1 `make check-cells` |
 | Own checks on the final netlists | pass | cells pass; Gray buses pass (worst 11.7 ps of skew and 242.8 ps of delay at SS, `runs/gray_bus_report.txt`); reset in four states passes (200 samples, none unknown); scan shift passes (28 chains, a 96-bit pattern); clock slew passes at both levels in every mode and corner (worst 84.1 ps in the lane, 79.1 ps at the top, against 90 ps); flat clock tree check fails at SS in func (core_clk 535.9 to 596.0 ps against 595) and at FF in shift (flat hold -36.9 ps on `scan_in[18]`), and passes in func at FF (flat hold +4.9 ps) and in shift at SS | release 1.1 `make signoff` |
 
 Closed: the specification and interface, the design review, the Murphi
 models (`make model`, both pass), the RTL with its two fixes after freeze and
-the eight mends at the bench, the bench with its throughput and latency goals,
+the eight mends and the seed word at the bench, the bench with its throughput
+and latency goals,
 coverage, the mutant bars, the constraints
 for both levels and modes, the floorplans and pin plans, sign-off at both
 levels in release 1.1 (SIGNOFF PASS wbl_lane and wbl_top), the clock slew
 check, the hand-off (`make handoff`, `make pin-orders`, `make
 gray-bus-report`, each run in release 1.1), and the mended lane's layout and
-sign-off (release 1.3, SIGNOFF PASS wbl_lane).
+sign-off (release 1.3, SIGNOFF PASS wbl_lane, second build).
 
 Open, each with its figure and cause in `signoff/pending` where it has one:
 
-- the top's layout and sign-off of the mended RTL (release 1.3,
+- the layout of the RTL with the seed word (commit 622ff62) at both levels
+  and its sign-off runs. The lane grows by about 60 flops (4,864 scan flops
+  at scan stitching), so its scan chains and the chain table in the
+  integration notes change with it;
+- the top's layout and sign-off of the RTL of commit 0aa5fac (release 1.3,
   `runs/release_1_3.rst`, which gives the stage reached), and with it our
   checks at both levels, the hand-off, the pin orders and the Gray bus
-  report on the mended RTL. The static IR drop of the top's grid with its
-  cut strap ends has not been run;
-- a payload can still decide a lane's line bits, since the scrambler
-  restarts from all ones after every marker. A crafted payload can put an
-  exact header and a good fields word at another bit offset, so the lane
-  relocks there, counts two lock losses and loses about an interval of
-  flits uncounted, or can make every lane 0 word need an escape, which
-  halves the accepted rate at weight 4 (design review, "Known limits").
-  There is no mend yet;
+  report on the mended RTL, and the static IR drop of the top's grid with
+  its cut strap ends;
 - the core-reset phase of the bench no longer catches a handshake whose
   target value is not reset, because the mended source sends the reset value
   across within about two rounds, sooner than a register read can reach a
   lane;
-- the twelve bench runs took 47.9 to 48.3 s of simulation together (the
-  test command's run at commit 7186c5e), above the 40 s that the sign-off
-  asks for, because each table switch spans about eight columns of 2,048
-  words. A profile of the bench showed nearly all the time in Verilator's
-  evaluation of the RTL's gated clocks, and the table switches take about
-  170 of the 444 us simulated. A trial with shorter settle and measurement
-  windows (not committed) brought the runs to 392 us with the same coverage,
-  about 42 s, still above 40 s, and its mutant runs did not finish. The
-  late-join phase adds about 20,000 cycles to `test=tables`;
+- the twelve bench runs take longer than the 40 s that the sign-off asks
+  for: 47.9 to 48.3 s of simulation together on an idle machine at commit
+  7186c5e, and 56 to 68 s at commit 622ff62 on a machine busy with layout
+  runs, not timed idle since. Each table switch spans about eight columns of
+  2,048 words, and a profile showed nearly all the time in Verilator's
+  evaluation of the RTL's gated clocks. A trial with shorter settle and
+  measurement windows (not committed) reached about 42 s. The late-join
+  phase adds about 20,000 cycles to `test=tables`, and the crafted-payload
+  phases about 15,000 to `test=workload`;
 - the retired strap-end step (`flow/retired`) repeats 38 lines of
   `flow/eco_hold.tcl`. It is outside the build and runs at commit 864bcb0;
-
 - our flat clock tree check, in release 1.1 (not run since):
   - core_clk through the hierarchy spans 535.9 to 596.0 ps at SS against
     the specification's 595 ps. The late end is 12 registers of lane 1
-    (`u_transmit_buffer.entries[765]_reg` at 596.03 ps). The top's tree
-    reaches lane 1's pin driver at 331.7 ps, 26 to 40 ps after the other
-    lanes', behind four of the balance step's delay buffers. In the flat
-    timer, with those four swapped for their SLVT twins in the session only,
-    the latest sink read 584.7 ps and flat setup and hold did not change
-    (`runs/release_1_1.rst`); the swap as a step of the ECO has not been run
-    through the flow or sign-off. Release 1.0 read 609.6 ps.
+    (`u_transmit_buffer.entries[765]_reg` at 596.03 ps), whose pin driver
+    the top's tree reached 26 to 40 ps after the other lanes'. The top's
+    ECO now swaps the cells that drive only a late lane's core_clk pin to
+    faster flavours (`flow/eco_clock_wbl_top.tcl`, commit 72f0415); it has
+    not run on a routed top yet. Release 1.0 read 609.6 ps.
   - flat hold reads -36.9 ps at FF in shift from `scan_in[18]` into lane 4's
     first chain register. The check counts the port from the block's mean
-    scan_clk arrival over every register (388.0 ps), and that register's
-    clock arrives at 449.9 ps; sign-off counts it from the top's own
-    registers through the lane's view, and passes. The ECO holds the receive
-    inputs in shift against the lanes' arrival but not the `scan_in` ports;
-    doing so is the fix not yet tried.
+    scan_clk arrival over every register (388.0 ps), and sign-off from the
+    top's own registers through the lane's view. The ECO now holds the scan
+    inputs in shift against the lanes' scan_clk arrival like the receive
+    inputs (commit 72f0415), not yet run on a routed top.
 - `signoff run --release` (the release bars) has not been run;
-- mutant survivors: at the top 2, 7, 18, 19 (drawn over all modules) and
-  103 (control) at commit 94df5f0; in the lane 10, 18, 25 (all) and 90, 93,
-  97 (control) in release 1.3's sign-off. Top survivor 19 keeps lane 1's
-  receive status handshake from clearing its acknowledge in a target reset. Lane
-  survivor 97 inverts the scan mode input of the core reset synchronizer.
-  Survivor 2 changes only a discarded snapshot since commit fe04f3a, and
-  survivor 7 is analysed in `runs/top_mutants.rst`. Survivor 18 sets the bad
-  bit of a tail marker in lane 6's deskew FIFO, which only a lane with two
-  markers queued reaches. A phase that queues two markers without an
-  overflow at the new column spacing (a lightly loaded link with
-  `rx_flit_ready` held at 0 across two timer columns) has not been written.
-  The checks
-  inside the design that the analyses propose can't stand in the bench,
-  since the sign-off's design check refuses a bench that names anything
-  under the design and the mutants are simulated on a flat netlist.
+- mutant survivors: at commit 622ff62 lane 10, 22, 30 (all) and 91, 97, 99 (control), top 2, 7, 18, 19 (all) and 102 (control); in release 1.3's
+  lane sign-off (RTL of commit 0aa5fac) 10, 18, 25 (all) and 90, 93, 94, 97
+  (control). The mutants are drawn afresh on every run. Lane survivors in
+  the aligner at commit 622ff62: one advances the descrambler on the fields
+  word, which the seed word that follows overwrites, so no port can see it;
+  one changes the relock branch's effect on the candidate flag, which no
+  test reaches yet. Top survivor 19 keeps lane 1's receive status handshake
+  from clearing its acknowledge in a target reset, and survivor 2 changes
+  only a discarded snapshot since commit fe04f3a; survivor 7 is analysed in
+  `runs/top_mutants.rst`. Survivor 18 sets the bad bit of a tail marker in
+  lane 6's deskew FIFO, which only a lane with two markers queued reaches. A
+  phase that queues two markers without an overflow at the new column
+  spacing (a lightly loaded link with `rx_flit_ready` held at 0 across two
+  timer columns) has not been written. The checks inside the design that
+  the analyses propose can't stand in the bench, since the sign-off's
+  design check refuses a bench that names anything under the design and the
+  mutants are simulated on a flat netlist.
 
 ## Using the repository
 
