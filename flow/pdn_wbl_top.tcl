@@ -29,10 +29,16 @@ define_pdn_grid -name lanes -voltage_domains CORE -macro -cells wbl_lane -halo {
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # REGISTER FILES
-# Their supply pins are M4 bars across the macro, reached by the M5 straps.
+# Their supply pins are M4 bars across the 8.36 um macro. The core's M5 straps,
+# 5.4 um apart, fell on a macro one or two of a net at a time, and pdngen drops
+# the vias of a strap that lands on the bars' ends. Each macro gets M5 straps
+# of its own in place of the core's, three of each net 2.7 um apart from 1 um
+# inside its west edge, joined to its bars and to the core's M6 straps.
 define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
 
 pdngen
 
@@ -121,6 +127,121 @@ puts "strap ends: $cut M5 strap ends beside the lanes cut back one rail, $remove
 if {$cut == 0} {
   error "pdn_wbl_top.tcl: no M5 strap ends beside the lanes"
 }
+
+# RAILS WITHOUT STRAPS
+# A followpin rail is fed by the via stacks of the M5 straps, 5.4 um apart.
+# Where the grid leaves a stretch of rail without them (beside a lane edge
+# whose strap ends were cut above, or beside a register file's halo, where
+# pdngen builds no stack inside the macro grid and drops the one next to it),
+# a cell there draws its current along that stretch of M1 and M2. Every part
+# of a row whose rail lies more than rail_reach from the nearest stack becomes
+# a placement blockage, where no blockage stands yet, and the taps inside go.
+set rail_reach [expr {round(6.0 * $dbu)}]
+set row_pitch [expr {round($row_height * $dbu)}]
+set existing [lmap blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+
+# The parts of a to b in the row from y0 to y1 that no blockage covers
+proc free_parts {boxes a b y0 y1} {
+  set cuts {}
+  foreach box $boxes {
+    lassign $box x0 by0 x1 by1
+    if {$by0 < $y1 && $by1 > $y0 && $x1 > $a && $x0 < $b} {
+      lappend cuts [list $x0 $x1]
+    }
+  }
+  set parts {}
+  set start $a
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut x0 x1
+    if {$x0 > $start} {
+      lappend parts [list $start $x0]
+    }
+    set start [expr {max($start, $x1)}]
+  }
+  if {$start < $b} {
+    lappend parts [list $start $b]
+  }
+  return $parts
+}
+
+set stretches {}
+foreach net_name {VDD VSS} {
+  set rails {}
+  set stacks {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        if {[via_bottom $box] eq "M2"} {
+          lappend stacks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M2" && [$box getWireShapeType] eq "FOLLOWPIN"} {
+        lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach rail $rails {
+    lassign $rail x0 y0 x1 y1
+    set xs {}
+    foreach stack $stacks {
+      lassign $stack x y
+      if {$y >= $y0 && $y <= $y1 && $x >= $x0 && $x <= $x1} {
+        lappend xs $x
+      }
+    }
+    set xs [lsort -integer $xs]
+    # the stretches beyond reach of every stack
+    set far {}
+    if {$xs eq {}} {
+      lappend far [list $x0 $x1]
+    } else {
+      lappend far [list $x0 [expr {[lindex $xs 0] - $rail_reach}]]
+      lappend far [list [expr {[lindex $xs end] + $rail_reach}] $x1]
+      foreach a [lrange $xs 0 end-1] b [lrange $xs 1 end] {
+        lappend far [list [expr {$a + $rail_reach}] [expr {$b - $rail_reach}]]
+      }
+    }
+    set y [expr {($y0 + $y1) / 2}]
+    foreach span $far {
+      lassign $span a b
+      if {$b <= $a} {
+        continue
+      }
+      foreach {row_y0 row_y1} [list [expr {$y - $row_pitch}] $y $y [expr {$y + $row_pitch}]] {
+        foreach part [free_parts $existing $a $b $row_y0 $row_y1] {
+          lassign $part c d
+          lappend stretches [list $c $row_y0 $d $row_y1]
+        }
+      }
+    }
+  }
+}
+foreach area $stretches {
+  odb::dbBlockage_create $block {*}$area
+}
+set taps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tap_cell} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach area $stretches {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      odb::dbInst_destroy $inst
+      incr taps
+      break
+    }
+  }
+}
+set length [expr {0.0}]
+foreach area $stretches {
+  set length [expr {$length + ([lindex $area 2] - [lindex $area 0]) / double($dbu)}]
+}
+puts [format "rails without straps: %d row parts (%.1f um of rows) kept free of cells, %d taps removed" \
+  [llength $stretches] $length $taps]
 
 check_supplies
 write_db $result_dir/3_pdn.odb
