@@ -133,7 +133,14 @@ grid must land on each of them. The straps are placed by
      - 0.072
      - 5.4
      - 0.3
-     - top grid, reaches the macros' M4 supply bars
+     - top grid, except over the register files and their 2 um halos
+   * - M5
+     - 0.12
+     - 0.072
+     - 2.7
+     - 1.0 from the macro's west edge
+     - over each register file: three straps of each net, joined to its M4
+       supply bars and to the M6 straps
    * - M1, M2
      - 0.018
      -
@@ -145,6 +152,13 @@ The lane's grid (``flow/pdn_wbl_lane.tcl``) uses the same M1, M2, M5 and M6
 straps and ends on M6. The top's M7 straps cross the lanes and land on the
 lanes' M6 pins. The M6 to M7 vias use a cut pitch of 0.34 x 0.08 um, because
 the tool's default via arrays break the kit's V6 spacing rule.
+
+Where the top's grid leaves a stretch of cell rail more than 6 um from the
+nearest via stack down from M5, the rows on that stretch hold no cells: the
+power grid stage makes them placement blockages. Such stretches lie beside
+each lane's north and south edges, where the M5 strap ends are cut back one
+rail (the detailed route left markers beside them at the lanes' edge pins),
+and along the register files' halos.
 
 The block's IR drop limit is 2% in the top, measured from the M7 landing
 points, and 1% in a lane. In release 1.0 sign-off reads 1.72% on VDD and
