@@ -525,17 +525,33 @@ and DRC the detailed router's marker count.
      - 4,070.2 at sign-off, 29,035 placed cells
    * - release-1.3, second build (top)
      - wbl_top, same clone
-     - detailed route, running at 00:15 on 2026-12-31
+     - detailed route, which ended with 0 violations at about 02:30 on 2026-12-31; the build folder was lost with the machine before the ECO
      - -11.7 at placement (ideal clocks), +2.0 after the tree's repair, -37.3 / -101.0 after global route's
      - +2.9 after the tree's repair; -5.9 scan_clk after global route's
      - 730 on the first route (M6 726)
-     - 14,673, 2,215 after two iterations
+     - 14,673, 2,215 after two iterations, then 0
      - 57.2% of the east region after the tree
+   * - release-1.4 (lane)
+     - wbl_lane, commit e9495a3 (RTL of 622ff62, the seed word), empty build folder
+     - whole sign-off run: SIGNOFF PASS wbl_lane (27 checks, lock compared)
+     - -20.2 after global route's repair; +7.8 after the ECO; +8.0 at sign-off
+     - +4.9 at sign-off (shift, FF)
+     - 0
+     - 10,364, 1,536, 1,078, 23, 3, 2, 2, 0 (53 min)
+     - 4,069.1 at sign-off, 28,769 placed cells
+   * - release-1.4 (top)
+     - wbl_top, commit 7d7485e (register files' own M5 straps, rows off rails without strap stacks)
+     - detailed route, running at 20:15 on 2026-12-31
+     - +1.5 after the tree's repair, -12.1 / -69.4 after global route's
+     - +2.3 after the tree's repair; -5.0 core_clk and -1.4 scan_clk after global route's
+     - 0
+     - 13,961 after the first iteration
+     - 57.4% of the east region after global route
 
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,
 top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst``, top-r1 to top-r5
-and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, top-r7 and lane-r11 in ``top_r7.rst``, top-r8 in ``top_r8.rst``, release 1.0 in ``release_1_0.rst``, top-r9 and top-r10 in ``top_r9.rst``, top-r11 to top-r13 in ``top_r11.rst``, top-r14 and top-r15 in ``top_r14.rst``, release 1.1 in ``release_1_1.rst`` (its four attempts), lane-r12 to lane-r14 in ``receive_faults.rst``, release 1.2 with run top-r16 in ``release_1_2.rst``, release 1.3 in ``release_1_3.rst``, the status handshake's unit bench with resets of their minimum length in ``status_sync_resets.rst``, and the marker seed word in ``line_seed.rst``. The chains are described in ``scan_chains.rst``.
-Pictures: ``wbl_lane_routed.png``, ``wbl_lane_place.png``,
+and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, top-r7 and lane-r11 in ``top_r7.rst``, top-r8 in ``top_r8.rst``, release 1.0 in ``release_1_0.rst``, top-r9 and top-r10 in ``top_r9.rst``, top-r11 to top-r13 in ``top_r11.rst``, top-r14 and top-r15 in ``top_r14.rst``, release 1.1 in ``release_1_1.rst`` (its four attempts), lane-r12 to lane-r14 in ``receive_faults.rst``, release 1.2 with run top-r16 in ``release_1_2.rst``, release 1.3 in ``release_1_3.rst``, release 1.4 with the top's grid fix in ``release_1_4.rst``, the status handshake's unit bench with resets of their minimum length in ``status_sync_resets.rst``, and the marker seed word in ``line_seed.rst``. The chains are described in ``scan_chains.rst``.
+Pictures: ``wbl_lane_routed.png`` and ``wbl_lane_place.png`` (release 1.4),
 ``wbl_top_place.png`` and ``wbl_top_routed.png`` (release 1.0, with
 ``wbl_top_routed_small.png`` for the README), ``wbl_top_congestion.png``
 (top-s2's global route), ``top_r13_routed.png`` (run top-r13's final top), ``top_r14_routed.png`` (run top-r14's) and ``release_1_3_top_routed.png`` (release 1.3's first routed top, before its ECO).

@@ -28,8 +28,11 @@ word need an escape and cut the accepted rate to 1.88 words per cycle. Both
 payloads are phases of `test=workload` and fail on the RTL before the seed
 word. At commit 622ff62 the sign-off's function runs pass at both levels
 (lock, design, bench and coverage; lane 18 of 18 runs, top 26 of 26) and
-its mutant runs pass at both levels. **The RTL with the seed word is not
-laid out.**
+its mutant runs pass at both levels. Release 1.4 (`runs/release_1_4.rst`)
+lays it out from an empty build folder: **SIGNOFF PASS wbl_lane** (27
+checks, setup +8.0 ps, hold +4.9 ps). **The top of release 1.4 is not
+signed off yet**: it was in detailed route when this was written (20:15 UTC
+on 2026-12-31), after a global route with no overflow.
 
 Underneath it are the mends of commit 0aa5fac (a lane that pops a column
 late joins at once only while awaited or at weight 0; the status handshake
@@ -49,10 +52,22 @@ detailed route when this was written (00:15 UTC on 2026-12-31), after a
 global route that matched the first pass's (core_clk -37.3 ps after its
 repair). So the top's
 layout and sign-off figures below are still release 1.1's, on the RTL of
-commit 27218fb before the mends, and the lane's are release 1.3's, as the
+commit 27218fb before the mends, and the lane's are release 1.4's, as the
 table says. The top's power grid cuts the M5 strap ends beside the lanes
 (commit 5acc8c0); the ECO step that cut them after the route in run top-r16
 is kept in `flow/retired` and runs at commit 864bcb0.
+
+A build of commit e9495a3 from a clean checkout failed sign-off's static IR
+drop at the top: 2.02% on VDD at lane 2's deskew FIFO, and 2.50% on VSS at
+a repeater in the row above lane 2 (limit 2%). The core's M5 straps reached
+some register files with one strap of a net, and the cut strap ends left the
+rails beside the lanes without a via stack for 64.8 um. Since commit 7d7485e
+each register file has three M5 straps of each net of its own, and rows on
+a rail more than 6 um from a strap's via stack hold no cells. Our estimate
+(`scripts/ir_estimate.tcl`) on release 1.4's clock tree database reads
+1.35% on VDD and 1.14% on VSS with the new grid, and 2.02% and 1.69% with
+the old one; sign-off's figure for the new grid awaits the top's final
+layout.
 
 From an empty build folder the lane takes 26 minutes to its global route,
 and the top, started on the lane's early views, takes about 3 h 20 min to
@@ -74,8 +89,8 @@ ends with SIGNOFF TARGET FAILED, with every step passed except
 `check-clock-tree`. The hand-off folder, the pin orders (`doc/pins`), the
 Gray bus report (`runs/gray_bus_report.txt`), the top's rows of the record
 of figures (`runs/signoff.csv`) and the top's layout pictures in `runs/`
-come from the same run. The lane's rows of `runs/signoff.csv` and
-`runs/wbl_lane_routed.png` are release 1.3's (second build). In the tables below, each
+come from the same run. The lane's rows of `runs/signoff.csv` and the
+lane's pictures in `runs/` are release 1.4's. In the tables below, each
 figure names its release.
 
 The lane's placer does not repeat itself from one build to the next (its
@@ -111,7 +126,7 @@ counter read arriving then was answered with the previous read's counter.
 
 | Level | Width (um) | Height (um) | Area (um2) | Goal (um2) | Placed cells |
 |---|---|---|---|---|---|
-| `wbl_lane` (release 1.3, second build) | 57.240 | 112.320 | 6,429.2 | 6,500 | 29,035 (release 1.1: 28,341) |
+| `wbl_lane` (release 1.4) | 57.240 | 112.320 | 6,429.2 | 6,500 | 28,769 (release 1.3: 29,035) |
 | `wbl_top`, lanes aside (release 1.1) | 685.224 | 123.660 | 84,734.8 | 85,000 | 44,859 |
 | Block, eight lanes and the top (release 1.1) | | | | | 271,587 (plan about 209,000) |
 
@@ -119,10 +134,10 @@ Placed cells are standard cells other than taps and fill, counted by
 `scripts/placed_cells.tcl` on the final databases of each release. Release
 1.1's block has about 30% more than planned, mostly buffers and hold cells
 (14,800 buffers and inverters at the top, 9,386 in each lane, clock buffers
-included). The mended lane has 8,208 buffers and inverters and 1,172 clock
+included). The mended lane had 8,208 buffers and inverters and 1,172 clock
 buffers (release 1.3, second build). The mended top has no final database
 yet. The RTL with the seed word adds 60 flops to each lane (58 for the
-generator) and has not been synthesized into a layout.
+generator); its lane has 28,769 placed cells (release 1.4).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -130,15 +145,15 @@ generator) and has not been synthesized into a layout.
 | Transmit throughput | at least 3.76 words per cycle | 3.7618; 3.7617 with lane 0's payload crafted to scramble to the idle pattern at an all-ones restart | as above |
 | Receive latency | at most 22 core cycles without contention | 20.12 worst at full skew, counted from the capture that completes the latest word of a flit to its second beat, or from the previous flit's latest word plus the two beats between their second beats for a flit that waits for the port (20.64 with those waits); 16.66 in the workload | bench `test=skew` and `test=workload`, the sign-off's function runs at commit 622ff62 |
 | Bench | all runs pass | lane 18 of 18, top 26 of 26 (commit 622ff62); coverage 99.8% of lines and 98.9% of branches (lane), 98.2% and 97.7% (top); the twelve runs took 56 to 68 s together on a machine busy with layout runs, against the 40 s asked for (47.9 to 48.3 s idle at commit 7186c5e) | the sign-off's function runs at commit 622ff62 |
-| Sign-off | SIGNOFF PASS | RTL of commit 0aa5fac (release 1.3, second build): lane PASS (27 checks), top not yet run; release 1.1: lane PASS, top PASS; the RTL with the seed word: function and mutants only | `signoff run` |
+| Sign-off | SIGNOFF PASS | RTL with the seed word (release 1.4): lane PASS (27 checks), top not yet run; RTL of commit 0aa5fac (release 1.3, second build): lane PASS, top not run; release 1.1: lane PASS, top PASS | `signoff run` |
 | Mutants | 26 of 30, 14 of 20 | commit 622ff62: lane 27 / 17, top 26 / 19; release 1.3 sign-off of the lane: 27 / 16 | sign-off runs |
-| Setup, every mode and corner | slack at least 0 | lane +5.1 ps (release 1.3); top +5.0 ps at SS (release 1.1) | sign-off runs |
-| Hold, func and shift | slack at least 0 | lane +4.6 ps (release 1.3); top +5.0 ps at FF (release 1.1) | sign-off runs |
-| Router markers | 0 | lane 0 (release 1.3), top 0 (release 1.1) | sign-off runs |
-| Static IR drop | 1% lane, 2% top | lane 0.36% (2.25 mV, release 1.3); top 1.83% on VDD, 1.70% on VSS (release 1.1) | sign-off runs |
-| DRC, LVS | clean | clean: lane in release 1.3, top in release 1.1 | sign-off runs |
-| Clock-pin slew at TT | at most 60 ps | lane 28.5 ps (release 1.3); top 49.4 ps (release 1.1) | sign-off runs |
-| Power | no target | lane 7.86 mW (release 1.3); top with eight lanes 171.9 mW at SS on the workload (release 1.1) | sign-off runs |
+| Setup, every mode and corner | slack at least 0 | lane +8.0 ps (release 1.4); top +5.0 ps at SS (release 1.1) | sign-off runs |
+| Hold, func and shift | slack at least 0 | lane +4.9 ps (release 1.4); top +5.0 ps at FF (release 1.1) | sign-off runs |
+| Router markers | 0 | lane 0 (release 1.4), top 0 (release 1.1) | sign-off runs |
+| Static IR drop | 1% lane, 2% top | lane 0.31% (1.93 mV, release 1.4); top 1.83% on VDD, 1.70% on VSS (release 1.1), 2.02% and 2.50% in a build of commit e9495a3 (failed) | sign-off runs |
+| DRC, LVS | clean | clean: lane in release 1.4, top in release 1.1 | sign-off runs |
+| Clock-pin slew at TT | at most 60 ps | lane 28.5 ps (release 1.4); top 49.4 ps (release 1.1) | sign-off runs |
+| Power | no target | lane 7.94 mW (release 1.4); top with eight lanes 171.9 mW at SS on the workload (release 1.1) | sign-off runs |
 | SLVT share, utilization | at most 28%; 58% lanes, 52% top | SLVT 12.9% lane, 11.3% top, 12.6% of the block; utilization 57.6% lane and 51.9% of the top's east region at the floorplan | release 1.1 `make check-cells` |
 | Own checks on the final netlists | pass | cells pass; Gray buses pass (worst 11.7 ps of skew and 242.8 ps of delay at SS, `runs/gray_bus_report.txt`); reset in four states passes (200 samples, none unknown); scan shift passes (28 chains, a 96-bit pattern); clock slew passes at both levels in every mode and corner (worst 84.1 ps in the lane, 79.1 ps at the top, against 90 ps); flat clock tree check fails at SS in func (core_clk 535.9 to 596.0 ps against 595) and at FF in shift (flat hold -36.9 ps on `scan_in[18]`), and passes in func at FF (flat hold +4.9 ps) and in shift at SS | release 1.1 `make signoff` |
 
@@ -150,20 +165,17 @@ coverage, the mutant bars, the constraints
 for both levels and modes, the floorplans and pin plans, sign-off at both
 levels in release 1.1 (SIGNOFF PASS wbl_lane and wbl_top), the clock slew
 check, the hand-off (`make handoff`, `make pin-orders`, `make
-gray-bus-report`, each run in release 1.1), and the mended lane's layout and
-sign-off (release 1.3, SIGNOFF PASS wbl_lane, second build).
+gray-bus-report`, each run in release 1.1), and the lane's layout and
+sign-off with the seed word (release 1.4, SIGNOFF PASS wbl_lane).
 
 Open, each with its figure and cause in `signoff/pending` where it has one:
 
-- the layout of the RTL with the seed word (commit 622ff62) at both levels
-  and its sign-off runs. The lane grows by about 60 flops (4,864 scan flops
-  at scan stitching), so its scan chains and the chain table in the
-  integration notes change with it;
-- the top's layout and sign-off of the RTL of commit 0aa5fac (release 1.3,
-  `runs/release_1_3.rst`, which gives the stage reached), and with it our
-  checks at both levels, the hand-off, the pin orders and the Gray bus
-  report on the mended RTL, and the static IR drop of the top's grid with
-  its cut strap ends;
+- the top's layout and sign-off of the RTL with the seed word (release
+  1.4, `runs/release_1_4.rst`, which gives the stage reached), with the
+  static IR drop of its new grid, and with them our checks at both levels,
+  the hand-off, the pin orders and the Gray bus report on that RTL. The lane
+  grows by about 60 flops (4,864 scan flops at scan stitching), so its scan
+  chains and the chain table in the integration notes change with it;
 - the core-reset phase of the bench no longer catches a handshake whose
   target value is not reset, because the mended source sends the reset value
   across within about two rounds, sooner than a register read can reach a
