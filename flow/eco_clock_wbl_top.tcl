@@ -104,3 +104,50 @@ foreach pin $lane_clock_pins {
 set arrivals [lmap pin $lane_clock_pins {lane_clock_arrival $pin}]
 puts [format "lane clock balance: %d cells swapped, lane core_clk pins %.1f to %.1f ps at SS, median %.1f ps" \
   $lane_clock_swaps [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [lane_clock_median $arrivals]]
+
+# CLOCK GATE ENABLES AND SETUP AHEAD OF THE DELAY CELLS
+# The delay cell step (eco_hold.tcl) places its cells among the routed ones
+# and routes again, which takes up to about 15 ps from setup paths beside
+# them at the top, and it stops when setup ends below zero. So the top's
+# setup paths are swapped to 20 ps here, before eco.tcl's own rounds at 5 ps.
+# A clock gate's enable path starts on the tree's late end and ends at the
+# gate near its root, and the gate's setup time (56 ps for ICGx1 R at SS)
+# is the part that a flavour shortens most, so each gate whose enable is
+# under the margin takes the next faster flavour first. The gate's output
+# then rises a few ps earlier at its registers, which the setup and hold
+# rounds that follow time.
+source $flow_dir/swaps.tcl
+set top_setup_margin 20.0
+set top_hold_floor 10
+set top_faster {R L L SL}
+set gate_swaps 0
+for {set round 0} {$round < 2} {incr round} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^ICGx[0-9p]+_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> flavour]} {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+    if {$slack ne "" && $slack < $top_setup_margin && [dict exists $top_faster $flavour]} {
+      lappend gates [$inst getName]
+    }
+  }
+  foreach name $gates {
+    set cell [get_cells $name]
+    regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [get_property $cell ref_name] -> stem flavour
+    replace_cell $cell [lindex [get_lib_cells */$stem[dict get $top_faster $flavour]] 0]
+    incr gate_swaps
+  }
+  puts "clock gate enables, round $round: [llength $gates] gates under $top_setup_margin ps, swapped"
+  if {![llength $gates]} {
+    break
+  }
+}
+puts "clock gate enables: $gate_swaps swaps"
+for {set round 0} {$round < 20} {incr round} {
+  lassign [swap_round max $top_setup_margin $top_faster $top_hold_floor min] endpoint_count swapped
+  puts "top setup round $round: $endpoint_count endpoints under $top_setup_margin ps, $swapped cells swapped"
+  if {$swapped == 0} {
+    break
+  }
+}
