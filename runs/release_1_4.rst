@@ -158,5 +158,50 @@ Top
        -12.1 ps (TNS -69.4), hold -5.0 ps on core_clk and -1.4 ps on
        scan_clk; 57.4%
    * - detailed route
+     - 20:49
+     - 13,961, 2,263, 1,212, 38, 5, then 0 violations (53 min at 8
+       threads)
+   * - ECO, first run (commit 7d7485e)
+     - 21:34
+     - lane clock balance: 5 swaps, the lanes' core_clk pins 301.2 to
+       326.0 ps at SS (median 306.0, lane 1 the late one with no faster
+       flavour left in its chain); the setup rounds left -2.8 ps at lane 4's
+       deskew FIFO head clock gate enable; the delay cell round (118 pins,
+       router markers 189, 2, 1, then 0) took func at SS to -17.8 ps
+       at that gate and -2.5 to -5.3 ps at five ``fifo_marker_fields``
+       registers, and the step stopped on it
+   * - sign-off's ``power`` and ``ir`` on that database (scratch)
+     - 21:59
+     - see below
+   * - ECO, second run (commit fdd9bc6)
      - running
-     -
+     - six clock gates to faster flavours, 20 cells in the top's setup
+       rounds at 20 ps (23 endpoints left under 20 ps, none under 5 ps);
+       hold rounds 61 swaps
+
+Sign-off's IR drop of the new grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To read sign-off's own ``ir`` figure while the top's timing was still open,
+the first ECO's database (with its delay cells, routed with no marker) was
+taken through ``flow/final.tcl`` in a scratch build folder beside the
+lane's routed views, and ``signoff run signoff/wbl_top.toml -D
+build=SCRATCH --only power,ir`` ran on it (SIGNOFF PARTIAL, 2 passed, 16
+min). The grid is the one of commit 7d7485e; the second ECO changes only
+flavours and delay cells, not the grid.
+
+.. code-block:: text
+
+   PASS  power        14 of 14 items passed, 717 s
+         note: each wbl_lane counts with the 7.939 mW of its own run
+   PASS  ir           2 of 2 items passed, 981 s
+         note: static, with ideal supplies: VDD over its 66 pin shapes on M7; VSS over its 67 pin shapes on M7
+   drop/VDD: 1.1044 % (at most 2), 6.96 mV at u_rx_path.g_lane[2].u_fifo.u_sram.u_macro (591.484, 101.904)
+   drop/VSS: 1.1429 % (at most 2), 7.2 mV at u_rx_path.g_lane[3].u_fifo.u_sram.u_macro (591.484, 23.664)
+   figures: power_mw=172.82
+
+Against the build of commit e9495a3 (2.02% and 2.50%), the worst VDD node
+stays at lane 2's deskew FIFO at about half the drop, and the worst VSS
+node moves from the row above lane 2 to lane 3's deskew FIFO. The figure
+stands for this release only once the whole sign-off run of the final top
+confirms it.

@@ -31,8 +31,12 @@ word. At commit 622ff62 the sign-off's function runs pass at both levels
 its mutant runs pass at both levels. Release 1.4 (`runs/release_1_4.rst`)
 lays it out from an empty build folder: **SIGNOFF PASS wbl_lane** (27
 checks, setup +8.0 ps, hold +4.9 ps). **The top of release 1.4 is not
-signed off yet**: it was in detailed route when this was written (20:15 UTC
-on 2026-12-31), after a global route with no overflow.
+signed off yet**: routed with no marker after a global route with no
+overflow, it was in its second ECO when this was written (22:05 UTC on
+2026-12-31). The first ECO stopped at -17.8 ps of setup at SS on a deskew
+FIFO clock gate's enable after its delay cells; since commit fdd9bc6 the
+top's ECO gives such gates faster flavours and swaps the top's setup paths
+to 20 ps before the delay cells.
 
 Underneath it are the mends of commit 0aa5fac (a lane that pops a column
 late joins at once only while awaited or at weight 0; the status handshake
@@ -63,11 +67,14 @@ a repeater in the row above lane 2 (limit 2%). The core's M5 straps reached
 some register files with one strap of a net, and the cut strap ends left the
 rails beside the lanes without a via stack for 64.8 um. Since commit 7d7485e
 each register file has three M5 straps of each net of its own, and rows on
-a rail more than 6 um from a strap's via stack hold no cells. Our estimate
-(`scripts/ir_estimate.tcl`) on release 1.4's clock tree database reads
-1.35% on VDD and 1.14% on VSS with the new grid, and 2.02% and 1.69% with
-the old one; sign-off's figure for the new grid awaits the top's final
-layout.
+a rail more than 6 um from a strap's via stack hold no cells. Sign-off's `power` and `ir`
+checks, run alone on a final top made from release 1.4's first ECO
+database (SIGNOFF PARTIAL, `runs/release_1_4.rst`), read 1.10% (6.96 mV)
+on VDD and 1.14% (7.2 mV) on VSS, both at deskew FIFOs, with the block at
+172.8 mW. Our estimate (`scripts/ir_estimate.tcl`) on the clock tree
+database reads 1.35% and 1.14% with the new grid, and 2.02% and 1.69% with
+the old one. The whole sign-off run of release 1.4's final top has not been
+made yet.
 
 From an empty build folder the lane takes 26 minutes to its global route,
 and the top, started on the lane's early views, takes about 3 h 20 min to
@@ -150,7 +157,7 @@ generator); its lane has 28,769 placed cells (release 1.4).
 | Setup, every mode and corner | slack at least 0 | lane +8.0 ps (release 1.4); top +5.0 ps at SS (release 1.1) | sign-off runs |
 | Hold, func and shift | slack at least 0 | lane +4.9 ps (release 1.4); top +5.0 ps at FF (release 1.1) | sign-off runs |
 | Router markers | 0 | lane 0 (release 1.4), top 0 (release 1.1) | sign-off runs |
-| Static IR drop | 1% lane, 2% top | lane 0.31% (1.93 mV, release 1.4); top 1.83% on VDD, 1.70% on VSS (release 1.1), 2.02% and 2.50% in a build of commit e9495a3 (failed) | sign-off runs |
+| Static IR drop | 1% lane, 2% top | lane 0.31% (1.93 mV, release 1.4); top 1.83% on VDD, 1.70% on VSS (release 1.1), 2.02% and 2.50% in a build of commit e9495a3 (failed), 1.10% and 1.14% with the grid of commit 7d7485e (release 1.4, `power` and `ir` only, on the first ECO's database) | sign-off runs |
 | DRC, LVS | clean | clean: lane in release 1.4, top in release 1.1 | sign-off runs |
 | Clock-pin slew at TT | at most 60 ps | lane 28.5 ps (release 1.4); top 49.4 ps (release 1.1) | sign-off runs |
 | Power | no target | lane 7.94 mW (release 1.4); top with eight lanes 171.9 mW at SS on the workload (release 1.1) | sign-off runs |
