@@ -198,6 +198,12 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
   phases about 15,000 to `test=workload`;
 - the retired strap-end step (`flow/retired`) repeats 38 lines of
   `flow/eco_hold.tcl`. It is outside the build and runs at commit 864bcb0;
+- the power grid stage's removal of the taps inside its new blockages
+  (`flow/pdn_wbl_top.tcl`) repeats the shape of nine lines of the
+  floorplan's halo step (`flow/floorplan_wbl_top.tcl`), as `duplicates`
+  reports. One procedure for both would change the floorplan stage's inputs
+  and rerun release 1.4's top from its floorplan, so it waits for the next
+  layout;
 - our flat clock tree check, in release 1.1 (not run since):
   - core_clk through the hierarchy spans 535.9 to 596.0 ps at SS against
     the specification's 595 ps. The late end is 12 registers of lane 1
