@@ -151,3 +151,67 @@ for {set round 0} {$round < 20} {incr round} {
     break
   }
 }
+
+# A register that launches those paths takes the next faster flavour while
+# its inputs keep the floor of hold. Its outputs may fall under the floor
+# where every path under it ends at a scan input, since the delay cell step
+# holds those; the delay cell on the scan branch then loads the register's
+# output, which costs its functional paths some of what the flavour gave.
+proc scan_only_hold {pin floor} {
+  set paths [find_timing_paths -through $pin -path_delay min -slack_max $floor -group_path_count 1000 -endpoint_path_count 1]
+  foreach path $paths {
+    if {![string match */SI [get_full_name [get_property $path endpoint]]]} {
+      return 0
+    }
+  }
+  return 1
+}
+set register_swaps 0
+for {set round 0} {$round < 5} {incr round} {
+  set paths [find_timing_paths -path_delay max -slack_max $top_setup_margin -group_path_count 100000 \
+    -endpoint_path_count 50 -unique_paths_to_endpoint]
+  set starts {}
+  foreach path $paths {
+    set point [lindex [get_property $path points] 0]
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {[llength $cell] == 1 && [get_full_name $cell] ni $starts} {
+      lappend starts [get_full_name $cell]
+    }
+  }
+  unset paths
+  set swapped 0
+  foreach name $starts {
+    set cell [get_cells $name]
+    if {![regexp {^(SDFHx[0-9]+_ASAP7_75t_)(SL|L|R)$} [get_property $cell ref_name] -> stem flavour] ||
+        ![dict exists $top_faster $flavour]} {
+      continue
+    }
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set input_slacks [lmap pin $inputs {
+      set slack [get_property $pin slack_min]
+      if {$slack eq "" || [get_property $pin is_register_clock]} continue
+      set slack
+    }]
+    if {[llength $input_slacks] && [tcl::mathfunc::min {*}$input_slacks] < $top_hold_floor} {
+      continue
+    }
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set allowed 1
+    foreach pin $outputs {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack < $top_hold_floor && ![scan_only_hold $pin $top_hold_floor]} {
+        set allowed 0
+      }
+    }
+    if {!$allowed} {
+      continue
+    }
+    replace_cell $cell [lindex [get_lib_cells */$stem[dict get $top_faster $flavour]] 0]
+    incr swapped
+    incr register_swaps
+  }
+  puts "top setup registers, round $round: [llength $starts] launching cells under $top_setup_margin ps, $swapped registers swapped"
+  if {!$swapped} {
+    break
+  }
+}

@@ -174,10 +174,21 @@ Top
      - 21:59
      - see below
    * - ECO, second run (commit fdd9bc6)
-     - running
+     - 22:30
      - six clock gates to faster flavours, 20 cells in the top's setup
        rounds at 20 ps (23 endpoints left under 20 ps, none under 5 ps);
-       hold rounds 61 swaps
+       hold rounds 61 swaps; func at SS +9.65 ps before the delay cells
+       and -5.31 ps after them, at ``u_rx_path.fifo_marker_fields[322]_reg``
+       from ``entry_rx_up[3]_reg``, and the step stopped again. The delay
+       cell on that L register's scan branch (``eco_hold13399``, for 1.65 ps
+       of hold at ``u_rx_path.fifo_marker_fields[121]_reg/SI``) loads its
+       output with 4.9 fF of wire; on that database the register at SL read
+       +9.8 ps on all twelve endpoints under zero
+   * - ECO, third run (the launching registers of the paths under 20 ps
+       take a faster flavour where only scan inputs hold under the floor
+       behind them)
+     - running
+     -
 
 Sign-off's IR drop of the new grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
