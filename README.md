@@ -32,11 +32,12 @@ its mutant runs pass at both levels. Release 1.4 (`runs/release_1_4.rst`)
 lays it out from an empty build folder: **SIGNOFF PASS wbl_lane** (27
 checks, setup +8.0 ps, hold +4.9 ps). **The top of release 1.4 is not
 signed off yet**: routed with no marker after a global route with no
-overflow, it was in its second ECO when this was written (22:05 UTC on
+overflow, it was in its third ECO when this was written (23:10 UTC on
 2026-12-31). The first ECO stopped at -17.8 ps of setup at SS on a deskew
-FIFO clock gate's enable after its delay cells; since commit fdd9bc6 the
-top's ECO gives such gates faster flavours and swaps the top's setup paths
-to 20 ps before the delay cells.
+FIFO clock gate's enable after its delay cells, the second at -5.31 ps
+behind a register whose scan branch got a delay cell; since commits
+fdd9bc6 and 1e9c63a the top's ECO gives such gates and registers faster
+flavours and swaps the top's setup paths to 20 ps before the delay cells.
 
 Underneath it are the mends of commit 0aa5fac (a lane that pops a column
 late joins at once only while awaited or at weight 0; the status handshake
