@@ -184,9 +184,18 @@ Top
        of hold at ``u_rx_path.fifo_marker_fields[121]_reg/SI``) loads its
        output with 4.9 fF of wire; on that database the register at SL read
        +9.8 ps on all twelve endpoints under zero
-   * - ECO, third run (the launching registers of the paths under 20 ps
-       take a faster flavour where only scan inputs hold under the floor
-       behind them)
+   * - ECO, third run (commit 1e9c63a: the launching registers of the
+       paths under 20 ps take a faster flavour where only scan inputs hold
+       under the floor behind them)
+     - 23:20
+     - as the second run, then 2 registers to faster flavours; func at SS
+       +9.65 ps before the delay cells and +9.77 ps after them; 114 delay
+       cells, router markers 189, 2, 1, then 0; hold after: func +7.79 ps
+       (SS) and +4.59 ps (FF), shift +10.56 ps (SS) and +3.80 ps (FF)
+   * - final, stream, pictures
+     - 23:24
+     - core_clk +9.8 ps, hold +5.0 ps on the flow's extraction
+   * - sign-off (``--record``)
      - running
      -
 

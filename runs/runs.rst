@@ -541,7 +541,7 @@ and DRC the detailed router's marker count.
      - 4,069.1 at sign-off, 28,769 placed cells
    * - release-1.4 (top)
      - wbl_top, commit 7d7485e (register files' own M5 straps, rows off rails without strap stacks)
-     - first ECO stopped on setup after its delay cells (-17.8 at a deskew FIFO clock gate enable); sign-off's power and ir alone on it: IR 1.10% VDD, 1.14% VSS; second ECO (commit fdd9bc6) running at 22:05 on 2026-12-31
+     - first ECO stopped on setup after its delay cells (-17.8 at a deskew FIFO clock gate enable); sign-off's power and ir alone on it: IR 1.10% VDD, 1.14% VSS; second ECO (commit fdd9bc6) stopped at -5.31; third (commit 1e9c63a) +9.77 / hold +3.80; whole sign-off running at 23:30 on 2026-12-31
      - +1.5 after the tree's repair, -12.1 / -69.4 after global route's; -2.8 after the first ECO's swaps, -17.8 after its delay cells
      - +2.3 after the tree's repair; -5.0 core_clk and -1.4 scan_clk after global route's
      - 0
@@ -552,6 +552,6 @@ Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,
 top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst``, top-r1 to top-r5
 and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, top-r7 and lane-r11 in ``top_r7.rst``, top-r8 in ``top_r8.rst``, release 1.0 in ``release_1_0.rst``, top-r9 and top-r10 in ``top_r9.rst``, top-r11 to top-r13 in ``top_r11.rst``, top-r14 and top-r15 in ``top_r14.rst``, release 1.1 in ``release_1_1.rst`` (its four attempts), lane-r12 to lane-r14 in ``receive_faults.rst``, release 1.2 with run top-r16 in ``release_1_2.rst``, release 1.3 in ``release_1_3.rst``, release 1.4 with the top's grid fix in ``release_1_4.rst``, the status handshake's unit bench with resets of their minimum length in ``status_sync_resets.rst``, and the marker seed word in ``line_seed.rst``. The chains are described in ``scan_chains.rst``.
 Pictures: ``wbl_lane_routed.png`` and ``wbl_lane_place.png`` (release 1.4),
-``wbl_top_place.png`` and ``wbl_top_routed.png`` (release 1.0, with
+``wbl_top_place.png`` and ``wbl_top_routed.png`` (release 1.4, with
 ``wbl_top_routed_small.png`` for the README), ``wbl_top_congestion.png``
 (top-s2's global route), ``top_r13_routed.png`` (run top-r13's final top), ``top_r14_routed.png`` (run top-r14's) and ``release_1_3_top_routed.png`` (release 1.3's first routed top, before its ECO).

@@ -9,7 +9,7 @@ eight 64-bit PHY lanes of 32 Gb/s, one per wavelength. Eight lane partitions
 `fakeregfile_128x64` macros, the reweighting controller and an AXI4-Lite
 register port. The kit is ASAP7 and the core clock is 1.0625 GHz.
 
-![Top, routed (release 1.1)](runs/wbl_top_routed_small.png)
+![Top, routed (release 1.4)](runs/wbl_top_routed_small.png)
 
 The design is described in `doc/`: the specification (`specification.rst`),
 ports and registers (`interface.rst`), the floorplan and clocking plan
@@ -32,7 +32,8 @@ its mutant runs pass at both levels. Release 1.4 (`runs/release_1_4.rst`)
 lays it out from an empty build folder: **SIGNOFF PASS wbl_lane** (27
 checks, setup +8.0 ps, hold +4.9 ps). **The top of release 1.4 is not
 signed off yet**: routed with no marker after a global route with no
-overflow, it was in its third ECO when this was written (23:10 UTC on
+overflow, its final layout (setup +9.8 ps and hold +5.0 ps on the flow's
+extraction) was in sign-off when this was written (23:30 UTC on
 2026-12-31). The first ECO stopped at -17.8 ps of setup at SS on a deskew
 FIFO clock gate's enable after its delay cells, the second at -5.31 ps
 behind a register whose scan branch got a delay cell; since commits
@@ -95,9 +96,9 @@ check fails, by 1.0 ps of core_clk insertion at SS and by -36.9 ps of flat
 hold on one scan input at FF in shift (below). `make signoff` therefore
 ends with SIGNOFF TARGET FAILED, with every step passed except
 `check-clock-tree`. The hand-off folder, the pin orders (`doc/pins`), the
-Gray bus report (`runs/gray_bus_report.txt`), the top's rows of the record
-of figures (`runs/signoff.csv`) and the top's layout pictures in `runs/`
-come from the same run. The lane's rows of `runs/signoff.csv` and the
+Gray bus report (`runs/gray_bus_report.txt`) and the top's rows of the
+record of figures (`runs/signoff.csv`) come from the same run; the top's
+layout pictures in `runs/` are release 1.4's. The lane's rows of `runs/signoff.csv` and the
 lane's pictures in `runs/` are release 1.4's. In the tables below, each
 figure names its release.
 
