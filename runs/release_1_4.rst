@@ -195,9 +195,15 @@ Top
    * - final, stream, pictures
      - 23:24
      - core_clk +9.8 ps, hold +5.0 ps on the flow's extraction
-   * - sign-off (``--record``)
-     - running
-     -
+   * - sign-off (``--record``), started 23:24
+     - running at 00:05
+     - at 00:05: lock, design, size, structure, equivalence, placement,
+       LVS, grid, parasitics, electrical, corners, bench (26 of 26),
+       coverage, crossings, routing and macros pass; ``slack`` fails on
+       one item, hold in shift at FF: -1.0 ps from ``s_axi_wdata[23]`` to
+       ``u_regs.w_data[23]_reg/D``, 11 of 20,379 endpoints by 4.8 ps in
+       all (the ECO's own timing read +3.80 ps there). The miss is listed
+       in ``signoff/pending``
 
 Sign-off's IR drop of the new grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

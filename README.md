@@ -33,8 +33,11 @@ lays it out from an empty build folder: **SIGNOFF PASS wbl_lane** (27
 checks, setup +8.0 ps, hold +4.9 ps). **The top of release 1.4 is not
 signed off yet**: routed with no marker after a global route with no
 overflow, its final layout (setup +9.8 ps and hold +5.0 ps on the flow's
-extraction) was in sign-off when this was written (23:30 UTC on
-2026-12-31). The first ECO stopped at -17.8 ps of setup at SS on a deskew
+extraction) was in sign-off when this was written (00:05 UTC on
+2027-01-01). That run fails `slack` on one item, hold in shift at FF:
+-1.0 ps from `s_axi_wdata[23]` into `u_regs.w_data[23]_reg`, 11 endpoints
+by 4.8 ps in all, where the ECO's own timing read +3.80 ps; it is listed
+in `signoff/pending`. The first ECO stopped at -17.8 ps of setup at SS on a deskew
 FIFO clock gate's enable after its delay cells, the second at -5.31 ps
 behind a register whose scan branch got a delay cell; since commits
 fdd9bc6 and 1e9c63a the top's ECO gives such gates and registers faster
@@ -95,12 +98,11 @@ simulations and the clock slew at both levels pass; the flat clock tree
 check fails, by 1.0 ps of core_clk insertion at SS and by -36.9 ps of flat
 hold on one scan input at FF in shift (below). `make signoff` therefore
 ends with SIGNOFF TARGET FAILED, with every step passed except
-`check-clock-tree`. The hand-off folder, the pin orders (`doc/pins`), the
-Gray bus report (`runs/gray_bus_report.txt`) and the top's rows of the
-record of figures (`runs/signoff.csv`) come from the same run; the top's
-layout pictures in `runs/` are release 1.4's. The lane's rows of `runs/signoff.csv` and the
-lane's pictures in `runs/` are release 1.4's. In the tables below, each
-figure names its release.
+`check-clock-tree`. The top's rows of the record of figures
+(`runs/signoff.csv`) come from the same run. The pin orders in `doc/pins`,
+the Gray bus report, the layout pictures in `runs/` and the lane's rows of
+`runs/signoff.csv` are release 1.4's. In the tables below, each figure
+names its release.
 
 The lane's placer does not repeat itself from one build to the next (its
 clock tree stage's detailed placement mirrored 11,339 instances in one build
@@ -179,10 +181,14 @@ sign-off with the seed word (release 1.4, SIGNOFF PASS wbl_lane).
 
 Open, each with its figure and cause in `signoff/pending` where it has one:
 
-- the top's layout and sign-off of the RTL with the seed word (release
-  1.4, `runs/release_1_4.rst`, which gives the stage reached), with the
-  static IR drop of its new grid, and with them our checks at both levels,
-  the hand-off, the pin orders and the Gray bus report on that RTL. The lane
+- the top's sign-off of the RTL with the seed word (release 1.4,
+  `runs/release_1_4.rst`, which gives the stage reached): hold in shift at
+  FF misses by 1.0 ps on 11 AXI write data inputs, and the whole run had
+  not ended when this was written, so its IR figure on the final top and
+  the own checks that read its parasitics (Gray buses, flat clock tree,
+  clock slew) are not in yet. The cell mix, four-state reset, scan shift,
+  Gray bus report, pin orders and hand-off steps passed on release 1.4's
+  final layouts (`doc/pins` and `runs/gray_bus_report.txt` are theirs). The lane
   grows by about 60 flops (4,864 scan flops at scan stitching), so its scan
   chains and the chain table in the integration notes change with it;
 - the core-reset phase of the bench no longer catches a handshake whose
