@@ -203,7 +203,10 @@ Top
        one item, hold in shift at FF: -1.0 ps from ``s_axi_wdata[23]`` to
        ``u_regs.w_data[23]_reg/D``, 11 of 20,379 endpoints by 4.8 ps in
        all (the ECO's own timing read +3.80 ps there). The miss is listed
-       in ``signoff/pending``
+       in ``signoff/pending``. At 00:13 ``power`` and ``ir`` passed: the
+       worst nodes of the run's ``ir/VDD.voltage.csv`` and
+       ``ir/VSS.voltage.csv`` are 6.96 mV (1.10%) at lane 2's deskew FIFO
+       and 7.20 mV (1.14%) at lane 3's, as on the first ECO's database
 
 Sign-off's IR drop of the new grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
