@@ -206,7 +206,11 @@ Top
        in ``signoff/pending``. At 00:13 ``power`` and ``ir`` passed: the
        worst nodes of the run's ``ir/VDD.voltage.csv`` and
        ``ir/VSS.voltage.csv`` are 6.96 mV (1.10%) at lane 2's deskew FIFO
-       and 7.20 mV (1.14%) at lane 3's, as on the first ECO's database
+       and 7.20 mV (1.14%) at lane 3's, as on the first ECO's database.
+       At 00:23 ``clocks`` failed on clock slew at TT in both modes:
+       152.37 ps at ``rx_flit_data[33]_reg/CLK`` (limit 60 ps), a register
+       on the trunk net of the reassembler's beat clock beside 25 leaf
+       buffers; listed in ``signoff/pending``
 
 Sign-off's IR drop of the new grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -37,7 +37,9 @@ extraction) was in sign-off when this was written (00:05 UTC on
 2027-01-01). That run fails `slack` on one item, hold in shift at FF:
 -1.0 ps from `s_axi_wdata[23]` into `u_regs.w_data[23]_reg`, 11 endpoints
 by 4.8 ps in all, where the ECO's own timing read +3.80 ps; it is listed
-in `signoff/pending`. Its `ir` check passes: 1.10% (6.96 mV) on VDD and
+in `signoff/pending`, as is a clock slew of 152.4 ps at TT (limit 60 ps)
+at `rx_flit_data[33]_reg/CLK`, a register on the trunk net of the
+reassembler's beat clock. Its `ir` check passes: 1.10% (6.96 mV) on VDD and
 1.14% (7.20 mV) on VSS, at lanes 2 and 3's deskew FIFOs. The first ECO stopped at -17.8 ps of setup at SS on a deskew
 FIFO clock gate's enable after its delay cells, the second at -5.31 ps
 behind a register whose scan branch got a delay cell; since commits
