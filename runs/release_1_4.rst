@@ -196,8 +196,10 @@ Top
      - 23:24
      - core_clk +9.8 ps, hold +5.0 ps on the flow's extraction
    * - sign-off (``--record``), started 23:24
-     - running at 00:05
-     - at 00:05: lock, design, size, structure, equivalence, placement,
+     - 00:33
+     - **SIGNOFF FAIL wbl_top**: 27 checks pass, ``slack`` and ``clocks``
+       fail (both misses were added to ``signoff/pending`` while the run
+       went, after it had read the list). At 00:05: lock, design, size, structure, equivalence, placement,
        LVS, grid, parasitics, electrical, corners, bench (26 of 26),
        coverage, crossings, routing and macros pass; ``slack`` fails on
        one item, hold in shift at FF: -1.0 ps from ``s_axi_wdata[23]`` to
@@ -238,3 +240,19 @@ stays at lane 2's deskew FIFO at about half the drop, and the worst VSS
 node moves from the row above lane 2 to lane 3's deskew FIFO. The figure
 stands for this release only once the whole sign-off run of the final top
 confirms it.
+
+The top's sign-off figures (release 1.4, run ended 00:33): setup +9.8 ps,
+hold -1.0 ps (shift, FF; the one miss), 45,060 placed cells, cell area
+6,311.4 um2, die 84,681.4 um2, wire 430,247 um, 172.8 mW for the block with
+its eight lanes on the workload, IR drop 1.10% on VDD and 1.14% on VSS,
+worst clock-pin slew 152.4 ps at TT (the one miss), 0 router markers and 0
+DRC violations; bench 26 of 26, 98.2% of lines and 97.7% of branches,
+mutants 26 of 30 and control mutants 19 of 20 (survivors 2, 7, 18, 19 and
+102, as at commit 622ff62).
+
+Our checks on the final layouts: cell mix, four-state reset (200 samples,
+none unknown), scan shift (28 chains, a 96-bit pattern), the Gray bus
+report (32 buses at SS and FF), pin orders and the hand-off passed. The
+Gray bus check, the flat clock tree check and the clock slew check read
+the sign-off runs' parasitics and were started at 00:34; their results
+are not in this record.

@@ -31,10 +31,10 @@ word. At commit 622ff62 the sign-off's function runs pass at both levels
 its mutant runs pass at both levels. Release 1.4 (`runs/release_1_4.rst`)
 lays it out from an empty build folder: **SIGNOFF PASS wbl_lane** (27
 checks, setup +8.0 ps, hold +4.9 ps). **The top of release 1.4 is not
-signed off yet**: routed with no marker after a global route with no
-overflow, its final layout (setup +9.8 ps and hold +5.0 ps on the flow's
-extraction) was in sign-off when this was written (00:05 UTC on
-2027-01-01). That run fails `slack` on one item, hold in shift at FF:
+signed off**: routed with no marker after a global route with no
+overflow, its final layout says **SIGNOFF FAIL wbl_top** (27 checks pass,
+`slack` and `clocks` fail, run ended 00:33 UTC on 2027-01-01). `slack`
+fails on one item, hold in shift at FF:
 -1.0 ps from `s_axi_wdata[23]` into `u_regs.w_data[23]_reg`, 11 endpoints
 by 4.8 ps in all, where the ECO's own timing read +3.80 ps; it is listed
 in `signoff/pending`, as is a clock slew of 152.4 ps at TT (limit 60 ps)
@@ -158,15 +158,15 @@ generator); its lane has 28,769 placed cells (release 1.4).
 | Transmit throughput | at least 3.76 words per cycle | 3.7618; 3.7617 with lane 0's payload crafted to scramble to the idle pattern at an all-ones restart | as above |
 | Receive latency | at most 22 core cycles without contention | 20.12 worst at full skew, counted from the capture that completes the latest word of a flit to its second beat, or from the previous flit's latest word plus the two beats between their second beats for a flit that waits for the port (20.64 with those waits); 16.66 in the workload | bench `test=skew` and `test=workload`, the sign-off's function runs at commit 622ff62 |
 | Bench | all runs pass | lane 18 of 18, top 26 of 26 (commit 622ff62); coverage 99.8% of lines and 98.9% of branches (lane), 98.2% and 97.7% (top); the twelve runs took 56 to 68 s together on a machine busy with layout runs, against the 40 s asked for (47.9 to 48.3 s idle at commit 7186c5e) | the sign-off's function runs at commit 622ff62 |
-| Sign-off | SIGNOFF PASS | RTL with the seed word (release 1.4): lane PASS (27 checks), top not yet run; RTL of commit 0aa5fac (release 1.3, second build): lane PASS, top not run; release 1.1: lane PASS, top PASS | `signoff run` |
+| Sign-off | SIGNOFF PASS | RTL with the seed word (release 1.4): lane PASS (27 checks), top FAIL (27 pass; hold -1.0 ps in shift at FF, clock slew 152.4 ps at one register); RTL of commit 0aa5fac (release 1.3, second build): lane PASS, top not run; release 1.1: lane PASS, top PASS | `signoff run` |
 | Mutants | 26 of 30, 14 of 20 | commit 622ff62: lane 27 / 17, top 26 / 19; release 1.3 sign-off of the lane: 27 / 16 | sign-off runs |
-| Setup, every mode and corner | slack at least 0 | lane +8.0 ps (release 1.4); top +5.0 ps at SS (release 1.1) | sign-off runs |
-| Hold, func and shift | slack at least 0 | lane +4.9 ps (release 1.4); top +5.0 ps at FF (release 1.1) | sign-off runs |
-| Router markers | 0 | lane 0 (release 1.4), top 0 (release 1.1) | sign-off runs |
+| Setup, every mode and corner | slack at least 0 | lane +8.0 ps (release 1.4); top +9.8 ps at SS (release 1.4) | sign-off runs |
+| Hold, func and shift | slack at least 0 | lane +4.9 ps (release 1.4); top -1.0 ps in shift at FF, 11 AXI write data inputs (release 1.4, a miss), +5.0 ps at FF in release 1.1 | sign-off runs |
+| Router markers | 0 | lane 0 (release 1.4), top 0 (release 1.4) | sign-off runs |
 | Static IR drop | 1% lane, 2% top | lane 0.31% (1.93 mV, release 1.4); top 1.83% on VDD, 1.70% on VSS (release 1.1), 2.02% and 2.50% in a build of commit e9495a3 (failed); 1.10% (6.96 mV) and 1.14% (7.20 mV) with the grid of commit 7d7485e (release 1.4, final top) | sign-off runs |
-| DRC, LVS | clean | clean: lane in release 1.4, top in release 1.1 | sign-off runs |
-| Clock-pin slew at TT | at most 60 ps | lane 28.5 ps (release 1.4); top 49.4 ps (release 1.1) | sign-off runs |
-| Power | no target | lane 7.94 mW (release 1.4); top with eight lanes 171.9 mW at SS on the workload (release 1.1) | sign-off runs |
+| DRC, LVS | clean | clean at both levels in release 1.4 | sign-off runs |
+| Clock-pin slew at TT | at most 60 ps | lane 28.5 ps (release 1.4); top 152.4 ps at `rx_flit_data[33]_reg/CLK` (release 1.4, a miss; 49.4 ps in release 1.1) | sign-off runs |
+| Power | no target | lane 7.94 mW (release 1.4); top with eight lanes 172.8 mW at SS on the workload (release 1.4) | sign-off runs |
 | SLVT share, utilization | at most 28%; 58% lanes, 52% top | SLVT 12.9% lane, 11.3% top, 12.6% of the block; utilization 57.6% lane and 51.9% of the top's east region at the floorplan | release 1.1 `make check-cells` |
 | Own checks on the final netlists | pass | cells pass; Gray buses pass (worst 11.7 ps of skew and 242.8 ps of delay at SS, `runs/gray_bus_report.txt`); reset in four states passes (200 samples, none unknown); scan shift passes (28 chains, a 96-bit pattern); clock slew passes at both levels in every mode and corner (worst 84.1 ps in the lane, 79.1 ps at the top, against 90 ps); flat clock tree check fails at SS in func (core_clk 535.9 to 596.0 ps against 595) and at FF in shift (flat hold -36.9 ps on `scan_in[18]`), and passes in func at FF (flat hold +4.9 ps) and in shift at SS | release 1.1 `make signoff` |
 
@@ -184,11 +184,13 @@ sign-off with the seed word (release 1.4, SIGNOFF PASS wbl_lane).
 Open, each with its figure and cause in `signoff/pending` where it has one:
 
 - the top's sign-off of the RTL with the seed word (release 1.4,
-  `runs/release_1_4.rst`, which gives the stage reached): hold in shift at
-  FF misses by 1.0 ps on 11 AXI write data inputs, and the whole run had
-  not ended when this was written, so the own checks that read its
+  `runs/release_1_4.rst`): SIGNOFF FAIL, hold in shift at FF misses by
+  1.0 ps on 11 AXI write data inputs, and one register of the
+  reassembler's beat clock trunk has 152.4 ps of clock slew at TT; both
+  stand in `signoff/pending`. The own checks that read its
   parasitics (Gray buses, flat clock tree,
-  clock slew) are not in yet. The cell mix, four-state reset, scan shift,
+  clock slew) were started at 00:34 and their results are not in this
+  commit. The cell mix, four-state reset, scan shift,
   Gray bus report, pin orders and hand-off steps passed on release 1.4's
   final layouts (`doc/pins` and `runs/gray_bus_report.txt` are theirs). The lane
   grows by about 60 flops (4,864 scan flops at scan stitching), so its scan
