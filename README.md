@@ -58,14 +58,11 @@ times every take with such resets (`make unit`,
 Release 1.3 is the layout and sign-off of the RTL of commit 0aa5fac
 (`runs/release_1_3.rst`). Its second build, from an empty build folder at
 commit 72f0415, says **SIGNOFF PASS wbl_lane** (27 checks, lock compared):
-setup +5.1 ps, hold +4.6 ps. **The top of that RTL is not signed off.** It
-has been routed once with no marker. In the second build it was in
-detailed route when this was written (00:15 UTC on 2026-12-31), after a
-global route that matched the first pass's (core_clk -37.3 ps after its
-repair). So the top's
-layout and sign-off figures below are still release 1.1's, on the RTL of
-commit 27218fb before the mends, and the lane's are release 1.4's, as the
-table says. The top's power grid cuts the M5 strap ends beside the lanes
+setup +5.1 ps, hold +4.6 ps. The top of that RTL is not signed off: its
+second build ended its detailed route with no marker, and the build folder
+was lost with the machine before its ECO. The figures below name their
+release: release 1.4's where its runs give them, else release 1.1's (on
+the RTL of commit 27218fb before the mends). The top's power grid cuts the M5 strap ends beside the lanes
 (commit 5acc8c0); the ECO step that cut them after the route in run top-r16
 is kept in `flow/retired` and runs at commit 864bcb0.
 
@@ -140,8 +137,8 @@ counter read arriving then was answered with the previous read's counter.
 | Level | Width (um) | Height (um) | Area (um2) | Goal (um2) | Placed cells |
 |---|---|---|---|---|---|
 | `wbl_lane` (release 1.4) | 57.240 | 112.320 | 6,429.2 | 6,500 | 28,769 (release 1.3: 29,035) |
-| `wbl_top`, lanes aside (release 1.1) | 685.224 | 123.660 | 84,734.8 | 85,000 | 44,859 |
-| Block, eight lanes and the top (release 1.1) | | | | | 271,587 (plan about 209,000) |
+| `wbl_top`, lanes aside (release 1.4) | 684.792 | 123.660 | 84,681.4 | 85,000 | 45,060 (release 1.1: 44,859) |
+| Block, eight lanes and the top (release 1.4) | | | | | 275,212 (plan about 209,000; release 1.1: 271,587) |
 
 Placed cells are standard cells other than taps and fill, counted by
 `scripts/placed_cells.tcl` on the final databases of each release. Release
