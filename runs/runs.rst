@@ -541,12 +541,12 @@ and DRC the detailed router's marker count.
      - 4,069.1 at sign-off, 28,769 placed cells
    * - release-1.4 (top)
      - wbl_top, commit 7d7485e (register files' own M5 straps, rows off rails without strap stacks)
-     - first ECO stopped on setup after its delay cells (-17.8 at a deskew FIFO clock gate enable); sign-off's power and ir alone on it: IR 1.10% VDD, 1.14% VSS; second ECO (commit fdd9bc6) stopped at -5.31; third (commit 1e9c63a) +9.77 / hold +3.80; whole sign-off running at 23:30 on 2026-12-31
+     - first ECO stopped on setup after its delay cells (-17.8 at a deskew FIFO clock gate enable); sign-off's power and ir alone on it: IR 1.10% VDD, 1.14% VSS; second ECO (commit fdd9bc6) stopped at -5.31; third (commit 1e9c63a) +9.77 / hold +3.80; whole sign-off run: SIGNOFF FAIL wbl_top, 27 checks pass, hold -1.0 in shift at FF (11 AXI write data inputs) and one clock pin at 152.4 ps at TT; IR 1.10% VDD, 1.14% VSS
      - +1.5 after the tree's repair, -12.1 / -69.4 after global route's; -2.8 after the first ECO's swaps, -17.8 after its delay cells
      - +2.3 after the tree's repair; -5.0 core_clk and -1.4 scan_clk after global route's
      - 0
      - 13,961, 2,263, 1,212, 38, 5, 0 (53 min)
-     - 57.4% of the east region after global route
+     - 6,311.4 at sign-off, 45,060 placed cells
 
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,
 top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst``, top-r1 to top-r5
