@@ -253,6 +253,11 @@ mutants 26 of 30 and control mutants 19 of 20 (survivors 2, 7, 18, 19 and
 Our checks on the final layouts: cell mix, four-state reset (200 samples,
 none unknown), scan shift (28 chains, a 96-bit pattern), the Gray bus
 report (32 buses at SS and FF), pin orders and the hand-off passed. The
-Gray bus check, the flat clock tree check and the clock slew check read
-the sign-off runs' parasitics and were started at 00:34; their results
-are not in this record.
+checks that read the sign-off runs' parasitics, started at 00:34: the Gray
+bus check passes (32 buses at SS and FF); the clock slew check fails at the
+top in every mode and corner (15 to 18 clock pins over its 90 ps, worst
+160.9 ps in shift at FF at ``clkbuf_leaf_2_u_rx_path.u_reassembler.beat_clk/A``,
+the beat clock trunk of the sign-off miss) and passes in the lane; the flat
+clock tree check passes in func at SS and in shift at SS, and fails in func
+at FF on flat hold (-0.7 ps); its shift at FF had not ended when this
+record was written (00:47).

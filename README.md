@@ -184,10 +184,13 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
   `runs/release_1_4.rst`): SIGNOFF FAIL, hold in shift at FF misses by
   1.0 ps on 11 AXI write data inputs, and one register of the
   reassembler's beat clock trunk has 152.4 ps of clock slew at TT; both
-  stand in `signoff/pending`. The own checks that read its
-  parasitics (Gray buses, flat clock tree,
-  clock slew) were started at 00:34 and their results are not in this
-  commit. The cell mix, four-state reset, scan shift,
+  stand in `signoff/pending`. Of the own checks that read its
+  parasitics, the Gray buses pass; clock slew fails at the top (15 to 18
+  clock pins over 90 ps in each mode and corner, worst 160.9 ps on the same
+  beat clock trunk) and passes in the lane; the flat clock tree passes in
+  func at SS (core_clk 522.9 to 586.7 ps through the hierarchy, against
+  595 ps) and in shift at SS, and fails in func at FF on flat hold
+  (-0.7 ps), and its shift at FF had not ended at 00:47. The cell mix, four-state reset, scan shift,
   Gray bus report, pin orders and hand-off steps passed on release 1.4's
   final layouts (`doc/pins` and `runs/gray_bus_report.txt` are theirs). The lane
   grows by about 60 flops (4,864 scan flops at scan stitching), so its scan
