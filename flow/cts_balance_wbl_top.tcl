@@ -153,6 +153,78 @@ foreach inst [$block getInsts] {
 }
 puts "register file clock pins: $macro_split more buffers, every buffer a $cts_root_buffer"
 
+# REGISTERS ON BRANCH NETS
+# The tree builder can hang a register on a branch net among the leaf buffers
+# that the net drives. The long-net split below passes over every net with a
+# register on it, as a leaf net, so such a branch is never judged: in release
+# 1.4, rx_flit_data[33]_reg hung on clknet_1_0__leaf_u_rx_path.u_reassembler.beat_clk
+# beside 15 leaf buffers strung 95 um from their driver, whose far inputs
+# read 156.3 ps at SS on sign-off's parasitics and the register 152.4 ps at
+# TT. A register on a net with more buffers than registers among its loads
+# moves to the net of the nearest of those buffers that drives registers (a
+# leaf buffer), so that the branch net drives buffers and gates only.
+proc is_register_clock {iterm} {
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm GCLK] eq "NULL" &&
+                ![[[$iterm getInst] getMaster] isBlock]}]
+}
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register_clock $iterm]} {
+      return 1
+    }
+  }
+  return 0
+}
+set moved_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[is_register_clock $iterm]} {
+      lappend registers $iterm
+    } elseif {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  if {![llength $registers] || [llength $buffers] <= [llength $registers]} {
+    continue
+  }
+  set leaves {}
+  foreach inst $buffers {
+    if {[drives_registers [[$inst findITerm Y] getNet]]} {
+      lappend leaves $inst
+    }
+  }
+  if {![llength $leaves]} {
+    puts "branch net [$net getName]: [llength $registers] register(s) and no leaf buffer to take them"
+    continue
+  }
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest {}
+    foreach inst $leaves {
+      lassign [$inst getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $inst]
+      }
+    }
+    set leaf [lindex $nearest 1]
+    $iterm disconnect
+    $iterm connect [[$leaf findITerm Y] getNet]
+    puts [format "branch net %s: %s now on leaf buffer %s, %.1f um away" [$net getName] [[$iterm getInst] getName] \
+      [$leaf getName] [expr {[lindex $nearest 0] / double([$block getDbUnitsPerMicron])}]]
+    incr moved_registers
+  }
+}
+puts "registers on branch nets: $moved_registers moved to a leaf buffer"
+
 # LONG CLOCK NETS
 # A tree net over buffers, gates or lane pins whose far end sees more than
 # split_slew at SS on placement estimates is split. With four loads or more

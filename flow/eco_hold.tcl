@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] open.tcl]
+source $flow_dir/icg_views.tcl
+use_icg_views $result_dir/icg_views
 
 set hold_margin 5.0
 # The ECO's slew limit (eco.tcl), 20 ps inside sign-off's 320 ps
@@ -83,11 +85,16 @@ proc lane_reference_margin {clock inputs} {
 # TIMING SESSION
 # The SDC reads its mode once, so each signed-off mode is timed in a session
 # of its own, started below with ECO_HOLD_TIMING set to the database, the SPEF
-# and the report. Extraction rewrites the wires in memory and drops the
-# detailed router's patches, so it runs only in these sessions, which write
-# nothing but the SPEF and the report.
+# and the report. Each corner has a session of its own too, as at sign-off:
+# the SDC places each input port's reference on the register nearest the
+# mean clock arrival at every corner loaded, and with both corners loaded
+# that register is not the one nearest the mean at FF alone. Extraction
+# rewrites the wires in memory and drops the detailed router's patches, so it
+# runs only in these sessions, which write nothing but the SPEF and the
+# report.
 if {[info exists ::env(ECO_HOLD_TIMING)]} {
   lassign $::env(ECO_HOLD_TIMING) odb spef report
+  set corners [list $::env(ECO_HOLD_CORNER)]
   read_physical
   read_corners $corners
   read_db $odb
@@ -214,7 +221,7 @@ if {[info exists ::env(ECO_HOLD_TIMING)]} {
   exit
 }
 
-# Runs a timing session for each signed-off mode and returns
+# Runs a timing session for each signed-off mode and corner and returns
 # {mode {corner {hold setup count}}}, {load {corner slack}} and {pin slew}.
 proc time_modes {odb step} {
   global flow_dir result_dir signoff_modes
@@ -226,37 +233,43 @@ proc time_modes {odb step} {
   set ::miss_paths [dict create]
   set ::setup_budgets [dict create]
   foreach mode $signoff_modes {
-    set report $result_dir/5_3_eco_hold_${step}_$mode.txt
-    set log $result_dir/5_3_eco_hold_${step}_$mode.log
-    set ::env(ECO_HOLD_TIMING) [list $odb $spef $report]
-    set ::env(SIGNOFF_MODE) $mode
-    if {[catch {exec openroad -no_init -exit $flow_dir/eco_hold.tcl >& $log}]} {
-      puts [exec tail -20 $log]
-      error "eco_hold.tcl: the $step timing session in mode $mode failed, see $log"
-    }
-    set handle [open $report]
-    while {[gets $handle line] >= 0} {
-      if {[lindex $line 0] eq "corner"} {
-        lassign $line - corner hold setup count
-        dict set summary $mode $corner [list $hold $setup $count]
-      } elseif {[lindex $line 0] eq "slew"} {
-        lassign $line - pin slew
-        dict set slews $pin $slew
-      } elseif {[lindex $line 0] eq "path"} {
-        lassign $line - load data_pins
-        if {![dict exists $::miss_paths $load]} {
-          dict set ::miss_paths $load $data_pins
-        }
-      } else {
-        lassign $line - corner endpoint load slack
-        if {![dict exists $misses $load $corner] || $slack < [dict get $misses $load $corner]} {
-          dict set misses $load $corner $slack
+    foreach corner $::corners {
+      set report $result_dir/5_3_eco_hold_${step}_${mode}_$corner.txt
+      set log $result_dir/5_3_eco_hold_${step}_${mode}_$corner.log
+      set ::env(ECO_HOLD_TIMING) [list $odb $spef $report]
+      set ::env(ECO_HOLD_CORNER) $corner
+      set ::env(SIGNOFF_MODE) $mode
+      if {[catch {exec openroad -no_init -exit $flow_dir/eco_hold.tcl >& $log}]} {
+        puts [exec tail -20 $log]
+        error "eco_hold.tcl: the $step timing session in mode $mode at $corner failed, see $log"
+      }
+      set handle [open $report]
+      while {[gets $handle line] >= 0} {
+        if {[lindex $line 0] eq "corner"} {
+          lassign $line - corner hold setup count
+          dict set summary $mode $corner [list $hold $setup $count]
+        } elseif {[lindex $line 0] eq "slew"} {
+          lassign $line - pin slew
+          if {![dict exists $slews $pin] || $slew > [dict get $slews $pin]} {
+            dict set slews $pin $slew
+          }
+        } elseif {[lindex $line 0] eq "path"} {
+          lassign $line - load data_pins
+          if {![dict exists $::miss_paths $load]} {
+            dict set ::miss_paths $load $data_pins
+          }
+        } else {
+          lassign $line - corner endpoint load slack
+          if {![dict exists $misses $load $corner] || $slack < [dict get $misses $load $corner]} {
+            dict set misses $load $corner $slack
+          }
         }
       }
+      close $handle
     }
-    close $handle
   }
-  # Setup of every miss path's data pins in every mode
+  # Setup of every miss path's data pins in every mode, at SS, where setup
+  # binds
   set data_pins {}
   dict for {load pins} $::miss_paths {
     lappend data_pins {*}$pins
@@ -272,6 +285,7 @@ proc time_modes {odb step} {
       set report $result_dir/5_3_eco_hold_${step}_${mode}_setup.txt
       set log $result_dir/5_3_eco_hold_${step}_${mode}_setup.log
       set ::env(ECO_HOLD_TIMING) [list $odb $spef $report]
+      set ::env(ECO_HOLD_CORNER) SS
       set ::env(SIGNOFF_MODE) $mode
       if {[catch {exec openroad -no_init -exit $flow_dir/eco_hold.tcl >& $log}]} {
         puts [exec tail -20 $log]
@@ -296,7 +310,7 @@ proc time_modes {odb step} {
     }
     unset ::env(ECO_HOLD_SETUP_PINS)
   }
-  unset ::env(ECO_HOLD_TIMING)
+  unset ::env(ECO_HOLD_TIMING) ::env(ECO_HOLD_CORNER)
   return [list $summary $misses $slews]
 }
 

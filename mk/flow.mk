@@ -148,7 +148,7 @@ $(2)/5_2_route.odb: $(2)/5_2_route.key
 # On the levels in ECO_HOLD_LEVELS, delay cells then mend the hold misses that
 # the swaps leave, and only their nets are routed again.
 $(2)/5_3_eco.key: $(2)/5_2_route.odb $$(call routed_views,$(1)) force
-	$$(call write_key,$(2)/5_2_route.odb $$(call routed_views,$(1)) $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/eco.tcl flow/eco_apply.tcl $$(wildcard flow/eco_strap_ends_$(1).tcl) $$(wildcard flow/eco_clock_$(1).tcl) $$(if $$(filter $(1),$$(ECO_HOLD_LEVELS)),flow/eco_hold.tcl) flow/swaps.tcl flow/report.tcl,$$($(1)_THREADS) $(3))
+	$$(call write_key,$(2)/5_2_route.odb $$(call routed_views,$(1)) $(3) $$(FLOW_COMMON) flow/$(1).cfg flow/$(1)_layout.cfg flow/eco.tcl flow/eco_apply.tcl $$(wildcard flow/eco_strap_ends_$(1).tcl) $$(wildcard flow/eco_clock_$(1).tcl) $$(if $$(filter $(1),$$(ECO_HOLD_LEVELS)),flow/eco_hold.tcl flow/icg_views.tcl) flow/swaps.tcl flow/report.tcl,$$($(1)_THREADS) $(3))
 
 $(2)/5_3_eco.odb: $(2)/5_3_eco.key
 	$$(call run_stage,$(1) eco,$$(OPENROAD) flow/eco.tcl,$$(call routed_env,$(1),$(2),$(3)),$(2)/5_3_eco.log)
