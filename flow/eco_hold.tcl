@@ -19,26 +19,16 @@ proc read_parasitics {spef} {
 
 # LANE REFERENCE
 # Sign-off times the top with the lanes as views, so the port budgets count
-# from the mean clock arrival at the top's own registers. Timed flat, three
-# quarters of the block's core_clk registers are the lanes', and at FF they
-# stood 19 ps before the top's in release 1.0 and 20 ps in run top-r9: the
-# flit inputs held +2.8 ps at sign-off and -13.3 ps flat. The top's inputs on
-# core_clk are therefore held against the lanes' mean arrival as well, which
-# is the arrival at each lane's core_clk pin plus its view's insertion.
-#
-# In shift the receive inputs (rx_valid, rx_data) reach no register of the
-# top: each goes through port and hold buffers to a lane pin. The SDC counts
-# them from the lanes' mean rx_clk arrival in func for that reason, but in
-# shift from the mean scan_clk arrival at the top's registers. At FF in run
-# top-r13 the flat check's reference stood 15.0 ps before the top's, and the
-# lane's view asked about 6 ps less hold at its rx_data pins than the flat
-# path inside the lane needed: four lane inputs held +20.7 ps alone and -1.1 ps
-# flat. In shift they are therefore held against the lanes' mean scan_clk
-# arrival too (run top-r12's estimate: 23.8 ps before the top's registers).
-# So are the scan inputs, most of which start a lane's chain: in release 1.1
-# the flat check read -36.9 ps at FF in shift from scan_in[18] into lane 4's
-# first chain register, counted from the block's mean scan_clk arrival (388.0
-# ps), where sign-off counts from the top's registers and passed.
+# from the mean clock arrival at the top's own registers. Timed flat, the
+# lanes hold three quarters of the block's core_clk registers and five sixths
+# of its scan_clk registers, and their mean arrival stands before the top's:
+# at FF by 19 to 21 ps on core_clk and 37 to 45 ps on scan_clk. Every input
+# on the clock is therefore held against the lanes' mean arrival as well,
+# which is the arrival at each lane's clock pin plus its view's insertion:
+# the flit inputs on core_clk in func, and in shift every input on scan_clk
+# (the scan, receive, flit and register port inputs). Release 1.4's top,
+# held so in shift only at its scan and receive inputs, read -14.0 ps of flat
+# hold at FF from s_axi_wdata[23] into u_regs.w_data[23]_reg.
 proc view_insertion {corner pin} {
   set handle [open [dict get $::block_libs $corner]]
   set text [read $handle]
@@ -112,7 +102,9 @@ if {[info exists ::env(ECO_HOLD_TIMING)]} {
   if {$level eq "wbl_top" && $::env(SIGNOFF_MODE) eq "func"} {
     lane_reference_margin core_clk [get_ports {tx_flit_valid tx_flit_data[*] rx_flit_ready}]
   } elseif {$level eq "wbl_top" && $::env(SIGNOFF_MODE) eq "shift"} {
-    lane_reference_margin scan_clk [get_ports {rx_valid[*] rx_data[*] scan_in*}]
+    lane_reference_margin scan_clk [get_ports {scan_in* rx_valid[*] rx_data[*] tx_flit_valid tx_flit_data[*]
+      rx_flit_ready s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready
+      s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
   }
 
   # A miss at an output port is mended ahead of the port's driver, so the
