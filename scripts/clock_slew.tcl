@@ -27,6 +27,10 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 if {$level eq "wbl_top" && ![info exists ::env(NETLIST)]} {
   read_lef [need_file LANE_LEF "lane LEF view"]
 }
+# The sequential views' copies whose clock gates pass the clock with the scan
+# enable held (flow/icg_views.tcl)
+source [file join [file dirname [info script]] .. flow icg_views.tcl]
+use_icg_views [file join [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}] icg_views]
 foreach lib [concat [corner_libs $corner] $macro_libs] {
   read_liberty $lib
 }

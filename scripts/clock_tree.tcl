@@ -20,7 +20,11 @@ proc env_or_empty {name} {
 }
 
 # LIBRARIES
-# The platform's lists of Liberty files, read in place
+# The platform's lists of Liberty files, read in place, and the sequential
+# views' copies whose clock gates pass the clock with the scan enable held
+# (flow/icg_views.tcl)
+source [file join [file dirname [info script]] .. flow icg_views.tcl]
+set icg_view_dir [file join [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}] icg_views]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set lib_dir $flow_home/platforms/asap7/lib/NLDM
 foreach tag {L R SL} {
@@ -28,7 +32,7 @@ foreach tag {L R SL} {
                      OA_${tag}VT_${corner}_nldm_211120.lib.gz SIMPLE_${tag}VT_${corner}_nldm_211120.lib.gz \
                      SEQ_${tag}VT_${corner}_nldm_220123.lib] {
     need_file $lib_dir/asap7sc7p5t_$pattern "Liberty file"
-    read_liberty $lib_dir/asap7sc7p5t_$pattern
+    read_liberty [icg_view $lib_dir/asap7sc7p5t_$pattern $icg_view_dir]
   }
 }
 read_liberty $lib_dir/fakeregfile_128x64.lib
@@ -53,11 +57,19 @@ if {[env_or_empty NETLIST] ne ""} {
   read_verilog $lane_netlist
   read_verilog $top_netlist
   link_design wbl_top
-  read_sdc constraints/wbl_top.sdc
-  read_spef $top_spef
-  for {set lane 0} {$lane < 8} {incr lane} {
-    read_spef -path "g_lane\[$lane\].u_lane" $lane_spef
+  # The SDC places each input's reference on the register nearest the mean
+  # clock arrival, so the parasitics are read before it, and again after it,
+  # whose set_load is otherwise timed wrongly.
+  proc read_parasitics {} {
+    global top_spef lane_spef
+    read_spef $top_spef
+    for {set lane 0} {$lane < 8} {incr lane} {
+      read_spef -path "g_lane\[$lane\].u_lane" $lane_spef
+    }
   }
+  read_parasitics
+  read_sdc constraints/wbl_top.sdc
+  read_parasitics
 }
 set_propagated_clock [all_clocks]
 
