@@ -22,27 +22,39 @@ proc read_parasitics {spef} {
 # from the mean clock arrival at the top's own registers. Timed flat, the
 # lanes hold three quarters of the block's core_clk registers and five sixths
 # of its scan_clk registers, and their mean arrival stands before the top's:
-# at FF by 19 to 21 ps on core_clk and 37 to 45 ps on scan_clk. Every input
-# on the clock is therefore held against the lanes' mean arrival as well,
-# which is the arrival at each lane's clock pin plus its view's insertion:
-# the flit inputs on core_clk in func, and in shift every input on scan_clk
-# (the scan, receive, flit and register port inputs). Release 1.4's top,
-# held so in shift only at its scan and receive inputs, read -14.0 ps of flat
-# hold at FF from s_axi_wdata[23] into u_regs.w_data[23]_reg.
-proc view_insertion {corner pin} {
-  set handle [open [dict get $::block_libs $corner]]
-  set text [read $handle]
-  close $handle
-  set start [string first "pin(\"$pin\")" $text]
-  set times {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    if {$start < 0 || ![regexp -start $start "timing_type : $type;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" \
-        $text -> time]} {
-      error "eco_hold.tcl: the $corner view has no $type on pin $pin"
-    }
-    lappend times $time
+# at FF by about 20 ps on core_clk, and by 17.1 ps on scan_clk on release
+# 1.4's top (444.8 against 461.9 ps). Every input on the clock is therefore
+# held against the lanes' mean arrival as well, which is the arrival at each
+# lane's clock pin plus the lane's mean insertion: the flit inputs on core_clk
+# in func, and in shift every input on scan_clk (the scan, receive, flit and
+# register port inputs). Release 1.4's top, held so in shift only at its scan
+# and receive inputs, read -14.0 ps of flat hold at FF from s_axi_wdata[23]
+# into u_regs.w_data[23]_reg.
+# The mean arrival at the lane's registers from its clock pin at a corner, as
+# the lane's flow measured it on its final layout (lane_arrivals.tcl). The
+# middle of the insertion range that the view gives stood 19.7 ps before it
+# on scan_clk at FF in release 1.4 (137.5 against 157.2 ps), since scan_clk
+# reaches registers over the three functional trees.
+proc lane_insertion {corner clock} {
+  set path $::env(LANE_DIR)/wbl_lane_$corner.arrivals
+  if {![file exists $path]} {
+    error "eco_hold.tcl: no lane register arrivals at $corner ($path)"
   }
-  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+  set handle [open $path]
+  set lines [split [read $handle] \n]
+  close $handle
+  foreach line $lines {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 3 || ![string is double -strict [lindex $line 1]]} {
+      error "eco_hold.tcl: unparsed line in $path: $line"
+    }
+    if {[lindex $line 0] eq $clock} {
+      return [lindex $line 1]
+    }
+  }
+  error "eco_hold.tcl: $path gives no arrival on $clock"
 }
 
 proc lane_reference_margin {clock inputs} {
@@ -58,7 +70,7 @@ proc lane_reference_margin {clock inputs} {
       set corners [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
       lappend arrivals [expr {1e12 * [dict get $corners $clock $corner]}]
     }
-    set lane_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + [view_insertion $corner $clock]}]
+    set lane_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + [lane_insertion $corner $clock]}]
     set top_mean [expr {1e12 * [dict get $top_means $corner]}]
     puts [format "lane reference on %s at %s: lanes' registers %.1f ps, top's %.1f ps" $clock $corner $lane_mean $top_mean]
     set margin [expr {max($margin, $top_mean - $lane_mean)}]

@@ -32,12 +32,12 @@ FLOW_COMMON := flow/platform.tcl flow/open.tcl flow/pins.tcl flow/supply.tcl
 .PHONY: flow lane top synth floorplan pdn place force \
 	lane-synth lane-floorplan lane-pdn lane-place lane-gpl lane-abstract lane-eb-sweep top-gpl \
 	top-synth top-floorplan top-pdn top-place \
-	lane-abstract-early lane-scan lane-cts lane-groute lane-route lane-eco lane-final lane-gds lane-image \
+	lane-abstract-early lane-arrivals lane-scan lane-cts lane-groute lane-route lane-eco lane-final lane-gds lane-image \
 	top-scan top-cts top-groute top-route top-eco top-final top-gds top-image
 .DELETE_ON_ERROR:
 
 flow: lane top
-lane: lane-gds lane-abstract lane-image
+lane: lane-gds lane-abstract lane-arrivals lane-image
 top: top-gds top-image
 synth: lane-synth top-synth
 floorplan: lane-floorplan top-floorplan
@@ -100,7 +100,7 @@ stage_env = LEVEL=$(1) RESULT_DIR=$(2) SDC_FILE=$(3) THREADS=$($(1)_THREADS) LAN
 layout_env = $(call stage_env,$(1),$(2),$(3))
 # The top's ECO and final stages read the routed lane's views (the later LANE_DIR wins in env)
 routed_env = $(call stage_env,$(1),$(2),$(3))$(if $(filter wbl_top,$(1)), LANE_DIR=$(LANE))
-routed_views = $(if $(filter wbl_top,$(1)),$(LANE_VIEWS))
+routed_views = $(if $(filter wbl_top,$(1)),$(LANE_VIEWS) $(LANE_ARRIVALS))
 
 # LAYOUT RULES
 # $(1) level, $(2) its folder, $(3) its SDC, $(4) its extra LEFs and GDS files
@@ -178,6 +178,8 @@ $(2)/6_final.gds: $(2)/6_final.odb $(4)
 endef
 
 LANE_VIEWS := $(LANE)/wbl_lane.lef $(LANE)/wbl_lane_SS.lib $(LANE)/wbl_lane_TT.lib $(LANE)/wbl_lane_FF.lib
+# The mean clock arrival at the routed lane's registers at the ECO's corners
+LANE_ARRIVALS := $(LANE)/wbl_lane_SS.arrivals $(LANE)/wbl_lane_FF.arrivals
 
 # The top starts from the lane's global route: its stages up to detailed route
 # read the early views, written from that database on placement estimates, and
@@ -210,6 +212,14 @@ $(LANE_VIEWS) &: $(LANE)/6_abstract.key
 	$(call run_stage,wbl_lane abstract FF,$(OPENROAD) flow/abstract.tcl,$(call stage_env,wbl_lane,$(LANE),$(LANE_SDC)) CORNER=FF,$(LANE)/6_abstract_FF.log)
 	@for corner in SS TT FF; do python3 scripts/lane_view_resets.py $(LANE)/wbl_lane_$$corner.lib $(LANE_RESETS) || exit 1; done
 
+# REGISTER ARRIVALS
+$(LANE)/6_arrivals.key: $(LANE)/6_final.odb force
+	$(call write_key,$(LANE)/6_final.odb $(LANE)/6_final.spef $(LANE_SDC) $(FLOW_COMMON) flow/lane_arrivals.tcl,$(wbl_lane_THREADS) $(LANE_SDC))
+
+$(LANE_ARRIVALS) &: $(LANE)/6_arrivals.key
+	$(call run_stage,wbl_lane register arrivals SS,$(OPENROAD) flow/lane_arrivals.tcl,$(call stage_env,wbl_lane,$(LANE),$(LANE_SDC)) CORNER=SS,$(LANE)/6_arrivals_SS.log)
+	$(call run_stage,wbl_lane register arrivals FF,$(OPENROAD) flow/lane_arrivals.tcl,$(call stage_env,wbl_lane,$(LANE),$(LANE_SDC)) CORNER=FF,$(LANE)/6_arrivals_FF.log)
+
 # EARLY LANE VIEWS
 # From the lane's global route on placement estimates, one corner a session
 $(LANE_EARLY)/6_abstract.key: $(LANE)/5_1_groute.odb force
@@ -240,6 +250,7 @@ lane-gpl: $(LANE)/4_gpl.odb
 top-gpl: $(TOP)/4_gpl.odb
 lane-abstract: $(LANE_VIEWS)
 lane-abstract-early: $(LANE_EARLY_VIEWS)
+lane-arrivals: $(LANE_ARRIVALS)
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
