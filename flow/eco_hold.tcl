@@ -469,6 +469,7 @@ foreach inst [$block getInsts] {
 }
 set added {}
 set swapped {}
+set delay_cell_needed [dict create]
 dict for {load corner_slacks} $misses {
   set needed [expr {$hold_margin - [tcl::mathfunc::min {*}[dict values $corner_slacks]]}]
   set pin [sta::find_pin $load]
@@ -553,6 +554,7 @@ dict for {load corner_slacks} $misses {
     }
     set name [get_full_name $buffer]
     lappend added $name
+    dict set delay_cell_needed $name $needed
     puts [format "ECO hold: %s (%s) on %s for %s, %.2f ps needed, %.2f ps added" $name $cell $cell_load $load $needed \
       $step_gain]
   }
@@ -745,6 +747,49 @@ foreach net [$block getNets] {
 # stop the router. The wires of the nets that it names are destroyed as well
 # and the route runs again. The router's log is kept to count its markers by
 # iteration.
+#
+# The router can also stop on a net whose global route guide misses one of
+# its pins (DRT-0218). In release 1.5's first top ECO it stopped on _05415_,
+# three pins within 1 um, once a delay cell for 0.43 ps on
+# u_tx_path.u_striper.g_queue[7].u_queue.entry[89]_reg/SI joined it. A delay
+# cell on such a net whose path held at least 0 ps before it (it was put
+# there only for the margin) comes out again, the net is routed globally
+# again, and the route runs again; any other stops the ECO.
+proc drop_delay_cells_on {net} {
+  global block added delay_cell_needed hold_margin
+  set dropped {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {![dict exists $delay_cell_needed $name]} {
+      continue
+    }
+    if {[dict get $delay_cell_needed $name] > $hold_margin} {
+      error "eco_hold.tcl: the router stopped on [$net getName], whose delay cell $name mends a hold miss"
+    }
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    if {[llength [$out_net getBTerms]]} {
+      error "eco_hold.tcl: delay cell $name drives a port"
+    }
+    foreach load [$out_net getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $in_net
+      }
+    }
+    foreach routed [list $in_net $out_net] {
+      if {[$routed getWire] ne "NULL"} {
+        odb::dbWire_destroy [$routed getWire]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    set added [lsearch -all -inline -not -exact $added $name]
+    lappend dropped $name
+  }
+  return $dropped
+}
 set end_iteration [dict get {wbl_lane 64 wbl_top 20} $level]
 set drc_report $result_dir/5_3_eco_hold_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
@@ -759,8 +804,26 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} {
     break
   }
-  if {$attempt == 3 || ![regexp {DRT-1231} $route_log]} {
+  if {$attempt == 3 || ![regexp {DRT-1231|DRT-0218} $route_log]} {
     error "eco_hold.tcl: detailed_route stopped ($message)"
+  }
+  if {[regexp {DRT-0218} $route_log]} {
+    global_route -start_incremental
+    set dropped {}
+    foreach {- name} [regexp -all -inline -line {^\[ERROR DRT-0218\] Guide is not connected to design for net (\S+?)\.?$} \
+                        $route_log] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco_hold.tcl: DRT-0218 names no net of the design ($name)"
+      }
+      lappend dropped {*}[drop_delay_cells_on $net]
+    }
+    if {$dropped eq {}} {
+      error "eco_hold.tcl: detailed_route stopped on DRT-0218 and no delay cell can come out ($message)"
+    }
+    global_route -end_incremental -congestion_iterations 30 {*}$global_route_args
+    puts "ECO hold: DRT-0218, routing again without the delay cells $dropped"
+    continue
   }
   set stuck {}
   foreach line [regexp -all -inline -line {^\[ERROR DRT-1231\].*$} $route_log] {
