@@ -343,13 +343,22 @@ proc format_slack {slack} {
 # (u_tx_path.u_ingress.beat_data[5]_reg/D). A round that ends with hold under
 # 0 writes its database and leaves the pins to the next; a closed round
 # leaves a marker, and the later rounds then end at once. Nets are split for
-# slew in the first round only.
+# slew in the first round only. A later round whose detailed route leaves
+# markers writes nothing: the database of the round before stands, with the
+# misses that its timing gave, and the rounds end. In release 1.5 the top's
+# second round put 119 delay cells beside the flit inputs and the register
+# port, and its route ended with 176 markers, 74 of them shorts against
+# net8405 along the row at y 74.7 um.
 set round [expr {[info exists ::env(ECO_HOLD_ROUND)] ? $::env(ECO_HOLD_ROUND) : 1}]
 set closed_marker $result_dir/5_3_eco_hold.closed
+set ended_marker $result_dir/5_3_eco_hold.ended
 if {$round == 1} {
-  file delete $closed_marker
+  file delete $closed_marker $ended_marker
 } elseif {[file exists $closed_marker]} {
   puts "ECO hold: closed in an earlier round, round $round not needed"
+  exit
+} elseif {[file exists $ended_marker]} {
+  puts "ECO hold: an earlier round's route left markers, round $round not run"
   exit
 }
 set step_before [expr {$round == 1 ? "before" : "before_r$round"}]
@@ -853,6 +862,12 @@ foreach pair $ruled {
   $net setNonDefaultRule $rule
 }
 if {![file exists $drc_report] || [file size $drc_report] > 0} {
+  if {$round > 1} {
+    puts "ECO hold: round $round's route left markers (see $drc_report); the database of round [expr {$round - 1}]\
+      stands, and the rounds end"
+    close [open $ended_marker w]
+    exit
+  }
   error "eco_hold.tcl: router markers are left, see $drc_report"
 }
 
