@@ -173,12 +173,12 @@ Each clock enters through a pin of ``wbl_top``. Every functional clock root,
 in the lanes and in the top, passes through a clock mux that selects
 ``scan_clk`` when ``scan_mode`` is 1. The table gives each clock's pin, its
 period in the block's constraints and its insertion as built, at SS and
-counted from the pin of the level named. The figures come from release 1.0:
+counted from the pin of the level named. The figures come from release 1.5:
 the top's from its routed layout on the flow's own extraction
 (``6_final_clocks.txt``), except scan_clk's, which are from its tree step
 before routing (``5_cts_clocks.txt``); the lane's from its routed layout on
-the flow's own extraction, except scan_clk's, which are from the lane's
-sign-off run in shift mode.
+the flow's own extraction (``6_final_clocks.txt``), except scan_clk's,
+which is the mean arrival at its registers from ``wbl_lane_SS.arrivals``.
 
 .. list-table::
    :header-rows: 1
@@ -186,41 +186,41 @@ sign-off run in shift mode.
    * - Clock
      - Pin
      - Period (ps)
-     - ``wbl_top``, release 1.0
-     - ``wbl_lane``, release 1.0
+     - ``wbl_top``, release 1.5
+     - ``wbl_lane``, release 1.5
    * - ``core_clk``
      - north, x 347.2 um
      - 941.176
-     - Top registers 484.9 to 538.4 ps (53.5 ps skew). Lane pins 291.4 to
-       317.1 ps.
-     - 219.3 to 239.3 ps (20.0 ps skew)
+     - Top registers 498.4 to 548.6 ps (50.2 ps skew). Lane pins 298.3 to
+       338.0 ps.
+     - 214.1 to 234.5 ps (20.4 ps skew)
    * - ``cfg_clk``
      - north, x 550.0 um
      - 1,882.353
-     - 448.6 to 461.9 ps (13.3 ps skew)
+     - 420.0 to 453.3 ps (33.2 ps skew)
      - not used
    * - ``rx_clk[i]``
      - south, west end of lane i's pins
      - 1,999.6
-     - 9.8 to 9.9 ps to the lane pin
-     - 224.4 to 241.7 ps (17.3 ps skew)
+     - 10.2 to 10.5 ps to the lane pin
+     - 222.5 to 235.2 ps (12.7 ps skew)
    * - ``ptx_clk``
      - south, x 275.9 um
      - 2,000.0
-     - 218.3 to 237.5 ps to the lane pins
-     - 132.6 to 144.4 ps (11.7 ps skew)
+     - 238.4 to 264.1 ps to the lane pins
+     - 133.2 to 141.1 ps (7.9 ps skew)
    * - ``scan_clk``
      - north, x 344.2 um
      - 10,000
-     - Top registers 515.6 to 577.0 ps (61.4 ps skew). Lane pins 318.1 to
-       339.4 ps.
-     - mean 291.2 ps over the registers
+     - Top registers 628.4 to 685.3 ps (56.9 ps skew). Lane pins 414.4 to
+       525.7 ps.
+     - mean 251.2 ps over the registers
 
-At FF the same run gives 329.2 to 378.6 ps for the top's core_clk registers
-and 252.0 to 264.8 ps for cfg_clk, and 133.5 to 149.0 ps for the lane's
-core_clk, 141.8 to 158.3 ps for rx_clk and 86.0 to 94.2 ps for ptx_clk. The
+At FF the same runs give 346.0 to 386.8 ps for the top's core_clk registers
+and 249.3 to 276.2 ps for cfg_clk, and 131.9 to 148.4 ps for the lane's
+core_clk, 138.6 to 152.8 ps for rx_clk and 86.7 to 93.8 ps for ptx_clk. The
 plan's targets are given in the floorplan and clocking plan, "Clocks". A lane's registers see core_clk at its pin's arrival plus the
-lane's own insertion, up to about 556 ps at SS in release 1.0.
+lane's own insertion, up to about 573 ps at SS in release 1.5.
 
 ``rx_clk[i]`` is lane i's recovered clock, 500 MHz within 200 ppm and
 asynchronous to every other clock. ``ptx_clk`` is the PHY's transmit clock for
@@ -397,7 +397,8 @@ an AND of ``scan_mode`` and its chain's last flop, and it is 0 while
 ``scan_mode`` is 0.
 
 The block has 28 chains on ``scan_in[27:0]`` and ``scan_out[27:0]``. The
-flop counts below were read from the stitched chains of release 1.0.
+flop counts below were read from the stitched chains of release 1.5
+(``4_scan_chains.txt`` of each level).
 
 .. list-table::
    :header-rows: 1
@@ -409,7 +410,7 @@ flop counts below were read from the stitched chains of release 1.0.
    * - 0, 1, 2
      - ``wbl_top``
      - core_clk
-     - 2,223, 2,223 and 2,224
+     - 2,231, 2,231 and 2,232
    * - 3
      - ``wbl_top``
      - cfg_clk
@@ -417,18 +418,18 @@ flop counts below were read from the stitched chains of release 1.0.
    * - 4+3i
      - lane i
      - core_clk
-     - 2,456
+     - 2,509
    * - 5+3i
      - lane i
      - rx_clk
-     - 2,123
+     - 2,081
    * - 6+3i
      - lane i
      - ptx_clk
-     - 214
+     - 274
 
-The longest chain has 2,456 flops, and a load takes 2,456 scan_clk cycles,
-24.6 us at 100 MHz. The scan flops have only an inverted output, and each
+The longest chain has 2,509 flops, and a load takes 2,509 scan_clk cycles,
+25.1 us at 100 MHz. The scan flops have only an inverted output, and each
 takes the inverted output of the flop before. The shift data therefore inverts
 at each stage. The plain flops of the reset synchronizers (four in the top and
 six in each lane) and the register file macros are not on the chains. A chain

@@ -4,19 +4,19 @@ wbl_lane,bench_rx_latency_cycles,16.66
 wbl_lane,bench_rx_latency_worst_cycles,20.12
 wbl_lane,bench_rx_words_per_cycle,3.7627
 wbl_lane,bench_tx_words_per_cycle,3.7618
-wbl_lane,cell_area_um2,4069.09
+wbl_lane,cell_area_um2,4069.15
 wbl_lane,core_area_um2,6067.61
 wbl_lane,die_area_um2,6429.2
 wbl_lane,excepted_endpoints,16152
 wbl_lane,exceptions,14
-wbl_lane,hold_slack_ns,0.004913
+wbl_lane,hold_slack_ns,0.004996
 wbl_lane,max_delays_ns,6.14078
 wbl_lane,period_ns,0.941176
-wbl_lane,power_mw,7.93873
+wbl_lane,power_mw,7.93872
 wbl_lane,setup_slack_ns,0.00796
 wbl_lane,synth_cells,24286
 wbl_lane,timed_endpoints,21015
-wbl_lane,wire_length_um,204368
+wbl_lane,wire_length_um,204374
 wbl_top,bench_cycles,37544
 wbl_top,bench_rx_latency_cycles,16.66
 wbl_top,bench_rx_latency_worst_cycles,20.12
