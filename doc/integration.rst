@@ -75,7 +75,7 @@ and ``lane_id`` are on the north edge.
 
 ``make pin-orders TOP_RUN=... LANE_RUN=...`` checks each level's placed pins
 against its pin plan and lists them with edge, layer and position in
-``doc/pins``. Both lists there come from the final databases of release 1.0.
+``doc/pins``. Both lists there come from the final databases of release 1.5.
 
 Placement on the chiplet
 ------------------------
@@ -161,10 +161,11 @@ rail (the detailed route left markers beside them at the lanes' edge pins),
 and along the register files' halos.
 
 The block's IR drop limit is 2% in the top, measured from the M7 landing
-points, and 1% in a lane. In release 1.0 sign-off reads 1.72% on VDD and
-1.69% on VSS in the top, and 0.27% on VDD and 0.26% on VSS in a lane. At the
-SS corner on the bench's workload it reports 7.74 mW for one lane and
-171.6 mW for the block with its eight lanes.
+points, and 1% in a lane. In release 1.5 sign-off reads 1.10% (6.96 mV) on
+VDD and 1.14% (7.20 mV) on VSS in the top, at lanes 2 and 3's deskew FIFOs,
+and 0.31% (1.93 mV) in a lane. At the SS corner on the bench's workload it
+reports 7.94 mW for one lane and 172.8 mW for the block with its eight
+lanes.
 
 Clocks
 ------

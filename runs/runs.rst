@@ -547,11 +547,27 @@ and DRC the detailed router's marker count.
      - 0
      - 13,961, 2,263, 1,212, 38, 5, 0 (53 min)
      - 6,311.4 at sign-off, 45,060 placed cells
+   * - release-1.5 (lane)
+     - wbl_lane, release 1.4's routed lane, ECO of commit 5723264 (clock gate views, one corner a session)
+     - whole sign-off run: SIGNOFF PASS wbl_lane (27 checks)
+     - +7.96 after the ECO; +8.0 at sign-off
+     - -1.90 before the delay cells (shift, FF), +5.00 after; +5.0 at sign-off
+     - 0
+     - release 1.4's route
+     - 4,069.1 at sign-off, 28,770 placed cells
+   * - release-1.5 (top)
+     - wbl_top, release 1.4's scan tree; clock balance of commit 48b3982 (registers off branch nets), ECO of commit 50b3d36
+     - first ECO stopped on DRT-0218, second on a second round's 176 router markers, third (first round only): whole sign-off run, SIGNOFF PASS wbl_top (29 checks); own checks: clock slew fails at the top (92.0 ps func, 127.2 ps shift), flat clock tree fails in func at SS (603.7 ps) and in shift at FF (-0.36 ps flat hold)
+     - +5.1 after the tree's repair, -10.6 / -17.2 after global route's; +9.62 after the ECO; +9.6 at sign-off
+     - +2.3 after the tree's repair; -0.9 after global route's; -24.39 before the delay cells (shift, FF, ECO's lane reference), -4.52 after; +0.7 at sign-off
+     - 0
+     - 14,271, 2,333, 1,299, 37, 2, 2, 0 (45 min)
+     - 6,311.3 at sign-off, 45,070 placed cells
 
 Run lane-r1 is in ``clock_tree.rst``, lane-r2 and lane-r3 in ``routing.rst``,
 top-t1 in ``top_clock_tree.rst``, lane-r5 in ``eco.rst``, top-r1 to top-r5
-and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, top-r7 and lane-r11 in ``top_r7.rst``, top-r8 in ``top_r8.rst``, release 1.0 in ``release_1_0.rst``, top-r9 and top-r10 in ``top_r9.rst``, top-r11 to top-r13 in ``top_r11.rst``, top-r14 and top-r15 in ``top_r14.rst``, release 1.1 in ``release_1_1.rst`` (its four attempts), lane-r12 to lane-r14 in ``receive_faults.rst``, release 1.2 with run top-r16 in ``release_1_2.rst``, release 1.3 in ``release_1_3.rst``, release 1.4 with the top's grid fix in ``release_1_4.rst``, the status handshake's unit bench with resets of their minimum length in ``status_sync_resets.rst``, and the marker seed word in ``line_seed.rst``. The chains are described in ``scan_chains.rst``.
-Pictures: ``wbl_lane_routed.png`` and ``wbl_lane_place.png`` (release 1.4),
-``wbl_top_place.png`` and ``wbl_top_routed.png`` (release 1.4, with
+and lane-r6 in ``top_layout.rst``, lane-r7, top-s1 and top-s2 in ``closure.rst``, lane-r8, lane-r9, lane-r10 and top-r6 in ``top_r6.rst``, top-r7 and lane-r11 in ``top_r7.rst``, top-r8 in ``top_r8.rst``, release 1.0 in ``release_1_0.rst``, top-r9 and top-r10 in ``top_r9.rst``, top-r11 to top-r13 in ``top_r11.rst``, top-r14 and top-r15 in ``top_r14.rst``, release 1.1 in ``release_1_1.rst`` (its four attempts), lane-r12 to lane-r14 in ``receive_faults.rst``, release 1.2 with run top-r16 in ``release_1_2.rst``, release 1.3 in ``release_1_3.rst``, release 1.4 with the top's grid fix in ``release_1_4.rst``, release 1.5 in ``release_1_5.rst``, the status handshake's unit bench with resets of their minimum length in ``status_sync_resets.rst``, and the marker seed word in ``line_seed.rst``. The chains are described in ``scan_chains.rst``.
+Pictures: ``wbl_lane_routed.png`` (release 1.5) and ``wbl_lane_place.png`` (release 1.4),
+``wbl_top_place.png`` (release 1.4, the placement of release 1.5 too) and ``wbl_top_routed.png`` (release 1.5, with
 ``wbl_top_routed_small.png`` for the README), ``wbl_top_congestion.png``
 (top-s2's global route), ``top_r13_routed.png`` (run top-r13's final top), ``top_r14_routed.png`` (run top-r14's) and ``release_1_3_top_routed.png`` (release 1.3's first routed top, before its ECO).

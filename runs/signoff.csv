@@ -22,16 +22,16 @@ wbl_top,bench_rx_latency_cycles,16.66
 wbl_top,bench_rx_latency_worst_cycles,20.12
 wbl_top,bench_rx_words_per_cycle,3.7627
 wbl_top,bench_tx_words_per_cycle,3.7618
-wbl_top,cell_area_um2,6311.43
+wbl_top,cell_area_um2,6311.3
 wbl_top,core_area_um2,82937.6
 wbl_top,die_area_um2,84681.4
 wbl_top,excepted_endpoints,56
 wbl_top,exceptions,11
-wbl_top,hold_slack_ns,-0.001001
+wbl_top,hold_slack_ns,0.000696
 wbl_top,max_delays_ns,1.2
 wbl_top,period_ns,0.941176
-wbl_top,power_mw,172.824
-wbl_top,setup_slack_ns,0.009766
+wbl_top,power_mw,172.833
+wbl_top,setup_slack_ns,0.009625
 wbl_top,synth_cells,35588
 wbl_top,timed_endpoints,42423
-wbl_top,wire_length_um,430247
+wbl_top,wire_length_um,429539

@@ -9,7 +9,7 @@ eight 64-bit PHY lanes of 32 Gb/s, one per wavelength. Eight lane partitions
 `fakeregfile_128x64` macros, the reweighting controller and an AXI4-Lite
 register port. The kit is ASAP7 and the core clock is 1.0625 GHz.
 
-![Top, routed (release 1.4)](runs/wbl_top_routed_small.png)
+![Top, routed (release 1.5)](runs/wbl_top_routed_small.png)
 
 The design is described in `doc/`: the specification (`specification.rst`),
 ports and registers (`interface.rst`), the floorplan and clocking plan
@@ -19,113 +19,54 @@ ports and registers (`interface.rst`), the floorplan and clocking plan
 ## Status
 
 The RTL at this commit carries the marker seed word (commit 622ff62,
-`runs/line_seed.rst`). Every marker now ends with a seed word from a
-generator that runs the scrambler's recurrence on every ptx_clk cycle, and
-the seed sets the scrambler's state, so no payload decides a lane's line
-bits. Before it, a payload crafted against the scrambler's restart from all
-ones made lane 0 relock 32 bits off and lose 510 flits, or made every lane 0
-word need an escape and cut the accepted rate to 1.88 words per cycle. Both
-payloads are phases of `test=workload` and fail on the RTL before the seed
-word. At commit 622ff62 the sign-off's function runs pass at both levels
-(lock, design, bench and coverage; lane 18 of 18 runs, top 26 of 26) and
-its mutant runs pass at both levels. Release 1.4 (`runs/release_1_4.rst`)
-lays it out from an empty build folder: **SIGNOFF PASS wbl_lane** (27
-checks, setup +8.0 ps, hold +4.9 ps). **The top of release 1.4 is not
-signed off**: routed with no marker after a global route with no
-overflow, its final layout says **SIGNOFF FAIL wbl_top** (27 checks pass,
-`slack` and `clocks` fail, run ended 00:33 UTC on 2027-01-01). `slack`
-fails on one item, hold in shift at FF:
--1.0 ps from `s_axi_wdata[23]` into `u_regs.w_data[23]_reg`, 11 endpoints
-by 4.8 ps in all, where the ECO's own timing read +3.80 ps; it is listed
-in `signoff/pending`, as is a clock slew of 152.4 ps at TT (limit 60 ps)
-at `rx_flit_data[33]_reg/CLK`, a register on the trunk net of the
-reassembler's beat clock. Its `ir` check passes: 1.10% (6.96 mV) on VDD and
-1.14% (7.20 mV) on VSS, at lanes 2 and 3's deskew FIFOs. The first ECO stopped at -17.8 ps of setup at SS on a deskew
-FIFO clock gate's enable after its delay cells, the second at -5.31 ps
-behind a register whose scan branch got a delay cell; since commits
-fdd9bc6 and 1e9c63a the top's ECO gives such gates and registers faster
-flavours and swaps the top's setup paths to 20 ps before the delay cells.
+`runs/line_seed.rst`): every marker ends with a seed word from a generator
+that runs the scrambler's recurrence on every ptx_clk cycle, and the seed
+sets the scrambler's state, so no payload decides a lane's line bits.
+Beneath it are the mends of commit 0aa5fac and the six of the receive side
+and line format before them (commits 461ad22 and 48cf3d4,
+`runs/receive_faults.rst`). At commit 622ff62 the sign-off's function runs
+pass at both levels (lock, design, bench and coverage; lane 18 of 18 runs,
+top 26 of 26), and so do its mutant runs.
 
-Underneath it are the mends of commit 0aa5fac (a lane that pops a column
-late joins at once only while awaited or at weight 0; the status handshake
-never changes its held word with a request in flight) and the six of the
-receive side and line format before them (commits 461ad22 and 48cf3d4,
-`runs/receive_faults.rst`). A target reset of a held-word handshake that is
-held for its minimum length takes no word as it changes, and the unit bench
-times every take with such resets (`make unit`,
-`runs/status_sync_resets.rst`).
+Release 1.5 (`runs/release_1_5.rst`) lays out this RTL with the flow of
+commit 50b3d36 and signs it off: **SIGNOFF PASS wbl_lane** (27 checks,
+setup +8.0 ps, hold +5.0 ps) and **SIGNOFF PASS wbl_top** (29 checks,
+setup +9.6 ps, hold +0.7 ps; run ended 06:27 UTC on 2027-01-01). Of our own
+checks, the cell mix, the Gray buses, the four-state reset and scan shift
+simulations, the hand-off, the pin orders and the lane's clock slew pass;
+the top's clock slew fails (one clock pin at 92.0 ps in func, four in shift
+up to 127.2 ps, against 90 ps), and the flat clock tree check fails in func
+at SS on core_clk insertion through the hierarchy (603.7 ps against
+595 ps) and in shift at FF on flat hold (-0.36 ps at one flit input).
+`make signoff` therefore ends with SIGNOFF TARGET FAILED; both
+misses stand in `signoff/pending`. Against release 1.4 (commit df37cb5,
+SIGNOFF FAIL wbl_top), the flow's ECO now times the clock gates and each
+input's reference as sign-off does and holds every shift input against the
+lanes' measured arrival, and the top's clock balance takes registers off
+branch nets (commits 48b3982 to 50b3d36).
 
-Release 1.3 is the layout and sign-off of the RTL of commit 0aa5fac
-(`runs/release_1_3.rst`). Its second build, from an empty build folder at
-commit 72f0415, says **SIGNOFF PASS wbl_lane** (27 checks, lock compared):
-setup +5.1 ps, hold +4.6 ps. The top of that RTL is not signed off: its
-second build ended its detailed route with no marker, and the build folder
-was lost with the machine before its ECO. The figures below name their
-release: release 1.4's where its runs give them, else release 1.1's (on
-the RTL of commit 27218fb before the mends). The top's power grid cuts the M5 strap ends beside the lanes
-(commit 5acc8c0); the ECO step that cut them after the route in run top-r16
-is kept in `flow/retired` and runs at commit 864bcb0.
-
-A build of commit e9495a3 from a clean checkout failed sign-off's static IR
-drop at the top: 2.02% on VDD at lane 2's deskew FIFO, and 2.50% on VSS at
-a repeater in the row above lane 2 (limit 2%). The core's M5 straps reached
-some register files with one strap of a net, and the cut strap ends left the
-rails beside the lanes without a via stack for 64.8 um. Since commit 7d7485e
-each register file has three M5 straps of each net of its own, and rows on
-a rail more than 6 um from a strap's via stack hold no cells. Sign-off's `power` and `ir`
-checks, run alone on a final top made from release 1.4's first ECO
-database (SIGNOFF PARTIAL, `runs/release_1_4.rst`), read 1.10% (6.96 mV)
-on VDD and 1.14% (7.2 mV) on VSS, both at deskew FIFOs, with the block at
-172.8 mW. Our estimate (`scripts/ir_estimate.tcl`) on the clock tree
-database reads 1.35% and 1.14% with the new grid, and 2.02% and 1.69% with
-the old one.
+The top's power grid gives each register file three M5 straps of each net of
+its own, and rows on a rail more than 6 um from a via stack down from M5 hold
+no cells (`flow/pdn_wbl_top.tcl`); sign-off reads 1.10% (6.96 mV) of static
+IR drop on VDD at lane 2's deskew FIFO and 1.14% (7.20 mV) on VSS at lane
+3's (release 1.5).
 
 From an empty build folder the lane takes 26 minutes to its global route,
 and the top, started on the lane's early views, takes about 3 h 20 min to
 the end of its detailed route when the machine is not shared. `make signoff
-THREADS=10 TOP_RUN=release-1.3 LANE_RUN=release-1.3` takes the whole
+THREADS=10 TOP_RUN=release-1.5 LANE_RUN=release-1.5` takes the whole
 release from such a folder.
 
-Release 1.1, the last release signed off at both levels, is `make
-signoff` at commit dab6edf (`runs/release_1_1.rst`). It started from a clean checkout of commit 2b4cb7b with an empty build
-folder and took four attempts in that build folder, each after fixes that
-its predecessor's failure called for; the flow redid every stage whose
-inputs' content had changed. It says **SIGNOFF PASS wbl_lane** (27 checks
-pass) and **SIGNOFF PASS wbl_top** (29 checks pass). Of our own checks,
-the cell mix, the Gray buses, the four-state reset and scan shift
-simulations and the clock slew at both levels pass; the flat clock tree
-check fails, by 1.0 ps of core_clk insertion at SS and by -36.9 ps of flat
-hold on one scan input at FF in shift (below). `make signoff` therefore
-ends with SIGNOFF TARGET FAILED, with every step passed except
-`check-clock-tree`. The top's rows of the record of figures
-(`runs/signoff.csv`) come from the same run. The pin orders in `doc/pins`,
-the Gray bus report, the layout pictures in `runs/` and the lane's rows of
-`runs/signoff.csv` are release 1.4's. In the tables below, each figure
-names its release.
+Release 1.1 (commit dab6edf, `runs/release_1_1.rst`) signed off the RTL of
+commit 27218fb, before the mends, at both levels (SIGNOFF PASS wbl_lane and
+wbl_top). Releases 1.2 to 1.4 (`runs/release_1_2.rst` to
+`runs/release_1_4.rst`) signed off the mended lane and not the top.
 
 The lane's placer does not repeat itself from one build to the next (its
 clock tree stage's detailed placement mirrored 11,339 instances in one build
-and 11,340 in another, with identical inputs), so a fresh build of commit
-dab6edf would not give this layout exactly, and its margins may differ by a
-few picoseconds.
-
-Release 1.1 differs from release 1.0 (commit d467e5f, SIGNOFF PASS at both
-levels, flat clock tree and top clock slew checks failed;
-`runs/release_1_0.rst`) in the top's clock tree stage, global route and ECO
-(commits fa404a7, c22a2ad, bf79197, d7ab886, ffef9bf, aef453b, 8cc5e39,
-17b8970, f76aa19, ffe87d1 and dab6edf; `runs/top_r9.rst`,
-`runs/top_r11.rst`, `runs/top_r14.rst` and `runs/release_1_1.rst`): a
-buffer beside the ptx_clk pin, a clock buffer for each register file pin,
-scan_clk chains at 45 um, short scan_clk and ptx_clk nets split by length,
-BUFx24 drivers on long core_clk nets, upsized delay cells on long clock
-nets, congestion allowed in every global route of the top, a 35 ps hold
-margin on the PHY outputs in shift, and in the ECO: setup swaps until none
-is left, delay cells that hold the flit inputs against the lanes' core_clk
-arrival and the receive inputs against their scan_clk arrival, paths
-launched in a lane held 8 ps above the hold margin, up to three rounds of
-delay cells, nets above 300 ps split, and long nets (the reset, scan_mode
-and scan_en nets along the lanes' pin row) chained with a repeater every
-120 um.
+and 11,340 in another, with identical inputs), so a fresh build would not
+give the same layout exactly, and its margins may differ by a few
+picoseconds.
 
 RTL freeze is declared at commit 2747629. Two RTL changes have followed it,
 each for a failing bench phase in the lane registers. The first (commit
@@ -136,65 +77,68 @@ counter read arriving then was answered with the previous read's counter.
 
 | Level | Width (um) | Height (um) | Area (um2) | Goal (um2) | Placed cells |
 |---|---|---|---|---|---|
-| `wbl_lane` (release 1.4) | 57.240 | 112.320 | 6,429.2 | 6,500 | 28,769 (release 1.3: 29,035) |
-| `wbl_top`, lanes aside (release 1.4) | 684.792 | 123.660 | 84,681.4 | 85,000 | 45,060 (release 1.1: 44,859) |
-| Block, eight lanes and the top (release 1.4) | | | | | 275,212 (plan about 209,000; release 1.1: 271,587) |
+| `wbl_lane` (release 1.5) | 57.240 | 112.320 | 6,429.2 | 6,500 | 28,770 |
+| `wbl_top`, lanes aside (release 1.5) | 684.792 | 123.660 | 84,681.4 | 85,000 | 45,070 |
+| Block, eight lanes and the top (release 1.5) | | | | | 275,230 (plan about 209,000) |
 
 Placed cells are standard cells other than taps and fill, counted by
-`scripts/placed_cells.tcl` on the final databases of each release. Release
-1.1's block has about 30% more than planned, mostly buffers and hold cells
-(14,800 buffers and inverters at the top, 9,386 in each lane, clock buffers
-included). The mended lane had 8,208 buffers and inverters and 1,172 clock
-buffers (release 1.3, second build). The mended top has no final database
-yet. The RTL with the seed word adds 60 flops to each lane (58 for the
-generator); its lane has 28,769 placed cells (release 1.4).
+`scripts/placed_cells.tcl` on release 1.5's final databases. The block has
+about 32% more than planned, mostly buffers and hold cells: each lane has
+8,092 buffers and inverters and 1,175 clock buffers beside 4,870 flops.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Receive throughput | at least 3.76 words per cycle | 3.7627 (three marker words in 4,099 of each lane) | bench `test=workload`, the sign-off's function runs at commit 622ff62, both levels |
 | Transmit throughput | at least 3.76 words per cycle | 3.7618; 3.7617 with lane 0's payload crafted to scramble to the idle pattern at an all-ones restart | as above |
 | Receive latency | at most 22 core cycles without contention | 20.12 worst at full skew, counted from the capture that completes the latest word of a flit to its second beat, or from the previous flit's latest word plus the two beats between their second beats for a flit that waits for the port (20.64 with those waits); 16.66 in the workload | bench `test=skew` and `test=workload`, the sign-off's function runs at commit 622ff62 |
-| Bench | all runs pass | lane 18 of 18, top 26 of 26 (commit 622ff62); coverage 99.8% of lines and 98.9% of branches (lane), 98.2% and 97.7% (top); the twelve runs took 56 to 68 s together on a machine busy with layout runs, against the 40 s asked for (47.9 to 48.3 s idle at commit 7186c5e) | the sign-off's function runs at commit 622ff62 |
-| Sign-off | SIGNOFF PASS | RTL with the seed word (release 1.4): lane PASS (27 checks), top FAIL (27 pass; hold -1.0 ps in shift at FF, clock slew 152.4 ps at one register); RTL of commit 0aa5fac (release 1.3, second build): lane PASS, top not run; release 1.1: lane PASS, top PASS | `signoff run` |
-| Mutants | 26 of 30, 14 of 20 | commit 622ff62: lane 27 / 17, top 26 / 19; release 1.3 sign-off of the lane: 27 / 16 | sign-off runs |
-| Setup, every mode and corner | slack at least 0 | lane +8.0 ps (release 1.4); top +9.8 ps at SS (release 1.4) | sign-off runs |
-| Hold, func and shift | slack at least 0 | lane +4.9 ps (release 1.4); top -1.0 ps in shift at FF, 11 AXI write data inputs (release 1.4, a miss), +5.0 ps at FF in release 1.1 | sign-off runs |
-| Router markers | 0 | lane 0 (release 1.4), top 0 (release 1.4) | sign-off runs |
-| Static IR drop | 1% lane, 2% top | lane 0.31% (1.93 mV, release 1.4); top 1.83% on VDD, 1.70% on VSS (release 1.1), 2.02% and 2.50% in a build of commit e9495a3 (failed); 1.10% (6.96 mV) and 1.14% (7.20 mV) with the grid of commit 7d7485e (release 1.4, final top) | sign-off runs |
-| DRC, LVS | clean | clean at both levels in release 1.4 | sign-off runs |
-| Clock-pin slew at TT | at most 60 ps | lane 28.5 ps (release 1.4); top 152.4 ps at `rx_flit_data[33]_reg/CLK` (release 1.4, a miss; 49.4 ps in release 1.1) | sign-off runs |
-| Power | no target | lane 7.94 mW (release 1.4); top with eight lanes 172.8 mW at SS on the workload (release 1.4) | sign-off runs |
-| SLVT share, utilization | at most 28%; 58% lanes, 52% top | SLVT 12.9% lane, 11.3% top, 12.6% of the block; utilization 57.6% lane and 51.9% of the top's east region at the floorplan | release 1.1 `make check-cells` |
-| Own checks on the final netlists | pass | cells pass; Gray buses pass (worst 11.7 ps of skew and 242.8 ps of delay at SS, `runs/gray_bus_report.txt`); reset in four states passes (200 samples, none unknown); scan shift passes (28 chains, a 96-bit pattern); clock slew passes at both levels in every mode and corner (worst 84.1 ps in the lane, 79.1 ps at the top, against 90 ps); flat clock tree check fails at SS in func (core_clk 535.9 to 596.0 ps against 595) and at FF in shift (flat hold -36.9 ps on `scan_in[18]`), and passes in func at FF (flat hold +4.9 ps) and in shift at SS | release 1.1 `make signoff` |
+| Bench | all runs pass | lane 18 of 18, top 26 of 26 (release 1.5 sign-off runs, as at commit 622ff62); coverage 99.8% of lines and 98.9% of branches (lane), 98.2% and 97.7% (top); the twelve runs took 56 to 68 s together on a machine busy with layout runs, against the 40 s asked for (47.9 to 48.3 s idle at commit 7186c5e) | the sign-off's function runs |
+| Sign-off | SIGNOFF PASS | release 1.5 (RTL with the seed word): lane PASS (27 checks), top PASS (29 checks); release 1.4: lane PASS, top FAIL; release 1.1 (RTL before the mends): lane PASS, top PASS | `signoff run` |
+| Mutants | 26 of 30, 14 of 20 | release 1.5: lane 27 / 17, top 26 / 19 | sign-off runs |
+| Setup, every mode and corner | slack at least 0 | lane +8.0 ps, top +9.6 ps (release 1.5) | sign-off runs |
+| Hold, func and shift | slack at least 0 | lane +5.0 ps, top +0.7 ps (release 1.5) | sign-off runs |
+| Router markers | 0 | lane 0, top 0 (release 1.5) | sign-off runs |
+| Static IR drop | 1% lane, 2% top | lane 0.31% (1.93 mV); top 1.10% (6.96 mV) on VDD and 1.14% (7.20 mV) on VSS (release 1.5) | sign-off runs |
+| DRC, LVS | clean | clean at both levels (release 1.5) | sign-off runs |
+| Clock-pin slew at TT | at most 60 ps | within the limit at both levels (release 1.5, sign-off's `clocks` passes) | sign-off runs |
+| Power | no target | lane 7.94 mW; top with eight lanes 172.8 mW at SS on the workload (release 1.5) | sign-off runs |
+| SLVT share, utilization | at most 28%; 58% lanes, 52% top | SLVT 15.3% lane, 10.7% top, 14.6% of the block; utilization 59.1% lane and 52.0% of the top's east region at the floorplan | release 1.5 `make check-cells` |
+| Own checks on the final netlists | pass | cells pass; Gray buses pass (worst 24.6 ps of skew and 239.6 ps of delay at SS, `runs/gray_bus_report.txt`); reset in four states passes (200 samples, none unknown); scan shift passes (28 chains); clock slew passes in the lane in every mode and corner (worst 87.1 ps) and fails at the top (func: `clock_split_51/A` at 92.0 ps at SS; shift: four split buffer inputs on scan_clk's tree, worst `clock_split_43/A` at 127.2 ps), against 90 ps; flat clock tree check fails in func at SS (core_clk 536.5 to 603.7 ps through the hierarchy, against 595 ps; flat setup +9.6 ps, hold +7.1 ps) and in shift at FF (flat hold -0.36 ps on `tx_flit_data[19]` into `beat_data[19]_reg`), and passes in func at FF (flat hold +0.7 ps) and in shift at SS (+7.1 ps) | release 1.5 `make signoff` steps |
 
 Closed: the specification and interface, the design review, the Murphi
 models (`make model`, both pass), the RTL with its two fixes after freeze and
 the eight mends and the seed word at the bench, the bench with its throughput
-and latency goals,
-coverage, the mutant bars, the constraints
-for both levels and modes, the floorplans and pin plans, sign-off at both
-levels in release 1.1 (SIGNOFF PASS wbl_lane and wbl_top), the clock slew
-check, the hand-off (`make handoff`, `make pin-orders`, `make
-gray-bus-report`, each run in release 1.1), and the lane's layout and
-sign-off with the seed word (release 1.4, SIGNOFF PASS wbl_lane).
+and latency goals, coverage, the mutant bars, the constraints for both levels
+and modes, the floorplans and pin plans, sign-off at both levels of the RTL
+with the seed word (release 1.5, SIGNOFF PASS wbl_lane and wbl_top), and the
+hand-off (`make handoff`, `make pin-orders`, `make gray-bus-report`, each run
+on release 1.5).
 
 Open, each with its figure and cause in `signoff/pending` where it has one:
 
-- the top's sign-off of the RTL with the seed word (release 1.4,
-  `runs/release_1_4.rst`): SIGNOFF FAIL, hold in shift at FF misses by
-  1.0 ps on 11 AXI write data inputs, and one register of the
-  reassembler's beat clock trunk has 152.4 ps of clock slew at TT; both
-  stand in `signoff/pending`. Of the own checks that read its
-  parasitics, the Gray buses pass; clock slew fails at the top (15 to 18
-  clock pins over 90 ps in each mode and corner, worst 160.9 ps on the same
-  beat clock trunk) and passes in the lane; the flat clock tree passes in
-  func at SS (core_clk 522.9 to 586.7 ps through the hierarchy, against
-  595 ps) and in shift at SS, and fails in func at FF on flat hold
-  (-0.7 ps), and its shift at FF had not ended at 00:47. The cell mix, four-state reset, scan shift,
-  Gray bus report, pin orders and hand-off steps passed on release 1.4's
-  final layouts (`doc/pins` and `runs/gray_bus_report.txt` are theirs). The lane
-  grows by about 60 flops (4,864 scan flops at scan stitching), so its scan
-  chains and the chain table in the integration notes change with it;
+- our clock slew check at the top (release 1.5, `signoff/pending`): in
+  func `clock_split_51/A` reads 92.0 ps at SS (91.1 at TT, 92.6 at FF), and
+  in shift the inputs of four split buffers on scan_clk's tree read 99.5 to
+  127.2 ps at SS (`clock_split_43/A` the worst), against 90 ps. The split
+  buffers are the clock balance stage's, placed on placement estimates;
+  their routed nets are not analysed yet. The lane passes in every mode and
+  corner, and the beat clock branch that release 1.4 failed on is mended;
+- our flat clock tree check (release 1.5, `signoff/pending`): in func at
+  SS core_clk through the hierarchy spans 536.5 to 603.7 ps against the
+  specification's 595 ps (release 1.4: 586.7 ps). The top's ECO found lane
+  1's core_clk pin 18.9 ps after the lanes' median with no faster flavour
+  left on its path; the late registers are not analysed yet. In shift at FF
+  the check reads -0.36 ps of flat hold from `tx_flit_data[19]` into
+  `u_tx_path.u_ingress.beat_data[19]_reg` (one endpoint), which the ECO's
+  first round left at -4.52 ps against the lanes' mean scan_clk arrival and
+  its discarded second round would have held;
+- the ECO's delay-cell step calls its second incremental global route (after
+  a DRT-0218 stop) without a congestion report file, and in release 1.5 it
+  wrote its report into the working folder under a name made of a pointer;
+- the top's ECO rounds: in release 1.5 the second round of delay cells left
+  176 router markers and was discarded (its first round's database stands,
+  `runs/release_1_5.rst`), and in this build the second round was not run
+  again after that change: its outcome was read from the first attempt on
+  the same database and inputs;
 - the core-reset phase of the bench no longer catches a handshake whose
   target value is not reset, because the mended source sends the reset value
   across within about two rounds, sooner than a register read can reach a
@@ -214,26 +158,16 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
   (`flow/pdn_wbl_top.tcl`) repeats the shape of nine lines of the
   floorplan's halo step (`flow/floorplan_wbl_top.tcl`), as `duplicates`
   reports. One procedure for both would change the floorplan stage's inputs
-  and rerun release 1.4's top from its floorplan, so it waits for the next
-  layout;
-- our flat clock tree check, in release 1.1 (not run since):
-  - core_clk through the hierarchy spans 535.9 to 596.0 ps at SS against
-    the specification's 595 ps. The late end is 12 registers of lane 1
-    (`u_transmit_buffer.entries[765]_reg` at 596.03 ps), whose pin driver
-    the top's tree reached 26 to 40 ps after the other lanes'. The top's
-    ECO now swaps the cells that drive only a late lane's core_clk pin to
-    faster flavours (`flow/eco_clock_wbl_top.tcl`, commit 72f0415); it has
-    not run on a routed top yet. Release 1.0 read 609.6 ps.
-  - flat hold reads -36.9 ps at FF in shift from `scan_in[18]` into lane 4's
-    first chain register. The check counts the port from the block's mean
-    scan_clk arrival over every register (388.0 ps), and sign-off from the
-    top's own registers through the lane's view. The ECO now holds the scan
-    inputs in shift against the lanes' scan_clk arrival like the receive
-    inputs (commit 72f0415), not yet run on a routed top.
+  and rerun the top from its floorplan, so it waits for the next layout;
+- the stages before the ECO (placement, the clock tree and global route
+  repairs) time the merged mode and read the kit's clock gate views, in
+  which the gates pass both edges with the scan enable free; only the ECO's
+  per-mode sessions and our own checks read the copies of
+  `flow/icg_views.tcl`;
 - `signoff run --release` (the release bars) has not been run;
-- mutant survivors: at commit 622ff62 lane 10, 22, 30 (all) and 91, 97, 99 (control), top 2, 7, 18, 19 (all) and 102 (control); in release 1.3's
-  lane sign-off (RTL of commit 0aa5fac) 10, 18, 25 (all) and 90, 93, 94, 97
-  (control). The mutants are drawn afresh on every run. Lane survivors in
+- mutant survivors: in release 1.5's sign-off runs lane 10, 22, 30 (all)
+  and 91, 97, 99 (control), top 2, 7, 18, 19 (all) and 102 (control), as at
+  commit 622ff62. The mutants are drawn afresh on every run. Lane survivors in
   the aligner at commit 622ff62: one advances the descrambler on the fields
   word, which the seed word that follows overwrites, so no port can see it;
   one changes the relock branch's effect on the candidate flag, which no
