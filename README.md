@@ -131,6 +131,13 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
   `u_tx_path.u_ingress.beat_data[19]_reg` (one endpoint), which the ECO's
   first round left at -4.52 ps against the lanes' mean scan_clk arrival and
   its discarded second round would have held;
+- `duplicates` reports two repetitions that release 1.5 added: the load
+  loop of the top's branch-net step repeats the shape of seven lines of its
+  long-net split (`flow/cts_balance_wbl_top.tcl`), and the register
+  arrivals step loads the routed lane as the abstract step does (six lines,
+  `flow/lane_arrivals.tcl` and `flow/abstract.tcl`). Sharing them would
+  change the inputs of the top's clock stage and of the lane's views, so it
+  waits for the next layout;
 - the ECO's delay-cell step calls its second incremental global route (after
   a DRT-0218 stop) without a congestion report file, and in release 1.5 it
   wrote its report into the working folder under a name made of a pointer;
