@@ -203,8 +203,15 @@ Our checks on sign-off's parasitics
   ``clock_split_51/A`` at 92.0 ps at SS, 91.1 ps at TT and 92.6 ps at FF; in
   shift four, the inputs of ``clock_split_39``, ``43``, ``45`` and ``46`` on
   scan_clk's tree, 99.5 to 127.2 ps at SS. The beat clock branch of release
-  1.4 (up to 160.9 ps) reads under the limit. The split buffers are the
-  clock balance stage's; their nets were not analysed in this session.
+  1.4 (up to 160.9 ps) reads under the limit. Read off the final database:
+  ``clock_split_43``'s input net (``scan_clk_repeater_32_net``, one load)
+  joins a BUFx8 in the channel west of lane 6 at x 418 um to the split
+  buffer in the channel east of it at x 480 um, 62 um apart, and is routed
+  on 36 um of M5 up the channel, 59 um of M6 along the north strip and
+  38 um of M5 down again, since the lane blocks the layers below;
+  ``clock_split_51``'s (``clknet_1_1_2_core_clk``, a BUFx24 with three
+  loads) runs the same way on M5 and M4. The clock balance stage split
+  these nets on placement estimates of the straight distance.
 - Flat clock tree: passes in func at FF (flat hold +0.7 ps, setup +240.7
   ps) and in shift at SS (45,921 scan_clk sinks, flat hold +7.1 ps). Fails
   in func at SS on core_clk insertion through the hierarchy, 536.5 to

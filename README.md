@@ -118,10 +118,14 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
 - our clock slew check at the top (release 1.5, `signoff/pending`): in
   func `clock_split_51/A` reads 92.0 ps at SS (91.1 at TT, 92.6 at FF), and
   in shift the inputs of four split buffers on scan_clk's tree read 99.5 to
-  127.2 ps at SS (`clock_split_43/A` the worst), against 90 ps. The split
-  buffers are the clock balance stage's, placed on placement estimates;
-  their routed nets are not analysed yet. The lane passes in every mode and
-  corner, and the beat clock branch that release 1.4 failed on is mended;
+  127.2 ps at SS (`clock_split_43/A` the worst), against 90 ps. Each of
+  these nets joins a buffer in the channel on one side of a lane to a split
+  buffer in the channel on the other side, 62 um apart, and is routed about
+  137 um up the channel on M5, along the north strip on M6 and down again,
+  since the lane blocks the layers below; the clock balance stage judged
+  them on placement estimates of the straight distance. The lane passes in
+  every mode and corner, and the beat clock branch that release 1.4 failed
+  on is mended;
 - our flat clock tree check (release 1.5, `signoff/pending`): in func at
   SS core_clk through the hierarchy spans 536.5 to 603.7 ps against the
   specification's 595 ps (release 1.4: 586.7 ps). The top's ECO found lane
