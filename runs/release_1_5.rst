@@ -217,8 +217,12 @@ Our checks on sign-off's parasitics
   in func at SS on core_clk insertion through the hierarchy, 536.5 to
   603.7 ps against 595 ps (release 1.4: 522.9 to 586.7 ps); the ECO's lane
   clock balance found lane 1's core_clk pin 18.9 ps after the lanes'
-  median with no faster flavour left on its path, and the late registers
-  were not analysed in this session. Fails in shift at FF on flat hold,
+  median with no faster flavour left on its path. A flat run at SS on the
+  same netlists and parasitics (a scratch copy of the check, not
+  committed) puts the late end in lane 1's transmit buffer:
+  ``entries[1192]_reg`` at 603.72 ps and 14 more over 601 ps, behind lane
+  1's core_clk pin, which the top's tree reaches at 338.0 ps at SS on the
+  flow's extraction against 298.3 to 324.8 ps for the other lanes. Fails in shift at FF on flat hold,
   -0.36 ps from ``tx_flit_data[19]`` into
   ``u_tx_path.u_ingress.beat_data[19]_reg`` (the next endpoint +0.06 ps):
   the ECO's first round left that input at -4.52 ps against the lanes' mean

@@ -130,7 +130,10 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
   SS core_clk through the hierarchy spans 536.5 to 603.7 ps against the
   specification's 595 ps (release 1.4: 586.7 ps). The top's ECO found lane
   1's core_clk pin 18.9 ps after the lanes' median with no faster flavour
-  left on its path; the late registers are not analysed yet. In shift at FF
+  left on its path, and the late end is lane 1's transmit buffer
+  (`entries[1192]_reg` at 603.72 ps), behind that pin (338.0 ps at SS on the
+  flow's extraction, against 298.3 to 324.8 ps for the other lanes). In
+  shift at FF
   the check reads -0.36 ps of flat hold from `tx_flit_data[19]` into
   `u_tx_path.u_ingress.beat_data[19]_reg` (one endpoint), which the ECO's
   first round left at -4.52 ps against the lanes' mean scan_clk arrival and
